@@ -1,0 +1,178 @@
+Design review
+=============
+
+The specification was reviewed before any design work by reviewers who had
+only the block's requirements and the first draft of the specification. They
+worked concrete cases through it step by step (area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clocking and
+power grid, and the design's own hazards) and reported only faults they
+could show with a failing case. A second review of the revised draft worked
+six more cases (S1 to S6). Every fix below is part of the hessonite-deser
+specification. None of the tests or runs in the last column has been run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - With one skid register and one beat per engine, a message sent back
+       to back on one stream moves at one beat per 4 cycles (109 Gb/s), and
+       random stream order caps the port near 0.57 beats per cycle against
+       0.9 needed.
+     - blocking
+     - Two-beat queue per engine, registered ``s_axis_engine_ready``, and
+       the source rule (ready engines only, eight streams per engine).
+     - ``workload``, ``mixed``
+   * - R2
+     - Sixteen lines per engine thrash when 12 to 24 contexts each hold an
+       object line and a string line. Lines leave a quarter full, and the
+       port would need 1.1 to 3.6 writes per cycle against one.
+     - blocking
+     - A write is picked only when its line is held or free, full lines and
+       finished jobs' lines are evicted first, and the rate target is set on
+       a workload with at least 85% chunks. Short strings are reported
+       without a target.
+     - ``workload``, ``short_strings``
+   * - R3
+     - Small objects at 64-byte-aligned offsets all land in lane pair 0,
+       which an engine owns one cycle in four (0.25 fields per cycle). Once
+       the window fills, the same contexts keep winning the freed slots.
+     - serious
+     - Lane pair ``(q + L) mod 4``. A replayed operation is picked ahead of
+       others.
+     - ``small_objects``, ``make model``
+   * - R4
+     - Without an eviction answer, an engine reused a line before the top
+       had read it and sent wrong bytes to another stream's address. Without
+       write responses, a completion record could pass a write still in the
+       window.
+     - serious
+     - ``wc_evict_done`` frees a line. ``awid`` is the engine, responses go
+       back to it, and each job's writes are counted until answered before
+       its record is written.
+     - ``backpressure``, ``make model``
+   * - R5
+     - The beat-buffer word addresses came with the parse state at P1, too
+       late for P0. Reading the beats at P2 makes the loop 9 cycles
+       (0.89 per cycle).
+     - serious
+     - Per-context flip-flop table of the next two word addresses, written
+       at P7 and when a slot arrives.
+     - Placed timing at SS in the engine's run record
+   * - R6
+     - One stream can fill the shared beat buffer (a 1 KiB message takes 65
+       slots and drains at 2 bytes per cycle) and starve the other contexts.
+     - serious
+     - At most 16 slots per context, and eight streams per engine in the
+       source rule.
+     - ``mixed``
+   * - R7
+     - A submessage start needs the child type's first entry as a second
+       descriptor read, and a pop lost the parent's highest field number.
+     - minor
+     - Two picks per submessage start. Parse state and stack entries keep
+       the highest field number, offsets are in 8-byte units, and refill
+       rows come in two halves.
+     - ``nesting``, ``make model``
+   * - R8
+     - With ``rst_n`` asserted alone in mid-traffic, a source that was not
+       reset resumes mid-message and payload is taken as a header, AXI4
+       writes in flight lose their responses, and port outputs stay valid
+       for an edge inside reset.
+     - serious
+     - ``rst_n`` also resets both AXI4 interfaces, and ready and valid
+       outputs are forced low by the asserted reset itself. The discard rule
+       is as amended by S2.
+     - ``reset_core``, ``reset_reg``, ``reset_tap``, each in mid-traffic
+       with an access in the first cycle after release
+   * - R9
+     - A BIST run started with the engines disabled but lines still held
+       overwrote them, and the engine then evicted the patterns. Enables and
+       descriptor writes were not refused during a run.
+     - serious
+     - BIST starts only when every engine is idle (as amended by S4).
+       Enables and descriptor writes get ``reg_err`` during a run. Line
+       tables and caches are cleared after it, and the store is reloaded.
+     - ``bist``, BIST on the final netlist
+   * - R10
+     - One macro column per engine side needs 291 µm of height against the
+       202 µm of two sides of a 101 µm engine.
+     - serious
+     - The four 256x64 form a central block 84 µm tall, the beat buffer
+       stands on the west edge and the parse state on the east edge.
+     - Engine floorplan run and the floorplan check script
+   * - R11
+     - The channel between engines 1 and 2 carried engine 3's ports and
+       engine 0's write bus, about 550 wires against 437 tracks.
+     - serious
+     - A 14 µm column carries engine 0's buses to the inner corner, engine
+       3's control uses the channel between engines 0 and 1, and refill rows
+       are sent as halves. Every channel must stay under 60% of its tracks.
+       The column is still open, at 72% of its tracks in the
+       specification's count.
+     - The top's global-route congestion report per channel
+   * - R12
+     - A stage budget of 1,000 ps was about 50 ps too generous. Clock to
+       output of 97 to 118 ps and setup of about 35 ps at SS, with 35 ps
+       uncertainty and 5% OCV, leave about 950 ps.
+     - minor
+     - Every flop-to-flop stage is budgeted at 950 ps.
+     - Placed timing at SS in the engine's run record
+   * - S1
+     - The host disables the engines, changes a field's offset from 8 to 16
+       and enables them again. An engine that cached the old entry still
+       writes at 8, another writes at 16, and both report a good job.
+     - serious
+     - Every accepted descriptor write invalidates all four caches, and
+       writes are refused unless every engine is disabled and idle.
+     - ``registers``
+   * - S2
+     - Dropping beats up to the next ``tlast`` after any reset loses the
+       first message of every stream after power-on, also after
+       ``reg_rst_n`` and ``trst_n``. After an error found at ``tlast`` it
+       drops the next good message.
+     - serious
+     - After ``rst_n`` each stream's first beat starts a message. After an
+       error only the rest of that message up to its own ``tlast`` is
+       discarded. ``reg_rst_n`` and ``trst_n`` leave streams untouched.
+     - ``reset_core``, ``reset_reg``, ``reset_tap``, ``malformed``
+   * - S3
+     - A job at output offset 0xFF000 with an 8 KiB string writes past the
+       end of its 1 MiB region, over its own earlier objects or into the
+       next stream's region, and reports a good job. A remote sender can
+       corrupt host memory this way.
+     - blocking
+     - Every write and allocation is checked against the region's end. An
+       overflow is suppressed and ends the job with ``REGION_OVERFLOW``.
+     - ``malformed``
+   * - S4
+     - A stream is halfway through a message when BIST starts with no
+       lines, writes or register accesses outstanding. After the run it
+       continues from the March patterns left in its parse state and stack,
+       and a quarter taken during the run is lost.
+     - serious
+     - A disabled engine finishes the messages it has begun. BIST starts
+       only when every engine is disabled and idle, and ``in_ready`` stays
+       low during a run.
+     - ``bist``
+   * - S5
+     - Waiting for write responses before a job's last operation holds its
+       context. With eight streams of 2 KiB strings, 0.9 per cycle needs
+       responses within 117 cycles (138 ns), and 250 cycles gives 0.81.
+     - serious
+     - At job end the completion goes to a pending queue and the context is
+       released. The record is written after all of the job's responses.
+     - ``workload`` at the chip's write latency, ``backpressure``
+   * - S6
+     - A write answered with SLVERR or DECERR is counted as good, and the
+       record reports a good job whose data never reached memory.
+     - serious
+     - Each write response carries an error bit, and a failed write ends its
+       job with ``WRITE_ERROR``.
+     - ``backpressure``

@@ -1,0 +1,241 @@
+Integration notes
+=================
+
+hessonite-deser is an L-shaped hard block, and your chip places two of them,
+one for each 400 GbE port. Its outline is the bounding box less a southeast
+quarter, which is held by the packet-crypto block. The sizes below are
+derived from the hessonite-deser specification and are estimates until the
+top is placed. Figures from runs (clock insertion delay, port slack, power
+and IR drop) will be added here as the runs exist.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - Bounding box
+     - about 360 × 335 µm
+   * - Notch for the packet-crypto block
+     - x 180 to 360, y 0 to 167.5 µm from the box's southwest corner
+   * - Block area
+     - about 90,450 µm²
+   * - Signal layers
+     - M1 to M7
+   * - Power-only layers
+     - M8 and M9
+   * - Orientation
+     - R0, with the notch at the southeast
+
+The notch's west edge may move east by up to 3 µm while the column beside it
+is settled (the specification, section Floorplan). Keep your own routing off
+the block on every layer, since its M8 and M9 carry its power grid straight
+from the bumps.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 10 25
+
+   * - Edge
+     - Ports
+     - Pins
+     - Average pitch
+   * - West (335 µm)
+     - ``s_axis_*``, ``scan_in``, ``scan_out``, ``scan_en``,
+       ``test_mode``, ``clk``, ``rst_n``
+     - 715
+     - 0.47 µm
+   * - East, above the notch (167.5 µm)
+     - ``m_axi_*``
+     - 642
+     - 0.26 µm
+   * - North (360 µm)
+     - ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``tck``, ``tms``, ``tdi``,
+       ``tdo``, ``trst_n``
+     - 89
+     - 4 µm
+   * - South and notch edges
+     - none
+     - 0
+     -
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Use and relation
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - Core, both AXI4 interfaces and memory BIST
+   * - ``reg_clk``
+     - 5 ns (200 MHz)
+     - 10 ns
+     - Asynchronous to ``clk``, any phase
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - Asynchronous to both
+
+No phase or frequency relation between the clocks is needed, because every
+crossing is synchronized inside the block.
+
+Resets
+------
+
+Each clock domain has its own active-low reset (``rst_n``, ``reg_rst_n``,
+``trst_n``). A reset is asserted asynchronously and released inside the block
+through a synchronizer. Because the flip-flops behind it reset synchronously,
+the domain's clock must run while the reset is asserted, and you must hold
+the reset for at least 8 cycles of that clock. ``trst_n`` needs no clock.
+
+No order is required between the three. At power-on, assert all three, start
+the clocks, and release them in any order. ``rst_n`` is also the reset of
+both AXI4 interfaces, so reset the stream source and the interconnect port
+with it. A register request made while ``rst_n`` is asserted waits and
+completes after the core leaves reset. The descriptor store is not cleared
+by any reset and must be loaded after power-on.
+
+Port timing budgets
+-------------------
+
+The budgets are the share of each period that you may use outside the block,
+as input and output delay. Every port is timed with a ``BUFx4_ASAP7_75t_R``
+driving it and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 25 20
+
+   * - Ports
+     - Mode
+     - Input and output delay
+     - Period
+   * - ``s_axis_*``
+     - ``func``
+     - 470 ps
+     - 1,176 ps
+   * - ``m_axi_*``
+     - ``func``
+     - 590 ps
+     - 1,176 ps
+   * - ``reg_*``
+     - ``func``
+     - 2.25 ns
+     - 5 ns
+   * - ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - ``func``
+     - 8 ns (40%)
+     - 20 ns
+   * - ``scan_*``
+     - ``func``
+     - 50% of the period
+     - 1,176 ps
+   * - ``scan_*``
+     - ``shift``
+     - 4 ns
+     - 10 ns
+   * - Every other port
+     - ``shift``
+     - 40% of the period
+     - 10 ns
+
+Bumps and power
+---------------
+
+VDD and VSS bumps sit on a 50 µm checkerboard, with sites at
+(25 + 50i, 25 + 50j) µm from the block's southwest corner and VDD where
+``i + j`` is even. The 40 sites over the L are used, 20 VDD and 20 VSS. Place
+each block so that its site (0, 0), 25 µm in from its southwest corner, falls
+on a VDD site of your bump grid.
+
+The specification's peak load is the string-heavy workload at full rate with
+every macro accessed each cycle. The macros account for 110 mW of it (84 mW
+in the engines and 26 mW in the top), 157 mA at 0.7 V (estimate). The
+logic's share and the block's total will be filled in from the power run.
+The static drop is held to 0.6% of the supply inside an engine and 1.8% from
+the bumps to the engine pins and top cells, that is 4.2 mV and 12.6 mV at
+0.7 V. Together they meet 3% of nominal at 1.25 times peak power.
+
+Ingress source
+--------------
+
+Full rate needs a source that sends each beat to an engine whose
+``s_axis_engine_ready`` bit is 1 and keeps at least eight streams
+interleaved on every engine. Any other order is decoded correctly, but
+``s_axis_tready`` can fall while one engine's queue is full, and the beats
+behind it wait. Each message starts on a new beat with its 16-byte job
+header, and only its last beat may be partial.
+
+Write master
+------------
+
+The block issues up to one 64-byte write per cycle, with ``awlen`` 0 and
+``awid`` the engine number, and needs responses in issue order for each
+``awid``. The throughput holds while your interconnect accepts as many
+outstanding writes as its write latency in cycles. The bench's ``workload``
+run must use a write latency no shorter than your interconnect's, so the
+block's team needs that figure from you. SLVERR and DECERR are reported in
+the job's completion record as ``WRITE_ERROR``.
+
+Host software
+-------------
+
+The host's duties are as follows:
+
+- Clear each output region before its jobs run, because the block writes
+  only the fields that appear.
+- Load the descriptor store only while every engine is disabled and idle
+  (``STATUS`` bits 3:0 all 1 and bits 7:4 all 0). Stop the source from
+  sending new messages to an engine before waiting for it to become idle. A
+  descriptor write at any other time is refused with ``reg_err``.
+- Set ``OUT_BASE`` to bits 39:28 of the block's output window. The window
+  is 256 MiB, aligned to 256 MiB, with 1 MiB per stream. Give your two
+  blocks different windows.
+- Keep each job's output offset 16-byte aligned, and place jobs so that
+  their output fits the stream's 1 MiB region. A job that would overflow it
+  ends with ``REGION_OVERFLOW``.
+- Disable every engine and wait for it to become idle before a BIST request,
+  and load the descriptor store again after the run.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - Contents
+   * - Engine abstract LEF
+     - Outline, pins and obstructions of ``deser_engine``
+   * - Engine Liberty timing model
+     - One file per corner (SS, TT, FF)
+   * - Top GDS
+     - ``hessonite_deser`` with the four engines in place
+   * - Netlists
+     - Final netlists of the engine and the top
+   * - SPEF
+     - Engine and top, per corner
+   * - SDC
+     - One per mode (``func`` and ``shift``)
+   * - IR report
+     - Worst static drop and its location on each rail at 1.25 times peak
+       power
+
+The repository's Makefile builds these views from a clean checkout. The
+kit's macro timing views are typical only, so every timing figure through a
+macro, in the engine's timing model too, rests on a 10% derate and is an
+estimate.

@@ -1,0 +1,849 @@
+hessonite-deser specification
+=============================
+
+hessonite-deser decodes protocol-buffer messages from the network into
+objects in host memory. Your chip carries two of these blocks, one for each
+400 GbE port. Four identical decode engines each hold 64 interleaved streams.
+The top level spreads the ingress beats over the engines, keeps the message
+descriptors and combines the engines' writes into 64-byte AXI4 writes. The
+block is built in ASAP7 with its core clock at 850 MHz, from about 110,000
+placed cells and 42 SRAM macros.
+
+The ports, registers and formats named here are defined in the Interface
+document, which is the reference for everything seen at the block's ports.
+
+Levels, clocks, modes and resets
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``hessonite_deser``
+     - L-shaped. Its own logic is flat, and it holds the engine instances
+       ``u_engine0`` to ``u_engine3``.
+   * - Engine partition
+     - ``deser_engine``
+     - Hardened once and placed four times.
+   * - Core clock
+     - ``clk``
+     - 1.176 ns (850 MHz), both levels.
+   * - Register clock
+     - ``reg_clk``
+     - 5 ns (200 MHz), asynchronous to ``clk``, top only.
+   * - Test clock
+     - ``tck``
+     - 20 ns (50 MHz), IEEE 1149.1, asynchronous, top only.
+   * - Functional mode
+     - ``func``
+     - Every clock at its own rate.
+   * - Shift mode
+     - ``shift``
+     - ``clk`` and ``reg_clk`` at 10 ns (100 MHz), ``scan_en`` and
+       ``test_mode`` at 1, ``tck`` at 20 ns.
+   * - Resets
+     - ``rst_n``, ``reg_rst_n``, ``trst_n``
+     - One per clock domain, active low.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Every other flip-flop uses a synchronous
+reset, so that all of them can be scan flip-flops (the kit's scan cell has no
+reset pin). The engines receive ``rst_n`` already synchronized. In
+``test_mode`` the synchronizers are bypassed and the resets are controlled
+from the pins.
+
+Each reset can be asserted alone, with the effects listed in the Interface
+document, section Resets alone. Note these three rules:
+
+- After ``rst_n`` is released, the first beat of each stream starts a new
+  message, because the stream source is reset with the block.
+- ``reg_rst_n`` and ``trst_n`` leave streams, jobs and engine state untouched.
+- The descriptor store keeps its contents through ``rst_n``, and the
+  descriptor caches are invalid after it.
+
+The flag that marks a context as inside a message and the valid bits of the
+descriptor caches are flip-flops. A reset or a BIST run therefore never
+depends on the contents of a macro, which are unknown after power-on and
+after a March test.
+
+Data flow
+---------
+
+A stream is named by the 8-bit ``s_axis_tid``. Bits 7:6 select the engine
+and bits 5:0 the context inside it, so a block serves 256 streams. Each
+message is one job. It starts on a new beat with a 16-byte job header and
+ends with ``tlast``, and only its last beat may be partial.
+
+The ingress distributor takes one 64-byte beat per cycle into a skid register
+and moves it to a two-beat queue for its engine. The queue writes the beat
+into the engine as up to four 16-byte quarters, one per cycle, because the
+engine's beat buffer has two 8-byte write ports. A beat for a context is sent
+only while the engine's ``in_ready`` is 1 (at least 8 free slots) and the
+context's ``in_ctx_full`` bit is 0 (8 slots or fewer). These thresholds leave
+room for quarters already in flight, so that no context holds more than 16
+slots. The registered outputs ``s_axis_engine_ready[3:0]`` say which engine
+queues can take another beat.
+
+Full rate needs a source that sends each beat to an engine whose ready bit is
+1 and interleaves at least eight streams on every engine. Any other order is
+decoded correctly, but ``s_axis_tready`` falls while the skid register holds
+a beat for a full queue, and the beats behind it wait.
+
+Each engine runs a barrel pipeline. Every cycle its scheduler picks one ready
+context, whose operation passes through eight stages and writes the context's
+parse state back in the last one. A context is picked at most once every 8
+cycles, so at least eight active streams are needed to keep an engine busy.
+One pick retires one item: a scalar field (tag and value), a string or
+submessage header, a 16-byte string chunk, or a submessage end.
+
+Offset ``x`` of stream ``s`` is at host address
+``OUT_BASE * 2^28 + s * 2^20 + x``. A job with output offset ``o`` writes its
+16-byte completion record at ``o`` and its root object at ``o + 64``, and
+allocates submessage objects and string data upward from the end of the root
+object. String data starts at an offset congruent to the position of its
+first byte in the message, modulo 16. Every 16-byte chunk then falls into one
+16-byte slot of a 64-byte line and is written in one cycle.
+
+Descriptors are 32 bits, and the top's descriptor store holds 2,048 of them.
+A message type ``T`` is a run of entries. Entry ``T`` gives the object size
+and the highest field number, and entry ``T + n`` describes field ``n``. Each
+engine caches descriptors in a two-way cache of 256 sets. A miss is refilled
+from the store through the refill arbiter, which serves the engines round
+robin one 128-bit row (four descriptors) at a time and sends it as two 64-bit
+halves. A context that misses is not picked until its refill has arrived. A
+submessage start takes two picks. The first decodes the field and its
+descriptor, and the second reads the child type's first entry for its object
+size and highest field number.
+
+Four engines at 0.9 items per cycle, each item a 16-byte chunk, carry
+4 × 0.9 × 128 bit × 850 MHz = 392 Gb/s, which is the port's payload after
+transport headers. The AXI4 port carries one 64-byte write per cycle
+(435 Gb/s), and that is the block's whole output bandwidth. On the
+string-heavy workload at least 85% of the retired items are chunks, which
+fill 4 × 0.9 × 0.85 × 16 / 64 = 0.77 lines per cycle and leave 0.23 writes
+per cycle for object lines. The rate target is therefore set on that
+workload. Short strings are bound by the output port, and their rate is
+reported without a target.
+
+Engine units and pipeline
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Contents
+   * - Input beat buffer and byte aligner
+     - 128 slots of 16 bytes shared by the 64 contexts from a free list. Each
+       context's slots are kept in order, two per context on average and at
+       most 16.
+   * - Varint and tag decoder
+     - Tag, wire type, varint up to 10 bytes, zigzag, fixed32 and fixed64,
+       length.
+   * - Descriptor cache
+     - Two ways in two 256x64 macros, valid bits in flip-flops, refill port
+       to the top.
+   * - Field writer with string copy
+     - Output address, data and byte mask, string chunks, submessage
+       pointer, region check, write-combining line table.
+   * - Scheduler
+     - Ready vector, 64-way round-robin pick, hazard window, replay,
+       submessage stack control, write counts and pending completions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Work
+   * - P0 pick
+     - Round-robin choice among the ready contexts. Read addresses to the
+       macros from a per-context table.
+   * - P1 read
+     - Parse state (two 64x64) and two 8-byte beat words (one from each
+       128x64).
+   * - P2 align
+     - Rotate the window to the parse position and find the varint ends.
+   * - P3 decode
+     - Tag, wire type, value or length, descriptor index.
+   * - P4 lookup
+     - Descriptor cache read.
+   * - P5 field
+     - Hit check, descriptor kind against wire type, region check, output
+       address, data and mask, new state, stack read for a pop.
+   * - P6 hazard
+     - Compare with the hazard window, stack bank check, slot allocation or
+       replay.
+   * - P7 commit
+     - Parse-state write, stack write for a push, window slot write, context
+       ready again.
+
+The loop from P0 to P7 is eight cycles long and holds the descriptor cache
+read (P4) and the hazard compare (P6). A context picked in cycle ``t`` writes
+its parse state in cycle ``t + 7`` and can be picked again in cycle
+``t + 8``. One more stage in the loop would need nine active streams per
+engine, and with eight it caps an engine at 8/9 = 0.89 items per cycle, below
+the target.
+
+The two words read at P1 are the 8-byte word that holds the parse position
+and the next one, so the window holds 9 to 16 bytes. Their addresses come
+from a per-context table of flip-flops that P7 and each newly arrived slot
+keep up to date, so P0 is the pick and one 64-way select. Word ``2s`` of
+slot ``s`` sits in the first 128x64 and word ``2s + 1`` in the second, so
+the two reads always use different macros. A field that does not fit the
+window is split after its tag and finished at the next pick. A 10-byte
+varint needs its tenth byte only for bit 63. When that byte is outside the
+window, the value is written with bit 63 set, and the byte is checked at the
+next pick.
+
+Hazard window and replay
+------------------------
+
+Every operation that commits puts its output write into a free slot of the
+hazard window. The window has 16 slots (parameter ``HAZARD_SLOTS``, 8 to 24
+accepted). It moves the engine's size more than any other choice, and the
+sustained rate falls as slots are removed. A slot issues when its lane pair
+has its time slot, its line is resident or a line is free, and no older slot
+overlaps its bytes. Apart from that, slots issue out of order, and writes to
+the same bytes reach memory in decode order.
+
+An operation is replayed in any of these cases:
+
+- the window is full at P6,
+- its stack read loses its bank to a stack write in the same cycle,
+- its pop needs a level whose push is still in flight.
+
+A replayed operation writes nothing, and its context becomes ready again
+ahead of the contexts that were not replayed, so that no context is replayed
+forever. A context is picked for a write only when it holds the line that the
+write needs or a line is free, and full lines and the lines of finished jobs
+are evicted first. Each half of a refill row is written into the descriptor
+cache in a cycle in which the scheduler leaves P4 empty.
+
+Submessage stack
+----------------
+
+The stack holds eight levels per context in two single-port 256x64 macros,
+even levels in one and odd levels in the other. An entry keeps the parent's
+remaining length, object offset (in 8-byte units), type and highest field
+number. Level 0 keeps the job's output offset, tag and length for the
+completion record. A submessage that would need a ninth level (depth 8, with
+the root at depth 0) ends the job with ``TOO_DEEP``.
+
+Write-combining buffer and time slots
+-------------------------------------
+
+The top's write-combining buffer holds 64 lines of 64 bytes in eight 1R1W
+64x64 macros, each one masked 8-byte lane of all 64 lines. Engine ``e`` owns
+lines ``16e`` to ``16e + 15`` and keeps their tags and byte masks itself.
+The lanes are used in pairs of 16 bytes. Bytes ``16q`` to ``16q + 15`` of
+line ``L`` are held in lane pair ``(q + L) mod 4``. In each cycle lane pair
+``p`` belongs to engine ``(p + phase) mod 4``, where ``phase`` advances by
+one every cycle, and ``wc_pair`` tells each engine which pair it owns. An
+engine thus writes one 16-byte slot per cycle, and a write waits at most
+three cycles for its pair. Because the pair depends on the line, small objects
+at 64-byte-aligned offsets spread over all four pairs.
+
+An engine evicts a line by sending its line number, tag and byte mask. The
+top reads the line no earlier than two cycles after it takes the eviction,
+so every lane write presented up to then is included. It answers with
+``wc_evict_done`` once the eight lanes are read, and only then is the line
+free. The top reads one line per cycle and issues one AXI4 write for it
+(``awlen`` 0, 64 bytes, ``wstrb`` from the mask, ``awid`` the engine
+number). Evictions are answered in the order they are taken, and write
+responses return to the engine in the same order, each with an error bit.
+
+Completion ordering
+-------------------
+
+Each engine counts a job's writes from the moment they enter the hazard
+window until their write responses return. When the job's last item is
+decoded, its lines are evicted, its completion data and write count move to a
+queue of pending completions, and the context is released for the stream's
+next message. The record is written once the job's count reaches zero, after
+every data write of the job has been answered, so the host sees the record
+last. A write response with its error bit set marks its job, and the job ends
+with ``WRITE_ERROR``. A job that is still being decoded then ends at once.
+
+An engine is idle when no context is inside a message, its beat buffer is
+empty, it holds no line, no write is waiting for its response and no
+completion is pending.
+
+The sustained rate depends on the host's write latency in two places only,
+because a context no longer waits for its responses and a line is freed when
+the top has read it:
+
+- The pending queue must hold every job that ends within one write latency.
+  With eight streams and one 2 KiB string per message (about 132 items), an
+  engine at 0.9 items per cycle ends a job every 147 cycles, and a latency of
+  250 cycles (294 ns) keeps two jobs pending. Jobs of 16 items end every 18
+  cycles and keep 14 pending at the same latency. When the queue is full, the
+  operation that ends a job is not picked, and the rate falls.
+- The interconnect must accept as many outstanding writes as the latency in
+  cycles, because the block issues up to one write per cycle.
+
+The ``workload`` run must therefore be made at a write latency no shorter
+than your interconnect's.
+
+Errors, region and discard rules
+--------------------------------
+
+An error ends its job at once with one of the status codes in the Interface
+document, section Completion record. The engine then discards the rest of that
+message up to and including its own ``tlast``. If that ``tlast`` has already
+arrived (for example when a header length larger than the data is found at
+``tlast``), nothing more is discarded, and the stream's next beat starts a
+new message.
+
+Every field write and every allocation is checked against the end of the
+stream's 1 MiB region. The check uses the full sum of offset and length, so
+a large length cannot wrap it. A write or allocation that would end at or
+beyond offset 2^20 is suppressed, and the job ends with ``REGION_OVERFLOW``.
+The host cannot bound a job's output by its message length, because an empty
+submessage takes two bytes on the wire and allocates a whole object of up to
+8,184 bytes.
+
+Descriptor store and caches
+---------------------------
+
+You load the descriptor store over the register port while every engine is
+disabled and idle and no BIST run is in progress. Any other descriptor write
+is refused with ``reg_err`` and changes nothing. Every accepted write
+invalidates all four descriptor caches (``cfg_cache_clear``), so the next job
+reads the new entry whichever engine runs it. An idle engine has no refill
+outstanding, so no old row can arrive after the clear.
+
+Enable, idle and BIST start
+---------------------------
+
+When you clear an engine's enable bit, it starts no new job and finishes the
+messages already begun. Beats of a new message for a disabled engine are
+still taken into its beat buffer and wait there, so that they never block
+the beats of messages already begun, and the engine is not idle while they
+wait. Before you wait for an engine to become idle, the source must stop
+sending it new messages. New messages that keep arriving can fill the beat
+buffer and hold back the messages already begun, and the engine then never
+becomes idle.
+
+A BIST request from the TAP is taken only when every engine is disabled and
+idle and no register access is in progress, and is refused otherwise. While a
+run is in progress every engine holds ``in_ready`` low, so quarters wait in
+the top's queues and none is lost, and the register port refuses engine
+enables and descriptor writes with ``reg_err``. No context is inside a
+message, so the March test's patterns in the parse state and stack are never
+read. After a run the line tables and descriptor caches are cleared, and the
+descriptor store must be loaded again before the engines are enabled.
+
+Memories
+--------
+
+Sizes are from the kit's LEF views. Every macro has its signal pins on M4
+along one long edge and obstructs M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 10 10 28
+
+   * - Macro
+     - LEF size (µm)
+     - Area (µm²)
+     - Per engine
+     - Top
+     - Use
+   * - ``fakeram_256x64``
+     - 16.720 × 42.000
+     - 702.2
+     - 4
+     - 0
+     - Descriptor cache (one way each), submessage stack (even and odd
+       levels)
+   * - ``fakeram_256x128``
+     - 16.720 × 84.000
+     - 1,404.5
+     - 0
+     - 2
+     - Descriptor store, 512 rows of four descriptors
+   * - ``fakeregfile_64x64``
+     - 8.360 × 28.000
+     - 234.1
+     - 2
+     - 8
+     - Parse state (128 bits per context), write-combining lanes
+   * - ``fakeregfile_128x64``
+     - 8.360 × 33.600
+     - 280.9
+     - 2
+     - 0
+     - Input beats, 128 slots of 16 bytes
+
+An engine holds 8 macros (3,838.9 µm²) and the top 10 (4,681.6 µm²), 42 in
+all. Every macro sits behind a wrapper that also holds its BIST multiplexer.
+The kit's timing and power views of these macros are typical only. Their
+delays are derated by 10%, and every figure that rests on them is marked as
+an estimate. The typical access time is 218 ps, or 240 ps with the derate
+(estimate).
+
+Interfaces
+----------
+
+The Interface document gives every port of both levels, the register map,
+the message and record formats, and the outcome wherever two requests meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 14 24
+
+   * - Ports
+     - Interface
+     - Edge
+     - Budget (``func``)
+   * - ``s_axis_``
+     - Ingress AXI4-Stream, 512-bit data, 8-bit ``tid``, and
+       ``s_axis_engine_ready``
+     - West
+     - 470 ps in and out
+   * - ``m_axi_``
+     - AXI4 write master, AW, W (512 bits) and B channels
+     - East, above the notch
+     - 590 ps in and out
+   * - ``reg_``
+     - 32-bit request and acknowledge register port on ``reg_clk``, with
+       ``reg_irq``
+     - North
+     - 2.25 ns in and out
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - Test access port
+     - North
+     - 40% of the ``tck`` period
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - Scan, 60 chains
+     - West
+     - 40% of the shift period
+
+The engine's ports fall into groups that the top floorplan routes as
+buses. Their wire counts follow from the Interface document, section Engine
+partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 12 43
+
+   * - Group
+     - Wires
+     - Engine side
+   * - ``in_`` (quarters, ``in_ready``, ``in_ctx_full``)
+     - 207
+     - West
+   * - ``desc_`` (refill request and response)
+     - 77
+     - East, at the end toward the band
+   * - ``wc_`` (lane writes, evictions, responses, ``wc_pair``)
+     - 250
+     - East, at the end toward the band
+   * - Control (``cfg_``, ``stat_``, ``bist_``, scan, ``rst_n``)
+     - 42
+     - West
+
+Test
+----
+
+Every flip-flop is on a scan chain except the reset synchronizers, the first
+stages of the synchronizers and the TAP. A chain stays inside one clock
+domain and holds at most 1,000 flip-flops. Engine ``e`` holds chains
+``12e`` to ``12e + 11``, the top's ``clk`` flip-flops chains 48 to 58 and its
+``reg_clk`` flip-flops chain 59. Chains shift at 100 MHz in the ``shift``
+mode.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
+wrapper, with their test enable on ``scan_en``, so that every gated register
+shifts.
+
+Each engine has its own BIST controller for its eight macros, and the top has
+one for its ten. The TAP has a 4-bit instruction register with BYPASS,
+IDCODE, MBIST_CTRL and MBIST_STATUS. A request through MBIST_CTRL starts the
+five controllers together, and each runs March C- on its macros, one
+operation per cycle over addresses 0 to 255. March C- makes 10 operations per
+address, so a run takes about 2,560 cycles (3.0 µs). The run reports done and
+one fail bit per macro through MBIST_STATUS and the registers ``STATUS``,
+``BIST_FAIL0`` and ``BIST_FAIL1``. The start condition and what a run clears
+are given under Enable, idle and BIST start.
+
+Floorplan
+---------
+
+Engine
+^^^^^^
+
+The engine's cell area is estimated from the kit's cell sizes. A quarter of
+the cells are taken as ``SDFHx1`` scan flip-flops (0.365 µm²) and the rest at
+the size of a two-input gate (``NAND2x1``, ``AOI22xp5``, 0.087 µm²), which
+gives an average of about 0.16 µm² per cell (estimate). If a third of the
+cells are flip-flops, the average is 0.18 µm², so the outline is derived
+again from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Term
+     - Value
+   * - Cells, 24,000 × 0.16 µm²
+     - 3,840 µm²
+   * - Macros, 4 × 702.2 + 2 × 280.9 + 2 × 234.1
+     - 3,839 µm²
+   * - Core area at 54% utilization, 7,679 / 0.54
+     - 14,220 µm²
+   * - Width at 1.4:1, √(14,220 × 1.4)
+     - 141.1 µm
+   * - Outline
+     - about 142 × 101 µm (14,342 µm², 53.5%)
+
+Well-tap cells add under 0.3% and fit in the margin. The macros stand with
+their pin edge toward the logic. Placing all eight in one column per side would
+need 291 µm of height against the 202 µm of two 101 µm sides, so they are
+placed in three groups:
+
+- The beat buffer (two 128x64, 67.2 µm tall together) stands on the west
+  edge, by the ``in_`` pins.
+- The parse state (two 64x64, 56 µm) stands on the east edge, at the end
+  away from the ``desc_`` and ``wc_`` pins, which keeps 45 µm of that edge
+  for them.
+- The four 256x64 (descriptor cache and stack) form a central block of two
+  back-to-back pairs, 33.4 µm wide and 84 µm tall, with pins facing out
+  toward the decoder on the west and the field writer on the east.
+
+Top
+^^^
+
+Coordinates are in µm from the southwest corner of the bounding box. The
+engines are stacked with 12 µm channels, and 4 µm is kept at the north and
+south edges, so the height is 3 × 101 + 2 × 12 + 2 × 4 = 335 µm. The width
+is the 24 µm strip, two engines, the 12 µm channel between engines 2 and 3
+and a 40 µm east margin, 24 + 142 + 12 + 142 + 40 = 360 µm. The packet-crypto
+block holds the southeast quarter (180 × 167.5 µm), so the L covers
+360 × 335 − 180 × 167.5 = 90,450 µm².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Region
+     - x, y (µm)
+     - Contents
+   * - Strip
+     - 0 to 24, 0 to 335
+     - Ingress distributor. Register block, TAP and BIST controller at its
+       north end, below their ports.
+   * - Engine 0 (R0)
+     - 24 to 166, 4 to 105
+     -
+   * - Engine 1 (R0)
+     - 24 to 166, 117 to 218
+     -
+   * - Engine 2 (MX)
+     - 24 to 166, 230 to 331
+     -
+   * - Engine 3 (MX)
+     - 178 to 320, 230 to 331
+     -
+   * - Column
+     - 166 to 180, 4 to 167.5
+     - Engine 0's ``desc_`` and ``wc_`` buses and engine 3's control, up to
+       the inner corner
+   * - Band
+     - 180 to 360, 167.5 to 230
+     - Write-combining buffer, AXI4 master, refill arbiter
+   * - East margin
+     - 320 to 360, 230 to 335
+     - Descriptor store, two 256x128 side by side (33.4 µm)
+   * - Notch
+     - 180 to 360, 0 to 167.5
+     - Packet-crypto block
+
+Engines 2 and 3 are mirrored about the x axis, so every engine's ``desc_``
+and ``wc_`` pins face the band. The four engines leave 90,450 − 4 × 14,342 =
+33,082 µm² for the top's own logic, of which its 14,000 cells (2,240 µm²,
+estimate) and ten macros (4,682 µm²) use 21%. The rest is channel.
+
+Ingress quarters reach engines 0 to 2 straight from the strip and engine 3
+through the channel between engines 1 and 2 and then the channel between
+engines 2 and 3. Engine 3's control wires use the channel between engines 0
+and 1, the column and the channel between engines 2 and 3. Each channel's
+wires are counted against the tracks that run along it, on M4 and M6 for a
+channel that runs east-west and on M5 and M7 for one that runs north-south
+(the same pitches, 48 and 64 nm), and must stay under 60% of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 22 22 16
+
+   * - Channel
+     - Width
+     - Tracks
+     - Wires
+     - Share
+   * - Engines 0 and 1
+     - 12 µm
+     - 250 + 187 = 437
+     - 42
+     - 10%
+   * - Engines 1 and 2
+     - 12 µm
+     - 437
+     - 207
+     - 47%
+   * - Engines 2 and 3
+     - 12 µm
+     - 437
+     - 249
+     - 57%
+   * - Column
+     - 14 µm
+     - 291 + 218 = 509
+     - 327 + 42 = 369
+     - 72%
+
+At 14 µm the column is over the 60% rule, and it is an open point of the top
+floorplan. It needs 369 / 0.6 = 615 tracks, which a 17 µm column gives. If
+engine 3's control moves to the channel between engines 1 and 2, which then
+holds 249 wires (57%), the column needs 545 tracks and 15 µm. Either way
+only the notch's west edge moves east (by 3 µm or 1 µm), and the bounding box
+is unchanged. The per-channel congestion report
+of the top's global route shows the result.
+
+The four engines' write and refill buses converge at the inner corner, where
+the M5 to M7 signal tracks, the M7 straps and their vias are laid out
+together. The ingress does not pass through that corner.
+
+Clocking
+--------
+
+``clk`` is the only clock of the engines and of the top's data path. Each
+engine has its own clock tree, and the top's tree drives the four engine
+clock pins as sinks with the insertion delay of the engine's timing model,
+so that the top's registers and the engines' port registers see the same
+edge. ``reg_clk`` clocks only the register port's side of the register block,
+and ``tck`` only the TAP.
+
+The crossings between the domains (register request and acknowledge, BIST
+request and status, reset releases) go through the ``synchronizer`` wrapper.
+A multi-bit value crosses only while a handshake holds it stable.
+
+Power and bump grid
+-------------------
+
+Engines use M1 and M2 rails and M5 and M6 straps, with their supply pins on
+M6 and signals up to M6. The top routes signals up to M7. Its grid runs M7
+straps over the engines and uses M8 and M9 for power only.
+
+VDD and VSS bumps sit on a 50 µm checkerboard, with sites at
+(25 + 50i, 25 + 50j) µm from the box's southwest corner and VDD where
+``i + j`` is even. Only the sites over the L are used. The 360 × 335 µm box
+holds 7 × 7 = 49 sites, and the notch covers 9 of them (``i`` and ``j`` from
+4 to 6 and 0 to 2), which leaves 40 sites, 20 VDD and 20 VSS. Engines 0 to 2
+each have six sites over them (three of each rail), engine 3 has four, and 18
+lie over the top's own area.
+
+Peak power is the string-heavy workload at full rate with every macro
+accessed each cycle, with the macros at the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Macro
+     - mW each
+     - Per engine
+     - Top
+     - Block
+   * - ``fakeram_256x64``
+     - 3
+     - 12
+     - 0
+     - 48
+   * - ``fakeregfile_64x64``
+     - 2
+     - 4
+     - 16
+     - 32
+   * - ``fakeregfile_128x64``
+     - 2.5
+     - 5
+     - 0
+     - 20
+   * - ``fakeram_256x128``
+     - 5
+     - 0
+     - 10
+     - 10
+   * - Total
+     -
+     - 21
+     - 26
+     - 110
+
+The logic's share of the peak comes from the workload's activity. The macros
+alone draw 157 mA at 0.7 V, about 8 mA per VDD bump (estimate).
+
+The static IR drop limit is 3% of nominal at 1.25 times peak power. Drop
+scales with current, so that is 3 / 1.25 = 2.4% at the workload's power. The
+engine and top drops add, and the limit is shared between the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level, at the workload's power
+     - Share
+     - mV at 0.7 V
+     - mV at 0.63 V
+   * - Inside an engine, from its M6 pins
+     - 0.6%
+     - 4.2
+     - 3.78
+   * - Top, from the bumps to the engine pins and top cells
+     - 1.8%
+     - 12.6
+     - 11.34
+   * - Total
+     - 2.4%
+     - 16.8
+     - 15.12
+
+The limit applies to each rail (VDD drop and VSS rise) at each level.
+
+Timing budgets
+--------------
+
+A flop-to-flop stage at SS (0.63 V, 100 °C) is budgeted as follows, with the
+kit's ``SDFHx1`` at a 20 ps clock slew and loads of 3 to 6 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Term
+     - ps
+   * - Period
+     - 1,176
+   * - Setup uncertainty
+     - 35
+   * - Setup
+     - about 35
+   * - Clock to output
+     - 97 to 118
+   * - Left, 1,176 − 35 − 35 − (97 to 118)
+     - 988 to 1,009
+   * - After the 5% OCV derate, divided by 1.05
+     - 941 to 961, budget about 950
+   * - Macro read, 218 ps with the 10% derate (estimate)
+     - 240
+   * - Left after a macro read (estimate)
+     - about 710
+
+The port budgets are the share of the period used outside the block. The
+share left inside holds the port register's clock to output or setup and the
+wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 15 20
+
+   * - Ports
+     - Period
+     - Outside budget
+     - Share
+     - Left, less uncertainty
+   * - ``s_axis_``
+     - 1,176 ps
+     - 470 ps
+     - 40%
+     - 671 ps
+   * - ``m_axi_``
+     - 1,176 ps
+     - 590 ps
+     - 50%
+     - 551 ps
+   * - ``reg_``
+     - 5,000 ps
+     - 2,250 ps
+     - 45%
+     - 2,600 ps
+   * - TAP
+     - 20 ns
+     - 8 ns
+     - 40%
+     - 11.85 ns
+   * - Scan, ``shift`` mode
+     - 10 ns
+     - 4 ns
+     - 40%
+     - 5.85 ns
+
+Port registers sit next to their pins, in the strip for the ingress and in
+the band for the AXI4 master. The ``m_axi_`` outputs, with the least margin,
+keep 551 − 118 = 433 ps for wire and buffering from the band to the east
+edge.
+
+Targets
+-------
+
+Timing is met at SS, 0.63 V, 100 °C with 5% OCV, and hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Target
+     - Value
+     - Where it is measured
+   * - Core clock
+     - 850 MHz, setup uncertainty 35 ps
+     - Both modes, both levels, and flat
+   * - Register clock
+     - 200 MHz, asynchronous, setup uncertainty 150 ps
+     - Top
+   * - Scan shift
+     - 100 MHz, setup uncertainty 150 ps
+     - ``shift`` mode, both levels
+   * - Hold
+     - 8 ps uncertainty at SS and FF
+     - Both modes, both levels
+   * - Port budgets
+     - 470 ps ``s_axis_``, 590 ps ``m_axi_``, 2.25 ns ``reg_``
+     - Top, ``func`` mode
+   * - Throughput
+     - At least 0.9 items per cycle per engine on the string-heavy workload
+     - Bench figure ``retired_per_cycle``, lowest engine, with a source
+       that follows the ready outputs
+   * - Cells
+     - 24,000 per engine and 14,000 of the top's own (estimates), at most
+       twice that
+     - Synthesis
+   * - SLVT cells
+     - At most 32%
+     - Each level
+   * - Engine utilization
+     - 54%
+     - Cells, taps and macros over the engine core
+   * - Channels between engines
+     - At most 12 µm
+     - Top floorplan
+   * - Static IR drop
+     - 0.6% engine, 1.8% top, at the workload's power
+     - Each rail, each level
+   * - Memory BIST
+     - Passes on all 42 macros
+     - Simulation of the final netlist
+
+Protocol model findings
+-----------------------
+
+The protocol models are described in the Protocol models document. What they
+find, and each rule their writer had to settle, will be entered in this
+section. Nothing has been entered yet.
