@@ -339,7 +339,11 @@ Addresses are word addresses on ``reg_addr``. Any other address returns
 
 An engine is idle when no context is inside a message, its beat buffer is
 empty, it holds no write-combining line, no write is waiting for its
-response and no completion record is waiting to be written.
+response and no completion record is waiting to be written. A disabled
+engine still takes the beats of a new message into its beat buffer, but
+does not start the job, so it is not idle until the engine is enabled again
+and the job has finished. Stop the source from sending an engine new
+messages before you wait for it to become idle.
 
 Test ports
 ----------
@@ -544,8 +548,8 @@ Completion record
      - A job header rule is broken.
    * - 2
      - ``BAD_WIRE``
-     - Wire type 3, 4, 6 or 7, a varint over 10 bytes, or a field that runs
-       past its enclosing message.
+     - Wire type 3, 4, 6 or 7, a tag over 5 bytes, a varint over 10 bytes,
+       or a field that runs past its enclosing message.
    * - 3
      - ``BAD_WIRE_TYPE``
      - The wire type does not match the field's kind.
@@ -645,7 +649,8 @@ and outputs registered at the top as noted.
    * - ``in_ready``
      - 1
      - out
-     - Registered. At least 8 slots of the beat buffer are free.
+     - Registered. At least 8 slots of the beat buffer are free and no BIST
+       run is in progress.
    * - ``in_ctx_full``
      - 64
      - out
@@ -678,7 +683,8 @@ and outputs registered at the top as noted.
    * - ``wc_pair``
      - 2
      - in
-     - Registered. The lane pair that this engine owns in this cycle.
+     - Registered. The lane pair that this engine owns in this cycle. It
+       advances by one, modulo 4, every cycle.
    * - ``wc_wr_valid``
      - 1
      - out

@@ -1,0 +1,204 @@
+// Pending completions and their records
+
+module engine_completion #(
+  parameter int SLOTS = 16,
+  parameter int DEPTH = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // job end from P7
+  input  logic         done_valid,
+  input  logic [5:0]   done_ctx,
+  input  logic [31:0]  done_tag,
+  input  logic [2:0]   done_code,
+  input  logic [31:0]  done_decoded,
+  input  logic [20:0]  done_free,
+  input  logic [15:0]  done_record,
+  output logic         queue_room,
+  output logic         queue_not_full,
+
+  // what the window and the line table are doing
+  input  logic [SLOTS-1:0] slot_busy,
+  input  logic [SLOTS-1:0] slot_issued,
+  input  logic [15:0]  line_held,
+  input  logic [5:0]   line_ctx [16],
+  input  logic [15:0]  line_taken,
+  input  logic [15:0]  outstanding_next,
+  input  logic         bresp_valid,
+  input  logic         bresp_error,
+  output logic [15:0]  flush_lines,
+
+  // record write through the window
+  output logic         record_valid,
+  output logic [19:0]  record_tag,
+  output logic [1:0]   record_quarter,
+  output logic [127:0] record_data,
+  input  logic         record_accept,
+
+  output logic         stat_job_done,
+  output logic         stat_job_error,
+  output logic         queue_empty
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  localparam logic [1:0] PHASE_DRAIN = 2'd0;
+  localparam logic [1:0] PHASE_LINES = 2'd1;
+  localparam logic [1:0] PHASE_REPLY = 2'd2;
+  localparam logic [1:0] PHASE_READY = 2'd3;
+
+  logic [DEPTH-1:0]      valid;
+  logic [1:0]            phase [DEPTH];
+  logic [SLOTS-1:0]      drain [DEPTH];
+  logic [15:0]           lines [DEPTH];
+  logic [15:0]           replies [DEPTH];
+  logic [2:0]            code [DEPTH];
+  logic [5:0]            entry_ctx [DEPTH];
+  logic [31:0]           entry_tag [DEPTH];
+  logic [31:0]           entry_decoded [DEPTH];
+  logic [20:0]           entry_free [DEPTH];
+  logic [15:0]           entry_record [DEPTH];
+
+  logic [INDEX_BITS-1:0] head;
+  logic [INDEX_BITS-1:0] tail;
+  logic [INDEX_BITS:0]   count;
+  logic [DEPTH-1:0]      capture;
+  logic [15:0]           capture_lines [DEPTH];
+
+  // P6 counts a job end still in P7 against the room
+  assign queue_room  = (count + {{INDEX_BITS{1'b0}}, done_valid}) < (INDEX_BITS + 1)'(DEPTH);
+  assign queue_empty    = count == '0;
+  assign queue_not_full = count < (INDEX_BITS + 1)'(DEPTH);
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic push_here;
+    logic pop_here;
+    logic marked;
+    logic load_clk;
+
+    assign push_here = done_valid & (tail == INDEX_BITS'(entry));
+    assign pop_here  = record_accept & (head == INDEX_BITS'(entry));
+
+    // lines of the context still held once every earlier window slot has issued
+    assign capture[entry] = valid[entry] & (phase[entry] == PHASE_DRAIN) & (drain[entry] == '0);
+    for (genvar line = 0; line < 16; line++) begin : g_capture
+      assign capture_lines[entry][line] = capture[entry] & line_held[line] & (line_ctx[line] == entry_ctx[entry]);
+    end
+
+    // a failed response marks every job that may still have data in flight
+    assign marked = bresp_error & valid[entry] & ((phase[entry] != PHASE_READY) & ~((phase[entry] == PHASE_REPLY) & (replies[entry] == 16'd0)));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[entry] <= 1'b0;
+        phase[entry] <= PHASE_DRAIN;
+      end else if (push_here) begin
+        valid[entry] <= 1'b1;
+        phase[entry] <= PHASE_DRAIN;
+        drain[entry] <= slot_busy & ~slot_issued;
+        code[entry]  <= done_code;
+      end else begin
+        if (pop_here) begin
+          valid[entry] <= 1'b0;
+        end
+        if (marked & (code[entry] == 3'd0)) begin
+          code[entry] <= 3'd7;
+        end
+        case (phase[entry])
+          PHASE_DRAIN: begin
+            drain[entry] <= drain[entry] & ~slot_issued;
+            if (capture[entry]) begin
+              lines[entry] <= capture_lines[entry] & ~line_taken;
+              phase[entry] <= PHASE_LINES;
+            end
+          end
+          PHASE_LINES: begin
+            lines[entry] <= lines[entry] & ~line_taken;
+            if (lines[entry] == 16'd0) begin
+              replies[entry] <= outstanding_next;
+              phase[entry]   <= PHASE_REPLY;
+            end
+          end
+          PHASE_REPLY: begin
+            if (replies[entry] == 16'd0) begin
+              phase[entry] <= PHASE_READY;
+            end else if (bresp_valid) begin
+              replies[entry] <= replies[entry] - 16'd1;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+
+    clock_gate u_load_gate (
+      .clk     (clk),
+      .enable  (push_here),
+      .scan_en (scan_en),
+      .gclk    (load_clk)
+    );
+
+    logic [5:0]  ctx_q;
+    logic [31:0] tag_q;
+    logic [31:0] decoded_q;
+    logic [20:0] free_q;
+    logic [15:0] record_q;
+
+    always_ff @(posedge load_clk) begin
+      ctx_q     <= done_ctx;
+      tag_q     <= done_tag;
+      decoded_q <= done_decoded;
+      free_q    <= done_free;
+      record_q  <= done_record;
+    end
+
+    assign entry_ctx[entry]     = ctx_q;
+    assign entry_tag[entry]     = tag_q;
+    assign entry_decoded[entry] = decoded_q;
+    assign entry_free[entry]    = free_q;
+    assign entry_record[entry]  = record_q;
+  end
+
+  always_comb begin
+    flush_lines = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      flush_lines = flush_lines | capture_lines[entry];
+    end
+  end
+
+  // records leave in the order the jobs ended
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head  <= '0;
+      tail  <= '0;
+      count <= '0;
+    end else begin
+      if (done_valid) begin
+        tail <= tail + 1'b1;
+      end
+      if (record_accept) begin
+        head <= head + 1'b1;
+      end
+      count <= count + {{INDEX_BITS{1'b0}}, done_valid} - {{INDEX_BITS{1'b0}}, record_accept};
+    end
+  end
+
+  assign record_valid   = valid[head] & (phase[head] == PHASE_READY);
+  assign record_tag     = {entry_ctx[head], entry_record[head][15:2]};
+  assign record_quarter = entry_record[head][1:0];
+  assign record_data    = {11'd0, entry_free[head], entry_decoded[head], 24'd0, 1'b0, code[head], 4'b0001, entry_tag[head]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_job_done  <= 1'b0;
+      stat_job_error <= 1'b0;
+    end else begin
+      stat_job_done  <= record_accept;
+      stat_job_error <= record_accept & (code[head] != 3'd0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,171 @@
+// Two-beat ingress queue of one engine
+
+module ingress_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // beats from the skid register
+  input  logic         push,
+  input  logic [511:0] push_data,
+  input  logic [5:0]   push_ctx,
+  input  logic         push_first,
+  input  logic         push_last,
+  input  logic [1:0]   push_last_quarter,
+  input  logic [3:0]   push_tail_bytes,
+  output logic [1:0]   count,
+  output logic         pop,
+
+  // engine state
+  input  logic         engine_in_ready,
+  input  logic [63:0]  engine_ctx_full,
+
+  // quarters to the engine
+  output logic         in_valid,
+  output logic [5:0]   in_ctx,
+  output logic [127:0] in_data,
+  output logic [4:0]   in_bytes,
+  output logic         in_first,
+  output logic         in_last,
+  output logic         sent
+);
+
+  logic [1:0]   entry_valid;
+  logic         head;
+  logic         tail;
+  logic [1:0]   quarter;
+  logic         in_ready_q;
+  logic [63:0]  ctx_full_q;
+
+  logic         head_valid;
+  logic [5:0]   head_ctx;
+  logic         head_first;
+  logic         head_last;
+  logic [1:0]   head_last_quarter;
+  logic [3:0]   head_tail_bytes;
+  logic         send;
+  logic         final_quarter;
+  logic [1:0]   entry_gate_enable;
+  logic [1:0]   entry_clk;
+  logic         out_clk;
+  logic [7:0]   quarter_select;
+  logic [127:0] quarter_data;
+
+  // register the engine's margins at the boundary
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready_q <= 1'b0;
+      ctx_full_q <= '1;
+    end else begin
+      in_ready_q <= engine_in_ready;
+      ctx_full_q <= engine_ctx_full;
+    end
+  end
+
+  // select the head beat
+  assign head_valid        = entry_valid[head];
+  assign head_ctx          = head ? g_entry[1].ctx : g_entry[0].ctx;
+  assign head_first        = head ? g_entry[1].first : g_entry[0].first;
+  assign head_last         = head ? g_entry[1].last : g_entry[0].last;
+  assign head_last_quarter = head ? g_entry[1].last_quarter : g_entry[0].last_quarter;
+  assign head_tail_bytes   = head ? g_entry[1].tail_bytes : g_entry[0].tail_bytes;
+
+  // send while the engine has room; a disabled engine buffers new messages without starting them
+  assign send             = head_valid & in_ready_q & ~ctx_full_q[head_ctx];
+  assign final_quarter    = quarter == head_last_quarter;
+  assign pop              = send & final_quarter;
+  assign sent             = send;
+  assign count            = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
+
+  // track entries and the quarter in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid    <= 2'b00;
+      head           <= 1'b0;
+      tail           <= 1'b0;
+      quarter        <= 2'd0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        entry_valid[index] <= (entry_valid[index] & ~(pop & (head == index[0]))) | (push & (tail == index[0]));
+      end
+      if (push) begin
+        tail <= ~tail;
+      end
+      if (pop) begin
+        head    <= ~head;
+        quarter <= 2'd0;
+      end else if (send) begin
+        quarter <= quarter + 2'd1;
+      end
+    end
+  end
+
+  // store each beat in place behind its own clock gate
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic [511:0] data;
+    logic [5:0]   ctx;
+    logic         first;
+    logic         last;
+    logic [1:0]   last_quarter;
+    logic [3:0]   tail_bytes;
+
+    assign entry_gate_enable[index] = push & (tail == index[0]);
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (entry_gate_enable[index]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index]) begin
+      data         <= push_data;
+      ctx          <= push_ctx;
+      first        <= push_first;
+      last         <= push_last;
+      last_quarter <= push_last_quarter;
+      tail_bytes   <= push_tail_bytes;
+    end
+  end
+
+  // select the quarter with one-hot AND-OR terms
+  for (genvar entry = 0; entry < 2; entry++) begin : g_select
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      assign quarter_select[4*entry + part] = (head == entry[0]) & (quarter == part[1:0]);
+    end
+  end
+
+  always_comb begin
+    quarter_data = '0;
+    for (int part = 0; part < 4; part++) begin
+      quarter_data = quarter_data
+                   | ({128{quarter_select[part]}} & g_entry[0].data[128*part +: 128])
+                   | ({128{quarter_select[4 + part]}} & g_entry[1].data[128*part +: 128]);
+    end
+  end
+
+  // present one quarter per cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= send;
+    end
+  end
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (send),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    in_ctx   <= head_ctx;
+    in_data  <= quarter_data;
+    in_bytes <= final_quarter ? {1'b0, head_tail_bytes} + 5'd1 : 5'd16;
+    in_first <= head_first & (quarter == 2'd0);
+    in_last  <= head_last & final_quarter;
+  end
+
+endmodule

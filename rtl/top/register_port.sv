@@ -1,0 +1,167 @@
+// Register port clock crossing
+
+module register_port (
+  // register port side
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [12:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        reg_err,
+  output logic        reg_irq,
+
+  // core side
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        handshake_rst_n,
+  output logic        access_start,
+  output logic        access_write,
+  output logic [12:0] access_addr,
+  output logic [31:0] access_wdata,
+  input  logic        access_done,
+  input  logic [31:0] access_rdata,
+  input  logic        access_err,
+  output logic        access_pending,
+  input  logic        irq
+);
+
+  typedef enum logic [1:0] {
+    PORT_IDLE,
+    PORT_WAIT,
+    PORT_ACK
+  } port_state_t;
+
+  port_state_t state;
+  logic        request_q;
+  logic        request_level;
+  logic        command_write;
+  logic [12:0] command_addr;
+  logic [31:0] command_wdata;
+  logic        acknowledge_seen;
+
+  logic        request_seen;
+  logic        acknowledge_level;
+  logic        acknowledge_out;
+  logic [31:0] response_rdata;
+  logic        response_err;
+  logic        busy;
+  logic        orphan;
+
+  // register port side: capture the command and raise the request
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      state         <= PORT_IDLE;
+      request_q     <= 1'b0;
+      request_level <= 1'b0;
+      reg_ack       <= 1'b0;
+      reg_rdata     <= 32'd0;
+      reg_err       <= 1'b0;
+      command_write <= 1'b0;
+      command_addr  <= 13'd0;
+      command_wdata <= 32'd0;
+    end else begin
+      request_q <= reg_req;
+      case (state)
+        PORT_IDLE: begin
+          if (request_q & ~acknowledge_seen) begin
+            command_write <= reg_we;
+            command_addr  <= reg_addr;
+            command_wdata <= reg_wdata;
+            request_level <= 1'b1;
+            state         <= PORT_WAIT;
+          end
+        end
+        PORT_WAIT: begin
+          if (acknowledge_seen) begin
+            reg_rdata     <= response_rdata;
+            reg_err       <= response_err;
+            reg_ack       <= 1'b1;
+            request_level <= 1'b0;
+            state         <= PORT_ACK;
+          end
+        end
+        default: begin
+          if (~request_q) begin
+            reg_ack   <= 1'b0;
+            reg_rdata <= 32'd0;
+            reg_err   <= 1'b0;
+            state     <= PORT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  synchronizer u_acknowledge_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (acknowledge_out),
+    .q     (acknowledge_seen)
+  );
+
+  synchronizer u_irq_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (irq),
+    .q     (reg_irq)
+  );
+
+  // core side: the handshake survives a core reset, so a finished access is not repeated
+  synchronizer u_request_sync (
+    .clk   (clk),
+    .rst_n (handshake_rst_n),
+    .d     (request_level),
+    .q     (request_seen)
+  );
+
+  assign access_start   = request_seen & ~acknowledge_level & ~busy;
+  assign access_pending = request_seen & ~acknowledge_level;
+  assign access_write   = command_write;
+  assign access_addr    = command_addr;
+  assign access_wdata   = command_wdata;
+
+  // run one access at a time; an access cut off by the port reset is not acknowledged
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy   <= 1'b0;
+      orphan <= 1'b0;
+    end else begin
+      if (access_start) begin
+        busy   <= 1'b1;
+        orphan <= 1'b0;
+      end else if (access_done) begin
+        busy <= 1'b0;
+      end
+      if (busy & ~handshake_rst_n) begin
+        orphan <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      acknowledge_level <= 1'b0;
+      response_rdata    <= 32'd0;
+      response_err      <= 1'b0;
+    end else if (access_done & busy & ~orphan & request_seen) begin
+      acknowledge_level <= 1'b1;
+      response_rdata    <= access_rdata;
+      response_err      <= access_err;
+    end else if (~request_seen) begin
+      acknowledge_level <= 1'b0;
+    end
+  end
+
+  // hold the acknowledge low while the core is in reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge_out <= 1'b0;
+    end else begin
+      acknowledge_out <= acknowledge_level;
+    end
+  end
+
+endmodule
