@@ -297,7 +297,7 @@ Addresses are word addresses on ``reg_addr``. Any other address returns
    * - 0x1002
      - ``STATUS``
      - RO
-     - 
+     - 0x0000_000F
      - Bits 3:0: engine idle. Bits 7:4: engine enabled. Bit 8: BIST
        running. Bit 9: BIST done. Bit 10: BIST failed (any macro).
    * - 0x1003
@@ -404,7 +404,10 @@ The TAP has a 4-bit instruction register.
      - BYPASS
      - 1 bit.
 
-Any other code selects BYPASS. A BIST request is taken only when every
+Any other code selects BYPASS. ``trst_n`` is released through a two-stage
+synchronizer in ``tck``, so the TAP stays in Test-Logic-Reset for the first
+two rising edges of ``tck`` after ``trst_n`` rises, whatever ``tms`` is. Hold
+``tms`` at 1 for those two edges. A BIST request is taken only when every
 engine is disabled and idle and no register access is in progress. Otherwise
 it is refused, and the refused bit is set until the next accepted request.
 Macros are numbered 8e to 8e+7 in engine ``e`` (0 and 1 parse state, 2 and 3

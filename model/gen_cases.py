@@ -1,0 +1,284 @@
+#!/usr/bin/env python3
+"""Bench cases for every run of the testbench."""
+
+import os
+import struct
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import protowire as pw  # noqa: E402
+import reference  # noqa: E402
+import workloads as wl  # noqa: E402
+from casefiles import BEAT_BYTES, Case  # noqa: E402
+from descriptors import UINT64, field_descriptor  # noqa: E402
+from reference import STATUS_NAMES  # noqa: E402
+from workloads import CONTEXTS, stream  # noqa: E402
+
+HEADER = 16
+
+
+def streams(count, engines=range(4)):
+    return [stream(engine, context) for engine in engines for context in CONTEXTS[:count]]
+
+
+def with_junk(case, prefix, junk_offset, root="Small"):
+    """Pad a body to a beat boundary and follow it with a job header that must be discarded."""
+    pad = (-(HEADER + len(prefix))) % BEAT_BYTES
+    junk = wl.junk_header(junk_offset, case.schema.index[root])
+    return prefix + case.filler(pad) + junk + case.filler(24)
+
+
+def workload():
+    case = Case("workload", wl.schema(), seed=1)
+    for _ in range(9):
+        for tid in streams(8):
+            case.add(tid, wl.record(case.rng, (200, 600)), "Record")
+    return case
+
+
+def mixed():
+    case = Case("mixed", wl.schema(), seed=2)
+    for round_number in range(4):
+        for tid in streams(8):
+            if (round_number + tid) % 2:
+                body = wl.all_kinds(case.rng)
+                case.add(tid, body, "AllKinds", align=16)
+            else:
+                case.add(tid, wl.record(case.rng, (20, 300)), "Record", align=16)
+
+    long_body = wl.all_kinds(case.rng) + pw.field_bytes(8, wl.text(case.rng, 2600))
+    long_body += pw.field_varint(13, 12345)
+    assert len(long_body) > 2048
+    case.add(stream(0, 2), long_body, "AllKinds", phase=1, align=16)
+    for _ in range(3):
+        for tid in streams(8, engines=[0]):
+            case.add(tid, wl.record(case.rng, (100, 500)), "Record", phase=1, align=16)
+    return case
+
+
+def short_strings():
+    case = Case("short_strings", wl.schema(), seed=3)
+    for _ in range(5):
+        for tid in streams(8):
+            case.add(tid, wl.words(case.rng, 40), "Words", align=16)
+    return case
+
+
+def small_objects():
+    case = Case("small_objects", wl.schema(), seed=4)
+    for _ in range(24):
+        for tid in streams(8):
+            case.add(tid, wl.small(case.rng), "Small", align=64)
+    return case
+
+
+def nesting():
+    case = Case("nesting", wl.schema(), seed=5)
+    rng = case.rng
+    tids = streams(8)
+    for round_number in range(4):
+        for position, tid in enumerate(tids):
+            levels = 1 + (position + round_number * 3) % 7
+            fanout = 2 if levels <= 3 and position % 2 else 1
+            case.add(tid, wl.node(rng, levels, 7, fanout), "Node")
+
+    # a depth-7 chain with no strings, then one with an empty submessage
+    for engine in range(4):
+        case.add(stream(engine, 3), wl.node(rng, 7, 7, strings=False), "Node")
+        body = pw.field_message(5, b"") + pw.field_message(3, wl.node(rng, 6, 6))
+        case.add(stream(engine, 3), body + pw.field_varint(1, 99), "Node")
+
+    # depth 8 then a good message; on odd engines the discarded beats hold a job header
+    for engine in range(4):
+        tid = stream(engine, 4)
+        deep = wl.node(rng, 8, 8, strings=False)
+        if engine % 2:
+            deep = with_junk(case, deep, 0xE0000)
+        job = case.add(tid, deep, "Node")
+        assert job.result.status == 5
+        case.add(tid, wl.node(rng, 7, 7), "Node")
+    return case
+
+
+def malformed_cases(case):
+    """(name, body, keyword arguments of Case.add) for every malformed input."""
+    rng = case.rng
+    index = case.schema.index
+    good = wl.all_kinds(rng, string_max=40)
+
+    def tail(body):
+        return with_junk(case, body, 0xE0000)
+
+    def after(body):
+        position = HEADER + len(body)
+        junk = wl.junk_header(0xE0000, index["Small"])
+        return case.filler(-position % BEAT_BYTES) + junk + case.filler(24)
+
+    grand = pw.field_message(3, pw.field_varint(1, 5) + pw.field_varint(6, 1))
+    child = pw.field_varint(1, 7) + pw.tag(3, 2) + pw.varint(40) + pw.field_varint(1, 1)
+    short_leaf = pw.tag(5, 2) + pw.varint(3) + pw.tag(2, 5) + b"\x01\x02"
+    cut_leaf = pw.tag(5, 2) + pw.varint(2) + pw.tag(1, 0) + b"\x80"
+    cut_string = pw.tag(3, 2) + pw.varint(5) + pw.tag(2, 2) + pw.varint(10) + b"abc"
+    inner_fields = [pw.field_varint(1, 3), pw.field_bytes(2, b"0123456789" * 3),
+                    pw.field_varint(4, 8), pw.field_fixed64(6, 1 << 60)]
+    inner = b"".join(inner_fields)
+    nested_prefix = pw.field_varint(1, 42) + pw.tag(3, 2) + pw.varint(len(inner))
+    cut_inside = len(nested_prefix) + len(b"".join(inner_fields[:2]))
+
+    words_head = pw.field_bytes(1, b"head")
+    fit_offset = 0xFFE00
+    for size in range(100, 600):
+        fit_body = words_head + pw.field_bytes(2, wl.text(rng, size))
+        header = struct.pack("<IIHHI", len(fit_body), fit_offset, index["Words"], 0, 0)
+        if reference.decode(case.tables[0], header + fit_body).free == 1 << 20:
+            break
+
+    return [
+        ("BAD_HEADER reserved", tail(good), dict(root="AllKinds", reserved=1)),
+        ("BAD_HEADER root 2048", tail(good), dict(root=2048)),
+        ("BAD_HEADER root 0xFFFF", good, dict(root=0xFFFF)),
+        ("BAD_WIRE wire type 3", tail(pw.field_varint(1, 5) + pw.tag(1, 3) + good), {}),
+        ("BAD_WIRE wire type 4", good + pw.tag(2, 4), {}),
+        ("BAD_WIRE wire type 6", tail(pw.field_varint(1, 1) + pw.tag(8, 6)), {}),
+        ("BAD_WIRE wire type 7 unknown field", tail(pw.tag(100, 7) + good), {}),
+        ("BAD_WIRE wire type 3 unknown field", pw.field_varint(1, 1) + pw.tag(99, 3), {}),
+        ("BAD_WIRE varint of 11 bytes", tail(pw.tag(1, 0) + b"\xff" * 10 + b"\x01"), {}),
+        ("BAD_WIRE tag of 11 bytes", tail(b"\x88" + b"\x80" * 9 + b"\x00" + good), {}),
+        ("BAD_WIRE string past root end", good + pw.tag(8, 2) + pw.varint(500) + b"xy", {}),
+        ("BAD_WIRE submessage past parent",
+         tail(pw.field_varint(1, 9) + pw.field_message(3, child) + grand), dict(root="Node")),
+        ("BAD_WIRE fixed32 past submessage end",
+         tail(short_leaf + pw.field_varint(4, 3) + pw.field_varint(1, 2)), dict(root="Node")),
+        ("BAD_WIRE varint past submessage end",
+         cut_leaf + b"\x01" + pw.field_varint(4, 3), dict(root="Node")),
+        ("BAD_WIRE string past submessage end", tail(cut_string + b"defghij"), dict(root="Node")),
+        ("BAD_WIRE_TYPE string as varint", tail(pw.field_varint(1, 4) + pw.field_varint(8, 5)), {}),
+        ("BAD_WIRE_TYPE uint64 as length", good + pw.field_bytes(1, b"\x01\x02"), {}),
+        ("BAD_WIRE_TYPE fixed32 as fixed64", tail(pw.field_fixed64(7, 3)), {}),
+        ("BAD_WIRE_TYPE submessage as fixed32", good + pw.field_fixed32(9, 3), {}),
+        ("BAD_WIRE_TYPE double as varint", tail(pw.field_varint(6, 3) + good), {}),
+        ("BAD_WIRE_TYPE bool as fixed64", good + pw.field_fixed64(5, 1), {}),
+        ("LENGTH tlast before the length", good, dict(length=len(good) + 40)),
+        ("LENGTH tlast inside a varint", good + pw.tag(13, 0) + b"\x80\x80",
+         dict(length=len(good) + 8)),
+        ("LENGTH tlast inside a fixed64", good + pw.tag(6, 1) + b"\x01\x02\x03",
+         dict(length=len(good) + 9)),
+        ("LENGTH tlast inside a submessage", nested_prefix + inner,
+         dict(root="Node", carried=cut_inside)),
+        ("LENGTH tlast after the length, same beat", pw.field_varint(1, 3),
+         dict(extra=pw.field_varint(2, 4))),
+        ("LENGTH tlast after the length, more beats", good, dict(extra=after(good))),
+        ("REGION_OVERFLOW root object", wl.record(rng, (10, 40)),
+         dict(root="Record", offset=0xFFFC0)),
+        ("REGION_OVERFLOW string", words_head + pw.field_bytes(2, wl.text(rng, 1000)),
+         dict(root="Words", offset=0xFFC00)),
+        ("REGION_OVERFLOW submessage",
+         pw.field_varint(1, 3) + pw.field_message(2, pw.field_varint(1, 4)),
+         dict(root="Holder", offset=0xFE000)),
+        ("OK string ending at the region end", fit_body, dict(root="Words", offset=fit_offset)),
+        ("TOO_DEEP", tail(wl.node(rng, 8, 8, strings=False)), dict(root="Node")),
+    ]
+
+
+def malformed():
+    case = Case("malformed", wl.schema(), seed=6)
+    cases = malformed_cases(case)
+    tids = streams(6)
+    for tid in tids:
+        case.add(tid, wl.all_kinds(case.rng), "AllKinds")
+    for number, (name, body, options) in enumerate(cases):
+        tid = tids[number % len(tids)]
+        options.setdefault("root", "AllKinds")
+        job = case.add(tid, body, **options)
+        job.name = name
+        expected = name.split()[0]
+        got = STATUS_NAMES[job.result.status]
+        assert got == expected, f"{name}: model gives {got}"
+        case.add(tid, wl.all_kinds(case.rng), "AllKinds")
+    return case
+
+
+def traffic(case, phase, rounds, count=8, sizes=(200, 600), lost=False):
+    for _ in range(rounds):
+        for tid in streams(count):
+            case.add(tid, wl.record(case.rng, sizes), "Record", phase=phase, lost=lost)
+
+
+def reset_core():
+    case = Case("reset_core", wl.schema(), seed=7)
+    traffic(case, 0, 2, sizes=(100, 400), lost=True)
+    traffic(case, 1, 2, sizes=(100, 400), lost=True)
+    traffic(case, 2, 2, sizes=(100, 400))
+    return case
+
+
+def reset_reg():
+    case = Case("reset_reg", wl.schema(), seed=8)
+    traffic(case, 0, 3, sizes=(100, 400))
+    return case
+
+
+def reset_tap():
+    case = Case("reset_tap", wl.schema(), seed=9)
+    traffic(case, 0, 5, sizes=(100, 400))
+    return case
+
+
+def backpressure():
+    case = Case("backpressure", wl.schema(), seed=10)
+    poisoned = {stream(0, 9): "SLVERR", stream(1, 27): "DECERR", stream(2, 45): "SLVERR",
+                stream(3, 63): "DECERR"}
+    for round_number in range(5):
+        for tid in streams(8):
+            poison = poisoned.get(tid) if round_number == 2 else None
+            if round_number % 2 and not poison:
+                case.add(tid, wl.all_kinds(case.rng), "AllKinds")
+            else:
+                case.add(tid, wl.record(case.rng, (50, 400)), "Record", poison=poison)
+    return case
+
+
+def registers():
+    case = Case("registers", wl.schema(), seed=11, load_all=True)
+    probe = case.schema.index["Probe"]
+    reload = case.reload({probe + 1: field_descriptor(UINT64, 16)})
+    for engine in range(4):
+        case.add(stream(engine, 7), wl.probe(0x1111 * (engine + 1)), "Probe", phase=0)
+    case.add(stream(2, 8), pw.field_varint(1, 4) + pw.field_varint(5, 1), "Record", phase=0)
+    case.add(stream(1, 20), wl.record(case.rng, (80, 120)), "Record", phase=1, split=1)
+    for engine in range(4):
+        case.add(stream(engine, 7), wl.probe(0x2222 * (engine + 1)), "Probe", phase=3,
+                 table=reload)
+    return case
+
+
+def bist():
+    case = Case("bist", wl.schema(), seed=12)
+    traffic(case, 0, 3, sizes=(100, 400))
+    for engine in (0, 3):
+        case.add(stream(engine, 30), wl.record(case.rng, (100, 150)), "Record", phase=1,
+                 split=1)
+    traffic(case, 3, 2, sizes=(100, 400))
+    return case
+
+
+RUNS = [workload, mixed, short_strings, small_objects, nesting, malformed, reset_core,
+        reset_reg, reset_tap, backpressure, registers, bist]
+
+
+def main():
+    root = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
+        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    for make in RUNS:
+        case = make()
+        if case.name == "workload" and case.chunk_share() < 0.85:
+            sys.exit("workload: string chunks are under 85% of its items")
+        beats, jobs, writes, descriptors, _ = case.write(root)
+        items = sum(job.result.items for job in case.jobs)
+        print(f"{case.name:14s} {jobs:4d} jobs {beats:5d} beats {writes:5d} writes "
+              f"{descriptors:3d} descriptors {items:6d} items, {100 * case.chunk_share():.0f}% chunks")
+
+
+if __name__ == "__main__":
+    main()

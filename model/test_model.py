@@ -1,0 +1,148 @@
+"""Unit tests of the reference model."""
+
+import struct
+import unittest
+
+import protowire as pw
+import reference as ref
+from casefiles import runs
+from descriptors import (FIXED64, MESSAGE, SINT32, STRING, UINT32, UINT64, Schema,
+                         field_descriptor, type_header)
+
+
+def job_bytes(body, root, offset=0x100, tag=0xCAFE, length=None, reserved=0):
+    size = len(body) if length is None else length
+    return struct.pack("<IIHHI", size, offset, root, reserved, tag) + body
+
+
+def little_schema():
+    types = Schema()
+    types.add("Outer", 10, 32, {1: (UINT64, 0), 2: (STRING, 8), 3: (MESSAGE, 16, "Outer"),
+                                5: (SINT32, 24), 6: (FIXED64, 0), 7: (UINT32, 28)})
+    return types
+
+
+class WireFormat(unittest.TestCase):
+    def test_varint(self):
+        self.assertEqual(pw.varint(1), b"\x01")
+        self.assertEqual(pw.varint(150), b"\x96\x01")
+        self.assertEqual(pw.varint(300), b"\xac\x02")
+        self.assertEqual(pw.varint(-1), b"\xff" * 9 + b"\x01")
+
+    def test_fields(self):
+        self.assertEqual(pw.field_varint(1, 150), bytes.fromhex("089601"))
+        self.assertEqual(pw.field_bytes(2, "testing"), bytes.fromhex("120774657374696e67"))
+        self.assertEqual(pw.field_message(3, pw.field_varint(1, 150)), bytes.fromhex("1a03089601"))
+        self.assertEqual(pw.field_fixed32(5, 1), bytes.fromhex("2d01000000"))
+        self.assertEqual(pw.field_fixed64(1, 2), bytes.fromhex("090200000000000000"))
+
+    def test_zigzag(self):
+        pairs = [(0, 0), (-1, 1), (1, 2), (-2, 3), (2147483647, 4294967294),
+                 (-2147483648, 4294967295)]
+        for value, encoded in pairs:
+            self.assertEqual(pw.zigzag32(value), encoded)
+            self.assertEqual(pw.zigzag64(value), encoded)
+        self.assertEqual(pw.zigzag64(-2**63), 2**64 - 1)
+
+
+class Descriptors(unittest.TestCase):
+    def test_encoding(self):
+        self.assertEqual(type_header(56, 8), 0xF0002007)
+        self.assertEqual(field_descriptor(STRING, 24), 0x80000018)
+        self.assertEqual(field_descriptor(MESSAGE, 48, 300), 0x90000000 | (300 << 13) | 48)
+
+    def test_table_writes_every_entry(self):
+        table = little_schema().table()
+        self.assertEqual(sorted(table), list(range(10, 18)))
+        self.assertEqual(table[14], 0)
+        self.assertEqual(table[13] >> 13 & 0x7FF, 10)
+
+
+class Decoder(unittest.TestCase):
+    def setUp(self):
+        self.table = little_schema().table()
+
+    def decode(self, body, **options):
+        return ref.decode(self.table, job_bytes(body, 10, **options))
+
+    def host(self, job, offset, count):
+        return bytes(job.image[offset + i][0] for i in range(count))
+
+    def test_scalars_and_record(self):
+        body = pw.field_varint(1, 150) + pw.field_sint32(5, -3) + pw.field_varint(7, -2)
+        job = self.decode(body)
+        self.assertEqual(job.status, ref.OK)
+        self.assertEqual(self.host(job, 0x140, 8), struct.pack("<Q", 150))
+        self.assertEqual(self.host(job, 0x158, 4), struct.pack("<i", -3))
+        self.assertEqual(self.host(job, 0x15C, 4), struct.pack("<I", 0xFFFFFFFE))
+        self.assertEqual(job.record(), struct.pack("<IIII", 0xCAFE, 1, len(body), 0x160))
+        self.assertEqual(job.items, 3)
+
+    def test_string_is_congruent_with_its_position(self):
+        body = pw.field_bytes(2, b"hello world, this is twenty-nine")
+        job = self.decode(body)
+        data_position = 16 + 2
+        pointer = struct.unpack("<II", self.host(job, 0x148, 8))
+        self.assertEqual(pointer[1], 32)
+        self.assertEqual(pointer[0] % 16, data_position % 16)
+        self.assertGreaterEqual(pointer[0], 0x160)
+        self.assertEqual(job.image[pointer[0]], (ord("h"), data_position))
+        self.assertEqual(job.items, 1 + 3)
+        self.assertEqual(job.free, pointer[0] + 32)
+
+    def test_chunks(self):
+        self.assertEqual(ref.chunks(0, 16), 1)
+        self.assertEqual(ref.chunks(15, 2), 2)
+        self.assertEqual(ref.chunks(18, 32), 3)
+
+    def test_later_field_wins_and_unknown_skipped(self):
+        body = pw.field_varint(1, 5) + pw.field_varint(4, 9) + pw.field_varint(900, 1)
+        body += pw.field_bytes(4, b"xyz") + pw.field_fixed64(6, 7)
+        job = self.decode(body)
+        self.assertEqual(job.status, ref.OK)
+        self.assertEqual(self.host(job, 0x140, 8), struct.pack("<Q", 7))
+
+    def test_submessage_and_depth(self):
+        inner = pw.field_varint(1, 1)
+        for _ in range(6):
+            inner = pw.field_message(3, inner)
+        job = self.decode(pw.field_message(3, inner))
+        self.assertEqual(job.status, ref.OK)
+        self.assertEqual(job.items, 7 + 1 + 7)
+        child = struct.unpack("<II", self.host(job, 0x150, 8))
+        self.assertEqual(child, (0x160, 10))
+        job = self.decode(pw.field_message(3, pw.field_message(3, inner)))
+        self.assertEqual(job.status, ref.TOO_DEEP)
+
+    def test_errors(self):
+        good = pw.field_varint(1, 1)
+        cases = [
+            (good + pw.tag(1, 3), {}, ref.BAD_WIRE),
+            (good + pw.tag(1, 0) + b"\xff" * 10 + b"\x01", {}, ref.BAD_WIRE),
+            (good + pw.tag(2, 2) + pw.varint(9) + b"ab", {}, ref.BAD_WIRE),
+            (good + pw.field_message(3, pw.tag(6, 1) + b"\x00"), {}, ref.BAD_WIRE),
+            (good + pw.field_varint(2, 1), {}, ref.BAD_WIRE_TYPE),
+            (good, {"length": len(good) + 4}, ref.LENGTH),
+            (good, {"reserved": 3}, ref.BAD_HEADER),
+            (pw.field_bytes(2, b"a" * 100), {"offset": 0xFFF40}, ref.REGION_OVERFLOW),
+        ]
+        for body, options, status in cases:
+            with self.subTest(status=ref.STATUS_NAMES[status]):
+                self.assertEqual(self.decode(body, **options).status, status)
+
+    def test_tlast_after_the_length(self):
+        data = job_bytes(pw.field_varint(1, 1), 10) + b"\x08\x02"
+        job = ref.decode(self.table, data)
+        self.assertEqual((job.status, job.decoded), (ref.LENGTH, 2))
+        self.assertEqual(job.image[0x140][0], 1)
+
+    def test_runs(self):
+        image = {0x100 + i: (i, None) for i in range(10)}
+        image.update({0x200 + i: (0x41, 30 + i) for i in range(20)})
+        self.assertEqual(runs(image), ["01_000100_0008_0706050403020100",
+                                       "01_000108_0002_0000000000000908",
+                                       "02_000200_0014_000000000000001e"])
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,122 @@
+"""Message types and workload generators."""
+
+import struct
+
+import protowire as pw
+from descriptors import (BOOL, FIXED32, FIXED64, MESSAGE, SINT32, SINT64, STRING, UINT32,
+                         UINT64, Schema)
+
+# engines' contexts used by the runs, spread over the context number
+CONTEXTS = [0, 9, 18, 27, 36, 45, 54, 63, 5, 14, 23, 32, 41, 50, 59, 1]
+
+
+def stream(engine, context):
+    return (engine << 6) | context
+
+
+def schema():
+    types = Schema()
+    types.add("Record", 16, 56, {
+        1: (UINT64, 0), 2: (SINT32, 8), 3: (BOOL, 12), 4: (FIXED64, 16),
+        5: (STRING, 24), 6: (STRING, 32), 7: (STRING, 40), 8: (MESSAGE, 48, "Meta")})
+    types.add("Meta", 300, 24, {1: (UINT32, 0), 2: (FIXED32, 4), 3: (STRING, 8), 4: (UINT64, 16)})
+    types.add("Node", 520, 48, {
+        1: (UINT64, 0), 2: (STRING, 8), 3: (MESSAGE, 16, "Node"), 4: (SINT32, 24),
+        5: (MESSAGE, 32, "Leaf"), 6: (FIXED64, 40)})
+    types.add("Leaf", 1030, 16, {1: (SINT64, 0), 2: (FIXED32, 8)})
+    types.add("Small", 1500, 16, {1: (UINT32, 0), 2: (UINT64, 8)})
+    types.add("AllKinds", 1800, 80, {
+        1: (UINT64, 0), 2: (UINT32, 8), 3: (SINT64, 16), 4: (SINT32, 24), 5: (BOOL, 28),
+        6: (FIXED64, 32), 7: (FIXED32, 40), 8: (STRING, 48), 9: (MESSAGE, 56, "Leaf"),
+        11: (STRING, 64), 12: (UINT32, 44), 13: (UINT64, 72)})
+    types.add("Words", 2030, 40, {1: (STRING, 0), 2: (STRING, 8), 3: (STRING, 16),
+                                   4: (STRING, 24), 5: (STRING, 32)})
+    types.add("Probe", 900, 24, {1: (UINT64, 8)})
+    types.add("Holder", 64, 16, {1: (UINT64, 0), 2: (MESSAGE, 8, "Bulky")})
+    types.add("Bulky", 1200, 8184, {1: (UINT64, 8176)})
+    return types
+
+
+def text(rng, count):
+    return bytes(rng.randrange(0x20, 0x7F) for _ in range(count))
+
+
+def record(rng, string_sizes=(200, 700), meta=True):
+    """String-heavy message of the workload."""
+    body = pw.field_varint(1, rng.getrandbits(64))
+    body += pw.field_sint32(2, rng.randrange(-2**31, 2**31))
+    body += pw.field_bool(3, rng.getrandbits(1))
+    body += pw.field_fixed64(4, rng.getrandbits(64))
+    for number in (5, 6, 7):
+        body += pw.field_bytes(number, text(rng, rng.randrange(*string_sizes)))
+    if meta:
+        inner = pw.field_varint(1, rng.getrandbits(32)) + pw.field_fixed32(2, rng.getrandbits(32))
+        inner += pw.field_bytes(3, text(rng, rng.randrange(16, 120)))
+        body += pw.field_message(8, inner)
+    return body
+
+
+def leaf(rng):
+    return pw.field_sint64(1, rng.randrange(-2**63, 2**63)) + pw.field_fixed32(2, rng.getrandbits(32))
+
+
+def all_kinds(rng, string_max=300):
+    """Every field kind, unknown and absent fields, and a repeated field."""
+    fields = [
+        pw.field_varint(1, rng.getrandbits(64)),
+        pw.field_varint(2, rng.randrange(-2**31, 0)),
+        pw.field_sint64(3, rng.choice([-2**63, 2**63 - 1, -1, 0, rng.randrange(-2**40, 2**40)])),
+        pw.field_sint32(4, rng.choice([-2**31, 2**31 - 1, -7, rng.randrange(-2**31, 2**31)])),
+        pw.field_varint(5, rng.choice([0, 1, 2, 300])),
+        pw.field_double(6, rng.uniform(-1e9, 1e9)),
+        pw.field_float(7, rng.uniform(-1e3, 1e3)),
+        pw.field_bytes(8, text(rng, rng.randrange(1, string_max))),
+        pw.field_message(9, leaf(rng)),
+        pw.field_bytes(10, text(rng, rng.randrange(1, 40))),
+        pw.field_bytes(11, bytes(rng.getrandbits(8) for _ in range(rng.randrange(1, 64)))),
+        pw.field_varint(12, rng.getrandbits(32)),
+        pw.field_varint(13, rng.getrandbits(20)),
+        pw.field_varint(100, rng.getrandbits(64)),
+        pw.field_fixed64(200, rng.getrandbits(64)),
+        pw.field_bytes(5000, text(rng, rng.randrange(1, 30))),
+        pw.field_fixed32(14, rng.getrandbits(32)),
+    ]
+    rng.shuffle(fields)
+    fields.append(pw.field_varint(1, rng.getrandbits(64)))
+    return b"".join(fields)
+
+
+def words(rng, count, longest=15):
+    body = b""
+    for _ in range(count):
+        body += pw.field_bytes(rng.randrange(1, 6), text(rng, rng.randrange(1, longest + 1)))
+    return body
+
+
+def small(rng):
+    return pw.field_varint(1, rng.getrandbits(32)) + pw.field_varint(2, rng.getrandbits(64))
+
+
+def node(rng, levels, room, fanout=1, strings=True):
+    """A Node with levels of Node below it; room is how deep the stack may still go."""
+    body = pw.field_varint(1, rng.getrandbits(64))
+    if strings:
+        body += pw.field_bytes(2, text(rng, rng.randrange(1, 60)))
+    if levels > 0:
+        for _ in range(fanout):
+            body += pw.field_message(3, node(rng, levels - 1, room - 1, fanout, strings))
+    if room > 0:
+        body += pw.field_message(5, leaf(rng) + pw.field_varint(3, 77))
+    body += pw.field_sint32(4, rng.randrange(-2**31, 2**31))
+    body += pw.field_fixed64(6, rng.getrandbits(64))
+    return body
+
+
+def probe(value):
+    return pw.field_varint(1, value)
+
+
+def junk_header(offset, root_index, tag=0x0BAD0BAD):
+    """A valid-looking job header and body: if decoded, it writes where no job writes."""
+    body = pw.field_varint(1, 0x5A5A) + pw.field_varint(2, 0xA5A5)
+    return struct.pack("<IIHHI", len(body), offset, root_index, 0, tag) + body

@@ -1,0 +1,189 @@
+// Bench case data and scoreboard state
+
+`timescale 1ns/1ps
+
+package tb_cases;
+
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_JOBS = 1024;
+  localparam int MAX_WRITES = 16384;
+  localparam int MAX_DESCRIPTORS = 256;
+  localparam int MAX_STREAM_PHASES = 512;
+  localparam int MAX_PRINTED_ERRORS = 25;
+
+  localparam int FLAG_MAY_BE_LOST = 1;
+  localparam int FLAG_POISON_SLVERR = 2;
+  localparam int FLAG_POISON_DECERR = 4;
+  localparam int FLAG_RECORD_EXACT = 8;
+
+  localparam int POLICY_READY = 0;
+  localparam int POLICY_RANDOM = 1;
+
+  // files as written by model/gen_cases.py
+  logic [607:0] beat_file [MAX_BEATS];
+  logic [447:0] job_file [MAX_JOBS];
+  logic [111:0] write_file [MAX_WRITES];
+  logic [55:0] descriptor_file [MAX_DESCRIPTORS];
+  logic [79:0] stream_file [MAX_STREAM_PHASES];
+  logic [31:0] meta_file [5];
+
+  int beat_count = 0;
+  int job_count = 0;
+  int write_count = 0;
+  int descriptor_count = 0;
+  int stream_phase_count = 0;
+
+  // job table
+  int job_tid [MAX_JOBS];
+  int job_phase [MAX_JOBS];
+  int job_flags [MAX_JOBS];
+  int unsigned job_offset [MAX_JOBS];
+  int unsigned job_tag [MAX_JOBS];
+  int unsigned job_status [MAX_JOBS];
+  int unsigned job_decoded [MAX_JOBS];
+  int unsigned job_free [MAX_JOBS];
+  int job_items [MAX_JOBS];
+  int job_chunk_items [MAX_JOBS];
+  int job_first_write [MAX_JOBS];
+  int job_write_count [MAX_JOBS];
+  int job_first_beat [MAX_JOBS];
+  int job_bytes [MAX_JOBS];
+  int unsigned job_poison_line [MAX_JOBS];
+
+  // job progress
+  bit job_done [MAX_JOBS];
+  longint job_start_cycle [MAX_JOBS];
+  longint job_record_cycle [MAX_JOBS];
+  longint job_last_beat_cycle [MAX_JOBS];
+
+  // host bytes that some job writes, by {stream, line}
+  logic [63:0] footprint [int];
+  // job whose completion record sits at {stream, offset}
+  int record_owner [int];
+  // write response forced on {stream, line}
+  logic [1:0] poison_response [int];
+
+  // run state shared by the agents
+  longint cycle = 0;
+  int policy = 0;
+  int unsigned expected_base = 0;
+  int records_seen = 0;
+  int records_since_reset [4] = '{default: 0};
+  int error_records_since_reset [4] = '{default: 0};
+  longint axi_writes = 0;
+
+  int errors = 0;
+  int notes = 0;
+
+  // PRNG, independent of the simulator's seed
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (random_next() % 100) < percent;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_PRINTED_ERRORS)
+      $display("ERROR at cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    notes++;
+    if (notes <= MAX_PRINTED_ERRORS)
+      $display("NOTE at cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int unsigned job_field(int job, int field);
+    return job_file[job][447 - 32 * field -: 32];
+  endfunction
+
+  function automatic int line_key(int tid, int unsigned offset);
+    return (tid << 14) | int'(offset[19:6]);
+  endfunction
+
+  function automatic int offset_key(int tid, int unsigned offset);
+    return (tid << 20) | int'(offset[19:0]);
+  endfunction
+
+  function automatic logic [7:0] message_byte(int job, int unsigned position);
+    return beat_file[job_first_beat[job] + int'(position / 64)][8 * (position % 64) +: 8];
+  endfunction
+
+  function automatic void mark(int tid, int unsigned offset, int unsigned count);
+    for (int unsigned i = 0; i < count; i++) begin
+      int key = line_key(tid, offset + i);
+      logic [63:0] mask = footprint.exists(key) ? footprint[key] : 64'd0;
+      mask[(offset + i) % 64] = 1'b1;
+      footprint[key] = mask;
+    end
+  endfunction
+
+  // read the case files of one run and index them
+  function automatic void load(string test);
+    string folder = {"tests/cases/", test, "/"};
+    $readmemh({folder, "meta.hex"}, meta_file);
+    beat_count = meta_file[0];
+    job_count = meta_file[1];
+    write_count = meta_file[2];
+    descriptor_count = meta_file[3];
+    stream_phase_count = meta_file[4];
+    if (beat_count == 0 || job_count == 0 || beat_count > MAX_BEATS || job_count > MAX_JOBS
+        || write_count > MAX_WRITES || descriptor_count > MAX_DESCRIPTORS
+        || stream_phase_count > MAX_STREAM_PHASES) begin
+      fail($sformatf("case files of %s missing or too large", test));
+      return;
+    end
+    $readmemh({folder, "beats.hex"}, beat_file, 0, beat_count - 1);
+    $readmemh({folder, "jobs.hex"}, job_file, 0, job_count - 1);
+    if (write_count > 0)
+      $readmemh({folder, "writes.hex"}, write_file, 0, write_count - 1);
+    $readmemh({folder, "desc.hex"}, descriptor_file, 0, descriptor_count - 1);
+    $readmemh({folder, "streams.hex"}, stream_file, 0, stream_phase_count - 1);
+
+    for (int job = 0; job < job_count; job++) begin
+      int unsigned first = job_field(job, 0);
+      job_tid[job] = int'(first[7:0]);
+      job_phase[job] = int'(first[15:8]);
+      job_flags[job] = int'(first[23:16]);
+      job_offset[job] = job_field(job, 1);
+      job_tag[job] = job_field(job, 2);
+      job_status[job] = job_field(job, 3);
+      job_decoded[job] = job_field(job, 4);
+      job_free[job] = job_field(job, 5);
+      job_items[job] = int'(job_field(job, 6));
+      job_chunk_items[job] = int'(job_field(job, 7));
+      job_first_write[job] = int'(job_field(job, 8));
+      job_write_count[job] = int'(job_field(job, 9));
+      job_first_beat[job] = int'(job_field(job, 10));
+      job_bytes[job] = int'(job_field(job, 11));
+      job_poison_line[job] = job_field(job, 12);
+      job_done[job] = 0;
+      job_start_cycle[job] = -1;
+      job_record_cycle[job] = -1;
+      job_last_beat_cycle[job] = -1;
+
+      mark(job_tid[job], job_offset[job], 16);
+      record_owner[offset_key(job_tid[job], job_offset[job])] = job;
+      for (int w = job_first_write[job]; w < job_first_write[job] + job_write_count[job]; w++)
+        mark(job_tid[job], int'(write_file[w][103:80]), int'(write_file[w][79:64]));
+      if (job_flags[job] & (FLAG_POISON_SLVERR | FLAG_POISON_DECERR))
+        poison_response[line_key(job_tid[job], job_poison_line[job])] =
+          (job_flags[job] & FLAG_POISON_SLVERR) ? 2'b10 : 2'b11;
+    end
+    $display("loaded %s: %0d jobs, %0d beats, %0d expected writes, %0d descriptors", test,
+             job_count, beat_count, write_count, descriptor_count);
+  endfunction
+
+endpackage

@@ -1,0 +1,1049 @@
+// hessonite_deser top-level testbench
+
+`timescale 1ns/1ps
+
+module tb_hessonite_deser;
+  import tb_cases::*;
+
+  localparam logic [12:0] REG_ID = 13'h1000;
+  localparam logic [12:0] REG_CTRL = 13'h1001;
+  localparam logic [12:0] REG_STATUS = 13'h1002;
+  localparam logic [12:0] REG_OUT_BASE = 13'h1003;
+  localparam logic [12:0] REG_IRQ_STATUS = 13'h1004;
+  localparam logic [12:0] REG_IRQ_ENABLE = 13'h1005;
+  localparam logic [12:0] REG_JOBS = 13'h1008;
+  localparam logic [12:0] REG_ERRORS = 13'h100C;
+  localparam logic [12:0] REG_BIST_FAIL0 = 13'h1010;
+  localparam logic [12:0] REG_BIST_FAIL1 = 13'h1011;
+  localparam logic [31:0] ID_VALUE = 32'h4853_0001;
+  localparam logic [3:0] TAP_MBIST_STATUS = 4'h9;
+  localparam logic [3:0] TAP_BYPASS = 4'hF;
+  localparam real CORE_GHZ = 0.85;
+
+  // clocks and resets
+  real clk_period;
+  logic clk;
+  logic reg_clk;
+  logic tck;
+  logic rst_n;
+  logic reg_rst_n;
+  logic trst_n;
+
+  // ingress
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [511:0] s_axis_tdata;
+  logic [63:0] s_axis_tkeep;
+  logic s_axis_tlast;
+  logic [7:0] s_axis_tid;
+  logic [3:0] s_axis_engine_ready;
+
+  // write master
+  logic m_axi_awvalid;
+  logic m_axi_awready;
+  logic [1:0] m_axi_awid;
+  logic [39:0] m_axi_awaddr;
+  logic [7:0] m_axi_awlen;
+  logic [2:0] m_axi_awsize;
+  logic [1:0] m_axi_awburst;
+  logic m_axi_wvalid;
+  logic m_axi_wready;
+  logic [511:0] m_axi_wdata;
+  logic [63:0] m_axi_wstrb;
+  logic m_axi_wlast;
+  logic m_axi_bvalid;
+  logic m_axi_bready;
+  logic [1:0] m_axi_bid;
+  logic [1:0] m_axi_bresp;
+
+  // register port
+  logic reg_req;
+  logic reg_we;
+  logic [12:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic reg_err;
+  logic reg_irq;
+
+  // test ports
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic scan_en;
+  logic test_mode;
+  logic [59:0] scan_in;
+  logic [59:0] scan_out;
+
+  hessonite_deser dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .reg_clk             (reg_clk),
+    .reg_rst_n           (reg_rst_n),
+    .tck                 (tck),
+    .trst_n              (trst_n),
+    .s_axis_tvalid       (s_axis_tvalid),
+    .s_axis_tready       (s_axis_tready),
+    .s_axis_tdata        (s_axis_tdata),
+    .s_axis_tkeep        (s_axis_tkeep),
+    .s_axis_tlast        (s_axis_tlast),
+    .s_axis_tid          (s_axis_tid),
+    .s_axis_engine_ready (s_axis_engine_ready),
+    .m_axi_awvalid       (m_axi_awvalid),
+    .m_axi_awready       (m_axi_awready),
+    .m_axi_awid          (m_axi_awid),
+    .m_axi_awaddr        (m_axi_awaddr),
+    .m_axi_awlen         (m_axi_awlen),
+    .m_axi_awsize        (m_axi_awsize),
+    .m_axi_awburst       (m_axi_awburst),
+    .m_axi_wvalid        (m_axi_wvalid),
+    .m_axi_wready        (m_axi_wready),
+    .m_axi_wdata         (m_axi_wdata),
+    .m_axi_wstrb         (m_axi_wstrb),
+    .m_axi_wlast         (m_axi_wlast),
+    .m_axi_bvalid        (m_axi_bvalid),
+    .m_axi_bready        (m_axi_bready),
+    .m_axi_bid           (m_axi_bid),
+    .m_axi_bresp         (m_axi_bresp),
+    .reg_req             (reg_req),
+    .reg_we              (reg_we),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_rdata           (reg_rdata),
+    .reg_err             (reg_err),
+    .reg_irq             (reg_irq),
+    .tms                 (tms),
+    .tdi                 (tdi),
+    .tdo                 (tdo),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  tb_stream_source source (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .tvalid       (s_axis_tvalid),
+    .tready       (s_axis_tready),
+    .tdata        (s_axis_tdata),
+    .tkeep        (s_axis_tkeep),
+    .tlast        (s_axis_tlast),
+    .tid          (s_axis_tid),
+    .engine_ready (s_axis_engine_ready)
+  );
+
+  tb_axi_memory host (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awsize  (m_axi_awsize),
+    .awburst (m_axi_awburst),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp)
+  );
+
+  tb_register_host registers (
+    .reg_clk (reg_clk),
+    .req     (reg_req),
+    .we      (reg_we),
+    .addr    (reg_addr),
+    .wdata   (reg_wdata),
+    .ack     (reg_ack),
+    .rdata   (reg_rdata),
+    .err     (reg_err)
+  );
+
+  tb_tap_host tap (
+    .tck (tck),
+    .tms (tms),
+    .tdi (tdi),
+    .tdo (tdo)
+  );
+
+  // clocks: reg_clk and tck start off the core clock's edges
+  initial begin
+    clk = 0;
+    clk_period = 1.176;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 0;
+    #1.3;
+    forever #2.5 reg_clk = ~reg_clk;
+  end
+
+  initial begin
+    tck = 0;
+    #3.7;
+    forever #10.0 tck = ~tck;
+  end
+
+  initial begin
+    rst_n = 0;
+    reg_rst_n = 0;
+    trst_n = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+  end
+
+  always @(negedge clk)
+    cycle++;
+
+  bit unused_refused;
+
+  // ports that a reset holds low
+  bit reset_checks = 0;
+
+  function automatic void check_core_outputs_low(string when);
+    if (s_axis_tready !== 1'b0 || s_axis_engine_ready !== 4'd0 || m_axi_awvalid !== 1'b0
+        || m_axi_wvalid !== 1'b0 || m_axi_bready !== 1'b0)
+      fail($sformatf("%s: tready %b engine_ready %b awvalid %b wvalid %b bready %b", when,
+                     s_axis_tready, s_axis_engine_ready, m_axi_awvalid, m_axi_wvalid,
+                     m_axi_bready));
+  endfunction
+
+  always @(clk)
+    if (reset_checks && !rst_n)
+      check_core_outputs_low("rst_n asserted");
+
+  always @(reg_clk)
+    if (reset_checks && !reg_rst_n && reg_ack !== 1'b0)
+      fail("reg_ack high while reg_rst_n is asserted");
+
+  always @(posedge reg_ack)
+    if (reset_checks && !rst_n)
+      fail("register access completed while rst_n is asserted");
+
+  always @(negedge rst_n) begin
+    for (int e = 0; e < 4; e++) begin
+      records_since_reset[e] = 0;
+      error_records_since_reset[e] = 0;
+    end
+  end
+
+  // watchdog
+  longint cycle_limit = 80000;
+
+  always @(posedge clk)
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run not finished after %0d cycles", cycle_limit));
+      finish_run();
+    end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_beats(int count);
+    longint target = source.accepted + count;
+    longint deadline = cycle + 50000;
+    while (source.accepted < target && cycle < deadline)
+      wait_cycles(1);
+  endtask
+
+  function automatic int ns_to_cycles(real ns);
+    return int'(ns / clk_period);
+  endfunction
+
+  // every reset, then release
+  task automatic reset_all();
+    rst_n = 0;
+    reg_rst_n = 0;
+    trst_n = 0;
+    repeat (4) @(posedge reg_clk);
+    repeat (2) @(posedge tck);
+    reset_checks = 1;
+    #3.1 trst_n = 1;
+    #2.2 reg_rst_n = 1;
+    @(posedge clk);
+    #0.2 rst_n = 1;
+    wait_cycles(8);
+  endtask
+
+  task automatic load_descriptors(int list, bit expect_refused = 0);
+    int loaded = 0;
+    for (int entry = 0; entry < descriptor_count; entry++)
+      if (int'(descriptor_file[entry][55:48]) == list) begin
+        registers.write(descriptor_file[entry][44:32], descriptor_file[entry][31:0], expect_refused);
+        loaded++;
+      end
+    $display("cycle %0d: descriptor list %0d written (%0d entries)", cycle, list, loaded);
+  endtask
+
+  // read back every fourth entry of a list
+  task automatic check_descriptors(int list);
+    int count = 0;
+    for (int entry = 0; entry < descriptor_count; entry++)
+      if (int'(descriptor_file[entry][55:48]) == list) begin
+        if (count % 4 == 0)
+          registers.check(descriptor_file[entry][44:32], descriptor_file[entry][31:0]);
+        count++;
+      end
+  endtask
+
+  task automatic bring_up(logic [11:0] base, logic [4:0] irq_enable);
+    reset_all();
+    registers.check(REG_ID, ID_VALUE);
+    registers.write(REG_OUT_BASE, {20'd0, base});
+    expected_base = {20'd0, base};
+    registers.write(REG_IRQ_ENABLE, {27'd0, irq_enable});
+    load_descriptors(0);
+    registers.write(REG_CTRL, 32'hF);
+  endtask
+
+  function automatic bit phase_complete(int phase);
+    for (int job = 0; job < job_count; job++)
+      if (job_phase[job] == phase && !job_done[job] && !(job_flags[job] & FLAG_MAY_BE_LOST))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int phase_records(int phase, output int total);
+    int done = 0;
+    total = 0;
+    for (int job = 0; job < job_count; job++)
+      if (job_phase[job] == phase && !(job_flags[job] & FLAG_MAY_BE_LOST)) begin
+        total++;
+        done += job_done[job];
+      end
+    return done;
+  endfunction
+
+  task automatic wait_phase(int phase, int limit = 50000);
+    longint deadline = cycle + limit;
+    longint next_report = cycle + 4000;
+    int total;
+    while (!phase_complete(phase) && cycle < deadline) begin
+      wait_cycles(16);
+      if (cycle >= next_report) begin
+        int done = phase_records(phase, total);
+        $display("cycle %0d: phase %0d, %0d of %0d records", cycle, phase, done, total);
+        next_report += 4000;
+      end
+    end
+    if (!phase_complete(phase)) begin
+      int listed = 0;
+      int done = phase_records(phase, total);
+      fail($sformatf("phase %0d: %0d of %0d records after %0d cycles", phase, done, total,
+                     limit));
+      for (int job = 0; job < job_count && listed < 8; job++)
+        if (job_phase[job] == phase && !job_done[job] && !(job_flags[job] & FLAG_MAY_BE_LOST)) begin
+          fail($sformatf("job %0d (stream %02x offset %05x) has no record; first beat taken at %0d",
+                         job, job_tid[job], job_offset[job], job_start_cycle[job]));
+          listed++;
+        end
+    end else begin
+      int done = phase_records(phase, total);
+      $display("cycle %0d: phase %0d complete, %0d records", cycle, phase, done);
+    end
+  endtask
+
+  // no write in flight for a while
+  task automatic wait_quiet();
+    int calm = 0;
+    int waited = 0;
+    while (calm < 64 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      if (host.outstanding() == 0 && !m_axi_awvalid && !m_axi_wvalid)
+        calm++;
+      else
+        calm = 0;
+    end
+    if (calm < 64)
+      fail("write port not quiet");
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      registers.read(REG_STATUS, status);
+      polls++;
+    end while (status[3:0] != 4'hF && polls < 200);
+    if (status[3:0] != 4'hF)
+      fail($sformatf("engines not idle: STATUS %08x", status));
+  endtask
+
+  task automatic check_counters();
+    for (int e = 0; e < 4; e++) begin
+      registers.check(REG_JOBS + 13'(e), records_since_reset[e]);
+      registers.check(REG_ERRORS + 13'(e), error_records_since_reset[e]);
+    end
+  endtask
+
+  task automatic check_error_interrupts();
+    logic [3:0] expected = 0;
+    for (int e = 0; e < 4; e++)
+      expected[e] = error_records_since_reset[e] != 0;
+    registers.check(REG_IRQ_STATUS, {28'd0, expected}, 32'h0000_000F);
+    @(posedge reg_clk);
+    if (reg_irq !== (expected != 0))
+      fail($sformatf("reg_irq %b with IRQ_STATUS %b enabled", reg_irq, expected));
+    registers.write(REG_IRQ_STATUS, 32'h0);
+    registers.check(REG_IRQ_STATUS, {28'd0, expected}, 32'h0000_000F);
+    registers.write(REG_IRQ_STATUS, 32'h1F);
+    registers.check(REG_IRQ_STATUS, 32'h0);
+    @(posedge reg_clk);
+    if (reg_irq !== 1'b0)
+      fail("reg_irq still high after IRQ_STATUS was cleared");
+  endtask
+
+  // items of a job retired inside a window, spread evenly over the job's life
+  function automatic real share(int job, longint from, longint to, real amount);
+    longint start = job_start_cycle[job];
+    longint stop = job_record_cycle[job];
+    longint low;
+    longint high;
+    if (start < 0 || stop < 0 || stop <= start)
+      return 0.0;
+    low = start > from ? start : from;
+    high = stop < to ? stop : to;
+    if (high <= low)
+      return 0.0;
+    return amount * real'(high - low) / real'(stop - start);
+  endfunction
+
+  function automatic real engine_items(int engine, longint from, longint to, int skip_job = -1);
+    real total = 0.0;
+    for (int job = 0; job < job_count; job++)
+      if ((job_tid[job] >> 6) == engine && job != skip_job)
+        total += share(job, from, to, real'(job_items[job]));
+    return total;
+  endfunction
+
+  function automatic real lowest_rate(longint from, longint to, output int lowest);
+    real rate = 1.0e9;
+    lowest = -1;
+    for (int e = 0; e < 4; e++) begin
+      real value = engine_items(e, from, to) / real'(to - from);
+      $display("  engine %0d: %0.3f items per cycle", e, value);
+      if (value < rate) begin
+        rate = value;
+        lowest = e;
+      end
+    end
+    return rate;
+  endfunction
+
+  function automatic bit window_ok(longint from, longint to, string name);
+    if (to - from < 500) begin
+      fail($sformatf("%s: measuring window of %0d cycles is too short", name, to - from));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic finish_run();
+    int missing = 0;
+    host.final_sweep();
+    for (int job = 0; job < job_count; job++)
+      if (!job_done[job] && !(job_flags[job] & FLAG_MAY_BE_LOST))
+        missing++;
+    if (missing > 0)
+      fail($sformatf("%0d jobs without a completion record", missing));
+    $display("checked %0d completion records and %0d AXI writes; %0d errors, %0d notes",
+             records_seen, axi_writes, errors, notes);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // string-heavy workload at full rate, with a host's write latency
+  task automatic run_workload();
+    longint start;
+    longint from;
+    longint to;
+    longint writes_from;
+    longint writes_to;
+    real items = 0.0;
+    real bytes = 0.0;
+    real chunks = 0.0;
+    real all_items = 0.0;
+    real rate;
+    int lowest;
+
+    host.latency_min = ns_to_cycles(270.0);
+    host.latency_max = ns_to_cycles(330.0);
+    bring_up(12'h123, 5'h0F);
+    for (int job = 0; job < job_count; job++) begin
+      chunks += real'(job_chunk_items[job]);
+      all_items += real'(job_items[job]);
+    end
+    $display("workload: %0.1f%% of items are 16-byte string chunks", 100.0 * chunks / all_items);
+    if (chunks < 0.85 * all_items)
+      fail("workload has fewer than 85% string chunks");
+
+    start = cycle;
+    source.open_phase(0);
+    wait_cycles(1500);
+    from = cycle;
+    writes_from = axi_writes;
+    while (!source.dry_seen && cycle < start + 100000)
+      wait_cycles(1);
+    to = cycle;
+    writes_to = axi_writes;
+    $display("cycle %0d: first stream out of beats, window %0d to %0d", cycle, from, to);
+    wait_phase(0);
+    wait_quiet();
+    check_counters();
+
+    if (window_ok(from, to, "workload")) begin
+      rate = lowest_rate(from, to, lowest);
+      for (int job = 0; job < job_count; job++) begin
+        items += share(job, from, to, real'(job_items[job]));
+        bytes += share(job, from, to, real'(job_bytes[job]));
+      end
+      $display("FIGURE retired_per_cycle %0.4f", rate);
+      $display("FIGURE payload_gbps %0.1f", bytes / real'(to - from) * 8.0 * CORE_GHZ);
+      $display("FIGURE axi_writes_per_item %0.4f", real'(writes_to - writes_from) / items);
+      $display("FIGURE axi_writes_per_cycle %0.4f", real'(writes_to - writes_from) / real'(to - from));
+      $display("FIGURE window_start_ns %0.1f", real'(from) * clk_period);
+      $display("FIGURE window_end_ns %0.1f", real'(to) * clk_period);
+      $display("workload: lowest engine %0d, block %0.3f items per cycle", lowest,
+               items / real'(to - from));
+    end
+  endtask
+
+  // random tid order, then one long message among other streams on engine 0
+  task automatic run_mixed();
+    longint start;
+    longint to;
+    int long_job = -1;
+    int lowest;
+    real rate;
+
+    host.latency_min = ns_to_cycles(100.0);
+    host.latency_max = ns_to_cycles(350.0);
+    policy = POLICY_RANDOM;
+    bring_up(12'h0A7, 5'h0F);
+    start = cycle;
+    source.open_phase(0);
+    while (source.accepted < longint'(source.phase_beats(0)) * 3 / 4 && cycle < start + 100000)
+      wait_cycles(1);
+    to = cycle;
+    wait_phase(0);
+    if (window_ok(start + 300, to, "random order")) begin
+      rate = lowest_rate(start + 300, to, lowest);
+      $display("FIGURE random_order_retired_per_cycle %0.4f", rate);
+    end
+
+    for (int job = 0; job < job_count; job++)
+      if (job_phase[job] == 1 && (long_job < 0 || job_bytes[job] > job_bytes[long_job]))
+        long_job = job;
+    $display("cycle %0d: long message of %0d bytes on stream %02x among %0d other streams",
+             cycle, job_bytes[long_job], job_tid[long_job], source.engine_stream_count[0] - 1);
+    policy = POLICY_READY;
+    start = cycle;
+    source.open_phase(1);
+    wait_phase(1);
+    to = job_record_cycle[long_job];
+    wait_quiet();
+    check_counters();
+    if (window_ok(start + 200, to, "long message")) begin
+      rate = engine_items(0, start + 200, to, long_job) / real'(to - start - 200);
+      $display("FIGURE long_message_others_retired_per_cycle %0.4f", rate);
+      $display("long message took %0d cycles from first beat to record",
+               job_record_cycle[long_job] - job_start_cycle[long_job]);
+    end
+  endtask
+
+  // a rate run with no target
+  task automatic run_rate(string name, real latency_ns);
+    longint start;
+    longint to;
+    int lowest;
+    real rate;
+
+    host.latency_min = ns_to_cycles(latency_ns * 0.9);
+    host.latency_max = ns_to_cycles(latency_ns * 1.1);
+    $display("%s: write responses after %0.0f ns", name, latency_ns);
+    bring_up(12'h3F0, 5'h0F);
+    start = cycle;
+    source.open_phase(0);
+    while (!source.dry_seen && cycle < start + 100000)
+      wait_cycles(1);
+    to = cycle;
+    wait_phase(0);
+    wait_quiet();
+    check_counters();
+    if (window_ok(start + 300, to, name)) begin
+      rate = lowest_rate(start + 300, to, lowest);
+      $display("FIGURE %s_retired_per_cycle %0.4f", name, rate);
+    end
+  endtask
+
+  task automatic run_traffic(logic [11:0] base);
+    host.latency_min = 20;
+    host.latency_max = 150;
+    bring_up(base, 5'h0F);
+    source.open_phase(0);
+    wait_phase(0);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic run_malformed();
+    int count [8];
+    run_traffic(12'h5C3);
+    for (int s = 0; s < 8; s++)
+      count[s] = 0;
+    for (int job = 0; job < job_count; job++)
+      if (job_done[job])
+        count[job_status[job][7:4]]++;
+    $display("records by status: OK %0d BAD_HEADER %0d BAD_WIRE %0d BAD_WIRE_TYPE %0d LENGTH %0d TOO_DEEP %0d REGION_OVERFLOW %0d",
+             count[0], count[1], count[2], count[3], count[4], count[5], count[6]);
+    check_error_interrupts();
+  endtask
+
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 0;
+    source.abandon();
+    expected_base = 0;
+    #(clk_period * 0.1);
+    check_core_outputs_low("at once after rst_n fell");
+  endtask
+
+  // present a beat at once, before the engine ready outputs rise
+  task automatic release_core_reset(int phase);
+    policy = POLICY_RANDOM;
+    rst_n = 1;
+    source.open_phase(phase);
+    fork
+      begin
+        wait_cycles(20);
+        policy = POLICY_READY;
+      end
+    join_none
+  endtask
+
+  // rst_n alone, twice in mid-traffic
+  task automatic run_reset_core();
+    longint released;
+    host.latency_min = ns_to_cycles(50.0);
+    host.latency_max = ns_to_cycles(250.0);
+    bring_up(12'h2A5, 5'h0F);
+    source.open_phase(0);
+    wait_beats(source.phase_beats(0) / 2);
+    $display("cycle %0d: rst_n asserted with %0d beats waiting, a register read issued in reset",
+             cycle, source.beats_left());
+    assert_core_reset();
+    fork
+      begin
+        repeat (3) @(posedge reg_clk);
+        registers.check(REG_ID, ID_VALUE);
+        if (rst_n !== 1'b1)
+          fail("register read finished inside rst_n");
+      end
+      begin
+        wait_cycles(40);
+        #(clk_period * 0.1);
+        release_core_reset(1);
+      end
+    join
+    registers.write(REG_CTRL, 32'hF);
+    wait_beats(source.phase_beats(1) / 2);
+
+    $display("cycle %0d: rst_n asserted again with %0d beats waiting", cycle, source.beats_left());
+    assert_core_reset();
+    wait_cycles(30);
+    @(posedge clk);
+    #(clk_period * 0.1);
+    released = cycle;
+    release_core_reset(2);
+    fork
+      registers.write(REG_CTRL, 32'hF);
+      begin
+        @(posedge clk);
+        if (s_axis_tvalid !== 1'b1)
+          fail("no beat presented in the first cycle after rst_n");
+      end
+    join
+    wait_phase(2);
+    wait_quiet();
+    registers.check(REG_OUT_BASE, 32'h0);
+    registers.check(REG_CTRL, 32'hF);
+    check_counters();
+    $display("reset_core: released at cycle %0d, phase 2 done", released);
+  endtask
+
+  task automatic assert_register_reset(string when);
+    reg_rst_n = 0;
+    #0.1;
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack not low at once after reg_rst_n fell %s", when));
+  endtask
+
+  task automatic release_register_reset();
+    @(posedge reg_clk);
+    #1.0 reg_rst_n = 1;
+  endtask
+
+  // reg_rst_n alone: during an access, with the acknowledge up, and with a request held in reset
+  task automatic run_reset_reg();
+    logic [31:0] value;
+    bit timed_out;
+    host.latency_min = 20;
+    host.latency_max = 200;
+    bring_up(12'h3C1, 5'h0F);
+    source.send_percent = 50;
+    source.open_phase(0);
+    wait_cycles(600);
+
+    $display("cycle %0d: reg_rst_n asserted during a write", cycle);
+    registers.request(1, REG_IRQ_ENABLE, 32'h11);
+    @(posedge reg_clk);
+    #1.7;
+    assert_register_reset("during a write");
+    registers.req = 0;
+    repeat (6) @(posedge reg_clk);
+    release_register_reset();
+    registers.check(REG_ID, ID_VALUE);
+    registers.read(REG_IRQ_ENABLE, value);
+    if (value !== 32'h0F && value !== 32'h11)
+      fail($sformatf("IRQ_ENABLE %08x after a write cut by reg_rst_n", value));
+    registers.write(REG_IRQ_ENABLE, 32'h0F);
+
+    $display("cycle %0d: reg_rst_n asserted with reg_ack high", cycle);
+    registers.request(0, REG_CTRL, 32'h0);
+    registers.wait_ack(1, timed_out);
+    if (timed_out)
+      fail("no reg_ack for CTRL read");
+    #0.9;
+    assert_register_reset("with reg_ack high");
+    registers.req = 0;
+    repeat (5) @(posedge reg_clk);
+    release_register_reset();
+    registers.check(REG_CTRL, 32'hF);
+
+    $display("cycle %0d: request held through reg_rst_n", cycle);
+    assert_register_reset("before a request");
+    registers.request(1, REG_IRQ_ENABLE, 32'h1F);
+    repeat (10) @(posedge reg_clk);
+    registers.req = 0;
+    release_register_reset();
+    registers.check(REG_IRQ_ENABLE, 32'h0F);
+    registers.check(REG_OUT_BASE, 32'h3C1);
+    if (source.beats_left() == 0)
+      fail("traffic ended before the register resets; the run does not test them in mid-traffic");
+    wait_phase(0);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic tap_reset(int cycles);
+    trst_n = 0;
+    repeat (cycles) @(posedge tck);
+    #2.0 trst_n = 1;
+  endtask
+
+  // trst_n alone, in a shift and with another instruction selected
+  task automatic run_reset_tap();
+    bit unused;
+    logic [63:0] value;
+    host.latency_min = 20;
+    host.latency_max = 200;
+    bring_up(12'h6E2, 5'h0F);
+    source.send_percent = 50;
+    source.open_phase(0);
+    wait_cycles(100);
+    tap.leave_reset();
+    tap.check_idcode("after reset");
+    tap.instruction(TAP_BYPASS);
+    tap.data(8, 64'hA5, value);
+    if (value[7:0] !== 8'h4A)
+      fail($sformatf("BYPASS shifted A5 out as %02x", value[7:0]));
+
+    $display("cycle %0d: trst_n asserted in Shift-DR of BYPASS", cycle);
+    tap.step(1, 0, unused);
+    tap.step(0, 0, unused);
+    tap.step(0, 0, unused);
+    repeat (5) tap.step(0, 1, unused);
+    #3.0 trst_n = 0;
+    registers.check(REG_ID, ID_VALUE);
+    registers.check(REG_CTRL, 32'hF);
+    repeat (2) @(posedge tck);
+    #2.0 trst_n = 1;
+    tap.leave_reset();
+    tap.check_idcode("in the first tck cycle after trst_n");
+
+    $display("cycle %0d: trst_n asserted with MBIST_STATUS selected", cycle);
+    tap.instruction(TAP_MBIST_STATUS);
+    tap_reset(3);
+    tap.leave_reset();
+    tap.check_idcode("after trst_n with MBIST_STATUS selected");
+    if (source.beats_left() == 0)
+      fail("traffic ended before the TAP resets; the run does not test them in mid-traffic");
+    wait_phase(0);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic run_backpressure();
+    host.aw_ready_percent = 40;
+    host.w_ready_percent = 55;
+    host.stall_period = 900;
+    host.stall_length = 150;
+    host.latency_min = 10;
+    host.latency_max = 700;
+    host.hold_period = 2000;
+    host.hold_length = 400;
+    host.exokay_percent = 30;
+    run_traffic(12'h0F0);
+    check_error_interrupts();
+  endtask
+
+  function automatic logic [31:0] value_before_reload(logic [12:0] index);
+    for (int entry = 0; entry < descriptor_count; entry++)
+      if (int'(descriptor_file[entry][55:48]) == 0 && descriptor_file[entry][44:32] == index)
+        return descriptor_file[entry][31:0];
+    return 'x;
+  endfunction
+
+  task automatic run_registers();
+    logic [31:0] value;
+    int split_job = -1;
+    int probe = -1;
+    logic [12:0] probe_field;
+    host.latency_min = 20;
+    host.latency_max = 80;
+    reset_all();
+
+    $display("cycle %0d: reset values", cycle);
+    registers.check(REG_ID, ID_VALUE);
+    registers.check(REG_CTRL, 32'h0);
+    registers.check(REG_STATUS, 32'h0000_000F);
+    registers.check(REG_OUT_BASE, 32'h0);
+    registers.check(REG_IRQ_STATUS, 32'h0);
+    registers.check(REG_IRQ_ENABLE, 32'h0);
+    for (int e = 0; e < 4; e++) begin
+      registers.check(REG_JOBS + 13'(e), 32'h0);
+      registers.check(REG_ERRORS + 13'(e), 32'h0);
+    end
+    registers.check(REG_BIST_FAIL0, 32'h0);
+    registers.check(REG_BIST_FAIL1, 32'h0);
+    if (reg_irq !== 1'b0)
+      fail("reg_irq high after reset");
+
+    $display("cycle %0d: unmapped addresses", cycle);
+    registers.check_unmapped(13'h0800, 0);
+    registers.check_unmapped(13'h0FFF, 0);
+    registers.check_unmapped(13'h1006, 0);
+    registers.check_unmapped(13'h1007, 1);
+    registers.check_unmapped(13'h1012, 0);
+    registers.check_unmapped(13'h1800, 1);
+    registers.check_unmapped(13'h1FFF, 0);
+
+    $display("cycle %0d: read and write", cycle);
+    registers.write(REG_OUT_BASE, 32'hABC);
+    registers.check(REG_OUT_BASE, 32'hABC);
+    registers.write(REG_OUT_BASE, 32'h5D1);
+    registers.check(REG_OUT_BASE, 32'h5D1);
+    expected_base = 32'h5D1;
+    registers.write(REG_IRQ_ENABLE, 32'h1F);
+    registers.check(REG_IRQ_ENABLE, 32'h1F);
+    registers.write(REG_IRQ_ENABLE, 32'h1B);
+    registers.access(1, REG_ID, 32'h1234_5678, value, unused_refused);
+    registers.check(REG_ID, ID_VALUE);
+    load_descriptors(0);
+    check_descriptors(0);
+    registers.write(REG_CTRL, 32'h5);
+    registers.check(REG_CTRL, 32'h5);
+    registers.check(REG_STATUS, 32'h0000_005F);
+    registers.write(REG_CTRL, 32'hF);
+    registers.check(REG_STATUS, 32'h0000_00FF);
+
+    // the reloaded descriptor moves Probe field 1 from offset 8 to 16
+    for (int entry = 0; entry < descriptor_count; entry++)
+      if (int'(descriptor_file[entry][55:48]) == 1) begin
+        probe = entry;
+        probe_field = descriptor_file[entry][44:32];
+      end
+    $display("cycle %0d: descriptor write while enabled", cycle);
+    registers.read(probe_field, value);
+    registers.write(probe_field, descriptor_file[probe][31:0], 1);
+    registers.check(probe_field, value);
+
+    $display("cycle %0d: jobs with the first descriptors", cycle);
+    source.open_phase(0);
+    wait_phase(0);
+    wait_quiet();
+    check_counters();
+    registers.check(REG_IRQ_STATUS, 32'h4);
+    @(posedge reg_clk);
+    if (reg_irq !== 1'b0)
+      fail("reg_irq high for a source that IRQ_ENABLE masks");
+    registers.write(REG_IRQ_ENABLE, 32'h1F);
+    @(posedge reg_clk);
+    if (reg_irq !== 1'b1)
+      fail("reg_irq low with IRQ_STATUS bit 2 enabled");
+    check_error_interrupts();
+
+    $display("cycle %0d: engines disabled inside a message", cycle);
+    for (int job = 0; job < job_count; job++)
+      if (job_phase[job] == 1)
+        split_job = job;
+    source.open_phase(1);
+    while (job_start_cycle[split_job] < 0)
+      wait_cycles(1);
+    wait_cycles(300);
+    registers.write(REG_CTRL, 32'h0);
+    registers.read(REG_STATUS, value);
+    if (value[7:4] != 0 || value[1] != 0)
+      fail($sformatf("STATUS %08x with engine 1 disabled inside a message", value));
+    registers.write(probe_field, descriptor_file[probe][31:0], 1);
+    registers.check(probe_field, value_before_reload(probe_field));
+    source.open_phase(2);
+    wait_phase(1);
+    wait_quiet();
+    wait_idle();
+
+    $display("cycle %0d: descriptor reloaded, engines enabled", cycle);
+    load_descriptors(1);
+    check_descriptors(1);
+    registers.write(REG_CTRL, 32'hF);
+    source.open_phase(3);
+    wait_phase(3);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic check_bist_status(logic [44:0] status, bit running, bit done, bit refused,
+                                   string when);
+    if (status[0] !== running || status[1] !== done || status[2] !== refused
+        || status[44:3] !== 42'd0)
+      fail($sformatf("MBIST_STATUS %s: running %b done %b refused %b fail %011x", when,
+                     status[0], status[1], status[2], status[44:3]));
+  endtask
+
+  task automatic split_and_disable(int phase);
+    for (int job = 0; job < job_count; job++)
+      if (job_phase[job] == phase)
+        while (job_start_cycle[job] < 0)
+          wait_cycles(1);
+    wait_cycles(300);
+    registers.write(REG_CTRL, 32'h0);
+  endtask
+
+  // BIST from the TAP: refused twice, then a full run and a reload
+  task automatic run_bist();
+    logic [44:0] status;
+    logic [31:0] value;
+    int polls = 0;
+    host.latency_min = 20;
+    host.latency_max = 120;
+    bring_up(12'h1B2, 5'h1F);
+    tap.reset_by_tms();
+    tap.check_idcode("after a TMS reset");
+
+    source.send_percent = 50;
+    source.open_phase(0);
+    wait_cycles(200);
+    $display("cycle %0d: BIST request in mid-traffic", cycle);
+    tap.bist_request();
+    tap.bist_status(status);
+    check_bist_status(status, 0, 0, 1, "after a request in mid-traffic");
+    registers.check(REG_STATUS, 32'h0, 32'h0000_0700);
+    if (source.beats_left() == 0)
+      fail("traffic ended before the BIST request");
+    source.send_percent = 100;
+    wait_phase(0);
+    wait_quiet();
+
+    $display("cycle %0d: BIST request in mid-message", cycle);
+    source.open_phase(1);
+    split_and_disable(1);
+    tap.bist_request();
+    tap.bist_status(status);
+    check_bist_status(status, 0, 0, 1, "after a request in mid-message");
+    source.open_phase(2);
+    wait_phase(1);
+    wait_quiet();
+    wait_idle();
+    check_counters();
+
+    $display("cycle %0d: BIST run", cycle);
+    tap.bist_request();
+    registers.check(REG_STATUS, 32'h0000_010F, 32'h0000_07FF);
+    registers.write(REG_CTRL, 32'h1, 1);
+    registers.check(REG_CTRL, 32'h0);
+    registers.write(descriptor_file[0][44:32], descriptor_file[0][31:0], 1);
+    tap_reset(2);
+    tap.leave_reset();
+    do begin
+      tap.bist_status(status);
+      polls++;
+    end while (status[1] !== 1'b1 && polls < 20);
+    check_bist_status(status, 0, 1, 0, "after the run");
+    $display("cycle %0d: BIST done after %0d status reads", cycle, polls);
+    registers.check(REG_STATUS, 32'h0000_020F, 32'h0000_07FF);
+    registers.check(REG_BIST_FAIL0, 32'h0);
+    registers.check(REG_BIST_FAIL1, 32'h0);
+    registers.check(REG_IRQ_STATUS, 32'h10, 32'h10);
+    @(posedge reg_clk);
+    if (reg_irq !== 1'b1)
+      fail("reg_irq low after a BIST run ended");
+    registers.write(REG_IRQ_STATUS, 32'h10);
+    registers.check(REG_IRQ_STATUS, 32'h0, 32'h10);
+
+    $display("cycle %0d: descriptors reloaded after BIST", cycle);
+    load_descriptors(0);
+    registers.write(REG_CTRL, 32'hF);
+    source.open_phase(3);
+    wait_phase(3);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    policy = POLICY_READY;
+    expected_base = 0;
+    cycle = 0;
+    $display("run %s, clk period %0.3f ns", test, clk_period);
+    load(test);
+    source.setup();
+    if (errors == 0) begin
+      case (test)
+        "workload": run_workload();
+        "mixed": run_mixed();
+        "short_strings": run_rate("short_strings", 300.0);
+        "small_objects": run_rate("small_objects", 40.0);
+        "nesting": run_traffic(12'h7A1);
+        "malformed": run_malformed();
+        "reset_core": run_reset_core();
+        "reset_reg": run_reset_reg();
+        "reset_tap": run_reset_tap();
+        "backpressure": run_backpressure();
+        "registers": run_registers();
+        "bist": run_bist();
+        default: fail($sformatf("no run named %s", test));
+      endcase
+    end
+    finish_run();
+  end
+
+endmodule
