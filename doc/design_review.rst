@@ -176,3 +176,30 @@ yet.
      - Each write response carries an error bit, and a failed write ends its
        job with ``WRITE_ERROR``.
      - ``backpressure``
+   * - M1
+     - Found by the pipeline model. Context 0's refill wakes it, context 1's
+       refill of another row of the same set is requested in the same cycle
+       and evicts context 0's row before its lookup. The two contexts then
+       miss in turn for ever.
+     - serious
+     - The next refill is requested only after every context woken by the
+       previous one has passed its lookup.
+     - ``make model``; a directed case in ``registers`` (three streams whose
+       descriptors share a set, cold caches)
+   * - M2
+     - Found by the pipeline model. A context replayed on a full window waits
+       for a line, and each time a line is free another context's write,
+       picked earlier, takes the last slot. The 16-cycle loop repeats with
+       the replay counter rising.
+     - serious
+     - The last free window slot is kept for the context replayed on a full
+       window until its operation passes P6.
+     - ``make model``; a directed case in ``small_objects``
+   * - M3
+     - Found by the message model. The AXI4 write of a completion record
+       fails, and nothing reports it.
+     - minor
+     - ``stat_job_done`` pulses on the record's own write response, with
+       ``stat_job_error`` when that write failed, so ``ERRORS`` and the
+       interrupt show it.
+     - ``backpressure``

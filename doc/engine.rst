@@ -45,8 +45,8 @@ Units
    * - ``engine_desc_cache``
      - Lookup, refill, replacement and clearing of the descriptor cache.
    * - ``engine_hazard_window``
-     - The hazard window, the 16-line write-combining table, lane-pair writes
-       and evictions.
+     - The hazard window, the 16-line write-combining table, lane-pair writes,
+       evictions and the FIFO of evictions waiting for their responses.
    * - ``engine_completion``
      - The queue of pending completions and the completion-record writes.
 
@@ -103,7 +103,8 @@ fewer when the message ends inside it.
    * - Output
      - Rule
    * - ``in_ready``
-     - Registered. 1 while at most 120 of the 128 slots are in use.
+     - Registered. 1 while at most 120 of the 128 slots are in use and no
+       BIST run is in progress. It falls in the cycle after ``bist_start``.
    * - ``in_ctx_full[c]``
      - Registered. 1 while context ``c`` holds more than 8 slots.
 
@@ -111,8 +112,8 @@ A slot that is not the last of its message is freed when the parse position
 passes its end. The last slot of a message stays until the job-end pick, so
 that the job end can tell whether the message ended exactly at its length.
 After reset every context expects a job header, and each message's header is
-the slot that follows the previous message's last slot. ``in_first`` is used
-only to track which contexts are inside a message for ``stat_idle``.
+the slot that follows the previous message's last slot. The engine does not
+use ``in_first``.
 
 Scheduler and P0
 ----------------
@@ -133,7 +134,8 @@ descriptor refill, and has the bytes its mode needs:
    * - String, skip, discard
      - One slot
    * - Job end, error
-     - One slot, and a free entry in the completion queue
+     - One slot, a free entry in the completion queue, and no earlier job of
+       the context still waiting there for its record
    * - Child header, submessage end
      - Nothing
 
@@ -144,11 +146,22 @@ every context waiting for a header while ``cfg_enable`` is 0. With
 ``cfg_enable`` at 0 no header is picked from the next cycle on, and a header
 picked before finishes its job.
 
-The pick is round robin after the last grant, in two classes: contexts whose
-last operation was replayed go first. P0 is left empty when the descriptor
-cache is being cleared, when a refill half waits and P1 and P2 are both busy,
-and when a completion record waits and P1 to P5 are all busy, so that a free
-stage reaches P3 or P6.
+The pick is round robin after the last grant, in two classes. Contexts whose
+last operation was replayed go first, so that no context is replayed forever,
+and so do contexts with ``in_ctx_full`` set. The top holds every later quarter
+for the engine behind a quarter for such a context, so serving it first
+shortens the time that the other contexts go without data.
+
+P0 is left empty in three cases:
+
+- while the descriptor cache is being cleared.
+- when a refill half waits and P1 and P2 are both busy, so that a free stage
+  reaches P3.
+- when a completion record has waited 16 cycles and P1 to P5 are all busy, so
+  that a free stage reaches P6. A record normally enters the window in the
+  place of an operation that writes nothing (a header, a job end, a
+  submessage end, the first pick of a submessage or a skipped field), and
+  the 16 cycles give one of those a chance to pass.
 
 Pipeline
 --------
@@ -256,7 +269,16 @@ valid, bits 26:25 tag), which the engine never reads as descriptor data.
      - After reset, a ``cfg_cache_clear`` pulse and the end of a BIST run,
        the engine writes all 256 sets of both ways with zero, one set per
        cycle, while P0 picks nothing. Lookups miss meanwhile, and a refill in
-       flight is dropped. Clearing takes about 260 cycles.
+       flight is dropped. Clearing takes about 260 cycles. A pulse that
+       arrives during a sweep starts it again from set 0, because a
+       descriptor written since the sweep began may sit in a set already
+       cleared and refilled.
+
+The sweep is not part of ``stat_idle``. Every accepted descriptor write sends
+a clear pulse, and the top accepts the next write only from an idle engine,
+so an engine that counted its sweep as busy would refuse every write after
+the first. Picks wait for the sweep instead, so a job that you start at once
+after a descriptor write reads the new entry.
 
 Field rules
 -----------
@@ -335,23 +357,46 @@ the oldest eligible slot issues:
   other waiting slot with the same tag takes it too.
 
 Slots to one address always become eligible together, so issuing the oldest
-keeps their decode order. The lane-pair write leaves from a register, so the
-engine predicts the next cycle's pair from the step between the last two
-values of ``wc_pair`` and issues nothing in the first two cycles after reset.
+keeps their decode order. The lane-pair write leaves from a register, and
+``wc_pair`` advances by one every cycle, so a slot chosen in a cycle must match
+``wc_pair + 1``. This holds from the first cycle after reset.
 
-A line is evicted only when no window slot uses it. Lines marked finished
-(their context ended a job, or they hold a completion record) and full lines
-go first. Other lines are evicted, in rotating order, only while a slot waits
-for a line and none is free. One eviction is offered at a time, and the next
-one may follow in the cycle it is taken.
+Besides its data, a slot keeps the job generation of its context (below) and
+whether it is a string chunk. A line keeps, besides its tag and byte mask, the
+set of job generations that wrote into it, a finished flag, and whether every
+write into it so far was a string chunk.
+
+A line is evicted only when no window slot uses it. Finished lines and full
+lines go first. A line is marked finished when its context ends a job, when it
+holds a completion record, or when a string chunk writes its last byte while
+it has held string chunks only. String bytes are allocated upward and written
+once, so such a line gets no further write. Without that rule the gap of up to
+15 bytes that the placement rule leaves between two strings keeps a line from
+ever being full, and it stays until the line table runs out.
+
+Other lines are evicted only while a slot waits for a line and none is free.
+Lines that hold object fields then go before string lines, because the string
+line of a context gets its next chunk within a few cycles and would be needed
+again at once. Within each group the choice rotates. One eviction is offered
+at a time, and the next one may follow in the cycle it is taken.
+
+An offered eviction enters a FIFO of 80 entries, which it leaves when its
+write response returns. Responses come back in the order evictions are taken,
+so the FIFO head always belongs to the next response. Each entry keeps the
+line's context and its set of job generations. When the FIFO is full, no
+eviction is offered until a response arrives. The bench workload keeps up to
+78 evictions outstanding per engine at 270 to 330 ns of write latency. An
+engine sustains at most 80 evictions per write latency (0.28 per cycle at
+330 ns), which is above the quarter of the write port that an engine gets
+while all four are busy.
 
 Completions
 -----------
 
-At the job-end pick the completion (context, tag, status, bytes decoded,
-first free offset, record offset) enters a four-entry queue and the context
-is free for its next message. Each entry then waits in three steps, all
-entries at once:
+At the job-end pick the completion (context, job generation, tag, status,
+bytes decoded, first free offset, record offset) enters an eight-entry queue
+and the context is free for its next message. Each entry then waits in three
+steps, all entries at once:
 
 1. Every window slot that was busy when the entry was made has issued.
 2. Every line of the context that is held or offered for eviction at that
@@ -361,27 +406,47 @@ entries at once:
    write has then been answered.
 
 The entries then write their records in job-end order. A record enters the
-window like any write (P0 leaves a free stage for it), its line is marked
-finished, and ``stat_job_done`` pulses as it enters, with ``stat_job_error``
-when the status is not ``OK``.
+window at P7 in the place of an operation that writes nothing, its line is
+marked finished, and ``stat_job_done`` pulses as it enters, with
+``stat_job_error`` when the status is not ``OK``.
 
-A failed response (``wc_bresp_err``) marks ``WRITE_ERROR`` on every job that
-could own the failed write: every queued completion still in step 1, 2 or 3,
-and every job in progress on any context. This marks more jobs than strictly
-needed. A job keeps a decode error in place of ``WRITE_ERROR``.
+A context may have only one ending job in the queue. Its next job-end pick
+waits until that record is written. A job's writes are all answered before
+its record, so a line can hold writes of at most two open jobs of a context:
+the one running and the one waiting for its record. One generation bit per
+context, toggled at each job start, tells them apart. The queue holds eight
+entries because the ``workload`` run keeps a completion about 300 cycles in
+the queue and ends a job every 100 cycles or so per engine. With six entries
+the run falls from 0.904 to 0.891 items per cycle, because an engine whose
+queue is full stops at its job ends.
 
-``stat_idle`` is registered and is 1 when no context is inside a message or a
-job, the beat buffer, the pipeline, the window and the queue are empty, no
-line is held, no eviction is offered or waiting for its response, and no
-refill or clearing is in progress.
+A failed response (``wc_bresp_err``) marks ``WRITE_ERROR`` on exactly the
+jobs that wrote into the failed line. The FIFO head gives the context and the
+generations, and one cycle later the engine marks:
+
+- the job running on that context, when its generation is in the set. The
+  mark is kept with the context until its next job starts and joins the
+  status at the job-end pick.
+- each queued completion of that context whose generation is in the set.
+
+A completion record names no job in its line, because its job has already
+reported. A line that holds bytes of two consecutive jobs of a stream marks
+both. A job keeps a decode error in place of ``WRITE_ERROR``, and it goes on
+decoding to its end.
+
+``stat_idle`` is registered. It is 1 when every context is in the header mode
+with no slot (so none is inside a message), the beat buffer, the pipeline, the
+window, the FIFO and the queue are empty, and no line is held. The descriptor
+cache sweep is not counted. A refill or an operation in the pipeline always
+belongs to a context inside a message, so those terms never decide the value.
 
 Clock gating and test
 ---------------------
 
 ``clock_gate`` cells, with their test enable on ``scan_en``, drive the
 context table entries (one gate per context), the slot links and sizes (one
-per slot), the window-slot contents, the pending-queue entries, and the
-lane-write and eviction output registers. ``scan_out`` is tied low in RTL and
+per slot), the window-slot contents, the entries of the eviction FIFO and of
+the pending queue, and the lane-write and eviction output registers. ``scan_out`` is tied low in RTL and
 ``scan_in`` and ``test_mode`` are not used, because the flow stitches the
 chains.
 
@@ -399,7 +464,9 @@ three stages on the 8-cycle loop that come first are:
    * - P0 pick
      - Registered ready vector, a 256-leaf lowest-bit tree (two classes, two
        round-robin halves), a 64-way select of head, next and position, and a
-       2-way address select into the beat macros.
+       2-way address select into the beat macros. The priority class is the
+       OR of two flip-flops (replayed, ``in_ctx_full``), formed beside the
+       request terms, so the leaves keep their depth.
    * - Descriptor read
      - P3 adds the type and field number (11 bits) into the cache address.
        For a submessage end the type comes from the stack macro read in the
@@ -411,9 +478,18 @@ three stages on the 8-cycle loop that come first are:
 
 P5 holds the deepest logic of the loop after the pick (field address and
 region compares, next-state selection). The length arithmetic that needs no
-descriptor is done one stage earlier, in P4, to shorten P5. No placed timing
-of the engine has been run yet, so these depths are not yet checked against
-the 950 ps stage budget.
+descriptor is done one stage earlier, in P4, to shorten P5.
+
+The write-error paths are kept off the loop. The FIFO head is read into a
+register with the response, and the marks are made from that register in the
+next cycle: a 64-way select of the context's generation bit, a decode of the
+context, and a 64-way select of the mark at P7 for a job that ends in the same
+cycle. The eviction choice gains one 2-way select in front of its lowest-bit
+tree, and the FIFO write uses the line select that the eviction registers
+already have.
+
+No placed timing of the engine has been run yet, so these depths are not yet
+checked against the 950 ps stage budget.
 
 Size
 ----

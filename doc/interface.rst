@@ -309,8 +309,8 @@ Addresses are word addresses on ``reg_addr``. Any other address returns
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - Bits 3:0: engine ``e`` wrote a completion record with an error
-       status. Bit 4: a BIST run ended.
+     - Bits 3:0: engine ``e`` counted an error in ``ERRORS[e]``. Bit 4: a
+       BIST run ended.
    * - 0x1005
      - ``IRQ_ENABLE``
      - RW
@@ -320,12 +320,14 @@ Addresses are word addresses on ``reg_addr``. Any other address returns
      - ``JOBS[e]``
      - RO
      - 0
-     - Completion records written by engine ``e``, wrapping.
+     - Completion records of engine ``e`` whose write has been answered,
+       wrapping.
    * - 0x100C to 0x100F
      - ``ERRORS[e]``
      - RO
      - 0
-     - Completion records with an error status from engine ``e``, wrapping.
+     - Those of them with an error status, or whose own write failed,
+       wrapping.
    * - 0x1010
      - ``BIST_FAIL0``
      - RO
@@ -620,11 +622,13 @@ and outputs registered at the top as noted.
    * - ``stat_job_done``
      - 1
      - out
-     - One-cycle pulse for each completion record written.
+     - One-cycle pulse when the write response of a completion record
+       returns.
    * - ``stat_job_error``
      - 1
      - out
-     - With ``stat_job_done``: the status is not ``OK``.
+     - With ``stat_job_done``: the record's status is not ``OK``, or its
+       own write failed.
    * - ``in_valid``
      - 1
      - in

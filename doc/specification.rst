@@ -219,11 +219,17 @@ An operation is replayed in any of these cases:
 - its pop needs a level whose push is still in flight.
 
 A replayed operation writes nothing, and its context becomes ready again
-ahead of the contexts that were not replayed, so that no context is replayed
-forever. A context is picked for a write only when it holds the line that the
+ahead of the contexts that were not replayed. Priority alone does not stop a
+context from being replayed forever, because another context's write, picked
+earlier, can take the last slot while the replayed one waits for a line. The
+last free slot of the window is therefore kept for the context that was
+replayed on a full window, until its operation has passed P6. A context is picked for a write only when it holds the line that the
 write needs or a line is free, and full lines and the lines of finished jobs
 are evicted first. Each half of a refill row is written into the descriptor
-cache in a cycle in which the scheduler leaves P4 empty.
+cache in a cycle in which the scheduler leaves P4 empty. The engine requests
+its next refill only after every context woken by the previous refill has
+passed its descriptor lookup, so that a refill never evicts the row that the
+previous one brought in before its contexts have read it.
 
 Submessage stack
 ----------------
@@ -261,14 +267,18 @@ responses return to the engine in the same order, each with an error bit.
 Completion ordering
 -------------------
 
-Each engine counts a job's writes from the moment they enter the hazard
-window until their write responses return. When the job's last item is
-decoded, its lines are evicted, its completion data and write count move to a
-queue of pending completions, and the context is released for the stream's
-next message. The record is written once the job's count reaches zero, after
-every data write of the job has been answered, so the host sees the record
-last. A write response with its error bit set marks its job, and the job ends
-with ``WRITE_ERROR``. A job that is still being decoded then ends at once.
+Each engine counts a job's writes, not a context's, from the moment they
+enter the hazard window until their write responses return. When the job's
+last item is decoded, its lines are evicted, its completion data and write
+count move to a queue of pending completions, and the context is released for
+the stream's next message. The record is written once the job's count reaches
+zero, after every data write of the job has been answered, so the host sees
+the record last. A write response with its error bit set marks exactly the
+jobs that wrote into the failed line, and each ends with ``WRITE_ERROR``.
+``stat_job_done`` pulses when the record's own write response returns, with
+``stat_job_error`` when the record's status is not ``OK`` or its own write
+failed, so that a failed record write is counted in ``ERRORS`` and raises
+the interrupt.
 
 An engine is idle when no context is inside a message, its beat buffer is
 empty, it holds no line, no write is waiting for its response and no
@@ -844,6 +854,21 @@ Timing is met at SS, 0.63 V, 100 °C with 5% OCV, and hold also at FF.
 Protocol model findings
 -----------------------
 
-The protocol models are described in the Protocol models document. What they
-find, and each rule their writer had to settle, will be entered in this
-section. Nothing has been entered yet.
+The protocol models are described in the Protocol models document, which
+gives their sizes, what they leave out and the traces. Run with ``make
+model``, they found two faults in the plan and one gap in the interface,
+and this specification now carries the fixes:
+
+- Refill livelock. Two contexts that miss on rows of one set can evict each
+  other's row before either reads it. The next refill now waits until every
+  context woken by the previous one has passed its lookup.
+- Replay without bound. Replay priority did not stop a context from losing
+  the last window slot on every visit. The last free slot is now kept for
+  the context replayed on a full window.
+- A failed write of a completion record was reported nowhere. The record's
+  own response now drives ``stat_job_done`` and ``stat_job_error``.
+
+They also confirm that writes must be counted per job, that a pop never
+waits for a push in flight under the eight-cycle loop, and that the
+ingress margins keep every context at 14 slots or fewer. Each counterexample
+is a directed case of the testbench.

@@ -1,0 +1,9 @@
+# Protocol models
+
+model:
+	./run.sh model
+
+mutants:
+	./run.sh mutants
+
+.PHONY: model mutants
