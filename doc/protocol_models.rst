@@ -209,7 +209,7 @@ race needs the run with two ways.
 Results
 -------
 
-.. list-table:: ``make model``, two threads
+.. list-table:: ``make model``, two threads, with the fixes in the specification
    :header-rows: 1
 
    * - Run
@@ -219,25 +219,26 @@ Results
    * - ``messages``
      - pass, all nine covers reached
      - 971,883
-     - 33 s
-   * - ``pipeline`` (as specified)
-     - fails: ``context replayed without bound``
-     - 11,085 to 82,526
-     - 1 to 2 s
-   * - ``pipeline_one_slot`` (as specified)
-     - fails: ``context replayed without bound``
-     - 156,433 to 181,727
-     - 4 to 6 s
-   * - ``pipeline_fixed``
+     - 38 s
+   * - ``pipeline``
      - pass, all six covers reached
      - 2,368,282
-     - 85 to 90 s
-   * - ``pipeline_one_slot_fixed``
+     - 99 s
+   * - ``pipeline_one_slot``
      - pass, all six covers reached
      - 2,796,790
-     - 95 to 103 s
+     - 114 s
+   * - ``pipeline_planned`` (the plan before the fixes, expected to fail)
+     - fails as expected: ``context replayed without bound``
+     - stops at the first counterexample
+     - 1 to 2 s
 
-The whole set takes about 4 minutes 40 seconds. A failing run stops at its
+``make model`` passes only when the first three pass and the last one fails
+with its counterexample. Before the fixes entered the specification, the
+plan's pipeline failed in both sizes (11,085 to 82,526 states at two slots
+and 156,433 to 181,727 at one slot, in three runs each).
+
+The whole set takes about 4 minutes 20 seconds. A failing run stops at its
 first counterexample, so its state count varies with the thread schedule, and
 the ranges are those of three runs. Three contexts could not be explored within five
 minutes. A three-context run with three cache ways and a faster top found the
@@ -279,7 +280,7 @@ written, and two more refills take longer than that when the arbiter answers
 at once. Any delay of the pick, for example behind other replayed contexts,
 removes that margin. The smallest fix is to request the next refill only
 after every context woken by the previous one has passed its P5 lookup
-(``REFILL_HOLD`` in the model). With it, ``pipeline_fixed`` passes and never
+(``REFILL_HOLD`` in the model). With it, ``pipeline`` passes and never
 aborts an operation more than twice in a row.
 
 Replay starvation at a full window

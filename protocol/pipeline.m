@@ -20,9 +20,9 @@ const
   COUNT_LIMIT: 7;
   VERSIONS: 6;
 
-  -- proposed fixes, off to model the specification as written
-  REFILL_HOLD: false;
-  SLOT_RESERVE: false;
+  -- fixes for the two faults the models found; false models the plan before them
+  REFILL_HOLD: true;
+  SLOT_RESERVE: true;
 
 type
   Context: 0..CONTEXTS-1;

@@ -122,17 +122,17 @@ one_slot=(-e 's/^  SLOTS: 2;/  SLOTS: 1;/' -e 's/^  WAYS: 1;/  WAYS: 2;/'
           -e 's/^  RESPONSE_LATENCY: 8;/  RESPONSE_LATENCY: 6;/'
           -e '/^-- needs two window slots/,/^$/d')
 
-# The proposed fixes for the two faults of the specification
-fixed=(-e 's/^  REFILL_HOLD: false;/  REFILL_HOLD: true;/'
-       -e 's/^  SLOT_RESERVE: false;/  SLOT_RESERVE: true;/')
+# The plan before the models: no refill hold and no reserved window slot
+planned=(-e 's/^  REFILL_HOLD: true;/  REFILL_HOLD: false;/'
+         -e 's/^  SLOT_RESERVE: true;/  SLOT_RESERVE: false;/')
 
 case "${1:-model}" in
 model)
   check messages "$messages" stuck
   check pipeline "$pipeline" off "${two_slots[@]}"
   check pipeline_one_slot "$pipeline" off "${one_slot[@]}"
-  check pipeline_fixed "$pipeline" off "${two_slots[@]}" "${fixed[@]}"
-  check pipeline_one_slot_fixed "$pipeline" off "${one_slot[@]}" "${fixed[@]}"
+  # Show the plan's counterexample again: it must still fail
+  mutant pipeline_planned "$pipeline" off "replayed without bound" "${two_slots[@]}" "${planned[@]}"
   ;;
 mutants)
   # message model
@@ -164,22 +164,22 @@ mutants)
   # pipeline model
   mutant p_no_refill_hold "$pipeline" off "replayed without bound" "${two_slots[@]}" \
     -e 's/^  SLOT_RESERVE: false;/  SLOT_RESERVE: true;/'
-  mutant p_bank_not_checked "$pipeline" off "stack bank read and written" "${two_slots[@]}" "${fixed[@]}" \
+  mutant p_bank_not_checked "$pipeline" off "stack bank read and written" "${two_slots[@]}" \
     -e 's/if write_bank = read_bank then p5.lost := true; endif;/p5.lost := false;/'
-  mutant p_full_ignores_p7 "$pipeline" off "hazard window overflow" "${one_slot[@]}" "${fixed[@]}" \
+  mutant p_full_ignores_p7 "$pipeline" off "hazard window overflow" "${one_slot[@]}" \
     -e 's/window_count + allocating >= SLOTS/window_count >= SLOTS/'
-  mutant p_youngest_first "$pipeline" off "decode order" "${two_slots[@]}" "${fixed[@]}" \
+  mutant p_youngest_first "$pipeline" off "decode order" "${two_slots[@]}" \
     -e 's/if issue = SLOTS & i < window_count & !overlaps_older(i) then/if i < window_count then/' \
     -e 's/if issue = SLOTS & lines\[x\]\.state = FREE & (e\.slot + x) % PAIRS = phase then/if lines[x].state = FREE \& (e.slot + x) % PAIRS = phase then/'
-  mutant p_write_taken_line "$pipeline" off "taken line" "${two_slots[@]}" "${fixed[@]}" \
+  mutant p_write_taken_line "$pipeline" off "taken line" "${two_slots[@]}" \
     -e '/^function own_line/,/^end;/s/lines\[l\]\.state = OPEN/lines[l].state != FREE/'
-  mutant p_free_on_take "$pipeline" off "reused before its answer|not taken" "${two_slots[@]}" "${fixed[@]}" \
+  mutant p_free_on_take "$pipeline" off "reused before its answer|not taken" "${two_slots[@]}" \
     -e 's/^    lines\[l\]\.state := TAKEN;/    lines[l].state := FREE;/'
-  mutant p_record_on_current_count "$pipeline" off "record waits for every data write" "${two_slots[@]}" "${fixed[@]}" \
+  mutant p_record_on_current_count "$pipeline" off "record waits for every data write" "${two_slots[@]}" \
     -e 's/released\[x\] := contexts\[x\]\.pending & contexts\[x\]\.count\[1 - contexts\[x\]\.job\] = 0;/released[x] := contexts[x].pending \& contexts[x].count[contexts[x].job] = 0;/'
-  mutant p_finish_not_held "$pipeline" off "one completion pending" "${two_slots[@]}" "${fixed[@]}" \
+  mutant p_finish_not_held "$pipeline" off "one completion pending" "${two_slots[@]}" \
     -e 's/elsif p6.kind = FINISH & contexts\[p6.context\].pending then/elsif false then/'
-  mutant p_round_robin_stuck "$pipeline" off "passed over without bound" "${two_slots[@]}" "${fixed[@]}" \
+  mutant p_round_robin_stuck "$pipeline" off "passed over without bound" "${two_slots[@]}" \
     -e 's/^    last := picked;/    last := last;/'
   ;;
 *)
