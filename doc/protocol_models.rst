@@ -324,7 +324,7 @@ identical apart from the replay counter, so the loop repeats for ever.
 The smallest fix is to keep the last free window slot for the context that
 was replayed on a full window, until its operation passes P6. Only one such
 reservation exists at a time (``SLOT_RESERVE`` in the model). With it,
-``pipeline_one_slot_fixed`` passes with at most two aborts in a row.
+``pipeline_one_slot`` passes with at most two aborts in a row.
 
 Failed record write
 ^^^^^^^^^^^^^^^^^^^
