@@ -14,8 +14,12 @@ FLAG_MAY_BE_LOST = 1
 FLAG_POISON_SLVERR = 2
 FLAG_POISON_DECERR = 4
 FLAG_RECORD_EXACT = 8
+FLAG_RECORD_FAILS = 16
+FLAG_ORDERED = 32
+FLAG_HOLD = 64
+FLAG_WATCH = 128
 
-JOB_FIELDS = 14
+JOB_FIELDS = 16
 BEAT_BYTES = 64
 
 
@@ -40,6 +44,7 @@ class Case:
         self.rng = random.Random(seed)
         self.jobs = []
         self.cursor = {}
+        self.end = {}
         self.beats = {}
         self.footprint = {}
         self.next_tag = (seed * 0x10001) & 0xFFFF0000
@@ -51,10 +56,20 @@ class Case:
 
     def add(self, tid, body, root, *, phase=0, table=0, offset=None, align=64, gap=0,
             length=None, reserved=0, carried=None, extra=b"", split=None, lost=False,
-            poison=None):
+            poison=None, poison_at="root", pack=False, ordered=False, hold=False, bound=0,
+            watch=None):
+        """poison: "SLVERR" or "DECERR" on every write to one line of the job, its first
+        root object line, the line of its last data byte ("tail") or its record line.
+        pack: place the record right behind the stream's previous job, in its last line.
+        ordered: the record must follow the record of the stream's previous job.
+        hold: the host holds this job's data responses until the stream's next job has
+        written. bound: cycles allowed from the job's start to its record. watch: (offset,
+        low 32 bits of a value that a later write to the same bytes replaces)."""
         root_index = self.schema.index[root] if isinstance(root, str) else root
         placed = offset is None
-        if placed:
+        if pack:
+            offset = align_up(self.end[tid], 16)
+        elif placed:
             offset = self.cursor.get(tid, 0)
         self.next_tag = (self.next_tag + 0x9E3779B1) & 0xFFFFFFFF
         tag = self.next_tag
@@ -70,24 +85,41 @@ class Case:
         taken = self.footprint.setdefault(tid, set())
         assert not footprint & taken, f"{self.name}: job on stream {tid:#x} overlaps another"
         taken |= footprint
-        if placed:
-            self.cursor[tid] = align_up(max(footprint) + 1, align) + gap
+        # the next job starts behind every byte that this one wrote or allocated
+        end = max(max(footprint) + 1, result.free)
+        if placed or pack:
+            self.cursor[tid] = align_up(end, align) + gap
+        self.end[tid] = end
 
         status = result.status_word()
         flags = FLAG_MAY_BE_LOST if lost else 0
+        flags |= (FLAG_ORDERED if ordered else 0) | (FLAG_HOLD if hold else 0)
         poison_line = 0
         if poison:
-            assert result.status == OK and offset % 64 == 0
-            poison_line = offset + 64
-            assert any(poison_line <= x < poison_line + 64 for x in result.image)
+            assert result.status == OK
             flags |= FLAG_POISON_SLVERR if poison == "SLVERR" else FLAG_POISON_DECERR
-            status = result.status_word(WRITE_ERROR)
+            if poison_at == "record":
+                poison_line = offset & ~63
+                flags |= FLAG_RECORD_FAILS | FLAG_RECORD_EXACT
+            else:
+                poison_line = offset + 64 if poison_at == "root" else max(result.image) & ~63
+                assert poison_line % 64 == 0
+                assert any(poison_line <= x < poison_line + 64 for x in result.image)
+                status = result.status_word(WRITE_ERROR)
         elif result.status == OK:
             flags |= FLAG_RECORD_EXACT
+        watch_offset, watch_value = 0, 0
+        if watch:
+            watch_offset, watch_value = watch
+            flags |= FLAG_WATCH
+            assert watch_offset % 4 == 0
+            final = bytes(result.image[watch_offset + i][0] for i in range(4))
+            assert int.from_bytes(final, "little") != watch_value
 
         job = CaseJob(index=len(self.jobs), tid=tid, phase=phase, flags=flags, offset=offset,
                       tag=tag, status=status, result=result, data=data, split=split,
-                      poison_line=poison_line)
+                      poison_line=poison_line, bound=bound, watch_offset=watch_offset,
+                      watch_value=watch_value)
         self.jobs.append(job)
         self.add_beats(job)
         return job
@@ -141,7 +173,7 @@ class Case:
             fields = [job.tid | (job.phase << 8) | (job.flags << 16), job.offset, job.tag,
                       job.status, result.decoded, result.free, result.items, result.chunk_items,
                       first, len(write_lines) - first, first_beat[job.index], len(job.data),
-                      job.poison_line, 0]
+                      job.poison_line, job.bound, job.watch_offset, job.watch_value]
             assert len(fields) == JOB_FIELDS
             job_lines.append("_".join(f"{value & 0xFFFFFFFF:08x}" for value in fields))
 
@@ -172,14 +204,18 @@ class Case:
         return counts
 
     def check_poison(self):
-        """A poisoned line must hold bytes of its own job only."""
+        """A poisoned line holds no data of another job. Another job's record in it is
+        written and answered with the error, but its status stays as decoded."""
         for job in self.jobs:
             if job.poison_line:
-                line = range(job.poison_line, job.poison_line + 64)
+                line = set(range(job.poison_line, job.poison_line + 64))
                 for other in self.jobs:
                     if other is not job and other.tid == job.tid:
-                        assert not set(line) & (set(other.result.image)
-                                                | set(range(other.offset, other.offset + 16)))
+                        assert not line & set(other.result.image)
+                        if line & set(range(other.offset, other.offset + 16)):
+                            assert other.offset & ~63 == job.poison_line
+                            assert not other.flags & (FLAG_POISON_SLVERR | FLAG_POISON_DECERR)
+                            other.flags |= FLAG_RECORD_FAILS
 
 
 def runs(image):

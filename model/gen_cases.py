@@ -65,11 +65,45 @@ def short_strings():
     return case
 
 
+# Cycles allowed per pick on a contended engine. A ready context waits up to 17 cycles for
+# the round robin among 17 streams and 8 for the loop. A line is free within about 24 cycles
+# (16 lines ahead of it, 12 writes in 16 cycles). A replay on a full window costs one more
+# loop and pick, and its reserved slot frees within a lane-pair turn and a line.
+PICK_CYCLES = 128
+# job end, evictions, two write latencies and the record's handshakes
+JOB_CYCLES = 200
+
+
+def contended_bound(job):
+    return JOB_CYCLES + PICK_CYCLES * job.result.picks()
+
+
 def small_objects():
-    case = Case("small_objects", wl.schema(), seed=4)
+    types = wl.schema()
+    wl.two_line_type(types)
+    case = Case("small_objects", types, seed=4)
     for _ in range(24):
         for tid in streams(8):
             case.add(tid, wl.small(case.rng), "Small", align=64)
+
+    # 17 writers on engine 0's 16 lines, with W back-pressure: objects of two lines on 16
+    # streams, and a stream whose jobs open with a submessage
+    writers = [stream(0, context) for context in range(0, 64, 4)]
+    nested = stream(0, 2)
+    for round_number in range(10):
+        for tid in writers:
+            job = case.add(tid, wl.pair(case.rng), "Pair", phase=1)
+            job.bound = contended_bound(job)
+        if round_number % 2:
+            continue
+        if round_number == 6:
+            # field 1 twice, with a string long enough for the other streams to take its line
+            body, first = wl.nested_first(case.rng, string=600)
+            watch = (case.cursor.get(nested, 0) + 64, first & 0xFFFFFFFF)
+            job = case.add(nested, body, "Record", phase=1, watch=watch)
+        else:
+            job = case.add(nested, wl.nested_first(case.rng)[0], "Record", phase=1)
+        job.bound = contended_bound(job)
     return case
 
 
@@ -225,6 +259,18 @@ def reset_tap():
     return case
 
 
+def tail_body(case, tid):
+    """A Record whose last string byte leaves room for a record behind it in its line."""
+    offset = case.cursor.get(tid, 0)
+    for size in range(150, 250):
+        body = pw.field_varint(1, 5) + pw.field_bytes(5, wl.text(case.rng, size))
+        header = struct.pack("<IIHHI", len(body), offset, case.schema.index["Record"], 0, 0)
+        free = reference.decode(case.tables[0], header + body).free
+        if 0 < free % 64 <= 48:
+            return body
+    raise AssertionError("no string length leaves room for a packed record")
+
+
 def backpressure():
     case = Case("backpressure", wl.schema(), seed=10)
     poisoned = {stream(0, 9): "SLVERR", stream(1, 27): "DECERR", stream(2, 45): "SLVERR",
@@ -236,11 +282,42 @@ def backpressure():
                 case.add(tid, wl.all_kinds(case.rng), "AllKinds")
             else:
                 case.add(tid, wl.record(case.rng, (50, 400)), "Record", poison=poison)
+
+    def short():
+        return wl.record(case.rng, (20, 60), meta=False)
+
+    # engine 0: job A's responses held until job B, behind it, has written
+    case.add(stream(0, 5), pw.field_varint(1, 3) + pw.field_bytes(5, wl.text(case.rng, 70)),
+             "Record", phase=1, hold=True)
+    body = b"".join(pw.field_bytes(number, wl.text(case.rng, 260)) for number in range(1, 6))
+    case.add(stream(0, 5), body, "Words", phase=1, ordered=True)
+
+    # engine 1: the line of a string's tail fails, and the next job's record is packed in it
+    tid = stream(1, 5)
+    case.add(tid, tail_body(case, tid), "Record", phase=1, poison="SLVERR", poison_at="tail")
+    case.add(tid, short(), "Record", phase=1, pack=True, ordered=True)
+    case.add(tid, short(), "Record", phase=1, ordered=True)
+
+    # engine 2: the write of a completion record fails
+    case.add(stream(2, 5), short(), "Record", phase=1, poison="DECERR", poison_at="record")
+    case.add(stream(2, 5), short(), "Record", phase=1, ordered=True)
+
+    # engine 3: three one-field jobs on one stream
+    for number in range(3):
+        case.add(stream(3, 5), wl.probe(0x3000 + number), "Probe", phase=1,
+                 ordered=number > 0)
+
+    # other streams busy on the same engines
+    for _ in range(3):
+        for engine in range(4):
+            case.add(stream(engine, 6), short(), "Record", phase=1)
     return case
 
 
 def registers():
-    case = Case("registers", wl.schema(), seed=11, load_all=True)
+    types = wl.schema()
+    wl.same_set_types(types)
+    case = Case("registers", types, seed=11, load_all=True)
     probe = case.schema.index["Probe"]
     reload = case.reload({probe + 1: field_descriptor(UINT64, 16)})
     for engine in range(4):
@@ -250,6 +327,11 @@ def registers():
     for engine in range(4):
         case.add(stream(engine, 7), wl.probe(0x2222 * (engine + 1)), "Probe", phase=3,
                  table=reload)
+
+    # three streams of engine 0 on rows of the same cache sets, caches cold
+    for context, name in ((10, "SetA"), (11, "SetB"), (12, "SetC")):
+        case.add(stream(0, context), wl.row_walk(case.rng), name, phase=4, table=reload,
+                 bound=2000)
     return case
 
 

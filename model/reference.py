@@ -47,11 +47,16 @@ class Job:
         self.free = offset
         self.items = 0
         self.chunk_items = 0
+        self.submessages = 0
         self.image = {}
 
     def write(self, offset, data, source=None):
         for i, byte in enumerate(data):
             self.image[offset + i] = (byte, None if source is None else source + i)
+
+    def picks(self):
+        # a submessage start takes two picks
+        return self.items + self.submessages
 
     def status_word(self, code=None):
         return 1 | ((self.status if code is None else code) << 4)
@@ -223,6 +228,7 @@ def field(decoder, job, stack, start):
     job.write(target, struct.pack("<II", place, child))
     job.free = place + size
     job.items += 1
+    job.submessages += 1
     stack.append(Frame(pos + length, child, place, highest))
     return pos
 

@@ -5,6 +5,8 @@ import unittest
 
 import protowire as pw
 import reference as ref
+import casefiles as cf
+import workloads as wl
 from casefiles import runs
 from descriptors import (FIXED64, MESSAGE, SINT32, STRING, UINT32, UINT64, Schema,
                          field_descriptor, type_header)
@@ -142,6 +144,53 @@ class Decoder(unittest.TestCase):
         self.assertEqual(runs(image), ["01_000100_0008_0706050403020100",
                                        "01_000108_0002_0000000000000908",
                                        "02_000200_0014_000000000000001e"])
+
+
+class CaseBuilder(unittest.TestCase):
+    def setUp(self):
+        self.case = cf.Case("unit", wl.schema(), seed=1)
+
+    def test_submessage_start_takes_two_picks(self):
+        job = self.case.add(5, wl.nested_first(self.case.rng)[0], "Record")
+        self.assertEqual(job.result.submessages, 1)
+        self.assertEqual(job.result.picks(), job.result.items + 1)
+
+    def test_packed_record_in_a_failed_tail_line(self):
+        body = pw.field_varint(1, 5) + pw.field_bytes(5, b"s" * 170)
+        tail = self.case.add(5, body, "Record", poison="SLVERR", poison_at="tail")
+        packed = self.case.add(5, pw.field_varint(1, 6), "Record", pack=True)
+        self.case.check_poison()
+        self.assertEqual(packed.offset, (tail.result.free + 15) // 16 * 16)
+        self.assertEqual(packed.offset & ~63, tail.poison_line)
+        self.assertEqual(tail.status >> 4, ref.WRITE_ERROR)
+        self.assertEqual(packed.status >> 4, ref.OK)
+        self.assertTrue(packed.flags & cf.FLAG_RECORD_FAILS)
+        following = self.case.add(5, pw.field_varint(1, 7), "Record")
+        self.assertGreaterEqual(following.offset, packed.result.free)
+
+    def test_failed_record_write_keeps_the_status(self):
+        job = self.case.add(6, pw.field_varint(1, 5), "Record", poison="DECERR",
+                            poison_at="record")
+        self.assertEqual(job.poison_line, job.offset)
+        self.assertEqual(job.status >> 4, ref.OK)
+        self.assertTrue(job.flags & cf.FLAG_RECORD_FAILS and job.flags & cf.FLAG_POISON_DECERR)
+
+    def test_same_set_rows_alternate(self):
+        types = wl.schema()
+        wl.same_set_types(types)
+        self.assertEqual({types.index[name] % 512 for name in ("SetA", "SetB", "SetC")}, {96})
+        body = wl.row_walk(self.case.rng)
+        numbers = []
+        position = 0
+        while position < len(body):
+            numbers.append(body[position] >> 3)
+            position += 1
+            while body[position] & 0x80:
+                position += 1
+            position += 1
+        rows = [(types.index["SetA"] + number) // 4 for number in numbers]
+        self.assertEqual(len(numbers), 20)
+        self.assertTrue(all(a != b for a, b in zip(rows, rows[1:])))
 
 
 if __name__ == "__main__":

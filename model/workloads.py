@@ -120,3 +120,42 @@ def junk_header(offset, root_index, tag=0x0BAD0BAD):
     """A valid-looking job header and body: if decoded, it writes where no job writes."""
     body = pw.field_varint(1, 0x5A5A) + pw.field_varint(2, 0xA5A5)
     return struct.pack("<IIHHI", len(body), offset, root_index, 0, tag) + body
+
+
+def same_set_types(types):
+    """Three types 512 entries apart, so that their rows share descriptor cache sets."""
+    fields = {number: (UINT64, 8 * (number - 1)) for number in range(1, 5)}
+    for name, index in (("SetA", 96), ("SetB", 608), ("SetC", 1120)):
+        types.add(name, index, 32, fields)
+
+
+def row_walk(rng, count=20):
+    """Fields of a same-set type, never two in a row from one descriptor row."""
+    rows = [(1, 2, 3), (4,)]
+    body = b""
+    for number in range(count):
+        row = rows[number % len(rows)]
+        body += pw.field_varint(row[(number // len(rows)) % len(row)], rng.getrandbits(64))
+    return body
+
+
+def two_line_type(types):
+    """Fixed32 fields that alternate between the two lines of a 128-byte object."""
+    types.add("Pair", 1600, 128,
+              {number: (FIXED32, 4 * ((number - 1) // 2) + 64 * ((number - 1) % 2))
+               for number in range(1, 9)})
+
+
+def pair(rng):
+    return b"".join(pw.field_fixed32(number, rng.getrandbits(32)) for number in range(1, 9))
+
+
+def nested_first(rng, string=0):
+    """A Record that opens with its Meta submessage. With a string, field 1 comes before
+    and after it with different values. Returns the body and the first value of field 1."""
+    inner = pw.field_varint(1, rng.getrandbits(32)) + pw.field_fixed32(2, rng.getrandbits(32))
+    first = rng.getrandbits(64)
+    body = pw.field_message(8, inner) + pw.field_varint(1, first)
+    if string:
+        body += pw.field_bytes(5, text(rng, string)) + pw.field_varint(1, first ^ 0x5A5A_5A5A)
+    return body + pw.field_fixed64(4, rng.getrandbits(64)), first

@@ -40,7 +40,13 @@ module tb_axi_memory (
     int           key;
     logic [511:0] data;
     logic [63:0]  strobe;
+    int           held_job;
+    logic [3:0][15:0] record_jobs;
   } response_t;
+
+  localparam logic [15:0] NO_JOB = 16'hFFFF;
+  localparam int HOLD_LIMIT = 3000;
+  localparam int HOLD_QUIET = 64;
 
   // settings, changed by the test
   int aw_ready_percent = 100;
@@ -50,6 +56,8 @@ module tb_axi_memory (
   int exokay_percent = 0;
   int stall_period = 0;
   int stall_length = 0;
+  int w_stall_period = 0;
+  int w_stall_length = 0;
   int hold_period = 0;
   int hold_length = 0;
 
@@ -71,6 +79,13 @@ module tb_axi_memory (
   logic [63:0] previous_wstrb;
   longint responses_sent;
   bit response_taken;
+
+  // holds of a job's data responses, by held job
+  longint hold_start [int];
+  bit hold_released [int];
+  int release_writes [int];
+  int quiet_cycles = 0;
+  int most_unanswered [4] = '{default: 0};
 
   initial begin
     awready = 0;
@@ -130,8 +145,30 @@ module tb_axi_memory (
     return mismatches;
   endfunction
 
+  // a bounded job's record in time, counted from its first beat or the previous record of
+  // its stream, whichever is later; an ordered job's record after that previous record
+  function automatic void check_timing(int job);
+    int previous = job_previous[job];
+    longint start = job_start_cycle[job];
+    if (previous >= 0 && job_record_cycle[previous] > start)
+      start = job_record_cycle[previous];
+    if ((job_flags[job] & FLAG_ORDERED) && previous >= 0 && !job_done[previous])
+      fail($sformatf("job %0d (stream %02x): record written before that of job %0d, ahead of it on the stream",
+                     job, job_tid[job], previous));
+    job_elapsed[job] = start < 0 ? -1 : cycle - start;
+    if (job_bound[job] > 0 && (start < 0 || cycle - start > longint'(job_bound[job])))
+      fail($sformatf("job %0d (stream %02x): record %0d cycles after its start, bound %0d",
+                     job, job_tid[job], cycle - start, job_bound[job]));
+    if (job_flags[job] & FLAG_WATCH) begin
+      $display("cycle %0d: job %0d wrote offset %05x twice; the line went out %0d times before the record, %0d of them with the first value",
+               cycle, job, job_watch_offset[job], job_watch_writes[job], job_watch_first_seen[job]);
+      if (job_watch_first_seen[job] == 0)
+        note($sformatf("job %0d: no eviction between its two writes of offset %05x, so that case was not exercised",
+                       job, job_watch_offset[job]));
+    end
+  endfunction
+
   function automatic void check_record(int job, logic [127:0] record);
-    int engine = job_tid[job] >> 6;
     int unsigned status = record[63:32];
     if (job_done[job]) begin
       fail($sformatf("job %0d: second completion record", job));
@@ -140,9 +177,7 @@ module tb_axi_memory (
     job_done[job] = 1;
     job_record_cycle[job] = cycle;
     records_seen++;
-    records_since_reset[engine]++;
-    if (status[7:4] != 0)
-      error_records_since_reset[engine]++;
+    check_timing(job);
 
     if (record[31:0] !== job_tag[job] || status !== job_status[job])
       fail($sformatf("job %0d (stream %02x): record tag %08x status %08x, expected %08x %08x",
@@ -177,16 +212,34 @@ module tb_axi_memory (
                      tid, offset, beat.strobe, allowed));
 
     // a completion record is checked against what the host has been answered for
+    response.record_jobs = {4{NO_JOB}};
     for (int q = 0; q < 4; q++) begin
       int slot_key = offset_key(tid, offset + 16 * q);
       if (beat.strobe[16 * q +: 16] != 0 && record_owner.exists(slot_key)) begin
-        if (beat.strobe[16 * q +: 16] != 16'hFFFF)
+        if (beat.strobe[16 * q +: 16] != 16'hFFFF) begin
           fail($sformatf("partial write of the completion record at stream %02x offset %05x",
                          tid, offset + 16 * q));
-        else
+        end else begin
           check_record(record_owner[slot_key], beat.data[128 * q +: 128]);
+          response.record_jobs[q] = 16'(record_owner[slot_key]);
+        end
       end
     end
+
+    // writes that a directed case follows
+    if (watch_line.exists(key)) begin
+      int job = watch_line[key];
+      int unsigned place = job_watch_offset[job] % 64;
+      if (!job_done[job]) begin
+        job_watch_writes[job]++;
+        if (beat.strobe[place +: 4] == 4'hF && beat.data[8 * place +: 32] == job_watch_value[job])
+          job_watch_first_seen[job]++;
+      end
+    end
+    if (release_line.exists(key))
+      release_writes[release_line[key]] = (release_writes.exists(release_line[key])
+                                           ? release_writes[release_line[key]] : 0) + 1;
+    response.held_job = held_line.exists(key) ? held_line[key] : -1;
 
     response.due = cycle + longint'(random_range(latency_min, latency_max));
     response.response = poison_response.exists(key) ? poison_response[key]
@@ -200,6 +253,24 @@ module tb_axi_memory (
   function automatic void commit(response_t response);
     logic [511:0] line = memory.exists(response.key) ? memory[response.key] : '0;
     logic [63:0] mask = written.exists(response.key) ? written[response.key] : '0;
+
+    // count answered records as JOBS and ERRORS do
+    for (int q = 0; q < 4; q++)
+      if (response.record_jobs[q] != NO_JOB) begin
+        int job = int'(response.record_jobs[q]);
+        int engine = job_tid[job] >> 6;
+        records_since_reset[engine]++;
+        if (job_status[job][7:4] != 0 || response.response[1]) begin
+          error_records_since_reset[engine]++;
+          error_records_since_clear[engine]++;
+        end
+        if (response.response[1])
+          $display("cycle %0d: record of job %0d (stream %02x) answered with %s", cycle, job,
+                   job_tid[job], response.response == 2'b10 ? "SLVERR" : "DECERR");
+        else if (job_flags[job] & FLAG_RECORD_FAILS)
+          fail($sformatf("job %0d: record answered OKAY on a line that always fails", job));
+      end
+
     if (response.response[1])
       return;
     for (int i = 0; i < 64; i++)
@@ -244,6 +315,9 @@ module tb_axi_memory (
       end
       while (address_queue.size() > 0 && data_queue.size() > 0)
         accept_write(address_queue.pop_front(), data_queue.pop_front());
+      for (int id = 0; id < 4; id++)
+        if (responses[id].size() > most_unanswered[id])
+          most_unanswered[id] = responses[id].size();
 
       if (bvalid && bready) begin
         commit(responses[bid].pop_front());
@@ -251,6 +325,7 @@ module tb_axi_memory (
         response_taken = 1;
       end
     end
+    quiet_cycles = (awvalid || wvalid) ? 0 : quiet_cycles + 1;
     previous_awvalid = rst_n && awvalid;
     previous_awready = awready;
     previous_awaddr = awaddr;
@@ -265,13 +340,50 @@ module tb_axi_memory (
     return period > 0 && ((cycle + phase) % period) < length;
   endfunction
 
+  // A held job's data responses wait until the job behind it on its stream has taken its
+  // last beat, has evicted what does not fit the engine's 16 lines, and the write port has
+  // gone quiet. Its context must not wait for the held job's responses.
+  function automatic bit held(int job);
+    int next = job_next[job];
+    int engine = job_tid[job] >> 6;
+    int writes;
+    int needed;
+    if (job < 0 || hold_released.exists(job))
+      return 0;
+    if (!hold_start.exists(job)) begin
+      hold_start[job] = cycle;
+      $display("cycle %0d: responses of job %0d held until job %0d has written", cycle, job, next);
+    end
+    writes = release_writes.exists(next) ? release_writes[next] : 0;
+    needed = job_data_lines[next] > 17 ? job_data_lines[next] - 16 : 1;
+    if (job_last_beat_cycle[next] >= 0 && writes >= needed && quiet_cycles >= HOLD_QUIET) begin
+      $display("cycle %0d: responses of job %0d released after %0d writes of job %0d (%0d data lines), %0d writes of engine %0d unanswered",
+               cycle, job, writes, next, job_data_lines[next], responses[engine].size(), engine);
+      hold_released[job] = 1;
+      return 0;
+    end
+    if (cycle - hold_start[job] > HOLD_LIMIT) begin
+      fail($sformatf("job %0d stalled while the responses of job %0d were held for %0d cycles: %0d of its %0d data lines written (at least %0d needed), last beat %s, %0d writes of engine %0d unanswered (at most %0d earlier in the run)",
+                     next, job, HOLD_LIMIT, writes, job_data_lines[next], needed,
+                     job_last_beat_cycle[next] >= 0 ? "taken" : "not taken",
+                     responses[engine].size(), engine, most_unanswered[engine]));
+      hold_released[job] = 1;
+      return 0;
+    end
+    if ((cycle - hold_start[job]) % 1000 == 0)
+      $display("cycle %0d: responses of job %0d still held, %0d writes of job %0d, awvalid %b wvalid %b, %0d cycles quiet",
+               cycle, job, writes, next, awvalid, wvalid, quiet_cycles);
+    return 1;
+  endfunction
+
   // ready and response between edges
   always @(negedge clk) begin
     if (!rst_n) begin
       forget();
     end else begin
       awready = chance(aw_ready_percent) && !stalled(stall_period, stall_length, 0);
-      wready = chance(w_ready_percent) && !stalled(stall_period, stall_length, stall_period / 2);
+      wready = chance(w_ready_percent) && !stalled(stall_period, stall_length, stall_period / 2)
+               && !stalled(w_stall_period, w_stall_length, 0);
       if (response_taken) begin
         bvalid = 0;
         response_taken = 0;
@@ -280,7 +392,8 @@ module tb_axi_memory (
         automatic int start = random_next() % 4;
         for (int k = 0; k < 4; k++) begin
           automatic int id = (start + k) % 4;
-          if (!bvalid && responses[id].size() > 0 && responses[id][0].due <= cycle) begin
+          if (!bvalid && responses[id].size() > 0 && responses[id][0].due <= cycle
+              && !held(responses[id][0].held_job)) begin
             bvalid = 1;
             bid = id[1:0];
             bresp = responses[id][0].response;

@@ -5,7 +5,7 @@
 package tb_cases;
 
   localparam int MAX_BEATS = 8192;
-  localparam int MAX_JOBS = 1024;
+  localparam int MAX_JOBS = 2048;
   localparam int MAX_WRITES = 16384;
   localparam int MAX_DESCRIPTORS = 256;
   localparam int MAX_STREAM_PHASES = 512;
@@ -15,13 +15,17 @@ package tb_cases;
   localparam int FLAG_POISON_SLVERR = 2;
   localparam int FLAG_POISON_DECERR = 4;
   localparam int FLAG_RECORD_EXACT = 8;
+  localparam int FLAG_RECORD_FAILS = 16;
+  localparam int FLAG_ORDERED = 32;
+  localparam int FLAG_HOLD = 64;
+  localparam int FLAG_WATCH = 128;
 
   localparam int POLICY_READY = 0;
   localparam int POLICY_RANDOM = 1;
 
   // files as written by model/gen_cases.py
   logic [607:0] beat_file [MAX_BEATS];
-  logic [447:0] job_file [MAX_JOBS];
+  logic [511:0] job_file [MAX_JOBS];
   logic [111:0] write_file [MAX_WRITES];
   logic [55:0] descriptor_file [MAX_DESCRIPTORS];
   logic [79:0] stream_file [MAX_STREAM_PHASES];
@@ -49,12 +53,21 @@ package tb_cases;
   int job_first_beat [MAX_JOBS];
   int job_bytes [MAX_JOBS];
   int unsigned job_poison_line [MAX_JOBS];
+  int job_bound [MAX_JOBS];
+  int unsigned job_watch_offset [MAX_JOBS];
+  int unsigned job_watch_value [MAX_JOBS];
+  int job_previous [MAX_JOBS];
+  int job_next [MAX_JOBS];
+  int job_data_lines [MAX_JOBS];
 
   // job progress
   bit job_done [MAX_JOBS];
   longint job_start_cycle [MAX_JOBS];
   longint job_record_cycle [MAX_JOBS];
   longint job_last_beat_cycle [MAX_JOBS];
+  longint job_elapsed [MAX_JOBS];
+  int job_watch_writes [MAX_JOBS];
+  int job_watch_first_seen [MAX_JOBS];
 
   // host bytes that some job writes, by {stream, line}
   logic [63:0] footprint [int];
@@ -62,14 +75,21 @@ package tb_cases;
   int record_owner [int];
   // write response forced on {stream, line}
   logic [1:0] poison_response [int];
+  // job whose data responses are held, by line; job whose writes release them, by line
+  int held_line [int];
+  int release_line [int];
+  // job whose watched bytes are in a line
+  int watch_line [int];
 
   // run state shared by the agents
   longint cycle = 0;
   int policy = 0;
   int unsigned expected_base = 0;
   int records_seen = 0;
+  // records answered, as JOBS and ERRORS count them, and errors since IRQ_STATUS was cleared
   int records_since_reset [4] = '{default: 0};
   int error_records_since_reset [4] = '{default: 0};
+  int error_records_since_clear [4] = '{default: 0};
   longint axi_writes = 0;
 
   int errors = 0;
@@ -106,7 +126,7 @@ package tb_cases;
   endfunction
 
   function automatic int unsigned job_field(int job, int field);
-    return job_file[job][447 - 32 * field -: 32];
+    return job_file[job][511 - 32 * field -: 32];
   endfunction
 
   function automatic int line_key(int tid, int unsigned offset);
@@ -130,6 +150,9 @@ package tb_cases;
     end
   endfunction
 
+  int last_job_of_stream [256];
+  bit lines_of_job [int];
+
   // read the case files of one run and index them
   function automatic void load(string test);
     string folder = {"tests/cases/", test, "/"};
@@ -152,6 +175,8 @@ package tb_cases;
     $readmemh({folder, "desc.hex"}, descriptor_file, 0, descriptor_count - 1);
     $readmemh({folder, "streams.hex"}, stream_file, 0, stream_phase_count - 1);
 
+    for (int stream = 0; stream < 256; stream++)
+      last_job_of_stream[stream] = -1;
     for (int job = 0; job < job_count; job++) begin
       int unsigned first = job_field(job, 0);
       job_tid[job] = int'(first[7:0]);
@@ -169,10 +194,37 @@ package tb_cases;
       job_first_beat[job] = int'(job_field(job, 10));
       job_bytes[job] = int'(job_field(job, 11));
       job_poison_line[job] = job_field(job, 12);
+      job_bound[job] = int'(job_field(job, 13));
+      job_watch_offset[job] = job_field(job, 14);
+      job_watch_value[job] = job_field(job, 15);
       job_done[job] = 0;
       job_start_cycle[job] = -1;
       job_record_cycle[job] = -1;
       job_last_beat_cycle[job] = -1;
+      job_elapsed[job] = -1;
+      job_watch_writes[job] = 0;
+      job_watch_first_seen[job] = 0;
+      job_next[job] = -1;
+      job_previous[job] = last_job_of_stream[job_tid[job]];
+      if (job_previous[job] >= 0)
+        job_next[job_previous[job]] = job;
+      last_job_of_stream[job_tid[job]] = job;
+
+      // data lines of the job; a held job's lines, and those of the job behind it
+      lines_of_job.delete();
+      for (int w = job_first_write[job]; w < job_first_write[job] + job_write_count[job]; w++) begin
+        int unsigned first_line = int'(write_file[w][103:80]) / 64;
+        int unsigned last_line = (int'(write_file[w][103:80]) + int'(write_file[w][79:64]) - 1) / 64;
+        for (int unsigned line = first_line; line <= last_line; line++)
+          lines_of_job[line_key(job_tid[job], 64 * line)] = 1;
+      end
+      job_data_lines[job] = lines_of_job.num();
+      foreach (lines_of_job[key]) begin
+        if (job_flags[job] & FLAG_HOLD)
+          held_line[key] = job;
+        if (job_previous[job] >= 0 && (job_flags[job_previous[job]] & FLAG_HOLD))
+          release_line[key] = job;
+      end
 
       mark(job_tid[job], job_offset[job], 16);
       record_owner[offset_key(job_tid[job], job_offset[job])] = job;
@@ -181,6 +233,8 @@ package tb_cases;
       if (job_flags[job] & (FLAG_POISON_SLVERR | FLAG_POISON_DECERR))
         poison_response[line_key(job_tid[job], job_poison_line[job])] =
           (job_flags[job] & FLAG_POISON_SLVERR) ? 2'b10 : 2'b11;
+      if (job_flags[job] & FLAG_WATCH)
+        watch_line[line_key(job_tid[job], job_watch_offset[job])] = job;
     end
     $display("loaded %s: %0d jobs, %0d beats, %0d expected writes, %0d descriptors", test,
              job_count, beat_count, write_count, descriptor_count);

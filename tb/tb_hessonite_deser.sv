@@ -234,6 +234,7 @@ module tb_hessonite_deser;
     for (int e = 0; e < 4; e++) begin
       records_since_reset[e] = 0;
       error_records_since_reset[e] = 0;
+      error_records_since_clear[e] = 0;
     end
   end
 
@@ -354,6 +355,28 @@ module tb_hessonite_deser;
     end
   endtask
 
+  // how close the bounded jobs of a phase came to their bounds
+  task automatic report_bounds(int phase);
+    int count = 0;
+    int closest = -1;
+    int longest = -1;
+    for (int job = 0; job < job_count; job++)
+      if (job_phase[job] == phase && job_bound[job] > 0 && job_elapsed[job] >= 0) begin
+        count++;
+        if (longest < 0 || job_elapsed[job] > job_elapsed[longest])
+          longest = job;
+        if (closest < 0 || job_elapsed[job] * job_bound[closest] > job_elapsed[closest] * job_bound[job])
+          closest = job;
+      end
+    if (count == 0) begin
+      fail($sformatf("phase %0d: no bounded job finished", phase));
+      return;
+    end
+    $display("phase %0d: %0d bounded jobs; longest job %0d (stream %02x) %0d cycles of %0d; closest job %0d (stream %02x) %0d of %0d",
+             phase, count, longest, job_tid[longest], job_elapsed[longest], job_bound[longest],
+             closest, job_tid[closest], job_elapsed[closest], job_bound[closest]);
+  endtask
+
   // no write in flight for a while
   task automatic wait_quiet();
     int calm = 0;
@@ -388,10 +411,11 @@ module tb_hessonite_deser;
     end
   endtask
 
+  // IRQ_STATUS bits 3:0 against the error records answered since the last clear, then clear
   task automatic check_error_interrupts();
     logic [3:0] expected = 0;
     for (int e = 0; e < 4; e++)
-      expected[e] = error_records_since_reset[e] != 0;
+      expected[e] = error_records_since_clear[e] != 0;
     registers.check(REG_IRQ_STATUS, {28'd0, expected}, 32'h0000_000F);
     @(posedge reg_clk);
     if (reg_irq !== (expected != 0))
@@ -399,6 +423,8 @@ module tb_hessonite_deser;
     registers.write(REG_IRQ_STATUS, 32'h0);
     registers.check(REG_IRQ_STATUS, {28'd0, expected}, 32'h0000_000F);
     registers.write(REG_IRQ_STATUS, 32'h1F);
+    for (int e = 0; e < 4; e++)
+      error_records_since_clear[e] = 0;
     registers.check(REG_IRQ_STATUS, 32'h0);
     @(posedge reg_clk);
     if (reg_irq !== 1'b0)
@@ -460,6 +486,8 @@ module tb_hessonite_deser;
       fail($sformatf("%0d jobs without a completion record", missing));
     $display("checked %0d completion records and %0d AXI writes; %0d errors, %0d notes",
              records_seen, axi_writes, errors, notes);
+    $display("most unanswered writes per engine: %0d %0d %0d %0d", host.most_unanswered[0],
+             host.most_unanswered[1], host.most_unanswered[2], host.most_unanswered[3]);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -568,7 +596,7 @@ module tb_hessonite_deser;
   endtask
 
   // a rate run with no target
-  task automatic run_rate(string name, real latency_ns);
+  task automatic run_rate(string name, real latency_ns, bit counters = 1);
     longint start;
     longint to;
     int lowest;
@@ -585,21 +613,23 @@ module tb_hessonite_deser;
     to = cycle;
     wait_phase(0);
     wait_quiet();
-    check_counters();
+    if (counters)
+      check_counters();
     if (window_ok(start + 300, to, name)) begin
       rate = lowest_rate(start + 300, to, lowest);
       $display("FIGURE %s_retired_per_cycle %0.4f", name, rate);
     end
   endtask
 
-  task automatic run_traffic(logic [11:0] base);
+  task automatic run_traffic(logic [11:0] base, bit counters = 1);
     host.latency_min = 20;
     host.latency_max = 150;
     bring_up(base, 5'h0F);
     source.open_phase(0);
     wait_phase(0);
     wait_quiet();
-    check_counters();
+    if (counters)
+      check_counters();
   endtask
 
   task automatic run_malformed();
@@ -810,8 +840,30 @@ module tb_hessonite_deser;
     host.hold_period = 2000;
     host.hold_length = 400;
     host.exokay_percent = 30;
-    run_traffic(12'h0F0);
+    run_traffic(12'h0F0, 0);
     check_error_interrupts();
+
+    $display("cycle %0d: directed jobs: responses held behind the next job, a failed line shared with a packed record, a failed record write, three one-field jobs",
+             cycle);
+    source.open_phase(1);
+    wait_phase(1);
+    wait_quiet();
+    check_counters();
+    check_error_interrupts();
+  endtask
+
+  // rate with no target, then 17 writers on the 16 lines of engine 0 with W back-pressure
+  task automatic run_small_objects();
+    run_rate("small_objects", 40.0, 0);
+    $display("cycle %0d: 17 writers on engine 0, wready low 4 cycles in 16, every job bounded",
+             cycle);
+    host.w_stall_period = 16;
+    host.w_stall_length = 4;
+    source.open_phase(1);
+    wait_phase(1);
+    report_bounds(1);
+    wait_quiet();
+    check_counters();
   endtask
 
   function automatic logic [31:0] value_before_reload(logic [12:0] index);
@@ -926,6 +978,12 @@ module tb_hessonite_deser;
     source.open_phase(3);
     wait_phase(3);
     wait_quiet();
+
+    $display("cycle %0d: three streams on rows of the same cache sets, caches cold", cycle);
+    source.open_phase(4);
+    wait_phase(4);
+    report_bounds(4);
+    wait_quiet();
     check_counters();
   endtask
 
@@ -1031,7 +1089,7 @@ module tb_hessonite_deser;
         "workload": run_workload();
         "mixed": run_mixed();
         "short_strings": run_rate("short_strings", 300.0);
-        "small_objects": run_rate("small_objects", 40.0);
+        "small_objects": run_small_objects();
         "nesting": run_traffic(12'h7A1);
         "malformed": run_malformed();
         "reset_core": run_reset_core();
