@@ -569,7 +569,8 @@ Completion record
      - A write or allocation past the end of the stream's region.
    * - 7
      - ``WRITE_ERROR``
-     - A write of the job got SLVERR or DECERR.
+     - A data write of the job got SLVERR or DECERR. A failed write of the
+       record itself is counted in ``ERRORS`` instead.
 
 After an error the engine discards the rest of the message up to and
 including its own ``tlast``. If that ``tlast`` has already arrived, nothing

@@ -274,7 +274,8 @@ count move to a queue of pending completions, and the context is released for
 the stream's next message. The record is written once the job's count reaches
 zero, after every data write of the job has been answered, so the host sees
 the record last. A write response with its error bit set marks exactly the
-jobs that wrote into the failed line, and each ends with ``WRITE_ERROR``.
+jobs that wrote data (not a completion record) into the failed line, and
+each ends with ``WRITE_ERROR``.
 ``stat_job_done`` pulses when the record's own write response returns, with
 ``stat_job_error`` when the record's status is not ``OK`` or its own write
 failed, so that a failed record write is counted in ``ERRORS`` and raises
