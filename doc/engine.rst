@@ -81,16 +81,37 @@ Macros
 runs, the wrappers give the macros to BIST, so the top must keep traffic away
 as the Interface document requires.
 
+Inputs
+------
+
+Every input from the top arrives about 470 ps into the cycle, so each one
+goes into a flip-flop at the engine's edge before any logic. The engine
+therefore sees a quarter, ``cfg_enable``, ``cfg_cache_clear``,
+``wc_evict_done`` and a write response one cycle after the top presents
+them. ``wc_pair`` advances by one every cycle, so the engine keeps the pair
+that it will own two cycles ahead in a register loaded from the input plus 3,
+which follows the input whatever its phase. Three inputs act in their own
+cycle because their protocol needs it, and each reaches its registers
+through a few levels of logic:
+
+- ``wc_evict_ready`` drops ``wc_evict_valid`` and enables the load of the
+  next offer. The line state and the completion queue note the taken offer
+  one cycle later, and the count of outstanding evictions counts an offer
+  one cycle after it loads.
+- ``desc_req_ack`` drops ``desc_req_valid``.
+- ``desc_resp_valid`` loads the refill half into its register.
+
 Beat buffer
 -----------
 
-Each quarter is written into a free slot chosen in the cycle before, so that
-``in_valid`` goes straight to the regfile write port. A slot keeps a link to
+Each registered quarter is written into a free slot chosen in the cycle
+before, so that it goes straight to the regfile write port. A slot keeps a link to
 the next slot of its context, its byte count and the ``in_last`` flag. Each
 context keeps the head slot, the slot after the head, the tail, the slot
 count and the parse position in the head slot (0 to 16). The head and the
 slot after it are kept in flip-flops so that P0 reads both beat words with
-one 64-way select after the pick.
+one 64-way select after the pick. The slot of the low word is chosen per
+context beside the pick, so that no select follows the 64-way one.
 
 The two words read at P1 are the word that holds the parse position and the
 next one: ``lo[head]`` and ``hi[head]`` when the position is below 8, else
@@ -134,8 +155,7 @@ descriptor refill, and has the bytes its mode needs:
    * - String, skip, discard
      - One slot
    * - Job end, error
-     - One slot, a free entry in the completion queue, and no earlier job of
-       the context still waiting there for its record
+     - One slot, and a free entry in the completion queue
    * - Child header, submessage end
      - Nothing
 
@@ -143,10 +163,13 @@ Readiness is computed from the next state of every context and registered,
 so the pick works from flip-flops and a context committed at P7 is ready in
 the next cycle. The pick masks the context picked in the previous cycle and
 every context waiting for a header while ``cfg_enable`` is 0. With
-``cfg_enable`` at 0 no header is picked from the next cycle on, and a header
-picked before finishes its job.
+``cfg_enable`` at 0 no header is picked from the second cycle on, and a header
+picked before finishes its job. Each context's readiness is formed twice, as
+if its operation finishes at P7 in this cycle and as if not, and the decode
+of the finishing context only selects between the two.
 
-The pick is round robin after the last grant, in two classes. Contexts whose
+The pick is round robin after the last grant, in two classes. The mask of
+the positions after the last grant is kept in 64 flip-flops. Contexts whose
 last operation was replayed go first, so that no context is replayed forever,
 and so do contexts with ``in_ctx_full`` set. The top holds every later quarter
 for the engine behind a quarter for such a context, so serving it first
@@ -158,7 +181,8 @@ P0 is left empty in three cases:
 - when a refill half waits and P1 and P2 are both busy, so that a free stage
   reaches P3.
 - when a completion record has waited 16 cycles and P1 to P5 are all busy, so
-  that a free stage reaches P6. A record normally enters the window in the
+  that a free stage reaches P6. The wait count alone stands for the record,
+  so the hold does not wait for the queue head. A record normally enters the window in the
   place of an operation that writes nothing (a header, a job end, a
   submessage end, the first pick of a submessage or a skipped field), and
   the 16 cycles give one of those a chance to pass.
@@ -258,13 +282,22 @@ valid, bits 26:25 tag), which the engine never reads as descriptor data.
      - Behaviour
    * - Miss
      - The operation is dropped at P6 and its context waits. If the refill
-       unit is free, it requests the row of the missing descriptor.
+       unit may start, it requests the row of the missing descriptor.
+       Otherwise the row is kept in a one-row pending register if that is
+       empty, and the context otherwise retries after the next release.
    * - Refill
      - One row at a time, ``desc_req_valid`` held until ``desc_req_ack``.
        Each half is written into one way (the ways alternate by refill) in a
        cycle in which P3 issues no lookup, which is P4 empty in the next cycle.
-       When both halves are written, every waiting context may retry, and one
-       that misses again requests its own row.
+       When both halves are written, every waiting context is woken and may
+       retry, and one that misses again requests its own row.
+   * - Next refill
+     - Starts from the pending row first, and only when every context woken
+       by the last release has had an operation reach P7. Until then a
+       refill could evict the new row before the context that waited for it
+       reads it, and two contexts on rows of one set could miss for ever. A
+       context that waits for a header while ``cfg_enable`` is 0 is not
+       picked and is left out of that condition.
    * - Clearing
      - After reset, a ``cfg_cache_clear`` pulse and the end of a BIST run,
        the engine writes all 256 sets of both ways with zero, one set per
@@ -345,21 +378,38 @@ when its stack read lost its bank, or when it ends a job and the completion
 queue is full. A replayed operation changes nothing and its context is picked
 ahead of the others.
 
+Priority alone does not stop a context from being replayed on a full window
+for ever, because a write of another context, picked a few cycles earlier,
+can take each slot that frees. The first context replayed on a full window
+therefore reserves the last free slot. While the reservation stands, a write
+of any other context, and a completion record, needs two free slots, and the
+reservation ends when an operation of the reserved context commits at P6.
+
 At entry a slot looks up the line table. It takes the line that holds its tag
 (context and offset bits 19:6). If that line is being evicted, the slot waits
-until ``wc_evict_done`` frees it, and otherwise it has no line yet. Each cycle
-the oldest eligible slot issues:
+until ``wc_evict_done`` frees it, and otherwise it has no line yet. Issue
+takes two cycles. In the first, the oldest eligible slot is chosen from
+registered state and the choice is registered:
 
 - a slot with a line, when ``(quarter + line) mod 4`` is the lane pair that
-  the engine owns in the next cycle.
+  the engine owns two cycles later.
 - a slot without a line, when a free line with ``line mod 4`` equal to that
-  pair less the quarter exists. It takes the lowest such line, and every
-  other waiting slot with the same tag takes it too.
+  pair less the quarter exists. The lowest such line is registered with the
+  choice.
+
+In the second cycle the chosen slot's data is selected into the lane-pair
+write register, the slot leaves the window, the slot and line state are
+updated, and a slot without a line takes the registered line, as does every
+other waiting slot with the same tag. The slot in its second cycle is left
+out of the next choice, and no slot without a line is chosen while the
+previous choice takes a line. Two slots of one tag therefore never take two
+lines, and the registered line is still free when it is taken.
 
 Slots to one address always become eligible together, so issuing the oldest
-keeps their decode order. The lane-pair write leaves from a register, and
-``wc_pair`` advances by one every cycle, so a slot chosen in a cycle must match
-``wc_pair + 1``. This holds from the first cycle after reset.
+keeps their decode order. The lane-pair write leaves from a register, so a
+slot chosen in a cycle must match ``wc_pair + 2``. The engine takes that pair
+from its register of the input plus 3, which is right from the second cycle
+after reset at the latest, long before the first write reaches the window.
 
 Besides its data, a slot keeps the job generation of its context (below) and
 whether it is a string chunk. A line keeps, besides its tag and byte mask, the
@@ -378,13 +428,21 @@ Other lines are evicted only while a slot waits for a line and none is free.
 Lines that hold object fields then go before string lines, because the string
 line of a context gets its next chunk within a few cycles and would be needed
 again at once. Within each group the choice rotates. One eviction is offered
-at a time, and the next one may follow in the cycle it is taken.
+at a time. The next line to offer is chosen from registered state one cycle
+ahead into a register, leaving out the line in that register, and it loads
+into the eviction registers when it is still a candidate and the current
+offer is taken or there is none, so an offer may follow in the cycle the
+previous one is taken. It waits while a write enters the window for the same
+line, which then stays held for that write. A line chosen as urgent or under
+pressure may load a cycle after it stopped being either, which costs at most
+an early eviction.
 
 An offered eviction enters a FIFO of 80 entries, which it leaves when its
 write response returns. Responses come back in the order evictions are taken,
 so the FIFO head always belongs to the next response. Each entry keeps the
-line's context and its set of job generations. When the FIFO is full, no
-eviction is offered until a response arrives. The bench workload keeps up to
+line's context, its set of job generations and its record flags (below).
+When the FIFO is full, no eviction is offered until a response arrives. The
+bench workload keeps up to
 78 evictions outstanding per engine at 270 to 330 ns of write latency. An
 engine sustains at most 80 evictions per write latency (0.28 per cycle at
 330 ns), which is above the quarter of the write port that an engine gets
@@ -406,19 +464,35 @@ steps, all entries at once:
    write has then been answered.
 
 The entries then write their records in job-end order. A record enters the
-window at P7 in the place of an operation that writes nothing, its line is
-marked finished, and ``stat_job_done`` pulses as it enters, with
-``stat_job_error`` when the status is not ``OK``.
+window at P7 in the place of an operation that writes nothing, and its line
+is marked finished. A record waits in the queue while an earlier record of its
+context is still at P7, in the window or in a line that the top has not yet
+read. The records of a stream therefore reach the host in job order, and a
+line holds at most one record. The line and
+its FIFO entry note the record and whether its status is ``OK``. When the
+line's write response returns, ``stat_job_done`` pulses, with
+``stat_job_error`` when the status is not ``OK`` or the response failed, so
+that a record the host never received is still counted as an error.
 
-A context may have only one ending job in the queue. Its next job-end pick
-waits until that record is written. A job's writes are all answered before
-its record, so a line can hold writes of at most two open jobs of a context:
-the one running and the one waiting for its record. One generation bit per
-context, toggled at each job start, tells them apart. The queue holds eight
-entries because the ``workload`` run keeps a completion about 300 cycles in
-the queue and ends a job every 100 cycles or so per engine. With six entries
-the run falls from 0.904 to 0.891 items per cycle, because an engine whose
-queue is full stops at its job ends.
+A job's writes are all answered before its record, so the jobs that a line
+can hold writes of are all open: the one running on the context and those
+waiting in the queue. A 3-bit generation number per context, counted up at
+each job start, tells them apart. To keep a context at eight open jobs, its
+next job header is not picked while the queue is full of its own jobs, or
+fills with them in that cycle. When the queue is full, job ends wait.
+
+The queue holds eight entries because the ``workload`` run keeps a
+completion about 300 cycles in the queue and ends a job every 100 cycles or
+so per engine. With seven entries the run falls to 0.896 items per cycle on
+the lowest engine.
+
+A context may have any number of its jobs in the queue. A limit of one per
+context, which an earlier version of this engine had, stops a stream at its
+second job end while an earlier record waits for responses. Its next
+message's quarters then fill its slots, and the top holds every later quarter
+for the engine behind them, so the other streams stall as well. The
+``backpressure`` run holds one job's responses until the next job of its
+stream has written, and fails on such a limit.
 
 A failed response (``wc_bresp_err``) marks ``WRITE_ERROR`` on exactly the
 jobs that wrote into the failed line. The FIFO head gives the context and the
@@ -435,8 +509,9 @@ both. A job keeps a decode error in place of ``WRITE_ERROR``, and it goes on
 decoding to its end.
 
 ``stat_idle`` is registered. It is 1 when every context is in the header mode
-with no slot (so none is inside a message), the beat buffer, the pipeline, the
-window, the FIFO and the queue are empty, and no line is held. The descriptor
+with no slot (so none is inside a message), the input register, the beat
+buffer, the pipeline, the window, the FIFO and the queue are empty, and no
+line is held. The descriptor
 cache sweep is not counted. A refill or an operation in the pipeline always
 belongs to a context inside a message, so those terms never decide the value.
 
@@ -446,9 +521,9 @@ Clock gating and test
 ``clock_gate`` cells, with their test enable on ``scan_en``, drive the
 context table entries (one gate per context), the slot links and sizes (one
 per slot), the window-slot contents, the entries of the eviction FIFO and of
-the pending queue, and the lane-write and eviction output registers. ``scan_out`` is tied low in RTL and
-``scan_in`` and ``test_mode`` are not used, because the flow stitches the
-chains.
+the pending queue, and the lane-write and eviction output registers.
+``scan_out`` is tied low in RTL and ``scan_in`` and ``test_mode`` are not
+used, because the flow stitches the chains.
 
 Timing
 ------
@@ -462,9 +537,9 @@ three stages on the 8-cycle loop that come first are:
    * - Path
      - Depth in RTL
    * - P0 pick
-     - Registered ready vector, a 256-leaf lowest-bit tree (two classes, two
-       round-robin halves), a 64-way select of head, next and position, and a
-       2-way address select into the beat macros. The priority class is the
+     - Registered ready vector and registered round-robin mask, a 256-leaf
+       lowest-bit tree (two classes, two round-robin halves) and a 64-way
+       select of the two read addresses, each chosen per context beforehand. The priority class is the
        OR of two flip-flops (replayed, ``in_ctx_full``), formed beside the
        request terms, so the leaves keep their depth.
    * - Descriptor read
@@ -472,9 +547,10 @@ three stages on the 8-cycle loop that come first are:
        For a submessage end the type comes from the stack macro read in the
        same stage.
    * - Hazard compare
-     - P6 picks a free window slot from 16 to 24 flip-flops. The line lookup
-       (16 tags of 20 bits) is at P7, and the window's own issue logic is
-       outside the loop.
+     - P6 picks a free window slot from 16 to 24 flip-flops, and beside that
+       tree finds whether a second slot is free for the reservation. The line
+       lookup (16 tags of 20 bits) is at P7, and the window's own issue logic
+       is outside the loop and split over two cycles.
 
 P5 holds the deepest logic of the loop after the pick (field address and
 region compares, next-state selection). The length arithmetic that needs no
@@ -482,14 +558,148 @@ descriptor is done one stage earlier, in P4, to shorten P5.
 
 The write-error paths are kept off the loop. The FIFO head is read into a
 register with the response, and the marks are made from that register in the
-next cycle: a 64-way select of the context's generation bit, a decode of the
+next cycle: a 64-way select of the context's generation number, an 8-way
+select of its bit in the set, a decode of the
 context, and a 64-way select of the mark at P7 for a job that ends in the same
 cycle. The eviction choice gains one 2-way select in front of its lowest-bit
 tree, and the FIFO write uses the line select that the eviction registers
 already have.
 
-No placed timing of the engine has been run yet, so these depths are not yet
-checked against the 950 ps stage budget.
+No placed timing of the engine has been run on this RTL. A synthesis
+estimate is made instead: Yosys maps the engine to the kit's SS libraries
+(LVT flip-flops, RVT, LVT and SLVT logic, the macros' Liberty views), the
+resizer buffers every net to a fanout of 16, and OpenSTA times it with the
+functional constraints and no wires. The estimate is optimistic about wires
+and pessimistic about gate sizes, so it ranks paths rather than closes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate (ps)
+     - Before the input registers
+     - Now
+   * - Worst slack
+     - −695 (``cfg_enable`` to the round-robin state)
+     - −223 (P4 wire type to the remaining length)
+   * - Total negative slack
+     - −908,711
+     - −3,487
+   * - P0 to the beat macro address
+     - −595
+     - −48
+   * - Round-robin state
+     - −695
+     - +83
+   * - Window issue (slot and line state)
+     - −660
+     - +69
+   * - P4 field check (value error, remaining length)
+     - −515
+     - −223
+   * - P5 to P6 (new remaining length)
+     - above −491
+     - −156
+
+The P4 and P5 figures move by a few hundred picoseconds between syntheses
+of unchanged RTL, so only the P0 and window rows show the effect of the
+changes. Apart from P0, every failing path is in P4 to P6 of the pipeline:
+the wire type through the 33-bit field-length sum and compare into the value
+error at P4, and the descriptor kind and field address into the new
+remaining length at P5. A path from ``wc_evict_ready`` through the eviction
+count into the completion queue (−106) went when the count began to take an
+offer one cycle after it loads. The figures are for the RTL before its last
+change, the check that stops a job start while the completion queue fills
+with the context's own jobs, which was not timed.
+
+Throughput
+----------
+
+With the eight streams per engine of the bench ``workload`` run, the 8-cycle
+loop has no spare context: a context that is not ready when its turn comes
+costs a cycle. The bench counts no item for the job header, the job end and
+the second pick of a submessage, which is 3 picks in 97 for the run's jobs of
+94 items on average, so the loop alone allows about 0.97 items per cycle.
+
+The table gives the lowest engine's ``retired_per_cycle`` of the
+``workload`` run as the changes were made, with the block's AXI writes per
+item. The first three rows ran the bench before its directed cases were
+added and the last row the current bench, whose regenerated ``workload``
+case differs slightly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Lowest engine
+     - AXI writes per item
+   * - Starting point (``stat_idle`` and ``in_ready`` corrected)
+     - 0.805
+     - 0.277
+   * - Completion queue of 8 in place of 4, nothing else
+     - 0.893
+     - 0.271
+   * - String lines finished at their last byte, write-error FIFO (with a
+       limit of one ending job per context), records in the place of
+       writeless operations, object lines evicted first, over-limit contexts
+       first in the pick, record hold after 16 cycles
+     - 0.904
+     - 0.256
+   * - One record per line, refill hold, slot reservation (current bench)
+     - 0.905
+     - 0.256
+   * - No limit of ending jobs per context, 3-bit job generation
+     - 0.905
+     - 0.256
+   * - Input registers, window issue over two cycles, eviction offer chosen
+       a cycle ahead, registered round-robin mask, no job start while the
+       queue fills with the context's own jobs (current bench and RTL)
+     - 0.912
+     - 0.255
+
+Counted over the measuring window of the run on the RTL of the third row, the
+lowest engine picks in about 94% of the cycles. It finds no ready context in about 5% of them, in
+most of which the contexts in a string have used up their slots. The top then
+holds the engine's next quarter behind a context that is over its slot limit
+of 8, which happens in about 20% of the window, so the other contexts get no
+data. P0 is held for a record in under 1% of the cycles, and replays are a
+few per thousand picks. The window was never full.
+
+The write port carries 0.94 writes per cycle in the run, so it is close to
+its limit. The generated case needs 0.240 lines per item when every line is
+written once, against the 0.256 that the engine reaches. Most of the rest are
+object lines that are evicted under line pressure and written again later.
+
+The rate depends on the sizes as follows. The 16-slot default and 24 slots
+meet the 0.9 target, by a small margin, and 8 slots do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Lowest engine, ``workload``
+     - ``short_strings``
+   * - ``HAZARD_SLOTS`` 8
+     - 0.835
+     - 0.661
+   * - ``HAZARD_SLOTS`` 16
+     - 0.905
+     - 0.821
+   * - ``HAZARD_SLOTS`` 24
+     - 0.909
+     - 0.889
+   * - Eviction FIFO of 64 (16 slots, earlier bench)
+     - 0.877
+     -
+   * - Eviction FIFO of 80 or 96 (16 slots, earlier bench)
+     - 0.904
+     -
+   * - Completion queue of 6, one ending job per context (16 slots, earlier
+       bench)
+     - 0.891
+     - 0.781
+   * - Completion queue of 7 (16 slots)
+     - 0.896
+     - 0.780
 
 Size
 ----
@@ -507,19 +717,32 @@ them rather than from the plan.
      - Flip-flops
      - Clock gates
    * - 8
-     - 50,683
-     - 11,486
-     - 206
+     - 55,806
+     - 13,102
+     - 290
    * - 16
-     - 55,182
-     - 13,222
-     - 214
+     - 60,655
+     - 14,886
+     - 298
    * - 24
-     - 59,535
-     - 15,086
-     - 222
+     - 65,608
+     - 16,798
+     - 306
 
-At 16 slots the units split as follows (each synthesized alone).
+The timing estimate of the Timing section maps to a mix of LVT, RVT and
+SLVT cells against the clock period, which gives more cells: 61,761 for the
+RTL before the input registers and the split window issue, and 64,111
+(15,839 flip-flops) after them. Of the 2,350 cells added, 268 are flip-flops
+(the quarter register at the input holds 142 of them) and the rest are
+logic. The
+largest new logic by construction is the second readiness term of each
+context and the per-context choice of the low-word slot, but the split by
+unit was not measured again.
+
+At 16 slots the units split as follows (each synthesized alone with the
+engine's parameters). The previous column is the count before the eviction
+FIFO, the eight-entry completion queue, the record reporting on write
+responses, the refill hold and the slot reservation were added.
 
 .. list-table::
    :header-rows: 1
@@ -527,28 +750,74 @@ At 16 slots the units split as follows (each synthesized alone).
    * - Unit
      - Cells
      - Flip-flops
+     - Cells before
    * - ``engine_beat_buffer``
+     - 19,672
+     - 3,791
      - 19,890
-     - 3,855
    * - ``engine_hazard_window``
+     - 17,519
+     - 5,844
      - 14,740
-     - 4,920
    * - ``engine_pipeline``
+     - 12,289
+     - 2,901
      - 12,115
-     - 2,892
    * - ``engine_scheduler``
+     - 5,608
+     - 902
      - 4,586
-     - 710
    * - ``engine_completion``
+     - 4,596
+     - 1,237
      - 2,472
-     - 655
    * - ``engine_desc_cache``
+     - 886
+     - 162
      - 809
-     - 152
 
 Most of the beat buffer is the 64-way selects of the context table (for P0,
 the commit and the arriving quarter) and the 128-way selects of slot links
-and sizes. Most of the window is its 128-bit slot data and the 16-way select
-that issues it. ASAP7 has only inverting-output flip-flops, so about 4,300 of
-the cells are inverters behind them.
+and sizes. Most of the window is its 128-bit slot data, the 16-way select that
+issues it and the 800 flip-flops of the eviction FIFO. The completion queue
+holds about 150 bits per entry. ASAP7 has only inverting-output flip-flops,
+so about 4,600 of the cells are inverters behind them.
 
+Limits
+------
+
+These points are known and open:
+
+- The top holds every quarter for an engine behind one for a context over its
+  slot limit of 8, which the Interface document fixes. In the ``workload``
+  run this stops the engine's ingress for about 20% of the window, and it is
+  the main cause of the remaining empty picks. A limit of 12, tried on an
+  earlier state of the RTL, gained about 2% on the lowest engine.
+- ``in_ready`` falls in the cycle after ``bist_start``, and the top sees that
+  a cycle later. A quarter that the top sends in those cycles is written into
+  the beat buffer just before or while BIST owns it, and is lost. The top
+  starts BIST only with every engine idle, so you must stop the source before
+  you request a run.
+- A job marked ``WRITE_ERROR`` goes on decoding to its end, as the Interface
+  document and the testbench expect.
+- A line may hold writes of several consecutive jobs of a stream, and a
+  failed write then marks each of them. The protocol model keeps one job per
+  line and one ending job per context instead, so its results do not cover
+  these two rules of the RTL.
+- When the completion queue has one free entry, several job ends may be in
+  the pipeline, and all but the first are replayed. No bound on these replays
+  is shown. A private test with 16 contexts, slow evictions and 400-cycle
+  responses saw one context replayed 55 times in a row before it committed.
+- No placed timing of the engine has been run. The synthesis estimate of
+  the Timing section still fails by up to 223 ps in P4 and P5 and by 48 ps
+  at P0, against a target of 150 ps of slack before placement.
+- ``wc_evict_ready``, ``desc_req_ack`` and ``desc_resp_valid`` still act in
+  their own cycle, through a few gates, because the handshakes need it.
+- The quarter register delays every quarter by one cycle. The ``in_ready``
+  and ``in_ctx_full`` thresholds were set for the earlier timing, and the
+  bound of 14 slots per context from the protocol model was not derived
+  again for it.
+- The eviction offer chosen one cycle ahead and the registered
+  ``wc_evict_done`` make a line free again a cycle or two later. Line-bound
+  runs lose a little: ``small_objects`` fell from 0.229 to 0.220 items per
+  cycle on the lowest engine, while ``workload`` rose from 0.905 to 0.912.

@@ -55,6 +55,15 @@ module deser_engine #(
 
   localparam int SLOT_BITS = $clog2(HAZARD_SLOTS);
 
+  // A context has at most QUEUE_DEPTH open jobs, running or ending, because it starts no job while
+  // the queue is full of its own, and its job generation number tells them apart. Evictions wait
+  // for their responses in a FIFO of EVICT_DEPTH entries, which covers the bench's write latency.
+  localparam int QUEUE_DEPTH = 8;
+  localparam int GEN_BITS    = $clog2(QUEUE_DEPTH);
+  localparam int GENS        = 1 << GEN_BITS;
+  localparam int EVICT_DEPTH = 80;
+  localparam int COUNT_BITS  = $clog2(EVICT_DEPTH + 1);
+
   logic        bist_en;
   logic        bist_we;
   logic        bist_re;
@@ -104,7 +113,6 @@ module deser_engine #(
   logic [63:0] ctx_low_half;
   logic [63:0] ctx_tail_last;
   logic        buffer_empty;
-  logic        input_idle;
   logic        decode_idle;
   logic [6:0]  p1_head;
   logic [6:0]  p1_next;
@@ -138,6 +146,7 @@ module deser_engine #(
   logic        refill_write_pending;
   logic        cache_clearing;
   logic        refill_idle;
+  logic        refill_hold;
 
   // window, lines and completions
   logic [HAZARD_SLOTS-1:0] slot_busy;
@@ -149,20 +158,28 @@ module deser_engine #(
   logic [127:0]            enter_data;
   logic [15:0]             enter_mask;
   logic                    enter_record;
+  logic                    enter_string;
   logic [15:0]             flush_lines;
   logic [15:0]             line_held;
   logic [5:0]              line_ctx [16];
   logic [15:0]             line_taken;
-  logic [15:0]             outstanding_next;
+  logic [COUNT_BITS-1:0]   outstanding_next;
+  logic [GEN_BITS-1:0]     finish_gen;
+  logic                    mark_valid;
+  logic [5:0]              mark_ctx;
+  logic [GENS-1:0]         mark_gens;
   logic                    window_idle;
   logic                    queue_room;
   logic                    queue_not_full;
   logic                    queue_empty;
+  logic                    queue_single;
+  logic [5:0]              queue_single_ctx;
   logic                    record_valid;
   logic [19:0]             record_tag;
   logic [1:0]              record_quarter;
   logic [127:0]            record_data;
   logic                    record_accept;
+  logic                    record_blocked;
   logic                    done_valid;
   logic [5:0]              done_ctx;
   logic [31:0]             done_tag;
@@ -174,21 +191,83 @@ module deser_engine #(
   // hold the scan outputs low until the chains are stitched
   assign scan_out = '0;
 
-  // leave P0 empty when a cache write or a completion record needs a free stage
+  // Register every input from the top before any logic, because each arrives late in the
+  // cycle. A quarter is taken into the beat buffer one cycle after it is presented. The lane
+  // pair advances by one every cycle, so the window chooses for the pair two cycles ahead from a
+  // copy of the input taken one cycle early, which follows the input whatever its phase.
+  logic         enable_q;
+  logic         cache_clear_q;
+  logic [1:0]   pair_ahead;
+  logic         evict_done_q;
+  logic [3:0]   evict_done_line_q;
+  logic         bresp_valid_q;
+  logic         bresp_err_q;
+  logic         quarter_valid;
+  logic [5:0]   quarter_ctx;
+  logic [127:0] quarter_data;
+  logic [4:0]   quarter_bytes;
+  logic         quarter_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q      <= 1'b0;
+      cache_clear_q <= 1'b0;
+      evict_done_q  <= 1'b0;
+      bresp_valid_q <= 1'b0;
+      quarter_valid <= 1'b0;
+    end else begin
+      enable_q      <= cfg_enable;
+      cache_clear_q <= cfg_cache_clear;
+      evict_done_q  <= wc_evict_done;
+      bresp_valid_q <= wc_bresp_valid;
+      quarter_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_ahead        <= wc_pair + 2'd3;
+    evict_done_line_q <= wc_evict_done_line;
+    bresp_err_q       <= wc_bresp_err;
+    quarter_ctx       <= in_ctx;
+    quarter_data      <= in_data;
+    quarter_bytes     <= in_bytes;
+    quarter_last      <= in_last;
+  end
+
+  // Leave P0 empty when a cache write needs a free stage, or when a completion record has found
+  // no operation without a write for 16 cycles. The count alone stands for the waiting record, so
+  // that the pick does not wait for the queue head to be formed.
+  logic [4:0] record_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_wait <= 5'd0;
+    end else if (~record_valid | record_accept) begin
+      record_wait <= 5'd0;
+    end else if (~record_wait[4]) begin
+      record_wait <= record_wait + 5'd1;
+    end
+  end
+
   assign hold = cache_clearing
               | (refill_write_pending & stage_valid[0] & stage_valid[1])
-              | (record_valid & (stage_valid[4:0] == 5'b11111));
+              | (record_wait[4] & (stage_valid[4:0] == 5'b11111));
 
-  engine_scheduler u_scheduler (
+  engine_scheduler #(
+    .GEN_BITS (GEN_BITS)
+  ) u_scheduler (
     .clk                (clk),
     .rst_n              (rst_n),
-    .cfg_enable         (cfg_enable),
+    .cfg_enable         (enable_q),
     .hold               (hold),
     .completion_room    (queue_not_full),
+    .queue_single       (queue_single),
+    .queue_single_ctx   (queue_single_ctx),
     .ctx_has_one        (ctx_has_one),
     .ctx_has_two        (ctx_has_two),
     .ctx_low_half       (ctx_low_half),
     .ctx_tail_last      (ctx_tail_last),
+    .ctx_crowded        (in_ctx_full),
     .pick_valid         (pick_valid),
     .pick_ctx           (pick_ctx),
     .pick_mode          (pick_mode),
@@ -200,8 +279,12 @@ module deser_engine #(
     .finish_mode        (finish_mode),
     .finish_job_start   (finish_job_start),
     .finish_write_error (finish_write_error),
+    .finish_gen         (finish_gen),
     .refill_release     (refill_release),
-    .bresp_error        (wc_bresp_valid & wc_bresp_err),
+    .refill_hold        (refill_hold),
+    .mark_valid         (mark_valid),
+    .mark_ctx           (mark_ctx),
+    .mark_gens          (mark_gens),
     .decode_idle        (decode_idle)
   );
 
@@ -209,11 +292,11 @@ module deser_engine #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .in_valid          (in_valid),
-    .in_ctx            (in_ctx),
-    .in_bytes          (in_bytes),
-    .in_first          (in_first),
-    .in_last           (in_last),
+    .bist_busy         (bist_en | bist_start),
+    .in_valid          (quarter_valid),
+    .in_ctx            (quarter_ctx),
+    .in_bytes          (quarter_bytes),
+    .in_last           (quarter_last),
     .in_ready          (in_ready),
     .in_ctx_full       (in_ctx_full),
     .beat_wen          (beat_wen),
@@ -240,8 +323,7 @@ module deser_engine #(
     .ctx_has_two       (ctx_has_two),
     .ctx_low_half      (ctx_low_half),
     .ctx_tail_last     (ctx_tail_last),
-    .buffer_empty      (buffer_empty),
-    .input_idle        (input_idle)
+    .buffer_empty      (buffer_empty)
   );
 
   assign beat_ren    = pick_valid;
@@ -289,6 +371,7 @@ module deser_engine #(
     .enter_data        (enter_data),
     .enter_mask        (enter_mask),
     .enter_record      (enter_record),
+    .enter_string      (enter_string),
     .queue_room        (queue_room),
     .record_valid      (record_valid),
     .record_tag        (record_tag),
@@ -321,7 +404,7 @@ module deser_engine #(
   engine_desc_cache u_desc_cache (
     .clk               (clk),
     .rst_n             (rst_n),
-    .cfg_cache_clear   (cfg_cache_clear),
+    .cfg_cache_clear   (cache_clear_q),
     .bist_en           (bist_en),
     .lookup_valid      (lookup_valid),
     .lookup_index      (lookup_index),
@@ -334,6 +417,7 @@ module deser_engine #(
     .way_rdata         (cache_rdata),
     .miss_valid        (miss_valid),
     .miss_row          (miss_row),
+    .refill_hold       (refill_hold),
     .desc_req_valid    (desc_req_valid),
     .desc_req_row      (desc_req_row),
     .desc_req_ack      (desc_req_ack),
@@ -347,7 +431,9 @@ module deser_engine #(
   );
 
   engine_hazard_window #(
-    .SLOTS (HAZARD_SLOTS)
+    .SLOTS       (HAZARD_SLOTS),
+    .GEN_BITS    (GEN_BITS),
+    .EVICT_DEPTH (EVICT_DEPTH)
   ) u_window (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -359,6 +445,8 @@ module deser_engine #(
     .enter_data         (enter_data),
     .enter_mask         (enter_mask),
     .enter_record       (enter_record),
+    .enter_gen          (finish_gen),
+    .enter_string       (enter_string),
     .slot_busy          (slot_busy),
     .slot_issued        (slot_issued),
     .flush_ctx_valid    (done_valid),
@@ -368,7 +456,7 @@ module deser_engine #(
     .line_ctx           (line_ctx),
     .line_taken         (line_taken),
     .outstanding_next   (outstanding_next),
-    .wc_pair            (wc_pair),
+    .choose_pair        (pair_ahead),
     .wc_wr_valid        (wc_wr_valid),
     .wc_wr_line         (wc_wr_line),
     .wc_wr_slot         (wc_wr_slot),
@@ -379,15 +467,25 @@ module deser_engine #(
     .wc_evict_tag       (wc_evict_tag),
     .wc_evict_mask      (wc_evict_mask),
     .wc_evict_ready     (wc_evict_ready),
-    .wc_evict_done      (wc_evict_done),
-    .wc_evict_done_line (wc_evict_done_line),
-    .wc_bresp_valid     (wc_bresp_valid),
+    .wc_evict_done      (evict_done_q),
+    .wc_evict_done_line (evict_done_line_q),
+    .wc_bresp_valid     (bresp_valid_q),
+    .wc_bresp_err       (bresp_err_q),
+    .mark_valid         (mark_valid),
+    .mark_ctx           (mark_ctx),
+    .mark_gens          (mark_gens),
+    .record_ctx         (record_tag[19:14]),
+    .record_blocked     (record_blocked),
+    .stat_job_done      (stat_job_done),
+    .stat_job_error     (stat_job_error),
     .window_idle        (window_idle)
   );
 
   engine_completion #(
-    .SLOTS (HAZARD_SLOTS),
-    .DEPTH (4)
+    .SLOTS      (HAZARD_SLOTS),
+    .DEPTH      (QUEUE_DEPTH),
+    .GEN_BITS   (GEN_BITS),
+    .COUNT_BITS (COUNT_BITS)
   ) u_completion (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -399,34 +497,40 @@ module deser_engine #(
     .done_decoded     (done_decoded),
     .done_free        (done_free),
     .done_record      (done_record),
+    .done_gen         (finish_gen),
     .queue_room       (queue_room),
     .queue_not_full   (queue_not_full),
+    .queue_single     (queue_single),
+    .queue_single_ctx (queue_single_ctx),
     .slot_busy        (slot_busy),
     .slot_issued      (slot_issued),
     .line_held        (line_held),
     .line_ctx         (line_ctx),
     .line_taken       (line_taken),
     .outstanding_next (outstanding_next),
-    .bresp_valid      (wc_bresp_valid),
-    .bresp_error      (wc_bresp_valid & wc_bresp_err),
+    .bresp_valid      (bresp_valid_q),
     .flush_lines      (flush_lines),
+    .mark_valid       (mark_valid),
+    .mark_ctx         (mark_ctx),
+    .mark_gens        (mark_gens),
     .record_valid     (record_valid),
     .record_tag       (record_tag),
     .record_quarter   (record_quarter),
     .record_data      (record_data),
     .record_accept    (record_accept),
-    .stat_job_done    (stat_job_done),
-    .stat_job_error   (stat_job_error),
+    .record_blocked   (record_blocked),
     .queue_empty      (queue_empty)
   );
 
-  // idle as the register map defines it
+  // Idle as the register map defines it. A context is inside a message exactly while it holds a
+  // slot or its mode is not the header mode. The pipeline and refill terms never decide the value,
+  // because an operation or a refill belongs to such a context. The cache sweep is not counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stat_idle <= 1'b0;
     end else begin
-      stat_idle <= input_idle & decode_idle & buffer_empty & window_idle & queue_empty & refill_idle
-                 & (stage_valid == 7'd0) & ~enter_valid & ~cache_clearing;
+      stat_idle <= decode_idle & buffer_empty & window_idle & queue_empty & refill_idle
+                 & (stage_valid == 7'd0) & ~enter_valid;
     end
   end
 
@@ -472,7 +576,7 @@ module deser_engine #(
     .clk           (clk),
     .wen           (beat_wen),
     .waddr         (beat_waddr),
-    .wdata         (in_data[63:0]),
+    .wdata         (quarter_data[63:0]),
     .wmask         ({64{1'b1}}),
     .ren           (beat_ren),
     .raddr         (beat_raddr_lo),
@@ -490,7 +594,7 @@ module deser_engine #(
     .clk           (clk),
     .wen           (beat_wen),
     .waddr         (beat_waddr),
-    .wdata         (in_data[127:64]),
+    .wdata         (quarter_data[127:64]),
     .wmask         ({64{1'b1}}),
     .ren           (beat_ren),
     .raddr         (beat_raddr_hi),

@@ -4,12 +4,12 @@ module engine_beat_buffer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         bist_busy,
 
   // quarters from the top
   input  logic         in_valid,
   input  logic [5:0]   in_ctx,
   input  logic [4:0]   in_bytes,
-  input  logic         in_first,
   input  logic         in_last,
   output logic         in_ready,
   output logic [63:0]  in_ctx_full,
@@ -47,8 +47,7 @@ module engine_beat_buffer (
   output logic [63:0]  ctx_has_two,
   output logic [63:0]  ctx_low_half,
   output logic [63:0]  ctx_tail_last,
-  output logic         buffer_empty,
-  output logic         input_idle
+  output logic         buffer_empty
 );
 
   logic [6:0]   head [64];
@@ -57,7 +56,6 @@ module engine_beat_buffer (
   logic [4:0]   pos [64];
   logic [4:0]   count [64];
   logic [63:0]  tail_last;
-  logic [63:0]  in_message;
 
   logic [6:0]   link [128];
   logic [127:0] slot_last;
@@ -117,7 +115,6 @@ module engine_beat_buffer (
     logic [4:0] count_q;
     logic [4:0] pos_q;
     logic       tail_last_q;
-    logic       in_message_q;
     logic [6:0] head_q;
     logic [6:0] next_q;
     logic [6:0] tail_q;
@@ -127,14 +124,10 @@ module engine_beat_buffer (
         count_q      <= 5'd0;
         pos_q        <= 5'd0;
         tail_last_q  <= 1'b0;
-        in_message_q <= 1'b0;
       end else begin
         count_q     <= count_next[ctx];
         pos_q       <= pos_next[ctx];
         tail_last_q <= tail_last_next[ctx];
-        if (arrive[ctx]) begin
-          in_message_q <= in_first ? ~in_last : (in_message_q & ~in_last);
-        end
       end
     end
 
@@ -158,7 +151,6 @@ module engine_beat_buffer (
     assign count[ctx]      = count_q;
     assign pos[ctx]        = pos_q;
     assign tail_last[ctx]  = tail_last_q;
-    assign in_message[ctx] = in_message_q;
     assign head[ctx]       = head_q;
     assign next[ctx]       = next_q;
     assign tail[ctx]       = tail_q;
@@ -243,7 +235,7 @@ module engine_beat_buffer (
       slot_free <= slot_free_next;
       free_slot <= free_slot_next_index;
       used      <= used_next;
-      in_ready  <= used_next <= 8'd120;
+      in_ready  <= (used_next <= 8'd120) & ~bist_busy;
       for (int ctx = 0; ctx < 64; ctx++) begin
         in_ctx_full[ctx] <= count_next[ctx] > 5'd8;
       end
@@ -252,9 +244,13 @@ module engine_beat_buffer (
 
   // select the picked context's read addresses
   logic [63:0] more_than_one;
+  logic [6:0]  word_lo [64];
 
+  // Choose each context's low-word slot beside the pick rather than after the 64-way select:
+  // the word holding the parse position is in the next slot once the position passes byte 8.
   for (genvar ctx = 0; ctx < 64; ctx++) begin : g_more
     assign more_than_one[ctx] = count[ctx] > 5'd1;
+    assign word_lo[ctx]       = pos[ctx][3] ? next[ctx] : head[ctx];
   end
 
   assign pick_head         = head[pick_ctx];
@@ -263,7 +259,7 @@ module engine_beat_buffer (
   assign pick_next_present = more_than_one[pick_ctx];
 
   // the word holding the parse position and the one after it
-  assign beat_raddr_lo = pick_pos[3] ? pick_next : pick_head;
+  assign beat_raddr_lo = word_lo[pick_ctx];
   assign beat_raddr_hi = pick_head;
 
   // slot details of the two slots being read
@@ -273,6 +269,5 @@ module engine_beat_buffer (
   assign p1_next_bytes = slot_bytes[p1_next];
 
   assign buffer_empty = used == 8'd0;
-  assign input_idle   = in_message == 64'd0;
 
 endmodule

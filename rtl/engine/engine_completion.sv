@@ -1,8 +1,11 @@
 // Pending completions and their records
 
 module engine_completion #(
-  parameter int SLOTS = 16,
-  parameter int DEPTH = 4
+  parameter int SLOTS      = 16,
+  parameter int DEPTH      = 4,
+  parameter int GEN_BITS   = 3,
+  parameter int COUNT_BITS = 7,
+  localparam int GENS      = 1 << GEN_BITS
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,8 +19,11 @@ module engine_completion #(
   input  logic [31:0]  done_decoded,
   input  logic [20:0]  done_free,
   input  logic [15:0]  done_record,
+  input  logic [GEN_BITS-1:0] done_gen,
   output logic         queue_room,
   output logic         queue_not_full,
+  output logic         queue_single,
+  output logic [5:0]   queue_single_ctx,
 
   // what the window and the line table are doing
   input  logic [SLOTS-1:0] slot_busy,
@@ -25,10 +31,14 @@ module engine_completion #(
   input  logic [15:0]  line_held,
   input  logic [5:0]   line_ctx [16],
   input  logic [15:0]  line_taken,
-  input  logic [15:0]  outstanding_next,
+  input  logic [COUNT_BITS-1:0] outstanding_next,
   input  logic         bresp_valid,
-  input  logic         bresp_error,
   output logic [15:0]  flush_lines,
+
+  // jobs that wrote into a failed line
+  input  logic         mark_valid,
+  input  logic [5:0]   mark_ctx,
+  input  logic [GENS-1:0] mark_gens,
 
   // record write through the window
   output logic         record_valid,
@@ -36,9 +46,8 @@ module engine_completion #(
   output logic [1:0]   record_quarter,
   output logic [127:0] record_data,
   input  logic         record_accept,
+  input  logic         record_blocked,
 
-  output logic         stat_job_done,
-  output logic         stat_job_error,
   output logic         queue_empty
 );
 
@@ -53,13 +62,14 @@ module engine_completion #(
   logic [1:0]            phase [DEPTH];
   logic [SLOTS-1:0]      drain [DEPTH];
   logic [15:0]           lines [DEPTH];
-  logic [15:0]           replies [DEPTH];
+  logic [COUNT_BITS-1:0] replies [DEPTH];
   logic [2:0]            code [DEPTH];
   logic [5:0]            entry_ctx [DEPTH];
   logic [31:0]           entry_tag [DEPTH];
   logic [31:0]           entry_decoded [DEPTH];
   logic [20:0]           entry_free [DEPTH];
   logic [15:0]           entry_record [DEPTH];
+  logic [GEN_BITS-1:0]   entry_gen [DEPTH];
 
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
@@ -87,8 +97,8 @@ module engine_completion #(
       assign capture_lines[entry][line] = capture[entry] & line_held[line] & (line_ctx[line] == entry_ctx[entry]);
     end
 
-    // a failed response marks every job that may still have data in flight
-    assign marked = bresp_error & valid[entry] & ((phase[entry] != PHASE_READY) & ~((phase[entry] == PHASE_REPLY) & (replies[entry] == 16'd0)));
+    // a failed write marks the job if it wrote into that line
+    assign marked = mark_valid & valid[entry] & (entry_ctx[entry] == mark_ctx) & mark_gens[entry_gen[entry]];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -122,10 +132,10 @@ module engine_completion #(
             end
           end
           PHASE_REPLY: begin
-            if (replies[entry] == 16'd0) begin
+            if (replies[entry] == '0) begin
               phase[entry] <= PHASE_READY;
             end else if (bresp_valid) begin
-              replies[entry] <= replies[entry] - 16'd1;
+              replies[entry] <= replies[entry] - 1'b1;
             end
           end
           default: begin
@@ -146,6 +156,7 @@ module engine_completion #(
     logic [31:0] decoded_q;
     logic [20:0] free_q;
     logic [15:0] record_q;
+    logic [GEN_BITS-1:0] gen_q;
 
     always_ff @(posedge load_clk) begin
       ctx_q     <= done_ctx;
@@ -153,6 +164,7 @@ module engine_completion #(
       decoded_q <= done_decoded;
       free_q    <= done_free;
       record_q  <= done_record;
+      gen_q     <= done_gen;
     end
 
     assign entry_ctx[entry]     = ctx_q;
@@ -160,6 +172,7 @@ module engine_completion #(
     assign entry_decoded[entry] = decoded_q;
     assign entry_free[entry]    = free_q;
     assign entry_record[entry]  = record_q;
+    assign entry_gen[entry]     = gen_q;
   end
 
   always_comb begin
@@ -177,28 +190,32 @@ module engine_completion #(
       count <= '0;
     end else begin
       if (done_valid) begin
-        tail <= tail + 1'b1;
+        tail <= (tail == INDEX_BITS'(DEPTH - 1)) ? '0 : tail + 1'b1;
       end
       if (record_accept) begin
-        head <= head + 1'b1;
+        head <= (head == INDEX_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
       end
       count <= count + {{INDEX_BITS{1'b0}}, done_valid} - {{INDEX_BITS{1'b0}}, record_accept};
     end
   end
 
-  assign record_valid   = valid[head] & (phase[head] == PHASE_READY);
+  // A queue that is, or fills in this cycle, with one context's jobs. A job end in P7 counts,
+  // because the context's next header may be picked in the next cycle.
+  logic [DEPTH-1:0] same_ctx;
+  logic             fills;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_same
+    assign same_ctx[entry] = ~valid[entry] | (entry_ctx[entry] == entry_ctx[head]);
+  end
+
+  assign fills            = (count == (INDEX_BITS + 1)'(DEPTH))
+                          | (done_valid & (count == (INDEX_BITS + 1)'(DEPTH - 1)) & (done_ctx == entry_ctx[head]));
+  assign queue_single     = fills & (same_ctx == '1);
+  assign queue_single_ctx = entry_ctx[head];
+
+  assign record_valid   = valid[head] & (phase[head] == PHASE_READY) & ~record_blocked;
   assign record_tag     = {entry_ctx[head], entry_record[head][15:2]};
   assign record_quarter = entry_record[head][1:0];
   assign record_data    = {11'd0, entry_free[head], entry_decoded[head], 24'd0, 1'b0, code[head], 4'b0001, entry_tag[head]};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stat_job_done  <= 1'b0;
-      stat_job_error <= 1'b0;
-    end else begin
-      stat_job_done  <= record_accept;
-      stat_job_error <= record_accept & (code[head] != 3'd0);
-    end
-  end
 
 endmodule

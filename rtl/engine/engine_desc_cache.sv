@@ -22,6 +22,7 @@ module engine_desc_cache (
   // misses from P7
   input  logic         miss_valid,
   input  logic [8:0]   miss_row,
+  input  logic         refill_hold,
 
   // refill port
   output logic         desc_req_valid,
@@ -52,6 +53,8 @@ module engine_desc_cache (
   logic        write_half;
   logic        refill_done;
   logic        accept_miss;
+  logic        pending_valid;
+  logic [8:0]  pending_row;
 
   logic        bist_before;
   logic        clear_start;
@@ -111,11 +114,30 @@ module engine_desc_cache (
     end
   end
 
-  // refill one row after a miss; other misses wait for its release
+  // Refill one row at a time. A miss that cannot start keeps its row here when the place is
+  // free, and otherwise its context retries after the next release.
   assign write_now   = ~clearing & ~lookup_valid & ~bist_en & (held != 2'b00);
   assign write_half  = ~held[0];
   assign refill_done = (state == STATE_COLLECT) & ((written | (write_now ? (2'b01 << write_half) : 2'b00)) == 2'b11);
-  assign accept_miss = miss_valid & ~clearing & ((state == STATE_IDLE) | refill_done);
+  assign accept_miss = (miss_valid | pending_valid) & ~clearing & ~refill_hold & (state == STATE_IDLE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (clear_start | clearing) begin
+      pending_valid <= 1'b0;
+    end else if (accept_miss & pending_valid) begin
+      pending_valid <= miss_valid;
+    end else if (~accept_miss & miss_valid) begin
+      pending_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((accept_miss & pending_valid) | (~accept_miss & ~pending_valid)) begin
+      pending_row <= miss_row;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,7 +180,7 @@ module engine_desc_cache (
 
   always_ff @(posedge clk) begin
     if (accept_miss) begin
-      row <= miss_row;
+      row <= pending_valid ? pending_row : miss_row;
     end
     if (desc_resp_valid) begin
       half_data[desc_resp_half] <= desc_resp_data;

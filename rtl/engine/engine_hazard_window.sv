@@ -1,7 +1,11 @@
 // Hazard window, write-combining line table and evictions
 
 module engine_hazard_window #(
-  parameter int SLOTS = 16
+  parameter int SLOTS       = 16,
+  parameter int GEN_BITS    = 3,
+  parameter int EVICT_DEPTH = 80,
+  localparam int GENS       = 1 << GEN_BITS,
+  localparam int COUNT_BITS = $clog2(EVICT_DEPTH + 1)
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -15,6 +19,8 @@ module engine_hazard_window #(
   input  logic [127:0] enter_data,
   input  logic [15:0]  enter_mask,
   input  logic         enter_record,
+  input  logic [GEN_BITS-1:0] enter_gen,
+  input  logic         enter_string,
   output logic [SLOTS-1:0] slot_busy,
   output logic [SLOTS-1:0] slot_issued,
 
@@ -25,10 +31,10 @@ module engine_hazard_window #(
   output logic [15:0]  line_held,
   output logic [5:0]   line_ctx [16],
   output logic [15:0]  line_taken,
-  output logic [15:0]  outstanding_next,
+  output logic [COUNT_BITS-1:0] outstanding_next,
 
   // lane-pair writes
-  input  logic [1:0]   wc_pair,
+  input  logic [1:0]   choose_pair,
   output logic         wc_wr_valid,
   output logic [3:0]   wc_wr_line,
   output logic [1:0]   wc_wr_slot,
@@ -44,6 +50,18 @@ module engine_hazard_window #(
   input  logic         wc_evict_done,
   input  logic [3:0]   wc_evict_done_line,
   input  logic         wc_bresp_valid,
+  input  logic         wc_bresp_err,
+
+  // jobs that wrote into a line whose write failed
+  output logic         mark_valid,
+  output logic [5:0]   mark_ctx,
+  output logic [GENS-1:0] mark_gens,
+
+  // completion records: one per line, reported when their own write is answered
+  input  logic [5:0]   record_ctx,
+  output logic         record_blocked,
+  output logic         stat_job_done,
+  output logic         stat_job_error,
 
   output logic         window_idle
 );
@@ -69,61 +87,87 @@ module engine_hazard_window #(
   logic [127:0]     slot_data [SLOTS];
   logic [15:0]      slot_mask [SLOTS];
   logic [SLOTS-1:0] slot_record;
+  logic [GEN_BITS-1:0] slot_gen [SLOTS];
+  logic [SLOTS-1:0] slot_string;
 
   // line state
   logic [1:0]  line_state [16];
   logic [19:0] line_tag [16];
   logic [63:0] line_mask [16];
   logic [15:0] line_flush;
+  logic [15:0] line_plain;
+  logic [15:0] line_record;
+  logic [15:0] line_record_bad;
   logic [15:0] line_free;
   logic [15:0] line_pending;
-  logic [15:0] outstanding;
+  logic [GENS-1:0] line_gens [16];
+  logic [COUNT_BITS-1:0] outstanding;
 
-  // time slot
-  // Writes leave from a register, so the engine predicts the pair it will own in the next cycle
-  // from the step between the last two values of wc_pair.
-  logic [1:0] pair_before;
-  logic [1:0] pair_next;
-  logic [1:0] pair_seen;
+  // Issue takes two cycles. The choice is made from registered state for the lane pair two
+  // cycles ahead (choose_pair), and the next cycle reads the chosen slot, updates the slot and
+  // line state and loads the write register. The slot in its second cycle is left out of the
+  // next choice. A choice that needs a line is not made while the previous one takes a line, so
+  // that two slots of one tag never take two lines and the free line chosen stays free.
+  logic [3:0]       free_by_residue;
+  logic [15:0]      lowest_free [4];
+  logic [SLOTS-1:0] eligible;
+  logic [SLOTS-1:0] needs_line;
+  logic [SLOTS-1:0] selected;
+  logic [1:0]       selected_residue;
+  logic             selected_alloc;
+  logic [SLOTS-1:0] waiting_for_line;
+  logic [SLOTS-1:0] slot_residue_lo;
+  logic [SLOTS-1:0] slot_residue_hi;
+  logic [SLOTS-1:0] chosen;
+  logic             issue;
+  logic             alloc;
+  logic [15:0]      alloc_onehot;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_before <= 2'd0;
-      pair_seen   <= 2'd0;
-    end else begin
-      pair_before <= wc_pair;
-      pair_seen   <= {pair_seen[0], 1'b1};
+  // lowest free line of each residue
+  for (genvar residue = 0; residue < 4; residue++) begin : g_residue
+    assign free_by_residue[residue] = line_free[residue] | line_free[residue + 4] | line_free[residue + 8] | line_free[residue + 12];
+    for (genvar line = 0; line < 16; line++) begin : g_lowest
+      if (line[1:0] != residue) begin : g_other
+        assign lowest_free[residue][line] = 1'b0;
+      end else begin : g_same
+        assign lowest_free[residue][line] = line_free[line] & ((line_free & ((16'd1 << line) - 16'd1) & (16'h1111 << residue)) == '0);
+      end
     end
   end
 
-  assign pair_next = wc_pair + (wc_pair - pair_before);
-
-  // issue
-  logic [3:0]       free_by_residue;
-  logic [SLOTS-1:0] eligible;
-  logic [SLOTS-1:0] needs_line;
-  logic [SLOTS-1:0] chosen;
-  logic             issue;
-  logic [SLOTS-1:0] waiting_for_line;
-
-  for (genvar residue = 0; residue < 4; residue++) begin : g_residue
-    assign free_by_residue[residue] = line_free[residue] | line_free[residue + 4] | line_free[residue + 8] | line_free[residue + 12];
-  end
-
+  // eligible slots for the pair two cycles ahead
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_eligible
     logic [1:0] residue;
-    assign residue = pair_next - slot_quarter[slot];
+    assign residue = choose_pair - slot_quarter[slot];
+    assign slot_residue_lo[slot]  = residue[0];
+    assign slot_residue_hi[slot]  = residue[1];
     assign waiting_for_line[slot] = valid[slot] & ~bound[slot] & ~blocked[slot];
-    assign needs_line[slot] = waiting_for_line[slot] & free_by_residue[residue];
-    assign eligible[slot]   = pair_seen[1] & ((valid[slot] & bound[slot] & (slot_pair[slot] == pair_next)) | needs_line[slot]);
+    assign needs_line[slot] = waiting_for_line[slot] & free_by_residue[residue] & ~alloc;
+    assign eligible[slot]   = ((valid[slot] & bound[slot] & (slot_pair[slot] == choose_pair)) | needs_line[slot]) & ~chosen[slot];
   end
 
   // oldest eligible slot
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_oldest
-    assign chosen[slot] = eligible[slot] & ((eligible & older[slot]) == '0);
+    assign selected[slot] = eligible[slot] & ((eligible & older[slot]) == '0);
   end
 
-  assign issue       = chosen != '0;
+  assign selected_alloc   = (selected & ~bound) != '0;
+  assign selected_residue = {(selected & slot_residue_hi) != '0, (selected & slot_residue_lo) != '0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen       <= '0;
+      issue        <= 1'b0;
+      alloc        <= 1'b0;
+      alloc_onehot <= '0;
+    end else begin
+      chosen       <= selected;
+      issue        <= selected != '0;
+      alloc        <= selected_alloc;
+      alloc_onehot <= selected_alloc ? lowest_free[selected_residue] : '0;
+    end
+  end
+
   assign slot_issued = chosen;
 
   // fields of the chosen slot
@@ -132,8 +176,9 @@ module engine_hazard_window #(
   logic [127:0] issue_data;
   logic [15:0]  issue_mask;
   logic         issue_record;
-  logic         issue_bound;
   logic [15:0]  issue_bound_line;
+  logic [GEN_BITS-1:0] issue_gen;
+  logic         issue_string;
 
   always_comb begin
     issue_tag        = '0;
@@ -141,46 +186,28 @@ module engine_hazard_window #(
     issue_data       = '0;
     issue_mask       = '0;
     issue_record     = 1'b0;
-    issue_bound      = 1'b0;
     issue_bound_line = '0;
+    issue_gen        = '0;
+    issue_string     = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       issue_tag        = issue_tag | (slot_tag[slot] & {20{chosen[slot]}});
       issue_quarter    = issue_quarter | (slot_quarter[slot] & {2{chosen[slot]}});
       issue_data       = issue_data | (slot_data[slot] & {128{chosen[slot]}});
       issue_mask       = issue_mask | (slot_mask[slot] & {16{chosen[slot]}});
       issue_record     = issue_record | (slot_record[slot] & chosen[slot]);
-      issue_bound      = issue_bound | (bound[slot] & chosen[slot]);
       issue_bound_line = issue_bound_line | (slot_line[slot] & {16{chosen[slot]}});
+      issue_gen        = issue_gen | (slot_gen[slot] & {GEN_BITS{chosen[slot]}});
+      issue_string     = issue_string | (slot_string[slot] & chosen[slot]);
     end
   end
 
-  // a slot without a line takes a free one of the residue its quarter needs
-  logic [1:0]  alloc_residue;
-  logic [15:0] alloc_candidates;
-  logic [3:0]  alloc_index;
-  logic [15:0] alloc_onehot;
-  logic        alloc;
+  // a slot without a line takes the free line chosen with it
+  logic [1:0]  alloc_pair_base;
   logic [15:0] issue_line;
   logic [3:0]  issue_line_index;
 
-  assign alloc_residue = pair_next - issue_quarter;
-  for (genvar line = 0; line < 16; line++) begin : g_alloc_candidate
-    assign alloc_candidates[line] = line_free[line] & (line[1:0] == alloc_residue);
-  end
-
-  engine_find_first #(
-    .WIDTH (16)
-  ) u_alloc_line (
-    .request (alloc_candidates),
-    .found   (),
-    .index   (alloc_index)
-  );
-
-  assign alloc = issue & ~issue_bound;
-  for (genvar line = 0; line < 16; line++) begin : g_alloc_onehot
-    assign alloc_onehot[line] = alloc & (alloc_index == 4'(line));
-  end
-  assign issue_line = issue_bound ? issue_bound_line : alloc_onehot;
+  assign alloc_pair_base = {(alloc_onehot & 16'hcccc) != '0, (alloc_onehot & 16'haaaa) != '0};
+  assign issue_line      = alloc ? alloc_onehot : issue_bound_line;
 
   always_comb begin
     issue_line_index = 4'd0;
@@ -218,6 +245,11 @@ module engine_hazard_window #(
 
   // eviction choice
   logic        request_free;
+  logic [15:0] offer;
+  logic [3:0]  offer_index;
+  logic        offer_conflict;
+  logic        load_q;
+  logic        fifo_full;
   logic [15:0] candidate;
   logic [15:0] urgent;
   logic        pressure;
@@ -247,10 +279,20 @@ module engine_hazard_window #(
     assign done_onehot[line]  = wc_evict_done & (wc_evict_done_line == 4'(line));
   end
 
-  // evict full and finished lines first; others only while a write waits for a line
-  assign request_free = ~wc_evict_valid | wc_evict_ready;
+  // Evict full and finished lines first. Others go only while a write waits for a line, and then
+  // lines that hold object fields go before string lines, which their context writes again soon.
+  logic [15:0] choice;
+
+  // The next line to offer is chosen a cycle ahead into a register, leaving out the line in that
+  // register, and loads into the eviction registers when it is still a candidate. The top's
+  // ready only decides whether it loads, so offers can follow each other every cycle. An offer
+  // waits while a write enters for the same line, which then stays held for it.
+  assign request_free = (~wc_evict_valid | wc_evict_ready) & ~fifo_full & ~offer_conflict;
   assign pressure     = (waiting_for_line != '0) & (line_free == '0);
-  assign evict_order  = (urgent != '0) ? {urgent, 16'd0} | {16'd0, urgent & after_pointer} : {candidate, candidate & after_pointer};
+  assign choice       = (urgent != '0) ? urgent & ~offer
+                      : ((candidate & ~line_plain & ~offer) != '0) ? candidate & ~line_plain & ~offer
+                      : candidate & ~offer;
+  assign evict_order  = {choice, choice & after_pointer};
 
   engine_find_first #(
     .WIDTH (32)
@@ -261,8 +303,23 @@ module engine_hazard_window #(
   );
 
   assign evict_index = evict_order_index[3:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer <= '0;
+    end else begin
+      for (int line = 0; line < 16; line++) begin
+        offer[line] <= evict_found & ((urgent != '0) | pressure) & (evict_index == 4'(line));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_index <= evict_index;
+  end
+
   for (genvar line = 0; line < 16; line++) begin : g_evict_onehot
-    assign evict_onehot[line] = request_free & evict_found & ((urgent != '0) | pressure) & (evict_index == 4'(line));
+    assign evict_onehot[line] = request_free & offer[line] & candidate[line];
   end
 
   logic evict_clk;
@@ -283,7 +340,7 @@ module engine_hazard_window #(
     end else begin
       if (evict_load) begin
         wc_evict_valid <= 1'b1;
-        evict_pointer  <= evict_index + 4'd1;
+        evict_pointer  <= offer_index + 4'd1;
       end else if (wc_evict_ready) begin
         wc_evict_valid <= 1'b0;
       end
@@ -291,23 +348,102 @@ module engine_hazard_window #(
   end
 
   always_ff @(posedge evict_clk) begin
-    wc_evict_line <= evict_index;
-    wc_evict_tag  <= line_tag[evict_index];
-    wc_evict_mask <= line_mask[evict_index];
+    wc_evict_line <= offer_index;
+    wc_evict_tag  <= line_tag[offer_index];
+    wc_evict_mask <= line_mask[offer_index];
   end
 
-  for (genvar line = 0; line < 16; line++) begin : g_taken
-    assign line_taken[line] = wc_evict_valid & wc_evict_ready & (wc_evict_line == 4'(line));
-  end
-
-  // evictions taken and not yet answered
-  assign outstanding_next = outstanding + {15'd0, wc_evict_valid & wc_evict_ready} - {15'd0, wc_bresp_valid};
+  // note a taken offer one cycle later, to keep the top's ready off the line and queue state
+  logic       evict_taken;
+  logic [3:0] taken_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= 16'd0;
+      evict_taken <= 1'b0;
+    end else begin
+      evict_taken <= wc_evict_valid & wc_evict_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_line <= wc_evict_line;
+  end
+
+  for (genvar line = 0; line < 16; line++) begin : g_taken
+    assign line_taken[line] = evict_taken & (taken_line == 4'(line));
+  end
+
+  // Offered evictions wait here for their write responses, which return in the same order.
+  // Each entry keeps the line's context and the jobs of that context that wrote into it.
+  localparam int FIFO_BITS = $clog2(EVICT_DEPTH);
+
+  logic [FIFO_BITS-1:0] fifo_head;
+  logic [FIFO_BITS-1:0] fifo_tail;
+  logic [5:0]           fifo_ctx [EVICT_DEPTH];
+  logic [GENS-1:0]      fifo_gens [EVICT_DEPTH];
+  logic [EVICT_DEPTH-1:0] fifo_record;
+  logic [EVICT_DEPTH-1:0] fifo_record_bad;
+
+  for (genvar entry = 0; entry < EVICT_DEPTH; entry++) begin : g_fifo
+    logic entry_clk;
+    logic [5:0] ctx_q;
+    logic [GENS-1:0] gens_q;
+    logic record_q;
+    logic record_bad_q;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (evict_load & (fifo_tail == FIFO_BITS'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      ctx_q        <= line_tag[offer_index][19:14];
+      gens_q       <= line_gens[offer_index];
+      record_q     <= line_record[offer_index];
+      record_bad_q <= line_record_bad[offer_index];
+    end
+
+    assign fifo_ctx[entry]        = ctx_q;
+    assign fifo_gens[entry]       = gens_q;
+    assign fifo_record[entry]     = record_q;
+    assign fifo_record_bad[entry] = record_bad_q;
+  end
+
+  // Count an offer one cycle after it loads, so that the top's ready does not reach the count and
+  // the completion queue. The FIFO is full when the count and that offer fill it.
+  assign fifo_full        = (outstanding + COUNT_BITS'(load_q)) == COUNT_BITS'(EVICT_DEPTH);
+  assign outstanding_next = outstanding + COUNT_BITS'(load_q) - COUNT_BITS'(wc_bresp_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding    <= '0;
+      load_q         <= 1'b0;
+      fifo_head      <= '0;
+      fifo_tail      <= '0;
+      mark_valid     <= 1'b0;
+      stat_job_done  <= 1'b0;
+      stat_job_error <= 1'b0;
     end else begin
       outstanding <= outstanding_next;
+      load_q      <= evict_load;
+      if (evict_load) begin
+        fifo_tail <= (fifo_tail == FIFO_BITS'(EVICT_DEPTH - 1)) ? '0 : fifo_tail + 1'b1;
+      end
+      if (wc_bresp_valid) begin
+        fifo_head <= (fifo_head == FIFO_BITS'(EVICT_DEPTH - 1)) ? '0 : fifo_head + 1'b1;
+      end
+      mark_valid     <= wc_bresp_valid & wc_bresp_err;
+      stat_job_done  <= wc_bresp_valid & fifo_record[fifo_head];
+      stat_job_error <= wc_bresp_valid & fifo_record[fifo_head] & (fifo_record_bad[fifo_head] | wc_bresp_err);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wc_bresp_valid) begin
+      mark_ctx  <= fifo_ctx[fifo_head];
+      mark_gens <= fifo_gens[fifo_head];
     end
   end
 
@@ -322,9 +458,11 @@ module engine_hazard_window #(
 
   for (genvar line = 0; line < 16; line++) begin : g_enter_match
     assign enter_match[line]    = (line_state[line] != LINE_FREE) & (line_tag[line] == enter_tag);
-    assign enter_held[line]     = enter_match[line] & (line_state[line] == LINE_HELD) & ~evict_onehot[line];
+    assign enter_held[line]     = enter_match[line] & (line_state[line] == LINE_HELD);
     assign enter_evicting[line] = enter_match[line] & ~enter_held[line] & ~done_onehot[line];
   end
+
+  assign offer_conflict = enter_valid & ((enter_match & offer) != '0);
 
   // a line taken in this cycle for the same tag serves the new slot as well
   assign enter_with_alloc = alloc & (issue_tag == enter_tag);
@@ -334,9 +472,6 @@ module engine_hazard_window #(
 
   // slot update
   logic [1:0] enter_pair;
-  logic [1:0] alloc_pair_base;
-
-  assign alloc_pair_base = alloc_index[1:0];
 
   always_comb begin
     enter_pair = enter_quarter;
@@ -418,6 +553,8 @@ module engine_hazard_window #(
     logic [127:0] data_q;
     logic [15:0]  mask_q;
     logic         record_q;
+    logic [GEN_BITS-1:0] gen_q;
+    logic         string_q;
 
     always_ff @(posedge load_clk) begin
       tag_q     <= enter_tag;
@@ -425,6 +562,8 @@ module engine_hazard_window #(
       data_q    <= enter_data;
       mask_q    <= enter_mask;
       record_q  <= enter_record;
+      gen_q     <= enter_gen;
+      string_q  <= enter_string;
     end
 
     assign slot_tag[slot]     = tag_q;
@@ -432,13 +571,31 @@ module engine_hazard_window #(
     assign slot_data[slot]    = data_q;
     assign slot_mask[slot]    = mask_q;
     assign slot_record[slot]  = record_q;
+    assign slot_gen[slot]     = gen_q;
+    assign slot_string[slot]  = string_q;
   end
 
   assign slot_busy = valid;
 
   // line update
-  logic [63:0] issue_line_mask;
+  logic [63:0]     issue_line_mask;
+  logic [GENS-1:0] issue_gens;
+
   assign issue_line_mask = {48'd0, issue_mask} << {issue_quarter, 4'd0};
+
+  // a completion record names no job, because its own job has already reported
+  assign issue_gens = issue_record ? '0 : GENS'(1) << issue_gen;
+
+  // status code of a record, bits 38:36 of its data
+  logic issue_record_bad;
+
+  assign issue_record_bad = issue_record & (issue_data[38:36] != 3'd0);
+
+  // String bytes are allocated upward and written once, so a line that has held only string
+  // chunks is done when a chunk reaches its last byte. It is then evicted like a finished line.
+  logic issue_line_end;
+
+  assign issue_line_end = issue_string & (issue_quarter == 2'd3) & issue_mask[15];
 
   for (genvar line = 0; line < 16; line++) begin : g_line
     logic flush_by_ctx;
@@ -449,6 +606,7 @@ module engine_hazard_window #(
         line_state[line] <= LINE_FREE;
         line_flush[line] <= 1'b0;
         line_mask[line]  <= '0;
+        line_plain[line] <= 1'b0;
       end else begin
         if (done_onehot[line]) begin
           line_state[line] <= LINE_FREE;
@@ -456,8 +614,9 @@ module engine_hazard_window #(
           line_mask[line]  <= '0;
         end else if (alloc_onehot[line]) begin
           line_state[line] <= LINE_HELD;
-          line_flush[line] <= issue_record;
+          line_flush[line] <= issue_record | issue_line_end;
           line_mask[line]  <= issue_line_mask;
+          line_plain[line] <= issue_string;
         end else begin
           if (evict_onehot[line]) begin
             line_state[line] <= LINE_ASKED;
@@ -465,8 +624,9 @@ module engine_hazard_window #(
             line_state[line] <= LINE_EVICTED;
           end
           if (issue & issue_line[line]) begin
-            line_mask[line] <= line_mask[line] | issue_line_mask;
-            if (issue_record) begin
+            line_mask[line]  <= line_mask[line] | issue_line_mask;
+            line_plain[line] <= line_plain[line] & issue_string;
+            if (issue_record | (issue_line_end & line_plain[line])) begin
               line_flush[line] <= 1'b1;
             end
           end
@@ -479,7 +639,16 @@ module engine_hazard_window #(
 
     always_ff @(posedge clk) begin
       if (alloc_onehot[line]) begin
-        line_tag[line] <= issue_tag;
+        line_tag[line]        <= issue_tag;
+        line_gens[line]       <= issue_gens;
+        line_record[line]     <= issue_record;
+        line_record_bad[line] <= issue_record_bad;
+      end else if (issue & issue_line[line]) begin
+        line_gens[line] <= line_gens[line] | issue_gens;
+        if (issue_record) begin
+          line_record[line]     <= 1'b1;
+          line_record_bad[line] <= issue_record_bad;
+        end
       end
     end
 
@@ -487,6 +656,23 @@ module engine_hazard_window #(
     assign line_ctx[line]  = line_tag[line][19:14];
   end
 
-  assign window_idle = (valid == '0) & (line_free == '1) & (outstanding == 16'd0) & ~wc_evict_valid;
+  // A record waits while an earlier record of its context is still in the window or in a line,
+  // so that the records of a stream reach the host in order and every write response reports
+  // at most one record.
+  logic [15:0]      record_lines;
+  logic [SLOTS-1:0] record_slots;
+
+  for (genvar line = 0; line < 16; line++) begin : g_record_line
+    assign record_lines[line] = ~line_free[line] & line_record[line] & (line_tag[line][19:14] == record_ctx);
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_record_slot
+    assign record_slots[slot] = valid[slot] & slot_record[slot] & (slot_tag[slot][19:14] == record_ctx);
+  end
+
+  assign record_blocked = (record_lines != '0) | (record_slots != '0)
+                        | (enter_valid & enter_record & (enter_tag[19:14] == record_ctx));
+
+  assign window_idle = (valid == '0) & (line_free == '1) & (outstanding == '0) & ~load_q;
 
 endmodule

@@ -53,6 +53,7 @@ module engine_pipeline #(
   output logic [127:0] enter_data,
   output logic [15:0]  enter_mask,
   output logic         enter_record,
+  output logic         enter_string,
 
   // completion queue
   input  logic         queue_room,
@@ -93,6 +94,7 @@ module engine_pipeline #(
   localparam logic [3:0] MODE_FIELD = 4'd1;
   localparam logic [3:0] MODE_VALUE = 4'd2;
   localparam logic [3:0] MODE_VAR10 = 4'd3;
+  localparam logic [3:0] MODE_STRING = 4'd4;
   localparam logic [3:0] MODE_CHILD = 4'd6;
   localparam logic [3:0] MODE_POP   = 4'd7;
   localparam logic [3:0] MODE_END   = 4'd8;
@@ -721,6 +723,7 @@ module engine_pipeline #(
   logic [6:0]   p6_head;
   logic         p6_job_start;
   logic         p6_write_valid;
+  logic         p6_string;
   logic [19:0]  p6_write_offset;
   logic [127:0] p6_write_data;
   logic [4:0]   p6_write_bytes;
@@ -754,6 +757,7 @@ module engine_pipeline #(
     p6_head         <= p5_head;
     p6_job_start    <= f_job_start;
     p6_write_valid  <= f_write_valid;
+    p6_string       <= p5_mode == MODE_STRING;
     p6_write_offset <= f_write_offset;
     p6_write_data   <= f_write_data;
     p6_write_bytes  <= f_write_bytes;
@@ -788,11 +792,44 @@ module engine_pipeline #(
     .index   (slot_index)
   );
 
+  // Priority alone can leave a context replayed on a full window for ever, because another
+  // context's write, picked earlier, takes the slot that frees. The last free slot is therefore
+  // kept for the first context replayed on a full window until its operation commits.
+  logic [HAZARD_SLOTS-1:0] slot_free;
+  logic                    slot_spare;
+  logic                    reserve_valid;
+  logic [5:0]              reserve_ctx;
+  logic                    reserve_other;
+  logic                    window_full;
+
+  assign slot_free     = ~slot_taken;
+  assign slot_spare    = (slot_free & (slot_free - 1'b1)) != '0;
+  assign reserve_other = reserve_valid & (reserve_ctx != p6_ctx);
+  assign window_full   = ~slot_found | (reserve_other & ~slot_spare);
+
   assign p6_wait   = p6_valid & ~p6_bank_lost & p6_refill_wait;
   assign p6_replay = p6_valid & ~p6_wait
-                   & (p6_bank_lost | (p6_write_valid & ~slot_found) | (p6_done_valid & ~queue_room));
+                   & (p6_bank_lost | (p6_write_valid & window_full) | (p6_done_valid & ~queue_room));
   assign p6_commit = p6_valid & ~p6_wait & ~p6_replay;
-  assign p6_record = ~p6_valid & record_valid & slot_found;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_valid <= 1'b0;
+    end else if (~reserve_valid & p6_valid & ~p6_wait & ~p6_bank_lost & p6_write_valid & ~slot_found) begin
+      reserve_valid <= 1'b1;
+    end else if (reserve_valid & p6_commit & (p6_ctx == reserve_ctx)) begin
+      reserve_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~reserve_valid) begin
+      reserve_ctx <= p6_ctx;
+    end
+  end
+
+  // a completion record takes the window port of an operation that writes nothing
+  assign p6_record = ~(p6_valid & p6_write_valid) & record_valid & slot_found & ~(reserve_valid & ~slot_spare);
   assign record_accept = p6_record;
 
   // place the write in its 16-byte slot
@@ -825,6 +862,7 @@ module engine_pipeline #(
   logic [127:0] p7_data;
   logic [15:0]  p7_mask;
   logic         p7_record;
+  logic         p7_string;
   logic         p7_done;
   logic [31:0]  p7_done_tag;
   logic [2:0]   p7_done_code;
@@ -867,6 +905,7 @@ module engine_pipeline #(
     p7_data         <= p6_record ? record_data : placed_data;
     p7_mask         <= p6_record ? 16'hffff : placed_mask;
     p7_record       <= p6_record;
+    p7_string       <= ~p6_record & p6_string;
     p7_stack_level  <= p6_stack_level;
     p7_stack_data   <= p6_stack_data;
     p7_done_tag     <= p6_done_tag;
@@ -892,6 +931,7 @@ module engine_pipeline #(
   assign enter_data    = p7_data;
   assign enter_mask    = p7_mask;
   assign enter_record  = p7_record;
+  assign enter_string  = p7_string;
 
   assign done_valid   = p7_done;
   assign done_ctx     = p7_ctx;

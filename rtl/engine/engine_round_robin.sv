@@ -15,21 +15,13 @@ module engine_round_robin #(
 
   localparam int INDEX_BITS = $clog2(WIDTH);
 
-  logic [INDEX_BITS-1:0] last_grant;
   logic [WIDTH-1:0]      after_last;
   logic [4*WIDTH-1:0]    ordered;
   logic [INDEX_BITS+1:0] ordered_index;
   logic                  any_request;
 
-  // requests after the last grant go first within each class
-  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_mask
-    if (bit_index == 0) begin : g_first
-      assign after_last[bit_index] = 1'b0;
-    end else begin : g_rest
-      assign after_last[bit_index] = last_grant < INDEX_BITS'(bit_index);
-    end
-  end
-
+  // Requests after the last grant go first within each class. The mask of those positions is
+  // kept in flip-flops, so the pick starts from registers.
   assign ordered = {request & ~after_last,
                     request & after_last,
                     priority_request & request & ~after_last,
@@ -52,9 +44,11 @@ module engine_round_robin #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= INDEX_BITS'(WIDTH - 1);
+      after_last <= '0;
     end else if (grant_valid) begin
-      last_grant <= grant_index;
+      for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+        after_last[bit_index] <= grant_index < INDEX_BITS'(bit_index);
+      end
     end
   end
 

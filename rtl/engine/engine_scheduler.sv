@@ -1,17 +1,23 @@
 // Context readiness and the P0 pick
 
-module engine_scheduler (
+module engine_scheduler #(
+  parameter int GEN_BITS = 3,
+  localparam int GENS    = 1 << GEN_BITS
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         cfg_enable,
   input  logic         hold,
   input  logic         completion_room,
+  input  logic         queue_single,
+  input  logic [5:0]   queue_single_ctx,
 
   // next-state view of the beat buffer
   input  logic [63:0]  ctx_has_one,
   input  logic [63:0]  ctx_has_two,
   input  logic [63:0]  ctx_low_half,
   input  logic [63:0]  ctx_tail_last,
+  input  logic [63:0]  ctx_crowded,
 
   // P0 pick
   output logic         pick_valid,
@@ -27,12 +33,16 @@ module engine_scheduler (
   input  logic [3:0]   finish_mode,
   input  logic         finish_job_start,
   output logic         finish_write_error,
+  output logic [GEN_BITS-1:0] finish_gen,
 
   // refill finished: every waiting context may retry
   input  logic         refill_release,
+  output logic         refill_hold,
 
-  // failed write response
-  input  logic         bresp_error,
+  // jobs that wrote into a failed line
+  input  logic         mark_valid,
+  input  logic [5:0]   mark_ctx,
+  input  logic [GENS-1:0] mark_gens,
 
   output logic         decode_idle
 );
@@ -45,14 +55,17 @@ module engine_scheduler (
   localparam logic [3:0] MODE_POP     = 4'd7;
   localparam logic [3:0] MODE_END     = 4'd8;
   localparam logic [3:0] MODE_ERROR   = 4'd9;
-  localparam logic [3:0] MODE_DISCARD = 4'd10;
 
   logic [3:0]  mode [64];
   logic [3:0]  mode_next [64];
   logic [63:0] in_flight;
   logic [63:0] waiting;
+  logic [63:0] woken;
   logic [63:0] replayed;
   logic [63:0] write_error;
+  logic [GEN_BITS-1:0] job_gen [64];
+  logic        mark_running;
+  logic [63:0] mark_hit;
   logic [63:0] ready_next;
   logic [63:0] ready;
   logic [63:0] last_pick;
@@ -62,47 +75,72 @@ module engine_scheduler (
   logic [63:0] header_next;
   logic [63:0] header;
 
+  // Readiness is formed twice, once as if the context's operation finishes now and once as if
+  // not, and the decode of the finishing context only selects between the two, to keep it off
+  // the long path.
+  function automatic logic mode_condition(input logic [3:0] mode_value, input logic has_one,
+                                          input logic data_window, input logic enable,
+                                          input logic room);
+    case (mode_value)
+      MODE_IDLE:   mode_condition = has_one & enable;
+      MODE_FIELD,
+      MODE_VALUE,
+      MODE_VAR10:  mode_condition = data_window;
+      MODE_CHILD,
+      MODE_POP:    mode_condition = 1'b1;
+      MODE_END,
+      MODE_ERROR:  mode_condition = has_one & room;
+      default:     mode_condition = has_one;
+    endcase
+  endfunction
+
   for (genvar ctx = 0; ctx < 64; ctx++) begin : g_ctx
     logic data_window;
-    logic condition;
+    logic waiting_stay;
+    logic start_allowed;
+    logic [3:0] mode_finish;
+    logic ready_stay;
+    logic ready_finish;
     logic in_flight_next;
     logic waiting_next;
+    logic woken_next;
 
     assign finish_hit[ctx] = finish_valid & (finish_ctx == 6'(ctx));
-    assign mode_next[ctx]  = (finish_hit[ctx] & finish_commit) ? finish_mode : mode[ctx];
+    assign mode_finish     = finish_commit ? finish_mode : mode[ctx];
+    assign mode_next[ctx]  = finish_hit[ctx] ? mode_finish : mode[ctx];
 
     // enough bytes for the window, or the end of the message is in
     assign data_window = ctx_has_two[ctx] | (ctx_has_one[ctx] & (ctx_low_half[ctx] | ctx_tail_last[ctx]));
 
-    always_comb begin
-      case (mode_next[ctx])
-        MODE_IDLE:   condition = ctx_has_one[ctx] & cfg_enable;
-        MODE_FIELD,
-        MODE_VALUE,
-        MODE_VAR10:  condition = data_window;
-        MODE_CHILD,
-        MODE_POP:    condition = 1'b1;
-        MODE_END,
-        MODE_ERROR:  condition = ctx_has_one[ctx] & completion_room;
-        default:     condition = ctx_has_one[ctx];
-      endcase
-    end
+    assign waiting_stay = waiting[ctx] & ~refill_release;
 
-    assign in_flight_next = (in_flight[ctx] | pick_onehot[ctx]) & ~finish_hit[ctx];
-    assign waiting_next   = (waiting[ctx] & ~refill_release) | (finish_hit[ctx] & finish_wait);
-    assign ready_next[ctx] = condition & ~(in_flight[ctx] & ~finish_hit[ctx]) & ~waiting_next;
+    // no job starts while the completion queue is full of the context's own
+    assign start_allowed = cfg_enable & ~(queue_single & (queue_single_ctx == 6'(ctx)));
+
+    assign ready_stay   = mode_condition(mode[ctx], ctx_has_one[ctx], data_window, start_allowed, completion_room)
+                        & ~in_flight[ctx] & ~waiting_stay;
+    assign ready_finish = mode_condition(mode_finish, ctx_has_one[ctx], data_window, start_allowed, completion_room)
+                        & ~finish_wait & ~waiting_stay;
+
+    assign in_flight_next  = (in_flight[ctx] | pick_onehot[ctx]) & ~finish_hit[ctx];
+    assign waiting_next    = waiting_stay | (finish_hit[ctx] & finish_wait);
+    assign woken_next      = (woken[ctx] & ~finish_hit[ctx]) | (waiting[ctx] & refill_release);
+    assign ready_next[ctx] = finish_hit[ctx] ? ready_finish : ready_stay;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         mode[ctx]        <= MODE_IDLE;
         in_flight[ctx]   <= 1'b0;
         waiting[ctx]     <= 1'b0;
+        woken[ctx]       <= 1'b0;
         replayed[ctx]    <= 1'b0;
         write_error[ctx] <= 1'b0;
+        job_gen[ctx]     <= '0;
       end else begin
         mode[ctx]      <= mode_next[ctx];
         in_flight[ctx] <= in_flight_next;
         waiting[ctx]   <= waiting_next;
+        woken[ctx]     <= woken_next;
         if (finish_hit[ctx] & finish_replay) begin
           replayed[ctx] <= 1'b1;
         end else if (pick_onehot[ctx]) begin
@@ -110,12 +148,14 @@ module engine_scheduler (
         end
         if (finish_hit[ctx] & finish_commit & finish_job_start) begin
           write_error[ctx] <= 1'b0;
-        end else if (bresp_error & (mode[ctx] != MODE_IDLE) & (mode[ctx] != MODE_DISCARD)) begin
+          job_gen[ctx]     <= job_gen[ctx] + 1'b1;
+        end else if (mark_hit[ctx]) begin
           write_error[ctx] <= 1'b1;
         end
       end
     end
 
+    assign mark_hit[ctx]    = mark_running & (mark_ctx == 6'(ctx));
     assign not_idle[ctx]    = mode[ctx] != MODE_IDLE;
     assign header_next[ctx] = mode_next[ctx] == MODE_IDLE;
   end
@@ -133,7 +173,8 @@ module engine_scheduler (
     end
   end
 
-  // replayed contexts go ahead of the others
+  // Replayed contexts go ahead of the others, and so do contexts over their slot limit, because
+  // the top holds every later quarter for the engine until they free a slot.
   engine_round_robin #(
     .WIDTH (64)
   ) u_pick (
@@ -141,14 +182,23 @@ module engine_scheduler (
     .rst_n            (rst_n),
     .enable           (~hold),
     .request          (ready & ~last_pick & ~(header & {64{~cfg_enable}})),
-    .priority_request (replayed),
+    .priority_request (replayed | ctx_crowded),
     .grant_valid      (pick_valid),
     .grant_index      (pick_ctx),
     .grant_onehot     (pick_onehot)
   );
 
+  // The next refill waits until every context woken by the last one has had its operation
+  // through the lookup, so that it cannot evict their row before they read it. A context that
+  // waits for a header while the engine is disabled is not picked, so it does not count.
+  assign refill_hold        = (woken & ~(header & {64{~cfg_enable}})) != '0;
+
   assign pick_mode          = mode[pick_ctx];
-  assign finish_write_error = write_error[finish_ctx] | bresp_error;
+  // A failed line marks the job now running on its context when that job wrote into it.
+  // Older jobs of the context wait in the completion queue and are marked there.
+  assign mark_running       = mark_valid & mark_gens[job_gen[mark_ctx]];
+  assign finish_gen         = job_gen[finish_ctx];
+  assign finish_write_error = write_error[finish_ctx] | mark_hit[finish_ctx];
   assign decode_idle        = not_idle == 64'd0;
 
 endmodule
