@@ -6,9 +6,13 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
     set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
     $inst setPlacementStatus PLACED
     $inst setOrient MY
-    $inst setLocation [$box xMin] [$box yMin]
+    set moved [$inst getBBox]
+    set origin [$inst getLocation]
+    $inst setLocation [expr {[lindex $origin 0] + $x - [$moved xMin]}] [expr {[lindex $origin 1] + $y - [$moved yMin]}]
     $inst setPlacementStatus FIRM
     puts "turned [$inst getName] to MY, its pins now on the core's east edge"
     break

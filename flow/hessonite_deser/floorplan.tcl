@@ -1,0 +1,159 @@
+# Top floorplan
+
+set level hessonite_deser
+set input 1_synth
+source flow/common/open.tcl
+source flow/common/floorplan_util.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sum the top's own cells
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+}
+
+# Engine outline from its abstract
+set engine_width [master_width deser_engine]
+set engine_height [master_height deser_engine]
+puts [format "floorplan: %.0f um2 of top cells, engine %.3f x %.3f um" $cell_area $engine_width $engine_height]
+
+# Widths of the strips between and beside the engines
+set margin 2.16
+set strip 25.0
+set channel 12.0
+set column 14.0
+set halo 2.0
+set store_width [master_width fakeram_256x128]
+set store_gap 12.0
+set east [expr {2 * $store_width + $store_gap + 2 * $halo}]
+
+# Size the bounding rectangle: the west arm holds the strip and three
+# engines, the north arm engine 3 and the descriptor store beside it
+set site 0.054
+set row 0.270
+set core_width [expr {ceil(($strip + 2 * $engine_width + $channel + $east) / $site) * $site}]
+set core_height [expr {ceil((3 * $engine_height + 2 * $channel) / (2 * $row)) * 2 * $row}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# The southeast quarter goes to the packet-crypto block: east of the column
+# beside engines 0 and 1, and below half the height on the row grid
+set notch_left [expr {$margin + $strip + $engine_width + $column}]
+set notch_top [expr {$margin + round($core_height / 2 / $row) * $row}]
+puts [format "floorplan: die %.3f x %.3f um, notch from x %.3f and up to y %.3f" $die_width $die_height $notch_left $notch_top]
+
+# Record the sizing and the routing layers with the design
+odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
+$block setMinRoutingLayer [[$tech findLayer M2] getRoutingLevel]
+$block setMaxRoutingLayer [[$tech findLayer M7] getRoutingLevel]
+
+# Keep the notch free of cells, rows and wires of every layer. The wiring
+# keep-out stops 0.1 um short of the first row above the notch, so that the
+# row's lower rail is not cut away with it.
+set notch [list [expr {round($notch_left * $dbu)}] 0 [expr {round($die_width * $dbu)}] [expr {round($notch_top * $dbu)}]]
+odb::dbBlockage_create $block {*}$notch
+set wiring [lreplace $notch 3 3 [expr {[lindex $notch 3] - round(0.1 * $dbu)}]]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$wiring
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [lindex $notch 3]} { continue }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  set origin [$row getOrigin]
+  set spacing [$row getSpacing]
+  set sites [expr {([lindex $notch 0] - [lindex $origin 0]) / $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites $spacing
+}
+
+# Engines 0, 1 and 2 up the west arm beside the strip, engine 3 beside
+# engine 2; 2 and 3 mirrored about the x axis so that every engine's wc_
+# and desc_ ports face the band above the notch
+# Rounding each position down to the M4 track grid keeps every channel at
+# 12 um or a little under.
+set engines [instances_of deser_engine]
+set left [expr {$margin + $strip}]
+set pitch [expr {$engine_height + $channel}]
+set track 0.048
+set row1 [expr {floor(($margin + $pitch) / $track) * $track}]
+set row2 [expr {floor(($row1 + $pitch) / $track) * $track}]
+set column2 [expr {floor(($left + $engine_width + $channel) / $site) * $site}]
+place_at [lindex $engines 0] $left $margin R0
+place_at [lindex $engines 1] $left $row1 R0
+place_at [lindex $engines 2] $left $row2 MX
+place_at [lindex $engines 3] $column2 $row2 MX
+set band_top [expr {[[[lindex $engines 3] getBBox] yMin] / double($dbu)}]
+
+# Descriptor store in the east margin beside engine 3, its two macros
+# facing each other across their read and write logic
+set store [instances_of fakeram_256x128]
+set store_left [expr {[[[lindex $engines 3] getBBox] xMax] / double($dbu) + $halo}]
+place_at [lindex $store 0] $store_left $band_top MY
+place_at [lindex $store 1] [expr {$store_left + $store_width + $store_gap}] $band_top R0
+
+# Write-combining lanes in a row along the top of the notch, each lane pair
+# facing each other across its write and read multiplexers. The gaps leave
+# rows of 6 um between the halos, wide enough for a supply strap pair.
+set lanes [instances_of fakeregfile_64x64]
+set lane_width [master_width fakeregfile_64x64]
+set lane_gap 10.0
+set pair_gap 10.0
+set x [expr {$notch_left + 10.0}]
+set y [expr {$notch_top + $halo}]
+foreach {even odd} $lanes {
+  place_at $even $x $y MY
+  place_at $odd [expr {$x + $lane_width + $lane_gap}] $y R0
+  set x [expr {$x + 2 * $lane_width + $lane_gap + $pair_gap}]
+}
+
+# Check that the top's own logic fits in what the engines and macros leave
+set free [expr {$core_width * $core_height - ($die_width - $notch_left) * ($notch_top - $margin)}]
+foreach inst [concat $engines $store $lanes] {
+  set box [$inst getBBox]
+  set free [expr {$free - ([$box getDX] / double($dbu) + 2 * $halo) * ([$box getDY] / double($dbu) + 2 * $halo)}]
+}
+puts [format "floorplan: the top's cells fill %.0f%% of the %.0f um2 left to them" [expr {100 * $cell_area / $free}] $free]
+if {$cell_area > 0.6 * $free} {
+  error "floorplan: the top's cells need more room than the strips, channels and band give"
+}
+
+# Keep cells 2 um clear of every macro, rows included
+foreach inst [concat $engines $store $lanes] {
+  block_placement_around $inst $halo
+}
+# Rows shorter than a strap pair's pitch would get no supply strap: drop them
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo -row_min_width 6.0
+
+# Pins: ingress and scan on the west edge, the write master on the east edge
+# above the notch, the register port and TAP on the north edge above the
+# register block, and the core clock and reset at the middle of the north edge
+set west_scan [port_names {scan_en test_mode scan_in* scan_out*}]
+set ingress [port_names {s_axis_*}]
+set master [port_names {m_axi_*}]
+set register [port_names {reg_* tck tms tdi tdo trst_n}]
+set core [port_names {clk rst_n}]
+place_side $ingress west 4.0 [expr {$die_height * 0.82}]
+place_side $west_scan west [expr {$die_height * 0.84}] [expr {$die_height - 4.0}]
+place_side $master east [expr {$notch_top + 4.0}] [expr {$die_height - 4.0}]
+place_side $register north 4.0 [expr {$strip + 90.0}]
+place_side $core north [expr {$die_width * 0.5 - 4.0}] [expr {$die_width * 0.5 + 4.0}]
+check_unplaced_pins
+
+write_db $build/2_floorplan.odb
+puts "floorplan: wrote $build/2_floorplan.odb"

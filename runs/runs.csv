@@ -1,0 +1,11 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,tree
+r01a_engine_synth,deser_engine,synthesis failed,,,,,,,,early engine RTL; uncommitted tree
+r01b_engine_synth,deser_engine,synthesis,,,,,,13062,71408,early engine RTL; uncommitted tree
+r02a_engine_global_timing,deser_engine,global placement stopped,,,,0.635,,,,early engine RTL; uncommitted tree
+r02b_engine_global,deser_engine,global placement,-65275.3,-691796248.3,21.4,0.10,,25806,,early engine RTL; uncommitted tree
+r03a_engine_place_chain,deser_engine,placement stopped in repair_timing,-1278.4,-8494874.3,21.4,0.10,,25806,,early engine RTL; uncommitted tree
+r03b_engine_place,deser_engine,placement,-524.5,-1171399.6,21.2,0.10,,25806,73405,early engine RTL; uncommitted tree
+r04_top_grid,hessonite_deser,power grid,,,,,,205459,31599,engine abstract of r03b; uncommitted tree
+r05_top_place,hessonite_deser,placement,-473.5,-910900.3,12.3,0.099,,205459,37483,engine abstract of r03b; uncommitted tree
+r06_ci_flow,deser_engine,global placement and early signoff,-76973.0,-920469527.1,21.9,0.10,,27694,77070,engine RTL of the CI run; uncommitted tree
+r07_check_bad_input,deser_engine,floorplan check on a turned macro,,,,,,25806,73405,database of r03b
