@@ -105,13 +105,13 @@ Beat buffer
 -----------
 
 Each registered quarter is written into a free slot chosen in the cycle
-before, so that it goes straight to the regfile write port. A slot keeps a link to
-the next slot of its context, its byte count and the ``in_last`` flag. Each
-context keeps the head slot, the slot after the head, the tail, the slot
-count and the parse position in the head slot (0 to 16). The head and the
-slot after it are kept in flip-flops so that P0 reads both beat words with
-one 64-way select after the pick. The slot of the low word is chosen per
-context beside the pick, so that no select follows the 64-way one.
+before, so that it goes straight to the regfile write port. A slot keeps a
+link to the next slot of its context, its byte count and the ``in_last`` flag.
+Each context keeps the head slot, the slot after the head, the tail, the slot
+count and the parse position in the head slot (0 to 16). The head and the slot
+after it are kept in flip-flops so that P0 reads both beat words with one
+64-way select after the pick. The slot of the low word is chosen per context
+beside the pick, so that no select follows the 64-way one.
 
 The two words read at P1 are the word that holds the parse position and the
 next one: ``lo[head]`` and ``hi[head]`` when the position is below 8, else
@@ -182,8 +182,8 @@ P0 is left empty in three cases:
   reaches P3.
 - when a completion record has waited 16 cycles and P1 to P5 are all busy, so
   that a free stage reaches P6. The wait count alone stands for the record,
-  so the hold does not wait for the queue head. A record normally enters the window in the
-  place of an operation that writes nothing (a header, a job end, a
+  so the hold does not wait for the queue head. A record normally enters the
+  window in the place of an operation that writes nothing (a header, a job end, a
   submessage end, the first pick of a submessage or a skipped field), and
   the 16 cycles give one of those a chance to pass.
 
@@ -206,14 +206,19 @@ Pipeline
        window after the tag, stack read for a submessage end, unwind or job
        end.
    * - P3
-     - Value varint (up to 10 bytes), descriptor index and cache read.
+     - Value varint (up to 10 bytes), descriptor index and cache read. Bytes
+       left after the tag, after a fixed value and after a varint, the bytes
+       present against the fixed width, and the string's position in its
+       16-byte slot.
    * - P4
-     - Cache data, hit and descriptor. ``engine_field_check``: field length
-       against the bytes left and the bytes present, split decisions, string
-       placement, child offset, fixed and varint values, header checks.
+     - Cache data, hit and descriptor. ``engine_field_check``: length of a
+       length-delimited field against the bytes left, split decisions, string
+       placement, child offset, fixed and varint values, header checks. The
+       bytes-left candidates and the room left in the region for P5.
    * - P5
-     - ``engine_field``: kind against wire type, field address and region
-       checks, new state, write data and mask, stack entry, completion.
+     - ``engine_field``: kind against wire type, region checks against the
+       room, new state chosen by the descriptor's kind, write data and mask,
+       stack entry, completion.
    * - P6
      - Window-slot allocation, placement of the write in its 16-byte slot,
        replay or refill wait.
@@ -539,9 +544,10 @@ three stages on the 8-cycle loop that come first are:
    * - P0 pick
      - Registered ready vector and registered round-robin mask, a 256-leaf
        lowest-bit tree (two classes, two round-robin halves) and a 64-way
-       select of the two read addresses, each chosen per context beforehand. The priority class is the
-       OR of two flip-flops (replayed, ``in_ctx_full``), formed beside the
-       request terms, so the leaves keep their depth.
+       select of the two read addresses, each chosen per context beforehand.
+       The priority class is the OR of two flip-flops (replayed,
+       ``in_ctx_full``), formed beside the request terms, so the leaves keep
+       their depth.
    * - Descriptor read
      - P3 adds the type and field number (11 bits) into the cache address.
        For a submessage end the type comes from the stack macro read in the
@@ -552,9 +558,24 @@ three stages on the 8-cycle loop that come first are:
        lookup (16 tags of 20 bits) is at P7, and the window's own issue logic
        is outside the loop and split over two cycles.
 
-P5 holds the deepest logic of the loop after the pick (field address and
-region compares, next-state selection). The length arithmetic that needs no
-descriptor is done one stage earlier, in P4, to shorten P5.
+The field stages are arranged so that the descriptor, which arrives at P5,
+only selects. P3 subtracts the tag length, the fixed width and the varint
+length from the bytes left, because none of these needs the decoded value.
+P4 then has one 34-bit subtraction for a length-delimited field, whose sign
+is the overrun, and a select by wire type. P4 also forms every bytes-left
+value that P5 may choose (after the tag, less 1, less 9, with the unread part
+of a run added back, with the parent's length added for an unwind, and the
+bytes decoded for the job end), and the room left in the region for a field
+of 1, 4 and 8 bytes, for a child object and for a root object. P5 compares
+the descriptor's field offset or object size with that room, so no sum comes
+before a compare. These sums use a parallel-prefix carry, written out in
+``engine_pipeline``, because the default mapping of an adder ripples its
+carry and a 32-bit ripple takes more than a stage in the estimate below.
+
+The mask that stops header picks while the engine is disabled comes from its
+own flip-flop, which holds the inverted ``cfg_enable``. It therefore does not
+share the fanout of the enable register, which also drives the readiness and
+refill terms of all 64 contexts.
 
 The write-error paths are kept off the loop. The FIFO head is read into a
 register with the response, and the marks are made from that register in the
@@ -577,39 +598,51 @@ and pessimistic about gate sizes, so it ranks paths rather than closes them.
 
    * - Estimate (ps)
      - Before the input registers
+     - Before the field rework
      - Now
    * - Worst slack
      - −695 (``cfg_enable`` to the round-robin state)
-     - −223 (P4 wire type to the remaining length)
+     - −336 (P4 wire type to the value error)
+     - −188 (P4 mode to the restored bytes left)
    * - Total negative slack
      - −908,711
-     - −3,487
+     - −10,057
+     - −6,005
    * - P0 to the beat macro address
      - −595
-     - −48
-   * - Round-robin state
-     - −695
-     - +83
-   * - Window issue (slot and line state)
-     - −660
-     - +69
+     - −113
+     - −87
    * - P4 field check (value error, remaining length)
      - −515
-     - −223
-   * - P5 to P6 (new remaining length)
+     - −336
+     - −28
+   * - P5 to P6 (new state)
      - above −491
-     - −156
+     - −186
+     - above +43 (not among the 400 worst endpoints)
+   * - P4 string end
+     -
+     - −131
+     - −11
+   * - P3 bytes-left sums
+     -
+     -
+     - −133
+   * - P4 bytes-left candidates
+     -
+     -
+     - −188
 
-The P4 and P5 figures move by a few hundred picoseconds between syntheses
-of unchanged RTL, so only the P0 and window rows show the effect of the
-changes. Apart from P0, every failing path is in P4 to P6 of the pipeline:
-the wire type through the 33-bit field-length sum and compare into the value
-error at P4, and the descriptor kind and field address into the new
-remaining length at P5. A path from ``wc_evict_ready`` through the eviction
-count into the completion queue (−106) went when the count began to take an
-offer one cycle after it loads. The figures are for the RTL before its last
-change, the check that stops a job start while the completion queue fills
-with the context's own jobs, which was not timed.
+The middle column is the RTL with the check that stops a job start while the
+completion queue fills, timed again with the same scripts. The previous
+estimate of −223 for the same paths shows how far a synthesis of nearly the
+same RTL can move, and Yosys gives the same netlist for ABC delay targets of
+1,176 and 950 ps, so the mapping is not driven by the target. The remaining
+failures are the sums themselves: the unread run bytes added back after the
+mode's select in P4, the varint length subtracted after the varint decode in
+P3, and the 64 request masks of P0. Below them come the P3 field number
+through the lookup into the refill-wait flags of the scheduler (−43) and the
+window issue (−5).
 
 Throughput
 ----------
@@ -657,12 +690,12 @@ case differs slightly.
      - 0.255
 
 Counted over the measuring window of the run on the RTL of the third row, the
-lowest engine picks in about 94% of the cycles. It finds no ready context in about 5% of them, in
-most of which the contexts in a string have used up their slots. The top then
-holds the engine's next quarter behind a context that is over its slot limit
-of 8, which happens in about 20% of the window, so the other contexts get no
-data. P0 is held for a record in under 1% of the cycles, and replays are a
-few per thousand picks. The window was never full.
+lowest engine picks in about 94% of the cycles. It finds no ready context in
+about 5% of them, in most of which the contexts in a string have used up their
+slots. The top then holds the engine's next quarter behind a context that is
+over its slot limit of 8, which happens in about 20% of the window, so the
+other contexts get no data. P0 is held for a record in under 1% of the cycles,
+and replays are a few per thousand picks. The window was never full.
 
 The write port carries 0.94 writes per cycle in the run, so it is close to
 its limit. The generated case needs 0.240 lines per item when every line is
@@ -679,14 +712,14 @@ meet the 0.9 target, by a small margin, and 8 slots do not.
      - Lowest engine, ``workload``
      - ``short_strings``
    * - ``HAZARD_SLOTS`` 8
-     - 0.835
-     - 0.661
+     - 0.782
+     - 0.650
    * - ``HAZARD_SLOTS`` 16
-     - 0.905
-     - 0.821
+     - 0.912
+     - 0.824
    * - ``HAZARD_SLOTS`` 24
-     - 0.909
-     - 0.889
+     - 0.928
+     - 0.877
    * - Eviction FIFO of 64 (16 slots, earlier bench)
      - 0.877
      -
@@ -717,16 +750,16 @@ them rather than from the plan.
      - Flip-flops
      - Clock gates
    * - 8
-     - 55,806
-     - 13,102
+     - 60,719
+     - 14,350
      - 290
    * - 16
-     - 60,655
-     - 14,886
+     - 65,136
+     - 16,158
      - 298
    * - 24
-     - 65,608
-     - 16,798
+     - 70,585
+     - 18,094
      - 306
 
 The timing estimate of the Timing section maps to a mix of LVT, RVT and
@@ -737,12 +770,17 @@ RTL before the input registers and the split window issue, and 64,111
 logic. The
 largest new logic by construction is the second readiness term of each
 context and the per-context choice of the low-word slot, but the split by
-unit was not measured again.
+unit was not measured again. The check on the completion queue brought the
+count to 64,620, and the precomputed lengths, bytes-left candidates and
+region room to 65,258 (16,149 flip-flops).
 
 At 16 slots the units split as follows (each synthesized alone with the
-engine's parameters). The previous column is the count before the eviction
-FIFO, the eight-entry completion queue, the record reporting on write
-responses, the refill hold and the slot reservation were added.
+engine's parameters, RVT only, on the same RTL as the table above). The last
+column is the count before the eviction FIFO, the eight-entry completion
+queue, the record reporting on write responses, the refill hold, the slot
+reservation and the input registers were added. The write-error and
+completion changes alone, before the input registers and the split window
+issue, gave 63,164 cells at 16 slots.
 
 .. list-table::
    :header-rows: 1
@@ -752,24 +790,24 @@ responses, the refill hold and the slot reservation were added.
      - Flip-flops
      - Cells before
    * - ``engine_beat_buffer``
-     - 19,672
+     - 20,703
      - 3,791
      - 19,890
    * - ``engine_hazard_window``
-     - 17,519
-     - 5,844
+     - 19,764
+     - 6,518
      - 14,740
    * - ``engine_pipeline``
-     - 12,289
-     - 2,901
+     - 12,827
+     - 3,210
      - 12,115
    * - ``engine_scheduler``
-     - 5,608
-     - 902
+     - 7,105
+     - 1,023
      - 4,586
    * - ``engine_completion``
-     - 4,596
-     - 1,237
+     - 4,839
+     - 1,253
      - 2,472
    * - ``engine_desc_cache``
      - 886
@@ -781,7 +819,7 @@ the commit and the arriving quarter) and the 128-way selects of slot links
 and sizes. Most of the window is its 128-bit slot data, the 16-way select that
 issues it and the 800 flip-flops of the eviction FIFO. The completion queue
 holds about 150 bits per entry. ASAP7 has only inverting-output flip-flops,
-so about 4,600 of the cells are inverters behind them.
+so about 5,000 of the cells are inverters behind them.
 
 Limits
 ------
@@ -806,11 +844,13 @@ These points are known and open:
   these two rules of the RTL.
 - When the completion queue has one free entry, several job ends may be in
   the pipeline, and all but the first are replayed. No bound on these replays
-  is shown. A private test with 16 contexts, slow evictions and 400-cycle
-  responses saw one context replayed 55 times in a row before it committed.
+  is shown. A private test on an earlier state of the RTL, with 16 contexts,
+  slow evictions and 400-cycle responses, saw one context replayed 55 times
+  in a row before it committed.
 - No placed timing of the engine has been run. The synthesis estimate of
-  the Timing section still fails by up to 223 ps in P4 and P5 and by 48 ps
-  at P0, against a target of 150 ps of slack before placement.
+  the Timing section still fails by up to 188 ps in the bytes-left sums of
+  P3 and P4 and by 87 ps at P0, against a target of 150 ps of slack before
+  placement.
 - ``wc_evict_ready``, ``desc_req_ack`` and ``desc_resp_valid`` still act in
   their own cycle, through a few gates, because the handshakes need it.
 - The quarter register delays every quarter by one cycle. The ``in_ready``

@@ -196,6 +196,7 @@ module deser_engine #(
   // pair advances by one every cycle, so the window chooses for the pair two cycles ahead from a
   // copy of the input taken one cycle early, which follows the input whatever its phase.
   logic         enable_q;
+  logic         disabled_q;
   logic         cache_clear_q;
   logic [1:0]   pair_ahead;
   logic         evict_done_q;
@@ -211,12 +212,14 @@ module deser_engine #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q      <= 1'b0;
+      disabled_q    <= 1'b1;
       cache_clear_q <= 1'b0;
       evict_done_q  <= 1'b0;
       bresp_valid_q <= 1'b0;
       quarter_valid <= 1'b0;
     end else begin
       enable_q      <= cfg_enable;
+      disabled_q    <= ~cfg_enable;
       cache_clear_q <= cfg_cache_clear;
       evict_done_q  <= wc_evict_done;
       bresp_valid_q <= wc_bresp_valid;
@@ -259,6 +262,7 @@ module deser_engine #(
     .clk                (clk),
     .rst_n              (rst_n),
     .cfg_enable         (enable_q),
+    .cfg_disabled       (disabled_q),
     .hold               (hold),
     .completion_room    (queue_not_full),
     .queue_single       (queue_single),
@@ -523,14 +527,15 @@ module deser_engine #(
   );
 
   // Idle as the register map defines it. A context is inside a message exactly while it holds a
-  // slot or its mode is not the header mode. The pipeline and refill terms never decide the value,
-  // because an operation or a refill belongs to such a context. The cache sweep is not counted.
+  // slot or its mode is not the header mode, and a quarter in the input register counts as held.
+  // The pipeline and refill terms never decide the value, because an operation or a refill
+  // belongs to such a context. The cache sweep is not counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stat_idle <= 1'b0;
     end else begin
-      stat_idle <= decode_idle & buffer_empty & window_idle & queue_empty & refill_idle
-                 & (stage_valid == 7'd0) & ~enter_valid;
+      stat_idle <= decode_idle & buffer_empty & ~quarter_valid & window_idle & queue_empty
+                 & refill_idle & (stage_valid == 7'd0) & ~enter_valid;
     end
   end
 

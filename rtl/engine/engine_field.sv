@@ -25,6 +25,13 @@ module engine_field (
   input  logic [20:0]  string_start,
   input  logic [20:0]  child_start,
 
+  // room left in the region, from P4
+  input  logic [19:0]  field_room_1,
+  input  logic [19:0]  field_room_4,
+  input  logic [19:0]  field_room_8,
+  input  logic [20:0]  child_room,
+  input  logic [20:0]  root_room,
+
   // results of the P4 checks
   input  logic         header_bad,
   input  logic [20:0]  root_offset,
@@ -41,7 +48,14 @@ module engine_field (
   input  logic [21:0]  string_end,
   input  logic [31:0]  run_bytes,
   input  logic         run_done,
-  input  logic [31:0]  pending_bytes,
+
+  // bytes left for the cases that do not depend on the descriptor, from P4
+  input  logic [31:0]  remaining_after_tag,
+  input  logic [31:0]  remaining_less_1,
+  input  logic [31:0]  remaining_less_9,
+  input  logic [31:0]  remaining_restored,
+  input  logic [31:0]  remaining_popped,
+  input  logic [31:0]  decoded_bytes,
 
   input  logic         hit,
   input  logic [31:0]  descriptor,
@@ -124,6 +138,20 @@ module engine_field (
   assign field_offset = {1'b0, object, 3'd0} + {8'd0, descriptor[12:0]};
   assign object_end   = child_start + {8'd0, descriptor[9:0], 3'd0};
 
+  // region checks against the room, so that no sum comes before a compare
+  logic over_1;
+  logic over_4;
+  logic over_8;
+  logic scalar_over;
+  logic root_over;
+  logic child_over;
+
+  assign over_1     = {7'd0, descriptor[12:0]} > field_room_1;
+  assign over_4     = {7'd0, descriptor[12:0]} > field_room_4;
+  assign over_8     = {7'd0, descriptor[12:0]} > field_room_8;
+  assign root_over  = root_offset[20] | ({8'd0, descriptor[9:0], 3'd0} > root_room);
+  assign child_over = child_start[20] | ({8'd0, descriptor[9:0], 3'd0} > child_room);
+
   // scalar value in its object width
   logic [63:0] zigzag64;
   logic [31:0] zigzag32;
@@ -152,6 +180,16 @@ module engine_field (
       4'd6:    scalar_bytes = 5'd8;
       4'd5:    scalar_bytes = 5'd1;
       default: scalar_bytes = 5'd4;
+    endcase
+  end
+
+  always_comb begin
+    case (kind)
+      4'd1,
+      4'd3,
+      4'd6:    scalar_over = over_8;
+      4'd5:    scalar_over = over_1;
+      default: scalar_over = over_4;
     endcase
   end
 
@@ -217,7 +255,7 @@ module engine_field (
     done_valid     = 1'b0;
     done_tag       = stack_entry[63:32];
     done_code      = aux[2:0];
-    done_decoded   = stack_entry[31:0] - remaining;
+    done_decoded   = decoded_bytes;
     done_free      = alloc;
     done_record    = record_object[16:1];
     fail           = 1'b0;
@@ -236,7 +274,7 @@ module engine_field (
           mode_next  = head_last ? MODE_IDLE : MODE_DISCARD;
         end else if (!hit) begin
           refill_wait = 1'b1;
-        end else if (root_offset[20] | (root_end > REGION_END)) begin
+        end else if (root_over) begin
           done_valid = 1'b1;
           done_code  = CODE_REGION_OVERFLOW;
           free_head  = 1'b1;
@@ -267,7 +305,7 @@ module engine_field (
           fail_code = value_error_code;
         end else if (split) begin
           consume        = {2'd0, tag_length};
-          remaining_next = remaining - {29'd0, tag_length};
+          remaining_next = remaining_after_tag;
           aux_next       = {16'd0, tag_length, wire_type, field_skipped ? 11'd0 : field_number};
           mode_next      = MODE_VALUE;
         end else if (!field_skipped & !hit) begin
@@ -277,14 +315,14 @@ module engine_field (
           fail_code = CODE_BAD_WIRE_TYPE;
         end else if (long_varint) begin
           // nine bytes now, the tenth on the next pick
-          if (kind_used & (field_offset + {16'd0, scalar_bytes} > REGION_END)) begin
+          if (kind_used & scalar_over) begin
             fail      = 1'b1;
             fail_code = CODE_REGION_OVERFLOW;
           end else begin
             write_valid    = kind_used;
             write_data     = {64'd0, scalar};
             consume        = 5'd9;
-            remaining_next = remaining - 32'd9;
+            remaining_next = remaining_less_9;
             aux_next       = {10'd0, aux[16:14], value != 63'd0, value[0], value[62:56], field_skipped ? 11'd0 : field_number};
             mode_next      = MODE_VAR10;
           end
@@ -298,7 +336,7 @@ module engine_field (
             mode_next = mode_after(remaining_after, depth);
           end
         end else if (kind == 4'd8) begin
-          if ((field_offset + 21'd8 > REGION_END) | (string_end > {1'b0, REGION_END}) | (value[31:21] != 11'd0)) begin
+          if (over_8 | (string_end > {1'b0, REGION_END}) | (value[31:21] != 11'd0)) begin
             fail      = 1'b1;
             fail_code = CODE_REGION_OVERFLOW;
           end else begin
@@ -319,7 +357,7 @@ module engine_field (
           if (depth == 3'd7) begin
             fail      = 1'b1;
             fail_code = CODE_TOO_DEEP;
-          end else if (field_offset + 21'd8 > REGION_END) begin
+          end else if (over_8) begin
             fail      = 1'b1;
             fail_code = CODE_REGION_OVERFLOW;
           end else begin
@@ -334,7 +372,7 @@ module engine_field (
             mode_next      = MODE_CHILD;
           end
         end else begin
-          if (field_offset + {16'd0, scalar_bytes} > REGION_END) begin
+          if (scalar_over) begin
             fail      = 1'b1;
             fail_code = CODE_REGION_OVERFLOW;
           end else begin
@@ -362,8 +400,8 @@ module engine_field (
           write_data     = {120'd0, fix_byte};
           write_bytes    = 5'd1;
           consume        = 5'd1;
-          remaining_next = remaining - 32'd1;
-          mode_next      = mode_after(remaining - 32'd1, depth);
+          remaining_next = remaining_less_1;
+          mode_next      = mode_after(remaining_less_1, depth);
         end
       end
 
@@ -392,7 +430,7 @@ module engine_field (
       MODE_CHILD: begin
         if (!hit) begin
           refill_wait = 1'b1;
-        end else if (child_start[20] | (object_end > REGION_END)) begin
+        end else if (child_over) begin
           fail      = 1'b1;
           fail_code = CODE_REGION_OVERFLOW;
         end else begin
@@ -428,7 +466,7 @@ module engine_field (
 
       MODE_ERROR: begin
         if (depth != 3'd0) begin
-          remaining_next = stack_entry[31:0] + remaining;
+          remaining_next = remaining_popped;
           object_next    = stack_entry[48:32];
           type_next      = stack_entry[59:49];
           depth_next     = depth - 3'd1;
@@ -453,7 +491,7 @@ module engine_field (
     if (fail) begin
       mode_next      = MODE_ERROR;
       aux_next       = {30'd0, fail_code};
-      remaining_next = remaining + pending_bytes;
+      remaining_next = remaining_restored;
       consume        = 5'd0;
       write_valid    = 1'b0;
       stack_write    = 1'b0;

@@ -17,6 +17,12 @@ module engine_field_check (
   input  logic [63:0]  value,
   input  logic [4:0]   value_available,
   input  logic [20:0]  string_start,
+  input  logic [33:0]  left_after_tag,
+  input  logic [33:0]  left_after_fixed,
+  input  logic         fixed_short,
+  input  logic         varint_short,
+  input  logic [33:0]  left_after_varint,
+  input  logic [33:0]  left_after_length,
 
   output logic [127:0] window_out,
   output logic         header_bad,
@@ -88,7 +94,6 @@ module engine_field_check (
   // sizes of the field
   logic [5:0]  value_bytes;
   logic        fixed_wire;
-  logic [32:0] field_total;
   logic [32:0] header_sum;
   logic        wire_reserved;
   logic        length_big;
@@ -98,8 +103,20 @@ module engine_field_check (
   assign header_sum    = {30'd0, tag_length} + {27'd0, value_bytes};
   assign header_total  = header_sum[4:0];
   assign length_big    = value[63:32] != 32'd0;
-  assign field_total   = header_sum + ((wire_type == 3'd2) ? {1'b0, value[31:0]} : 33'd0);
   assign wire_reserved = (wire_type == 3'd3) | (wire_type == 3'd4) | (wire_type == 3'd6) | (wire_type == 3'd7);
+
+  // bytes left after each kind of field, negative when it overruns
+  logic [33:0] left_after_field;
+
+  always_comb begin
+    if (fixed_wire) begin
+      left_after_field = left_after_fixed;
+    end else if (wire_type == 3'd2) begin
+      left_after_field = left_after_length;
+    end else begin
+      left_after_field = left_after_varint;
+    end
+  end
 
   // outcome of a field pick before the descriptor is known
 
@@ -111,7 +128,7 @@ module engine_field_check (
       if ((available < 5'd5) & ({27'd0, available} < remaining)) begin
         tag_error_code = CODE_LENGTH;
       end
-    end else if ({29'd0, tag_length} > remaining) begin
+    end else if (left_after_tag[33]) begin
       tag_error = 1'b1;
     end else if (wire_reserved) begin
       tag_error = 1'b1;
@@ -124,9 +141,9 @@ module engine_field_check (
     split            = 1'b0;
     long_varint      = 1'b0;
     if (fixed_wire) begin
-      if (header_sum > {1'b0, remaining}) begin
+      if (left_after_fixed[33]) begin
         value_error = 1'b1;
-      end else if ({1'b0, value_available} < value_bytes) begin
+      end else if (fixed_short) begin
         if (message_end) begin
           value_error      = 1'b1;
           value_error_code = CODE_LENGTH;
@@ -137,12 +154,12 @@ module engine_field_check (
     end else if (value_complete) begin
       if ((wire_type == 3'd2) & length_big) begin
         value_error = 1'b1;
-      end else if (field_total > {1'b0, remaining}) begin
+      end else if ((wire_type == 3'd2) ? left_after_length[33] : left_after_varint[33]) begin
         value_error = 1'b1;
       end
     end else if (value_available >= 5'd10) begin
       value_error = 1'b1;
-    end else if (remaining - {29'd0, tag_length} <= {27'd0, value_available}) begin
+    end else if (varint_short) begin
       value_error = 1'b1;
     end else if (message_end) begin
       value_error      = 1'b1;
@@ -178,6 +195,6 @@ module engine_field_check (
   assign run_done = run_bytes == run_left;
 
   // bytes left after the field
-  assign remaining_after = remaining - field_total[31:0];
+  assign remaining_after = left_after_field[31:0];
 
 endmodule

@@ -389,6 +389,50 @@ module engine_pipeline #(
   assign lookup_valid = p3_valid & p3_lookup;
   assign lookup_index = p3_index;
 
+  // Sum with a parallel-prefix carry. The default mapping ripples the carry, which alone takes
+  // most of a stage for 32 bits, so the length arithmetic of P3 and P4 uses this form.
+  function automatic logic [33:0] fast_sum(input logic [33:0] a, input logic [33:0] b, input logic carry);
+    logic [34:0] generate_bits;
+    logic [34:0] propagate_bits;
+    logic [34:0] generate_next;
+    logic [34:0] propagate_next;
+    generate_bits  = {a & b, carry};
+    propagate_bits = {a ^ b, 1'b0};
+    for (int span = 1; span < 35; span = span * 2) begin
+      generate_next  = generate_bits;
+      propagate_next = propagate_bits;
+      for (int position = span; position < 35; position++) begin
+        generate_next[position]  = generate_bits[position] | (propagate_bits[position] & generate_bits[position - span]);
+        propagate_next[position] = propagate_bits[position] & propagate_bits[position - span];
+      end
+      generate_bits  = generate_next;
+      propagate_bits = propagate_next;
+    end
+    fast_sum = a ^ b ^ generate_bits[33:0];
+  endfunction
+
+  // field lengths against the bytes left, before the value is decoded
+  logic [5:0]  p3_fixed_bytes;
+  logic [33:0] p3_left_after_tag;
+  logic [33:0] p3_left_after_fixed;
+  logic        p3_fixed_short;
+  logic        p3_varint_short;
+  logic [33:0] p3_left_after_varint;
+
+  assign p3_fixed_bytes      = (p3_wire_type == 3'd1) ? 6'd8 : 6'd4;
+  assign p3_left_after_tag   = fast_sum({2'd0, p3_state[31:0]}, ~{31'd0, p3_tag_length}, 1'b1);
+  assign p3_left_after_fixed = fast_sum({2'd0, p3_state[31:0]}, ~({31'd0, p3_tag_length} + {28'd0, p3_fixed_bytes}), 1'b1);
+  assign p3_fixed_short      = {1'b0, p3_value_available} < p3_fixed_bytes;
+  assign p3_varint_short     = p3_left_after_tag[31:0] <= {27'd0, p3_value_available};
+  assign p3_left_after_varint = fast_sum({2'd0, p3_state[31:0]}, ~({31'd0, p3_tag_length} + {30'd0, p3_value_length}), 1'b1);
+
+  // string data position in its 16-byte slot, and whether it starts the next slot
+  logic [3:0]  p3_data_position;
+  logic        p3_string_wrap;
+
+  assign p3_data_position = p3_pos[3:0] + {1'b0, p3_tag_length} + p3_value_length;
+  assign p3_string_wrap   = p3_data_position < p3_state[35:32];
+
   // P4 descriptor
   logic         p4_valid;
   logic [5:0]   p4_ctx;
@@ -414,6 +458,13 @@ module engine_pipeline #(
   logic [63:0]  p4_stack_entry;
   logic         p4_bank_lost;
   logic [10:0]  p4_index;
+  logic [33:0]  p4_left_after_tag;
+  logic [33:0]  p4_left_after_fixed;
+  logic         p4_fixed_short;
+  logic         p4_varint_short;
+  logic [33:0]  p4_left_after_varint;
+  logic [3:0]   p4_data_position;
+  logic         p4_string_wrap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -447,20 +498,36 @@ module engine_pipeline #(
     p4_stack_entry     <= p3_stack_entry;
     p4_bank_lost       <= p3_bank_lost;
     p4_index           <= p3_index;
+    p4_left_after_tag  <= p3_left_after_tag;
+    p4_left_after_fixed <= p3_left_after_fixed;
+    p4_fixed_short     <= p3_fixed_short;
+    p4_varint_short    <= p3_varint_short;
+    p4_left_after_varint <= p3_left_after_varint;
+    p4_data_position   <= p3_data_position;
+    p4_string_wrap     <= p3_string_wrap;
   end
 
   // string placement and child offset, which need no descriptor
   logic [20:0] p4_alloc;
-  logic [3:0]  data_position;
-  logic [3:0]  string_gap;
   logic [20:0] p4_string_start;
   logic [20:0] p4_child_start;
 
   assign p4_alloc        = p4_state[52:32];
-  assign data_position   = p4_pos[3:0] + {1'b0, p4_tag_length} + p4_value_length;
-  assign string_gap      = data_position - p4_alloc[3:0];
-  assign p4_string_start = p4_alloc + {17'd0, string_gap};
+  assign p4_string_start = {p4_alloc[20:4] + {16'd0, p4_string_wrap}, p4_data_position};
   assign p4_child_start  = (p4_alloc + 21'd7) & ~21'd7;
+
+  // room left in the region for a field of each width, a child and a root object
+  logic [19:0]  p4_field_room_1;
+  logic [19:0]  p4_field_room_4;
+  logic [19:0]  p4_field_room_8;
+  logic [20:0]  p4_child_room;
+  logic [20:0]  p4_object_base;
+
+  assign p4_object_base  = {1'b0, p4_state[69:53], 3'd0};
+  assign p4_field_room_1 = 20'(21'h100000 - p4_object_base - 21'd1);
+  assign p4_field_room_4 = 20'(21'h100000 - p4_object_base - 21'd4);
+  assign p4_field_room_8 = 20'(21'h100000 - p4_object_base - 21'd8);
+  assign p4_child_room   = 21'h100000 - p4_child_start;
 
   // checks that need no descriptor
   logic [127:0] c_window;
@@ -498,6 +565,12 @@ module engine_pipeline #(
     .value            (p4_value),
     .value_available  (p4_value_available),
     .string_start     (p4_string_start),
+    .left_after_tag   (p4_left_after_tag),
+    .left_after_fixed (p4_left_after_fixed),
+    .fixed_short      (p4_fixed_short),
+    .varint_short     (p4_varint_short),
+    .left_after_varint (p4_left_after_varint),
+    .left_after_length (fast_sum(p4_left_after_varint, ~{2'd0, p4_value[31:0]}, 1'b1)),
     .window_out       (c_window),
     .header_bad       (c_header_bad),
     .root_offset      (c_root_offset),
@@ -539,6 +612,11 @@ module engine_pipeline #(
   logic [10:0]  p5_index;
   logic [20:0]  p5_string_start;
   logic [20:0]  p5_child_start;
+  logic [19:0]  p5_field_room_1;
+  logic [19:0]  p5_field_room_4;
+  logic [19:0]  p5_field_room_8;
+  logic [20:0]  p5_child_room;
+  logic [20:0]  p5_root_room;
   logic         p5_hit;
   logic [31:0]  p5_descriptor;
   logic         p5_header_bad;
@@ -556,7 +634,12 @@ module engine_pipeline #(
   logic [21:0]  p5_string_end;
   logic [31:0]  p5_run_bytes;
   logic         p5_run_done;
-  logic [31:0]  p5_pending_bytes;
+  logic [31:0]  p5_remaining_after_tag;
+  logic [31:0]  p5_remaining_less_1;
+  logic [31:0]  p5_remaining_less_9;
+  logic [31:0]  p5_remaining_restored;
+  logic [31:0]  p5_remaining_popped;
+  logic [31:0]  p5_decoded_bytes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -587,6 +670,11 @@ module engine_pipeline #(
     p5_index           <= p4_index;
     p5_string_start    <= p4_string_start;
     p5_child_start     <= p4_child_start;
+    p5_field_room_1    <= p4_field_room_1;
+    p5_field_room_4    <= p4_field_room_4;
+    p5_field_room_8    <= p4_field_room_8;
+    p5_child_room      <= p4_child_room;
+    p5_root_room       <= 21'h100000 - c_root_offset;
     p5_hit             <= lookup_hit;
     p5_descriptor      <= lookup_descriptor;
     p5_header_bad      <= c_header_bad;
@@ -604,7 +692,12 @@ module engine_pipeline #(
     p5_string_end      <= c_string_end;
     p5_run_bytes       <= c_run_bytes;
     p5_run_done        <= c_run_done;
-    p5_pending_bytes   <= c_pending_bytes;
+    p5_remaining_after_tag <= p4_left_after_tag[31:0];
+    p5_remaining_less_1   <= 32'(fast_sum({2'd0, p4_state[31:0]}, ~34'd1, 1'b1));
+    p5_remaining_less_9   <= 32'(fast_sum({2'd0, p4_state[31:0]}, ~34'd9, 1'b1));
+    p5_remaining_restored <= 32'(fast_sum({2'd0, p4_state[31:0]}, {2'd0, c_pending_bytes}, 1'b0));
+    p5_remaining_popped   <= 32'(fast_sum({2'd0, p4_stack_entry[31:0]}, {2'd0, p4_state[31:0]}, 1'b0));
+    p5_decoded_bytes      <= 32'(fast_sum({2'd0, p4_stack_entry[31:0]}, ~{2'd0, p4_state[31:0]}, 1'b1));
   end
 
   logic         f_refill_wait;
@@ -655,6 +748,11 @@ module engine_pipeline #(
     .value           (p5_value[62:0]),
     .string_start    (p5_string_start),
     .child_start     (p5_child_start),
+    .field_room_1    (p5_field_room_1),
+    .field_room_4    (p5_field_room_4),
+    .field_room_8    (p5_field_room_8),
+    .child_room      (p5_child_room),
+    .root_room       (p5_root_room),
     .header_bad      (p5_header_bad),
     .root_offset     (p5_root_offset),
     .fixed_value     (p5_fixed_value),
@@ -670,7 +768,12 @@ module engine_pipeline #(
     .string_end      (p5_string_end),
     .run_bytes       (p5_run_bytes),
     .run_done        (p5_run_done),
-    .pending_bytes   (p5_pending_bytes),
+    .remaining_after_tag (p5_remaining_after_tag),
+    .remaining_less_1    (p5_remaining_less_1),
+    .remaining_less_9    (p5_remaining_less_9),
+    .remaining_restored  (p5_remaining_restored),
+    .remaining_popped    (p5_remaining_popped),
+    .decoded_bytes       (p5_decoded_bytes),
     .hit             (p5_hit),
     .descriptor      (p5_descriptor),
     .stack_entry     (p5_stack_entry),
