@@ -132,10 +132,21 @@ ci-flow:
 	signoff run signoff/deser_engine.toml -j $(THREADS) --early $(ENGINE)/5_1_global.odb --out build/signoff/ci/deser_engine
 	signoff run signoff/hessonite_deser.toml -j $(THREADS) --early $(TOP)/1_synth.v --out build/signoff/ci/hessonite_deser
 
-# Continuous integration runs every part listed here
-CI_PARTS := ci-flow
+# Continuous integration: the model's tests, the generated cases, signoff's
+# function checks at both levels and ci-flow, with a closing count
 .PHONY: ci
-ci: $(CI_PARTS)
+ci:
+	scripts/ci.sh
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C protocol model
+
+# Test inputs written by the reference model
+.PHONY: cases
+cases:
+	python3 model/gen_cases.py
 
 .PHONY: clean-flow
 clean-flow:
