@@ -8,8 +8,11 @@ the floorplan, timing budgets across boundaries and corners, the clocking and
 power grid, and the design's own hazards) and reported only faults they
 could show with a failing case. A second review of the revised draft worked
 six more cases (S1 to S6). Every fix below is part of the hessonite-deser
-specification. None of the tests or runs in the last column has been run
-yet.
+specification. The testbench runs and ``make model`` in the last column
+have been run and pass (run records r10 and the Protocol models document).
+The floorplan and placement runs exist for both levels, and BIST on the
+final netlist and the top's global-route congestion report have not been
+run yet.
 
 .. list-table::
    :header-rows: 1

@@ -21,6 +21,12 @@ model = ["macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# The descriptor store's macro: the engine is tested inside the top, whose
+# RTL the engine's bench builds too
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/deser_engine.func.sdc"]

@@ -5,9 +5,9 @@
 set level $::env(LEVEL)
 read_db build/flow/$level/5_place.odb
 
-set block [ord::get_db_block]
-set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width / 1400.0}] \
+# Draw at 0.15 um a pixel, fine enough that every cell shows; the picture
+# is shrunk for the repository afterwards
+save_image -resolution 0.15 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   $::env(PICTURE)

@@ -18,8 +18,8 @@ repair_design -verbose
 set_placement_padding -global -left 0 -right 0
 
 # Buffers that the repair drops on long nets over an engine or the notch
-# find no row there, and the nearest row may be 40 um away
-set displacement {2000 200}
+# find no row there, and the nearest row may be up to 100 um away
+set displacement {100 100}
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 report_stage 5_place_repaired
