@@ -81,7 +81,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {
