@@ -56,6 +56,18 @@ engine, which the twelve runs never reach with the state the mutant needs:
    survivor 96 (control): engine_beat_buffer.sv:88: u_engine1.u_beat_buffer.commit_hit[62] stuck at 0
    survivor 101 (control): engine_desc_cache.sv:100: u_engine0.u_bist.running stuck at 1 in '~bist_en'
 
+The engine's own configuration draws its mutants from the engine's modules,
+with the same bench (run ``engine_function``, 16 minutes at ``-j 6``):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 961 s
+           fail all: 70 % (at least 85), 21 of 30 caught (2 others proved equivalent)
+
+Its control-logic draw passes. Its survivors include a refill wake-up bit of
+context 37, the tenth-byte varint mode, a bit of the eviction FIFO's line
+tag and the error-code compare of the completion queue.
+
 They need tests that spread traffic over every context of every engine,
 fill the eviction FIFO, and check each bit of the BIST status register.
 That is the next work on the bench; the design is not changed for them. The

@@ -12,4 +12,5 @@ r07_check_bad_input,deser_engine,floorplan check on a turned macro,,,,,,25806,73
 r08_engine_place,deser_engine,placement,-542.3,-2576469.8,21.7,0.10,,27694,79465,engine RTL before its inputs were registered; uncommitted tree
 r09_top_place,hessonite_deser,placement,-370.1,-392358.4,12.4,0.099,,218530,37815,engine abstract of r08; uncommitted tree
 r10_bench_mutants,hessonite_deser,bench and mutants (RTL),,,,,,,,commit 276f275
+r10b_engine_mutants,deser_engine,bench and mutants (RTL),,,,,,,,commit 276f275
 r11_engine_place,deser_engine,placement,-90.9,-258473.0,12.4,0.10,,27802,86427,commit 186007a (RTL of 276f275)

@@ -41,11 +41,12 @@ an earlier engine placement (r08), whose inputs were not yet registered.
 | Top's own size | 14,000 cells planned, 28,000 ceiling | 31,585 synthesized cells (9,834 flops) | r05; **over** |
 | SLVT share | at most 32% | engine 15.5%, top 9.6% of cells | r11, r09 |
 | Engine utilization | 54% | 54.0% at the floorplan (201.6 by 145.3 um die), 59% placed | r11 |
-| Channels between engines | at most 12 um | 12 um | r04 |
+| Channels between engines | at most 12 um | 11.976 to 11.988 um | r09 |
 | Static IR drop at 1.25 times peak | 3% of nominal per rail (0.6% engine, 1.8% top at the workload's power) | not run | **open** |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes in RTL simulation (bench `bist`); no final netlist yet | **open** |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
-| Sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; nothing is routed | **open** |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | 23 of 30, 12 of 20 at the top | r10; **open** |
+| Sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels, early checks pass; nothing is routed | r10, r11; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the engine is about 4,400 cells smaller
 but the workload falls to 0.782 items per cycle, and 24 slots give 0.928 for
@@ -58,11 +59,11 @@ the planned 16.
 What is closed: the specification, interface and review documents; the
 protocol models; the reference model and the self-checking testbench with
 all twelve runs passing; the RTL of both levels; constraints for both modes;
-the flow through placement at both levels; CI.
+the flow through placement at both levels; CI, run once on a fresh clone (r11).
 
 What is open: placed timing at both levels (the engine's control paths and
-the top's scan enable and AXI4 write data), the cell counts against the
-plan, routing, clock trees, scan stitching, IR drop, the hand-off views and
+the top's scan enable and AXI4 write data), the mutant score, the cell
+counts against the plan, routing, clock trees, scan stitching, IR drop, the hand-off views and
 every sign-off check after placement. signoff/pending lists each open item
 with its figure.
 
