@@ -65,3 +65,30 @@ WNS is 7.7% of the period against the 5% (-59 ps) that this step aims at,
 so placed timing stays open in signoff/pending. The next RTL change splits
 the request mask out of the pick and precomputes the free line per residue
 one cycle ahead.
+
+CI parts
+--------
+
+The flow part passed in the clone in 33 minutes: the flow's checks after
+global placement (setup, macros, both supplies), the floorplan and scan
+check (12 items), and signoff's early runs on the engine's database and the
+top's netlist.
+
+.. code-block:: text
+
+   check: 12 passed, 0 failed
+   SIGNOFF PARTIAL deser_engine (not signed off): 5 passed; ...
+   SIGNOFF PARTIAL hessonite_deser (not signed off): 4 passed; not applicable: placement; ...
+
+The model's unit tests and the generated-case check passed. The case check
+regenerates ``tests/cases`` and compares it with the committed files. It was
+seen to fail on a copy of the cases with one line added to
+``workload/beats.hex`` (``Files ... beats.hex ... differ``, exit 1).
+
+The engine's function checks in this run stopped at the bench build,
+because the engine's configuration did not name the descriptor store's
+macro, which the top bench that the engine is tested in needs. The
+configuration and the engine's design file now name it, and the bench then
+passed at the engine level too (run ``engine_function`` in r10). The top's
+function run in the clone was stopped to free the cores; the same checks
+on the same RTL are run ``mut_top`` of r10.
