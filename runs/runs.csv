@@ -14,3 +14,6 @@ r09_top_place,hessonite_deser,placement,-370.1,-392358.4,12.4,0.099,,218530,3781
 r10_bench_mutants,hessonite_deser,bench and mutants (RTL),,,,,,,,commit 276f275
 r10b_engine_mutants,deser_engine,bench and mutants (RTL),,,,,,,,commit 276f275
 r11_engine_place,deser_engine,placement,-90.9,-258473.0,12.4,0.10,,27802,86427,commit 186007a (RTL of 276f275)
+r12_top_place,hessonite_deser,placement,-378.1,-1070630.8,12.4,0.099,,229383,38358,engine abstract of r11; RTL of 276f275
+r12b_engine_congestion,deser_engine,global route of the placement (not saved),,,,0,,27802,86427,database of r11
+r12c_top_congestion,hessonite_deser,global route stopped in extra iterations,,,,,,229383,38358,database of r12

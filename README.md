@@ -12,7 +12,7 @@ partition (`deser_engine`) placed four times in an L-shaped top
 
 ![Placed top](runs/hessonite_deser_placed.png)
 
-The picture is the placed top of run r09: engines 0 to 2 stacked in the west
+The picture is the placed top of run r12: engines 0 to 2 stacked in the west
 arm beside the distributor strip, engine 3 in the northeast quarter, the
 write-combining lanes in the band above the notch, the descriptor store in
 the east margin, and the notch held for the packet-crypto block. The placed
@@ -28,20 +28,20 @@ routed, and the design is **not signed off**. Only `SIGNOFF PASS` from the
 The figures below come from the runs named beside them, all on the RTL of
 commit 276f275 except where a run says otherwise. The bench and mutant
 figures are from run r10 and the engine's placement from r11 (the CI clone
-of commit 186007a). The top's placement (r09) was made against the model of
-an earlier engine placement (r08), whose inputs were not yet registered.
+of commit 186007a). The top's placement (r12) was made against the model of
+the engine placed in r11.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | WNS engine -90.9 ps, top -370.1 ps; TNS engine -258 ns, top -392 ns | r11, r09; **open** |
-| Hold, 8 ps uncertainty | 0 or better | engine +12.4 ps, top +12.4 ps at SS, ideal clocks | r11, r09 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | WNS engine -90.9 ps, top -378.1 ps; TNS engine -258 ns, top -1,071 ns | r11, r12; **open** |
+| Hold, 8 ps uncertainty | 0 or better | engine +12.4 ps, top +12.4 ps at SS, ideal clocks | r11, r12 |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.912 (350 Gb/s payload, 0.255 AXI writes per item) | bench `workload`, RTL |
 | Random stream order, short strings, small objects | reported, no target | 0.419, 0.824, 0.220 items per cycle | bench `mixed`, `short_strings`, `small_objects`, RTL |
 | Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned, 48,000 ceiling | 84,123 synthesized cells, 86,427 placed | r11; **over** |
 | Top's own size | 14,000 cells planned, 28,000 ceiling | 31,585 synthesized cells (9,834 flops) | r05; **over** |
-| SLVT share | at most 32% | engine 15.5%, top 9.6% of cells | r11, r09 |
+| SLVT share | at most 32% | engine 15.5%, top 9.0% of cells | r11, r12 |
 | Engine utilization | 54% | 54.0% at the floorplan (201.6 by 145.3 um die), 59% placed | r11 |
-| Channels between engines | at most 12 um | 11.976 to 11.988 um | r09 |
+| Channels between engines | at most 12 um | 11.988 um | r12 |
 | Static IR drop at 1.25 times peak | 3% of nominal per rail (0.6% engine, 1.8% top at the workload's power) | not run | **open** |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes in RTL simulation (bench `bist`); no final netlist yet | **open** |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
