@@ -6,6 +6,12 @@ create_clock -name clk -period 1176 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Scan enable and test mode are 0 while the core runs, so every flop takes
+# its D input and the clock gates follow their enables. Shift mode times
+# the scan paths.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -39,7 +45,7 @@ set_output_delay {*}$core -min 0 $top_outputs
 
 # Scan ports at half the period while the chains are idle. scan_en reaches
 # the engine through the top's own scan enable tree, so it gets 150 ps
-# more outside and the engine's tree must fit in what is left.
+# more outside.
 set scan_inputs [get_ports {test_mode scan_in*}]
 set_input_delay {*}$core -max 588 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs

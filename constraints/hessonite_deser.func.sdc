@@ -19,6 +19,10 @@ set_clock_uncertainty -hold 8 [get_clocks tck]
 # Functional mode uses the reset synchronizers, so the bypass mux is held
 set_case_analysis 0 [get_ports test_mode]
 
+# Scan enable is 0 while the core runs, so every flop takes its D input and
+# the clock gates follow their enables. Shift mode times the scan paths.
+set_case_analysis 0 [get_ports scan_en]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -72,19 +76,19 @@ set_output_delay {*}$test -max 8000 [get_ports tdo]
 set_output_delay {*}$test -min 0 [get_ports tdo]
 
 # Scan ports at half the period of the domain each chain runs in. scan_en
-# counts from clk, so its paths to the reg_clk flops are crossings.
-set core_scan_in [get_ports {scan_in[*]} -filter "full_name != scan_in\[59\]"]
-set core_scan_out [get_ports {scan_out[*]} -filter "full_name != scan_out\[59\]"]
+# keeps its budget, although case analysis holds it in this mode.
+set core_scan_in [get_ports {scan_in[*]} -filter "full_name != scan_in\[91\]"]
+set core_scan_out [get_ports {scan_out[*]} -filter "full_name != scan_out\[91\]"]
 set_input_delay {*}$core -max 588 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 588 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 588 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$register -max 2500 [get_ports {scan_in[59]}]
-set_input_delay {*}$register -min 0 [get_ports {scan_in[59]}]
-set_output_delay {*}$register -max 2500 [get_ports {scan_out[59]}]
-set_output_delay {*}$register -min 0 [get_ports {scan_out[59]}]
+set_input_delay {*}$register -max 2500 [get_ports {scan_in[91]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[91]}]
+set_output_delay {*}$register -max 2500 [get_ports {scan_out[91]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[91]}]
 
 # Asynchronous resets
 # The core reset is asserted at any time and released through its

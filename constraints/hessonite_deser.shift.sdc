@@ -40,17 +40,17 @@ set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 set test [at_mean_arrival tck]
 
-# Scan chains: 4 ns outside the block at each end, chain 59 in reg_clk
-set core_scan_in [get_ports {scan_in[*]} -filter "full_name != scan_in\[59\]"]
-set core_scan_out [get_ports {scan_out[*]} -filter "full_name != scan_out\[59\]"]
+# Scan chains: 4 ns outside the block at each end, chain 91 in reg_clk
+set core_scan_in [get_ports {scan_in[*]} -filter "full_name != scan_in\[91\]"]
+set core_scan_out [get_ports {scan_out[*]} -filter "full_name != scan_out\[91\]"]
 set_input_delay {*}$core -max 4000 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 4000 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$register -max 4000 [get_ports {scan_in[59]}]
-set_input_delay {*}$register -min 0 [get_ports {scan_in[59]}]
-set_output_delay {*}$register -max 4000 [get_ports {scan_out[59]}]
-set_output_delay {*}$register -min 0 [get_ports {scan_out[59]}]
+set_input_delay {*}$register -max 4000 [get_ports {scan_in[91]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[91]}]
+set_output_delay {*}$register -max 4000 [get_ports {scan_out[91]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[91]}]
 
 # Core ports at 40% of the shift period; the core reset drives every
 # flop's reset directly while the synchronizers are bypassed

@@ -374,13 +374,13 @@ Test ports
      - in
      - 1 in scan modes: bypasses the reset synchronizers.
    * - ``scan_in``
-     - 60
+     - 92
      - in
-     - Scan chain inputs. Chains 12e to 12e+11 run through engine ``e``,
-       chains 48 to 58 through the top's ``clk`` flip-flops and chain 59
+     - Scan chain inputs. Chains 20e to 20e+19 run through engine ``e``,
+       chains 80 to 90 through the top's ``clk`` flip-flops and chain 91
        through its ``reg_clk`` flip-flops.
    * - ``scan_out``
-     - 60
+     - 92
      - out
      - Scan chain outputs.
 
@@ -604,7 +604,7 @@ and outputs registered at the top as noted.
      - in
      - Scan controls.
    * - ``scan_in``, ``scan_out``
-     - 12
+     - 20
      - in, out
      - Scan chains.
    * - ``cfg_enable``

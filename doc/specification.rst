@@ -432,7 +432,7 @@ the message and record formats, and the outcome wherever two requests meet.
      - North
      - 40% of the ``tck`` period
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - Scan, 60 chains
+     - Scan, 92 chains
      - West
      - 40% of the shift period
 
@@ -457,7 +457,7 @@ partition.
      - 250
      - East, at the end toward the band
    * - Control (``cfg_``, ``stat_``, ``bist_``, scan, ``rst_n``)
-     - 42
+     - 58
      - West
 
 Test
@@ -466,8 +466,9 @@ Test
 Every flip-flop is on a scan chain except the reset synchronizers, the first
 stages of the synchronizers and the TAP. A chain stays inside one clock
 domain and holds at most 1,000 flip-flops. Engine ``e`` holds chains
-``12e`` to ``12e + 11``, the top's ``clk`` flip-flops chains 48 to 58 and its
-``reg_clk`` flip-flops chain 59. Chains shift at 100 MHz in the ``shift``
+``20e`` to ``20e + 19``, the top's ``clk`` flip-flops chains 80 to 90 and its
+``reg_clk`` flip-flops chain 91. An engine's 16,200 flip-flops need at least
+17 chains, so each engine has 20 of about 810. Chains shift at 100 MHz in the ``shift``
 mode.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``

@@ -72,8 +72,8 @@ module tb_hessonite_deser;
   logic tdo;
   logic scan_en;
   logic test_mode;
-  logic [59:0] scan_in;
-  logic [59:0] scan_out;
+  logic [91:0] scan_in;
+  logic [91:0] scan_out;
 
   hessonite_deser dut (
     .clk                 (clk),

@@ -7,8 +7,8 @@ module deser_engine #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [11:0]  scan_in,
-  output logic [11:0]  scan_out,
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out,
 
   input  logic         cfg_enable,
   input  logic         cfg_cache_clear,

@@ -51,8 +51,8 @@ module hessonite_deser (
   output logic         tdo,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [59:0]  scan_in,
-  output logic [59:0]  scan_out
+  input  logic [91:0]  scan_in,
+  output logic [91:0]  scan_out
 );
 
   // resets
@@ -196,7 +196,7 @@ module hessonite_deser (
   assign m_axi_wlast   = 1'b1;
 
   // the top's own chains are stitched by the flow
-  assign scan_out[59:48] = 12'd0;
+  assign scan_out[91:80] = 12'd0;
 
   ingress_distributor u_ingress (
     .clk             (clk),
@@ -411,8 +411,8 @@ module hessonite_deser (
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
-    .scan_in            (scan_in[11:0]),
-    .scan_out           (scan_out[11:0]),
+    .scan_in            (scan_in[19:0]),
+    .scan_out           (scan_out[19:0]),
     .cfg_enable         (cfg_enable[0]),
     .cfg_cache_clear    (cfg_cache_clear),
     .stat_idle          (stat_idle[0]),
@@ -457,8 +457,8 @@ module hessonite_deser (
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
-    .scan_in            (scan_in[23:12]),
-    .scan_out           (scan_out[23:12]),
+    .scan_in            (scan_in[39:20]),
+    .scan_out           (scan_out[39:20]),
     .cfg_enable         (cfg_enable[1]),
     .cfg_cache_clear    (cfg_cache_clear),
     .stat_idle          (stat_idle[1]),
@@ -503,8 +503,8 @@ module hessonite_deser (
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
-    .scan_in            (scan_in[35:24]),
-    .scan_out           (scan_out[35:24]),
+    .scan_in            (scan_in[59:40]),
+    .scan_out           (scan_out[59:40]),
     .cfg_enable         (cfg_enable[2]),
     .cfg_cache_clear    (cfg_cache_clear),
     .stat_idle          (stat_idle[2]),
@@ -549,8 +549,8 @@ module hessonite_deser (
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
-    .scan_in            (scan_in[47:36]),
-    .scan_out           (scan_out[47:36]),
+    .scan_in            (scan_in[79:60]),
+    .scan_out           (scan_out[79:60]),
     .cfg_enable         (cfg_enable[3]),
     .cfg_cache_clear    (cfg_cache_clear),
     .stat_idle          (stat_idle[3]),
