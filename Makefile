@@ -6,6 +6,7 @@ SHELL := bash
 .SECONDARY:
 
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 export FLOW_HOME
 BUILD := build/flow
 THREADS := 8
@@ -67,6 +68,51 @@ $(BUILD)/%/5_1_global.odb: $(BUILD)/%/4_scan.odb flow/common/global_place.tcl co
 $(BUILD)/%/5_place.odb: $(BUILD)/%/5_1_global.odb flow/common/place.tcl $(STAGE_TCL)
 	LEVEL=$* $(OPENROAD) flow/common/place.tcl 2>&1 | tee $(BUILD)/$*/logs/5_place.log
 
+# Clock tree with repair at both corners, the scan chains stitched by
+# location, hold repair of the scan paths, global and detailed routing, and
+# the final database with its views
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/common/cts.tcl constraints/%.func.sdc $(STAGE_TCL)
+	LEVEL=$* CTS_INPUT=5_place $(OPENROAD) flow/common/cts.tcl 2>&1 | tee $(BUILD)/$*/logs/6_cts.log
+
+$(BUILD)/%/6_stitch.odb: $(BUILD)/%/6_cts.odb flow/common/stitch.tcl $(STAGE_TCL)
+	LEVEL=$* STITCH_INPUT=6_cts STITCH_OUTPUT=6_stitch $(OPENROAD) flow/common/stitch.tcl 2>&1 | tee $(BUILD)/$*/logs/6_stitch.log
+
+$(BUILD)/%/6_shift.odb: $(BUILD)/%/6_stitch.odb flow/common/shift_hold.tcl constraints/%.shift.sdc $(STAGE_TCL)
+	LEVEL=$* $(OPENROAD) flow/common/shift_hold.tcl 2>&1 | tee $(BUILD)/$*/logs/6_shift.log
+
+$(BUILD)/%/7_groute.odb: $(BUILD)/%/6_shift.odb flow/common/global_route.tcl $(STAGE_TCL)
+	LEVEL=$* $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(BUILD)/$*/logs/7_groute.log
+
+$(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/common/route.tcl $(STAGE_TCL)
+	LEVEL=$* $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(BUILD)/$*/logs/8_route.log
+
+$(BUILD)/%/9_final.odb: $(BUILD)/%/8_route.odb flow/common/final.tcl $(STAGE_TCL)
+	LEVEL=$* $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
+
+# GDS: the final DEF streamed with the kit's cell layouts by the flow's own
+# KLayout merge. The SRAM views are abstracts without layout.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS_deser_engine := $(foreach name,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(name).lef)
+MACRO_LEFS_hessonite_deser := $(foreach name,fakeram_256x128 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(name).lef) $(CURDIR)/$(ENGINE)/deser_engine.lef
+BLOCK_GDS_deser_engine :=
+BLOCK_GDS_hessonite_deser := $(CURDIR)/$(ENGINE)/9_final.gds
+$(BUILD)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_$*) \
+	  --reference-dir $(CURDIR)/$(BUILD)/$*
+
+$(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.odb $(BUILD)/%/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* \
+	  -rd in_def=$(BUILD)/$*/9_final.def \
+	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS_$*)" \
+	  -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*/logs/9_gds.log
+
+$(TOP)/9_final.gds: $(ENGINE)/9_final.gds
+
 PLACE_DENSITY_deser_engine := 0.60
 PLACE_DENSITY_hessonite_deser := 0.55
 
@@ -81,15 +127,18 @@ $(ENGINE_VIEWS) &: $(ENGINE)/$(ABSTRACT_SOURCE).odb flow/deser_engine/abstract.t
 LEVEL_NAMES := engine top
 engine_LEVEL := deser_engine
 top_LEVEL := hessonite_deser
-STAGES := 1_synth:synth 2_floorplan:floorplan 3_pdn:pdn 4_scan:scan 5_1_global:global 5_place:place
+STAGES := 1_synth:synth 2_floorplan:floorplan 3_pdn:pdn 4_scan:scan 5_1_global:global 5_place:place \
+  6_cts:cts 6_stitch:stitch 6_shift:shift 7_groute:groute 8_route:route 9_final:final
 define stage_target
 .PHONY: $(1)-$(word 2,$(subst :, ,$(2)))
 $(1)-$(word 2,$(subst :, ,$(2))): $(BUILD)/$($(1)_LEVEL)/$(word 1,$(subst :, ,$(2))).odb
 endef
 $(foreach level,$(LEVEL_NAMES),$(foreach stage,$(STAGES),$(eval $(call stage_target,$(level),$(stage)))))
 
-.PHONY: engine-abstract
+.PHONY: engine-abstract engine-gds top-gds
 engine-abstract: $(ENGINE_VIEWS)
+engine-gds: $(ENGINE)/9_final.gds
+top-gds: $(TOP)/9_final.gds
 
 # Global routing of a placed level, to judge its congestion; nothing saved
 .PHONY: engine-congestion top-congestion
@@ -99,8 +148,13 @@ top-congestion: $(TOP)/5_place.odb
 	LEVEL=hessonite_deser $(OPENROAD) flow/common/congestion.tcl 2>&1 | tee $(TOP)/logs/congestion.log
 
 # Pictures of the placed levels
-.PHONY: pictures
+.PHONY: pictures routed-pictures
 pictures: runs/deser_engine_placed.png runs/hessonite_deser_placed.png
+routed-pictures: runs/deser_engine_routed.png runs/hessonite_deser_routed.png
+runs/%_routed.png: $(BUILD)/%/9_final.odb flow/common/picture_routed.tcl scripts/shrink_picture.py
+	LEVEL=$* PICTURE=$(BUILD)/$*/routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture_routed.tcl
+	scripts/shrink_picture.py $(BUILD)/$*/routed.png $@ 700
+
 runs/%_placed.png: $(BUILD)/%/5_place.odb flow/common/picture.tcl scripts/shrink_picture.py
 	LEVEL=$* PICTURE=$(BUILD)/$*/placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl
 	scripts/shrink_picture.py $(BUILD)/$*/placed.png $@ 700
@@ -118,6 +172,80 @@ check-floorplan-bad: $(ENGINE)/5_place.odb
 	$(OPENROAD) tests/floorplan/turned_macro.tcl
 	! LEVEL=deser_engine DATABASE=$(BUILD)/tests/turned_macro.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/tests/turned_macro.log
 	grep -q "FAIL orientation" $(BUILD)/tests/turned_macro.log
+
+# Targets that signoff does not measure
+#
+# These rules use the Makefile's ENGINE, TOP, BUILD, RTL and OPENROAD.
+# TARGET_STAGE picks the database that the floorplan targets are read
+# from; signoff's run uses the final one.
+
+TARGET_STAGE ?= 5_place
+ACTIVITY := build/activity/deser_engine.activity build/activity/hessonite_deser.activity
+
+.PHONY: check-targets utilization channels vt-share four-state four-state-netlist ir-report port-skew
+check-targets: utilization channels vt-share four-state ir-report
+
+utilization: $(ENGINE)/$(TARGET_STAGE).odb $(TOP)/$(TARGET_STAGE).odb
+	LEVEL=deser_engine DATABASE=$(ENGINE)/$(TARGET_STAGE).odb $(OPENROAD) scripts/utilization.tcl
+	LEVEL=hessonite_deser DATABASE=$(TOP)/$(TARGET_STAGE).odb $(OPENROAD) scripts/utilization.tcl
+
+channels: $(TOP)/$(TARGET_STAGE).odb
+	LEVEL=hessonite_deser DATABASE=$(TOP)/$(TARGET_STAGE).odb $(OPENROAD) scripts/channels.tcl
+
+vt-share: $(ENGINE)/$(TARGET_STAGE).odb $(TOP)/$(TARGET_STAGE).odb
+	LEVEL=deser_engine DATABASE=$(ENGINE)/$(TARGET_STAGE).odb $(OPENROAD) scripts/vt_share.tcl
+	LEVEL=hessonite_deser DATABASE=$(TOP)/$(TARGET_STAGE).odb $(OPENROAD) scripts/vt_share.tcl
+
+# Four-state reset simulation, on the RTL and on the final netlists
+four-state:
+	scripts/four_state.sh
+
+four-state-netlist: $(ENGINE)/9_final.v $(TOP)/9_final.v
+	OUT=build/four_state_netlist scripts/four_state.sh --engine $(ENGINE)/9_final.v --top $(TOP)/9_final.v
+
+# Workload activity for the power of both levels
+$(ACTIVITY) &: $(RTL) $(wildcard tb/*.sv) $(wildcard tests/cases/workload/*) scripts/workload_activity.sh \
+    scripts/workload_dump.sv scripts/workload_dump.vlt scripts/workload_cells.v scripts/vcd_activity.py
+	scripts/workload_activity.sh
+
+# Static IR drop at 1.25 times peak, the engine first, since the top adds
+# the engine's power and drop
+IR_STAGE ?= $(TARGET_STAGE)
+ir-report: $(ENGINE)/$(IR_STAGE).odb $(TOP)/$(IR_STAGE).odb $(ACTIVITY)
+	mkdir -p build/ir
+	LEVEL=deser_engine DATABASE=$(ENGINE)/$(IR_STAGE).odb $(OPENROAD) scripts/ir_report.tcl 2>&1 | tee build/ir/deser_engine.log || true
+	LEVEL=hessonite_deser DATABASE=$(TOP)/$(IR_STAGE).odb $(OPENROAD) scripts/ir_report.tcl 2>&1 | tee build/ir/hessonite_deser.log
+	! grep -h "ir_report: FAIL" build/ir/deser_engine.log build/ir/hessonite_deser.log
+
+# Clock skew across the engine boundary, once both levels have their trees
+SKEW_STAGE ?= 9_final
+port-skew: $(ENGINE)/$(SKEW_STAGE).odb $(TOP)/$(SKEW_STAGE).odb
+	LEVEL=deser_engine DATABASE=$(ENGINE)/$(SKEW_STAGE).odb $(OPENROAD) scripts/port_skew.tcl
+	LEVEL=hessonite_deser DATABASE=$(TOP)/$(SKEW_STAGE).odb $(OPENROAD) scripts/port_skew.tcl
+
+# Each script on a known bad input (tests/checks), which it must fail
+.PHONY: check-targets-bad
+check-targets-bad: $(ENGINE)/2_floorplan.odb $(ENGINE)/5_place.odb $(TOP)/2_floorplan.odb $(ACTIVITY)
+	mkdir -p build/tests
+	INPUT=$(ENGINE)/2_floorplan.odb OUTPUT=build/tests/thin_floorplan.odb $(OPENROAD) tests/checks/thin_floorplan.tcl
+	! LEVEL=deser_engine DATABASE=$(ENGINE)/5_place.odb FLOORPLAN=build/tests/thin_floorplan.odb $(OPENROAD) scripts/utilization.tcl | tee build/tests/thin_floorplan.log
+	grep -q "utilization: FAIL engine utilization at the floorplan" build/tests/thin_floorplan.log
+	INPUT=$(TOP)/2_floorplan.odb OUTPUT=build/tests/wide_channel.odb $(OPENROAD) tests/checks/wide_channel.tcl
+	! LEVEL=hessonite_deser DATABASE=build/tests/wide_channel.odb $(OPENROAD) scripts/channels.tcl | tee build/tests/wide_channel.log
+	grep -q "channels: FAIL between u_engine0 and u_engine1" build/tests/wide_channel.log
+	INPUT=$(ENGINE)/5_place.odb OUTPUT=build/tests/slvt_swap.odb $(OPENROAD) tests/checks/slvt_swap.tcl
+	! LEVEL=deser_engine DATABASE=build/tests/slvt_swap.odb $(OPENROAD) scripts/vt_share.tcl | tee build/tests/slvt_swap.log
+	grep -q "vt_share: FAIL deser_engine SLVT share" build/tests/slvt_swap.log
+	INPUT=$(ENGINE)/5_place.odb OUTPUT=build/tests/one_strap_feed.odb $(OPENROAD) tests/checks/one_strap_feed.tcl
+	! LEVEL=deser_engine DATABASE=build/tests/one_strap_feed.odb REPORT=build/tests/one_strap_feed.rpt $(OPENROAD) scripts/ir_report.tcl | tee build/tests/one_strap_feed.log
+	grep -q "ir_report: FAIL deser_engine VDD drop" build/tests/one_strap_feed.log
+	rm -rf build/tests/four_state_unreset
+	mkdir -p build/tests/four_state_unreset/tests/cases
+	cp -r rtl macros designs build/tests/four_state_unreset/
+	cp -r tests/cases/workload build/tests/four_state_unreset/tests/cases/
+	patch -d build/tests/four_state_unreset -p1 < tests/checks/four_state_unreset_ready.patch
+	! SOURCE_ROOT=build/tests/four_state_unreset OUT=build/tests/four_state_unreset/build scripts/four_state.sh | tee build/tests/four_state_unreset.log
+	grep -q "four_state: FAIL during and after the power-on reset" build/tests/four_state_unreset.log
 
 # Continuous integration's part of the flow: the engine through global
 # placement with the flow's checks, the floorplan and scan targets, and

@@ -642,6 +642,17 @@ so that the top's registers and the engines' port registers see the same
 edge. ``reg_clk`` clocks only the register port's side of the register block,
 and ``tck`` only the TAP.
 
+The trees are built from LVT buffers (``BUFx16f`` at the root, ``BUFx4`` to
+``BUFx12f`` below), with the clock wires estimated on M5. The SRAM clock
+pins are taken off the clock net while the tree is built, because the tree
+builder would otherwise give them a shallow tree of their own and clock
+them well ahead of the registers that read them. Each SRAM clock pin is
+then joined to the leaf net of the nearest tree buffer that drives
+registers of the same clock without a clock gate between. Clock gates are
+sinks of the upper tree, so an enable reaches its gate about one gated
+subtree earlier than its register's clock edge. Gate enables must therefore
+come from short paths.
+
 The crossings between the domains (register request and acknowledge, BIST
 request and status, reset releases) go through the ``synchronizer`` wrapper.
 A multi-bit value crosses only while a handshake holds it stable.

@@ -5,8 +5,8 @@ design = "designs/deser_engine.json"
 
 [files]
 synth = "build/flow/deser_engine/1_synth.v"
-odb = "build/flow/deser_engine/6_final.odb"
-gds = "build/flow/deser_engine/6_final.gds"
+odb = "build/flow/deser_engine/9_final.odb"
+gds = "build/flow/deser_engine/9_final.gds"
 
 # Kit macros, simulated by the project's models
 [[macro]]

@@ -8,27 +8,40 @@ set_thread_count $threads
 source $platform/liberty_suppressions.tcl
 
 # Read one corner, the slow one unless CORNER says TT or FF, with every
-# threshold flavour the netlist may use
+# threshold flavour the netlist may use. CORNERS (such as "SS FF") loads
+# several, each under its role's name, for repair at both corners at once.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-set role [dict get {SS slow TT typical FF fast} $corner]
-foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_*.lib*]] {
-  if {[regexp {DFFHQN[HV]} $library]} { continue }
-  read_liberty $library
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set role [dict get {SS slow TT typical FF fast} [lindex $corners 0]]
+if {[llength $corners] > 1} {
+  define_corners {*}[lmap name $corners {dict get {SS slow TT typical FF fast} $name}]
 }
 
-# Read the macros' views
 if {$level eq "deser_engine"} {
   set macro_masters {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64}
-  set macro_libraries {}
 } else {
   set macro_masters {fakeram_256x128 fakeregfile_64x64}
-  set macro_libraries [list build/flow/deser_engine/deser_engine_$role.lib]
 }
-foreach master $macro_masters {
-  lappend macro_libraries $platform/lib/NLDM/$master.lib
-}
-foreach library $macro_libraries {
-  read_liberty $library
+
+# Read the cells and the macros' views for each corner; the macros have
+# typical views only, which serve every corner
+foreach name $corners {
+  set corner_role [dict get {SS slow TT typical FF fast} $name]
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner_role] : {}}]
+  foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${name}_nldm_*.lib*]] {
+    if {[regexp {DFFHQN[HV]} $library]} { continue }
+    read_liberty {*}$corner_option $library
+  }
+  set macro_libraries {}
+  if {$level ne "deser_engine"} {
+    lappend macro_libraries build/flow/deser_engine/deser_engine_$corner_role.lib
+  }
+  foreach master $macro_masters {
+    lappend macro_libraries $platform/lib/NLDM/$master.lib
+  }
+  foreach library $macro_libraries {
+    read_liberty {*}$corner_option $library
+  }
 }
 
 # Functional constraints unless MODE says shift
@@ -56,6 +69,6 @@ proc report_stage {stage} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  global role
-  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (%s corner)" $stage $setup $total $hold $role]
+  global corners
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (%s)" $stage $setup $total $hold $corners]
 }

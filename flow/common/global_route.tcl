@@ -1,0 +1,54 @@
+# Global routing and repair with routed parasitics
+# Expects LEVEL.
+
+set level $::env(LEVEL)
+set input 6_shift
+set ::env(CORNERS) "SS FF"
+set ::clock_tree_built 1
+source flow/common/open.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set_propagated_clock [all_clocks]
+
+# Signals and the tree on the level's own layers, from M2 up; the floorplan
+# set the highest layer
+set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_routing_layers -signal M2-$highest -clock M4-$highest
+
+# Hold back a quarter of each layer for the detailed router
+set_global_routing_layer_adjustment M2-$highest 0.25
+
+file mkdir $build/reports
+pin_access
+global_route -congestion_report_file $build/reports/7_groute.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 7_groute_routed
+
+# Repair slew and capacitance on the routed wires, then timing, and route
+# the nets that moved again
+puts "groute: repairing the design"
+set_placement_padding -global -left 0 -right 0
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_groute.repair_design.rpt
+
+puts "groute: repairing setup and hold"
+estimate_parasitics -global_routing
+repair_timing -setup -verbose -repair_tns 100 -max_iterations 1000
+repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_groute.repair_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage 7_groute
+report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end \
+  > $build/reports/7_groute.endpoints.rpt
+
+global_connect
+write_guides $build/7_groute.guide
+write_db $build/7_groute.odb
+puts "groute: wrote $build/7_groute.odb"

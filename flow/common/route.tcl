@@ -1,0 +1,27 @@
+# Detailed routing
+# Expects LEVEL.
+
+set level $::env(LEVEL)
+set input 7_groute
+set ::clock_tree_built 1
+source flow/common/open.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+
+# The router follows the global route's guides, which the database holds
+if {![grt::have_routes]} {
+  error "route: $input.odb holds no global route"
+}
+file mkdir $build/reports
+detailed_route -output_drc $build/reports/8_route.drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $highest \
+  -droute_end_iter 64 -or_seed 1 -verbose 1
+
+# ASAP7 has no antenna rules, so this only confirms an empty report
+check_antennas -report_file $build/reports/8_route.antenna.rpt
+
+set_propagated_clock [all_clocks]
+write_db $build/8_route.odb
+puts "route: wrote $build/8_route.odb"
