@@ -247,6 +247,36 @@ check-targets-bad: $(ENGINE)/2_floorplan.odb $(ENGINE)/5_place.odb $(TOP)/2_floo
 	! SOURCE_ROOT=build/tests/four_state_unreset OUT=build/tests/four_state_unreset/build scripts/four_state.sh | tee build/tests/four_state_unreset.log
 	grep -q "four_state: FAIL during and after the power-on reset" build/tests/four_state_unreset.log
 
+# Scan shift simulation of each level's final netlist (Verilator, 2 build
+# jobs); the chain record comes from the stitch stage
+.PHONY: scan-shift scan-shift-engine scan-shift-top
+scan-shift: scan-shift-engine scan-shift-top
+scan-shift-engine: $(ENGINE)/9_final.odb
+	THREADS=2 scripts/scan_shift.sh deser_engine 2>&1 | tee $(ENGINE)/logs/scan_shift.log
+scan-shift-top: $(TOP)/9_final.odb $(ENGINE)/9_final.odb
+	THREADS=2 scripts/scan_shift.sh hessonite_deser 2>&1 | tee $(TOP)/logs/scan_shift.log
+
+# Floorplan and scan check of the stitched levels (chain items apply)
+.PHONY: check-stitched
+check-stitched: $(ENGINE)/6_stitch.odb $(TOP)/6_stitch.odb
+	LEVEL=deser_engine DATABASE=$(ENGINE)/6_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=hessonite_deser DATABASE=$(TOP)/6_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The scan checks on known bad inputs: each must fail, for the reason named
+.PHONY: scan-bad
+scan-bad: $(ENGINE)/6_stitch.odb
+	mkdir -p $(BUILD)/tests
+	$(OPENROAD) tests/scan/skip_flop.tcl
+	! DATABASE=$(BUILD)/tests/skip_flop.odb OUT=build/scan_shift/skip_flop THREADS=2 scripts/scan_shift.sh deser_engine 2>&1 | tee $(BUILD)/tests/skip_flop_shift.log
+	grep -q "^SCAN SHIFT FAIL: deser_engine, [0-9]* mismatches" $(BUILD)/tests/skip_flop_shift.log
+	! LEVEL=deser_engine DATABASE=$(BUILD)/tests/skip_flop.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/tests/skip_flop_check.log
+	grep -q "FAIL scan: 20 chains each run" $(BUILD)/tests/skip_flop_check.log
+	$(OPENROAD) tests/scan/joined_chains.tcl
+	! LEVEL=deser_engine DATABASE=$(BUILD)/tests/joined_chains.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/tests/joined_chains_check.log
+	grep -q "FAIL scan: 20 chains stitched at this level hold" $(BUILD)/tests/joined_chains_check.log
+	grep -q "FAIL scan: every chain stays in its own clock domain" $(BUILD)/tests/joined_chains_check.log
+	tests/scan/missing_port.sh
+
 # Continuous integration's part of the flow: the engine through global
 # placement with the flow's checks, the floorplan and scan targets, and
 # signoff's early run on the engine's placement and the top's netlist

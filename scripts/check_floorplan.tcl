@@ -1,5 +1,6 @@
 # Floorplan and scan targets of a placed level
 # Usage: LEVEL=deser_engine DATABASE=build/.../5_place.odb openroad -exit scripts/check_floorplan.tcl
+# On a stitched database (5_stitch.odb) the chains are traced as well.
 # LEGALIZED=0 marks a database from global placement, whose cells may still
 # overlap the macro halos.
 # Holds the database and the flow's settings to the specification's
@@ -412,7 +413,151 @@ result [expr {$scan > 0 && $enabled == $scan}] "scan: $enabled of $scan scan ena
 if {$stitched == 0} {
   puts "check: note no chain is stitched yet, so chain lengths and domains are not judged"
 } else {
-  result 0 "scan: $stitched scan inputs are connected, and this script does not trace chains yet"
+  # Chains: each traced from its scan_in port through SI and QN, across
+  # buffers and inverters, to the scan_out port of the same number
+  proc clock_root {net} {
+    global roots
+    if {[info exists roots($net)]} {
+      return $roots($net)
+    }
+    set root ""
+    set start $net
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set ports [$net getBTerms]
+      if {[llength $ports]} {
+        set root [[lindex $ports 0] getName]
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} { break }
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set net [[$driver findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    set roots($start) $root
+    return $root
+  }
+
+  # The scan pins that a net reaches through buffers and inverters
+  proc scan_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [dict exists $seen $net]} { continue }
+      dict set seen $net 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend sinks [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* [$master getName]] && $pin eq "SI"} {
+          lappend sinks [list flop $inst]
+        } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+          lappend sinks [list block $iterm]
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    return $sinks
+  }
+
+  set chain_limit 1000
+  set traced_flops [dict create]
+  set broken {}
+  set long {}
+  set mixed {}
+  set domain_counts [dict create]
+  set chains 0
+  set lengths {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> number]} { continue }
+    incr chains
+    set net [$bterm getNet]
+    set length 0
+    set domains {}
+    set end ""
+    set through 0
+    while {1} {
+      set found [scan_sinks $net]
+      set sinks [lsearch -all -inline -not -index 0 $found port]
+      set ports [lsearch -all -inline -glob -index 1 [lsearch -all -inline -index 0 $found port] scan_out*]
+      if {[llength $sinks] + [llength $ports] != 1} {
+        set end "[llength $sinks] scan inputs and [llength $ports] scan outputs after $length flops"
+        break
+      }
+      if {[llength $ports]} {
+        set end [lindex $ports 0 1]
+        break
+      }
+      lassign [lindex $sinks 0] kind item
+      if {$kind eq "block"} {
+        # Chains through an engine are judged in the engine's own run. Engine
+        # e holds chains 20e to 20e + 19.
+        set expected [list u_engine[expr {$number / 20}] "scan_in\[[expr {$number % 20}]\]"]
+        if {[list [[$item getInst] getName] [[$item getMTerm] getName]] ne $expected} {
+          set end "[[$item getInst] getName]/[[$item getMTerm] getName] instead of [join $expected /]"
+          break
+        }
+        set inner [string map {scan_in scan_out} [[$item getMTerm] getName]]
+        set net [[[$item getInst] findITerm $inner] getNet]
+        lappend domains "[[$item getInst] getName]"
+        set through 1
+        continue
+      }
+      if {[dict exists $traced_flops $item]} {
+        set end "a flop met twice ([$item getName])"
+        break
+      }
+      dict set traced_flops $item $number
+      incr length
+      lappend domains [clock_root [[$item findITerm CLK] getNet]]
+      set net [[$item findITerm QN] getNet]
+    }
+    if {$end ne "scan_out\[$number\]"} {
+      lappend broken "scan_in\[$number\] ends at $end"
+    }
+    if {$length > $chain_limit} {
+      lappend long "$number ($length)"
+    }
+    set domains [lsort -unique $domains]
+    set wanted [expr {$through ? "u_engine[expr {$number / 20}]" : $level eq "hessonite_deser" && $number == 91 ? "reg_clk" : "clk"}]
+    if {$domains ne [list $wanted]} {
+      lappend mixed "$number ($domains, not $wanted)"
+    } else {
+      dict incr domain_counts [lindex $domains 0]
+    }
+    if {!$through} {
+      lappend lengths $length
+    }
+  }
+  set off_chain [expr {$scan - [dict size $traced_flops]}]
+  if {![llength $lengths]} {
+    set lengths 0
+  }
+  result [expr {$chains > 0 && ![llength $broken]}] "scan: $chains chains each run from scan_in to the scan_out of the same number [lrange $broken 0 2]"
+  result [expr {[tcl::mathfunc::max {*}$lengths] > 0 && ![llength $long]}] [format "scan: %d chains stitched at this level hold %d to %d flops (at most %d) %s" \
+    [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $chain_limit [lrange $long 0 3]]
+  result [expr {$chains > 0 && ![llength $mixed]}] "scan: every chain stays in its own clock domain or engine ([join [lmap {domain count} $domain_counts {list $count $domain}] ", "]) [lrange $mixed 0 3]"
+  result [expr {$off_chain == 0}] "scan: [dict size $traced_flops] of $scan scan flops on a chain"
 }
 
 puts "check: $passed passed, $failed failed"

@@ -41,7 +41,7 @@ puts "cts: took [llength $sram_pins] SRAM clock pins off the tree"
 repair_clock_inverters
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -obstruction_aware
 
 # Hang each SRAM on the leaf net of the nearest clock buffer whose net
 # drives registers, and that the SRAM's own clock net feeds through buffers
@@ -105,8 +105,10 @@ foreach entry $sram_pins {
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Legalize the tree's buffers
-detailed_placement
+# Legalize the tree's buffers. At the top, a branch point can fall over an
+# engine or the notch, and the nearest row may be up to 100 um away.
+set displacement {150 150}
+detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 
 # Port budgets follow the tree: read the constraints again with the tree
@@ -127,7 +129,7 @@ repair_timing -setup -verbose -repair_tns 100 -max_iterations 1500
 puts "cts: repairing hold"
 repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -15,8 +15,8 @@ if {![grt::have_routes]} {
   error "route: $input.odb holds no global route"
 }
 file mkdir $build/reports
+set_routing_layers -signal M2-$highest -clock M4-$highest
 detailed_route -output_drc $build/reports/8_route.drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $highest \
   -droute_end_iter 64 -or_seed 1 -verbose 1
 
 # ASAP7 has no antenna rules, so this only confirms an empty report

@@ -32,7 +32,7 @@ report_stage 6_shift_before
 
 puts "shift: repairing hold on the scan paths"
 repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10
-detailed_placement
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 estimate_parasitics -placement
 report_stage 6_shift

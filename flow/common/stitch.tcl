@@ -129,75 +129,68 @@ foreach chain [concat $engine_chains $own_chains] {
   port_location "scan_out\[$chain\]"
 }
 
-# Order each domain along a Hilbert curve over the die and cut the curve
-# into as many runs of equal length as the domain has chains. The curve
-# keeps each run compact and leaves one cluster of flops for the next only
-# a few times.
-proc hilbert_index {bits x y} {
-  set size [expr {1 << $bits}]
-  set index 0
-  for {set step [expr {$size >> 1}]} {$step > 0} {set step [expr {$step >> 1}]} {
-    set rx [expr {($x & $step) > 0}]
-    set ry [expr {($y & $step) > 0}]
-    incr index [expr {$step * $step * ((3 * $rx) ^ $ry)}]
-    if {$ry == 0} {
-      if {$rx == 1} {
-        set x [expr {$size - 1 - $x}]
-        set y [expr {$size - 1 - $y}]
-      }
-      lassign [list $y $x] x y
-    }
+# Order each domain by location. The domain is cut into strips across the
+# side that holds the scan pins, one strip per chain and with equal counts,
+# in the order of the scan_in pins along that side. Each chain runs away
+# from the pins in one half of its strip and back in the other, so that
+# both of its ends lie near the pins. In each half it crosses bands of the
+# strip alternately left and right.
+proc serpentine {points descending} {
+  if {![llength $points]} {
+    return {}
   }
-  return $index
+  set across [lmap point $points {lindex $point 1}]
+  set along [lmap point $points {lindex $point 2}]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$across] - [tcl::mathfunc::min {*}$across])}]
+  set length [expr {max(1, [tcl::mathfunc::max {*}$along] - [tcl::mathfunc::min {*}$along])}]
+
+  # Bands sqrt(3 w l / n) high balance the crossings against the steps along
+  set band [expr {max(540.0, sqrt(3.0 * $width * $length / [llength $points]))}]
+  set origin [expr {$descending ? [tcl::mathfunc::max {*}$along] : [tcl::mathfunc::min {*}$along]}]
+  set banded [lmap point $points {
+    list {*}$point [expr {int(abs([lindex $point 2] - $origin) / $band)}]
+  }]
+  set ordered {}
+  set direction -increasing
+  foreach index [lsort -integer -unique [lmap point $banded {lindex $point 3}]] {
+    foreach point [lsort -integer -index 1 $direction [lsearch -all -inline -integer -index 3 $banded $index]] {
+      lappend ordered [lindex $point 0]
+    }
+    set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+  }
+  return $ordered
 }
 
-set bits 10
-set cell [expr {max([$die dx], [$die dy]) / double(1 << $bits)}]
 set chain_flops [dict create]
 dict for {domain chains} $domain_chains {
   set flops [dict get $members $domain]
   set count [llength $flops]
   set chain_count [llength $chains]
-  set curve {}
-  foreach inst $flops {
-    lassign [location $inst] x y
-    set column [expr {min((1 << $bits) - 1, int(($x - [$die xMin]) / $cell))}]
-    set row [expr {min((1 << $bits) - 1, int(($y - [$die yMin]) / $cell))}]
-    lappend curve [list $inst [hilbert_index $bits $column $row]]
-  }
-  set curve [lmap entry [lsort -integer -index 1 $curve] {lindex $entry 0}]
-
-  # Cut the runs; where the count does not divide, the first runs take one
-  # flop more
-  set runs {}
-  set start 0
-  for {set index 0} {$index < $chain_count} {incr index} {
-    set size [expr {$count / $chain_count + ($index < $count % $chain_count ? 1 : 0)}]
-    lappend runs [lrange $curve $start [expr {$start + $size - 1}]]
-    incr start $size
-  }
-
-  # Match runs to chains in the order of their scan_in pins along the side,
-  # and start each run at its end nearer to the pin
   set side [lindex [port_location "scan_in\[[lindex $chains 0]\]"] 2]
-  set axis [expr {$side in {north south} ? 0 : 1}]
+  set across [expr {$side in {north south} ? 0 : 1}]
+  set along [expr {1 - $across}]
+  set descending [expr {$side in {north east}}]
+  set points [lsort -integer -index 1 [lmap inst $flops {
+    set where [location $inst]
+    list $inst [lindex $where $across] [lindex $where $along]
+  }]]
   set by_pin [lsort -integer -index 1 [lmap chain $chains {
-    list $chain [lindex [port_location "scan_in\[$chain\]"] $axis]
+    list $chain [lindex [port_location "scan_in\[$chain\]"] $across]
   }]]
-  set by_place [lsort -integer -index 1 [lmap run $runs {
-    set sum 0
-    foreach inst $run {
-      incr sum [lindex [location $inst] $axis]
-    }
-    list $run [expr {$sum / [llength $run]}]
-  }]]
-  foreach pin $by_pin place $by_place {
-    set chain [lindex $pin 0]
-    set order [lindex $place 0]
-    set pin_at [lrange [port_location "scan_in\[$chain\]"] 0 1]
-    if {[distance $pin_at [location [lindex $order end]]] < [distance $pin_at [location [lindex $order 0]]]} {
-      set order [lreverse $order]
-    }
+
+  # Cut the strips; where the count does not divide, the first strips take
+  # one flop more
+  set start 0
+  set index 0
+  foreach entry $by_pin {
+    set chain [lindex $entry 0]
+    set size [expr {$count / $chain_count + ($index < $count % $chain_count ? 1 : 0)}]
+    set strip [lrange $points $start [expr {$start + $size - 1}]]
+    incr start $size
+    incr index
+    set half [expr {($size + 1) / 2}]
+    set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $descending] \
+      [serpentine [lrange $strip $half end] [expr {!$descending}]]]
 
     # Falling-edge flops go to the head of the chain, so that each takes its
     # bit half a cycle before the rising flop behind it. At the tail a
@@ -236,6 +229,46 @@ proc output_source {name} {
   return [list NULL "" $cells]
 }
 
+# A hop longer than 15 um gets a buffer at its start and another every
+# 60 um along an x-then-y route. The first buffer keeps the wire off the
+# flop's functional net, and the repeaters hold the slew on the longest hops
+# (a few hundred um at the top), so no general repair follows that could
+# touch functional nets.
+set hop_limit [expr {15.0 * $dbu}]
+set repeater_spacing [expr {60.0 * $dbu}]
+set hop_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set hop_buffers 0
+proc hop {start net target chain} {
+  global block hop_limit repeater_spacing hop_master hop_buffers
+  lassign $start x0 y0
+  lassign $target x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  if {$length <= $hop_limit} {
+    return $net
+  }
+  for {set along 0.0} {$along < $length} {set along [expr {$along + $repeater_spacing}]} {
+    if {$along <= abs($dx)} {
+      set x [expr {round($x0 + ($dx < 0 ? -$along : $along))}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {round($y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx)))}]
+    }
+    incr hop_buffers
+    set name scan_hop_${chain}_$hop_buffers
+    set buffer [odb::dbInst_create $block $hop_master $name]
+    set hop_net [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $hop_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $hop_net
+  }
+  return $net
+}
+
 # Stitch: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
 set removed_ties 0
 set chain_report [dict create]
@@ -265,7 +298,9 @@ foreach chain $own_chains {
   set previous $in_net
 
   # Chain the flops
+  set from [lrange [port_location "scan_in\[$chain\]"] 0 1]
   foreach inst $order {
+    set previous [hop $from $previous [location $inst] $chain]
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
@@ -273,6 +308,7 @@ foreach chain $own_chains {
     if {$previous eq "NULL"} {
       error "stitch: [$inst getName] has no net on QN"
     }
+    set from [location $inst]
   }
 
   # Move scan_out, or the buffer in front of it, from its tie to the last
@@ -283,11 +319,13 @@ foreach chain $own_chains {
   }
   if {[llength $out_cells]} {
     set sink [[lindex $out_cells end] findITerm A]
+    set target [location [lindex $out_cells end]]
   } else {
     set sink [port_of "scan_out\[$chain\]"]
+    set target [port_location "scan_out\[$chain\]"]
   }
   $sink disconnect
-  $sink connect $previous
+  $sink connect [hop $from $previous $target $chain]
   set loads [llength [$out_net getBTerms]]
   foreach iterm [$out_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -303,7 +341,7 @@ foreach chain $own_chains {
   dict set chain_report $chain [dict create domain [dict get $domain_of [lindex $order 0]] length $length \
     falling [llength [lsearch -all -glob [lmap inst $order {[$inst getMaster] getName}] SDFL*]] flops $order]
 }
-puts "stitch: stitched [llength $own_chains] chains, removed $removed_ties tie cells from scan_out"
+puts "stitch: stitched [llength $own_chains] chains with $hop_buffers buffers on long hops, removed $removed_ties tie cells from scan_out"
 
 # Check that every scan flop is on exactly one chain
 set stitched [dict create]
@@ -322,17 +360,30 @@ if {[llength $unstitched]} {
   error "stitch: [llength $unstitched] scan flops are left off the chains, such as [lrange $unstitched 0 4]"
 }
 
-# Repair the new nets. The wire from a pin to the end of a chain, or from
-# one cluster of flops to the next, can be a few hundred um long.
-puts "stitch: repairing the scan nets"
-estimate_parasitics -placement
-set_max_fanout 24 [current_design]
-repair_design
+# Legalize the hop buffers. One pushed off a macro can end up driving more
+# than 100 um of wire, whose own delay then sets the slew, so it takes the
+# strongest buffer, which holds that slew under the limit, and is placed again.
 set displacement {100 100}
 detailed_placement -max_displacement $displacement
+set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set strong 0
+foreach inst [$block getInsts] {
+  if {![string match scan_hop_* [$inst getName]]} {
+    continue
+  }
+  set box [[[$inst findITerm Y] getNet] getTermBBox]
+  if {[$box dx] + [$box dy] > $repeater_spacing * 5 / 3} {
+    $inst swapMaster $strong_master
+    incr strong
+  }
+}
+if {$strong} {
+  puts "stitch: $strong hop buffers drive more than [expr {$repeater_spacing * 5 / 3 / $dbu}] um and take BUFx12f"
+  detailed_placement -max_displacement $displacement
+}
 check_placement -verbose
 estimate_parasitics -placement
-report_stage 5_stitch
+report_stage $output
 
 # The scan pins that a net reaches through buffers and inverters, each with
 # the inversions on the way
@@ -402,7 +453,7 @@ if {[llength $engine_chains]} {
   }
 }
 
-# Trace every chain in the repaired netlist and take its parity from the
+# Trace every chain in the final netlist and take its parity from the
 # trace: each QN inverts, and so does any inverter on the way
 foreach chain $engine_chains {
   set engine u_engine[expr {$chain / 20}]
