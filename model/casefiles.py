@@ -15,12 +15,15 @@ FLAG_POISON_SLVERR = 2
 FLAG_POISON_DECERR = 4
 FLAG_RECORD_EXACT = 8
 FLAG_RECORD_FAILS = 16
-FLAG_ORDERED = 32
 FLAG_HOLD = 64
 FLAG_WATCH = 128
 
 JOB_FIELDS = 16
 BEAT_BYTES = 64
+
+# spread streams start in one of the 64 KiB blocks below 0xE0000, where junk headers write
+SPREAD_BLOCKS = 14
+SPREAD_LIMIT = 0xE0000
 
 
 def align_up(value, alignment):
@@ -35,9 +38,10 @@ class CaseJob:
 class Case:
     """Jobs of one bench run, placed per stream, decoded by the reference model."""
 
-    def __init__(self, name, schema, seed, load_all=False):
+    def __init__(self, name, schema, seed, load_all=False, spread=False):
         self.name = name
         self.load_all = load_all
+        self.spread = spread
         self.types = set()
         self.schema = schema
         self.tables = [schema.table()]
@@ -49,6 +53,13 @@ class Case:
         self.footprint = {}
         self.next_tag = (seed * 0x10001) & 0xFFFF0000
 
+    def place(self, tid):
+        """Offset of the stream's next job. With spread, each stream starts at its own 64 KiB
+        block below 0xE0000, so that line tags carry every offset bit."""
+        if tid in self.cursor:
+            return self.cursor[tid]
+        return ((tid * 37) % SPREAD_BLOCKS) << 16 if self.spread else 0
+
     def reload(self, overrides):
         """Add a descriptor list that the bench writes between phases; returns its number."""
         self.tables.append(self.schema.table(overrides))
@@ -56,12 +67,12 @@ class Case:
 
     def add(self, tid, body, root, *, phase=0, table=0, offset=None, align=64, gap=0,
             length=None, reserved=0, carried=None, extra=b"", split=None, lost=False,
-            poison=None, poison_at="root", pack=False, ordered=False, hold=False, bound=0,
+            poison=None, poison_at="root", pack=False, hold=False, bound=0,
             watch=None):
         """poison: "SLVERR" or "DECERR" on every write to one line of the job, its first
-        root object line, the line of its last data byte ("tail") or its record line.
+        root object line, the line of its last data byte ("tail"), its second line of
+        string bytes ("string"), its record line, or the line at the offset given.
         pack: place the record right behind the stream's previous job, in its last line.
-        ordered: the record must follow the record of the stream's previous job.
         hold: the host holds this job's data responses until the stream's next job has
         written. bound: cycles allowed from the job's start to its record. watch: (offset,
         low 32 bits of a value that a later write to the same bytes replaces)."""
@@ -70,7 +81,7 @@ class Case:
         if pack:
             offset = align_up(self.end[tid], 16)
         elif placed:
-            offset = self.cursor.get(tid, 0)
+            offset = self.place(tid)
         self.next_tag = (self.next_tag + 0x9E3779B1) & 0xFFFFFFFF
         tag = self.next_tag
         header = struct.pack("<IIHHI", len(body) if length is None else length, offset,
@@ -89,23 +100,37 @@ class Case:
         end = max(max(footprint) + 1, result.free)
         if placed or pack:
             self.cursor[tid] = align_up(end, align) + gap
+            if self.spread:
+                assert end <= SPREAD_LIMIT, f"{self.name}: stream {tid:#x} outgrows its block"
         self.end[tid] = end
 
         status = result.status_word()
         flags = FLAG_MAY_BE_LOST if lost else 0
-        flags |= (FLAG_ORDERED if ordered else 0) | (FLAG_HOLD if hold else 0)
+        flags |= FLAG_HOLD if hold else 0
         poison_line = 0
         if poison:
-            assert result.status == OK
             flags |= FLAG_POISON_SLVERR if poison == "SLVERR" else FLAG_POISON_DECERR
             if poison_at == "record":
+                assert result.status == OK
                 poison_line = offset & ~63
                 flags |= FLAG_RECORD_FAILS | FLAG_RECORD_EXACT
             else:
-                poison_line = offset + 64 if poison_at == "root" else max(result.image) & ~63
+                if poison_at == "root":
+                    poison_line = (offset + 64) & ~63
+                elif poison_at == "tail":
+                    poison_line = max(result.image) & ~63
+                elif poison_at == "string":
+                    # the second line of copied string bytes, full and evicted early
+                    copied = sorted({x & ~63 for x, (_, source) in result.image.items()
+                                     if source is not None})
+                    poison_line = copied[1]
+                else:
+                    poison_line = poison_at
                 assert poison_line % 64 == 0
                 assert any(poison_line <= x < poison_line + 64 for x in result.image)
-                status = result.status_word(WRITE_ERROR)
+                # a job with a decode error keeps it in place of WRITE_ERROR
+                if result.status == OK:
+                    status = result.status_word(WRITE_ERROR)
         elif result.status == OK:
             flags |= FLAG_RECORD_EXACT
         watch_offset, watch_value = 0, 0

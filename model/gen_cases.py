@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import protowire as pw  # noqa: E402
 import reference  # noqa: E402
 import workloads as wl  # noqa: E402
-from casefiles import BEAT_BYTES, Case  # noqa: E402
+from casefiles import BEAT_BYTES, Case, align_up  # noqa: E402
 from descriptors import UINT64, field_descriptor  # noqa: E402
 from reference import STATUS_NAMES  # noqa: E402
 from workloads import CONTEXTS, stream  # noqa: E402
@@ -18,8 +18,12 @@ from workloads import CONTEXTS, stream  # noqa: E402
 HEADER = 16
 
 
-def streams(count, engines=range(4)):
-    return [stream(engine, context) for engine in engines for context in CONTEXTS[:count]]
+def streams(count, engines=range(4), run=None):
+    """The workload's streams, or those of another run, which together reach every context."""
+    if run is None:
+        return [stream(engine, context) for engine in engines for context in CONTEXTS[:count]]
+    return [stream(engine, context) for engine in engines
+            for context in wl.run_contexts(run, engine)[:count]]
 
 
 def with_junk(case, prefix, junk_offset, root="Small"):
@@ -38,9 +42,9 @@ def workload():
 
 
 def mixed():
-    case = Case("mixed", wl.schema(), seed=2)
+    case = Case("mixed", wl.schema(), seed=2, spread=True)
     for round_number in range(4):
-        for tid in streams(8):
+        for tid in streams(8, run=1):
             if (round_number + tid) % 2:
                 body = wl.all_kinds(case.rng)
                 case.add(tid, body, "AllKinds", align=16)
@@ -52,15 +56,15 @@ def mixed():
     assert len(long_body) > 2048
     case.add(stream(0, 2), long_body, "AllKinds", phase=1, align=16)
     for _ in range(3):
-        for tid in streams(8, engines=[0]):
+        for tid in streams(8, engines=[0], run=1):
             case.add(tid, wl.record(case.rng, (100, 500)), "Record", phase=1, align=16)
     return case
 
 
 def short_strings():
-    case = Case("short_strings", wl.schema(), seed=3)
+    case = Case("short_strings", wl.schema(), seed=3, spread=True)
     for _ in range(5):
-        for tid in streams(8):
+        for tid in streams(8, run=2):
             case.add(tid, wl.words(case.rng, 40), "Words", align=16)
     return case
 
@@ -81,36 +85,41 @@ def contended_bound(job):
 def small_objects():
     types = wl.schema()
     wl.two_line_type(types)
-    case = Case("small_objects", types, seed=4)
+    case = Case("small_objects", types, seed=4, spread=True)
     for _ in range(24):
-        for tid in streams(8):
+        for tid in streams(8, run=3):
             case.add(tid, wl.small(case.rng), "Small", align=64)
 
-    # 17 writers on engine 0's 16 lines, with W back-pressure: objects of two lines on 16
-    # streams, and a stream whose jobs open with a submessage
-    writers = [stream(0, context) for context in range(0, 64, 4)]
-    nested = stream(0, 2)
-    for round_number in range(10):
+    # 17 writers on the 16 lines of one engine at a time, with W back-pressure: objects of
+    # two lines on 16 streams, and a stream whose jobs open with a submessage
+    for engine in range(4):
+        contended_writers(case, engine, phase=1 + engine)
+    return case
+
+
+def contended_writers(case, engine, phase):
+    writers = [stream(engine, context) for context in range(0, 64, 4)]
+    nested = stream(engine, 2)
+    for round_number in range(7):
         for tid in writers:
-            job = case.add(tid, wl.pair(case.rng), "Pair", phase=1)
+            job = case.add(tid, wl.pair(case.rng), "Pair", phase=phase)
             job.bound = contended_bound(job)
         if round_number % 2:
             continue
         if round_number == 6:
             # field 1 twice, with a string long enough for the other streams to take its line
             body, first = wl.nested_first(case.rng, string=600)
-            watch = (case.cursor.get(nested, 0) + 64, first & 0xFFFFFFFF)
-            job = case.add(nested, body, "Record", phase=1, watch=watch)
+            watch = (case.place(nested) + 64, first & 0xFFFFFFFF)
+            job = case.add(nested, body, "Record", phase=phase, watch=watch)
         else:
-            job = case.add(nested, wl.nested_first(case.rng)[0], "Record", phase=1)
+            job = case.add(nested, wl.nested_first(case.rng)[0], "Record", phase=phase)
         job.bound = contended_bound(job)
-    return case
 
 
 def nesting():
-    case = Case("nesting", wl.schema(), seed=5)
+    case = Case("nesting", wl.schema(), seed=5, spread=True)
     rng = case.rng
-    tids = streams(8)
+    tids = streams(8, run=4)
     for round_number in range(4):
         for position, tid in enumerate(tids):
             levels = 1 + (position + round_number * 3) % 7
@@ -212,13 +221,71 @@ def malformed_cases(case):
          dict(root="Holder", offset=0xFE000)),
         ("OK string ending at the region end", fit_body, dict(root="Words", offset=fit_offset)),
         ("TOO_DEEP", tail(wl.node(rng, 8, 8, strings=False)), dict(root="Node")),
+        ("BAD_WIRE varint of 11 bytes split at the tenth byte",
+         tail(split_value(rng, 100, b"\xff" * 9 + b"\x81\x01")), {}),
+        ("BAD_WIRE length of 10 bytes split at the tenth byte",
+         tail(split_value(rng, 8, pw.varint((1 << 63) | 40), wire_type=pw.LEN)), {}),
     ]
 
 
+def split_value(rng, number, value, wire_type=pw.VARINT, position=7):
+    """Scalar fields, then a field whose value starts at a message position congruent to
+    position modulo 16. At 7 or 15 the window ends nine bytes later. A varint of 11 bytes
+    goes in a skipped field, because the engine writes a field with the first nine bytes
+    before it sees the eleventh (Decode engine, Field rules)."""
+    body = pw.field_varint(1, rng.getrandbits(64)) + pw.field_varint(2, rng.getrandbits(16))
+    key = pw.tag(number, wire_type)
+    size = 2 + (position - HEADER - len(body) - 2 - len(key)) % 16
+    body += pw.field_bytes(10, wl.text(rng, size - 2)) + key
+    assert (HEADER + len(body)) % 16 == position
+    return body + value
+
+
+def long_varint_job(rng, cases, first):
+    """Three 10-byte varints, one in a Leaf, and a string; the last field ends the message."""
+    body = b""
+    for number in range(2):
+        body = wl.long_varint_field(rng, HEADER, body, cases[(first + number) % len(cases)])
+    position, tenth, _ = cases[(first + 2) % len(cases)]
+    leaf_start = HEADER + len(body) + 2
+    leaf = wl.long_varint_field(rng, leaf_start, b"", (position, tenth, (1, "sint64")))
+    body += pw.field_message(9, leaf + pw.field_fixed32(2, rng.getrandbits(32)))
+    body += pw.field_bytes(8, wl.text(rng, rng.randrange(1, 40)))
+    return wl.long_varint_field(rng, HEADER, body, cases[(first + 3) % len(cases)])
+
+
+def error_opening(rng, kind):
+    """The start of a message that fails in its first beat."""
+    good = pw.field_varint(1, rng.getrandbits(64)) + pw.field_bytes(8, wl.text(rng, 12))
+    if kind == 0:
+        return good + pw.field_varint(8, 5)
+    if kind == 1:
+        return good + pw.tag(2, 7)
+    if kind == 2:
+        return split_value(rng, 10, b"\xff" * 9 + b"\x81\x01", position=15)
+    return split_value(rng, 11, pw.varint((1 << 63) | 9), wire_type=pw.LEN)
+
+
+def every_stream(case, phase):
+    """On each of the 256 streams: 10-byte varints at every value position, tenth byte and
+    kind over the streams; then an error in the first beat with one to three beats left to
+    discard, which arrive while the context has none; then a short good job."""
+    rng = case.rng
+    cases = wl.long_varint_cases()
+    for tid in range(256):
+        job = case.add(tid, long_varint_job(rng, cases, 4 * tid), "AllKinds", phase=phase)
+        assert job.result.status == 0
+        body = with_junk(case, error_opening(rng, tid % 4), 0xE0000) + case.filler(64 * (tid % 3))
+        job = case.add(tid, body, "AllKinds", phase=phase)
+        assert STATUS_NAMES[job.result.status] in ("BAD_WIRE", "BAD_WIRE_TYPE")
+        good = pw.field_varint(13, rng.getrandbits(20)) + pw.field_bytes(11, wl.text(rng, 9))
+        case.add(tid, good, "AllKinds", phase=phase)
+
+
 def malformed():
-    case = Case("malformed", wl.schema(), seed=6)
+    case = Case("malformed", wl.schema(), seed=6, spread=True)
     cases = malformed_cases(case)
-    tids = streams(6)
+    tids = streams(6, run=5)
     for tid in tids:
         case.add(tid, wl.all_kinds(case.rng), "AllKinds")
     for number, (name, body, options) in enumerate(cases):
@@ -230,38 +297,39 @@ def malformed():
         got = STATUS_NAMES[job.result.status]
         assert got == expected, f"{name}: model gives {got}"
         case.add(tid, wl.all_kinds(case.rng), "AllKinds")
+    every_stream(case, 1)
     return case
 
 
-def traffic(case, phase, rounds, count=8, sizes=(200, 600), lost=False):
+def traffic(case, phase, rounds, run, count=8, sizes=(200, 600), lost=False):
     for _ in range(rounds):
-        for tid in streams(count):
+        for tid in streams(count, run=run):
             case.add(tid, wl.record(case.rng, sizes), "Record", phase=phase, lost=lost)
 
 
 def reset_core():
-    case = Case("reset_core", wl.schema(), seed=7)
-    traffic(case, 0, 2, sizes=(100, 400), lost=True)
-    traffic(case, 1, 2, sizes=(100, 400), lost=True)
-    traffic(case, 2, 2, sizes=(100, 400))
+    case = Case("reset_core", wl.schema(), seed=7, spread=True)
+    traffic(case, 0, 2, 6, sizes=(100, 400), lost=True)
+    traffic(case, 1, 2, 6, sizes=(100, 400), lost=True)
+    traffic(case, 2, 2, 6, sizes=(100, 400))
     return case
 
 
 def reset_reg():
-    case = Case("reset_reg", wl.schema(), seed=8)
-    traffic(case, 0, 3, sizes=(100, 400))
+    case = Case("reset_reg", wl.schema(), seed=8, spread=True)
+    traffic(case, 0, 3, 7, sizes=(100, 400))
     return case
 
 
 def reset_tap():
-    case = Case("reset_tap", wl.schema(), seed=9)
-    traffic(case, 0, 5, sizes=(100, 400))
+    case = Case("reset_tap", wl.schema(), seed=9, spread=True)
+    traffic(case, 0, 5, 8, sizes=(100, 400))
     return case
 
 
 def tail_body(case, tid):
     """A Record whose last string byte leaves room for a record behind it in its line."""
-    offset = case.cursor.get(tid, 0)
+    offset = case.place(tid)
     for size in range(150, 250):
         body = pw.field_varint(1, 5) + pw.field_bytes(5, wl.text(case.rng, size))
         header = struct.pack("<IIHHI", len(body), offset, case.schema.index["Record"], 0, 0)
@@ -272,11 +340,11 @@ def tail_body(case, tid):
 
 
 def backpressure():
-    case = Case("backpressure", wl.schema(), seed=10)
-    poisoned = {stream(0, 9): "SLVERR", stream(1, 27): "DECERR", stream(2, 45): "SLVERR",
-                stream(3, 63): "DECERR"}
+    case = Case("backpressure", wl.schema(), seed=10, spread=True)
+    tids = streams(8, run=9)
+    poisoned = {tids[1]: "SLVERR", tids[11]: "DECERR", tids[21]: "SLVERR", tids[31]: "DECERR"}
     for round_number in range(5):
-        for tid in streams(8):
+        for tid in tids:
             poison = poisoned.get(tid) if round_number == 2 else None
             if round_number % 2 and not poison:
                 case.add(tid, wl.all_kinds(case.rng), "AllKinds")
@@ -290,28 +358,110 @@ def backpressure():
     case.add(stream(0, 5), pw.field_varint(1, 3) + pw.field_bytes(5, wl.text(case.rng, 70)),
              "Record", phase=1, hold=True)
     body = b"".join(pw.field_bytes(number, wl.text(case.rng, 260)) for number in range(1, 6))
-    case.add(stream(0, 5), body, "Words", phase=1, ordered=True)
+    case.add(stream(0, 5), body, "Words", phase=1)
 
     # engine 1: the line of a string's tail fails, and the next job's record is packed in it
     tid = stream(1, 5)
     case.add(tid, tail_body(case, tid), "Record", phase=1, poison="SLVERR", poison_at="tail")
-    case.add(tid, short(), "Record", phase=1, pack=True, ordered=True)
-    case.add(tid, short(), "Record", phase=1, ordered=True)
+    case.add(tid, short(), "Record", phase=1, pack=True)
+    case.add(tid, short(), "Record", phase=1)
 
     # engine 2: the write of a completion record fails
     case.add(stream(2, 5), short(), "Record", phase=1, poison="DECERR", poison_at="record")
-    case.add(stream(2, 5), short(), "Record", phase=1, ordered=True)
+    case.add(stream(2, 5), short(), "Record", phase=1)
 
     # engine 3: three one-field jobs on one stream
     for number in range(3):
-        case.add(stream(3, 5), wl.probe(0x3000 + number), "Probe", phase=1,
-                 ordered=number > 0)
+        case.add(stream(3, 5), wl.probe(0x3000 + number), "Probe", phase=1)
 
     # other streams busy on the same engines
     for _ in range(3):
         for engine in range(4):
             case.add(stream(engine, 6), short(), "Record", phase=1)
+
+    failed_lines(case, 2)
+    # Three in four records are OK, so that a flipped error flag changes an engine's ERRORS
+    # either way.
+    for engine in range(4):
+        for number, tid in enumerate(streams(8, engines=[engine], run=13)):
+            shared_record_line(case, 3, tid, error=number % 4 == 3)
     return case
+
+
+def shared_record_line(case, phase, tid, error):
+    """Job A's record shares its line with the object of job B, which the host places just
+    below A's record. B starts at A's last item, writes into that line after a skipped field
+    and rewrites its fields a hundred times, so A's record, which waits for its data
+    responses, is written into a line that B still holds. A ends OK, or with an error."""
+    rng = case.rng
+    start = case.place(tid) + 64
+    body = pw.field_varint(1, rng.getrandbits(64)) + pw.field_bytes(5, wl.text(rng, 300))
+    if error:
+        body += pw.field_varint(6, 3)
+    first = case.add(tid, body, "Record", phase=phase, offset=start)
+    assert STATUS_NAMES[first.result.status] == ("BAD_WIRE_TYPE" if error else "OK")
+    case.cursor[tid] = align_up(first.result.free, 64)
+
+    # B's 16-byte object lies at A's record + 16, in A's record line
+    body = pw.field_bytes(100, wl.text(rng, 60)) + rewrites(rng, 100)
+    second = case.add(tid, body, "Small", phase=phase, offset=start - 48)
+    assert second.offset + 64 == first.offset + 16
+
+
+def rewrites(rng, count):
+    """The two fields of a Small object, written again and again."""
+    body = b""
+    for number in range(count):
+        body += pw.field_varint(1 + number % 2, rng.getrandbits(32 if number % 2 == 0 else 64))
+    return body
+
+
+def decode_errors(case, phase, tids):
+    """One job for each decode error, each after writing a line that fails, so that the
+    record keeps the decode error. Each is followed by a good job on its stream."""
+    rng = case.rng
+    good = wl.all_kinds(rng, string_max=40)
+    region_body = pw.field_bytes(1, b"head") + pw.field_bytes(2, wl.text(rng, 1000))
+    jobs = [
+        ("BAD_WIRE", good + pw.tag(2, 4), dict(root="AllKinds")),
+        ("BAD_WIRE_TYPE", good + pw.field_bytes(1, b"\x01\x02"), dict(root="AllKinds")),
+        ("LENGTH", good, dict(root="AllKinds", length=len(good) + 40)),
+        ("TOO_DEEP", wl.node(rng, 8, 8, strings=False), dict(root="Node")),
+        ("REGION_OVERFLOW", region_body, dict(root="Words", offset=0xFFC00)),
+    ]
+    for number, (name, body, options) in enumerate(jobs):
+        tid = tids[number]
+        job = case.add(tid, body, phase=phase, poison="SLVERR" if number % 2 else "DECERR",
+                       **options)
+        assert STATUS_NAMES[job.result.status] == name, f"{name}: model gives {job.result.status}"
+        case.add(tid, wl.all_kinds(rng, string_max=40), "AllKinds", phase=phase)
+
+    # a string line fails while the job still decodes, with and without a later error
+    text = pw.field_varint(1, 7) + pw.field_bytes(5, wl.text(rng, 1500))
+    tid = tids[5]
+    job = case.add(tid, text, "Record", phase=phase, poison="DECERR", poison_at="string")
+    assert job.status == job.result.status_word(7)
+    job = case.add(tid, text + pw.field_varint(6, 3), "Record", phase=phase, poison="SLVERR",
+                   poison_at="string")
+    assert STATUS_NAMES[job.result.status] == "BAD_WIRE_TYPE"
+    case.add(tid, wl.all_kinds(rng, string_max=40), "AllKinds", phase=phase)
+
+
+# one-line jobs per stream whose object line always fails
+FAILED_LINE_JOBS = 24
+
+
+def failed_lines(case, phase):
+    """Eight streams per engine send one-line jobs whose object line fails, so that failed
+    evictions pass through every entry of each engine's response FIFO and each marks exactly
+    one job. Six more streams per engine run decode_errors."""
+    tids = streams(8, run=11)
+    for number in range(FAILED_LINE_JOBS):
+        for position, tid in enumerate(tids):
+            case.add(tid, wl.probe(case.rng.getrandbits(64)), "Probe", phase=phase,
+                     poison="SLVERR" if (number + position) % 2 else "DECERR")
+    for engine in range(4):
+        decode_errors(case, phase, streams(8, engines=[engine], run=12))
 
 
 def registers():
@@ -336,12 +486,12 @@ def registers():
 
 
 def bist():
-    case = Case("bist", wl.schema(), seed=12)
-    traffic(case, 0, 3, sizes=(100, 400))
+    case = Case("bist", wl.schema(), seed=12, spread=True)
+    traffic(case, 0, 3, 10, sizes=(100, 400))
     for engine in (0, 3):
         case.add(stream(engine, 30), wl.record(case.rng, (100, 150)), "Record", phase=1,
                  split=1)
-    traffic(case, 3, 2, sizes=(100, 400))
+    traffic(case, 3, 2, 10, sizes=(100, 400))
     return case
 
 

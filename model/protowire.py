@@ -23,6 +23,16 @@ def varint(value):
             return bytes(out)
 
 
+def long_varint(low, tenth):
+    """A 10-byte varint of the low 63 bits, whose tenth byte may carry bits above bit 63."""
+    out = bytearray()
+    for _ in range(9):
+        out.append((low & 0x7F) | 0x80)
+        low >>= 7
+    out.append(tenth & 0x7F)
+    return bytes(out)
+
+
 def zigzag64(value):
     return ((value << 1) ^ (value >> 63)) & MASK64
 

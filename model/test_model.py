@@ -132,6 +132,18 @@ class Decoder(unittest.TestCase):
             with self.subTest(status=ref.STATUS_NAMES[status]):
                 self.assertEqual(self.decode(body, **options).status, status)
 
+    def test_tenth_varint_byte(self):
+        # bit 0 of the tenth byte is bit 63, and bits 6:1 are dropped
+        self.assertEqual(pw.long_varint(5, 0x01), b"\x85" + b"\x80" * 8 + b"\x01")
+        for tenth, top in ((0x00, 0), (0x01, 1), (0x7E, 0), (0x7F, 1)):
+            with self.subTest(tenth=tenth):
+                body = pw.tag(1, 0) + pw.long_varint(0x1234, tenth)
+                job = self.decode(body)
+                self.assertEqual(job.status, ref.OK)
+                self.assertEqual(self.host(job, 0x140, 8), struct.pack("<Q", 0x1234 | top << 63))
+        job = self.decode(pw.tag(1, 0) + b"\xff" * 9 + b"\x81\x01")
+        self.assertEqual(job.status, ref.BAD_WIRE)
+
     def test_tlast_after_the_length(self):
         data = job_bytes(pw.field_varint(1, 1), 10) + b"\x08\x02"
         job = ref.decode(self.table, data)
@@ -174,6 +186,31 @@ class CaseBuilder(unittest.TestCase):
         self.assertEqual(job.poison_line, job.offset)
         self.assertEqual(job.status >> 4, ref.OK)
         self.assertTrue(job.flags & cf.FLAG_RECORD_FAILS and job.flags & cf.FLAG_POISON_DECERR)
+
+    def test_decode_error_kept_over_a_failed_line(self):
+        body = wl.all_kinds(self.case.rng, string_max=20) + pw.tag(2, 4)
+        job = self.case.add(7, body, "AllKinds", poison="SLVERR")
+        self.assertEqual(job.status >> 4, ref.BAD_WIRE)
+        self.assertEqual(job.poison_line, job.offset + 64)
+
+    def test_spread_streams_start_in_their_own_block(self):
+        case = cf.Case("unit", wl.schema(), seed=1, spread=True)
+        starts = {case.place(tid) for tid in range(256)}
+        self.assertEqual(starts, {block << 16 for block in range(cf.SPREAD_BLOCKS)})
+        job = case.add(0x41, pw.field_varint(1, 3), "Record")
+        self.assertEqual(job.offset, (0x41 * 37 % cf.SPREAD_BLOCKS) << 16)
+
+    def test_runs_reach_every_context(self):
+        for engine in range(4):
+            contexts = {c for run in range(1, 9) for c in wl.run_contexts(run, engine)}
+            self.assertEqual(contexts, set(range(64)))
+
+    def test_long_varints_at_every_position(self):
+        rng = self.case.rng
+        for case in wl.long_varint_cases():
+            body = wl.long_varint_field(rng, 16, pw.field_varint(1, 1), case)
+            self.assertEqual((16 + len(body) - 10) % 16, case[0])
+            self.assertEqual(body[-1], case[1])
 
     def test_same_set_rows_alternate(self):
         types = wl.schema()

@@ -14,6 +14,13 @@ def stream(engine, context):
     return (engine << 6) | context
 
 
+def run_contexts(run, engine, count=8):
+    """Eight consecutive contexts of one engine for one run. Runs 1 to 8 give every engine
+    all 64 contexts, each engine starting from another group."""
+    group = (run + 2 * engine) % 8
+    return [8 * group + number for number in range(count)]
+
+
 def schema():
     types = Schema()
     types.add("Record", 16, 56, {
@@ -159,3 +166,31 @@ def nested_first(rng, string=0):
     if string:
         body += pw.field_bytes(5, text(rng, string)) + pw.field_varint(1, first ^ 0x5A5A_5A5A)
     return body + pw.field_fixed64(4, rng.getrandbits(64)), first
+
+
+# long varints: (field number, kind name) of AllKinds, field 10 absent and field 100 unknown
+LONG_VARINT_FIELDS = [(1, "uint64"), (2, "uint32"), (3, "sint64"), (4, "sint32"), (5, "bool"),
+                      (10, "absent"), (100, "unknown")]
+TENTH_BYTES = [0x00, 0x01, 0x7E, 0x7F]
+
+
+def long_varint_cases():
+    """Every value position modulo 16, tenth byte and field kind, in a fixed order."""
+    return [(position, tenth, field)
+            for field in LONG_VARINT_FIELDS
+            for tenth in TENTH_BYTES
+            for position in range(16)]
+
+
+def long_varint_field(rng, body_start, body, case):
+    """Append a filler and a field whose 10-byte value starts at a message position that is
+    congruent to the case's position modulo 16. body_start is the message position of body."""
+    position, tenth, (number, kind) = case
+    key = pw.tag(number, pw.VARINT)
+    here = body_start + len(body)
+    # the filler is an absent length-delimited field of 2 to 17 bytes
+    size = 2 + (position - here - 2 - len(key)) % 16
+    body += pw.field_bytes(10, text(rng, size - 2))
+    assert (body_start + len(body) + len(key)) % 16 == position
+    low = 0 if kind == "bool" and rng.getrandbits(1) else rng.getrandbits(63)
+    return body + key + pw.long_varint(low, tenth)

@@ -97,7 +97,10 @@ Scan
 ----
 
 The chains are stitched by location on the tree database: 20 chains, 808 or
-809 flops each, 23,607 um of chain wire. The functional constraints hold
+809 flops each, 23,607 um of chain wire. This run used an earlier form of
+the stitch stage, which ended with a ``repair_design`` over the whole design
+(43 buffers in 17 nets). The committed stage buffers only the long hops of
+the chains, because the general repair also changed functional nets. The functional constraints hold
 ``scan_en`` constant, and the resizer passes over constant nets, so the net
 still reached 16,477 pins when the shift stage began. That stage frees
 ``scan_en`` and ``test_mode``, gives them their buffer trees (846 buffers)

@@ -17,3 +17,8 @@ r11_engine_place,deser_engine,placement,-90.9,-258473.0,12.4,0.10,,27802,86427,c
 r12_top_place,hessonite_deser,placement,-378.1,-1070630.8,12.4,0.099,,229383,38358,engine abstract of r11; RTL of 276f275
 r12b_engine_congestion,deser_engine,global route of the placement (not saved),,,,0,,27802,86427,database of r11
 r12c_top_congestion,hessonite_deser,global route stopped in extra iterations,,,,,,229383,38358,database of r12
+r13a_engine_place,deser_engine,placement,2.1,0.0,12.3,,,27802,85577,commit 6f66338 (RTL of 276f275 with 20 scan chains)
+r13b_engine_cts,deser_engine,clock tree (SS and FF),-0.8,-0.8,8.5,,,,,commit 6f66338
+r13c_engine_groute,deser_engine,global route (SS and FF),-9.9,-50.9,8.1,0,,,,commit 6f66338; stitch and shift stages before them
+r14a_top_place,hessonite_deser,placement,-212.4,-6682.8,12.4,,,229383,37844,engine views of r13a; commit 6f66338
+r14b_top_cts,hessonite_deser,clock tree stopped in hold repair (RSZ-0060),,,,,,,,engine views of r13 shift stage; commit 6f66338

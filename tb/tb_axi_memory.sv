@@ -146,13 +146,14 @@ module tb_axi_memory (
   endfunction
 
   // a bounded job's record in time, counted from its first beat or the previous record of
-  // its stream, whichever is later; an ordered job's record after that previous record
+  // its stream, whichever is later; every record after that of the previous job on its
+  // stream, unless a core reset may have lost that job
   function automatic void check_timing(int job);
     int previous = job_previous[job];
     longint start = job_start_cycle[job];
     if (previous >= 0 && job_record_cycle[previous] > start)
       start = job_record_cycle[previous];
-    if ((job_flags[job] & FLAG_ORDERED) && previous >= 0 && !job_done[previous])
+    if (previous >= 0 && !job_done[previous] && !(job_flags[previous] & FLAG_MAY_BE_LOST))
       fail($sformatf("job %0d (stream %02x): record written before that of job %0d, ahead of it on the stream",
                      job, job_tid[job], previous));
     job_elapsed[job] = start < 0 ? -1 : cycle - start;

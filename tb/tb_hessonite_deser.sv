@@ -643,6 +643,14 @@ module tb_hessonite_deser;
     $display("records by status: OK %0d BAD_HEADER %0d BAD_WIRE %0d BAD_WIRE_TYPE %0d LENGTH %0d TOO_DEEP %0d REGION_OVERFLOW %0d",
              count[0], count[1], count[2], count[3], count[4], count[5], count[6]);
     check_error_interrupts();
+
+    $display("cycle %0d: every stream: 10-byte varints, an error with beats left to discard, a good job",
+             cycle);
+    source.open_phase(1);
+    wait_phase(1);
+    wait_quiet();
+    check_counters();
+    check_error_interrupts();
   endtask
 
   task automatic assert_core_reset();
@@ -825,6 +833,12 @@ module tb_hessonite_deser;
     tap.check_idcode("after trst_n with MBIST_STATUS selected");
     if (source.beats_left() == 0)
       fail("traffic ended before the TAP resets; the run does not test them in mid-traffic");
+
+    // the bits shifted in come out one register length later
+    tap.check_idcode_through("after the resets");
+    tap.data_through(TAP_MBIST_STATUS, 45, value, "before any run");
+    if (value[44:0] !== 45'd0)
+      fail($sformatf("MBIST_STATUS before any run reads %012x", value[44:0]));
     wait_phase(0);
     wait_quiet();
     check_counters();
@@ -850,19 +864,48 @@ module tb_hessonite_deser;
     wait_quiet();
     check_counters();
     check_error_interrupts();
+
+    // every object line of 32 streams fails, and each decode error follows a failed line
+    $display("cycle %0d: failed object lines on 32 streams, decode errors after failed lines",
+             cycle);
+    host.aw_ready_percent = 100;
+    host.w_ready_percent = 100;
+    host.stall_period = 0;
+    host.hold_period = 0;
+    host.latency_min = 10;
+    host.latency_max = 80;
+    source.open_phase(2);
+    wait_phase(2);
+    wait_quiet();
+    check_counters();
+    check_error_interrupts();
+
+    // a record written into a line that the next job of its stream holds
+    $display("cycle %0d: records whose line holds the next job's object, responses after 250 to 350 cycles",
+             cycle);
+    host.latency_min = 250;
+    host.latency_max = 350;
+    source.open_phase(3);
+    wait_phase(3);
+    wait_quiet();
+    check_counters();
+    check_error_interrupts();
   endtask
 
-  // rate with no target, then 17 writers on the 16 lines of engine 0 with W back-pressure
+  // rate with no target, then 17 writers on the 16 lines of each engine in turn, with W
+  // back-pressure
   task automatic run_small_objects();
     run_rate("small_objects", 40.0, 0);
-    $display("cycle %0d: 17 writers on engine 0, wready low 4 cycles in 16, every job bounded",
-             cycle);
     host.w_stall_period = 16;
     host.w_stall_length = 4;
-    source.open_phase(1);
-    wait_phase(1);
-    report_bounds(1);
-    wait_quiet();
+    for (int engine = 0; engine < 4; engine++) begin
+      $display("cycle %0d: 17 writers on engine %0d, wready low 4 cycles in 16, every job bounded",
+               cycle, engine);
+      source.open_phase(1 + engine);
+      wait_phase(1 + engine);
+      report_bounds(1 + engine);
+      wait_quiet();
+    end
     check_counters();
   endtask
 
@@ -1007,6 +1050,7 @@ module tb_hessonite_deser;
   // BIST from the TAP: refused twice, then a full run and a reload
   task automatic run_bist();
     logic [44:0] status;
+    logic [63:0] through;
     logic [31:0] value;
     int polls = 0;
     host.latency_min = 20;
@@ -1049,11 +1093,16 @@ module tb_hessonite_deser;
     registers.write(descriptor_file[0][44:32], descriptor_file[0][31:0], 1);
     tap_reset(2);
     tap.leave_reset();
-    do begin
+    tap.bist_status(status);
+    check_bist_status(status, 1, 0, 0, "while the run is in progress");
+    polls++;
+    while (status[1] !== 1'b1 && polls < 20) begin
       tap.bist_status(status);
       polls++;
-    end while (status[1] !== 1'b1 && polls < 20);
+    end
     check_bist_status(status, 0, 1, 0, "after the run");
+    tap.data_through(TAP_MBIST_STATUS, 45, through, "after the run");
+    check_bist_status(through[44:0], 0, 1, 0, "after the run, shifted through");
     $display("cycle %0d: BIST done after %0d status reads", cycle, polls);
     registers.check(REG_STATUS, 32'h0000_020F, 32'h0000_07FF);
     registers.check(REG_BIST_FAIL0, 32'h0);

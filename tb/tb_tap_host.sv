@@ -10,6 +10,7 @@ module tb_tap_host (
 );
   import tb_cases::*;
 
+  localparam logic [3:0] IDCODE = 4'h1;
   localparam logic [3:0] MBIST_CTRL = 4'h8;
   localparam logic [3:0] MBIST_STATUS = 4'h9;
   localparam logic [31:0] IDCODE_VALUE = 32'h1D35_E001;
@@ -82,6 +83,27 @@ module tb_tap_host (
     data(32, 64'd0, value);
     if (value[31:0] !== IDCODE_VALUE)
       fail($sformatf("IDCODE %s reads %08x", when, value[31:0]));
+  endtask
+
+  // Shift 64 bits through a data register of the given length: its captured bits come out
+  // first, then the pattern shifted in, one register length later.
+  task automatic data_through(input logic [3:0] code, input int length,
+                              output logic [63:0] captured, input string when);
+    logic [63:0] pattern = 64'hC3A5_96F0_0F69_5A3C;
+    logic [63:0] value;
+    instruction(code);
+    data(64, pattern, value);
+    captured = value & ((64'd1 << length) - 1);
+    if ((value >> length) !== (pattern & ((64'd1 << (64 - length)) - 1)))
+      fail($sformatf("data register %0h of %0d bits %s: tdi not shifted through, read %016x",
+                     code, length, when, value));
+  endtask
+
+  task automatic check_idcode_through(string when);
+    logic [63:0] value;
+    data_through(IDCODE, 32, value, when);
+    if (value[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %s, shifted through, reads %08x", when, value[31:0]));
   endtask
 
   task automatic bist_request();
