@@ -161,9 +161,9 @@ descriptor refill, and has the bytes its mode needs:
 
 Readiness is computed from the next state of every context and registered,
 so the pick works from flip-flops and a context committed at P7 is ready in
-the next cycle. The pick masks the context picked in the previous cycle and
-every context waiting for a header while ``cfg_enable`` is 0. With
-``cfg_enable`` at 0 no header is picked from the second cycle on, and a header
+the next cycle. The pick masks the context picked in the previous cycle. A
+header waits for ``cfg_enable`` through its readiness alone, so with
+``cfg_enable`` at 0 no header is picked from the third cycle on, and a header
 picked before finishes its job. Each context's readiness is formed twice, as
 if its operation finishes at P7 in this cycle and as if not, and the decode
 of the finishing context only selects between the two.
@@ -196,11 +196,12 @@ Pipeline
    * - Stage
      - Work
    * - P0
-     - Pick, context-table select, read addresses of the beat and parse-state
-       macros.
+     - Pick, context-table select, read addresses of the beat macros.
    * - P1
-     - Macro reads, slot sizes of the two slots, window assembly and rotation
-       to the parse position, bytes available, message end inside the window.
+     - Beat macro reads, parse-state read addressed from P1's registered
+       context, slot sizes of the two slots, window assembly and rotation to
+       the parse position, bytes available, message end inside the window.
+       The parse state is used straight from its macro in P2.
    * - P2
      - Tag end among the first five bytes, field number and wire type, value
        window after the tag, stack read for a submessage end, unwind or job
@@ -221,10 +222,10 @@ Pipeline
        stack entry, completion.
    * - P6
      - Window-slot allocation, placement of the write in its 16-byte slot,
-       replay or refill wait.
+       replay or refill wait, parse-state write once the commit is decided.
    * - P7
-     - Parse-state write, stack write, window entry, completion push, new
-       position and mode, context ready again.
+     - Stack write, window entry, completion push, new position and mode,
+       context ready again.
 
 Parse state
 ^^^^^^^^^^^
@@ -542,12 +543,12 @@ three stages on the 8-cycle loop that come first are:
    * - Path
      - Depth in RTL
    * - P0 pick
-     - Registered ready vector and registered round-robin mask, a 256-leaf
-       lowest-bit tree (two classes, two round-robin halves) and a 64-way
-       select of the two read addresses, each chosen per context beforehand.
-       The priority class is the OR of two flip-flops (replayed,
-       ``in_ctx_full``), formed beside the request terms, so the leaves keep
-       their depth.
+     - Registered ready vector, priority class and round-robin mask, a
+       64-bit prefix OR for each of the four groups (two classes, two
+       round-robin halves) that gives a one-hot grant, and an AND-OR select
+       of the two beat read addresses, each chosen per context beforehand.
+       The parse-state address comes from P1's registered context, so the
+       pick drives no parse-state address.
    * - Descriptor read
      - P3 adds the type and field number (11 bits) into the cache address.
        For a submessage end the type comes from the stack macro read in the
@@ -572,10 +573,17 @@ before a compare. These sums use a parallel-prefix carry, written out in
 ``engine_pipeline``, because the default mapping of an adder ripples its
 carry and a 32-bit ripple takes more than a stage in the estimate below.
 
-The mask that stops header picks while the engine is disabled comes from its
-own flip-flop, which holds the inverted ``cfg_enable``. It therefore does not
-share the fanout of the enable register, which also drives the readiness and
-refill terms of all 64 contexts.
+The pick has no term for ``cfg_enable``. A header context takes the enable
+into its readiness, which is registered, so the enable register drives the
+64 readiness terms and no gate of the pick. The refill hold leaves out header
+contexts from a copy of the enable one cycle older, which matches the
+readiness that the pick sees. The priority class (replayed or over the slot
+limit) is registered from the next state of both terms.
+
+A 64-way select of the 31 bits that P0 reads per context (mode, head, next,
+position, word addresses) on a 6-bit index makes the lowest index bit drive
+about 1,000 multiplexer inputs, and that buffer tree cost more than the
+select itself. Each bit of the one-hot grant drives 31 AND gates instead.
 
 The write-error paths are kept off the loop. The FIFO head is read into a
 register with the response, and the marks are made from that register in the
@@ -586,11 +594,55 @@ cycle. The eviction choice gains one 2-way select in front of its lowest-bit
 tree, and the FIFO write uses the line select that the eviction registers
 already have.
 
-No placed timing of the engine has been run on this RTL. A synthesis
-estimate is made instead: Yosys maps the engine to the kit's SS libraries
-(LVT flip-flops, RVT, LVT and SLVT logic, the macros' Liberty views), the
-resizer buffers every net to a fanout of 16, and OpenSTA times it with the
-functional constraints and no wires. The estimate is optimistic about wires
+Four more paths are cut by work done one cycle early:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - What is registered a cycle ahead
+   * - Window line allocation
+     - The lowest free line of each residue and whether a residue has a free
+       line, from the next line state (free unless taken by the allocation
+       register, free again on ``wc_evict_done``). The choice then only ANDs
+       the chosen slot's residue, one-hot, with those registers.
+   * - Commit to the slot after the head
+     - The link of the slot after the head, read for the context at P6, with
+       a link written in that cycle taken from the new slot. The context has
+       no other operation in flight, so the value is still right at the
+       commit whenever it is used (three slots or more).
+   * - Completion record to P6
+     - Whether the next cycle's queue head waits for an earlier record of its
+       context, looked up for the head and the entry after it and selected by
+       the record taken in this cycle. Only the queue's own records start a
+       wait, so the early answer is safe, and a line counts as free once its
+       eviction answer is in, so the wait ends in the same cycle as before.
+   * - Reset
+     - ``rst_n`` loads one register, and every other register is reset from
+       that copy one edge later. ``in_ready``, ``desc_req_valid``,
+       ``wc_wr_valid``, ``wc_evict_valid``, ``stat_job_done`` and
+       ``stat_job_error`` are gated by a second register loaded with the
+       port and the copy.
+
+The second reset register falls at the same edge as the copy and rises one
+edge later. The outputs it gates are registers reset to 0, so each of them
+falls at the first edge after ``rst_n`` asserts, as it did when the port
+reset it directly, stays low while the engine is in reset (also for a reset
+of one cycle), and rises no earlier than before. A gate on the port itself
+would make a path from port to port with 81 ps left between the input budget
+of 470 ps and the output budget of 590 ps. The second register is not merged
+with the copy, so the outputs do not hang on the reset tree.
+
+The engine therefore enters and leaves reset one edge after the top. What it
+takes in at the extra edge at the start is cleared at the next one. At the
+end, the top's outputs can first differ from their reset values after the
+top's first running edge, and the engine runs from the edge after that, so
+nothing that the top sends is lost.
+
+The estimate below was made before the engine was first placed: Yosys maps
+the engine to the kit's SS libraries (LVT flip-flops, RVT, LVT and SLVT
+logic, the macros' Liberty views), the resizer buffers every net to a fanout
+of 16, and OpenSTA times it with the functional constraints and no wires. The estimate is optimistic about wires
 and pessimistic about gate sizes, so it ranks paths rather than closes them.
 
 .. list-table::
@@ -643,6 +695,46 @@ mode's select in P4, the varint length subtracted after the varint decode in
 P3, and the 64 request masks of P0. Below them come the P3 field number
 through the lookup into the refill-wait flags of the scheduler (−43) and the
 window issue (−5).
+
+The ORFS synthesis that the flow now uses is timed in the same way from
+``1_synth.odb`` with the SS libraries and no wires. It passes with margin and
+does not rank the loop paths: the worst 50 endpoints are the clock-gate
+enables of the eviction FIFO, reached from ``wc_evict_ready`` (+247 ps before
+the changes above, +184 ps after, for logic that they did not touch). Placed
+timing is therefore the figure that counts. The table compares run r11 with
+the engine placed through ``5_place`` after the changes of this section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Synthesized cells
+     - 84,123
+     - 82,861
+   * - WNS after ``repair_design`` (ps)
+     - −553.5
+     - −296.9 (P0 to the parse-state address)
+   * - WNS placed (ps)
+     - −90.9
+     - +2.6
+   * - TNS placed (ns)
+     - −258
+     - 0
+   * - Placed cells, area (um2)
+     - 86,427, 12,580
+     - 84,383, 12,441
+   * - SLVT share
+     - 15.5%
+     - 10.6%
+   * - Hold at SS, ideal clocks (ps)
+     - +12.4
+     - +12.4
+
+The resizer stops at zero slack, so the placed figure carries no margin for
+clock tree and routing. The P0 pick is still the deepest path before repair,
+now through the encoding of the grant into the parse-state address.
 
 Throughput
 ----------
@@ -737,89 +829,121 @@ meet the 0.9 target, by a small margin, and 8 slots do not.
 Size
 ----
 
-A quick Yosys synthesis to the ASAP7 RVT SS library, with the eight macros
-as black boxes and no scan insertion, gives the counts below. They are well
-above the plan's 24,000 cells per engine, and the floorplan must be sized from
-them rather than from the plan.
+The sign-off size check counts the cell instances of the flow's synthesized
+netlist, leaving out buffers and tie cells. For the engine it allows 1.5 times
+the 48,000 cells of its limits, which is 72,000 logic cells. The table gives
+the counts of the flow's synthesis (the ABC speed script at the 1,176 ps
+period, LVT, RVT and SLVT cells, macros as black boxes, no scan) at
+``HAZARD_SLOTS`` = 16, before and after the changes below. The eight macros
+are counted as logic cells.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``HAZARD_SLOTS``
-     - Cells
-     - Flip-flops
-     - Clock gates
-   * - 8
-     - 60,719
-     - 14,350
-     - 290
-   * - 16
-     - 65,136
-     - 16,158
+   * - Figure
+     - Before
+     - After
+   * - All cells
+     - 82,861
+     - 75,334
+   * - Buffers and tie cells
+     - 7,579
+     - 5,905
+   * - Logic cells
+     - 75,282
+     - 69,429
+   * - Flip-flops
+     - 16,272
+     - 15,560
+   * - Inverters
+     - 7,866
+     - 7,444
+   * - Clock gates
      - 298
-   * - 24
-     - 70,585
-     - 18,094
-     - 306
+     - 522
 
-The timing estimate of the Timing section maps to a mix of LVT, RVT and
-SLVT cells against the clock period, which gives more cells: 61,761 for the
-RTL before the input registers and the split window issue, and 64,111
-(15,839 flip-flops) after them. Of the 2,350 cells added, 268 are flip-flops
-(the quarter register at the input holds 142 of them) and the rest are
-logic. The
-largest new logic by construction is the second readiness term of each
-context and the per-context choice of the low-word slot, but the split by
-unit was not measured again. The check on the completion queue brought the
-count to 64,620, and the precomputed lengths, bytes-left candidates and
-region room to 65,258 (16,149 flip-flops).
+The changes keep every port, the cycle behaviour at the ports, the 8-cycle
+loop and the macros as they were. The bench figures of the ``workload`` run
+and of the directed runs are unchanged to the last digit. Each row was
+synthesized on top of the rows above it.
 
-At 16 slots the units split as follows (each synthesized alone with the
-engine's parameters, RVT only, on the same RTL as the table above). The last
-column is the count before the eviction FIFO, the eight-entry completion
-queue, the record reporting on write responses, the refill hold, the slot
-reservation and the input registers were added. The write-error and
-completion changes alone, before the input registers and the split window
-issue, gave 63,164 cells at 16 slots.
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic cells saved
+   * - The parse state is read with P1's registered context and used straight
+       from the macro in P2, and it is written at P6 from the P6 register once
+       the commit is decided. The pick no longer drives a macro address, and
+       the P2 and P7 copies of the state (256 flip-flops) are gone.
+     - 1,076
+   * - The scheduler's registered header flag, which always equals the mode
+       being the header mode, is taken from the mode. The window's age order
+       keeps one bit per pair of slots (120 flip-flops in place of 256). Line
+       masks and job generations are cleared when a line frees and load behind
+       a clock gate per line, and line tags behind their own gate, so neither
+       needs a hold multiplexer.
+     - 1,408
+   * - The beat buffer's tail pointer and parse position, and the scheduler's
+       mode, load behind their own clock gates (about 500 cells for the mode
+       alone). The link of an arriving quarter is decided from the arrival
+       decode instead of a 64-way select of the count. A window slot keeps its
+       line as a 4-bit number. The fixed value of P5 is the value window that
+       P3 already selects. A job end's tag and bytes decoded share the P6 and
+       P7 register of the stack entry, because a job end writes no stack entry.
+     - 3,369
+
+At 16 slots the units split as follows in a quick Yosys synthesis to the RVT
+SS library alone, each unit kept as its own module. Such a run varies by a
+few hundred cells from one RTL change to the next, so use it for the split
+and the flow's synthesis for the total.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Cells
-     - Flip-flops
-     - Cells before
    * - ``engine_beat_buffer``
-     - 20,703
-     - 3,791
-     - 19,890
+     - 19,152
    * - ``engine_hazard_window``
-     - 19,764
-     - 6,518
-     - 14,740
-   * - ``engine_pipeline``
-     - 12,827
-     - 3,210
-     - 12,115
-   * - ``engine_scheduler``
-     - 7,105
-     - 1,023
-     - 4,586
+     - 18,360
+   * - ``engine_pipeline`` with ``engine_field``, ``engine_field_check`` and
+       ``engine_varint``
+     - 13,878
+   * - ``engine_scheduler`` with ``engine_round_robin``
+     - 7,433
    * - ``engine_completion``
-     - 4,839
-     - 1,253
-     - 2,472
+     - 5,004
    * - ``engine_desc_cache``
-     - 886
-     - 162
-     - 809
+     - 953
 
 Most of the beat buffer is the 64-way selects of the context table (for P0,
 the commit and the arriving quarter) and the 128-way selects of slot links
 and sizes. Most of the window is its 128-bit slot data, the 16-way select that
-issues it and the 800 flip-flops of the eviction FIFO. The completion queue
-holds about 150 bits per entry. ASAP7 has only inverting-output flip-flops,
-so about 5,000 of the cells are inverters behind them.
+issues it, the 1,024 flip-flops of the line masks and the 1,280 flip-flops of
+the eviction FIFO. The completion queue holds about 150 bits per entry.
+
+ASAP7 has only inverting-output flip-flops, so most of the 7,444 inverters sit
+behind flip-flops. These synthesis settings were tried and are not used,
+because none of them pays:
+
+- The ABC area script gives 80,831 logic cells against 75,282, because it
+  maps to smaller cells and more inverters.
+- Mapping every flip-flop with its inverter on the D side, where it can fold
+  into the logic, gives 74,175 against 74,206.
+- The Yosys Brent-Kung carry chain in place of the flow's Kogge-Stone saves
+  167 cells.
+
+The size changes shrink the engine from 201.2 by 145.3 um to 196.0 by 141.5 um
+at the floorplan's 54%. Placed at SS, the engine has 76,815 cells in
+11,604 um2 (84,383 and 12,441 um2 before) with setup WNS +1.2 ps (+2.6 ps
+before) and TNS 0.
+
+The 224 added clock gates cost simulation time. Run one after the other, the
+twelve bench runs of the Verilator build take about 43 s together against
+about 27 s before, which is above the 40 s that keeps gate-level simulation
+and mutant runs quick. The beat buffer's 128 gates account for about 10 s of
+that.
 
 Limits
 ------

@@ -587,6 +587,15 @@ Engine partition ``deser_engine``
 The four engines are copies of one hardened partition. Inputs are driven
 and outputs registered at the top as noted.
 
+The engine takes ``rst_n`` into one register of its own and resets its
+logic from that register, one edge later. The ready, valid and event
+outputs (``in_ready``, ``desc_req_valid``, ``wc_wr_valid``,
+``wc_evict_valid``, ``stat_job_done`` and ``stat_job_error``) are each a
+register ANDed with a second register that is loaded with ``rst_n`` and the
+local reset together. They fall at the first clock edge after ``rst_n`` is
+asserted, stay low for the whole reset, including a reset of one cycle, and
+rise no earlier than the engine's logic leaves reset.
+
 .. list-table::
    :header-rows: 1
 

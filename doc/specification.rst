@@ -165,8 +165,9 @@ Engine units and pipeline
      - Round-robin choice among the ready contexts. Read addresses to the
        macros from a per-context table.
    * - P1 read
-     - Parse state (two 64x64) and two 8-byte beat words (one from each
-       128x64).
+     - Two 8-byte beat words (one from each 128x64). The parse state (two
+       64x64) is addressed from P1's registered context and used straight
+       from its macros in P2.
    * - P2 align
      - Rotate the window to the parse position and find the varint ends.
    * - P3 decode
@@ -178,15 +179,17 @@ Engine units and pipeline
        address, data and mask, new state, stack read for a pop.
    * - P6 hazard
      - Compare with the hazard window, stack bank check, slot allocation or
-       replay.
+       replay, parse-state write once the operation commits.
    * - P7 commit
-     - Parse-state write, stack write for a push, window slot write, context
-       ready again.
+     - Stack write for a push, window slot write, context ready again.
 
 The loop from P0 to P7 is eight cycles long and holds the descriptor cache
 read (P4) and the hazard compare (P6). A context picked in cycle ``t`` writes
-its parse state in cycle ``t + 7`` and can be picked again in cycle
-``t + 8``. One more stage in the loop would need nine active streams per
+its parse state in cycle ``t + 6``, is ready again after P7 and can be picked
+again in cycle ``t + 8``. The pipeline model of the Protocol models document
+keeps the parse-state write at P7, as first planned. The write is now one
+stage earlier and its next read one stage later, so no order that the model
+checks depends on it. One more stage in the loop would need nine active streams per
 engine, and with eight it caps an engine at 8/9 = 0.89 items per cycle, below
 the target.
 
@@ -328,6 +331,12 @@ is refused with ``reg_err`` and changes nothing. Every accepted write
 invalidates all four descriptor caches (``cfg_cache_clear``), so the next job
 reads the new entry whichever engine runs it. An idle engine has no refill
 outstanding, so no old row can arrive after the clear.
+
+The store answers a refill with the row's two halves in consecutive cycles.
+Each engine's half passes one more register of its own on the way, because
+the store sits beside engine 3 and engine 0 is about 400 um away. An engine
+takes a half whenever it arrives while its refill is outstanding, so the
+extra cycle changes only the refill latency.
 
 Enable, idle and BIST start
 ---------------------------
@@ -665,12 +674,11 @@ M6 and signals up to M6. The top routes signals up to M7. Its grid runs M7
 straps over the engines and uses M8 and M9 for power only.
 
 VDD and VSS bumps sit on a 50 µm checkerboard, with sites at
-(25 + 50i, 25 + 50j) µm from the box's southwest corner and VDD where
-``i + j`` is even. Only the sites over the L are used. The 360 × 335 µm box
-holds 7 × 7 = 49 sites, and the notch covers 9 of them (``i`` and ``j`` from
-4 to 6 and 0 to 2), which leaves 40 sites, 20 VDD and 20 VSS. Engines 0 to 2
-each have six sites over them (three of each rail), engine 3 has four, and 18
-lie over the top's own area.
+(25 + 50i, 25 + 50j) µm from the die's southwest corner and VDD where
+``i + j`` is even. Only the sites over the L are used. The placed top's die
+of 493.9 × 464.4 µm holds 10 × 9 = 90 sites, and the notch covers 25 of them
+(``i`` from 5 to 9 and ``j`` from 0 to 4), which leaves 65 sites, 33 VDD and
+32 VSS.
 
 Peak power is the string-heavy workload at full rate with every macro
 accessed each cycle, with the macros at the figures below.
@@ -711,7 +719,7 @@ accessed each cycle, with the macros at the figures below.
      - 110
 
 The logic's share of the peak comes from the workload's activity. The macros
-alone draw 157 mA at 0.7 V, about 8 mA per VDD bump (estimate).
+alone draw 157 mA at 0.7 V, about 5 mA per VDD bump (estimate).
 
 The static IR drop limit is 3% of nominal at 1.25 times peak power. Drop
 scales with current, so that is 3 / 1.25 = 2.4% at the workload's power. The
@@ -739,6 +747,175 @@ engine and top drops add, and the limit is shared between the levels.
      - 15.12
 
 The limit applies to each rail (VDD drop and VSS rise) at each level.
+
+Load
+^^^^
+
+The drop is judged at the SS corner (0.63 V) at 1.25 times peak, where the
+limits are 0.75% (4.7 mV) inside an engine and 2.25% (14.2 mV) at the top.
+The placed databases give the peak below. Cell power is OpenSTA's at the
+workload's activity, and each macro is taken at its figure above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Peak
+     - 1.25 times peak
+     - Current at 0.63 V
+   * - Engine: 27.5 mW of cells, 21 mW of macros
+     - 48.5 mW
+     - 60.6 mW
+     - 96 mA
+   * - Top: four engines, 26 mW of macros, 19.9 mW of cells
+     - 239.8 mW
+     - 299.8 mW
+     - 476 mA
+
+An engine draws 3.4 µA/µm² on average, but the drop is set by clusters of
+SLVT buffers, which draw up to 0.15 mA from 5.4 µm of one rail pair. Each
+VDD bump carries 476 / 33 = 14.4 mA on average.
+
+Engine grid
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 20 40
+
+   * - Layer
+     - Width and pitch of each net
+     - Vias below
+     - Purpose
+   * - M1, M2
+     - 0.018 µm rails, 0.54 µm
+     - V1 bar along the rail
+     - cell rails
+   * - M5
+     - 0.216 µm, 2.7 µm (pairs 0.072 µm apart)
+     - V2 six cuts, V3 four cuts, V4 at every rail and macro pin
+     - rails and macro pins
+   * - M6
+     - 0.288 µm, 5.4 µm
+     - V5 four cuts at every M5 crossing
+     - supply pins for the top
+
+The M1 and M2 rails in parallel have 27.8 Ω/µm. A load *I* midway between
+two straps of one net that are *P* apart sees *I·r·P*/4 along the rail,
+which is 5.6 mV for 0.15 mA at *P* = 5.4 µm and 2.8 mV at 2.7 µm. The via
+stack from the rail to M5 adds to it: a 0.12 µm strap takes three V2 and two
+V3 cuts (14.3 Ω together), and a 0.216 µm strap six and four (7.2 Ω). Each
+stack carries half of such a load. With M5 at 0.12 µm and a 2.7 µm pitch
+the engine still dropped 5.5 mV, so both the pitch and the width are needed.
+The M6 pitch stays at 5.4 µm, so the engine's abstract and the top's M7
+connections are unchanged.
+
+The cost is in signal tracks. Wide M5 needs 0.072 µm of space to a signal
+wire, so a pair of 0.216 µm straps blocks about 14 of the 56 M5 tracks in
+every 2.7 µm (25%, against about 10 of 112 tracks, or 9%, with the 0.12 µm
+straps every 5.4 µm). The via stacks also block about seven M3 tracks
+under each strap, or 14 of the 75 M3 tracks in every 2.7 µm (19%, against
+about 5%). M2, M4 and M6 keep their tracks, apart from the M4 track that
+lies on each rail.
+
+Top grid
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 20 40
+
+   * - Layer
+     - Width and pitch of each net
+     - Vias below
+     - Purpose
+   * - M1, M2, M5, M6
+     - as in the engine
+     - as in the engine
+     - the top's own cells and SRAMs
+   * - M7
+     - 0.544 µm, 10.8 µm, and one pair over each write-combining lane
+     - V6 at a cut pitch of 0.34 by 0.08 µm
+     - onto the engines' M6 pins and the top's M6
+   * - M8
+     - 1.4 µm, 5 µm (pairs 1.1 µm apart)
+     - V7 arrays at every M7 crossing
+     - power only
+   * - M9
+     - 1.4 µm, 5 µm, VDD on multiples of 5 µm
+     - V8 at a cut pitch of 0.114 µm
+     - power only, fed by the bumps
+
+M8 and M9 each cover 56% of their layer, which gives each net 1.27 Ω/sq in
+each direction. A bump pad of 12 µm square lands on three VDD straps or two
+VSS straps. Spreading 14.4 mA from a pad of about 6.8 µm equivalent radius
+to the 40 µm radius of the 5,000 µm² that each bump feeds costs
+*I·R*/2π·(ln(40/6.8) − 0.5) = 3.7 mV. The bumps along the notch feed a half
+plane, which doubles that along the band. Every write-combining lane has
+its own M7 pair, since the 10.8 µm M7 pitch misses some of the 8.36 µm wide
+lanes.
+
+Evaluation
+^^^^^^^^^^
+
+``scripts/ir_report.tcl`` solves each rail with OpenROAD's PDNSim. The
+solver ties a macro's supply pin to one node at the middle of each of its
+shapes. The engine's M6 pins run across its whole width, so at the top the
+script splits them into pieces 5.4 µm long for its own session, and the
+engine's current then enters the top's grid along every strap and not in a
+column at the engine's middle. The engine's own drop is solved with ideal
+sources on its M6 pins and is added to the top's.
+
+``scripts/bump_sources.tcl`` writes the bump feed points of the top's
+``[power]`` table: one every 2.5 µm along each strap of the bump's net
+under its 12 µm pad.
+
+The figures below are from the placed databases with the grid built again
+on them, so they are estimates before routing, and the SRAM figures rest on
+typical-only views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 20 15
+
+   * - Level and rail, at 1.25 times peak
+     - Limit
+     - Previous grid
+     - This grid
+     - Worst at
+   * - Engine VDD
+     - 4.7 mV
+     - 8.97 mV (1.42%)
+     - 3.32 mV (0.53%)
+     - cells at (25.8, 76.4) µm
+   * - Engine VSS
+     - 4.7 mV
+     - 8.17 mV (1.30%)
+     - 3.35 mV (0.53%)
+     - ``u_parse_hi``
+   * - Top VDD
+     - 14.2 mV
+     - 35.3 mV (5.60%)
+     - 24.4 mV (3.88%)
+     - ``u_combiner.g_lane[4]``
+   * - Top VSS
+     - 14.2 mV
+     - 34.1 mV (5.41%)
+     - 25.4 mV (4.04%)
+     - ``u_combiner.g_lane[2]``
+
+Both top columns use the split engine pins and the pad feed points. The
+engine meets its share with 30% to spare. The top does not meet its share.
+Over the engines, the strip and the descriptor store the top's drop is at
+most 7.4 mV, but along the band it reaches 17 mV (VDD) and 20 mV (VSS) in
+its cells and 24 to 25 mV at the lanes. The band lies on the notch, which holds no bumps and no
+supply metal, and the middle lanes are about 50 µm from the nearest bumps
+of their net, so their current crosses M8 and M9 from one side only. The
+grid alone cannot close this, because M8 and M9 cannot be made much wider
+(M8 is limited to 2 µm, and straps of 1 µm and more need 1 µm of space).
+Lanes placed across the bump row at y = 275 µm, or a band that reaches that
+row, would close it, and that is a change to the top floorplan.
 
 Timing budgets
 --------------

@@ -15,6 +15,7 @@ FLAG_POISON_SLVERR = 2
 FLAG_POISON_DECERR = 4
 FLAG_RECORD_EXACT = 8
 FLAG_RECORD_FAILS = 16
+FLAG_DECODED_EXACT = 32
 FLAG_HOLD = 64
 FLAG_WATCH = 128
 
@@ -133,6 +134,9 @@ class Case:
                     status = result.status_word(WRITE_ERROR)
         elif result.status == OK:
             flags |= FLAG_RECORD_EXACT
+        # the Decode engine document fixes the bytes decoded of a failed job
+        if result.status != OK:
+            flags |= FLAG_DECODED_EXACT
         watch_offset, watch_value = 0, 0
         if watch:
             watch_offset, watch_value = watch

@@ -298,7 +298,44 @@ def malformed():
         assert got == expected, f"{name}: model gives {got}"
         case.add(tid, wl.all_kinds(case.rng), "AllKinds")
     every_stream(case, 1)
+    large_lengths(case, 1, tids)
+
+    # one stream alone on each engine, which holds more than 8 slots while it waits for its
+    # next pick, on the last context of the round robin
+    for engine in range(4):
+        body = b"".join(pw.field_bytes(number, wl.text(case.rng, 200)) for number in range(1, 4))
+        case.add(stream(engine, 63), body, "Words", phase=2)
     return case
+
+
+# Bytes left at the tag of a split 10-byte varint, whose tag takes one byte. After the tag
+# they are 2^31 - 1, 2^31 + 7 and 2^31 + 8, so that the borrows of the subtractions of the
+# tag and of the value's first nine bytes run from the low bits to bit 31.
+LARGE_LEFT = [1 << 31, (1 << 31) + 8, (1 << 31) + 9]
+
+
+def large_lengths(case, phase, tids):
+    """Jobs whose header gives a length above 2^31 and whose tlast comes early, so that the
+    bytes left are near 2^31 at a split varint and the record's bytes decoded show them.
+    Then a string that overflows the region after a good string in the same field, which
+    must keep the first string's pointer."""
+    rng = case.rng
+    for number, left in enumerate(LARGE_LEFT):
+        tid = tids[number]
+        body = pw.field_varint(13, rng.getrandbits(20))
+        body = wl.long_varint_field(rng, HEADER, body, (7, 0x01, (1, "uint64")))
+        tag_position = len(body) - 10 - 1
+        body += pw.field_varint(12, rng.getrandbits(32))
+        job = case.add(tid, body, "AllKinds", phase=phase, length=tag_position + left)
+        assert STATUS_NAMES[job.result.status] == "LENGTH"
+        case.add(tid, wl.all_kinds(rng, string_max=40), "AllKinds", phase=phase)
+
+    tid = tids[3]
+    body = pw.field_bytes(1, b"head") + pw.field_bytes(2, wl.text(rng, 20))
+    body += pw.field_bytes(2, wl.text(rng, 1000))
+    job = case.add(tid, body, "Words", phase=phase, offset=0xFFC00)
+    assert STATUS_NAMES[job.result.status] == "REGION_OVERFLOW"
+    case.add(tid, wl.all_kinds(rng, string_max=40), "AllKinds", phase=phase)
 
 
 def traffic(case, phase, rounds, run, count=8, sizes=(200, 600), lost=False):

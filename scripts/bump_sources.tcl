@@ -3,7 +3,8 @@
 # Prints the [power] table of signoff/hessonite_deser.toml. Bumps sit at
 # (25 + 50i, 25 + 50j) um, VDD where i + j is even; a site counts when it
 # lies over the L, inside the core and outside the southeast blockage. Each
-# bump feeds its net's M9 straps within 6 um of the site, as its pad does.
+# bump's pad is taken as 12 um square, so it feeds its net's M9 straps within
+# 6 um of the site at points every 2.5 um along them under the pad.
 
 set database $::env(DATABASE)
 read_db $database
@@ -50,9 +51,13 @@ for {set i 0} {25 + 50 * $i < [$die xMax] / $dbu} {incr i} {
     foreach strap $straps($net) {
       lassign $strap x0 x1 y0 y1
       set centre [expr {($x0 + $x1) / 2}]
-      if {abs($centre - $x) <= $pad && $y >= $y0 && $y <= $y1} {
-        dict lappend found $net [format {["M9", %.3f, %.3f]} [expr {$centre / $dbu}] [expr {$y / $dbu}]]
-        incr points
+      if {abs($centre - $x) > $pad} { continue }
+      foreach step {-2 -1 0 1 2} {
+        set point [expr {$y + round($step * 2.5 * $dbu)}]
+        if {$point >= $y0 && $point <= $y1} {
+          dict lappend found $net [format {["M9", %.3f, %.3f]} [expr {$centre / $dbu}] [expr {$point / $dbu}]]
+          incr points
+        }
       }
     }
     if {$points == 0} {

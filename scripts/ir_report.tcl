@@ -16,9 +16,12 @@
 # would take from OpenSTA, so the solver sees 1.25 times peak directly.
 # The engine is fed at its M6 supply pins and the top at the bump points of
 # signoff/hessonite_deser.toml, which are added here as M9 pins of this
-# session only. The solver draws each instance's current at one node, so at
-# the top an engine's whole current enters the grid at one point, and the
-# drop reported at an engine or an SRAM overstates the spread load.
+# session only. The solver ties each instance's supply pin to one node at
+# the middle of every shape of that pin. An engine's M6 pins run across its
+# whole width, so at the top they would take all of its current in a column
+# at the middle of the engine. The engine's pins are therefore split, in this
+# session only, into pieces 5.4 um long, and its current enters along each
+# strap. The solver then treats the engine's pins as one conductor.
 
 set check ir_report
 set supply 0.63
@@ -211,6 +214,34 @@ if {$level eq "hessonite_deser"} {
   }
 }
 
+# Split each engine supply pin into pieces, so that the engine's current
+# enters the top's grid along its straps and not at their middles
+if {$level eq "hessonite_deser"} {
+  set piece [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
+  set pieces 0
+  foreach mterm [[[ord::get_db] findMaster deser_engine] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} { continue }
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set mpin [odb::dbMPin_create $mterm]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      for {set x $x0} {$x < $x1} {set x [expr {$x + $piece}]} {
+        odb::dbBox_create $mpin $layer $x $y0 [expr {min($x + $piece, $x1)}] $y1
+        incr pieces
+      }
+    }
+  }
+  if {$pieces == 0} {
+    cannot_run "the engine's abstract has no supply pin shapes"
+  }
+  puts "$check: engine supply pins split into $pieces pieces of 5.4 um"
+}
+
 # The platform gives M8 and M9 no resistance, which stops the solver, so
 # they take the figures of the kit's extraction rules (rcx_patterns.rules)
 if {$level eq "hessonite_deser"} {
@@ -288,7 +319,7 @@ foreach rail {VDD VSS} {
   }
 }
 lappend lines "note             figures from a database before routing are estimates, and SRAM figures rest on typical-only views"
-lappend lines "note             each instance draws its current at one node, which overstates the drop at an SRAM or an engine"
+lappend lines "note             an SRAM draws its current at the middles of its supply pins, the engine along its split M6 pins"
 
 # Write the report
 set channel [open $report w]

@@ -189,6 +189,8 @@ module tb_axi_memory (
                               job_decoded[job], job_free[job]);
       if (job_flags[job] & FLAG_RECORD_EXACT)
         fail(text);
+      else if ((job_flags[job] & FLAG_DECODED_EXACT) && record[95:64] !== job_decoded[job])
+        fail(text);
       else
         note({text, " (not fixed by the specification for this status)"});
     end

@@ -16,6 +16,7 @@ package tb_cases;
   localparam int FLAG_POISON_DECERR = 4;
   localparam int FLAG_RECORD_EXACT = 8;
   localparam int FLAG_RECORD_FAILS = 16;
+  localparam int FLAG_DECODED_EXACT = 32;
   localparam int FLAG_HOLD = 64;
   localparam int FLAG_WATCH = 128;
 

@@ -651,6 +651,12 @@ module tb_hessonite_deser;
     wait_quiet();
     check_counters();
     check_error_interrupts();
+
+    $display("cycle %0d: one long message alone on context 63 of each engine", cycle);
+    source.open_phase(2);
+    wait_phase(2);
+    wait_quiet();
+    check_counters();
   endtask
 
   task automatic assert_core_reset();

@@ -30,6 +30,11 @@ detailed_placement -max_displacement {100 100}
 estimate_parasitics -placement
 report_stage 6_shift_before
 
+# Free the kit's hold buffers, which the platform's dont-use pattern for
+# the x0p67 cells bars: one of them does the work of several BUFx2 on a
+# scan path. In r13 this repair inserted 9,145 buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 puts "shift: repairing hold on the scan paths"
 repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10
 detailed_placement -max_displacement {100 100}

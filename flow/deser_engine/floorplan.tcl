@@ -99,9 +99,14 @@ if {[llength $cache] != 2 || [llength $stack] != 2} {
 set width [master_width fakeram_256x64]
 set height [master_height fakeram_256x64]
 set bottom [expr {$core_middle_y - $height}]
+
+# Round the pair apart on the site grid: the macro width is no multiple of
+# a site, and rounding both to the nearest site can overlap them
+set cache_x [expr {floor(($core_middle_x - $width) / $site) * $site}]
+set stack_x [expr {ceil($core_middle_x / $site) * $site}]
 foreach cache_way $cache stack_level $stack {
-  place_at $cache_way [expr {$core_middle_x - $width}] $bottom R0
-  place_at $stack_level $core_middle_x $bottom MY
+  place_at $cache_way $cache_x $bottom R0
+  place_at $stack_level $stack_x $bottom MY
   set bottom [expr {$bottom + $height}]
 }
 

@@ -103,6 +103,7 @@ module deser_engine #(
   logic        hold;
   logic        pick_valid;
   logic [5:0]  pick_ctx;
+  logic [63:0] pick_select;
   logic [3:0]  pick_mode;
   logic [6:0]  pick_head;
   logic [6:0]  pick_next;
@@ -112,6 +113,7 @@ module deser_engine #(
   logic [63:0] ctx_has_two;
   logic [63:0] ctx_low_half;
   logic [63:0] ctx_tail_last;
+  logic [63:0] ctx_crowded_next;
   logic        buffer_empty;
   logic        decode_idle;
   logic [6:0]  p1_head;
@@ -133,6 +135,7 @@ module deser_engine #(
   logic [4:0]  finish_pos;
   logic        finish_free;
   logic [6:0]  finish_head;
+  logic [5:0]  ahead_ctx;
   logic        miss_valid;
   logic [8:0]  miss_row;
   logic [6:0]  stage_valid;
@@ -179,7 +182,8 @@ module deser_engine #(
   logic [1:0]              record_quarter;
   logic [127:0]            record_data;
   logic                    record_accept;
-  logic                    record_blocked;
+  logic [5:0]              record_ctx [2];
+  logic [1:0]              record_blocked;
   logic                    done_valid;
   logic [5:0]              done_ctx;
   logic [31:0]             done_tag;
@@ -191,12 +195,39 @@ module deser_engine #(
   // hold the scan outputs low until the chains are stitched
   assign scan_out = '0;
 
+  // The reset port arrives late in the cycle, so it loads one register and every other
+  // register is reset from that copy, an edge later. Each ready and valid output is gated by a
+  // second register that falls with the copy, so the output falls at the first edge after the
+  // port asserts, as a register reset from the port would, and stays low while the logic behind
+  // it is in reset. Gating with the port itself would make a path from port to port that cannot
+  // fit the two budgets. The second register takes the port and the copy, so that synthesis
+  // keeps it apart from the copy and the outputs stay off the reset tree.
+  logic local_rst_n;
+  logic ports_open;
+  logic in_ready_q;
+  logic desc_req_valid_q;
+  logic wc_wr_valid_q;
+  logic wc_evict_valid_q;
+  logic stat_job_done_q;
+  logic stat_job_error_q;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+    ports_open  <= rst_n & local_rst_n;
+  end
+
+  assign in_ready       = in_ready_q & ports_open;
+  assign desc_req_valid = desc_req_valid_q & ports_open;
+  assign wc_wr_valid    = wc_wr_valid_q & ports_open;
+  assign wc_evict_valid = wc_evict_valid_q & ports_open;
+  assign stat_job_done  = stat_job_done_q & ports_open;
+  assign stat_job_error = stat_job_error_q & ports_open;
+
   // Register every input from the top before any logic, because each arrives late in the
   // cycle. A quarter is taken into the beat buffer one cycle after it is presented. The lane
   // pair advances by one every cycle, so the window chooses for the pair two cycles ahead from a
   // copy of the input taken one cycle early, which follows the input whatever its phase.
   logic         enable_q;
-  logic         disabled_q;
   logic         cache_clear_q;
   logic [1:0]   pair_ahead;
   logic         evict_done_q;
@@ -210,16 +241,14 @@ module deser_engine #(
   logic         quarter_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       enable_q      <= 1'b0;
-      disabled_q    <= 1'b1;
       cache_clear_q <= 1'b0;
       evict_done_q  <= 1'b0;
       bresp_valid_q <= 1'b0;
       quarter_valid <= 1'b0;
     end else begin
       enable_q      <= cfg_enable;
-      disabled_q    <= ~cfg_enable;
       cache_clear_q <= cfg_cache_clear;
       evict_done_q  <= wc_evict_done;
       bresp_valid_q <= wc_bresp_valid;
@@ -243,7 +272,7 @@ module deser_engine #(
   logic [4:0] record_wait;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       record_wait <= 5'd0;
     end else if (~record_valid | record_accept) begin
       record_wait <= 5'd0;
@@ -260,9 +289,9 @@ module deser_engine #(
     .GEN_BITS (GEN_BITS)
   ) u_scheduler (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (local_rst_n),
+    .scan_en            (scan_en),
     .cfg_enable         (enable_q),
-    .cfg_disabled       (disabled_q),
     .hold               (hold),
     .completion_room    (queue_not_full),
     .queue_single       (queue_single),
@@ -271,9 +300,10 @@ module deser_engine #(
     .ctx_has_two        (ctx_has_two),
     .ctx_low_half       (ctx_low_half),
     .ctx_tail_last      (ctx_tail_last),
-    .ctx_crowded        (in_ctx_full),
+    .ctx_crowded_next   (ctx_crowded_next),
     .pick_valid         (pick_valid),
     .pick_ctx           (pick_ctx),
+    .pick_select        (pick_select),
     .pick_mode          (pick_mode),
     .finish_valid       (finish_valid),
     .finish_ctx         (finish_ctx),
@@ -294,18 +324,18 @@ module deser_engine #(
 
   engine_beat_buffer u_beat_buffer (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (local_rst_n),
     .scan_en           (scan_en),
     .bist_busy         (bist_en | bist_start),
     .in_valid          (quarter_valid),
     .in_ctx            (quarter_ctx),
     .in_bytes          (quarter_bytes),
     .in_last           (quarter_last),
-    .in_ready          (in_ready),
+    .in_ready          (in_ready_q),
     .in_ctx_full       (in_ctx_full),
     .beat_wen          (beat_wen),
     .beat_waddr        (beat_waddr),
-    .pick_ctx          (pick_ctx),
+    .pick_select       (pick_select),
     .pick_head         (pick_head),
     .pick_next         (pick_next),
     .pick_pos          (pick_pos),
@@ -323,22 +353,22 @@ module deser_engine #(
     .commit_pos        (finish_pos),
     .commit_free       (finish_free),
     .commit_head       (finish_head),
+    .ahead_ctx         (ahead_ctx),
     .ctx_has_one       (ctx_has_one),
     .ctx_has_two       (ctx_has_two),
     .ctx_low_half      (ctx_low_half),
     .ctx_tail_last     (ctx_tail_last),
+    .ctx_crowded_next  (ctx_crowded_next),
     .buffer_empty      (buffer_empty)
   );
 
   assign beat_ren    = pick_valid;
-  assign parse_ren   = pick_valid;
-  assign parse_raddr = pick_ctx;
 
   engine_pipeline #(
     .HAZARD_SLOTS (HAZARD_SLOTS)
   ) u_pipeline (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (local_rst_n),
     .pick_valid        (pick_valid),
     .pick_ctx          (pick_ctx),
     .pick_mode         (pick_mode),
@@ -348,6 +378,8 @@ module deser_engine #(
     .pick_next_present (pick_next_present),
     .beat_rdata_lo     (beat_rdata_lo),
     .beat_rdata_hi     (beat_rdata_hi),
+    .parse_ren         (parse_ren),
+    .parse_raddr       (parse_raddr),
     .parse_rdata       (parse_rdata),
     .p1_head           (p1_head),
     .p1_next           (p1_next),
@@ -400,6 +432,7 @@ module deser_engine #(
     .finish_pos        (finish_pos),
     .finish_free       (finish_free),
     .finish_head       (finish_head),
+    .ahead_ctx         (ahead_ctx),
     .miss_valid        (miss_valid),
     .miss_row          (miss_row),
     .stage_valid       (stage_valid)
@@ -407,7 +440,7 @@ module deser_engine #(
 
   engine_desc_cache u_desc_cache (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (local_rst_n),
     .cfg_cache_clear   (cache_clear_q),
     .bist_en           (bist_en),
     .lookup_valid      (lookup_valid),
@@ -422,7 +455,7 @@ module deser_engine #(
     .miss_valid        (miss_valid),
     .miss_row          (miss_row),
     .refill_hold       (refill_hold),
-    .desc_req_valid    (desc_req_valid),
+    .desc_req_valid    (desc_req_valid_q),
     .desc_req_row      (desc_req_row),
     .desc_req_ack      (desc_req_ack),
     .desc_resp_valid   (desc_resp_valid),
@@ -440,7 +473,7 @@ module deser_engine #(
     .EVICT_DEPTH (EVICT_DEPTH)
   ) u_window (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (local_rst_n),
     .scan_en            (scan_en),
     .enter_valid        (enter_valid),
     .enter_slot         (enter_slot),
@@ -461,12 +494,12 @@ module deser_engine #(
     .line_taken         (line_taken),
     .outstanding_next   (outstanding_next),
     .choose_pair        (pair_ahead),
-    .wc_wr_valid        (wc_wr_valid),
+    .wc_wr_valid        (wc_wr_valid_q),
     .wc_wr_line         (wc_wr_line),
     .wc_wr_slot         (wc_wr_slot),
     .wc_wr_data         (wc_wr_data),
     .wc_wr_mask         (wc_wr_mask),
-    .wc_evict_valid     (wc_evict_valid),
+    .wc_evict_valid     (wc_evict_valid_q),
     .wc_evict_line      (wc_evict_line),
     .wc_evict_tag       (wc_evict_tag),
     .wc_evict_mask      (wc_evict_mask),
@@ -478,10 +511,10 @@ module deser_engine #(
     .mark_valid         (mark_valid),
     .mark_ctx           (mark_ctx),
     .mark_gens          (mark_gens),
-    .record_ctx         (record_tag[19:14]),
+    .record_ctx         (record_ctx),
     .record_blocked     (record_blocked),
-    .stat_job_done      (stat_job_done),
-    .stat_job_error     (stat_job_error),
+    .stat_job_done      (stat_job_done_q),
+    .stat_job_error     (stat_job_error_q),
     .window_idle        (window_idle)
   );
 
@@ -492,7 +525,7 @@ module deser_engine #(
     .COUNT_BITS (COUNT_BITS)
   ) u_completion (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n),
     .scan_en          (scan_en),
     .done_valid       (done_valid),
     .done_ctx         (done_ctx),
@@ -522,6 +555,7 @@ module deser_engine #(
     .record_quarter   (record_quarter),
     .record_data      (record_data),
     .record_accept    (record_accept),
+    .record_ctx       (record_ctx),
     .record_blocked   (record_blocked),
     .queue_empty      (queue_empty)
   );
@@ -531,7 +565,7 @@ module deser_engine #(
   // The pipeline and refill terms never decide the value, because an operation or a refill
   // belongs to such a context. The cache sweep is not counted.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       stat_idle <= 1'b0;
     end else begin
       stat_idle <= decode_idle & buffer_empty & ~quarter_valid & window_idle & queue_empty
@@ -656,7 +690,7 @@ module deser_engine #(
     .MACROS (8)
   ) u_bist (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (local_rst_n),
     .start       (bist_start),
     .bist_en     (bist_en),
     .bist_we     (bist_we),

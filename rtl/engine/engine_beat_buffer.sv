@@ -19,7 +19,7 @@ module engine_beat_buffer (
   output logic [6:0]   beat_waddr,
 
   // read addresses for the picked context
-  input  logic [5:0]   pick_ctx,
+  input  logic [63:0]  pick_select,
   output logic [6:0]   pick_head,
   output logic [6:0]   pick_next,
   output logic [4:0]   pick_pos,
@@ -41,12 +41,14 @@ module engine_beat_buffer (
   input  logic [4:0]   commit_pos,
   input  logic         commit_free,
   input  logic [6:0]   commit_head,
+  input  logic [5:0]   ahead_ctx,
 
   // next-state view for the scheduler
   output logic [63:0]  ctx_has_one,
   output logic [63:0]  ctx_has_two,
   output logic [63:0]  ctx_low_half,
   output logic [63:0]  ctx_tail_last,
+  output logic [63:0]  ctx_crowded_next,
   output logic         buffer_empty
 );
 
@@ -68,10 +70,10 @@ module engine_beat_buffer (
   logic [6:0]   free_slot_next_index;
 
   logic [63:0]  arrive;
+  logic [63:0]  link_behind;
   logic [63:0]  release_slot;
   logic [63:0]  commit_hit;
   logic [6:0]   new_slot;
-  logic [6:0]   commit_next;
   logic [6:0]   commit_next_next;
 
   logic [4:0]   count_next [64];
@@ -89,27 +91,42 @@ module engine_beat_buffer (
     assign release_slot[ctx] = commit_hit[ctx] & commit_free;
   end
 
-  // follow the list past the freed head
-  assign commit_next      = next[commit_ctx];
-  assign commit_next_next = link[commit_next];
-
   // per-context list update
   for (genvar ctx = 0; ctx < 64; ctx++) begin : g_ctx
     logic [4:0] count_after_free;
 
     assign count_after_free = count[ctx] - {4'd0, release_slot[ctx]};
     assign count_next[ctx]  = count_after_free + {4'd0, arrive[ctx]};
+    assign link_behind[ctx] = arrive[ctx] & (count_after_free != 5'd0);
     assign pos_next[ctx]    = commit_hit[ctx] ? commit_pos : pos[ctx];
     assign tail_last_next[ctx] = arrive[ctx] ? in_last : tail_last[ctx];
 
-    // each entry loads only when a quarter arrives for it or P7 commits it
+    // Each entry loads only when a quarter arrives for it or P7 commits it. The tail loads on an
+    // arrival and the position on a commit, each behind its own gate, so neither needs a hold
+    // multiplexer.
     logic entry_clk;
+    logic tail_clk;
+    logic pos_clk;
 
     clock_gate u_entry_gate (
       .clk     (clk),
       .enable  (arrive[ctx] | commit_hit[ctx] | ~rst_n),
       .scan_en (scan_en),
       .gclk    (entry_clk)
+    );
+
+    clock_gate u_tail_gate (
+      .clk     (clk),
+      .enable  (arrive[ctx] | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (tail_clk)
+    );
+
+    clock_gate u_pos_gate (
+      .clk     (clk),
+      .enable  (commit_hit[ctx] | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (pos_clk)
     );
 
     logic [4:0] count_q;
@@ -121,21 +138,34 @@ module engine_beat_buffer (
 
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
-        count_q      <= 5'd0;
-        pos_q        <= 5'd0;
-        tail_last_q  <= 1'b0;
+        count_q <= 5'd0;
       end else begin
-        count_q     <= count_next[ctx];
-        pos_q       <= pos_next[ctx];
-        tail_last_q <= tail_last_next[ctx];
+        count_q <= count_next[ctx];
+      end
+    end
+
+    always_ff @(posedge tail_clk) begin
+      if (!rst_n) begin
+        tail_last_q <= 1'b0;
+      end else begin
+        tail_last_q <= in_last;
+      end
+    end
+
+    always_ff @(posedge pos_clk) begin
+      if (!rst_n) begin
+        pos_q <= 5'd0;
+      end else begin
+        pos_q <= commit_pos;
       end
     end
 
     // pointers need no reset because the count qualifies them
+    always_ff @(posedge tail_clk) begin
+      tail_q <= new_slot;
+    end
+
     always_ff @(posedge entry_clk) begin
-      if (arrive[ctx]) begin
-        tail_q <= new_slot;
-      end
       if (arrive[ctx] & (count_after_free == 5'd0)) begin
         head_q <= new_slot;
       end else if (release_slot[ctx]) begin
@@ -159,16 +189,29 @@ module engine_beat_buffer (
     assign ctx_has_two[ctx]   = count_next[ctx] > 5'd1;
     assign ctx_low_half[ctx]  = pos_next[ctx][4:3] == 2'b00;
     assign ctx_tail_last[ctx] = tail_last_next[ctx];
+    assign ctx_crowded_next[ctx] = count_next[ctx] > 5'd8;
   end
 
   // link each new slot behind its context's tail; an empty list has no tail to link from
-  logic [4:0] arrive_count;
   logic       link_write;
   logic [6:0] link_slot;
 
-  assign arrive_count = count[in_ctx] - {4'd0, commit_valid & commit_free & (commit_ctx == in_ctx)};
-  assign link_write   = in_valid & (arrive_count != 5'd0);
+  assign link_write   = link_behind != '0;
   assign link_slot    = tail[in_ctx];
+
+  // Follow the list past the head one cycle before the commit, from the context at P6, and take
+  // a link written in that cycle from the new slot. The context has no other operation in flight,
+  // so its slot after the head cannot change meanwhile while it has three slots or more, and with
+  // fewer the value is not used.
+  logic [6:0] ahead_next;
+  logic [6:0] ahead_link;
+
+  assign ahead_next = next[ahead_ctx];
+  assign ahead_link = (link_write & (link_slot == ahead_next)) ? new_slot : link[ahead_next];
+
+  always_ff @(posedge clk) begin
+    commit_next_next <= ahead_link;
+  end
 
   // a slot loads its link when its successor arrives, and its size when it arrives itself
   for (genvar slot = 0; slot < 128; slot++) begin : g_slot
@@ -236,9 +279,7 @@ module engine_beat_buffer (
       free_slot <= free_slot_next_index;
       used      <= used_next;
       in_ready  <= (used_next <= 8'd120) & ~bist_busy;
-      for (int ctx = 0; ctx < 64; ctx++) begin
-        in_ctx_full[ctx] <= count_next[ctx] > 5'd8;
-      end
+      in_ctx_full <= ctx_crowded_next;
     end
   end
 
@@ -253,13 +294,22 @@ module engine_beat_buffer (
     assign word_lo[ctx]       = pos[ctx][3] ? next[ctx] : head[ctx];
   end
 
-  assign pick_head         = head[pick_ctx];
-  assign pick_next         = next[pick_ctx];
-  assign pick_pos          = pos[pick_ctx];
-  assign pick_next_present = more_than_one[pick_ctx];
+  always_comb begin
+    pick_head         = '0;
+    pick_next         = '0;
+    pick_pos          = '0;
+    pick_next_present = 1'b0;
+    beat_raddr_lo     = '0;
+    for (int ctx = 0; ctx < 64; ctx++) begin
+      pick_head         = pick_head | (head[ctx] & {7{pick_select[ctx]}});
+      pick_next         = pick_next | (next[ctx] & {7{pick_select[ctx]}});
+      pick_pos          = pick_pos | (pos[ctx] & {5{pick_select[ctx]}});
+      pick_next_present = pick_next_present | (more_than_one[ctx] & pick_select[ctx]);
+      beat_raddr_lo     = beat_raddr_lo | (word_lo[ctx] & {7{pick_select[ctx]}});
+    end
+  end
 
   // the word holding the parse position and the one after it
-  assign beat_raddr_lo = word_lo[pick_ctx];
   assign beat_raddr_hi = pick_head;
 
   // slot details of the two slots being read

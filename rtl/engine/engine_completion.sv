@@ -46,7 +46,8 @@ module engine_completion #(
   output logic [1:0]   record_quarter,
   output logic [127:0] record_data,
   input  logic         record_accept,
-  input  logic         record_blocked,
+  output logic [5:0]   record_ctx [2],
+  input  logic [1:0]   record_blocked,
 
   output logic         queue_empty
 );
@@ -101,9 +102,14 @@ module engine_completion #(
     assign marked = mark_valid & valid[entry] & (entry_ctx[entry] == mark_ctx) & mark_gens[entry_gen[entry]];
 
     always_ff @(posedge clk) begin
+      // The counts are reset too, because the synthesized load of replies reads its old value,
+      // which a four-state simulation would otherwise keep unknown.
       if (!rst_n) begin
-        valid[entry] <= 1'b0;
-        phase[entry] <= PHASE_DRAIN;
+        valid[entry]   <= 1'b0;
+        phase[entry]   <= PHASE_DRAIN;
+        drain[entry]   <= '0;
+        lines[entry]   <= '0;
+        replies[entry] <= '0;
       end else if (push_here) begin
         valid[entry] <= 1'b1;
         phase[entry] <= PHASE_DRAIN;
@@ -213,7 +219,27 @@ module engine_completion #(
   assign queue_single     = fills & (same_ctx == '1);
   assign queue_single_ctx = entry_ctx[head];
 
-  assign record_valid   = valid[head] & (phase[head] == PHASE_READY) & ~record_blocked;
+  // Register whether the head of the next cycle waits for an earlier record of its context. A
+  // record that starts to block can only come from this queue, so the answer made a cycle early
+  // is safe once the record taken in this cycle is added.
+  logic [INDEX_BITS-1:0] head_after;
+  logic                  blocked_q;
+
+  assign head_after    = (head == INDEX_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
+  assign record_ctx[0] = entry_ctx[head];
+  assign record_ctx[1] = entry_ctx[head_after];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked_q <= 1'b0;
+    end else if (record_accept) begin
+      blocked_q <= record_blocked[1] | (entry_ctx[head_after] == entry_ctx[head]);
+    end else begin
+      blocked_q <= record_blocked[0];
+    end
+  end
+
+  assign record_valid   = valid[head] & (phase[head] == PHASE_READY) & ~blocked_q;
   assign record_tag     = {entry_ctx[head], entry_record[head][15:2]};
   assign record_quarter = entry_record[head][1:0];
   assign record_data    = {11'd0, entry_free[head], entry_decoded[head], 24'd0, 1'b0, code[head], 4'b0001, entry_tag[head]};

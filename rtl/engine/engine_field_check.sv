@@ -9,6 +9,7 @@ module engine_field_check (
   input  logic [20:0]  alloc,
   input  logic [32:0]  aux,
   input  logic [127:0] window,
+  input  logic [63:0]  after_tag,
   input  logic         tag_complete,
   input  logic [2:0]   tag_length,
   input  logic [2:0]   wire_type,
@@ -76,17 +77,7 @@ module engine_field_check (
   assign window_out = (mode == MODE_IDLE) ? header_bytes : window;
 
   // fixed values start right after the tag
-
-  always_comb begin
-    case (tag_length)
-      3'd1:    fixed_value = window[71:8];
-      3'd2:    fixed_value = window[79:16];
-      3'd3:    fixed_value = window[87:24];
-      3'd4:    fixed_value = window[95:32];
-      3'd5:    fixed_value = window[103:40];
-      default: fixed_value = window[63:0];
-    endcase
-  end
+  assign fixed_value = after_tag;
 
   // a ten-byte varint split after nine bytes is written with bit 63 set
   assign varint_value = {value[63] | long_varint, value[62:0]};

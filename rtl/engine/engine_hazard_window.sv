@@ -58,8 +58,8 @@ module engine_hazard_window #(
   output logic [GENS-1:0] mark_gens,
 
   // completion records: one per line, reported when their own write is answered
-  input  logic [5:0]   record_ctx,
-  output logic         record_blocked,
+  input  logic [5:0]   record_ctx [2],
+  output logic [1:0]   record_blocked,
   output logic         stat_job_done,
   output logic         stat_job_error,
 
@@ -67,6 +67,12 @@ module engine_hazard_window #(
 );
 
   localparam int SLOT_BITS = $clog2(SLOTS);
+
+  // number of the line in a one-hot set of at most one line
+  function automatic logic [3:0] line_number(input logic [15:0] onehot);
+    line_number = {(onehot & 16'hff00) != '0, (onehot & 16'hf0f0) != '0,
+                   (onehot & 16'hcccc) != '0, (onehot & 16'haaaa) != '0};
+  endfunction
 
   localparam logic [1:0] LINE_FREE    = 2'd0;
   localparam logic [1:0] LINE_HELD    = 2'd1;
@@ -77,9 +83,10 @@ module engine_hazard_window #(
   logic [SLOTS-1:0] valid;
   logic [SLOTS-1:0] bound;
   logic [SLOTS-1:0] blocked;
-  logic [15:0]      slot_line [SLOTS];
+  logic [3:0]       slot_line [SLOTS];
   logic [1:0]       slot_pair [SLOTS];
   logic [SLOTS-1:0] older [SLOTS];
+  logic [SLOTS-1:0] enter_onehot;
 
   // slot contents, loaded once on entry
   logic [19:0]      slot_tag [SLOTS];
@@ -108,42 +115,85 @@ module engine_hazard_window #(
   // line state and loads the write register. The slot in its second cycle is left out of the
   // next choice. A choice that needs a line is not made while the previous one takes a line, so
   // that two slots of one tag never take two lines and the free line chosen stays free.
+  logic [15:0]      line_free_next;
   logic [3:0]       free_by_residue;
-  logic [15:0]      lowest_free [4];
+  logic [3:0]       free_by_residue_next;
+  logic [15:0]      lowest_free;
+  logic [15:0]      lowest_free_next;
+  logic [3:0]       free_for_quarter;
   logic [SLOTS-1:0] eligible;
   logic [SLOTS-1:0] needs_line;
   logic [SLOTS-1:0] selected;
-  logic [1:0]       selected_residue;
+  logic [3:0]       alloc_residue;
   logic             selected_alloc;
   logic [SLOTS-1:0] waiting_for_line;
-  logic [SLOTS-1:0] slot_residue_lo;
-  logic [SLOTS-1:0] slot_residue_hi;
+  logic [3:0]       slot_residue [SLOTS];
   logic [SLOTS-1:0] chosen;
   logic             issue;
   logic             alloc;
   logic [15:0]      alloc_onehot;
+  logic [15:0]      done_onehot;
 
-  // lowest free line of each residue
+  // Find the lowest free line of each residue one cycle ahead, from the next line state. A line
+  // frees on its eviction answer and is taken only by the allocation register.
+  assign line_free_next = done_onehot | (line_free & ~alloc_onehot);
+
   for (genvar residue = 0; residue < 4; residue++) begin : g_residue
-    assign free_by_residue[residue] = line_free[residue] | line_free[residue + 4] | line_free[residue + 8] | line_free[residue + 12];
-    for (genvar line = 0; line < 16; line++) begin : g_lowest
-      if (line[1:0] != residue) begin : g_other
-        assign lowest_free[residue][line] = 1'b0;
-      end else begin : g_same
-        assign lowest_free[residue][line] = line_free[line] & ((line_free & ((16'd1 << line) - 16'd1) & (16'h1111 << residue)) == '0);
-      end
+    assign free_by_residue_next[residue] = line_free_next[residue] | line_free_next[residue + 4]
+                                         | line_free_next[residue + 8] | line_free_next[residue + 12];
+    for (genvar rank = 0; rank < 4; rank++) begin : g_lowest
+      localparam int LINE = 4 * rank + residue;
+      assign lowest_free_next[LINE] = line_free_next[LINE]
+                                    & ((line_free_next & ((16'd1 << LINE) - 16'd1) & (16'h1111 << residue)) == '0);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_by_residue <= '1;
+      lowest_free     <= 16'h000f;
+    end else begin
+      free_by_residue <= free_by_residue_next;
+      lowest_free     <= lowest_free_next;
+    end
+  end
+
+  // whether a line is free for a slot of each quarter, for the pair two cycles ahead
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    assign free_for_quarter[quarter] = free_by_residue[2'(choose_pair - 2'(quarter))];
   end
 
   // eligible slots for the pair two cycles ahead
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_eligible
     logic [1:0] residue;
     assign residue = choose_pair - slot_quarter[slot];
-    assign slot_residue_lo[slot]  = residue[0];
-    assign slot_residue_hi[slot]  = residue[1];
+    for (genvar value = 0; value < 4; value++) begin : g_value
+      assign slot_residue[slot][value] = residue == 2'(value);
+    end
     assign waiting_for_line[slot] = valid[slot] & ~bound[slot] & ~blocked[slot];
-    assign needs_line[slot] = waiting_for_line[slot] & free_by_residue[residue] & ~alloc;
+    assign needs_line[slot] = waiting_for_line[slot] & free_for_quarter[slot_quarter[slot]] & ~alloc;
     assign eligible[slot]   = ((valid[slot] & bound[slot] & (slot_pair[slot] == choose_pair)) | needs_line[slot]) & ~chosen[slot];
+  end
+
+  // Keep one age bit per pair of slots, set when the lower slot enters and cleared when the
+  // higher one does. A new slot is younger than every slot already in the window, and a pair
+  // with an empty slot is never compared, because only valid slots are eligible.
+  for (genvar low = 0; low < SLOTS; low++) begin : g_age
+    for (genvar high = low + 1; high < SLOTS; high++) begin : g_pair
+      logic high_older;
+
+      always_ff @(posedge clk) begin
+        if (enter_onehot[low]) begin
+          high_older <= 1'b1;
+        end else if (enter_onehot[high]) begin
+          high_older <= 1'b0;
+        end
+      end
+
+      assign older[low][high] = high_older;
+      assign older[high][low] = ~high_older;
+    end
+    assign older[low][low] = 1'b0;
   end
 
   // oldest eligible slot
@@ -151,8 +201,15 @@ module engine_hazard_window #(
     assign selected[slot] = eligible[slot] & ((eligible & older[slot]) == '0);
   end
 
-  assign selected_alloc   = (selected & ~bound) != '0;
-  assign selected_residue = {(selected & slot_residue_hi) != '0, (selected & slot_residue_lo) != '0};
+  // residue of a chosen slot that needs a line, one-hot
+  always_comb begin
+    alloc_residue = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      alloc_residue = alloc_residue | (slot_residue[slot] & {4{selected[slot] & ~bound[slot]}});
+    end
+  end
+
+  assign selected_alloc = (selected & ~bound) != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,7 +221,7 @@ module engine_hazard_window #(
       chosen       <= selected;
       issue        <= selected != '0;
       alloc        <= selected_alloc;
-      alloc_onehot <= selected_alloc ? lowest_free[selected_residue] : '0;
+      alloc_onehot <= lowest_free & {4{alloc_residue}};
     end
   end
 
@@ -176,7 +233,7 @@ module engine_hazard_window #(
   logic [127:0] issue_data;
   logic [15:0]  issue_mask;
   logic         issue_record;
-  logic [15:0]  issue_bound_line;
+  logic [3:0]   issue_bound_line;
   logic [GEN_BITS-1:0] issue_gen;
   logic         issue_string;
 
@@ -195,27 +252,22 @@ module engine_hazard_window #(
       issue_data       = issue_data | (slot_data[slot] & {128{chosen[slot]}});
       issue_mask       = issue_mask | (slot_mask[slot] & {16{chosen[slot]}});
       issue_record     = issue_record | (slot_record[slot] & chosen[slot]);
-      issue_bound_line = issue_bound_line | (slot_line[slot] & {16{chosen[slot]}});
+      issue_bound_line = issue_bound_line | (slot_line[slot] & {4{chosen[slot]}});
       issue_gen        = issue_gen | (slot_gen[slot] & {GEN_BITS{chosen[slot]}});
       issue_string     = issue_string | (slot_string[slot] & chosen[slot]);
     end
   end
 
   // a slot without a line takes the free line chosen with it
-  logic [1:0]  alloc_pair_base;
+  logic [3:0]  alloc_line;
   logic [15:0] issue_line;
   logic [3:0]  issue_line_index;
 
-  assign alloc_pair_base = {(alloc_onehot & 16'hcccc) != '0, (alloc_onehot & 16'haaaa) != '0};
-  assign issue_line      = alloc ? alloc_onehot : issue_bound_line;
+  assign alloc_line       = line_number(alloc_onehot);
+  assign issue_line_index = alloc ? alloc_line : issue_bound_line;
 
-  always_comb begin
-    issue_line_index = 4'd0;
-    for (int line = 0; line < 16; line++) begin
-      if (issue_line[line]) begin
-        issue_line_index = 4'(line);
-      end
-    end
+  for (genvar line = 0; line < 16; line++) begin : g_issue_line
+    assign issue_line[line] = issue_line_index == 4'(line);
   end
 
   // registered lane-pair write
@@ -259,13 +311,12 @@ module engine_hazard_window #(
   logic [3:0]  evict_index;
   logic [15:0] evict_onehot;
   logic [3:0]  evict_pointer;
-  logic [15:0] done_onehot;
   logic [15:0] after_pointer;
 
   for (genvar line = 0; line < 16; line++) begin : g_pending
     logic [SLOTS-1:0] users;
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_user
-      assign users[slot] = valid[slot] & bound[slot] & slot_line[slot][line];
+      assign users[slot] = valid[slot] & bound[slot] & (slot_line[slot] == 4'(line));
     end
     assign line_pending[line] = users != '0;
     assign line_free[line]    = line_state[line] == LINE_FREE;
@@ -454,7 +505,7 @@ module engine_hazard_window #(
   logic        enter_with_alloc;
   logic        enter_bound;
   logic        enter_blocked;
-  logic [15:0] enter_line;
+  logic [3:0]  enter_line;
 
   for (genvar line = 0; line < 16; line++) begin : g_enter_match
     assign enter_match[line]    = (line_state[line] != LINE_FREE) & (line_tag[line] == enter_tag);
@@ -468,21 +519,13 @@ module engine_hazard_window #(
   assign enter_with_alloc = alloc & (issue_tag == enter_tag);
   assign enter_bound      = (enter_held != '0) | enter_with_alloc;
   assign enter_blocked    = ~enter_bound & (enter_evicting != '0);
-  assign enter_line       = enter_with_alloc ? alloc_onehot : (enter_held != '0) ? enter_held : enter_evicting;
+  assign enter_line       = enter_with_alloc ? alloc_line
+                          : (enter_held != '0) ? line_number(enter_held) : line_number(enter_evicting);
 
   // slot update
   logic [1:0] enter_pair;
 
-  always_comb begin
-    enter_pair = enter_quarter;
-    for (int line = 0; line < 16; line++) begin
-      if (enter_line[line]) begin
-        enter_pair = enter_quarter + 2'(line);
-      end
-    end
-  end
-
-  logic [SLOTS-1:0] enter_onehot;
+  assign enter_pair = enter_quarter + enter_line[1:0];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_enter_onehot
     assign enter_onehot[slot] = enter_valid & (enter_slot == SLOT_BITS'(slot));
@@ -496,7 +539,7 @@ module engine_hazard_window #(
 
     assign entering       = enter_onehot[slot];
     assign same_tag_alloc = alloc & waiting_for_line[slot] & ~chosen[slot] & (slot_tag[slot] == issue_tag);
-    assign unblock        = valid[slot] & blocked[slot] & ((slot_line[slot] & done_onehot) != '0);
+    assign unblock        = valid[slot] & blocked[slot] & wc_evict_done & (slot_line[slot] == wc_evict_done_line);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -525,21 +568,11 @@ module engine_hazard_window #(
         slot_line[slot] <= enter_line;
         slot_pair[slot] <= enter_pair;
       end else if (same_tag_alloc) begin
-        slot_line[slot] <= alloc_onehot;
-        slot_pair[slot] <= slot_quarter[slot] + alloc_pair_base;
+        slot_line[slot] <= alloc_line;
+        slot_pair[slot] <= slot_quarter[slot] + alloc_line[1:0];
       end
     end
 
-    // a new slot is younger than every slot already in the window
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        older[slot] <= '0;
-      end else if (entering) begin
-        older[slot] <= valid & ~chosen;
-      end else begin
-        older[slot] <= older[slot] & ~enter_onehot;
-      end
-    end
 
     clock_gate u_load_gate (
       .clk     (clk),
@@ -605,17 +638,14 @@ module engine_hazard_window #(
       if (!rst_n) begin
         line_state[line] <= LINE_FREE;
         line_flush[line] <= 1'b0;
-        line_mask[line]  <= '0;
         line_plain[line] <= 1'b0;
       end else begin
         if (done_onehot[line]) begin
           line_state[line] <= LINE_FREE;
           line_flush[line] <= 1'b0;
-          line_mask[line]  <= '0;
         end else if (alloc_onehot[line]) begin
           line_state[line] <= LINE_HELD;
           line_flush[line] <= issue_record | issue_line_end;
-          line_mask[line]  <= issue_line_mask;
           line_plain[line] <= issue_string;
         end else begin
           if (evict_onehot[line]) begin
@@ -624,7 +654,6 @@ module engine_hazard_window #(
             line_state[line] <= LINE_EVICTED;
           end
           if (issue & issue_line[line]) begin
-            line_mask[line]  <= line_mask[line] | issue_line_mask;
             line_plain[line] <= line_plain[line] & issue_string;
             if (issue_record | (issue_line_end & line_plain[line])) begin
               line_flush[line] <= 1'b1;
@@ -637,19 +666,51 @@ module engine_hazard_window #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    // The mask and the job generations are cleared when the line frees, so that the write that
+    // takes a line only adds to them like any other. They load only on a write into the line.
+    // The record flags keep their value after the line frees, as the record lookup sees them.
+    logic merge;
+    logic merge_clk;
+    logic tag_clk;
+
+    assign merge = done_onehot[line] | (issue & issue_line[line]) | ~rst_n;
+
+    clock_gate u_merge_gate (
+      .clk     (clk),
+      .enable  (merge),
+      .scan_en (scan_en),
+      .gclk    (merge_clk)
+    );
+
+    always_ff @(posedge merge_clk) begin
+      if (!rst_n | done_onehot[line]) begin
+        line_mask[line] <= '0;
+        line_gens[line] <= '0;
+      end else begin
+        line_mask[line] <= line_mask[line] | issue_line_mask;
+        line_gens[line] <= line_gens[line] | issue_gens;
+      end
+    end
+
+    always_ff @(posedge merge_clk) begin
       if (alloc_onehot[line]) begin
-        line_tag[line]        <= issue_tag;
-        line_gens[line]       <= issue_gens;
         line_record[line]     <= issue_record;
         line_record_bad[line] <= issue_record_bad;
-      end else if (issue & issue_line[line]) begin
-        line_gens[line] <= line_gens[line] | issue_gens;
-        if (issue_record) begin
-          line_record[line]     <= 1'b1;
-          line_record_bad[line] <= issue_record_bad;
-        end
+      end else if (issue_record & ~done_onehot[line]) begin
+        line_record[line]     <= 1'b1;
+        line_record_bad[line] <= issue_record_bad;
       end
+    end
+
+    clock_gate u_tag_gate (
+      .clk     (clk),
+      .enable  (alloc_onehot[line]),
+      .scan_en (scan_en),
+      .gclk    (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      line_tag[line] <= issue_tag;
     end
 
     assign line_held[line] = (line_state[line] == LINE_HELD) | (line_state[line] == LINE_ASKED);
@@ -658,20 +719,24 @@ module engine_hazard_window #(
 
   // A record waits while an earlier record of its context is still in the window or in a line,
   // so that the records of a stream reach the host in order and every write response reports
-  // at most one record.
-  logic [15:0]      record_lines;
-  logic [SLOTS-1:0] record_slots;
+  // at most one record. Both the queue head and the entry after it are looked up, because the
+  // queue registers the answer for the head of the next cycle. A line counts as free once its
+  // eviction answer is in, so the release is not delayed by the register.
+  for (genvar asked = 0; asked < 2; asked++) begin : g_record
+    logic [15:0]      record_lines;
+    logic [SLOTS-1:0] record_slots;
 
-  for (genvar line = 0; line < 16; line++) begin : g_record_line
-    assign record_lines[line] = ~line_free[line] & line_record[line] & (line_tag[line][19:14] == record_ctx);
+    for (genvar line = 0; line < 16; line++) begin : g_line
+      assign record_lines[line] = ~line_free_next[line] & line_record[line] & (line_tag[line][19:14] == record_ctx[asked]);
+    end
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      assign record_slots[slot] = valid[slot] & slot_record[slot] & (slot_tag[slot][19:14] == record_ctx[asked]);
+    end
+
+    assign record_blocked[asked] = (record_lines != '0) | (record_slots != '0)
+                                 | (enter_valid & enter_record & (enter_tag[19:14] == record_ctx[asked]));
   end
-
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_record_slot
-    assign record_slots[slot] = valid[slot] & slot_record[slot] & (slot_tag[slot][19:14] == record_ctx);
-  end
-
-  assign record_blocked = (record_lines != '0) | (record_slots != '0)
-                        | (enter_valid & enter_record & (enter_tag[19:14] == record_ctx));
 
   assign window_idle = (valid == '0) & (line_free == '1) & (outstanding == '0) & ~load_q;
 

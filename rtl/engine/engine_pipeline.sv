@@ -18,6 +18,8 @@ module engine_pipeline #(
   // P1 macro data
   input  logic [63:0]  beat_rdata_lo,
   input  logic [63:0]  beat_rdata_hi,
+  output logic         parse_ren,
+  output logic [5:0]   parse_raddr,
   input  logic [127:0] parse_rdata,
   output logic [6:0]   p1_head,
   output logic [6:0]   p1_next,
@@ -82,6 +84,7 @@ module engine_pipeline #(
   output logic [4:0]   finish_pos,
   output logic         finish_free,
   output logic [6:0]   finish_head,
+  output logic [5:0]   ahead_ctx,
   output logic         miss_valid,
   output logic [8:0]   miss_row,
 
@@ -112,6 +115,20 @@ module engine_pipeline #(
       p1_valid <= 1'b0;
     end else begin
       p1_valid <= pick_valid;
+    end
+  end
+
+  // Read a context's parse state as zero until its first commit. Its word is unwritten after
+  // reset, and the synthesized logic of P5 would carry the unknown bits into the word that it
+  // writes back, even into fields that the job start sets.
+  logic [63:0] state_written;
+  logic        p2_state_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_written <= '0;
+    end else if (parse_wen) begin
+      state_written[parse_waddr] <= 1'b1;
     end
   end
 
@@ -167,6 +184,12 @@ module engine_pipeline #(
   logic [127:0] p2_window;
   logic [127:0] p2_state;
 
+  // The parse state is read with the registered context in P1 and used straight from the macro in
+  // P2, so the pick has no path to its address.
+  assign parse_ren   = p1_valid;
+  assign parse_raddr = p1_ctx;
+  assign p2_state    = p2_state_written ? parse_rdata : '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p2_valid <= 1'b0;
@@ -177,6 +200,7 @@ module engine_pipeline #(
 
   always_ff @(posedge clk) begin
     p2_ctx         <= p1_ctx;
+    p2_state_written <= state_written[p1_ctx];
     p2_mode        <= p1_mode;
     p2_pos         <= p1_pos;
     p2_head        <= p1_head;
@@ -186,7 +210,6 @@ module engine_pipeline #(
     p2_message_end <= p1_message_end;
     p2_chunk       <= head_left;
     p2_window      <= p1_window;
-    p2_state       <= parse_rdata;
   end
 
   // tag: the first byte with a clear top bit among the first five
@@ -455,6 +478,7 @@ module engine_pipeline #(
   logic         p4_value_complete;
   logic [3:0]   p4_value_length;
   logic [63:0]  p4_value;
+  logic [63:0]  p4_after_tag;
   logic [63:0]  p4_stack_entry;
   logic         p4_bank_lost;
   logic [10:0]  p4_index;
@@ -495,6 +519,7 @@ module engine_pipeline #(
     p4_value_complete  <= p3_value_complete;
     p4_value_length    <= p3_value_length;
     p4_value           <= p3_value;
+    p4_after_tag       <= p3_value_window[63:0];
     p4_stack_entry     <= p3_stack_entry;
     p4_bank_lost       <= p3_bank_lost;
     p4_index           <= p3_index;
@@ -557,6 +582,7 @@ module engine_pipeline #(
     .alloc            (p4_state[52:32]),
     .aux              (p4_state[127:95]),
     .window           (p4_window),
+    .after_tag        (p4_after_tag),
     .tag_complete     (p4_tag_complete),
     .tag_length       (p4_tag_length),
     .wire_type        (p4_wire_type),
@@ -676,7 +702,9 @@ module engine_pipeline #(
     p5_child_room      <= p4_child_room;
     p5_root_room       <= 21'h100000 - c_root_offset;
     p5_hit             <= lookup_hit;
-    p5_descriptor      <= lookup_descriptor;
+    // Zero the descriptor of a miss or of a pick without a lookup. The cache word can then hold
+    // a store entry never loaded, which the synthesized field logic would otherwise read.
+    p5_descriptor      <= lookup_hit ? lookup_descriptor : '0;
     p5_header_bad      <= c_header_bad;
     p5_root_offset     <= c_root_offset;
     p5_fixed_value     <= c_fixed_value;
@@ -834,9 +862,7 @@ module engine_pipeline #(
   logic [2:0]   p6_stack_level;
   logic [63:0]  p6_stack_data;
   logic         p6_done_valid;
-  logic [31:0]  p6_done_tag;
   logic [2:0]   p6_done_code;
-  logic [31:0]  p6_done_decoded;
   logic [20:0]  p6_done_free;
   logic [15:0]  p6_done_record;
 
@@ -866,11 +892,10 @@ module engine_pipeline #(
     p6_write_bytes  <= f_write_bytes;
     p6_stack_write  <= f_stack_write;
     p6_stack_level  <= f_stack_level;
-    p6_stack_data   <= f_stack_data;
+    // a job end writes no stack entry, so its tag and bytes decoded share the entry's register
+    p6_stack_data   <= f_done_valid ? {f_done_tag, f_done_decoded} : f_stack_data;
     p6_done_valid   <= f_done_valid;
-    p6_done_tag     <= f_done_tag;
     p6_done_code    <= f_done_code;
-    p6_done_decoded <= f_done_decoded;
     p6_done_free    <= f_done_free;
     p6_done_record  <= f_done_record;
   end
@@ -915,6 +940,12 @@ module engine_pipeline #(
                    & (p6_bank_lost | (p6_write_valid & window_full) | (p6_done_valid & ~queue_room));
   assign p6_commit = p6_valid & ~p6_wait & ~p6_replay;
 
+  // Write the parse state as soon as the commit is decided, a cycle before the context is ready
+  // again, so that the state needs no P7 copy.
+  assign parse_wen   = p6_commit;
+  assign parse_waddr = p6_ctx;
+  assign parse_wdata = p6_state;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserve_valid <= 1'b0;
@@ -953,7 +984,6 @@ module engine_pipeline #(
   logic         p7_wait;
   logic [8:0]   p7_row;
   logic [3:0]   p7_mode;
-  logic [127:0] p7_state;
   logic [4:0]   p7_pos;
   logic         p7_free;
   logic [6:0]   p7_head;
@@ -967,9 +997,7 @@ module engine_pipeline #(
   logic         p7_record;
   logic         p7_string;
   logic         p7_done;
-  logic [31:0]  p7_done_tag;
   logic [2:0]   p7_done_code;
-  logic [31:0]  p7_done_decoded;
   logic [20:0]  p7_done_free;
   logic [15:0]  p7_done_record;
 
@@ -997,7 +1025,6 @@ module engine_pipeline #(
     p7_ctx          <= p6_ctx;
     p7_row          <= p6_row;
     p7_mode         <= p6_mode;
-    p7_state        <= p6_state;
     p7_pos          <= p6_pos;
     p7_free         <= p6_free;
     p7_head         <= p6_head;
@@ -1011,9 +1038,7 @@ module engine_pipeline #(
     p7_string       <= ~p6_record & p6_string;
     p7_stack_level  <= p6_stack_level;
     p7_stack_data   <= p6_stack_data;
-    p7_done_tag     <= p6_done_tag;
     p7_done_code    <= p6_done_code;
-    p7_done_decoded <= p6_done_decoded;
     p7_done_free    <= p6_done_free;
     p7_done_record  <= p6_done_record;
   end
@@ -1022,11 +1047,7 @@ module engine_pipeline #(
     assign p7_slot_onehot[slot] = p7_enter & (p7_slot == SLOT_BITS'(slot));
   end
 
-  // commit
-  assign parse_wen   = p7_commit;
-  assign parse_waddr = p7_ctx;
-  assign parse_wdata = p7_state;
-
+  // window entry
   assign enter_valid   = p7_enter;
   assign enter_slot    = p7_slot;
   assign enter_tag     = p7_tag;
@@ -1038,9 +1059,9 @@ module engine_pipeline #(
 
   assign done_valid   = p7_done;
   assign done_ctx     = p7_ctx;
-  assign done_tag     = p7_done_tag;
+  assign done_tag     = p7_stack_data[63:32];
   assign done_code    = ((p7_done_code == 3'd0) & done_write_error) ? 3'd7 : p7_done_code;
-  assign done_decoded = p7_done_decoded;
+  assign done_decoded = p7_stack_data[31:0];
   assign done_free    = p7_done_free;
   assign done_record  = p7_done_record;
 
@@ -1054,6 +1075,7 @@ module engine_pipeline #(
   assign finish_pos       = p7_pos;
   assign finish_free      = p7_commit & p7_free;
   assign finish_head      = p7_head;
+  assign ahead_ctx        = p6_ctx;
   assign miss_valid       = p7_wait;
   assign miss_row         = p7_row;
 

@@ -6,8 +6,8 @@ module engine_scheduler #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         cfg_enable,
-  input  logic         cfg_disabled,
   input  logic         hold,
   input  logic         completion_room,
   input  logic         queue_single,
@@ -18,11 +18,12 @@ module engine_scheduler #(
   input  logic [63:0]  ctx_has_two,
   input  logic [63:0]  ctx_low_half,
   input  logic [63:0]  ctx_tail_last,
-  input  logic [63:0]  ctx_crowded,
+  input  logic [63:0]  ctx_crowded_next,
 
   // P0 pick
   output logic         pick_valid,
   output logic [5:0]   pick_ctx,
+  output logic [63:0]  pick_select,
   output logic [3:0]   pick_mode,
 
   // end of an operation at P7
@@ -58,11 +59,12 @@ module engine_scheduler #(
   localparam logic [3:0] MODE_ERROR   = 4'd9;
 
   logic [3:0]  mode [64];
-  logic [3:0]  mode_next [64];
   logic [63:0] in_flight;
   logic [63:0] waiting;
   logic [63:0] woken;
   logic [63:0] replayed;
+  logic [63:0] replayed_next;
+  logic [63:0] favoured;
   logic [63:0] write_error;
   logic [GEN_BITS-1:0] job_gen [64];
   logic        mark_running;
@@ -73,8 +75,7 @@ module engine_scheduler #(
   logic [63:0] finish_hit;
   logic [63:0] not_idle;
   logic [63:0] pick_onehot;
-  logic [63:0] header_next;
-  logic [63:0] header;
+  logic        enable_seen;
 
   // Readiness is formed twice, once as if the context's operation finishes now and once as if
   // not, and the decode of the finishing context only selects between the two, to keep it off
@@ -108,7 +109,6 @@ module engine_scheduler #(
 
     assign finish_hit[ctx] = finish_valid & (finish_ctx == 6'(ctx));
     assign mode_finish     = finish_commit ? finish_mode : mode[ctx];
-    assign mode_next[ctx]  = finish_hit[ctx] ? mode_finish : mode[ctx];
 
     // enough bytes for the window, or the end of the message is in
     assign data_window = ctx_has_two[ctx] | (ctx_has_one[ctx] & (ctx_low_half[ctx] | ctx_tail_last[ctx]));
@@ -127,10 +127,28 @@ module engine_scheduler #(
     assign waiting_next    = waiting_stay | (finish_hit[ctx] & finish_wait);
     assign woken_next      = (woken[ctx] & ~finish_hit[ctx]) | (waiting[ctx] & refill_release);
     assign ready_next[ctx] = finish_hit[ctx] ? ready_finish : ready_stay;
+    assign replayed_next[ctx] = (finish_hit[ctx] & finish_replay) | (replayed[ctx] & ~pick_onehot[ctx]);
+
+    // the mode changes only when an operation of the context commits
+    logic mode_clk;
+
+    clock_gate u_mode_gate (
+      .clk     (clk),
+      .enable  ((finish_hit[ctx] & finish_commit) | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (mode_clk)
+    );
+
+    always_ff @(posedge mode_clk) begin
+      if (!rst_n) begin
+        mode[ctx] <= MODE_IDLE;
+      end else begin
+        mode[ctx] <= finish_mode;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        mode[ctx]        <= MODE_IDLE;
         in_flight[ctx]   <= 1'b0;
         waiting[ctx]     <= 1'b0;
         woken[ctx]       <= 1'b0;
@@ -138,15 +156,10 @@ module engine_scheduler #(
         write_error[ctx] <= 1'b0;
         job_gen[ctx]     <= '0;
       end else begin
-        mode[ctx]      <= mode_next[ctx];
         in_flight[ctx] <= in_flight_next;
         waiting[ctx]   <= waiting_next;
         woken[ctx]     <= woken_next;
-        if (finish_hit[ctx] & finish_replay) begin
-          replayed[ctx] <= 1'b1;
-        end else if (pick_onehot[ctx]) begin
-          replayed[ctx] <= 1'b0;
-        end
+        replayed[ctx]  <= replayed_next[ctx];
         if (finish_hit[ctx] & finish_commit & finish_job_start) begin
           write_error[ctx] <= 1'b0;
           job_gen[ctx]     <= job_gen[ctx] + 1'b1;
@@ -158,43 +171,54 @@ module engine_scheduler #(
 
     assign mark_hit[ctx]    = mark_running & (mark_ctx == 6'(ctx));
     assign not_idle[ctx]    = mode[ctx] != MODE_IDLE;
-    assign header_next[ctx] = mode_next[ctx] == MODE_IDLE;
   end
 
-  // register readiness so that the pick starts from flip-flops
+  // Register readiness and the priority class so that the pick starts from flip-flops. Replayed
+  // contexts go ahead of the others, and so do contexts over their slot limit, because the top
+  // holds every later quarter for the engine until they free a slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready     <= '0;
-      header    <= '0;
-      last_pick <= '0;
+      ready       <= '0;
+      favoured    <= '0;
+      last_pick   <= '0;
+      enable_seen <= 1'b0;
     end else begin
-      ready     <= ready_next;
-      header    <= header_next;
-      last_pick <= pick_onehot;
+      ready       <= ready_next;
+      favoured    <= replayed_next | ctx_crowded_next;
+      last_pick   <= pick_onehot;
+      enable_seen <= cfg_enable;
     end
   end
 
-  // Replayed contexts go ahead of the others, and so do contexts over their slot limit, because
-  // the top holds every later quarter for the engine until they free a slot.
+  // A header waits for cfg_enable through its readiness alone, so the pick has no term of its
+  // own for the enable and a header is not picked from the third cycle after the enable falls.
   engine_round_robin #(
     .WIDTH (64)
   ) u_pick (
     .clk              (clk),
     .rst_n            (rst_n),
     .enable           (~hold),
-    .request          (ready & ~last_pick & ~(header & {64{cfg_disabled}})),
-    .priority_request (replayed | ctx_crowded),
+    .request          (ready & ~last_pick),
+    .priority_request (favoured),
     .grant_valid      (pick_valid),
     .grant_index      (pick_ctx),
+    .grant_select     (pick_select),
     .grant_onehot     (pick_onehot)
   );
 
   // The next refill waits until every context woken by the last one has had its operation
   // through the lookup, so that it cannot evict their row before they read it. A context that
-  // waits for a header while the engine is disabled is not picked, so it does not count.
-  assign refill_hold        = (woken & ~(header & {64{~cfg_enable}})) != '0;
+  // waits for a header is not picked while its readiness saw the enable low, so it does not count.
+  assign refill_hold        = (woken & (not_idle | {64{enable_seen}})) != '0;
 
-  assign pick_mode          = mode[pick_ctx];
+  // select the picked context's mode
+  always_comb begin
+    pick_mode = '0;
+    for (int ctx = 0; ctx < 64; ctx++) begin
+      pick_mode = pick_mode | (mode[ctx] & {4{pick_select[ctx]}});
+    end
+  end
+
   // A failed line marks the job now running on its context when that job wrote into it.
   // Older jobs of the context wait in the completion queue and are marked there.
   assign mark_running       = mark_valid & mark_gens[job_gen[mark_ctx]];

@@ -32,6 +32,7 @@ module control_registers (
   input  logic [3:0]  stat_job_done,
   input  logic [3:0]  stat_job_error,
   input  logic [3:0]  quarter_sent,
+  input  logic [3:0]  quarter_offer,
 
   // memory BIST
   input  logic        bist_request,
@@ -109,7 +110,10 @@ module control_registers (
     end
   end
 
-  // count an engine idle only when no quarter went to it in the last cycles
+  // Count an engine idle only when no quarter went to it in the last cycles.
+  // For this cycle the offer stands in for the send, which comes much later.
+  // An offer that is not sent is held back by a context over its margin, and
+  // the engine reports itself busy then, so the result is the same.
   for (genvar engine = 0; engine < 4; engine++) begin : g_quiet
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -119,7 +123,7 @@ module control_registers (
       end
     end
 
-    assign engine_idle[engine] = idle_q[engine] & (sent_history[engine] == 3'b000) & ~quarter_sent[engine];
+    assign engine_idle[engine] = idle_q[engine] & (sent_history[engine] == 3'b000) & ~quarter_offer[engine];
   end
 
   assign all_quiet = (ctrl == 4'b0000) & (engine_idle == 4'b1111);

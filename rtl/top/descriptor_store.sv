@@ -18,8 +18,8 @@ module descriptor_store (
   input  logic [8:0]   desc_req_row [4],
   output logic [3:0]   desc_req_ack,
   output logic [3:0]   desc_resp_valid,
-  output logic         desc_resp_half,
-  output logic [63:0]  desc_resp_data,
+  output logic         desc_resp_half [4],
+  output logic [63:0]  desc_resp_data [4],
 
   // memory BIST
   input  logic         bist_en,
@@ -95,6 +95,10 @@ module descriptor_store (
   assign pick_refill = may_pick & ~access_request & (request_q != 4'b0000);
   assign pick_engine = last_owner + rotated_pick + 2'd1;
 
+  logic [3:0]  resp_valid;
+  logic        resp_half;
+  logic [63:0] resp_data;
+
   // sequence the macro port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,19 +108,19 @@ module descriptor_store (
       row             <= 9'd0;
       word            <= 2'd0;
       desc_req_ack    <= 4'b0000;
-      desc_resp_valid <= 4'b0000;
+      resp_valid      <= 4'b0000;
       access_done     <= 1'b0;
     end else begin
       desc_req_ack    <= 4'b0000;
-      desc_resp_valid <= 4'b0000;
+      resp_valid      <= 4'b0000;
       access_done     <= 1'b0;
       case (state)
         REFILL_READ: begin
           state <= REFILL_LOW;
         end
         REFILL_LOW: begin
-          desc_resp_valid[owner] <= 1'b1;
-          state                  <= REFILL_HIGH;
+          resp_valid[owner] <= 1'b1;
+          state             <= REFILL_HIGH;
         end
         ACCESS_READ: begin
           state <= ACCESS_FINISH;
@@ -127,7 +131,7 @@ module descriptor_store (
         end
         default: begin
           if (state == REFILL_HIGH) begin
-            desc_resp_valid[owner] <= 1'b1;
+            resp_valid[owner] <= 1'b1;
           end
           if (pick_access) begin
             row   <= access_index[10:2];
@@ -150,11 +154,31 @@ module descriptor_store (
   // hand out the row in two halves
   always_ff @(posedge clk) begin
     if (state == REFILL_LOW) begin
-      desc_resp_half <= 1'b0;
-      desc_resp_data <= row_data[63:0];
+      resp_half <= 1'b0;
+      resp_data <= row_data[63:0];
     end else if (state == REFILL_HIGH) begin
-      desc_resp_half <= 1'b1;
-      desc_resp_data <= row_data[127:64];
+      resp_half <= 1'b1;
+      resp_data <= row_data[127:64];
+    end
+  end
+
+  // one more register for each engine. The store sits beside engine 3, and a
+  // response crosses about 400 um to engine 0, so each engine's copy is
+  // placed on the way to its engine.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_resp_valid <= 4'b0000;
+    end else begin
+      desc_resp_valid <= resp_valid;
+    end
+  end
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_response
+    always_ff @(posedge clk) begin
+      if (resp_valid[engine]) begin
+        desc_resp_half[engine] <= resp_half;
+        desc_resp_data[engine] <= resp_data;
+      end
     end
   end
 

@@ -76,12 +76,13 @@ module hessonite_deser (
   logic [3:0]   in_ready;
   logic [63:0]  in_ctx_full [4];
   logic [3:0]   quarter_sent;
+  logic [3:0]   quarter_offer;
   logic [3:0]   desc_req_valid;
   logic [8:0]   desc_req_row [4];
   logic [3:0]   desc_req_ack;
   logic [3:0]   desc_resp_valid;
-  logic         desc_resp_half;
-  logic [63:0]  desc_resp_data;
+  logic         desc_resp_half [4];
+  logic [63:0]  desc_resp_data [4];
   logic [1:0]   wc_pair [4];
   logic [3:0]   wc_wr_valid;
   logic [3:0]   wc_wr_line [4];
@@ -217,7 +218,8 @@ module hessonite_deser (
     .in_bytes        (in_bytes),
     .in_first        (in_first),
     .in_last         (in_last),
-    .quarter_sent    (quarter_sent)
+    .quarter_sent    (quarter_sent),
+    .quarter_offer   (quarter_offer)
   );
 
   descriptor_store u_store (
@@ -357,6 +359,7 @@ module hessonite_deser (
     .stat_job_done    (stat_job_done),
     .stat_job_error   (stat_job_error),
     .quarter_sent     (quarter_sent),
+    .quarter_offer    (quarter_offer),
     .bist_request     (bist_request),
     .bist_start       (bist_start),
     .engine_bist_done (engine_bist_done),
@@ -430,8 +433,8 @@ module hessonite_deser (
     .desc_req_row       (desc_req_row[0]),
     .desc_req_ack       (desc_req_ack[0]),
     .desc_resp_valid    (desc_resp_valid[0]),
-    .desc_resp_half     (desc_resp_half),
-    .desc_resp_data     (desc_resp_data),
+    .desc_resp_half     (desc_resp_half[0]),
+    .desc_resp_data     (desc_resp_data[0]),
     .wc_pair            (wc_pair[0]),
     .wc_wr_valid        (wc_wr_valid[0]),
     .wc_wr_line         (wc_wr_line[0]),
@@ -476,8 +479,8 @@ module hessonite_deser (
     .desc_req_row       (desc_req_row[1]),
     .desc_req_ack       (desc_req_ack[1]),
     .desc_resp_valid    (desc_resp_valid[1]),
-    .desc_resp_half     (desc_resp_half),
-    .desc_resp_data     (desc_resp_data),
+    .desc_resp_half     (desc_resp_half[1]),
+    .desc_resp_data     (desc_resp_data[1]),
     .wc_pair            (wc_pair[1]),
     .wc_wr_valid        (wc_wr_valid[1]),
     .wc_wr_line         (wc_wr_line[1]),
@@ -522,8 +525,8 @@ module hessonite_deser (
     .desc_req_row       (desc_req_row[2]),
     .desc_req_ack       (desc_req_ack[2]),
     .desc_resp_valid    (desc_resp_valid[2]),
-    .desc_resp_half     (desc_resp_half),
-    .desc_resp_data     (desc_resp_data),
+    .desc_resp_half     (desc_resp_half[2]),
+    .desc_resp_data     (desc_resp_data[2]),
     .wc_pair            (wc_pair[2]),
     .wc_wr_valid        (wc_wr_valid[2]),
     .wc_wr_line         (wc_wr_line[2]),
@@ -568,8 +571,8 @@ module hessonite_deser (
     .desc_req_row       (desc_req_row[3]),
     .desc_req_ack       (desc_req_ack[3]),
     .desc_resp_valid    (desc_resp_valid[3]),
-    .desc_resp_half     (desc_resp_half),
-    .desc_resp_data     (desc_resp_data),
+    .desc_resp_half     (desc_resp_half[3]),
+    .desc_resp_data     (desc_resp_data[3]),
     .wc_pair            (wc_pair[3]),
     .wc_wr_valid        (wc_wr_valid[3]),
     .wc_wr_line         (wc_wr_line[3]),

@@ -25,7 +25,8 @@ module ingress_distributor (
   output logic [4:0]   in_bytes [4],
   output logic [3:0]   in_first,
   output logic [3:0]   in_last,
-  output logic [3:0]   quarter_sent
+  output logic [3:0]   quarter_sent,
+  output logic [3:0]   quarter_offer
 );
 
   logic         skid_valid;
@@ -37,16 +38,18 @@ module ingress_distributor (
 
   logic         accept;
   logic [1:0]   skid_engine;
-  logic [3:0]   skid_space;
   logic         move;
   logic [3:0]   push;
   logic [3:0]   pop;
   logic [1:0]   count [4];
-  logic [1:0]   count_next [4];
   logic         skid_next_valid;
-  logic [1:0]   skid_next_engine;
   logic         tready_next;
   logic [3:0]   engine_ready_next;
+  logic [3:0]   room_next;
+  logic         update_valid;
+  logic [7:0]   update_tid;
+  logic         update_last;
+  logic         in_stream;
   logic         skid_clk;
   logic         move_first;
   logic [1:0]   last_quarter;
@@ -72,13 +75,7 @@ module ingress_distributor (
 
   // move the beat to its engine queue when there is room
   assign skid_engine = skid_tid[7:6];
-
-  for (genvar engine = 0; engine < 4; engine++) begin : g_space
-    assign skid_space[engine] = (count[engine] != 2'd2) | pop[engine];
-    assign push[engine]       = move & (skid_engine == engine[1:0]);
-  end
-
-  assign move = skid_valid & skid_space[skid_engine];
+  assign move        = |push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,16 +85,32 @@ module ingress_distributor (
     end
   end
 
-  // mark the stream's message state; a stream after reset starts a new message
-  assign move_first = ~in_message[skid_tid];
+  // Mark the stream's message state one cycle after the move, to keep the
+  // move off the 256 enables, and forward a pending mark to the next beat.
+  // A stream after reset starts a new message.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_tid  <= skid_tid;
+    update_last <= skid_last;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_message <= '0;
-    end else if (move) begin
-      in_message[skid_tid] <= ~skid_last;
+    end else if (update_valid) begin
+      in_message[update_tid] <= ~update_last;
     end
   end
+
+  assign in_stream  = (update_valid & (update_tid == skid_tid)) ? ~update_last : in_message[skid_tid];
+  assign move_first = ~in_stream;
 
   // find the last kept quarter and its byte count
   always_comb begin
@@ -142,21 +155,41 @@ module ingress_distributor (
       .in_bytes          (in_bytes[engine]),
       .in_first          (in_first[engine]),
       .in_last           (in_last[engine]),
-      .sent              (quarter_sent[engine])
+      .sent              (quarter_sent[engine]),
+      .offer             (quarter_offer[engine])
     );
 
-    assign count_next[engine] = count[engine] + {1'b0, push[engine]} - {1'b0, pop[engine]};
+  end
+
+  // Work out each queue's next state for both values of its own pop, which
+  // comes late, and choose by the pop last. The skid register moves into
+  // a full queue in the cycle that the queue pops.
+  for (genvar engine = 0; engine < 4; engine++) begin : g_next
+    logic       skid_here;
+    logic       skid_for_next;
+    logic       push_hold;
+    logic [1:0] count_hold;
+    logic [1:0] count_pop;
+    logic       ready_hold;
+    logic       ready_pop;
+
+    assign skid_here     = skid_valid & (skid_engine == engine[1:0]);
+    assign skid_for_next = accept & (s_axis_tid[7:6] == engine[1:0]);
+    assign push_hold     = skid_here & (count[engine] != 2'd2);
+    assign count_hold    = count[engine] + 2'(push_hold);
+    assign count_pop     = count[engine] + 2'(skid_here) - 2'd1;
+    assign ready_hold    = (count_hold == 2'd0)
+                         | ((count_hold == 2'd1) & ~(skid_for_next | (~accept & skid_here & ~push_hold)));
+    assign ready_pop     = (count_pop == 2'd0) | ((count_pop == 2'd1) & ~skid_for_next);
+
+    assign push[engine]              = pop[engine] ? skid_here : push_hold;
+    assign room_next[engine]         = pop[engine] ? (count_pop != 2'd2) : (count_hold != 2'd2);
+    assign engine_ready_next[engine] = pop[engine] ? ready_pop : ready_hold;
   end
 
   // compute the ready outputs for the next cycle
-  assign skid_next_valid  = accept | (skid_valid & ~move);
-  assign skid_next_engine = accept ? s_axis_tid[7:6] : skid_engine;
-  assign tready_next      = ~skid_next_valid | (count_next[skid_next_engine] != 2'd2);
-
-  for (genvar engine = 0; engine < 4; engine++) begin : g_ready
-    assign engine_ready_next[engine] = (count_next[engine] == 2'd0)
-                                     | ((count_next[engine] == 2'd1) & ~(skid_next_valid & (skid_next_engine == engine[1:0])));
-  end
+  assign skid_next_valid = accept | (skid_valid & ~move);
+  assign tready_next     = accept ? room_next[s_axis_tid[7:6]] : (~skid_valid | move);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

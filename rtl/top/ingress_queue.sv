@@ -27,7 +27,8 @@ module ingress_queue (
   output logic [4:0]   in_bytes,
   output logic         in_first,
   output logic         in_last,
-  output logic         sent
+  output logic         sent,
+  output logic         offer
 );
 
   logic [1:0]   entry_valid;
@@ -48,6 +49,10 @@ module ingress_queue (
   logic [1:0]   entry_gate_enable;
   logic [1:0]   entry_clk;
   logic         out_clk;
+  logic         head_next;
+  logic [5:0]   next_ctx;
+  logic [1:0]   next_last_quarter;
+  logic [1:0]   quarter_next;
   logic [7:0]   quarter_select;
   logic [127:0] quarter_data;
 
@@ -63,27 +68,46 @@ module ingress_queue (
   end
 
   // select the head beat
-  assign head_valid        = entry_valid[head];
-  assign head_ctx          = head ? g_entry[1].ctx : g_entry[0].ctx;
-  assign head_first        = head ? g_entry[1].first : g_entry[0].first;
-  assign head_last         = head ? g_entry[1].last : g_entry[0].last;
-  assign head_last_quarter = head ? g_entry[1].last_quarter : g_entry[0].last_quarter;
-  assign head_tail_bytes   = head ? g_entry[1].tail_bytes : g_entry[0].tail_bytes;
+  assign head_valid      = entry_valid[head];
+  assign head_first      = head ? g_entry[1].first : g_entry[0].first;
+  assign head_last       = head ? g_entry[1].last : g_entry[0].last;
+  assign head_tail_bytes = head ? g_entry[1].tail_bytes : g_entry[0].tail_bytes;
+
+  // Copy the next head's context and last quarter into their own
+  // flip-flops, so that the context margin lookup and the send decision
+  // start at a register.
+  always_comb begin
+    next_ctx          = head_next ? g_entry[1].ctx : g_entry[0].ctx;
+    next_last_quarter = head_next ? g_entry[1].last_quarter : g_entry[0].last_quarter;
+    if (entry_gate_enable[head_next]) begin
+      next_ctx          = push_ctx;
+      next_last_quarter = push_last_quarter;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_ctx          <= next_ctx;
+    head_last_quarter <= next_last_quarter;
+  end
 
   // send while the engine has room; a disabled engine buffers new messages without starting them
   assign send             = head_valid & in_ready_q & ~ctx_full_q[head_ctx];
   assign final_quarter    = quarter == head_last_quarter;
   assign pop              = send & final_quarter;
   assign sent             = send;
+  assign offer            = head_valid & in_ready_q;
   assign count            = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
 
   // track entries and the quarter in flight
+  assign head_next    = pop ? ~head : head;
+  assign quarter_next = pop ? 2'd0 : quarter + 2'(send);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid    <= 2'b00;
-      head           <= 1'b0;
-      tail           <= 1'b0;
-      quarter        <= 2'd0;
+      entry_valid <= 2'b00;
+      head        <= 1'b0;
+      tail        <= 1'b0;
+      quarter     <= 2'd0;
     end else begin
       for (int index = 0; index < 2; index++) begin
         entry_valid[index] <= (entry_valid[index] & ~(pop & (head == index[0]))) | (push & (tail == index[0]));
@@ -91,12 +115,8 @@ module ingress_queue (
       if (push) begin
         tail <= ~tail;
       end
-      if (pop) begin
-        head    <= ~head;
-        quarter <= 2'd0;
-      end else if (send) begin
-        quarter <= quarter + 2'd1;
-      end
+      head    <= head_next;
+      quarter <= quarter_next;
     end
   end
 
@@ -128,10 +148,18 @@ module ingress_queue (
     end
   end
 
-  // select the quarter with one-hot AND-OR terms
-  for (genvar entry = 0; entry < 2; entry++) begin : g_select
-    for (genvar part = 0; part < 4; part++) begin : g_part
-      assign quarter_select[4*entry + part] = (head == entry[0]) & (quarter == part[1:0]);
+  // Keep the quarter select one-hot in its own flip-flops, so that the
+  // output register's data path starts at a register and not at the head
+  // and quarter decode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quarter_select <= 8'b0000_0001;
+    end else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        for (int part = 0; part < 4; part++) begin
+          quarter_select[4*entry + part] <= (head_next == entry[0]) & (quarter_next == part[1:0]);
+        end
+      end
     end
   end
 

@@ -257,12 +257,12 @@ module write_combiner (
     end
   end
 
+  // The holding register of the picked engine cannot take a new eviction
+  // before the end of the read cycle, so the read takes the line, tag and
+  // mask straight from it.
   always_ff @(posedge clk) begin
     if (pick) begin
       read_engine <= pick_engine;
-      read_line   <= hold_line[pick_engine];
-      read_tag    <= hold_tag[pick_engine];
-      read_mask   <= hold_mask[pick_engine];
     end
     if (read_valid) begin
       evict_done_line <= read_line;
@@ -272,6 +272,10 @@ module write_combiner (
       data_mask       <= read_mask;
     end
   end
+
+  assign read_line = hold_line[read_engine];
+  assign read_tag  = hold_tag[read_engine];
+  assign read_mask = hold_mask[read_engine];
 
   // eight lanes of 64 lines
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane

@@ -12,7 +12,7 @@ partition (`deser_engine`) placed four times in an L-shaped top
 
 ![Placed top](runs/hessonite_deser_placed.png)
 
-The picture is the placed top of run r12: engines 0 to 2 stacked in the west
+The picture is the placed top of run r14: engines 0 to 2 stacked in the west
 arm beside the distributor strip, engine 3 in the northeast quarter, the
 write-combining lanes in the band above the notch, the descriptor store in
 the east margin, and the notch held for the packet-crypto block. The placed
@@ -20,52 +20,56 @@ engine is in [runs/deser_engine_placed.png](runs/deser_engine_placed.png).
 
 ## Status
 
-This tree is at the trial-netlist step: the RTL, testbench, models,
-constraints and the flow through placement exist at both levels. Nothing is
-routed, and the design is **not signed off**. Only `SIGNOFF PASS` from the
-`signoff` command counts as signed off.
+The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
+command counts as signed off.
 
-The figures below come from the runs named beside them, all on the RTL of
-commit 276f275 except where a run says otherwise. The bench and mutant
-figures are from run r10 and the engine's placement from r11 (the CI clone
-of commit 186007a). The top's placement (r12) was made against the model of
-the engine placed in r11.
+The layout figures come from the first pass past placement (runs r13, r14
+and r18), made on the RTL of commit 6f66338. The RTL of this commit is
+newer: it changes the engine for timing, size and unknown values after
+reset, and the top for its port paths and the refill response (r15), and
+the power grids are redesigned (r17). That RTL has been through the flow
+only up to synthesis in the main build (r19) and through placement in a
+separate build (r15). Each figure below names its run and RTL.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | WNS engine -90.9 ps, top -378.1 ps; TNS engine -258 ns, top -1,071 ns | r11, r12; **open** |
-| Hold, 8 ps uncertainty | 0 or better | engine +12.4 ps, top +12.4 ps at SS, ideal clocks | r11, r12 |
-| Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.912 (350 Gb/s payload, 0.255 AXI writes per item) | bench `workload`, RTL |
-| Random stream order, short strings, small objects | reported, no target | 0.419, 0.824, 0.220 items per cycle | bench `mixed`, `short_strings`, `small_objects`, RTL |
-| Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned, 48,000 ceiling | 84,123 synthesized cells, 86,427 placed | r11; **over** |
-| Top's own size | 14,000 cells planned, 28,000 ceiling | 31,585 synthesized cells (9,834 flops) | r05; **over** |
-| SLVT share | at most 32% | engine 15.5%, top 9.0% of cells | r11, r12 |
-| Engine utilization | 54% | 54.0% at the floorplan (201.6 by 145.3 um die), 59% placed | r11 |
-| Channels between engines | at most 12 um | 11.988 um | r12 |
-| Static IR drop at 1.25 times peak | 3% of nominal per rail (0.6% engine, 1.8% top at the workload's power) | not run | **open** |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | engine +2.1 ps placed, -0.8 ps after the tree, -9.9 ps at global route (SS and FF loaded), and +1.2 ps placed on this RTL; top -212.4 ps placed | r13, r15, r14; **open** at the top |
+| Hold, 8 ps uncertainty | 0 or better | engine +8.1 ps at global route, SS and FF; top not built past placement | r13, r14; **open** at the top |
+| Detailed routing | no violation | engine stopped after the first pass with 41,667 violations, two thirds on M2; top not routed | r18; **open** |
+| Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.9156 (350.5 Gb/s payload, 0.255 AXI writes per item); 0.9119 on the RTL of r13 | bench `workload`, r15 |
+| Random stream order, short strings, small objects | reported, no target | 0.378, 0.813, 0.213 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r15 |
+| Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 69,262 logic cells (75,040 in all); 84,131 in all on the RTL of r13 | r19, r13 |
+| Top's own size | 14,000 cells planned; sign-off allows 42,000 | 31,599 synthesized cells | r14 (RTL of 6f66338) |
+| SLVT share | at most 32% | engine 14.9%, top 10.1% of cells, placed | r13, r14, `scripts/vt_share.tcl` |
+| Engine utilization | 54% | 54.3% at the floorplan, 59.1% placed | r13, `scripts/utilization.tcl` |
+| Channels between engines | at most 12 um | 11.988 um | r14, `scripts/channels.tcl` |
+| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine 0.53%; top 3.88% VDD, 4.04% VSS (estimates on placed databases) | r17; **open** at the top |
+| Scan | chains within one domain, at most 1,000 flops | 20 chains of 809 per engine, 11 of 875 and 1 of 87 at the top; shift simulation passes at both levels | r16 |
+| Four-state reset simulation | no control output unknown after any reset | passes on this RTL and on its synthesized engine netlist; final netlists not yet simulated | r15, r19 |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes in RTL simulation (bench `bist`); no final netlist yet | **open** |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | 23 of 30, 12 of 20 at the top | r10; **open** |
-| Sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels, early checks pass; nothing is routed | r10, r11; **open** |
+| Mutants | 85% of 30 caught, 70% of 20 in control logic | top 26 of 30 and 14 of 20 (pass); engine 25 of 30 (**open**) and 16 of 20 | r15 |
+| Sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; early checks pass on the engine's global placement and the top's netlist | r15, r19; **open** |
 
-`HAZARD_SLOTS` is 16. With 8 slots the engine is about 4,400 cells smaller
-but the workload falls to 0.782 items per cycle, and 24 slots give 0.928 for
-about 5,400 more cells (r10). Every setting is far above the 24,000-cell
-estimate, whose cells go mostly to the beat buffer's per-context lists and
-selects, the hazard window with its line table and eviction FIFO, and the
-pipeline registers (doc/engine.rst, section Size), so the window stays at
-the planned 16.
+`HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
+cycle and 24 slots give 0.928 (r10). The engine is far above the
+24,000-cell estimate, mostly in the beat buffer's per-context lists and
+selects, the hazard window's slot data, line table and eviction FIFO, and
+the pipeline registers (doc/engine.rst, section Size), so the window stays
+at the planned 16.
 
-What is closed: the specification, interface and review documents; the
-protocol models; the reference model and the self-checking testbench with
-all twelve runs passing; the RTL of both levels; constraints for both modes;
-the flow through placement at both levels; CI, run once on a fresh clone (r11).
+What is closed: the documents, the protocol models, the reference model and
+the testbench (twelve runs, all passing), the RTL of both levels, the
+constraints of both modes, the flow at both levels through placement, the
+engine's clock tree, chain stitching, shift-mode hold repair and global
+route, the scan shift simulation, and the own checks of utilization,
+channels, SLVT share, four-state reset and IR drop.
 
-What is open: placed timing at both levels (the engine's control paths and
-the top's scan enable and AXI4 write data), the mutant score, the cell
-counts against the plan, routing, clock trees, scan stitching, IR drop, the hand-off views and
-every sign-off check after placement. signoff/pending lists each open item
-with its figure.
+What is open: the engine's detailed route (r18), the top's clock tree and
+everything after it (r14), placed timing and IR drop at the top, memory
+BIST on the final netlist, the bench's time (about 50 s against 40 s since
+the engine's new clock gates), and every sign-off check after placement.
+signoff/pending lists each open item with its figure.
 
 ## Documents
 
@@ -82,7 +86,8 @@ with its figure.
 ## Building and testing
 
 The tools are the ones installed on the build machine: OpenROAD-flow-scripts
-with OpenROAD and Yosys (`read_slang`), Verilator, Icarus Verilog, Python 3,
+with OpenROAD and Yosys (`read_slang`), Verilator, Icarus Verilog, Python 3
+(with Pillow for the layout pictures),
 Rumur for the protocol models, and the `signoff` command, which is the
 project's sign-off and which the project does not copy or wrap.
 
@@ -92,6 +97,10 @@ project's sign-off and which the project does not copy or wrap.
 | `make model` | the protocol models (outside CI, about five minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make engine`, `make top` | synthesis, floorplan, power grid, scan swap and placement of each level |
+| `make engine-final`, `make top-final` | the clock tree, chain stitching, shift-mode hold repair, global and detailed routing, fill and extraction |
+| `make engine-gds`, `make engine-abstract` | the engine's GDS, and its LEF and Liberty at each corner |
+| `make check-targets` | utilization, channels, SLVT share, four-state reset and IR drop |
+| `make scan-shift` | the scan shift simulation of each level's final netlist |
 
 `make ci` runs `signoff run --only lock,design,bench,mutants` at both levels,
 the engine flow through global placement with its checks, `signoff run
