@@ -3,10 +3,10 @@ Integration notes
 
 hessonite-deser is an L-shaped hard block, and your chip places two of them,
 one for each 400 GbE port. Its outline is the bounding box less a southeast
-quarter, which is held by the packet-crypto block. The sizes below are
-derived from the hessonite-deser specification and are estimates until the
-top is placed. Figures from runs (clock insertion delay, port slack, power
-and IR drop) will be added here as the runs exist.
+quarter, which is held by the packet-crypto block. The outline follows the
+engine's size, which follows its cell count, so it moves with the RTL until
+RTL freeze. The figures below are from the floorplan of the current RTL
+(run r19's engine); the plan's first estimate was about 360 × 335 µm.
 
 Outline
 -------
@@ -18,11 +18,11 @@ Outline
    * - Item
      - Value
    * - Bounding box
-     - about 360 × 335 µm
+     - 482.922 × 453.060 µm
    * - Notch for the packet-crypto block
-     - x 180 to 360, y 0 to 167.5 µm from the box's southwest corner
+     - x 237.234 to 482.922, y 0 to 226.530 µm from the box's southwest corner
    * - Block area
-     - about 90,450 µm²
+     - about 163,100 µm²
    * - Signal layers
      - M1 to M7
    * - Power-only layers
@@ -46,20 +46,21 @@ Pins
      - Ports
      - Pins
      - Average pitch
-   * - West (335 µm)
-     - ``s_axis_*``, ``scan_in``, ``scan_out``, ``scan_en``,
-       ``test_mode``, ``clk``, ``rst_n``
-     - 715
-     - 0.47 µm
-   * - East, above the notch (167.5 µm)
-     - ``m_axi_*``
+   * - West (453.1 µm)
+     - ``s_axis_*`` from 4.0 to 371.5 µm, then ``scan_in``, ``scan_out``,
+       ``scan_en`` and ``test_mode`` up to 449.1 µm
+     - 777
+     - 0.62 µm, 0.37 µm
+   * - East, above the notch (226.5 µm)
+     - ``m_axi_*``, from 230.5 to 449.1 µm
      - 642
-     - 0.26 µm
-   * - North (360 µm)
+     - 0.34 µm
+   * - North (482.9 µm)
      - ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``tck``, ``tms``, ``tdi``,
-       ``tdo``, ``trst_n``
-     - 89
-     - 4 µm
+       ``tdo``, ``trst_n`` from 4.0 to 115.0 µm, and ``clk`` and ``rst_n``
+       at 237.5 and 245.5 µm
+     - 91
+     - 1.25 µm
    * - South and notch edges
      - none
      - 0

@@ -99,7 +99,9 @@ about 190 ps after the engine that drives them launches:
    u_combiner.g_write[1].u_write_gate.u_icg/GCLK 902.9 -> data[7]/CLK about 1000 (capture)
 
 Of the worst 440 hold endpoints, 355 are the write-combining buffer's write
-registers fed by engine outputs, and 44 the ingress queue entries. No top
+registers fed by engine outputs, and 44 the ingress queue entries. A tree
+built with ``-balance_levels`` in addition gave the same latencies to the
+tenth of a picosecond, so that option does not reach this imbalance. No top
 database was written past placement. The top's tree needs a structure of
 its own: the engine pins driven from a short branch near the root, and the
 clock gates of the write path balanced to their registers rather than to
