@@ -1,7 +1,7 @@
 RTL changes for timing and size
 ===============================
 
-The RTL of this commit changes the engine for placed timing and for the
+The RTL of commit 40facc3 changes the engine for placed timing and for the
 sign-off size check, and the top for its port paths. The engine figures
 come from the flow through placement in a separate build at 4 threads, so
 they do not repeat exactly at the 8 threads of the main flow. The top
@@ -169,7 +169,7 @@ Checks on this RTL
   the top catches 26 of 30 over all modules and 14 of 20 in control logic
   (passes); the engine's draw catches 25 of 30 (85% needed) and 16 of 20 in
   control logic. Three of the engine's survivors were caught by new bench
-  data in this commit (the tenth-byte pending bytes, a carry of the
+  data in commit 40facc3 (the tenth-byte pending bytes, a carry of the
   bytes-left adder shown by a job with more than 2^31 bytes left, and a
   round-robin group term shown by a lone crowded context 63). The bench now
   also compares a failed job's bytes-decoded count with the model. Of the

@@ -71,6 +71,6 @@ of its centre line, so the top's session splits the engine's M6 pins into
 is taken as a 12 um pad with a feed point every 2.5 um along each strap
 under it (495 VDD and 320 VSS points, from 99 and 64).
 
-The grid changes are in this commit and take effect at the next floorplan
+The grid changes are in commit 40facc3 and take effect at the next floorplan
 of each level. The check of the new via arrays against the rules, and the
 routing cost, come with that run.

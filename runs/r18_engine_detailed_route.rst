@@ -25,9 +25,10 @@ Two thirds of the violations are on M2, which the global route had filled to
 added 11,926 hold buffers (2,206, 9,145 and 575), most of them on the scan
 paths, in the same rows as the logic. Three changes follow for the next run:
 
-- The global route holds back more of the lower layers (0.6 of M2, 0.4 of
-  M3, 0.2 of M4 to M6), so that demand moves up to M5 and M6, which are at
-  20%.
+- The global route was to hold back more of the lower layers (0.6 of M2,
+  0.4 of M3, 0.2 of M4 to M6), so that demand would move up to M5 and M6,
+  which are at 20%. Tried in r19, this overflowed, and the stage is back at
+  a quarter of every layer.
 - The shift stage may use the kit's hold buffers (``HB1xp67`` to
   ``HB4xp67``), which the platform's pattern for x0p67 cells bars, so that
   one cell does the work of several ``BUFx2`` on a scan path. Ordering the

@@ -23,4 +23,8 @@ r13c_engine_groute,deser_engine,global route (SS and FF),-9.9,-50.9,8.1,0,,,,com
 r14a_top_place,hessonite_deser,placement,-212.4,-6682.8,12.4,,,229383,37844,engine views of r13a; commit 6f66338
 r14b_top_cts,hessonite_deser,clock tree stopped in hold repair (RSZ-0060),,,,,,,,engine views of r13 shift stage; commit 6f66338
 r18_engine_droute,deser_engine,detailed route stopped after the first pass,,,,,41667,27802,,commit 6f66338; database of r13c
-r19a_engine_place,deser_engine,placement,1.0,0.0,12.4,,,27741,76624,RTL of this commit (r15)
+r19a_engine_place,deser_engine,placement,1.0,0.0,12.4,,,27741,76624,RTL of 40facc3
+r20a_top_place,hessonite_deser,placement,-150.6,-1060.8,12.4,,,218793,39742,engine views of r19; RTL of 40facc3
+r19b_engine_cts,deser_engine,clock tree (SS and FF),1.3,0.0,4.3,,,,,RTL of 40facc3
+r19c_engine_groute,deser_engine,global route stopped in extra iterations (M2 adjustment 0.6),,,,,,,,RTL of 40facc3
+r20b_top_cts,hessonite_deser,clock tree stopped in hold repair (RSZ-0060) at 12920 buffers,-328.0,-13272.5,-168.8,,,,,engine views of r19 shift stage

@@ -16,12 +16,10 @@ set_propagated_clock [all_clocks]
 set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set_routing_layers -signal M2-$highest -clock M4-$highest
 
-# Hold back more of the lower layers for the detailed router. With a
-# quarter of each layer held back, the engine's M2 reached 60% and the
-# detailed router's first pass left 41,667 violations, two thirds on M2.
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-$highest 0.2
+# Hold back a quarter of each layer for the detailed router. Holding back
+# 0.6 of M2 and 0.4 of M3 left the engine's M2 below its demand, and the
+# global route still overflowed after 21 extra iterations.
+set_global_routing_layer_adjustment M2-$highest 0.25
 
 file mkdir $build/reports
 pin_access

@@ -12,7 +12,7 @@ partition (`deser_engine`) placed four times in an L-shaped top
 
 ![Placed top](runs/hessonite_deser_placed.png)
 
-The picture is the placed top of run r14: engines 0 to 2 stacked in the west
+The picture is the placed top of run r20: engines 0 to 2 stacked in the west
 arm beside the distributor strip, engine 3 in the northeast quarter, the
 write-combining lanes in the band above the notch, the descriptor store in
 the east margin, and the notch held for the packet-crypto block. The placed
@@ -23,25 +23,25 @@ engine is in [runs/deser_engine_placed.png](runs/deser_engine_placed.png).
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
 command counts as signed off.
 
-The layout figures come from the first pass past placement (runs r13, r14
-and r18), made on the RTL of commit 6f66338. The RTL of this commit is
-newer: it changes the engine for timing, size and unknown values after
-reset, and the top for its port paths and the refill response (r15), and
-the power grids are redesigned (r17). That RTL has been through the flow
-only up to synthesis in the main build (r19) and through placement in a
-separate build (r15). Each figure below names its run and RTL.
+The RTL of commit 40facc3, unchanged since, changes the engine for timing, size and unknown
+values after reset, and the top for its port paths and the refill
+response (r15), and the power grids are redesigned (r17). On it, the
+engine has been built through its clock tree, stitching and shift stage
+(r19) and the top through placement (r20). The first pass past placement
+(runs r13, r14 and r18) was made on the RTL of commit 6f66338. Each figure
+below names its run.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | engine +2.1 ps placed, -0.8 ps after the tree, -9.9 ps at global route (SS and FF loaded), and +1.2 ps placed on this RTL; top -212.4 ps placed | r13, r15, r14; **open** at the top |
-| Hold, 8 ps uncertainty | 0 or better | engine +8.1 ps at global route, SS and FF; top not built past placement | r13, r14; **open** at the top |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | this RTL: engine +1.0 ps placed and +1.3 ps after the tree (SS and FF loaded); top -150.6 ps placed (11 endpoints, all from `m_axi_wready`). RTL of r13: engine -9.9 ps at global route | r19, r20, r13; **open** at the top |
+| Hold, 8 ps uncertainty | 0 or better | engine +4.3 ps after the tree and +9.9 ps after the shift stage, SS and FF (r19); +8.1 ps at global route (r13); top not built past placement | r19, r13; **open** at the top |
 | Detailed routing | no violation | engine stopped after the first pass with 41,667 violations, two thirds on M2; top not routed | r18; **open** |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.9156 (350.5 Gb/s payload, 0.255 AXI writes per item); 0.9119 on the RTL of r13 | bench `workload`, r15 |
 | Random stream order, short strings, small objects | reported, no target | 0.378, 0.813, 0.213 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r15 |
 | Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 69,262 logic cells (75,040 in all); 84,131 in all on the RTL of r13 | r19, r13 |
-| Top's own size | 14,000 cells planned; sign-off allows 42,000 | 31,599 synthesized cells | r14 (RTL of 6f66338) |
-| SLVT share | at most 32% | engine 14.9%, top 10.1% of cells, placed | r13, r14, `scripts/vt_share.tcl` |
-| Engine utilization | 54% | 54.3% at the floorplan, 59.1% placed | r13, `scripts/utilization.tcl` |
+| Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,204 synthesized cells | r20 |
+| SLVT share | at most 32% | engine 11.0%, top 7.7% of cells, placed | r19, r20 |
+| Engine utilization | 54% | 54.3% at the floorplan, 59.1% placed (r13, `scripts/utilization.tcl`); die 196.074 by 141.480 um on this RTL | r13, r19 |
 | Channels between engines | at most 12 um | 11.988 um | r14, `scripts/channels.tcl` |
 | Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine 0.53%; top 3.88% VDD, 4.04% VSS (estimates on placed databases) | r17; **open** at the top |
 | Scan | chains within one domain, at most 1,000 flops | 20 chains of 809 per engine, 11 of 875 and 1 of 87 at the top; shift simulation passes at both levels | r16 |
