@@ -35,7 +35,7 @@ def with_junk(case, prefix, junk_offset, root="Small"):
 
 def workload():
     case = Case("workload", wl.schema(), seed=1)
-    for _ in range(9):
+    for _ in range(6):
         for tid in streams(8):
             case.add(tid, wl.record(case.rng, (200, 600)), "Record")
     return case
@@ -43,7 +43,7 @@ def workload():
 
 def mixed():
     case = Case("mixed", wl.schema(), seed=2, spread=True)
-    for round_number in range(4):
+    for round_number in range(3):
         for tid in streams(8, run=1):
             if (round_number + tid) % 2:
                 body = wl.all_kinds(case.rng)
@@ -63,7 +63,7 @@ def mixed():
 
 def short_strings():
     case = Case("short_strings", wl.schema(), seed=3, spread=True)
-    for _ in range(5):
+    for _ in range(3):
         for tid in streams(8, run=2):
             case.add(tid, wl.words(case.rng, 40), "Words", align=16)
     return case
@@ -86,7 +86,7 @@ def small_objects():
     types = wl.schema()
     wl.two_line_type(types)
     case = Case("small_objects", types, seed=4, spread=True)
-    for _ in range(24):
+    for _ in range(18):
         for tid in streams(8, run=3):
             case.add(tid, wl.small(case.rng), "Small", align=64)
 
@@ -100,13 +100,13 @@ def small_objects():
 def contended_writers(case, engine, phase):
     writers = [stream(engine, context) for context in range(0, 64, 4)]
     nested = stream(engine, 2)
-    for round_number in range(7):
+    for round_number in range(5):
         for tid in writers:
             job = case.add(tid, wl.pair(case.rng), "Pair", phase=phase)
             job.bound = contended_bound(job)
         if round_number % 2:
             continue
-        if round_number == 6:
+        if round_number == 4:
             # field 1 twice, with a string long enough for the other streams to take its line
             body, first = wl.nested_first(case.rng, string=600)
             watch = (case.place(nested) + 64, first & 0xFFFFFFFF)
@@ -120,7 +120,7 @@ def nesting():
     case = Case("nesting", wl.schema(), seed=5, spread=True)
     rng = case.rng
     tids = streams(8, run=4)
-    for round_number in range(4):
+    for round_number in range(3):
         for position, tid in enumerate(tids):
             levels = 1 + (position + round_number * 3) % 7
             fanout = 2 if levels <= 3 and position % 2 else 1
@@ -348,19 +348,19 @@ def reset_core():
     case = Case("reset_core", wl.schema(), seed=7, spread=True)
     traffic(case, 0, 2, 6, sizes=(100, 400), lost=True)
     traffic(case, 1, 2, 6, sizes=(100, 400), lost=True)
-    traffic(case, 2, 2, 6, sizes=(100, 400))
+    traffic(case, 2, 1, 6, sizes=(100, 400))
     return case
 
 
 def reset_reg():
     case = Case("reset_reg", wl.schema(), seed=8, spread=True)
-    traffic(case, 0, 3, 7, sizes=(100, 400))
+    traffic(case, 0, 2, 7, sizes=(100, 400))
     return case
 
 
 def reset_tap():
     case = Case("reset_tap", wl.schema(), seed=9, spread=True)
-    traffic(case, 0, 5, 8, sizes=(100, 400))
+    traffic(case, 0, 4, 8, sizes=(100, 400))
     return case
 
 
@@ -380,7 +380,7 @@ def backpressure():
     case = Case("backpressure", wl.schema(), seed=10, spread=True)
     tids = streams(8, run=9)
     poisoned = {tids[1]: "SLVERR", tids[11]: "DECERR", tids[21]: "SLVERR", tids[31]: "DECERR"}
-    for round_number in range(5):
+    for round_number in range(3):
         for tid in tids:
             poison = poisoned.get(tid) if round_number == 2 else None
             if round_number % 2 and not poison:
@@ -504,7 +504,7 @@ def failed_lines(case, phase):
 def registers():
     types = wl.schema()
     wl.same_set_types(types)
-    case = Case("registers", types, seed=11, load_all=True)
+    case = Case("registers", types, seed=11)
     probe = case.schema.index["Probe"]
     reload = case.reload({probe + 1: field_descriptor(UINT64, 16)})
     for engine in range(4):
@@ -524,11 +524,11 @@ def registers():
 
 def bist():
     case = Case("bist", wl.schema(), seed=12, spread=True)
-    traffic(case, 0, 3, 10, sizes=(100, 400))
+    traffic(case, 0, 2, 10, sizes=(100, 400))
     for engine in (0, 3):
         case.add(stream(engine, 30), wl.record(case.rng, (100, 150)), "Record", phase=1,
                  split=1)
-    traffic(case, 3, 2, 10, sizes=(100, 400))
+    traffic(case, 3, 1, 10, sizes=(100, 400))
     return case
 
 

@@ -42,9 +42,9 @@ else
   failed=$((failed + 1))
 fi
 
-# Sign-off's function checks at both levels, and the engine flow, side by side
-start signoff_engine signoff run signoff/deser_engine.toml -j 3 --only lock,design,bench,mutants --out build/signoff/ci/deser_engine_function
-start signoff_top signoff run signoff/hessonite_deser.toml -j 3 --only lock,design,bench,mutants --out build/signoff/ci/hessonite_deser_function
+# Sign-off's function checks with coverage at both levels, and the engine flow, side by side
+start signoff_engine signoff run signoff/deser_engine.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/ci/deser_engine_function
+start signoff_top signoff run signoff/hessonite_deser.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/ci/hessonite_deser_function
 start flow make ci-flow
 
 for index in "${!pids[@]}"; do
