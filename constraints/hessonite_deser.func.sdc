@@ -97,10 +97,10 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[91]}]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The register port reset is released through its synchronizer in reg_clk
-# and forces reg_ack low directly: bounded to one reg_clk period.
-set_max_delay -ignore_clock_latency 5000 -from [get_ports reg_rst_n]
-set_false_path -hold -from [get_ports reg_rst_n]
+# The register port reset has the register port's budget, so it is timed
+# as a reg_clk input like the rest of the port, also where it forces reg_ack
+# low. A bound with -ignore_clock_latency here dropped the capture latency
+# but kept the launch side's mean arrival (436 ps after the tree).
 
 # The test reset is released through its synchronizer in tck: bounded to one tck period.
 set_max_delay -ignore_clock_latency 20000 -from [get_ports trst_n]

@@ -47,20 +47,23 @@ Pins
      - Pins
      - Average pitch
    * - West (453.1 µm)
-     - ``s_axis_*`` from 4.0 to 371.5 µm, then ``scan_in``, ``scan_out``,
-       ``scan_en`` and ``test_mode`` up to 449.1 µm
-     - 777
-     - 0.62 µm, 0.37 µm
+     - ``s_axis_*`` from 4.0 to 371.5 µm, then ``scan_en``, ``test_mode``
+       and the ``scan_in`` and ``scan_out`` pins of every chain but 60 to 79
+       up to 449.1 µm
+     - 737
+     - 0.62 µm, 0.47 µm
    * - East, above the notch (226.5 µm)
      - ``m_axi_*``, from 230.5 to 449.1 µm
      - 642
      - 0.34 µm
    * - North (482.9 µm)
      - ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``tck``, ``tms``, ``tdi``,
-       ``tdo``, ``trst_n`` from 4.0 to 115.0 µm, and ``clk`` and ``rst_n``
-       at 237.5 and 245.5 µm
-     - 91
-     - 1.25 µm
+       ``tdo``, ``trst_n`` from 4.0 to 115.0 µm, ``clk`` and ``rst_n``
+       at 237.5 and 245.5 µm, and ``scan_in`` and ``scan_out`` of chains 60
+       to 79 (engine 3) from 247.2 to 327.2 µm, near the top of the channel
+       between engines 2 and 3
+     - 131
+     - 1.25 µm, 2.0 µm
    * - South and notch edges
      - none
      - 0

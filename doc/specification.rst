@@ -591,6 +591,16 @@ and ``wc_`` pins face the band. The four engines leave 90,450 − 4 × 14,342 =
 33,082 µm² for the top's own logic, of which its 14,000 cells (2,240 µm²,
 estimate) and ten macros (4,682 µm²) use 21%. The rest is channel.
 
+The write-combining lanes stand on the first bump row above the notch
+(y = 275 µm on the placed die), not along the notch's edge. The notch has no
+bumps and no supply metal, so a lane at its edge draws its current from
+bumps 50 µm away on one side. Each lane pair, with its two lanes facing each
+other across a 10 µm gap, is centred between a VDD and a VSS bump of that
+row, at x = 300, 350, 400 and 450 µm. Each lane is then within 35 µm of a
+bump of each net. The bump at x = 275 µm is left clear, because the buses
+from engines 0 to 2 enter the band at the inner corner beside it. The rest
+of the band logic is placed around the lanes, above and below the row.
+
 Ingress quarters reach engines 0 to 2 straight from the strip and engine 3
 through the channel between engines 1 and 2 and then the channel between
 engines 2 and 3. Engine 3's control wires use the channel between engines 0
@@ -764,18 +774,20 @@ workload's activity, and each macro is taken at its figure above.
      - Peak
      - 1.25 times peak
      - Current at 0.63 V
-   * - Engine: 27.5 mW of cells, 21 mW of macros
+   * - Engine: 17.8 mW of cells, 21 mW of macros
+     - 38.8 mW
      - 48.5 mW
-     - 60.6 mW
-     - 96 mA
-   * - Top: four engines, 26 mW of macros, 19.9 mW of cells
-     - 239.8 mW
-     - 299.8 mW
-     - 476 mA
+     - 77 mA
+   * - Top: four engines, 26 mW of macros, 16.7 mW of cells
+     - 198.0 mW
+     - 247.5 mW
+     - 393 mA
 
-An engine draws 3.4 µA/µm² on average, but the drop is set by clusters of
+An engine draws 2.8 µA/µm² on average, but the drop is set by clusters of
 SLVT buffers, which draw up to 0.15 mA from 5.4 µm of one rail pair. Each
-VDD bump carries 476 / 33 = 14.4 mA on average.
+VDD bump carries 393 / 33 = 11.9 mA on average. The eight write-combining
+lanes draw 32 mA from each net in the band, whose bump row at y = 275 µm
+holds three VDD bumps and two VSS bumps.
 
 Engine grid
 ^^^^^^^^^^^
@@ -849,9 +861,9 @@ Top grid
 
 M8 and M9 each cover 56% of their layer, which gives each net 1.27 Ω/sq in
 each direction. A bump pad of 12 µm square lands on three VDD straps or two
-VSS straps. Spreading 14.4 mA from a pad of about 6.8 µm equivalent radius
+VSS straps. Spreading 11.9 mA from a pad of about 6.8 µm equivalent radius
 to the 40 µm radius of the 5,000 µm² that each bump feeds costs
-*I·R*/2π·(ln(40/6.8) − 0.5) = 3.7 mV. The bumps along the notch feed a half
+*I·R*/2π·(ln(40/6.8) − 0.5) = 3.1 mV. The bumps along the notch feed a half
 plane, which doubles that along the band. Every write-combining lane has
 its own M7 pair, since the 10.8 µm M7 pitch misses some of the 8.36 µm wide
 lanes.
@@ -871,51 +883,52 @@ sources on its M6 pins and is added to the top's.
 ``[power]`` table: one every 2.5 µm along each strap of the bump's net
 under its 12 µm pad.
 
-The figures below are from the placed databases with the grid built again
-on them, so they are estimates before routing, and the SRAM figures rest on
-typical-only views.
+The figures below are from the placed databases, with the grid that the
+flow builds at the floorplan, so they are estimates before routing, and the
+SRAM figures rest on typical-only views. The top's two columns are the same
+netlist placed with the lanes along the notch's edge and with the lanes on
+the bump row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 20 20 15
+   :widths: 22 12 22 22 22
 
    * - Level and rail, at 1.25 times peak
      - Limit
-     - Previous grid
-     - This grid
+     - Lanes along the notch
+     - Lanes on the bump row
      - Worst at
    * - Engine VDD
      - 4.7 mV
-     - 8.97 mV (1.42%)
-     - 3.32 mV (0.53%)
-     - cells at (25.8, 76.4) µm
+     - 3.14 mV (0.50%)
+     - 3.14 mV (0.50%)
+     - ``u_parse_hi``, (189.7, 16.1) µm
    * - Engine VSS
      - 4.7 mV
-     - 8.17 mV (1.30%)
-     - 3.35 mV (0.53%)
-     - ``u_parse_hi``
+     - 3.28 mV (0.52%)
+     - 3.28 mV (0.52%)
+     - ``u_parse_hi``, (189.7, 16.1) µm
    * - Top VDD
      - 14.2 mV
-     - 35.3 mV (5.60%)
-     - 24.4 mV (3.88%)
-     - ``u_combiner.g_lane[4]``
+     - 26.95 mV (4.28%)
+     - 16.39 mV (2.60%)
+     - ``u_combiner.g_lane[6]``, (440.8, 274.9) µm
    * - Top VSS
      - 14.2 mV
-     - 34.1 mV (5.41%)
-     - 25.4 mV (4.04%)
-     - ``u_combiner.g_lane[2]``
+     - 28.12 mV (4.46%)
+     - 18.25 mV (2.90%)
+     - ``u_combiner.g_lane[7]``, (459.2, 274.9) µm
 
-Both top columns use the split engine pins and the pad feed points. The
-engine meets its share with 30% to spare. The top does not meet its share.
-Over the engines, the strip and the descriptor store the top's drop is at
-most 7.4 mV, but along the band it reaches 17 mV (VDD) and 20 mV (VSS) in
-its cells and 24 to 25 mV at the lanes. The band lies on the notch, which holds no bumps and no
-supply metal, and the middle lanes are about 50 µm from the nearest bumps
-of their net, so their current crosses M8 and M9 from one side only. The
-grid alone cannot close this, because M8 and M9 cannot be made much wider
-(M8 is limited to 2 µm, and straps of 1 µm and more need 1 µm of space).
-Lanes placed across the bump row at y = 275 µm, or a band that reaches that
-row, would close it, and that is a change to the top floorplan.
+The engine meets its share with 30% to spare. The top does not meet its
+share yet. With the lanes along the notch, the middle lanes were about 50 µm
+from the nearest bumps of their net and fed from one side, and they reached
+27 to 28 mV. On the bump row, every lane is within 35 µm of a bump of each
+net. A lane beside a bump of a net sees 12 to 14 mV on that net, and a lane
+25 to 35 µm from its nearest bump of the net sees 16 to 18 mV. The band's
+cells reach 13.4 mV (VDD) and 14.6 mV (VSS), and the VSS drop is highest at
+the east end of the band, where the nearest VSS bumps are at x = 425 µm on
+the row and at (475, 325) µm. Outside the band the top's drop is at most
+7.3 mV (VDD) and 8.5 mV (VSS).
 
 Timing budgets
 --------------

@@ -106,20 +106,30 @@ set store_left [expr {[[[lindex $engines 3] getBBox] xMax] / double($dbu) + $hal
 place_at [lindex $store 0] $store_left $band_top MY
 place_at [lindex $store 1] [expr {$store_left + $store_width + $store_gap}] $band_top R0
 
-# Write-combining lanes in a row along the top of the notch, each lane pair
-# facing each other across its write and read multiplexers. The gaps leave
-# rows of 6 um between the halos, wide enough for a supply strap pair.
+# Write-combining lanes on the first bump row above the notch, each lane
+# pair centred between a VDD and a VSS bump and facing each other across
+# its write and read multiplexers. The notch has no bumps, so lanes along
+# its edge drew their current from bumps 50 um away on one side. The first
+# bump east of the notch's edge is left clear for the buses that meet at
+# the inner corner.
+# The gap inside a pair leaves a row of 6 um between the halos, wide enough
+# for a supply strap pair.
 set lanes [instances_of fakeregfile_64x64]
 set lane_width [master_width fakeregfile_64x64]
+set lane_height [master_height fakeregfile_64x64]
 set lane_gap 10.0
-set pair_gap 10.0
-set x [expr {$notch_left + 10.0}]
-set y [expr {$notch_top + $halo}]
+set bump_pitch 50.0
+set bump_row [expr {25.0 + $bump_pitch * ceil(($notch_top - 25.0) / $bump_pitch)}]
+set first_centre [expr {$bump_pitch * ceil(($notch_left - 25.0) / $bump_pitch) + $bump_pitch}]
+set y [expr {$bump_row - $lane_height / 2}]
+set centre $first_centre
 foreach {even odd} $lanes {
+  set x [expr {$centre - $lane_width - $lane_gap / 2}]
   place_at $even $x $y MY
   place_at $odd [expr {$x + $lane_width + $lane_gap}] $y R0
-  set x [expr {$x + 2 * $lane_width + $lane_gap + $pair_gap}]
+  set centre [expr {$centre + $bump_pitch}]
 }
+puts [format "floorplan: lanes on the bump row at y %.1f um, pairs centred from x %.1f um" $bump_row $first_centre]
 
 # Check that the top's own logic fits in what the engines and macros leave
 set free [expr {$core_width * $core_height - ($die_width - $notch_left) * ($notch_top - $margin)}]
@@ -144,6 +154,16 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # above the notch, the register port and TAP on the north edge above the
 # register block, and the core clock and reset at the middle of the north edge
 set west_scan [port_names {scan_en test_mode scan_in* scan_out*}]
+
+# Take engine 3's chains (60 to 79) to the north edge over engine 3, near
+# the top of the channel between engines 2 and 3. Engine 3 is mirrored, so
+# its scan pins face the band, and from the west edge its scan_out wires
+# missed the functional budget by up to 150 ps.
+set north_scan {}
+for {set chain 60} {$chain < 80} {incr chain} {
+  lappend north_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set west_scan [lmap name $west_scan {expr {$name in $north_scan ? [continue] : $name}}]
 set ingress [port_names {s_axis_*}]
 set master [port_names {m_axi_*}]
 set register [port_names {reg_* tck tms tdi tdo trst_n}]
@@ -153,6 +173,9 @@ place_side $west_scan west [expr {$die_height * 0.84}] [expr {$die_height - 4.0}
 place_side $master east [expr {$notch_top + 4.0}] [expr {$die_height - 4.0}]
 place_side $register north 4.0 [expr {$strip + 90.0}]
 place_side $core north [expr {$die_width * 0.5 - 4.0}] [expr {$die_width * 0.5 + 4.0}]
+set engine3_box [[[ord::get_db_block] findInst u_engine3] getBBox]
+set engine3_west [expr {[$engine3_box xMin] / double($dbu)}]
+place_side [lsort -dictionary $north_scan] north [expr {$engine3_west + 12.0}] [expr {$engine3_west + 92.0}]
 check_unplaced_pins
 
 write_db $build/2_floorplan.odb

@@ -34,120 +34,152 @@ module axi_write_master (
   output logic [3:0]   bresp_err
 );
 
-  // Each channel holds three lines, which cover the read latency at one
-  // line per cycle: the one in its port register and two spares behind it.
-  localparam int DEPTH = 3;
+  // Each channel holds four lines: the one in its port register and three
+  // spares. A read is admitted only if its line fits without this cycle's
+  // handshake, so four lines cover the two-cycle read and the cycle in which
+  // the registered ready is seen.
+  localparam int SPARES = 3;
+  localparam int DEPTH  = SPARES + 1;
 
-  logic [1:0]   in_flight;
-  logic [1:0]   address_count;
-  logic [1:0]   data_count;
-  logic         address_pop;
-  logic         data_pop;
+  logic [1:0]        in_flight;
+  logic              line_valid_q;
+  logic [2:0]        address_occupancy;
+  logic [2:0]        data_occupancy;
 
-  logic         address_load;
-  logic         address_keep;
-  logic         address_take;
-  logic [1:0]   address_spares;
-  logic         address_spare_head;
-  logic         address_spare_tail;
-  logic         address_from_line;
-  logic [1:0]   address_spare_id [2];
-  logic [11:0]  address_spare_base [2];
-  logic [19:0]  address_spare_tag [2];
-  logic [1:0]   address_next_id;
-  logic [11:0]  address_next_base;
-  logic [19:0]  address_next_tag;
-  logic [11:0]  address_base;
-  logic [19:0]  address_tag;
-  logic         address_clk;
+  logic              address_ready_q;
+  logic              address_valid_q;
+  logic              address_from_spare_q;
+  logic              address_opened;
+  logic              address_took;
+  logic              address_kept;
+  logic [1:0]        address_count_q;
+  logic [1:0]        address_count;
+  logic [SPARES-1:0] address_head_q;
+  logic [SPARES-1:0] address_head;
+  logic [SPARES-1:0] address_tail_q;
+  logic [SPARES-1:0] address_tail;
+  logic              address_from_spare;
+  logic              address_load;
+  logic [1:0]        address_spare_id [SPARES];
+  logic [11:0]       address_spare_base [SPARES];
+  logic [19:0]       address_spare_tag [SPARES];
+  logic [1:0]        address_next_id;
+  logic [11:0]       address_next_base;
+  logic [19:0]       address_next_tag;
+  logic [11:0]       address_base;
+  logic [19:0]       address_tag;
+  logic              address_clk;
 
-  logic         data_load;
-  logic         data_keep;
-  logic         data_take;
-  logic [1:0]   data_spares;
-  logic         data_spare_head;
-  logic         data_spare_tail;
-  logic         data_from_line;
-  logic [2:0]   data_source;
-  logic [511:0] data_spare_value [2];
-  logic [63:0]  data_spare_strobe [2];
-  logic [511:0] data_next_value;
-  logic [63:0]  data_next_strobe;
-  logic         data_clk;
+  logic              data_ready_q;
+  logic              data_valid_q;
+  logic              data_from_spare_q;
+  logic              data_opened;
+  logic              data_took;
+  logic              data_kept;
+  logic [1:0]        data_count_q;
+  logic [1:0]        data_count;
+  logic [SPARES-1:0] data_head_q;
+  logic [SPARES-1:0] data_head;
+  logic [SPARES-1:0] data_tail_q;
+  logic [SPARES-1:0] data_tail;
+  logic              data_from_spare;
+  logic              data_load;
+  logic [SPARES:0]   data_source;
+  logic [511:0]      data_spare_value [SPARES];
+  logic [63:0]       data_spare_strobe [SPARES];
+  logic [511:0]      data_next_value;
+  logic [63:0]       data_next_strobe;
+  logic              data_clk;
 
-  // count lines read but not yet queued
+  // count lines read but not yet arrived
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight <= 2'd0;
+      in_flight    <= 2'd0;
+      line_valid_q <= 1'b0;
     end else begin
-      in_flight <= in_flight + {1'b0, line_issue} - {1'b0, line_valid};
+      in_flight    <= in_flight + {1'b0, line_issue} - {1'b0, line_valid};
+      line_valid_q <= line_valid;
     end
   end
 
-  // admit a read only when both channels will have room for its line
-  assign address_pop   = awvalid & awready;
-  assign data_pop      = wvalid & wready;
-  assign address_count = 2'(awvalid) + address_spares;
-  assign data_count    = 2'(wvalid) + data_spares;
-  assign line_space    = ((3'(address_count) + 3'(in_flight) < 3'(DEPTH)) | address_pop)
-                       & ((3'(data_count) + 3'(in_flight) < 3'(DEPTH)) | data_pop);
+  // admit a read only when both channels have room for its line
+  assign address_occupancy = 3'(awvalid) + 3'(address_count);
+  assign data_occupancy    = 3'(wvalid) + 3'(data_count);
+  assign line_space        = (address_occupancy + 3'(in_flight) < 3'(DEPTH))
+                           & (data_occupancy + 3'(in_flight) < 3'(DEPTH));
 
-  // A line always lands in the spare at the tail, which is free whenever a
-  // line arrives, and counts there only when the port register did not take it.
-  for (genvar index = 0; index < 2; index++) begin : g_spare
-    logic address_gated_clk;
-    logic data_gated_clk;
+  // The ready inputs drive only the port registers and a flip-flop each. The
+  // spares' count and pointers are written one cycle late, from the
+  // registered ready, to keep the ports off the paths into the combiner.
 
-    clock_gate u_address_spare_gate (
+  // bring the address spares up to date with the last handshake
+  assign address_opened = ~address_valid_q | address_ready_q;
+  assign address_took   = address_opened & address_from_spare_q;
+  assign address_kept   = line_valid_q & ~(address_opened & ~address_from_spare_q);
+  assign address_count  = address_count_q - 2'(address_took) + 2'(address_kept);
+  assign address_head   = address_took ? {address_head_q[SPARES-2:0], address_head_q[SPARES-1]} : address_head_q;
+  assign address_tail   = address_kept ? {address_tail_q[SPARES-2:0], address_tail_q[SPARES-1]} : address_tail_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_ready_q      <= 1'b0;
+      address_valid_q      <= 1'b0;
+      address_from_spare_q <= 1'b0;
+      address_count_q      <= 2'd0;
+      address_head_q       <= SPARES'(1);
+      address_tail_q       <= SPARES'(1);
+    end else begin
+      address_ready_q      <= awready;
+      address_valid_q      <= awvalid;
+      address_from_spare_q <= address_from_spare;
+      address_count_q      <= address_count;
+      address_head_q       <= address_head;
+      address_tail_q       <= address_tail;
+    end
+  end
+
+  // An arriving line is always written to the spare at the tail, which is
+  // free whenever a line arrives, and is counted there only when the port
+  // register did not take it.
+  for (genvar index = 0; index < SPARES; index++) begin : g_address_spare
+    logic gated_clk;
+
+    clock_gate u_gate (
       .clk     (clk),
-      .enable  (line_valid & (address_spare_tail == index[0])),
+      .enable  (line_valid & address_tail[index]),
       .scan_en (scan_en),
-      .gclk    (address_gated_clk)
+      .gclk    (gated_clk)
     );
 
-    always_ff @(posedge address_gated_clk) begin
+    always_ff @(posedge gated_clk) begin
       address_spare_id[index]   <= line_engine;
       address_spare_base[index] <= out_base;
       address_spare_tag[index]  <= line_tag;
     end
-
-    clock_gate u_data_spare_gate (
-      .clk     (clk),
-      .enable  (line_valid & (data_spare_tail == index[0])),
-      .scan_en (scan_en),
-      .gclk    (data_gated_clk)
-    );
-
-    always_ff @(posedge data_gated_clk) begin
-      data_spare_value[index]  <= line_data;
-      data_spare_strobe[index] <= line_mask;
-    end
   end
 
   // fill the address port register from the oldest spare, else from the line
-  assign address_from_line = address_spares == 2'd0;
-  assign address_load      = (~awvalid | awready) & (~address_from_line | line_valid);
-  assign address_take      = address_load & ~address_from_line;
-  assign address_keep      = line_valid & ~(address_load & address_from_line);
-  assign address_next_id   = address_from_line ? line_engine : address_spare_id[address_spare_head];
-  assign address_next_base = address_from_line ? out_base : address_spare_base[address_spare_head];
-  assign address_next_tag  = address_from_line ? line_tag : address_spare_tag[address_spare_head];
+  assign address_from_spare = address_count != 2'd0;
+  assign address_load       = (~awvalid | awready) & (address_from_spare | line_valid);
+
+  always_comb begin
+    address_next_id   = line_engine;
+    address_next_base = out_base;
+    address_next_tag  = line_tag;
+    for (int index = 0; index < SPARES; index++) begin
+      if (address_from_spare & address_head[index]) begin
+        address_next_id   = address_spare_id[index];
+        address_next_base = address_spare_base[index];
+        address_next_tag  = address_spare_tag[index];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      awvalid            <= 1'b0;
-      address_spares     <= 2'd0;
-      address_spare_head <= 1'b0;
-      address_spare_tail <= 1'b0;
+      awvalid <= 1'b0;
     end else begin
-      awvalid <= address_load | (awvalid & ~awready);
-      if (address_take) begin
-        address_spare_head <= ~address_spare_head;
-      end
-      if (address_keep) begin
-        address_spare_tail <= ~address_spare_tail;
-      end
-      address_spares <= address_spares + 2'(address_keep) - 2'(address_take);
+      awvalid <= (awvalid & ~awready) | address_from_spare | line_valid;
     end
   end
 
@@ -166,34 +198,67 @@ module axi_write_master (
 
   assign awaddr = {address_base, awid, address_tag, 6'b000000};
 
-  // fill the data port register the same way
-  assign data_from_line   = data_spares == 2'd0;
-  assign data_load        = (~wvalid | wready) & (~data_from_line | line_valid);
-  assign data_take        = data_load & ~data_from_line;
-  assign data_keep        = line_valid & ~(data_load & data_from_line);
-  assign data_source      = {~data_from_line & data_spare_head, ~data_from_line & ~data_spare_head, data_from_line};
-  assign data_next_value  = ({512{data_source[0]}} & line_data)
-                          | ({512{data_source[1]}} & data_spare_value[0])
-                          | ({512{data_source[2]}} & data_spare_value[1]);
-  assign data_next_strobe = ({64{data_source[0]}} & line_mask)
-                          | ({64{data_source[1]}} & data_spare_strobe[0])
-                          | ({64{data_source[2]}} & data_spare_strobe[1]);
+  // bring the data spares up to date the same way
+  assign data_opened = ~data_valid_q | data_ready_q;
+  assign data_took   = data_opened & data_from_spare_q;
+  assign data_kept   = line_valid_q & ~(data_opened & ~data_from_spare_q);
+  assign data_count  = data_count_q - 2'(data_took) + 2'(data_kept);
+  assign data_head   = data_took ? {data_head_q[SPARES-2:0], data_head_q[SPARES-1]} : data_head_q;
+  assign data_tail   = data_kept ? {data_tail_q[SPARES-2:0], data_tail_q[SPARES-1]} : data_tail_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wvalid          <= 1'b0;
-      data_spares     <= 2'd0;
-      data_spare_head <= 1'b0;
-      data_spare_tail <= 1'b0;
+      data_ready_q      <= 1'b0;
+      data_valid_q      <= 1'b0;
+      data_from_spare_q <= 1'b0;
+      data_count_q      <= 2'd0;
+      data_head_q       <= SPARES'(1);
+      data_tail_q       <= SPARES'(1);
     end else begin
-      wvalid <= data_load | (wvalid & ~wready);
-      if (data_take) begin
-        data_spare_head <= ~data_spare_head;
-      end
-      if (data_keep) begin
-        data_spare_tail <= ~data_spare_tail;
-      end
-      data_spares <= data_spares + 2'(data_keep) - 2'(data_take);
+      data_ready_q      <= wready;
+      data_valid_q      <= wvalid;
+      data_from_spare_q <= data_from_spare;
+      data_count_q      <= data_count;
+      data_head_q       <= data_head;
+      data_tail_q       <= data_tail;
+    end
+  end
+
+  for (genvar index = 0; index < SPARES; index++) begin : g_data_spare
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (line_valid & data_tail[index]),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data_spare_value[index]  <= line_data;
+      data_spare_strobe[index] <= line_mask;
+    end
+  end
+
+  // fill the data port register the same way
+  assign data_from_spare = data_count != 2'd0;
+  assign data_load       = (~wvalid | wready) & (data_from_spare | line_valid);
+  assign data_source     = {data_head & {SPARES{data_from_spare}}, ~data_from_spare};
+
+  always_comb begin
+    data_next_value  = {512{data_source[0]}} & line_data;
+    data_next_strobe = {64{data_source[0]}} & line_mask;
+    for (int index = 0; index < SPARES; index++) begin
+      data_next_value  = data_next_value | ({512{data_source[index + 1]}} & data_spare_value[index]);
+      data_next_strobe = data_next_strobe | ({64{data_source[index + 1]}} & data_spare_strobe[index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wvalid <= 1'b0;
+    end else begin
+      wvalid <= (wvalid & ~wready) | data_from_spare | line_valid;
     end
   end
 
