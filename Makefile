@@ -39,7 +39,14 @@ engine: $(ENGINE)/5_place.odb
 top: $(TOP)/5_place.odb
 
 # Synthesis, one level at a time
-$(BUILD)/%/1_synth.odb: designs/%.json flow/%/config.mk constraints/%.func.sdc $(RTL)
+# Each level depends on the sources its design file lists, so a change in
+# the top's RTL leaves the engine's synthesis alone
+design_sources = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+ENGINE_RTL := $(call design_sources,deser_engine)
+TOP_RTL := $(filter-out rtl/engine/%,$(call design_sources,hessonite_deser))
+$(ENGINE)/1_synth.odb: $(ENGINE_RTL)
+$(TOP)/1_synth.odb: $(TOP_RTL)
+$(BUILD)/%/1_synth.odb: designs/%.json flow/%/config.mk constraints/%.func.sdc
 	mkdir -p $(BUILD)/$*/logs
 	$(call orfs,$*) clean_synth
 	$(call orfs,$*) synth 2>&1 | tee $(BUILD)/$*/logs/1_synth.log
@@ -74,6 +81,15 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/5_1_global.odb flow/common/place.tcl $(STAGE_
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/common/cts.tcl constraints/%.func.sdc $(STAGE_TCL)
 	LEVEL=$* CTS_INPUT=5_place $(OPENROAD) flow/common/cts.tcl 2>&1 | tee $(BUILD)/$*/logs/6_cts.log
 
+# The top's tree drives each engine's clock pin ahead of the top's
+# registers by the engine's own insertion delay, read from its tree
+$(ENGINE)/deser_engine.insertion: $(ENGINE)/6_shift.odb scripts/engine_insertion.tcl constraints/deser_engine.func.sdc
+	mkdir -p $(ENGINE)/logs
+	LEVEL=deser_engine DATABASE=$< OUTPUT=$@ $(OPENROAD) scripts/engine_insertion.tcl 2>&1 | tee $(ENGINE)/logs/engine_insertion.log
+
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/hessonite_deser/cts.tcl $(ENGINE)/deser_engine.insertion constraints/hessonite_deser.func.sdc $(STAGE_TCL)
+	THREADS=$(THREADS) ENGINE_INSERTION=$(ENGINE)/deser_engine.insertion $(OPENROAD) flow/hessonite_deser/cts.tcl 2>&1 | tee $(TOP)/logs/6_cts.log
+
 $(BUILD)/%/6_stitch.odb: $(BUILD)/%/6_cts.odb flow/common/stitch.tcl $(STAGE_TCL)
 	LEVEL=$* STITCH_INPUT=6_cts STITCH_OUTPUT=6_stitch $(OPENROAD) flow/common/stitch.tcl 2>&1 | tee $(BUILD)/$*/logs/6_stitch.log
 
@@ -83,8 +99,10 @@ $(BUILD)/%/6_shift.odb: $(BUILD)/%/6_stitch.odb flow/common/shift_hold.tcl const
 $(BUILD)/%/7_groute.odb: $(BUILD)/%/6_shift.odb flow/common/global_route.tcl $(STAGE_TCL)
 	LEVEL=$* $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(BUILD)/$*/logs/7_groute.log
 
+# ROUTE_PASSES=1 stops the router after its first pass
+ROUTE_PASSES ?= 64
 $(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/common/route.tcl $(STAGE_TCL)
-	LEVEL=$* $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(BUILD)/$*/logs/8_route.log
+	LEVEL=$* ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(BUILD)/$*/logs/8_route.log
 
 $(BUILD)/%/9_final.odb: $(BUILD)/%/8_route.odb flow/common/final.tcl $(STAGE_TCL)
 	LEVEL=$* $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
@@ -295,6 +313,12 @@ ci-flow:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Line and branch coverage of the bench at both levels
+.PHONY: coverage
+coverage:
+	signoff run signoff/deser_engine.toml -j 3 --only coverage --out build/signoff/coverage/deser_engine
+	signoff run signoff/hessonite_deser.toml -j 3 --only coverage --out build/signoff/coverage/hessonite_deser
 
 # Protocol models, outside CI
 .PHONY: model

@@ -152,8 +152,11 @@ proc serpentine {points descending} {
   }]
   set ordered {}
   set direction -increasing
-  foreach index [lsort -integer -unique [lmap point $banded {lindex $point 3}]] {
-    foreach point [lsort -integer -index 1 $direction [lsearch -all -inline -integer -index 3 $banded $index]] {
+  foreach index [lsort -integer -unique [lmap point $banded {lindex $point end}]] {
+    set band_points [lsearch -all -inline -integer -index end $banded $index]
+    set band_points [lsort -integer -index 4 $direction $band_points]
+    set band_points [lsort -integer -index 3 $band_points]
+    foreach point [lsort -integer -index 1 $direction $band_points] {
       lappend ordered [lindex $point 0]
     }
     set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
@@ -170,10 +173,43 @@ dict for {domain chains} $domain_chains {
   set across [expr {$side in {north south} ? 0 : 1}]
   set along [expr {1 - $across}]
   set descending [expr {$side in {north east}}]
-  set points [lsort -integer -index 1 [lmap inst $flops {
+
+  # Group the flops by clock leaf. Flops on one leaf net see the same clock
+  # arrival, so a link inside a group needs no hold buffer, whereas links
+  # across leaves met up to 80 ps of skew and took 7,248 buffers in r19.
+  # Each flop takes its leaf's centre for the strip and serpentine order,
+  # and its own place only to order the group.
+  set leaf_sums [dict create]
+  set leaf_centre [dict create]
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL"} {
+      error "stitch: [$inst getName] has no clock net"
+    }
+    lassign [location $inst] x y
+    if {[dict exists $leaf_sums $leaf]} {
+      lassign [dict get $leaf_sums $leaf] sx sy n
+      dict set leaf_sums $leaf [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+    } else {
+      dict set leaf_sums $leaf [list $x $y 1]
+    }
+  }
+  set leaf_number [dict create]
+  dict for {leaf sums} $leaf_sums {
+    lassign $sums sx sy n
+    dict set leaf_centre $leaf [list [expr {round(double($sx) / $n)}] [expr {round(double($sy) / $n)}]]
+    dict set leaf_number $leaf [dict size $leaf_number]
+  }
+  puts "stitch: domain $domain has [dict size $leaf_sums] clock leaves"
+  set points [lmap inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    set centre [dict get $leaf_centre $leaf]
     set where [location $inst]
-    list $inst [lindex $where $across] [lindex $where $along]
-  }]]
+    list $inst [lindex $centre $across] [lindex $centre $along] [dict get $leaf_number $leaf] [lindex $where $across]
+  }]
+  set points [lsort -integer -index 4 $points]
+  set points [lsort -integer -index 3 $points]
+  set points [lsort -integer -index 1 $points]
   set by_pin [lsort -integer -index 1 [lmap chain $chains {
     list $chain [lindex [port_location "scan_in\[$chain\]"] $across]
   }]]

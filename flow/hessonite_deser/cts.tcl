@@ -1,0 +1,472 @@
+# Top clock tree
+# Expects THREADS and ENGINE_INSERTION, the file that gives the engine's
+# register clock latency at SS.
+
+set level hessonite_deser
+set input 5_place
+set ::env(CORNERS) "SS FF"
+source flow/common/open.tcl
+
+# Keep to the thread count that make passes, over open.tcl's own
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Estimate clock wires on M5, where the tree is routed
+set_wire_rc -clock -layer M5
+
+# Read the engine's insertion delay. This stage compares late latencies on
+# both sides of the engine pins, since both levels take the same derate.
+set engine_insertion ""
+set channel [open $::env(ENGINE_INSERTION)]
+while {[gets $channel line] >= 0} {
+  regexp {^late ([0-9.]+)$} $line -> engine_insertion
+}
+close $channel
+if {$engine_insertion eq ""} {
+  error "cts: no late insertion delay in $::env(ENGINE_INSERTION)"
+}
+puts "cts: engine insertion $engine_insertion ps (late, SS)"
+
+# Take the macros' clock pins off the clock nets. The tree builder would
+# balance the top's registers up to the engines' internal latency, and put
+# the SRAMs on a macro tree of their own.
+set sram_pins {}
+set engine_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} { continue }
+  set clock_pins 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "cts: [$inst getName] has no clock net"
+    }
+    if {[$master getName] eq "deser_engine"} {
+      lappend engine_pins $iterm
+    } else {
+      lappend sram_pins [list $iterm [$net getName]]
+    }
+    $iterm disconnect
+    incr clock_pins
+  }
+  if {$clock_pins == 0} {
+    error "cts: no clock pin found on [$inst getName]"
+  }
+}
+puts "cts: took [llength $sram_pins] SRAM and [llength $engine_pins] engine clock pins off the tree"
+
+proc new_clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc place_buffer {master name x y input output} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# Group the ungated core registers in 75 um tiles behind a buffer each.
+# The tree builder then gives each tile a subtree, as it does each clock
+# gate, rather than one tree over the whole L, whose far corner it reached
+# about 130 ps after the mean.
+set clock_net [$block findNet clk]
+set tile [expr {round(75 * $dbu)}]
+set tiles {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} { continue }
+  lassign [$inst getLocation] x y
+  dict lappend tiles "[expr {$x / $tile}]_[expr {$y / $tile}]" $iterm
+}
+set tile_master [$db findMaster BUFx8_ASAP7_75t_L]
+dict for {key iterms} $tiles {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set net [new_clock_net clk_tile_$key]
+  set count [llength $iterms]
+  place_buffer $tile_master clk_tile_buffer_$key [expr {$x / $count}] [expr {$y / $count}] $clock_net $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "cts: [dict size $tiles] tiles of ungated registers"
+
+# Build the tree from LVT buffers, with a strong root
+repair_clock_inverters
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers \
+  -sink_clustering_enable -repair_clock_nets
+
+# Hang each SRAM behind a buffer of its own, fed from the net that feeds
+# the nearest leaf buffer of its clock and reached through buffers alone.
+# The balancing below can then delay it like any other leaf.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc tree_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} { continue }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+      lappend leaves [list $feed [tree_source $net] {*}[[$driver getInst] getLocation]]
+      break
+    }
+  }
+}
+
+set sram_master [$db findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach entry $sram_pins {
+  lassign $entry iterm old_net
+  lassign [pin_location $iterm] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net source leaf_x leaf_y
+    if {$source ne $old_net} { continue }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of $old_net's tree for [[$iterm getInst] getName]"
+  }
+  set net [new_clock_net clk_sram_$index]
+  place_buffer $sram_master clk_sram_buffer_$index $x $y $best $net
+  $iterm connect $net
+  puts [format "cts: %s %s behind clk_sram_buffer_%d on %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $index [$best getName]]
+  incr index
+}
+
+# Drive the engines from a branch of their own at the clock port. It runs
+# down the channel between engines 2 and 3, then along the channel beside
+# each engine's clock pin, with a repeater every 110 um.
+set port [$block findBTerm clk]
+set port_box [$port getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set west [[$block findInst u_engine2] getBBox]
+set east [[$block findInst u_engine3] getBBox]
+set trunk_x [expr {([$west xMax] + [$east xMin]) / 2}]
+set trunk_y [expr {$port_y - 5 * $dbu}]
+set half_channel [expr {6 * $dbu}]
+set spacing [expr {110 * $dbu}]
+set repeater [$db findMaster BUFx12f_ASAP7_75t_L]
+set engine_root [new_clock_net clk_engine]
+place_buffer [$db findMaster BUFx16f_ASAP7_75t_L] clk_engine_root $trunk_x $trunk_y $clock_net $engine_root
+
+foreach iterm $engine_pins {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  set box [$inst getBBox]
+  lassign [pin_location $iterm] pin_x pin_y
+  set lane_y [expr {$pin_y >= [$box yMax] ? $pin_y + $half_channel : $pin_y - $half_channel}]
+  set points [list [list $trunk_x $trunk_y] [list $trunk_x $lane_y] [list $pin_x $lane_y]]
+
+  # Drop a repeater each spacing along the path
+  set net $engine_root
+  set count 0
+  set carried 0
+  for {set i 0} {$i < [llength $points] - 1} {incr i} {
+    lassign [lindex $points $i] x0 y0
+    lassign [lindex $points [expr {$i + 1}]] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set position [expr {$spacing - $carried}]
+    while {$position <= $length} {
+      set fraction [expr {double($position) / $length}]
+      set next [new_clock_net clk_${name}_$count]
+      place_buffer $repeater clk_${name}_repeater_$count [expr {$x0 + ($x1 - $x0) * $fraction}] \
+        [expr {$y0 + ($y1 - $y0) * $fraction}] $net $next
+      set net $next
+      incr count
+      set position [expr {$position + $spacing}]
+    }
+    set carried [expr {$length - ($position - $spacing)}]
+  }
+  set next [new_clock_net clk_${name}_$count]
+  place_buffer $repeater clk_${name}_repeater_$count $pin_x $lane_y $net $next
+  $iterm connect $next
+  puts "cts: $name clock pin behind [expr {$count + 1}] repeaters"
+}
+
+# Legalize the tree's buffers. At the top, a branch point can fall over an
+# engine or the notch, and the nearest row may be up to 100 um away.
+set displacement {150 150}
+detailed_placement -max_displacement $displacement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc latency {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+# Clock latency of each group of sinks, late at SS
+proc group_latencies {} {
+  global block
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} { continue }
+        dict lappend groups [expr {[$master getName] eq "deser_engine" ? "engine" : "sram"}] [latency $inst $name]
+      }
+      continue
+    }
+    if {![$master isSequential] || [string match ICG* [$master getName]]} { continue }
+    set clock [get_name [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]]
+    if {$clock ne "clk"} {
+      dict lappend groups $clock [latency $inst CLK]
+      continue
+    }
+    set group ungated
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set source [$driver getInst]
+      if {[string match ICG* [[$source getMaster] getName]]} {
+        set group gated
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    dict lappend groups $group [latency $inst CLK]
+  }
+  return $groups
+}
+
+proc summary {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
+proc report_latencies {stage} {
+  global engine_insertion
+  set groups [group_latencies]
+  foreach group {ungated gated sram engine reg_clk tck} {
+    lassign [summary [dict get $groups $group]] low mean high
+    puts [format "%s: %s latency %.1f / %.1f / %.1f ps (min / mean / max over %d pins, late SS)" \
+      $stage $group $low $mean $high [llength [dict get $groups $group]]]
+  }
+  lassign [summary [dict get $groups engine]] low mean high
+  puts [format "%s: engine registers %.1f / %.1f / %.1f ps (pin latency plus insertion)" \
+    $stage [expr {$low + $engine_insertion}] [expr {$mean + $engine_insertion}] [expr {$high + $engine_insertion}]]
+  set top {}
+  foreach group {ungated gated sram} {
+    lappend top {*}[dict get $groups $group]
+  }
+  lassign [summary $top] low mean high
+  puts [format "%s: top registers and SRAMs %.1f / %.1f / %.1f ps, spread %.1f ps" $stage $low $mean $high [expr {$high - $low}]]
+  dict set groups top $top
+  return $groups
+}
+
+set groups [report_latencies cts_tree]
+
+# Tree nodes are buffers and clock gates; every other pin is a sink
+proc node_pins {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return {CLK GCLK}
+  }
+  if {[string match BUF* $master]} {
+    return {A Y}
+  }
+  return {}
+}
+
+# Find, for each node below a net, the least margin of its sinks to the
+# target. The engine branch is left out.
+proc measure_margins {net target} {
+  global margin
+  set least 1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[string match clk_engine* [$inst getName]]} { continue }
+    set pins [node_pins $inst]
+    if {$pins eq ""} {
+      set arrival [latency $inst [[$iterm getMTerm] getName]]
+      if {$arrival eq ""} { continue }
+      set value [expr {$target - $arrival}]
+    } else {
+      set output [[$inst findITerm [lindex $pins 1]] getNet]
+      if {$output eq "NULL"} { continue }
+      set value [measure_margins $output $target]
+      if {$value < 1e8} {
+        set margin([$inst getName]) $value
+      }
+    }
+    set least [expr {min($least, $value)}]
+  }
+  return $least
+}
+
+# Insert a chain of delay cells ahead of a pin
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set delay_cells 0
+proc insert_delay {iterm count} {
+  global block delay_master delay_cells
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  $iterm disconnect
+  for {set i 0} {$i < $count} {incr i} {
+    set next [new_clock_net clk_delay_net_$delay_cells]
+    place_buffer $delay_master clk_delay_$delay_cells $x $y $net $next
+    set net $next
+    incr delay_cells
+  }
+  $iterm connect $net
+}
+
+# Delay each node by the margin that all its sinks share, less what its
+# parents already took
+proc pad_tree {net step applied} {
+  global margin
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {![info exists margin([$inst getName])]} { continue }
+    set count [expr {round(($margin([$inst getName]) - $applied) / $step)}]
+    set taken $applied
+    if {$count > 0} {
+      insert_delay $iterm $count
+      set taken [expr {$applied + $count * $step}]
+    }
+    pad_tree [[$inst findITerm [lindex [node_pins $inst] 1]] getNet] $step $taken
+  }
+}
+
+# Balance the top's registers and SRAMs at the latest of them, or later
+# where the engines need it: their pins must reach the top's mean less the
+# engine's insertion, and the farthest engine cannot come earlier than its
+# branch allows (10 ps spare for whole delay cells at the engine pins).
+# reg_clk and tck are balanced at their latest registers. Each pass is
+# legalized before the next is measured.
+lassign [summary [dict get $groups top]] low mean top_latest
+set engine_latest [lindex [summary [dict get $groups engine]] 2]
+set target [expr {max($top_latest, $engine_latest + $engine_insertion + 10)}]
+set targets [dict create clk $target]
+foreach other {reg_clk tck} {
+  dict set targets $other [lindex [summary [dict get $groups $other]] 2]
+}
+puts [format "cts: balancing clk at %.1f ps (top latest %.1f, engine pins latest %.1f)" $target $top_latest $engine_latest]
+
+# The step is a BUFx2 between two others at SS, about 22 ps
+set step 22.0
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set before $delay_cells
+  dict for {name clock_target} $targets {
+    array unset margin
+    set net [$block findNet $name]
+    measure_margins $net $clock_target
+    pad_tree $net $step 0
+  }
+  detailed_placement -max_displacement $displacement
+  estimate_parasitics -placement
+  puts "cts: balancing pass $pass added [expr {$delay_cells - $before}] delay cells"
+  if {$delay_cells == $before} { break }
+}
+set groups [report_latencies balanced]
+
+# Delay each engine's pin to the top's mean less the engine's insertion
+set top_mean [lindex [summary [dict get $groups top]] 1]
+set engine_target [expr {$top_mean - $engine_insertion}]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set before $delay_cells
+  foreach iterm $engine_pins {
+    set inst [$iterm getInst]
+    set count [expr {round(($engine_target - [latency $inst clk]) / $step)}]
+    if {$count > 0} {
+      set last_repeater [[[$iterm getNet] getFirstOutput] getInst]
+      insert_delay [$last_repeater findITerm A] $count
+    }
+  }
+  detailed_placement -max_displacement $displacement
+  estimate_parasitics -placement
+  if {$delay_cells == $before} { break }
+}
+foreach iterm $engine_pins {
+  set inst [$iterm getInst]
+  puts [format "cts: %s clock pin at %.1f ps for %.1f ps" [$inst getName] [latency $inst clk] $engine_target]
+}
+puts "cts: $delay_cells delay cells in all"
+
+# Port budgets follow the tree: read the constraints again with the tree
+# built, so that each budget counts from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/$level.$mode.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_stage 6_cts_tree
+report_clock_skew -digits 1 > $build/reports/6_cts.skew.rpt
+report_clock_latency -digits 1 >> $build/reports/6_cts.skew.rpt
+
+# Repair setup at both corners
+puts "cts: repairing setup"
+repair_timing -setup -verbose -repair_tns 100 -max_iterations 1500
+
+# Repair hold with 10 ps to spare for the difference between this estimate
+# and the block's flat timing. The ingress inputs need about 110 ps each at
+# SS, because they count from the mean arrival early while their registers
+# clock late, 5% each way of a 745 ps insertion. BUFx2 alone took more than
+# a tenth of the cells, so the repair takes RVT buffers and frees the HB
+# delay cells, which the platform bars with the other fractional drives.
+puts "cts: repairing hold"
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10 -libraries [get_libs *INVBUF_RVT*]
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement $displacement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 6_cts
+report_latencies 6_cts
+report_clock_skew -digits 1 >> $build/reports/6_cts.skew.rpt
+
+global_connect
+write_db $build/6_cts.odb
+puts "cts: wrote $build/6_cts.odb"

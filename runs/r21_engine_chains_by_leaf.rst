@@ -1,0 +1,69 @@
+Engine chains ordered by clock leaf, and the second detailed route
+==================================================================
+
+The engine's clock tree of r19 (RTL of commit 40facc3) was stitched again
+with a new chain order, then taken through the shift stage, global route
+and detailed route in the main build at 8 threads.
+
+Chain order
+-----------
+
+In r19 the shift stage inserted 7,248 hold buffers, because a chain
+ordered by location alone crosses clock leaves whose arrivals differ by up
+to about 80 ps. The kit's scan flop needs no hold time on SI beyond its own
+clock-to-QN when both flops share a leaf (the SI hold check at FF is about
+-4 ps). ``flow/common/stitch.tcl`` now groups the flops of each domain by
+the net on their clock pin. Each flop takes its leaf's centre for the strip
+and the serpentine, and its own place only to order the group in the
+direction of the serpentine. The engine has 2,032 leaves of about 7.7 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r19 (by location)
+     - This run (by leaf)
+   * - Chains
+     - 20 of 781 or 782 flops
+     - 20 of 781 or 782 flops
+   * - Wire between neighbours
+     - 23,790 um
+     - 65,851 um
+   * - Hop buffers (hops over 15 um)
+     - 76
+     - 713
+   * - Shift-stage hold buffers
+     - 7,248
+     - 817
+   * - Cells after the shift stage (detailed placer's count)
+     - 90,516
+     - 84,722
+   * - Shift-stage hold WNS (SS and FF)
+     - +9.9 ps
+     - +10.0 ps
+
+A first version kept each group in ascending order in both directions of
+the serpentine, and gave 71,588 um of chain wire. The floorplan and scan
+check passes on the stitched database (17 items, 20 chains from scan_in to
+scan_out of the same number, every scan flop on a chain).
+
+Global route
+------------
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        566119   340788      60.20%          0
+   M3        723805   423428      58.50%          0
+   M4        617900   291931      47.25%          0
+   M5        559715   151677      27.10%          0
+   M6        450268   103062      22.89%          0
+   Total wirelength: 923760 um
+
+   7_groute_routed: setup WNS -145.0 ps, TNS -13314.0 ps, hold WNS -13.5 ps (SS FF)
+   7_groute: setup WNS -2.9 ps, TNS -6.9 ps, hold WNS 10.0 ps (SS FF)
+
+Repair at global route resized 244 cells and added 54 setup buffers, 107
+buffers for slew and 53 hold buffers. M2 is still at 60% of its tracks,
+about as in r13, so the chain wire took up most of what the removed hold
+buffers gave back.
