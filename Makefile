@@ -10,7 +10,7 @@ PYTHON_EXE ?= python3
 export FLOW_HOME
 BUILD := build/flow
 THREADS := 8
-OPENROAD := openroad -no_init -exit -threads $(THREADS)
+OPENROAD := THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS)
 
 ENGINE := $(BUILD)/deser_engine
 TOP := $(BUILD)/hessonite_deser

@@ -96,6 +96,15 @@ Clocks
 No phase or frequency relation between the clocks is needed, because every
 crossing is synchronized inside the block.
 
+The block's clock tree (run r23, SS, estimated wires) brings ``clk`` to the
+top's registers about 742 ps after the pin, and to each engine's clock pin
+about 348 ps after it, so that the engines' registers, 399 ps further in,
+see the same mean arrival. ``reg_clk`` reaches its registers after about
+437 ps and ``tck`` after about 424 ps. The port budgets below count from
+these mean arrivals, so your side of each interface is timed against the
+same clock edge as the block's registers. These figures come before routing
+and will change with it.
+
 Resets
 ------
 

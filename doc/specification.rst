@@ -883,8 +883,8 @@ sources on its M6 pins and is added to the top's.
 ``[power]`` table: one every 2.5 µm along each strap of the bump's net
 under its 12 µm pad.
 
-The figures below are from the placed databases, with the grid that the
-flow builds at the floorplan, so they are estimates before routing, and the
+The figures below are from the placed databases of run r22, with the grid
+that the flow builds at the floorplan, so they are estimates before routing, and the
 SRAM figures rest on typical-only views. The top's two columns are the same
 netlist placed with the lanes along the notch's edge and with the lanes on
 the bump row.

@@ -67,3 +67,32 @@ Repair at global route resized 244 cells and added 54 setup buffers, 107
 buffers for slew and 53 hold buffers. M2 is still at 60% of its tracks,
 about as in r13, so the chain wire took up most of what the removed hold
 buffers gave back.
+
+Detailed route
+--------------
+
+The first attempt, with the stage's 64 passes, was stopped in its first pass
+once it was clear that later passes would run past the session (r18's
+second pass had reached 10% in 23 minutes). A second attempt was bounded by
+the new ``ROUTE_PASSES`` to one pass, so as to give a routed database,
+violations and all, for a whole sign-off run:
+
+.. code-block:: text
+
+   pin access                         8 min 16 s (1 h 6 min of CPU)
+   pass 0, 8 threads                  1 h 40 min (13 h 5 min of CPU), peak 29.8 GB
+     Completing 30% with 11758 violations
+     Completing 60% with 22510 violations
+     Completing 100% with 38375 violations
+   [INFO DRT-0199]   Number of violations = 49798.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+With ``-droute_end_iter 1`` the router went on into a second pass, so it
+was stopped again without a database. The router stops after the pass that
+the option names, counting from 0, and the stage now passes
+``ROUTE_PASSES - 1``. The global route, the shift stage and a top flow ran
+beside the first pass, on 15 cores, so its time is longer than the machine
+gives alone (r18's first pass took 78 minutes with 41,667 violations).
+
+The engine therefore still has no routed database, and no final database,
+GDS, views or whole sign-off run.

@@ -28,3 +28,12 @@ r20a_top_place,hessonite_deser,placement,-150.6,-1060.8,12.4,,,218793,39742,engi
 r19b_engine_cts,deser_engine,clock tree (SS and FF),1.3,0.0,4.3,,,,,RTL of 40facc3
 r19c_engine_groute,deser_engine,global route stopped in extra iterations (M2 adjustment 0.6),,,,,,,,RTL of 40facc3
 r20b_top_cts,hessonite_deser,clock tree stopped in hold repair (RSZ-0060) at 12920 buffers,-328.0,-13272.5,-168.8,,,,,engine views of r19 shift stage
+r21a_engine_stitch,deser_engine,stitch by clock leaf and shift stage,,,10.0,,,27741,84722,RTL of 40facc3; database of r19b
+r21b_engine_groute,deser_engine,global route (SS and FF),-2.9,-6.9,10.0,0,,27741,85130,RTL of 40facc3
+r21c_engine_droute,deser_engine,detailed route stopped in its second pass (no database),,,,,49798,27741,,RTL of 40facc3; 49798 violations after the first pass
+r22a_top_place,hessonite_deser,placement with the scan pins of chains 60 to 79 on the west edge,-150.5,-1163.3,12.4,,,218793,40734,engine views of r21b; RTL of 4f18349
+r22b_top_place,hessonite_deser,placement,-7.1,-14.4,12.4,,,218793,40615,engine views of r21b; RTL of 4f18349
+r23a_top_cts,hessonite_deser,own clock tree (SS and FF),-370.5,-651.2,7.7,,,218793,,engine insertion from r21a; reg_rst_n bound of the old constraints
+r23b_top_shift,hessonite_deser,stitch and shift stage,,,10.0,,,218793,,
+r24a_top_congestion,hessonite_deser,global route with three extra passes (not saved),,,,55254,,218793,,database of r20a
+r24b_top_congestion,hessonite_deser,global route stopped after 75 minutes,,,,,,218793,,database of r23b

@@ -3,7 +3,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build build/flow/$level
-set threads 8
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads
 source $platform/liberty_suppressions.tcl
 

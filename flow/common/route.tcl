@@ -17,11 +17,13 @@ if {![grt::have_routes]} {
 file mkdir $build/reports
 set_routing_layers -signal M2-$highest -clock M4-$highest
 # ROUTE_PASSES bounds the router's passes. A first pass alone gives a
-# routed database, violations and all, for the sign-off run to judge.
+# routed database, violations and all, for the sign-off run to judge. The
+# router numbers its passes from 0 and stops after the one that
+# -droute_end_iter names: with 1 it began a second pass (r21).
 set passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 64}]
 puts "route: detailed routing with at most $passes passes"
 detailed_route -output_drc $build/reports/8_route.drc.rpt \
-  -droute_end_iter $passes -or_seed 1 -verbose 1
+  -droute_end_iter [expr {$passes - 1}] -or_seed 1 -verbose 1
 
 # ASAP7 has no antenna rules, so this only confirms an empty report
 check_antennas -report_file $build/reports/8_route.antenna.rpt
