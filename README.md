@@ -37,7 +37,7 @@ shift stage (r23), and its global route overflows (r24).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +1.0 ps (r19), top -7.1 ps (r22, three `scan_out` ports). After the tree: engine +1.3 ps (r19), top -370.5 ps (r23, 19 endpoints; the worst, `reg_ack`, came from a constraint since corrected). Engine at global route -2.9 ps (r21) | r19, r21, r22, r23; **open** after the tree at the top |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +1.0 ps, TNS 0 (r19); top -7.1 ps, TNS -14.4 ps (r22, three `scan_out` ports). After the tree: engine +1.3 ps (r19), top -370.5 ps (r23, 19 endpoints; the worst, `reg_ack`, came from a constraint since corrected). Engine at global route -2.9 ps (r21) | r19, r21, r22, r23; **open** after the tree at the top |
 | Hold, 8 ps uncertainty | 0 or better | engine +10.0 ps at global route (r21); top +7.7 ps after the tree, +10.0 ps after the shift stage (r23) | r21, r23 |
 | Detailed routing | no violation | engine: a first pass alone left 49,798 violations after 1 h 40 min and no database (r21); top: global route overflows, mostly where nets cross the engines (r24) | r21; **open** |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.9076 (347.9 Gb/s payload, 0.257 AXI writes per item) over a 2,900-cycle window | bench `workload`, r21 function runs |
