@@ -94,5 +94,20 @@ the option names, counting from 0, and the stage now passes
 beside the first pass, on 15 cores, so its time is longer than the machine
 gives alone (r18's first pass took 78 minutes with 41,667 violations).
 
-The engine therefore still has no routed database, and no final database,
-GDS, views or whole sign-off run.
+A third attempt ran the one pass at 14 threads, with ``-droute_end_iter 0``
+and nothing else on the machine. It gave the same 49,798 violations in
+1 h 8 min (peak 31.8 GB) and wrote ``8_route.odb``, 765,648 um of wire and
+1,140,101 vias:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    791      0    490      0     42      0
+   EOL                  0   2467      0    789      0    456      0     55      0      2
+   Metal Spacing       58   1121      0   4575      0   1078      0    380      0     59
+   Recheck             29   5901      0   3960      0   1254      0    251      0     28
+   Short                0   4439    212   3394     76    802     74    329     23     27
+   eolKeepOut           0  11994      0   2277      0   2125      0    219      0     18
+
+Half of them are on M2, as in r18. This database is routed with violations
+and has not yet been filled, extracted, streamed or signed off.

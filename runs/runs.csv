@@ -37,3 +37,4 @@ r23a_top_cts,hessonite_deser,own clock tree (SS and FF),-370.5,-651.2,7.7,,,2187
 r23b_top_shift,hessonite_deser,stitch and shift stage,,,10.0,,,218793,,
 r24a_top_congestion,hessonite_deser,global route with three extra passes (not saved),,,,55254,,218793,,database of r20a
 r24b_top_congestion,hessonite_deser,global route stopped after 75 minutes,,,,,,218793,,database of r23b
+r21d_engine_droute,deser_engine,detailed route first pass alone (14 threads),,,,,49798,27741,,RTL of 40facc3; commit 888e2f7 flow

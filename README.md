@@ -31,15 +31,15 @@ higher, and r23's tree stage still read the `reg_rst_n` bound that commit
 4f18349 removed. The engine's RTL
 has not changed since commit 40facc3 (r15, r19). The top's AXI master
 registers its ready inputs since commit 4f18349 (r22). The engine has been
-taken through global route (r21), and its first pass of detailed routing
-left no database. The top has been taken through its own clock tree and the
+taken through global route and a first pass of detailed routing, with
+49,798 violations left (r21). The top has been taken through its own clock tree and the
 shift stage (r23), and its global route overflows (r24).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +1.0 ps, TNS 0 (r19); top -7.1 ps, TNS -14.4 ps (r22, three `scan_out` ports). After the tree: engine +1.3 ps (r19), top -370.5 ps (r23, 19 endpoints; the worst, `reg_ack`, came from a constraint since corrected). Engine at global route -2.9 ps (r21) | r19, r21, r22, r23; **open** after the tree at the top |
 | Hold, 8 ps uncertainty | 0 or better | engine +10.0 ps at global route (r21); top +7.7 ps after the tree, +10.0 ps after the shift stage (r23) | r21, r23 |
-| Detailed routing | no violation | engine: a first pass alone left 49,798 violations after 1 h 40 min and no database (r21); top: global route overflows, mostly where nets cross the engines (r24) | r21; **open** |
+| Detailed routing | no violation | engine: a first pass alone leaves 49,798 violations, half on M2 (r21, 1 h 8 min at 14 threads); later passes not run; top: global route overflows, mostly where nets cross the engines (r24) | r21; **open** |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.9076 (347.9 Gb/s payload, 0.257 AXI writes per item) over a 2,900-cycle window | bench `workload`, r21 function runs |
 | Random stream order, short strings, small objects | reported, no target | 0.332, 0.790, 0.211 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r21 |
 | Bench time | 12 runs, 40 s together | 45 s (**open**) | r21 |
