@@ -98,16 +98,18 @@ module engine_hazard_window #(
   logic [SLOTS-1:0] slot_string;
 
   // line state
+  // Entries written through their own clock gates are packed, so that
+  // every reader takes them as registers rather than a memory
   logic [1:0]  line_state [16];
-  logic [19:0] line_tag [16];
-  logic [63:0] line_mask [16];
+  logic [15:0][19:0] line_tag;
+  logic [15:0][63:0] line_mask;
   logic [15:0] line_flush;
   logic [15:0] line_plain;
   logic [15:0] line_record;
   logic [15:0] line_record_bad;
   logic [15:0] line_free;
   logic [15:0] line_pending;
-  logic [GENS-1:0] line_gens [16];
+  logic [15:0][GENS-1:0] line_gens;
   logic [COUNT_BITS-1:0] outstanding;
 
   // Issue takes two cycles. The choice is made from registered state for the lane pair two

@@ -58,7 +58,8 @@ module engine_scheduler #(
   localparam logic [3:0] MODE_END     = 4'd8;
   localparam logic [3:0] MODE_ERROR   = 4'd9;
 
-  logic [3:0]  mode [64];
+  // packed, since each entry is written through its own clock gate
+  logic [63:0][3:0] mode;
   logic [63:0] in_flight;
   logic [63:0] waiting;
   logic [63:0] woken;

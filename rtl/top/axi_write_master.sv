@@ -60,9 +60,10 @@ module axi_write_master (
   logic [SPARES-1:0] address_tail;
   logic              address_from_spare;
   logic              address_load;
-  logic [1:0]        address_spare_id [SPARES];
-  logic [11:0]       address_spare_base [SPARES];
-  logic [19:0]       address_spare_tag [SPARES];
+  // spares are packed, since each is written through its own clock gate
+  logic [SPARES-1:0][1:0] address_spare_id;
+  logic [SPARES-1:0][11:0] address_spare_base;
+  logic [SPARES-1:0][19:0] address_spare_tag;
   logic [1:0]        address_next_id;
   logic [11:0]       address_next_base;
   logic [19:0]       address_next_tag;
@@ -85,8 +86,8 @@ module axi_write_master (
   logic              data_from_spare;
   logic              data_load;
   logic [SPARES:0]   data_source;
-  logic [511:0]      data_spare_value [SPARES];
-  logic [63:0]       data_spare_strobe [SPARES];
+  logic [SPARES-1:0][511:0] data_spare_value;
+  logic [SPARES-1:0][63:0] data_spare_strobe;
   logic [511:0]      data_next_value;
   logic [63:0]       data_next_strobe;
   logic              data_clk;
