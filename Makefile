@@ -96,8 +96,16 @@ $(BUILD)/%/6_stitch.odb: $(BUILD)/%/6_cts.odb flow/common/stitch.tcl $(STAGE_TCL
 $(BUILD)/%/6_shift.odb: $(BUILD)/%/6_stitch.odb flow/common/shift_hold.tcl constraints/%.shift.sdc $(STAGE_TCL)
 	LEVEL=$* $(OPENROAD) flow/common/shift_hold.tcl 2>&1 | tee $(BUILD)/$*/logs/6_shift.log
 
-$(BUILD)/%/7_groute.odb: $(BUILD)/%/6_shift.odb flow/common/global_route.tcl $(STAGE_TCL)
-	LEVEL=$* $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(BUILD)/$*/logs/7_groute.log
+# The top buffers the connections that must go round an engine before it
+# routes
+$(TOP)/6_detour.odb: $(TOP)/6_shift.odb flow/hessonite_deser/detour.tcl scripts/detour.py $(STAGE_TCL)
+	$(OPENROAD) flow/hessonite_deser/detour.tcl 2>&1 | tee $(TOP)/logs/6_detour.log
+
+$(ENGINE)/7_groute.odb: $(ENGINE)/6_shift.odb flow/common/global_route.tcl $(STAGE_TCL)
+	LEVEL=deser_engine $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(ENGINE)/logs/7_groute.log
+
+$(TOP)/7_groute.odb: $(TOP)/6_detour.odb flow/common/global_route.tcl $(STAGE_TCL)
+	LEVEL=hessonite_deser GROUTE_INPUT=6_detour $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(TOP)/logs/7_groute.log
 
 # ROUTE_PASSES=1 stops the router after its first pass
 ROUTE_PASSES ?= 64
@@ -152,6 +160,9 @@ define stage_target
 $(1)-$(word 2,$(subst :, ,$(2))): $(BUILD)/$($(1)_LEVEL)/$(word 1,$(subst :, ,$(2))).odb
 endef
 $(foreach level,$(LEVEL_NAMES),$(foreach stage,$(STAGES),$(eval $(call stage_target,$(level),$(stage)))))
+
+.PHONY: top-detour
+top-detour: $(TOP)/6_detour.odb
 
 .PHONY: engine-abstract engine-gds top-gds
 engine-abstract: $(ENGINE_VIEWS)

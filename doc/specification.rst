@@ -778,14 +778,14 @@ workload's activity, and each macro is taken at its figure above.
      - 38.8 mW
      - 48.5 mW
      - 77 mA
-   * - Top: four engines, 26 mW of macros, 16.7 mW of cells
-     - 198.0 mW
-     - 247.5 mW
-     - 393 mA
+   * - Top: four engines, 26 mW of macros, 17.7 mW of cells
+     - 198.9 mW
+     - 248.7 mW
+     - 395 mA
 
 An engine draws 2.8 µA/µm² on average, but the drop is set by clusters of
 SLVT buffers, which draw up to 0.15 mA from 5.4 µm of one rail pair. Each
-VDD bump carries 393 / 33 = 11.9 mA on average. The eight write-combining
+VDD bump carries 395 / 33 = 12.0 mA on average. The eight write-combining
 lanes draw 32 mA from each net in the band, whose bump row at y = 275 µm
 holds three VDD bumps and two VSS bumps.
 
@@ -818,10 +818,12 @@ two straps of one net that are *P* apart sees *I·r·P*/4 along the rail,
 which is 5.6 mV for 0.15 mA at *P* = 5.4 µm and 2.8 mV at 2.7 µm. The via
 stack from the rail to M5 adds to it: a 0.12 µm strap takes three V2 and two
 V3 cuts (14.3 Ω together), and a 0.216 µm strap six and four (7.2 Ω). Each
-stack carries half of such a load. With M5 at 0.12 µm and a 2.7 µm pitch
-the engine still dropped 5.5 mV, so both the pitch and the width are needed.
-The M6 pitch stays at 5.4 µm, so the engine's abstract and the top's M7
-connections are unchanged.
+stack carries half of such a load. The solver gives 1.1 mV with this grid,
+1.9 mV with 0.12 µm straps every 2.7 µm and 3.0 mV with 0.12 µm straps every
+5.4 µm, each at the parse-state macro ``u_parse_hi``. All three are within
+the engine's 4.7 mV, so the wide straps are margin that you can trade for
+M5 and M3 tracks. The M6 pitch stays at 5.4 µm, so the engine's abstract and
+the top's M7 connections are unchanged.
 
 The cost is in signal tracks. Wide M5 needs 0.072 µm of space to a signal
 wire, so a pair of 0.216 µm straps blocks about 14 of the 56 M5 tracks in
@@ -859,20 +861,34 @@ Top grid
      - V8 at a cut pitch of 0.114 µm
      - power only, fed by the bumps
 
-M8 and M9 each cover 56% of their layer, which gives each net 1.27 Ω/sq in
-each direction. A bump pad of 12 µm square lands on three VDD straps or two
-VSS straps. Spreading 11.9 mA from a pad of about 6.8 µm equivalent radius
-to the 40 µm radius of the 5,000 µm² that each bump feeds costs
-*I·R*/2π·(ln(40/6.8) − 0.5) = 3.1 mV. The bumps along the notch feed a half
-plane, which doubles that along the band. Every write-combining lane has
-its own M7 pair, since the 10.8 µm M7 pitch misses some of the 8.36 µm wide
-lanes.
+M8 and M9 have 0.4 Ω/sq and each cover 56% of their layer, which gives
+each net 1.43 Ω/sq in each direction. A bump pad of 12 µm square lands on
+three VDD straps or two VSS straps. Spreading 12.0 mA from a pad of about
+6.8 µm equivalent radius to the 40 µm radius of the 5,000 µm² that each bump
+feeds costs *I·R*/2π·(ln(40/6.8) − 0.5) = 3.5 mV. The bumps along the notch
+feed a half plane, which doubles that along the band. Every write-combining
+lane has its own M7 pair, since the 10.8 µm M7 pitch misses some of the
+8.36 µm wide lanes.
+
+The M7 straps take 22 of the 169 M7 tracks in every 10.8 µm (13%) in the
+band and in the channels between engines, 27 of the 188 tracks in the 12 µm
+channel between engines 2 and 3 (14%), and 22 of the 131 tracks over each
+lane (17%). A track is taken when a 32 nm wire on it would come within 72 nm
+of a strap.
 
 Evaluation
 ^^^^^^^^^^
 
 ``scripts/ir_report.tcl`` solves each rail with OpenROAD's PDNSim. The
-solver ties a macro's supply pin to one node at the middle of each of its
+solver adds OpenSTA's own power of each instance to the power that is set
+for it with ``set_pdnsim_inst_power``. The script therefore sets every
+instance to its target less OpenSTA's figure, read just before the solve, so
+that the solver draws the load above and nothing else (3.97 mA for each
+write-combining lane, 77 mA for each engine). The platform gives M8 and M9
+no resistance, and the script gives them the 0.4 Ω/sq of the sign-off IR
+check.
+
+The solver ties a macro's supply pin to one node at the middle of each of its
 shapes. The engine's M6 pins run across its whole width, so at the top the
 script splits them into pieces 5.4 µm long for its own session, and the
 engine's current then enters the top's grid along every strap and not in a
@@ -881,54 +897,56 @@ sources on its M6 pins and is added to the top's.
 
 ``scripts/bump_sources.tcl`` writes the bump feed points of the top's
 ``[power]`` table: one every 2.5 µm along each strap of the bump's net
-under its 12 µm pad.
+under its 12 µm pad, which gives a VDD bump 15 points and a VSS bump 10.
 
 The figures below are from the placed databases of run r22, with the grid
-that the flow builds at the floorplan, so they are estimates before routing, and the
-SRAM figures rest on typical-only views. The top's two columns are the same
-netlist placed with the lanes along the notch's edge and with the lanes on
-the bump row.
+that the flow builds at the floorplan, so they are estimates before routing,
+and the SRAM figures rest on typical-only views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 22 22 22
+   :widths: 28 14 24 34
 
    * - Level and rail, at 1.25 times peak
      - Limit
-     - Lanes along the notch
-     - Lanes on the bump row
+     - Drop
      - Worst at
    * - Engine VDD
      - 4.7 mV
-     - 3.14 mV (0.50%)
-     - 3.14 mV (0.50%)
+     - 1.09 mV (0.17%)
      - ``u_parse_hi``, (189.7, 16.1) µm
    * - Engine VSS
      - 4.7 mV
-     - 3.28 mV (0.52%)
-     - 3.28 mV (0.52%)
+     - 1.14 mV (0.18%)
      - ``u_parse_hi``, (189.7, 16.1) µm
    * - Top VDD
      - 14.2 mV
-     - 26.95 mV (4.28%)
-     - 16.39 mV (2.60%)
-     - ``u_combiner.g_lane[6]``, (440.8, 274.9) µm
+     - 7.04 mV (1.12%)
+     - ``u_combiner.g_lane[2]``, (340.8, 274.9) µm
    * - Top VSS
      - 14.2 mV
-     - 28.12 mV (4.46%)
-     - 18.25 mV (2.90%)
+     - 7.81 mV (1.24%)
      - ``u_combiner.g_lane[7]``, (459.2, 274.9) µm
+   * - Both levels, VDD
+     - 18.9 mV
+     - 8.12 mV (1.29%)
+     -
+   * - Both levels, VSS
+     - 18.9 mV
+     - 8.95 mV (1.42%)
+     -
 
-The engine meets its share with 30% to spare. The top does not meet its
-share yet. With the lanes along the notch, the middle lanes were about 50 µm
-from the nearest bumps of their net and fed from one side, and they reached
-27 to 28 mV. On the bump row, every lane is within 35 µm of a bump of each
-net. A lane beside a bump of a net sees 12 to 14 mV on that net, and a lane
-25 to 35 µm from its nearest bump of the net sees 16 to 18 mV. The band's
-cells reach 13.4 mV (VDD) and 14.6 mV (VSS), and the VSS drop is highest at
-the east end of the band, where the nearest VSS bumps are at x = 425 µm on
-the row and at (475, 325) µm. Outside the band the top's drop is at most
-7.3 mV (VDD) and 8.5 mV (VSS).
+Both levels meet their shares, the top with 45% to spare. The top's worst
+points are the write-combining lanes, each of which draws 3.97 mA from
+8.36 by 28 µm. Under lane 7 the VSS straps on M8 and M9 stand at 5.7 mV, most
+of which builds up within 15 µm of the bumps. The lane's M7 pair and its V6
+cuts add 1.0 mV, and M6, M5 and the lane's own M4 pins add 1.1 mV. VSS is
+worst at the east end of the band, where the nearest VSS bumps are at
+x = 425 µm on the row and at (475, 325) µm beside the descriptor store. The
+band's cells reach 6.7 mV (VDD) and 6.6 mV (VSS). The top's other cells
+reach at most 4.0 mV (VDD) and 5.1 mV (VSS), between the two descriptor-store
+macros. With the kit's extraction values for M8 and M9 (0.34 and
+0.36 Ω/sq) the top's figures are 0.5 mV (VDD) and 0.6 mV (VSS) lower.
 
 Timing budgets
 --------------

@@ -11,9 +11,11 @@
 # the driver of every net that the activity file names, and propagated to
 # the rest. Each SRAM is given its peak figure (3 mW a 256x64, 2 mW a 64x64,
 # 2.5 mW a 128x64, 5 mW a 256x128), and each engine at the top its own peak
-# from the engine's report. Every instance's power is then set, times 1.25,
-# with set_pdnsim_inst_power, which overrides the power that the solver
-# would take from OpenSTA, so the solver sees 1.25 times peak directly.
+# from the engine's report. Each instance's target is that power times 1.25.
+# The solver adds OpenSTA's own power of an instance to the figure given
+# with set_pdnsim_inst_power, so each instance is given its target less
+# what OpenSTA reports for it just before the solve, and the solver sees
+# 1.25 times peak and nothing else.
 # The engine is fed at its M6 supply pins and the top at the bump points of
 # signoff/hessonite_deser.toml, which are added here as M9 pins of this
 # session only. The solver ties each instance's supply pin to one node at
@@ -157,31 +159,30 @@ if {$level eq "hessonite_deser"} {
   dict set macro_mw deser_engine $engine_peak_mw
 }
 
-# Set each instance's power at 1.25 times peak
+# Find each instance's target at 1.25 times peak
+set targets {}
 set cell_mw 0.0
 set macro_total_mw 0.0
-set counted 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  set sta_inst [sta::find_instance [$inst getName]]
+  if {$sta_inst eq "NULL" || $sta_inst eq ""} {
+    cannot_run "OpenSTA does not find [$inst getName]"
+  }
   if {[dict exists $macro_mw $master]} {
     set power [expr {[dict get $macro_mw $master] * 1e-3}]
     set macro_total_mw [expr {$macro_total_mw + 1e3 * $power}]
   } elseif {[[$inst getMaster] isBlock]} {
     cannot_run "no peak figure for macro [$inst getName] ($master)"
   } else {
-    set sta_inst [sta::find_instance [$inst getName]]
-    if {$sta_inst eq "NULL" || $sta_inst eq ""} {
-      cannot_run "OpenSTA does not find [$inst getName]"
-    }
     set power [lindex [sta::instance_power $sta_inst $scene] 3]
     set cell_mw [expr {$cell_mw + 1e3 * $power}]
   }
-  psm::set_inst_power $inst $scene [expr {$scale * $power}]
-  incr counted
+  lappend targets $inst $sta_inst [expr {$scale * $power}]
 }
 set peak_mw [expr {$cell_mw + $macro_total_mw}]
-puts [format "%s: peak power %.2f mW (cells %.2f mW at the workload's activity, macros %.2f mW), %d instances set to 1.25 times, %.2f mW" \
-  $check $peak_mw $cell_mw $macro_total_mw $counted [expr {$scale * $peak_mw}]]
+puts [format "%s: peak power %.2f mW (cells %.2f mW at the workload's activity, macros %.2f mW)" \
+  $check $peak_mw $cell_mw $macro_total_mw]
 
 # Feed the top at its bump points, as M9 pins of this session
 if {$level eq "hessonite_deser"} {
@@ -242,12 +243,27 @@ if {$level eq "hessonite_deser"} {
   puts "$check: engine supply pins split into $pieces pieces of 5.4 um"
 }
 
-# The platform gives M8 and M9 no resistance, which stops the solver, so
-# they take the figures of the kit's extraction rules (rcx_patterns.rules)
+# The platform gives M8 and M9 no resistance, which stops the solver. Give
+# them 0.01 kohm/um at the minimum width (0.4 ohm/sq), the figure that the
+# sign-off IR check uses, which is above the kit's extraction rules
+# (8.4e-3 and 8.9e-3).
 if {$level eq "hessonite_deser"} {
-  set_layer_rc -layer M8 -resistance 8.44656e-03
-  set_layer_rc -layer M9 -resistance 8.89465e-03
+  set_layer_rc -layer M8 -resistance 1.0e-02
+  set_layer_rc -layer M9 -resistance 1.0e-02
 }
+
+# Give the solver each instance's target. Read OpenSTA's own figure only
+# now, because the pins added above reset the activity that it holds.
+set own_mw 0.0
+set solved_mw 0.0
+foreach {inst sta_inst target} $targets {
+  set own [lindex [sta::instance_power $sta_inst $scene] 3]
+  psm::set_inst_power $inst $scene [expr {$target - $own}]
+  set own_mw [expr {$own_mw + 1e3 * $own}]
+  set solved_mw [expr {$solved_mw + 1e3 * $target}]
+}
+puts [format "%s: %d instances set to 1.25 times peak, %.2f mW, less OpenSTA's own %.2f mW" \
+  $check [expr {[llength $targets] / 3}] $solved_mw $own_mw]
 
 # Solve each rail and find its worst node
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "build/ir/$level.rpt"}]

@@ -127,3 +127,74 @@ proc check_unplaced_pins {} {
     error "floorplan: [llength $missing] pins have no place: [lrange $missing 0 9]"
   }
 }
+
+# Move the cells that global placement left inside a placement blockage to
+# its nearest open edge, where the legalizer finds rows close by. A cell
+# drawn into a long channel that holds no rows is otherwise further from
+# a legal site than the legalizer searches.
+proc pull_out_of_blockages {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {round(1.0 * $dbu)}]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    # an edge is open where the point just outside its middle is free and
+    # inside the core
+    set core [$block getCoreArea]
+    set edges {}
+    foreach {edge px py} [list west [expr {$x0 - $step}] [expr {($y0 + $y1) / 2}] \
+                            east [expr {$x1 + $step}] [expr {($y0 + $y1) / 2}] \
+                            south [expr {($x0 + $x1) / 2}] [expr {$y0 - $step}] \
+                            north [expr {($x0 + $x1) / 2}] [expr {$y1 + $step}]] {
+      set free [expr {$px > [$core xMin] && $px < [$core xMax] && $py > [$core yMin] && $py < [$core yMax]}]
+      foreach other $boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$px > $ox0 && $px < $ox1 && $py > $oy0 && $py < $oy1} { set free 0 }
+      }
+      if {$free} { lappend edges $edge }
+    }
+    if {$edges eq {}} { continue }
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} { continue }
+      lassign [$inst getLocation] x y
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set cx [expr {$x + $width / 2}]
+      set cy [expr {$y + $height / 2}]
+      if {$cx <= $x0 || $cx >= $x1 || $cy <= $y0 || $cy >= $y1} { continue }
+      set best ""
+      foreach edge $edges {
+        set distance [dict get [list west [expr {$cx - $x0}] east [expr {$x1 - $cx}] south [expr {$cy - $y0}] north [expr {$y1 - $cy}]] $edge]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $edge
+          set best_distance $distance
+        }
+      }
+      switch $best {
+        west  { set x [expr {$x0 - $width - $step}] }
+        east  { set x [expr {$x1 + $step}] }
+        south { set y [expr {$y0 - $height - $step}] }
+        north { set y [expr {$y1 + $step}] }
+      }
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "place: moved $moved cells out of placement blockages"
+}

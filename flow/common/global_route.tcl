@@ -1,8 +1,9 @@
 # Global routing and repair with routed parasitics
-# Expects LEVEL.
+# Expects LEVEL. GROUTE_INPUT names the database to start from (6_shift
+# unless set).
 
 set level $::env(LEVEL)
-set input 6_shift
+set input [expr {[info exists ::env(GROUTE_INPUT)] ? $::env(GROUTE_INPUT) : "6_shift"}]
 set ::env(CORNERS) "SS FF"
 set ::clock_tree_built 1
 source flow/common/open.tcl

@@ -5,8 +5,10 @@
 set level $::env(LEVEL)
 set input 5_1_global
 source flow/common/open.tcl
+source flow/common/floorplan_util.tcl
 
 set block [ord::get_db_block]
+pull_out_of_blockages
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then legalize. The fanout bound gives
@@ -18,7 +20,8 @@ repair_design -verbose
 set_placement_padding -global -left 0 -right 0
 
 # Buffers that the repair drops on long nets over an engine or the notch
-# find no row there, and the nearest row may be up to 100 um away
+# find no row there: move them to the edge first
+pull_out_of_blockages
 set displacement {100 100}
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement

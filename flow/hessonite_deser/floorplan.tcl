@@ -146,6 +146,35 @@ if {$cell_area > 0.6 * $free} {
 foreach inst [concat $engines $store $lanes] {
   block_placement_around $inst $halo
 }
+
+# Keep cells out of the channel between engines 2 and 3. Its mouth at the
+# column is the only way in for the wires to engine 2's east pins and
+# engine 3's west pins, about 530 of its 770 vertical tracks.
+set engine2_box [[lindex $engines 2] getBBox]
+set engine3_box [[lindex $engines 3] getBBox]
+odb::dbBlockage_create $block [$engine2_box xMax] [$engine3_box yMin] [$engine3_box xMin] [$engine3_box yMax]
+
+# Cut the rows there too, so that no tap or end cap stands in the channel
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [$engine3_box yMin] || [$box yMin] >= [$engine3_box yMax]} { continue }
+  if {[$box xMin] >= [$engine2_box xMax] || [$box xMax] <= [$engine3_box xMin]} { continue }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] x y
+  set spacing [$row getSpacing]
+  set west_sites [expr {([$engine2_box xMax] - $x) / $spacing}]
+  set east_x [expr {$x + (([$engine3_box xMin] - $x + $spacing - 1) / $spacing) * $spacing}]
+  set east_sites [expr {([$box xMax] - $east_x) / $spacing}]
+  odb::dbRow_destroy $row
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $row_site $x $y $orient HORIZONTAL $west_sites $spacing
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $row_site $east_x $y $orient HORIZONTAL $east_sites $spacing
+  }
+}
 # Rows shorter than a strap pair's pitch would get no supply strap: drop them
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 6.0
