@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Waypoints for connections that cannot be routed inside their own box"""
 import collections
+import math
 import sys
 
 import numpy as np
@@ -21,10 +22,10 @@ def load_map(path):
             outside[int(x0 / grid) + 1:int(x1 / grid), int(y0 / grid) + 1:int(y1 / grid)] = False
             placeable &= ~outside
             continue
-        # wiring is blocked on cells wholly inside the box, placement on
-        # every cell it touches
-        i0, i1 = int(x0 / grid) + 1, int(x1 / grid) - 1
-        j0, j1 = int(y0 / grid) + 1, int(y1 / grid) - 1
+        # wiring is blocked on the cells whose centres lie inside the box,
+        # placement on every cell it touches
+        i0, i1 = math.ceil(x0 / grid - 0.5), math.floor(x1 / grid - 0.5)
+        j0, j1 = math.ceil(y0 / grid - 0.5), math.floor(y1 / grid - 0.5)
         if i1 >= i0 and j1 >= j0:
             if "H" in kind:
                 horizontal[i0:i1 + 1, j0:j1 + 1] = False
@@ -58,15 +59,16 @@ class Router:
         a, b = min(j0, j1), max(j0, j1)
         return self.vsum[i, b + 1] - self.vsum[i, a] == 0
 
-    def pattern(self, a, b):
-        """An L or Z shape inside the box of a and b"""
+    def pattern(self, a, b, margin=5):
+        """An L, Z or U shape inside the box of a and b, grown by a few cells,
+        as the global router's maze search reaches"""
         (i0, j0), (i1, j1) = a, b
-        step = 1 if i1 >= i0 else -1
-        for im in range(i0, i1 + step, step):
+        low, high = max(min(i0, i1) - margin, 0), min(max(i0, i1) + margin, self.nx - 1)
+        for im in range(low, high + 1):
             if self.hclear(j0, i0, im) and self.vclear(im, j0, j1) and self.hclear(j1, im, i1):
                 return True
-        step = 1 if j1 >= j0 else -1
-        for jm in range(j0, j1 + step, step):
+        low, high = max(min(j0, j1) - margin, 0), min(max(j0, j1) + margin, self.ny - 1)
+        for jm in range(low, high + 1):
             if self.vclear(i0, j0, jm) and self.hclear(jm, i0, i1) and self.vclear(i1, jm, j1):
                 return True
         return False

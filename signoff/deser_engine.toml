@@ -81,3 +81,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones and chains are stitched after placement"
+
+# Inputs the engine does not read
+[[allow]]
+what = "unread_input"
+names = ["desc_resp_data[24]", "desc_resp_data[25]", "desc_resp_data[26]", "desc_resp_data[27]"]
+reason = "bits 27:24 of the lower descriptor of a refill half are reserved in both descriptor formats and carry no information"
+
+[[allow]]
+what = "unread_input"
+names = ["in_bytes[4]"]
+reason = "a quarter holds 1 to 16 bytes and the beat buffer keeps the count less one in four bits, which bit 4 never changes"
+
+[[allow]]
+what = "unread_input"
+names = ["in_first"]
+reason = "the engine takes the first quarter that an idle context receives as its job header, so the flag repeats what the scheduler's mode of that context already gives"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine has no reset synchronizer or clock mux for test_mode to bypass; the port keeps the scan interface alike at both levels"

@@ -87,7 +87,28 @@ for {set round 1} {$round <= 4} {incr round} {
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set driver ""; set sinks {}; break }
       set box [$iterm getBBox]
-      set point [format "%.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      # a pin on a block's edge is reached from just outside it
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set edge [$inst getBBox]
+        set west [expr {$x - [$edge xMin] / double($dbu)}]
+        set east [expr {[$edge xMax] / double($dbu) - $x}]
+        set south [expr {$y - [$edge yMin] / double($dbu)}]
+        set north [expr {[$edge yMax] / double($dbu) - $y}]
+        set nearest [tcl::mathfunc::min $west $east $south $north]
+        if {$nearest == $west} {
+          set x [expr {$x - 1.5}]
+        } elseif {$nearest == $east} {
+          set x [expr {$x + 1.5}]
+        } elseif {$nearest == $south} {
+          set y [expr {$y - 1.5}]
+        } else {
+          set y [expr {$y + 1.5}]
+        }
+      }
+      set point [format "%.3f %.3f" $x $y]
       if {[$iterm isOutputSignal]} {
         set driver "[$iterm getName] $point"
       } else {
