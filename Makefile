@@ -246,11 +246,30 @@ ir-report: $(ENGINE)/$(IR_STAGE).odb $(TOP)/$(IR_STAGE).odb $(ACTIVITY)
 	LEVEL=hessonite_deser DATABASE=$(TOP)/$(IR_STAGE).odb $(OPENROAD) scripts/ir_report.tcl 2>&1 | tee build/ir/hessonite_deser.log
 	! grep -h "ir_report: FAIL" build/ir/deser_engine.log build/ir/hessonite_deser.log
 
-# Clock skew across the engine boundary, once both levels have their trees
+# Clock skew across the engine boundary, once both levels have their trees.
+# The engine's run writes its port arrivals for the top's run.
 SKEW_STAGE ?= 9_final
-port-skew: $(ENGINE)/$(SKEW_STAGE).odb $(TOP)/$(SKEW_STAGE).odb
-	LEVEL=deser_engine DATABASE=$(ENGINE)/$(SKEW_STAGE).odb $(OPENROAD) scripts/port_skew.tcl
-	LEVEL=hessonite_deser DATABASE=$(TOP)/$(SKEW_STAGE).odb $(OPENROAD) scripts/port_skew.tcl
+ENGINE_SKEW_STAGE ?= $(SKEW_STAGE)
+TOP_SKEW_STAGE ?= $(SKEW_STAGE)
+port-skew: $(ENGINE)/$(ENGINE_SKEW_STAGE).odb $(TOP)/$(TOP_SKEW_STAGE).odb
+	mkdir -p build/port_skew
+	LEVEL=deser_engine DATABASE=$(ENGINE)/$(ENGINE_SKEW_STAGE).odb LATENCY=build/port_skew/deser_engine.latency \
+	  $(OPENROAD) scripts/port_skew.tcl 2>&1 | tee build/port_skew/deser_engine.log
+	LEVEL=hessonite_deser DATABASE=$(TOP)/$(TOP_SKEW_STAGE).odb LATENCY=build/port_skew/deser_engine.latency \
+	  $(OPENROAD) scripts/port_skew.tcl 2>&1 | tee build/port_skew/hessonite_deser.log
+
+# Flat timing of both levels' final netlists and parasitics in every mode
+# and corner. FLAT_DEVELOPMENT=1 takes the top's netlist from its shift
+# stage with no parasitics, and can never pass.
+ifeq ($(FLAT_DEVELOPMENT),1)
+FLAT_INPUTS := $(ENGINE)/9_final.odb $(TOP)/6_shift.odb
+else
+FLAT_INPUTS := $(ENGINE)/9_final.odb $(TOP)/9_final.odb
+endif
+FLAT_THREADS ?= 3
+.PHONY: flat-timing
+flat-timing: $(FLAT_INPUTS)
+	FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) THREADS=$(FLAT_THREADS) scripts/flat_timing.sh
 
 # Each script on a known bad input (tests/checks), which it must fail
 .PHONY: check-targets-bad
@@ -275,6 +294,27 @@ check-targets-bad: $(ENGINE)/2_floorplan.odb $(ENGINE)/5_place.odb $(TOP)/2_floo
 	patch -d build/tests/four_state_unreset -p1 < tests/checks/four_state_unreset_ready.patch
 	! SOURCE_ROOT=build/tests/four_state_unreset OUT=build/tests/four_state_unreset/build scripts/four_state.sh | tee build/tests/four_state_unreset.log
 	grep -q "four_state: FAIL during and after the power-on reset" build/tests/four_state_unreset.log
+
+# The clock skew check on a known bad input: engine 0's clock pin moved to
+# the clock port's net must fail it
+.PHONY: port-skew-bad
+port-skew-bad: $(ENGINE)/$(ENGINE_SKEW_STAGE).odb $(TOP)/$(TOP_SKEW_STAGE).odb
+	mkdir -p build/tests
+	LEVEL=deser_engine DATABASE=$(ENGINE)/$(ENGINE_SKEW_STAGE).odb LATENCY=build/tests/deser_engine.latency $(OPENROAD) scripts/port_skew.tcl
+	INPUT=$(TOP)/$(TOP_SKEW_STAGE).odb OUTPUT=build/tests/engine_clock_on_root.odb $(OPENROAD) tests/checks/engine_clock_on_root.tcl
+	! LEVEL=hessonite_deser DATABASE=build/tests/engine_clock_on_root.odb LATENCY=build/tests/deser_engine.latency \
+	  $(OPENROAD) scripts/port_skew.tcl 2>&1 | tee build/tests/engine_clock_on_root.log
+	grep -q "port_skew: FAIL u_engine0 registers and SRAMs on both sides" build/tests/engine_clock_on_root.log
+
+# Flat timing on a known bad input: an engine SPEF whose names match no net
+# must fail it, at one mode and corner
+.PHONY: flat-timing-bad
+flat-timing-bad: $(FLAT_INPUTS)
+	tests/checks/spef_without_nets.sh $(ENGINE)/9_final.spef build/tests/spef_without_nets.spef
+	! FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) ENGINE_SPEF=build/tests/spef_without_nets.spef MODES=func CORNERS=SS \
+	  OUT=build/tests/flat_timing THREADS=$(FLAT_THREADS) \
+	  scripts/flat_timing.sh 2>&1 | tee build/tests/spef_without_nets.log
+	grep -q "flat_timing: func SS: FAIL u_engine0 parasitics" build/tests/spef_without_nets.log
 
 # Scan shift simulation of each level's final netlist (Verilator, 2 build
 # jobs); the chain record comes from the stitch stage
@@ -340,6 +380,37 @@ model:
 .PHONY: cases
 cases:
 	python3 model/gen_cases.py
+
+# Sign-off from a clean checkout: both levels to GDS, the engine first and
+# the top on the engine's final views, signoff's run on each, then the
+# project's own scripts on the final databases. A failed check does not
+# stop the run, but a failed build does, since every later step needs its
+# GDS. build/signoff/signoff.log gets a line with the time taken and the
+# steps that failed.
+SIGNOFF_SETTINGS := ABSTRACT_SOURCE=9_final TARGET_STAGE=9_final IR_STAGE=9_final SKEW_STAGE=9_final FLAT_DEVELOPMENT=0
+SIGNOFF_STEPS := engine-gds engine-signoff top-gds top-signoff check-targets port-skew flat-timing scan-shift four-state-netlist
+.PHONY: signoff engine-signoff top-signoff
+signoff:
+	mkdir -p build/signoff
+	started=$$(date +%s); \
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if ! $(MAKE) --no-print-directory $(SIGNOFF_SETTINGS) $$step; then \
+	    failed="$$failed $$step"; \
+	    case $$step in *-gds) break ;; esac; \
+	  fi; \
+	done; \
+	minutes=$$(( ($$(date +%s) - started + 59) / 60 )); \
+	echo "$$(date -u '+%Y-%m-%d %H:%M') $$(git rev-parse --short HEAD 2>/dev/null) make signoff: $$minutes min, failed:$${failed:- none}" >> build/signoff/signoff.log; \
+	tail -1 build/signoff/signoff.log; \
+	test -z "$$failed"
+
+engine-signoff: $(ENGINE)/9_final.gds
+	signoff run signoff/deser_engine.toml -j $(THREADS) --out build/signoff/deser_engine
+
+top-signoff: $(TOP)/9_final.gds
+	signoff run signoff/hessonite_deser.toml -j $(THREADS) --out build/signoff/hessonite_deser
 
 .PHONY: clean-flow
 clean-flow:
