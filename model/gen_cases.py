@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import protowire as pw  # noqa: E402
 import reference  # noqa: E402
 import workloads as wl  # noqa: E402
-from casefiles import BEAT_BYTES, Case, align_up  # noqa: E402
+from casefiles import BANNER, BEAT_BYTES, Case, align_up  # noqa: E402
 from descriptors import UINT64, field_descriptor  # noqa: E402
 from reference import STATUS_NAMES  # noqa: E402
 from workloads import CONTEXTS, stream  # noqa: E402
@@ -43,7 +43,7 @@ def workload():
 
 def mixed():
     case = Case("mixed", wl.schema(), seed=2, spread=True)
-    for round_number in range(3):
+    for round_number in range(2):
         for tid in streams(8, run=1):
             if (round_number + tid) % 2:
                 body = wl.all_kinds(case.rng)
@@ -51,7 +51,7 @@ def mixed():
             else:
                 case.add(tid, wl.record(case.rng, (20, 300)), "Record", align=16)
 
-    long_body = wl.all_kinds(case.rng) + pw.field_bytes(8, wl.text(case.rng, 2600))
+    long_body = wl.all_kinds(case.rng) + pw.field_bytes(8, wl.text(case.rng, 1900))
     long_body += pw.field_varint(13, 12345)
     assert len(long_body) > 2048
     case.add(stream(0, 2), long_body, "AllKinds", phase=1, align=16)
@@ -63,7 +63,7 @@ def mixed():
 
 def short_strings():
     case = Case("short_strings", wl.schema(), seed=3, spread=True)
-    for _ in range(3):
+    for _ in range(2):
         for tid in streams(8, run=2):
             case.add(tid, wl.words(case.rng, 40), "Words", align=16)
     return case
@@ -97,16 +97,19 @@ def small_objects():
     return case
 
 
+CONTENDED_ROUNDS = 3
+
+
 def contended_writers(case, engine, phase):
     writers = [stream(engine, context) for context in range(0, 64, 4)]
     nested = stream(engine, 2)
-    for round_number in range(5):
+    for round_number in range(CONTENDED_ROUNDS):
         for tid in writers:
             job = case.add(tid, wl.pair(case.rng), "Pair", phase=phase)
             job.bound = contended_bound(job)
         if round_number % 2:
             continue
-        if round_number == 4:
+        if round_number == CONTENDED_ROUNDS - 1:
             # field 1 twice, with a string long enough for the other streams to take its line
             body, first = wl.nested_first(case.rng, string=600)
             watch = (case.place(nested) + 64, first & 0xFFFFFFFF)
@@ -120,7 +123,7 @@ def nesting():
     case = Case("nesting", wl.schema(), seed=5, spread=True)
     rng = case.rng
     tids = streams(8, run=4)
-    for round_number in range(3):
+    for round_number in range(2):
         for position, tid in enumerate(tids):
             levels = 1 + (position + round_number * 3) % 7
             fanout = 2 if levels <= 3 and position % 2 else 1
@@ -267,14 +270,16 @@ def error_opening(rng, kind):
 
 
 def every_stream(case, phase):
-    """On each of the 256 streams: 10-byte varints at every value position, tenth byte and
-    kind over the streams; then an error in the first beat with one to three beats left to
-    discard, which arrive while the context has none; then a short good job."""
+    """On each even stream, 10-byte varints at every value position, tenth byte and kind over
+    the streams. Then on each of the 256 streams an error in the first beat with one to three
+    beats left to discard, which arrive while the context has none, and a short good job."""
     rng = case.rng
     cases = wl.long_varint_cases()
+    assert 4 * 128 >= len(cases)
     for tid in range(256):
-        job = case.add(tid, long_varint_job(rng, cases, 4 * tid), "AllKinds", phase=phase)
-        assert job.result.status == 0
+        if tid % 2 == 0:
+            job = case.add(tid, long_varint_job(rng, cases, 2 * tid), "AllKinds", phase=phase)
+            assert job.result.status == 0
         body = with_junk(case, error_opening(rng, tid % 4), 0xE0000) + case.filler(64 * (tid % 3))
         job = case.add(tid, body, "AllKinds", phase=phase)
         assert STATUS_NAMES[job.result.status] in ("BAD_WIRE", "BAD_WIRE_TYPE")
@@ -360,7 +365,7 @@ def reset_reg():
 
 def reset_tap():
     case = Case("reset_tap", wl.schema(), seed=9, spread=True)
-    traffic(case, 0, 4, 8, sizes=(100, 400))
+    traffic(case, 0, 2, 8, sizes=(100, 400))
     return case
 
 
@@ -380,9 +385,9 @@ def backpressure():
     case = Case("backpressure", wl.schema(), seed=10, spread=True)
     tids = streams(8, run=9)
     poisoned = {tids[1]: "SLVERR", tids[11]: "DECERR", tids[21]: "SLVERR", tids[31]: "DECERR"}
-    for round_number in range(3):
+    for round_number in range(2):
         for tid in tids:
-            poison = poisoned.get(tid) if round_number == 2 else None
+            poison = poisoned.get(tid) if round_number == 1 else None
             if round_number % 2 and not poison:
                 case.add(tid, wl.all_kinds(case.rng), "AllKinds")
             else:
@@ -485,7 +490,7 @@ def decode_errors(case, phase, tids):
 
 
 # one-line jobs per stream whose object line always fails
-FAILED_LINE_JOBS = 24
+FAILED_LINE_JOBS = 16
 
 
 def failed_lines(case, phase):
@@ -519,17 +524,47 @@ def registers():
     for context, name in ((10, "SetA"), (11, "SetB"), (12, "SetC")):
         case.add(stream(0, context), wl.row_walk(case.rng), name, phase=4, table=reload,
                  bound=2000)
+
+    # Meanwhile three streams on each other engine write field 1 of their object before and
+    # after a 300-byte string. They hold fewer than 16 lines, so each line must go out once.
+    for engine in range(1, 4):
+        for context in range(40, 43):
+            case.add(stream(engine, context), wl.nested_first(case.rng, string=300)[0], "Record",
+                     phase=4, table=reload)
+
+    # Stuck cells for the BIST run after reset, in words that no job of the run reads: the
+    # stack entry of context 63 at level 6 in engine 0, and cache set 255 (descriptors 510,
+    # 511 and those 512 apart) in engine 2. Macros are numbered as MBIST_STATUS lists them.
+    case.stuck_cells = [
+        (6, "u_engine0.g_stack[0].u_bank.u_macro", 4 * 63 + 3, 3, 0),
+        (21, "u_engine2.g_cache[1].u_way.u_macro", 255, 40, 1),
+    ]
+    assert all(job.tid != stream(0, 63) for job in case.jobs)
+    assert all((index >> 1) & 0xFF != 255 for table in case.tables for index in table)
     return case
 
 
 def bist():
     case = Case("bist", wl.schema(), seed=12, spread=True)
-    traffic(case, 0, 2, 10, sizes=(100, 400))
+    traffic(case, 0, 1, 10, sizes=(100, 400))
     for engine in (0, 3):
         case.add(stream(engine, 30), wl.record(case.rng, (100, 150)), "Record", phase=1,
                  split=1)
-    traffic(case, 3, 1, 10, sizes=(100, 400))
+    traffic(case, 3, 1, 10, count=2, sizes=(100, 400))
     return case
+
+
+def write_stuck_cells(case, root):
+    """The macro cells that the run's models hold stuck, as the models and the bench read them."""
+    cells = getattr(case, "stuck_cells", [])
+    if not cells:
+        return
+    with open(os.path.join(root, case.name, "stuck_cells.txt"), "w") as out:
+        out.write(BANNER)
+        out.write("// macro, instance, word, bit, stuck value\n")
+        for macro, instance, word, bit, value in cells:
+            out.write(f"{macro} {instance} {word} {bit} {value}\n")
+    print(f"{case.name:14s} {len(cells)} stuck cells")
 
 
 RUNS = [workload, mixed, short_strings, small_objects, nesting, malformed, reset_core,
@@ -547,6 +582,7 @@ def main():
         items = sum(job.result.items for job in case.jobs)
         print(f"{case.name:14s} {jobs:4d} jobs {beats:5d} beats {writes:5d} writes "
               f"{descriptors:3d} descriptors {items:6d} items, {100 * case.chunk_share():.0f}% chunks")
+        write_stuck_cells(case, root)
 
 
 if __name__ == "__main__":

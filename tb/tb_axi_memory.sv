@@ -84,6 +84,8 @@ module tb_axi_memory (
   longint hold_start [int];
   bit hold_released [int];
   int release_writes [int];
+  // writes to each line, by line key
+  int line_writes [int];
   int quiet_cycles = 0;
   int most_unanswered [4] = '{default: 0};
 
@@ -206,6 +208,7 @@ module tb_axi_memory (
     response_t response;
 
     axi_writes++;
+    line_writes[key] = (line_writes.exists(key) ? line_writes[key] : 0) + 1;
     if (address.address[39:28] != expected_base[11:0] || address.address[5:0] != 0)
       fail($sformatf("write to %010x: not a line of OUT_BASE %03x", address.address, expected_base));
     if (address.id != tid[7:6])

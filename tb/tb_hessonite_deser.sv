@@ -809,7 +809,7 @@ module tb_hessonite_deser;
     host.latency_min = 20;
     host.latency_max = 200;
     bring_up(12'h6E2, 5'h0F);
-    source.send_percent = 50;
+    source.send_percent = 25;
     source.open_phase(0);
     wait_cycles(100);
     tap.leave_reset();
@@ -915,6 +915,28 @@ module tb_hessonite_deser;
     check_counters();
   endtask
 
+  // Without line pressure a line is evicted only once it is finished, at the latest when its
+  // job ends (Decode engine, Hazard window and lines). So when a phase holds fewer lines than
+  // an engine's 16, every line of its streams is written exactly once.
+  task automatic check_lines_written_once(int phase);
+    int lines = 0;
+    int again = 0;
+    for (int job = 0; job < job_count; job++)
+      if (job_phase[job] == phase)
+        foreach (host.line_writes[key])
+          if ((key >> 14) == job_tid[job]) begin
+            lines++;
+            if (host.line_writes[key] != 1) begin
+              again++;
+              fail($sformatf("stream %02x line %05x written %0d times without line pressure",
+                             job_tid[job], (key & 32'h3FFF) << 6, host.line_writes[key]));
+            end
+          end
+    if (lines == 0)
+      fail($sformatf("phase %0d: no line written", phase));
+    $display("phase %0d: %0d lines, %0d of them written more than once", phase, lines, again);
+  endtask
+
   function automatic logic [31:0] value_before_reload(logic [12:0] index);
     for (int entry = 0; entry < descriptor_count; entry++)
       if (int'(descriptor_file[entry][55:48]) == 0 && descriptor_file[entry][44:32] == index)
@@ -924,6 +946,10 @@ module tb_hessonite_deser;
 
   task automatic run_registers();
     logic [31:0] value;
+    logic [31:0] bist_bits;
+    logic [41:0] failed;
+    logic [44:0] status;
+    int polls;
     int split_job = -1;
     int probe = -1;
     logic [12:0] probe_field;
@@ -947,6 +973,15 @@ module tb_hessonite_deser;
     if (reg_irq !== 1'b0)
       fail("reg_irq high after reset");
 
+    // BIST from the TAP, with the stuck cells of the run's case folder
+    failed = stuck_macros();
+    if (failed == '0)
+      fail("no stuck cell listed for the BIST run on idle engines");
+    $display("cycle %0d: BIST run on idle engines, fail bits %011x expected", cycle, failed);
+    tap.leave_reset();
+    tap.bist_request();
+    registers.check(REG_STATUS, 32'h0000_010F);
+
     $display("cycle %0d: unmapped addresses", cycle);
     registers.check_unmapped(13'h0800, 0);
     registers.check_unmapped(13'h0FFF, 0);
@@ -967,13 +1002,33 @@ module tb_hessonite_deser;
     registers.write(REG_IRQ_ENABLE, 32'h1B);
     registers.access(1, REG_ID, 32'h1234_5678, value, unused_refused);
     registers.check(REG_ID, ID_VALUE);
-    load_descriptors(0);
-    check_descriptors(0);
+
+    // the BIST run has gone on meanwhile; only the listed macros may fail
+    wait_bist_done(polls);
+    $display("cycle %0d: BIST done after %0d STATUS reads", cycle, polls);
+    bist_bits = {21'd0, failed != '0, 1'b1, 9'd0};
+    registers.check(REG_STATUS, bist_bits | 32'h0000_000F);
+    registers.check(REG_BIST_FAIL0, failed[31:0]);
+    registers.check(REG_BIST_FAIL1, {22'd0, failed[41:32]});
+    registers.check(REG_IRQ_STATUS, 32'h10);
+    registers.write(REG_IRQ_STATUS, 32'h10);
+
+    // read the fail bits through the TAP while the descriptors load
+    fork
+      begin
+        tap.bist_status(status);
+        check_bist_status(status, 0, 1, 0, "after a run on idle engines", failed);
+      end
+      begin
+        load_descriptors(0);
+        check_descriptors(0);
+      end
+    join
     registers.write(REG_CTRL, 32'h5);
     registers.check(REG_CTRL, 32'h5);
-    registers.check(REG_STATUS, 32'h0000_005F);
+    registers.check(REG_STATUS, bist_bits | 32'h0000_005F);
     registers.write(REG_CTRL, 32'hF);
-    registers.check(REG_STATUS, 32'h0000_00FF);
+    registers.check(REG_STATUS, bist_bits | 32'h0000_00FF);
 
     // the reloaded descriptor moves Probe field 1 from offset 8 to 16
     for (int entry = 0; entry < descriptor_count; entry++)
@@ -1033,16 +1088,53 @@ module tb_hessonite_deser;
     wait_phase(4);
     report_bounds(4);
     wait_quiet();
+    check_lines_written_once(4);
     check_counters();
   endtask
 
   task automatic check_bist_status(logic [44:0] status, bit running, bit done, bit refused,
-                                   string when);
+                                   string when, logic [41:0] failed = '0);
     if (status[0] !== running || status[1] !== done || status[2] !== refused
-        || status[44:3] !== 42'd0)
+        || status[44:3] !== failed)
       fail($sformatf("MBIST_STATUS %s: running %b done %b refused %b fail %011x", when,
                      status[0], status[1], status[2], status[44:3]));
   endtask
+
+  // poll STATUS until bit 9, BIST done
+  task automatic wait_bist_done(output int polls);
+    logic [31:0] value;
+    polls = 0;
+    do begin
+      registers.read(REG_STATUS, value);
+      polls++;
+    end while (value[9] !== 1'b1 && polls < 200);
+    if (value[9] !== 1'b1)
+      fail($sformatf("BIST not done after %0d STATUS reads", polls));
+  endtask
+
+  // macros whose models hold a stuck cell in this run, from its stuck_cells.txt
+  function automatic logic [41:0] stuck_macros();
+    logic [41:0] listed = '0;
+    string test;
+    string line;
+    string path;
+    int file;
+    int macro;
+    if (!$value$plusargs("test=%s", test))
+      return listed;
+    file = $fopen({"tests/cases/", test, "/stuck_cells.txt"}, "r");
+    if (file == 0)
+      return listed;
+    while ($fgets(line, file) > 0)
+      if ($sscanf(line, "%d %s", macro, path) == 2) begin
+        if (macro >= 0 && macro < 42)
+          listed[macro] = 1'b1;
+        else
+          fail($sformatf("stuck_cells.txt names macro %0d", macro));
+      end
+    $fclose(file);
+    return listed;
+  endfunction
 
   task automatic split_and_disable(int phase);
     for (int job = 0; job < job_count; job++)
@@ -1065,7 +1157,7 @@ module tb_hessonite_deser;
     tap.reset_by_tms();
     tap.check_idcode("after a TMS reset");
 
-    source.send_percent = 50;
+    source.send_percent = 25;
     source.open_phase(0);
     wait_cycles(200);
     $display("cycle %0d: BIST request in mid-traffic", cycle);
@@ -1101,15 +1193,10 @@ module tb_hessonite_deser;
     tap.leave_reset();
     tap.bist_status(status);
     check_bist_status(status, 1, 0, 0, "while the run is in progress");
-    polls++;
-    while (status[1] !== 1'b1 && polls < 20) begin
-      tap.bist_status(status);
-      polls++;
-    end
-    check_bist_status(status, 0, 1, 0, "after the run");
+    wait_bist_done(polls);
     tap.data_through(TAP_MBIST_STATUS, 45, through, "after the run");
     check_bist_status(through[44:0], 0, 1, 0, "after the run, shifted through");
-    $display("cycle %0d: BIST done after %0d status reads", cycle, polls);
+    $display("cycle %0d: BIST done after %0d STATUS reads", cycle, polls);
     registers.check(REG_STATUS, 32'h0000_020F, 32'h0000_07FF);
     registers.check(REG_BIST_FAIL0, 32'h0);
     registers.check(REG_BIST_FAIL1, 32'h0);

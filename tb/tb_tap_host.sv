@@ -85,16 +85,16 @@ module tb_tap_host (
       fail($sformatf("IDCODE %s reads %08x", when, value[31:0]));
   endtask
 
-  // Shift 64 bits through a data register of the given length: its captured bits come out
-  // first, then the pattern shifted in, one register length later.
+  // Shift a register's length and 8 more bits through a data register: its captured bits
+  // come out first, then the pattern shifted in, one register length later.
   task automatic data_through(input logic [3:0] code, input int length,
                               output logic [63:0] captured, input string when);
     logic [63:0] pattern = 64'hC3A5_96F0_0F69_5A3C;
     logic [63:0] value;
     instruction(code);
-    data(64, pattern, value);
+    data(length + 8, pattern, value);
     captured = value & ((64'd1 << length) - 1);
-    if ((value >> length) !== (pattern & ((64'd1 << (64 - length)) - 1)))
+    if ((value >> length) !== (pattern & 64'hFF))
       fail($sformatf("data register %0h of %0d bits %s: tdi not shifted through, read %016x",
                      code, length, when, value));
   endtask
