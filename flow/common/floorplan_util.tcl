@@ -31,9 +31,9 @@ proc master_height {master_name} {
 # Place and fix a macro with its lower left corner at x y (um). x goes to
 # the site grid and y up to the M4 track grid, so that the macro's M4 pins
 # lie on tracks.
-proc place_at {inst x y orientation} {
+proc place_at {inst x y orientation {x_pitch 0.054}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set x_grid [expr {round(0.054 * $dbu)}]
+  set x_grid [expr {round($x_pitch * $dbu)}]
   set y_grid [expr {round(0.048 * $dbu)}]
   set x_dbu [expr {round($x * $dbu / $x_grid) * $x_grid}]
   set y_dbu [expr {int(ceil(round($y * $dbu) / double($y_grid))) * $y_grid}]
@@ -138,6 +138,7 @@ proc pull_out_of_blockages {} {
   set step [expr {round(1.0 * $dbu)}]
   set boxes {}
   foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { continue }
     set box [$blockage getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -149,6 +150,7 @@ proc pull_out_of_blockages {} {
   }
   set moved 0
   foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { continue }
     set box [$blockage getBBox]
     set x0 [$box xMin]
     set y0 [$box yMin]

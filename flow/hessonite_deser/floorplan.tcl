@@ -86,17 +86,22 @@ foreach row [$block getRows] {
 # and desc_ ports face the band above the notch
 # Rounding each position down to the M4 track grid keeps every channel at
 # 12 um or a little under.
+# Engines stand on the 48 nm grid of the M4 and M5 tracks in both
+# directions, and on the sites, so that their pins, which lie on the
+# engine's own tracks, lie on the top's too. Off the grid, the router found
+# no access point on the engines' M5 pins.
 set engines [instances_of deser_engine]
-set left [expr {$margin + $strip}]
 set pitch [expr {$engine_height + $channel}]
 set track 0.048
+set engine_grid 0.432
+set left [expr {ceil(($margin + $strip) / $engine_grid) * $engine_grid}]
 set row1 [expr {floor(($margin + $pitch) / $track) * $track}]
 set row2 [expr {floor(($row1 + $pitch) / $track) * $track}]
-set column2 [expr {floor(($left + $engine_width + $channel) / $site) * $site}]
-place_at [lindex $engines 0] $left $margin R0
-place_at [lindex $engines 1] $left $row1 R0
-place_at [lindex $engines 2] $left $row2 MX
-place_at [lindex $engines 3] $column2 $row2 MX
+set column2 [expr {floor(($left + $engine_width + $channel) / $engine_grid) * $engine_grid}]
+place_at [lindex $engines 0] $left $margin R0 $engine_grid
+place_at [lindex $engines 1] $left $row1 R0 $engine_grid
+place_at [lindex $engines 2] $left $row2 MX $engine_grid
+place_at [lindex $engines 3] $column2 $row2 MX $engine_grid
 set band_top [expr {[[[lindex $engines 3] getBBox] yMin] / double($dbu)}]
 
 # Descriptor store in the east margin beside engine 3, its two macros
@@ -147,35 +152,48 @@ foreach inst [concat $engines $store $lanes] {
   block_placement_around $inst $halo
 }
 
-# Keep cells out of the channel between engines 2 and 3. Its mouth at the
-# column is the only way in for the wires to engine 2's east pins and
-# engine 3's west pins, about 530 of its 770 vertical tracks.
-set engine2_box [[lindex $engines 2] getBBox]
-set engine3_box [[lindex $engines 3] getBBox]
-odb::dbBlockage_create $block [$engine2_box xMax] [$engine3_box yMin] [$engine3_box xMin] [$engine3_box yMax]
-
-# Cut the rows there too, so that no tap or end cap stands in the channel
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= [$engine3_box yMin] || [$box yMin] >= [$engine3_box yMax]} { continue }
-  if {[$box xMin] >= [$engine2_box xMax] || [$box xMax] <= [$engine3_box xMin]} { continue }
-  set name [$row getName]
-  set row_site [$row getSite]
-  set orient [$row getOrient]
-  lassign [$row getOrigin] x y
-  set spacing [$row getSpacing]
-  set west_sites [expr {([$engine2_box xMax] - $x) / $spacing}]
-  set east_x [expr {$x + (([$engine3_box xMin] - $x + $spacing - 1) / $spacing) * $spacing}]
-  set east_sites [expr {([$box xMax] - $east_x) / $spacing}]
-  odb::dbRow_destroy $row
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $row_site $x $y $orient HORIZONTAL $west_sites $spacing
+# Keep cells out of the channel between engines 2 and 3, whose mouth at
+# the column is the only way in for the wires to engine 2's east pins and
+# engine 3's west pins (about 530 of its 770 vertical tracks). Its rows are
+# cut, so that no tap or end cap stands in it. The channel between engines
+# 1 and 2 carries the strip's wires to the column and the band (about 650
+# of its 680 horizontal tracks). There global placement is kept out by a
+# soft blockage, and the rows stay, because the clock tree's buffers and
+# the repair's fall there and found legal sites only up to 147 um away.
+proc keep_channel_free {x0 y0 x1 y1 {kind hard}} {
+  set block [ord::get_db_block]
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  if {$kind eq "soft"} {
+    $blockage setSoft
+    return
   }
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $row_site $east_x $y $orient HORIZONTAL $east_sites $spacing
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1} { continue }
+    if {[$box xMin] >= $x1 || [$box xMax] <= $x0} { continue }
+    set name [$row getName]
+    set row_site [$row getSite]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] x y
+    set spacing [$row getSpacing]
+    set west_sites [expr {($x0 - $x) / $spacing}]
+    set east_x [expr {$x + (($x1 - $x + $spacing - 1) / $spacing) * $spacing}]
+    set east_sites [expr {([$box xMax] - $east_x) / $spacing}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $row_site $x $y $orient HORIZONTAL $west_sites $spacing
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $row_site $east_x $y $orient HORIZONTAL $east_sites $spacing
+    }
   }
 }
-# Rows shorter than a strap pair's pitch would get no supply strap: drop them
+set engine1_box [[lindex $engines 1] getBBox]
+set engine2_box [[lindex $engines 2] getBBox]
+set engine3_box [[lindex $engines 3] getBBox]
+keep_channel_free [$engine2_box xMax] [$engine3_box yMin] [$engine3_box xMin] [$engine3_box yMax]
+keep_channel_free [$engine2_box xMin] [$engine1_box yMax] [$engine2_box xMax] [$engine2_box yMin] soft
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 6.0
 
