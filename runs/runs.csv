@@ -38,3 +38,12 @@ r23b_top_shift,hessonite_deser,stitch and shift stage,,,10.0,,,218793,,
 r24a_top_congestion,hessonite_deser,global route with three extra passes (not saved),,,,55254,,218793,,database of r20a
 r24b_top_congestion,hessonite_deser,global route stopped after 75 minutes,,,,,,218793,,database of r23b
 r21d_engine_droute,deser_engine,detailed route first pass alone (14 threads),,,,,49798,27741,,RTL of 40facc3; commit 888e2f7 flow
+r25a_engine_signoff,deser_engine,fill extraction GDS and whole sign-off run on the one-pass route,-57.5,-5165.2,-2.2,,772,27741,85130,RTL of 40facc3 (proved equal to 9925777); sign-off FAIL on routing drc lvs slack clocks electrical
+r25b_engine_droute,deser_engine,full detailed route killed by the out-of-memory handler in its first pass,,,,,,27741,,RTL of 40facc3
+r25c_engine_rebuild,deser_engine,global route with the M5 grid at 0.12 um every 5.4 um (separate build),0.2,0.0,10.0,0,,27764,,RTL of 9925777
+r25d_top_place,hessonite_deser,placement with the channel between engines 2 and 3 free,-7.3,-14.8,12.4,,,218793,40630,engine views of r21b; RTL of 9925777
+r25e_top_congestion,hessonite_deser,congestion run with three extra passes,,,,29000,,218793,,database of r25d after the tree and detour stage
+r25f_top_groute,hessonite_deser,global route stopped at DRT-0073 (engines off the track grid),,,,,,218793,,
+r25g_top_cts,hessonite_deser,tree stopped at RSZ-0060 with the channel between engines 1 and 2 hard-blocked,-377.2,-9187.4,-165.7,,,218793,,
+r25h_top_cts,hessonite_deser,tree with that channel soft-blocked,-342.3,-855.9,4.7,,,218793,,engine views from the one-pass route
+r25i_top_congestion,hessonite_deser,congestion run with three extra passes,,,,18359,,218793,,database of r25h after the shift and detour stages
