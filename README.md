@@ -12,50 +12,56 @@ partition (`deser_engine`) placed four times in an L-shaped top
 
 ![Placed top](runs/hessonite_deser_placed.png)
 
-The picture is the placed top of run r22: engines 0 to 2 stacked in the west
+The picture is the placed top of run r25: engines 0 to 2 stacked in the west
 arm beside the distributor strip, engine 3 in the northeast quarter, the
-eight write-combining lanes on the bump row above the notch with the band's
-logic around them, the descriptor store in the east margin, and the notch
-held for the packet-crypto block. The placed engine is in
-[runs/deser_engine_placed.png](runs/deser_engine_placed.png).
+channel between engines 2 and 3 and the one between engines 1 and 2 kept
+free of logic for the wires that pass through them, the eight
+write-combining lanes on the bump row above the notch with the band's logic
+around them, the descriptor store in the east margin, and the notch held for
+the packet-crypto block. The engine's first routed database is in
+[runs/deser_engine_routed.png](runs/deser_engine_routed.png), and its
+placement in [runs/deser_engine_placed.png](runs/deser_engine_placed.png).
 
 ## Status
 
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
 command counts as signed off.
 
-The figures below come from runs r19 to r24, each named in the table, and
-the flow and RTL that made them are those of commit 3a0c48e, but for two
-lines that the runs showed wrong: r21's router took its pass count one
-higher, and r23's tree stage still read the `reg_rst_n` bound that commit
-4f18349 removed. The engine's RTL
-has not changed since commit 40facc3 (r15, r19). The top's AXI master
-registers its ready inputs since commit 4f18349 (r22). The engine has been
-taken through global route and a first pass of detailed routing, with
-49,798 violations left (r21). The top has been taken through its own clock tree and the
-shift stage (r23), and its global route overflows (r24).
+The figures below come from runs r19 to r25, each named in the table. The
+RTL is that of commit 9925777, which packed five arrays so that sign-off's
+rtl check can read them; the engine's layout was made from the RTL before
+it (commit 40facc3) and passes the rtl check against the new RTL (r25). The
+flow is that of commit bbd26e8. The engine has a database with one pass of
+detailed routing, its GDS and timing views, and a whole sign-off run
+(r25a, `runs/r25_engine_signoff.txt`), which fails on the unfinished route
+alone: routing, drc, lvs, slack, clocks and electrical. The top has been
+placed, given its tree and taken through the shift and detour stages with
+two channels kept free (r25); its global route still overflows (18,359
+units after three extra passes), so it has no routed database, GDS or
+sign-off run.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +1.0 ps, TNS 0 (r19); top -7.1 ps, TNS -14.4 ps (r22, three `scan_out` ports). After the tree: engine +1.3 ps (r19), top -370.5 ps (r23, 19 endpoints; the worst, `reg_ack`, came from a constraint since corrected). Engine at global route -2.9 ps (r21) | r19, r21, r22, r23; **open** after the tree at the top |
-| Hold, 8 ps uncertainty | 0 or better | engine +10.0 ps at global route (r21); top +7.7 ps after the tree, +10.0 ps after the shift stage (r23) | r21, r23 |
-| Detailed routing | no violation | engine: a first pass alone leaves 49,798 violations, half on M2 (r21, 1 h 8 min at 14 threads); later passes not run; top: global route overflows, mostly where nets cross the engines (r24) | r21; **open** |
-| Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.9076 (347.9 Gb/s payload, 0.257 AXI writes per item) over a 2,900-cycle window | bench `workload`, r21 function runs |
-| Random stream order, short strings, small objects | reported, no target | 0.332, 0.790, 0.211 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r21 |
-| Bench time | 12 runs, 40 s together | 45 s (**open**) | r21 |
-| Coverage | 90% of lines and branches at both levels | engine 98.3% and 97.7%, top 98.5% and 96.3% | sign-off `coverage`, r21 |
-| Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 69,262 logic cells (75,040 in all) | r19 |
-| Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,977 synthesized cells | r22 |
-| SLVT share | at most 32% | engine 11.0% (r19), top 10.4% (r22) of cells, placed | r19, r22 |
-| Engine utilization | 54% | 53.9% at the floorplan, 63.6% after stitching (`scripts/check_floorplan.tcl`); die 196.074 by 141.480 um | r21 |
-| Channels between engines | at most 12 um | 11.976, 11.976 and 11.988 um | r22 |
-| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine 0.50% VDD, 0.52% VSS; top 2.60% VDD, 2.90% VSS with the lanes on the bump row (estimates on placed databases) | r22; **open** at the top |
-| Scan | chains within one domain, at most 1,000 flops | 20 chains of 781 or 782 per engine, ordered by clock leaf (817 shift-stage hold buffers, 7,248 before); 11 chains of up to 954 and 1 of 87 at the top | r21, r23 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +1.0 ps (r19), +1.6 ps in the rebuild (r25c); top -7.3 ps with one channel free (r25d), -345.1 ps with both, on one port-to-port path (r25h). After the tree: top -342.3 ps (r25h). Engine at global route +0.2 ps (r25c); on the one-pass route, extracted, -57.5 ps (r25a) | r19, r25; **open** |
+| Hold, 8 ps uncertainty | 0 or better | engine +10.0 ps at global route (r25c), -2.2 ps at FF on the one-pass route (r25a); top +4.7 ps after the tree, +9.9 ps after the shift stage (r25h) | r25; **open** |
+| Detailed routing | no violation | engine: one pass, 35,196 router violations in sign-off's count (r25a); a full route ran out of memory (r25b), and a full route of the rebuilt engine was running at the end of the session; top: global route overflows, 18,359 units after three extra passes (r25i) | r25; **open** |
+| Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.9076 (347.9 Gb/s payload, 0.257 AXI writes per item) over a 2,900-cycle window | bench `workload`, r25 |
+| Random stream order, short strings, small objects | reported, no target | 0.291, 0.752, 0.211 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r25 |
+| Bench time | 12 runs, 40 s together | 41 s at a machine load of about 15, 35.9 s at 7 to 10 (**open**) | r25 |
+| Coverage | 90% of lines and branches at both levels | engine 98.3% and 97.7%, top 98.6% and 96.3% | sign-off `coverage`, r25 |
+| Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 69,254 logic cells (75,032 in all) | r25a |
+| Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,977 synthesized cells | r25 |
+| SLVT share | at most 32% | engine 11.0% (r19), top 10.3% (r25) of cells, placed | r19, r25 |
+| Engine utilization | 54% | 53.9% at the floorplan, 64.3% on the routed database (sign-off); die 196.074 by 141.480 um | r21, r25a |
+| Channels between engines | at most 12 um | 11.976, 11.976 and 11.718 um | r25 |
+| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine 0.17% VDD, 0.18% VSS on placement, 0.28% by sign-off on the routed database; top 1.12% VDD, 1.24% VSS on placement (estimates; the script counted power twice before r25) | r25 |
+| Scan | chains within one domain, at most 1,000 flops | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 and 1 of 87 at the top | r21, r23 |
+| Clock skew at the engine boundaries | 5% of the period (58.8 ps) | each boundary within 31.6 ps of its mean on the engine's routed database and the top's shift stage, estimated wires | `scripts/port_skew.tcl`, r25 |
 | Four-state reset simulation | no control output unknown after any reset | passes on the RTL and on the engine's synthesized netlist; final netlists not yet simulated | r15, r19 |
-| Memory BIST | passes on all 42 macros in simulation of the final netlist | passes in RTL simulation (bench `bist`); no final netlist yet | **open** |
+| Memory BIST | passes on all 42 macros in simulation of the final netlist | passes in RTL simulation (bench `bist`, and `registers` with two stuck cells); no final netlist of the top | **open** |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
-| Mutants | 85% of 30 caught, 70% of 20 in control logic | top 26 of 30 and 14 of 20 (pass); engine 25 of 30 (**open**) and 16 of 20 | r21 |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench and coverage pass at both levels and mutants at the top (r21); early checks pass on the engine's global placement and the top's netlist; no level has a final database, so no whole run has been made | **open** |
+| Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 27 of 30 and 16 of 20, top 27 of 30 and 15 of 20 (pass) | r25 |
+| Sign-off | SIGNOFF PASS at both levels | engine: whole run on the one-pass route, FAIL on routing, drc, lvs, slack, clocks and electrical, every other check passing once rerun (r25a); top: no final database, no whole run | **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
@@ -65,16 +71,24 @@ the pipeline registers (doc/engine.rst, section Size), so the window stays
 at the planned 16.
 
 What is closed: the documents, the protocol models, the reference model and
-the testbench (twelve runs, all passing), coverage at both levels, the RTL
-of both levels, the constraints of both modes, placed timing at both levels,
-the engine's clock tree, chain stitching, shift-mode hold repair and global
-route, the top's clock tree with hold closed within the buffer limit, and
-the own checks of utilization, channels, SLVT share, four-state reset and
-IR drop. The scan shift simulation passed on r16's chains; the chains
-ordered by clock leaf have not been simulated yet, since it runs on the
-final netlists.
+the testbench (twelve runs, all passing), coverage and mutants at both
+levels, the RTL of both levels, the constraints of both modes, placed
+timing of the engine, the engine's tree, chains, shift-mode hold repair and
+global route, the top's tree with hold closed, IR drop on the placed
+databases, clock skew across the engine boundaries on estimated wires, and
+the own checks of utilization, channels, SLVT share, four-state reset, IR
+drop, port skew and flat timing (the last seen to fail on a bad input, and
+run only in its development mode).
 
-What is open: the engine's detailed route (r21) and the top's global route (r24), so neither level has a final database, GDS, views or a whole sign-off run; setup after the top's tree (r23); the top's IR drop (r22); clock skew across the engine boundaries (r23); memory BIST and four-state simulation of the final netlists; the bench's time (45 s against 40 s); and the engine's mutant score (25 of 30). signoff/pending lists each open item with its figure.
+What is open: the engine's detailed route and with it its sign-off; the
+top's global route (overflow), so the top has no routed database, GDS,
+views or sign-off run; the top's setup after placement and its tree (a
+port-to-port reset path and two clock-gate enables taken straight from
+input ports, which need registered inputs in the RTL); flat timing,
+memory BIST and four-state simulation of the final netlists; the scan shift
+simulation of the chains ordered by clock leaf; the bench's time, which is
+at 40 s; and the RTL freeze. signoff/pending lists each open item with its
+figure.
 
 ## Documents
 
@@ -108,6 +122,8 @@ project's sign-off and which the project does not copy or wrap.
 | `make ROUTE_PASSES=1 engine-route` | a first pass of detailed routing alone, violations and all (64 passes by default) |
 | `make check-targets` | utilization, channels, SLVT share, four-state reset and IR drop |
 | `make scan-shift` | the scan shift simulation of each level's final netlist |
+| `make port-skew`, `make flat-timing` | clock skew at the engine boundaries, and flat timing of both levels' final netlists in every mode and corner |
+| `make signoff` | every level to GDS, `signoff run` at each, then the project's own checks, with the time taken in `build/signoff/signoff.log` |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the engine flow through global placement with its checks, `signoff run
