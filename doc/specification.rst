@@ -651,6 +651,23 @@ The four engines' write and refill buses converge at the inner corner, where
 the M5 to M7 signal tracks, the M7 straps and their vias are laid out
 together. The ingress does not pass through that corner.
 
+The hardened engine puts its ``desc_`` and ``wc_`` pins (327) on its east
+edge and its ``in_`` pins (207) on its west edge, so the channel between
+engines 2 and 3 holds engine 2's buses as well as engine 3's ingress. On
+the placed top (run r25) 536 nets enter that channel at its mouth, against
+770 tracks on M3, M5 and M7 together, and 646 nets enter the channel between
+engines 1 and 2 from the strip, against about 680 tracks on M2, M4 and M6.
+Both channels are therefore kept free of logic: the first by a placement
+blockage and cut rows, the second by a soft blockage that still lets the
+clock tree's and the repair's buffers stand there. Neither channel meets the
+60% rule, and the top's global route still overflows (run r25). Moving the
+engine's bus pins to the corner that faces the band is the open fix.
+
+The engines stand on multiples of 0.432 µm in x, a common multiple of the
+site (54 nm) and the M5 track pitch (48 nm), and on the 48 nm M4 grid in y,
+so that every engine pin lies on the top's tracks. Off that grid the router
+finds no access point on the engines' M5 pins.
+
 Clocking
 --------
 

@@ -38,6 +38,18 @@ for tool in iverilog vvp python3; do
 done
 mkdir -p "$out"
 
+# Drop the filler and tap instances of a final netlist, which have no
+# function and no model
+mkdir -p "$out"
+if [ -n "$engine_netlist" ]; then
+  grep -v -E '^ *(FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$' "$engine_netlist" > "$out/engine_logic.v" || fail "cannot read $engine_netlist"
+  engine_netlist="$out/engine_logic.v"
+fi
+if [ -n "$top_netlist" ]; then
+  grep -v -E '^ *(FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$' "$top_netlist" > "$out/top_logic.v" || fail "cannot read $top_netlist"
+  top_netlist="$out/top_logic.v"
+fi
+
 # List the sources: the design's RTL less what a netlist replaces
 python3 - "$source_root" "$engine_netlist" "$top_netlist" > "$out/files.txt" <<'EOF' || fail "cannot list the sources"
 import json, os, sys

@@ -1,6 +1,7 @@
 # Netlist of a stitched level for the scan shift simulation
-# Expects DATABASE and NETLIST. Tap cells have no logic and no model.
+# Expects DATABASE and NETLIST. Tap and filler cells have no logic and no
+# model.
 
 read_db $::env(DATABASE)
-write_verilog -remove_cells {TAPCELL*} $::env(NETLIST)
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(NETLIST)
 puts "scan_shift: wrote $::env(NETLIST) from $::env(DATABASE)"
