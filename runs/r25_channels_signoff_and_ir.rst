@@ -197,6 +197,16 @@ master's data gate, -74.5 ps), and engine 0's scan_in pins (-75.8 ps). The
 two gate enables need registered inputs in the RTL; the others are left to
 the repair at global route.
 
+Engine netlist simulations
+--------------------------
+
+Both simulations stopped on the filler and tap cells of the final netlist,
+which have no model, and now leave them out. On the engine's one-pass
+routed netlist, ``make scan-shift-engine`` shifted 18,535 bits through the
+20 chains ordered by clock leaf (15,625 flops) without a mismatch (643 s),
+and ``scripts/four_state.sh --engine`` with the top's RTL found no control
+output unknown during or after any reset.
+
 What was not done
 -----------------
 

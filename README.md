@@ -55,9 +55,9 @@ sign-off run.
 | Engine utilization | 54% | 53.9% at the floorplan, 64.3% on the routed database (sign-off); die 196.074 by 141.480 um | r21, r25a |
 | Channels between engines | at most 12 um | 11.976, 11.976 and 11.718 um | r25 |
 | Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine 0.17% VDD, 0.18% VSS on placement, 0.28% by sign-off on the routed database; top 1.12% VDD, 1.24% VSS on placement (estimates; the script counted power twice before r25) | r25 |
-| Scan | chains within one domain, at most 1,000 flops | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 and 1 of 87 at the top | r21, r23 |
+| Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf, shift 18,535 bits correctly in the engine's routed netlist; 11 chains of up to 954 and 1 of 87 at the top, not yet simulated | r21, r23, r25 (`make scan-shift-engine`) |
 | Clock skew at the engine boundaries | 5% of the period (58.8 ps) | each boundary within 31.6 ps of its mean on the engine's routed database and the top's shift stage, estimated wires | `scripts/port_skew.tcl`, r25 |
-| Four-state reset simulation | no control output unknown after any reset | passes on the RTL and on the engine's synthesized netlist; final netlists not yet simulated | r15, r19 |
+| Four-state reset simulation | no control output unknown after any reset | passes on the RTL and with the engine's routed netlist in the top's RTL; the top's final netlist does not exist | r15, r25 |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes in RTL simulation (bench `bist`, and `registers` with two stuck cells); no final netlist of the top | **open** |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 27 of 30 and 16 of 20, top 27 of 30 and 15 of 20 (pass) | r25 |
@@ -86,7 +86,7 @@ views or sign-off run; the top's setup after placement and its tree (a
 port-to-port reset path and two clock-gate enables taken straight from
 input ports, which need registered inputs in the RTL); flat timing,
 memory BIST and four-state simulation of the final netlists; the scan shift
-simulation of the chains ordered by clock leaf; the bench's time, which is
+simulation of the top's chains; the bench's time, which is
 at 40 s; and the RTL freeze. signoff/pending lists each open item with its
 figure.
 
