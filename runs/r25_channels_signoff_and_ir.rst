@@ -207,6 +207,17 @@ routed netlist, ``make scan-shift-engine`` shifted 18,535 bits through the
 and ``scripts/four_state.sh --engine`` with the top's RTL found no control
 output unknown during or after any reset.
 
+Register port reset
+-------------------
+
+The bound on reg_clk to clk (one core period, -ignore_clock_latency) took
+in reg_rst_n's 2,250 ps of external delay on its way to the reset pins of
+the clk-domain synchronizer, and failed by 1,139 ps at placement. A false
+path from the port to clk, used for the placements of this run, fails
+sign-off's constrained check, which wants every crossing bounded. The
+path is now bounded to one reg_clk period (5,000 ps) from the port's edge;
+the early run on the top's netlist passes constrained (19 of 19 items).
+
 What was not done
 -----------------
 
