@@ -31,7 +31,9 @@ The figures below come from runs r19 to r25, each named in the table. The
 RTL is that of commit 9925777, which packed five arrays so that sign-off's
 rtl check can read them; the engine's layout was made from the RTL before
 it (commit 40facc3) and passes the rtl check against the new RTL (r25). The
-flow is that of commit bbd26e8. The engine has a database with one pass of
+flow and constraints are those of commit a986a59, but for the bound on the
+register port's reset into the core clock, which r25's top placements took
+as a false path. The engine has a database with one pass of
 detailed routing, its GDS and timing views, and a whole sign-off run
 (r25a, `runs/r25_engine_signoff.txt`), which fails on the unfinished route
 alone: routing, drc, lvs, slack, clocks and electrical. The top has been
@@ -47,7 +49,7 @@ sign-off run.
 | Detailed routing | no violation | engine: one pass, 35,196 router violations in sign-off's count (r25a); a full route ran out of memory (r25b), and a full route of the rebuilt engine was running at the end of the session; top: global route overflows, 18,359 units after three extra passes (r25i) | r25; **open** |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.9076 (347.9 Gb/s payload, 0.257 AXI writes per item) over a 2,900-cycle window | bench `workload`, r25 |
 | Random stream order, short strings, small objects | reported, no target | 0.291, 0.752, 0.211 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r25 |
-| Bench time | 12 runs, 40 s together | 41 s at a machine load of about 15, 35.9 s at 7 to 10 (**open**) | r25 |
+| Bench time | 12 runs, 40 s together | 39.8 s and 41.1 s in sign-off's two function runs on a loaded machine, 35.9 s at a load of 7 to 10 (**open**) | r25 |
 | Coverage | 90% of lines and branches at both levels | engine 98.3% and 97.7%, top 98.6% and 96.3% | sign-off `coverage`, r25 |
 | Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 69,254 logic cells (75,032 in all) | r25a |
 | Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,977 synthesized cells | r25 |
