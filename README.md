@@ -29,8 +29,9 @@ command counts as signed off.
 
 The figures below come from runs r19 to r25, each named in the table. The
 RTL is that of commit 9925777, which packed five arrays so that sign-off's
-rtl check can read them; the engine's layout was made from the RTL before
-it (commit 40facc3) and passes the rtl check against the new RTL (r25). The
+rtl check can read them; the engine's layout was made from the RTL and M5 grid
+of commit 40facc3, and passes the rtl check against the new RTL (r25);
+commit 0cf4d08 lightens that grid for the engine's next build. The
 flow and constraints are those of commit a986a59, but for the bound on the
 register port's reset into the core clock, which r25's top placements took
 as a false path. The engine has a database with one pass of
