@@ -668,6 +668,18 @@ site (54 nm) and the M5 track pitch (48 nm), and on the 48 nm M4 grid in y,
 so that every engine pin lies on the top's tracks. Off that grid the router
 finds no access point on the engines' M5 pins.
 
+The top's pins stand where their logic meets the edge. The ingress pins
+take the west edge up to 82% of its height, and the top's own scan chains,
+``scan_en`` and ``test_mode`` the rest of it. The write master's pins take
+the east edge above the notch, and the register port's and the TAP's the
+north edge above the strip, with ``reg_rst_n`` beside ``reg_ack``, because
+the reset forces the acknowledge low through one gate. Each engine's chains
+enter where its scan pins face: engine 0's at the west end of the channel
+between engines 0 and 1, those of engines 1 and 2 at the west end of the
+channel between them, and engine 3's on the north edge, from where they run
+down over the engine on M7. A wire over an engine cannot leave its M7
+column, so those 40 pins stand two to a gap between the M7 straps.
+
 Clocking
 --------
 
@@ -688,6 +700,10 @@ registers of the same clock without a clock gate between. Clock gates are
 sinks of the upper tree, so an enable reaches its gate about one gated
 subtree earlier than its register's clock edge. Gate enables must therefore
 come from short paths.
+The ingress skid register and the write master's data register
+(585 and 576 bits) have eight gates each, one for every 64 data bits, so
+that each gated subtree is shallow and an enable that an input port decides
+in the same cycle still reaches its gate in time.
 
 The crossings between the domains (register request and acknowledge, BIST
 request and status, reset releases) go through the ``synchronizer`` wrapper.

@@ -22,9 +22,18 @@ set_routing_layers -signal M2-$highest -clock M4-$highest
 # global route still overflowed after 21 extra iterations.
 set_global_routing_layer_adjustment M2-$highest 0.25
 
+# GROUTE_ITERATIONS bounds the router's extra passes against overflow (50
+# unless set). With GROUTE_ALLOW_CONGESTION = 1 the stage goes on with the
+# overflow that remains, and the congestion reports give it.
+set iterations [expr {[info exists ::env(GROUTE_ITERATIONS)] ? $::env(GROUTE_ITERATIONS) : 50}]
+set congestion {}
+if {[info exists ::env(GROUTE_ALLOW_CONGESTION)] && $::env(GROUTE_ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
 file mkdir $build/reports
 pin_access
-global_route -congestion_report_file $build/reports/7_groute.congestion.rpt -verbose
+global_route -congestion_report_file $build/reports/7_groute.congestion.rpt -verbose \
+  -congestion_iterations $iterations {*}$congestion
 estimate_parasitics -global_routing
 report_stage 7_groute_routed
 
@@ -33,17 +42,17 @@ report_stage 7_groute_routed
 puts "groute: repairing the design"
 set_placement_padding -global -left 0 -right 0
 repair_design -verbose
-global_route -start_incremental
+global_route -start_incremental {*}$congestion
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/7_groute.repair_design.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $build/reports/7_groute.repair_design.rpt
 
 puts "groute: repairing setup and hold"
 estimate_parasitics -global_routing
 repair_timing -setup -verbose -repair_tns 100 -max_iterations 1000
 repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10
-global_route -start_incremental
+global_route -start_incremental {*}$congestion
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/7_groute.repair_timing.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $build/reports/7_groute.repair_timing.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -200,29 +200,103 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Pins: ingress and scan on the west edge, the write master on the east edge
 # above the notch, the register port and TAP on the north edge above the
 # register block, and the core clock and reset at the middle of the north edge
-set west_scan [port_names {scan_en test_mode scan_in* scan_out*}]
-
-# Take engine 3's chains (60 to 79) to the north edge over engine 3, near
-# the top of the channel between engines 2 and 3. Engine 3 is mirrored, so
-# its scan pins face the band, and from the west edge its scan_out wires
-# missed the functional budget by up to 150 ps.
-set north_scan {}
-for {set chain 60} {$chain < 80} {incr chain} {
-  lappend north_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+#
+# Each engine's chains come in where their wires meet the engine: its scan
+# pins stand on its north edge (R0) or south edge (MX), so engine 0's
+# chains (0 to 19) face the channel between engines 0 and 1, engines 1 and
+# 2 (20 to 59) the channel between them, and engine 3 (60 to 79) the band.
+# The top's own chains, scan_en and test_mode stay at the west edge's north
+# end. From there engine 0's scan_in wires missed the functional budget by
+# 75.8 ps (r25).
+proc chain_ports {first last} {
+  set names {}
+  foreach kind {scan_in scan_out} {
+    for {set chain $first} {$chain <= $last} {incr chain} {
+      lappend names "$kind\[$chain\]"
+    }
+  }
+  return $names
 }
-set west_scan [lmap name $west_scan {expr {$name in $north_scan ? [continue] : $name}}]
+set engine0_scan [chain_ports 0 19]
+set engine12_scan [chain_ports 20 59]
+set engine3_scan [chain_ports 60 79]
+set engine_scan [concat $engine0_scan $engine12_scan $engine3_scan]
+set west_scan [lmap name [port_names {scan_en test_mode scan_in* scan_out*}] {
+  expr {$name in $engine_scan ? [continue] : $name}
+}]
 set ingress [port_names {s_axis_*}]
 set master [port_names {m_axi_*}]
-set register [port_names {reg_* tck tms tdi tdo trst_n}]
+# reg_rst_n forces reg_ack low through one gate: the two pins stand side by
+# side, so that the gate can stand at them. 300 um apart, the port-to-port
+# path missed its budget by 342.3 ps (r25).
+set register [concat {reg_rst_n reg_ack} [lmap name [port_names {reg_* tck tms tdi tdo trst_n}] {
+  expr {$name in {reg_rst_n reg_ack} ? [continue] : $name}
+}]]
 set core [port_names {clk rst_n}]
-place_side $ingress west 4.0 [expr {$die_height * 0.82}]
+
+# The channel mouths on the west edge, 10 um either side of each centre
+set engine0_top [expr {[[[lindex $engines 0] getBBox] yMax] / double($dbu)}]
+set engine1_bottom [expr {[[[lindex $engines 1] getBBox] yMin] / double($dbu)}]
+set engine1_top [expr {[[[lindex $engines 1] getBBox] yMax] / double($dbu)}]
+set engine2_bottom [expr {[[[lindex $engines 2] getBBox] yMin] / double($dbu)}]
+set mouth01 [expr {($engine0_top + $engine1_bottom) / 2}]
+set mouth12 [expr {($engine1_top + $engine2_bottom) / 2}]
+set ingress_top [expr {$die_height * 0.82}]
+set span0 [list [expr {$mouth01 - 10.0}] [expr {$mouth01 + 10.0}]]
+set span12 [list [expr {$mouth12 - 15.0}] [expr {$mouth12 + 15.0}]]
+
+# The ingress pins fill the rest of the west edge up to 82% of its height,
+# in three runs sized to their lengths
+set runs [list [list 4.0 [lindex $span0 0]] [list [lindex $span0 1] [lindex $span12 0]] \
+  [list [lindex $span12 1] $ingress_top]]
+set total 0.0
+foreach run $runs {
+  set total [expr {$total + [lindex $run 1] - [lindex $run 0]}]
+}
+set first 0
+set count [llength $ingress]
+foreach run $runs index {0 1 2} {
+  lassign $run from to
+  if {$index == 2} {
+    set last [expr {$count - 1}]
+  } else {
+    set last [expr {$first + int(round($count * ($to - $from) / $total)) - 1}]
+  }
+  place_side [lrange $ingress $first $last] west $from $to
+  set first [expr {$last + 1}]
+}
+place_side $engine0_scan west {*}$span0
+place_side $engine12_scan west {*}$span12
 place_side $west_scan west [expr {$die_height * 0.84}] [expr {$die_height - 4.0}]
 place_side $master east [expr {$notch_top + 4.0}] [expr {$die_height - 4.0}]
 place_side $register north 4.0 [expr {$strip + 90.0}]
 place_side $core north [expr {$die_width * 0.5 - 4.0}] [expr {$die_width * 0.5 + 4.0}]
-set engine3_box [[[ord::get_db_block] findInst u_engine3] getBBox]
+
+# Engine 3's chains come down over it on M7, the only layer the engine
+# leaves free, from the north edge to its scan pins that face the band. A
+# wire over the engine cannot leave its M7 column, and the columns under
+# the M7 straps (0.544 um wide, centred every 5.4 um from 1.0 um east of the
+# core's edge, as the power grid lays them) have no room: there 40 such
+# wires gave 6,227 units of overflow (r25). Two pins stand in each gap
+# between straps, 1.2 um either side of its centre, in 20 gaps centred on
+# the engine's scan pins.
+set strap_pitch 5.4
+set strap_first 1.0
+set engine3_box [[lindex $engines 3] getBBox]
 set engine3_west [expr {[$engine3_box xMin] / double($dbu)}]
-place_side [lsort -dictionary $north_scan] north [expr {$engine3_west + 12.0}] [expr {$engine3_west + 92.0}]
+set scan_pin_centre [expr {$engine3_west + 65.0}]
+set gap_centre [expr {$margin + $strap_first + $strap_pitch / 2}]
+set gap [expr {int(round(($scan_pin_centre - $gap_centre) / $strap_pitch)) - 10}]
+set index 0
+foreach name $engine3_scan {
+  set centre [expr {$gap_centre + ($gap + $index / 2) * $strap_pitch}]
+  set x [expr {$centre + ($index % 2 == 0 ? -1.2 : 1.2)}]
+  set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+  place_pin -pin_name $name -layer M5 -location [list $x $die_height] -pin_size {0.024 0.240} -force_to_die_boundary
+  incr index
+}
+puts [format "floorplan: %d pins of engine 3's chains on the north edge between M7 straps, x %.1f to %.1f um" \
+  $index [expr {$gap_centre + $gap * $strap_pitch - 1.2}] [expr {$gap_centre + ($gap + 19) * $strap_pitch + 1.2}]]
 check_unplaced_pins
 
 write_db $build/2_floorplan.odb

@@ -90,7 +90,7 @@ module axi_write_master (
   logic [SPARES-1:0][63:0] data_spare_strobe;
   logic [511:0]      data_next_value;
   logic [63:0]       data_next_strobe;
-  logic              data_clk;
+  logic [7:0]        data_clk;
 
   // count lines read but not yet arrived
   always_ff @(posedge clk) begin
@@ -263,16 +263,22 @@ module axi_write_master (
     end
   end
 
-  clock_gate u_data_gate (
-    .clk     (clk),
-    .enable  (data_load),
-    .scan_en (scan_en),
-    .gclk    (data_clk)
-  );
+  // Eight gates, each over a 64-bit slice of the data and its strobes,
+  // keep each gate's subtree shallow: one gate over all 576 registers was
+  // clocked 270 ps ahead of them, too early for an enable that m_axi_wready
+  // decides.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_data
+    clock_gate u_data_gate (
+      .clk     (clk),
+      .enable  (data_load),
+      .scan_en (scan_en),
+      .gclk    (data_clk[slice])
+    );
 
-  always_ff @(posedge data_clk) begin
-    wdata <= data_next_value;
-    wstrb <= data_next_strobe;
+    always_ff @(posedge data_clk[slice]) begin
+      wdata[64*slice +: 64] <= data_next_value[64*slice +: 64];
+      wstrb[8*slice +: 8]   <= data_next_strobe[8*slice +: 8];
+    end
   end
 
   // route each response to its engine; SLVERR and DECERR are failures

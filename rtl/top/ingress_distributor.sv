@@ -50,7 +50,7 @@ module ingress_distributor (
   logic [7:0]   update_tid;
   logic         update_last;
   logic         in_stream;
-  logic         skid_clk;
+  logic [7:0]   skid_clk;
   logic         move_first;
   logic [1:0]   last_quarter;
   logic [15:0]  tail_keep;
@@ -59,16 +59,25 @@ module ingress_distributor (
   // take a beat into the skid register
   assign accept = s_axis_tvalid & tready;
 
-  clock_gate u_skid_gate (
-    .clk     (clk),
-    .enable  (accept),
-    .scan_en (scan_en),
-    .gclk    (skid_clk)
-  );
+  // Eight gates, each over a 64-bit slice of the beat and its keep bits,
+  // keep each gate's subtree shallow: one gate over all 585 registers was
+  // clocked 335 ps ahead of them, too early for an enable from an input
+  // port. Slice 0 also takes tlast and tid.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_skid
+    clock_gate u_skid_gate (
+      .clk     (clk),
+      .enable  (accept),
+      .scan_en (scan_en),
+      .gclk    (skid_clk[slice])
+    );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= s_axis_tdata;
-    skid_keep <= s_axis_tkeep;
+    always_ff @(posedge skid_clk[slice]) begin
+      skid_data[64*slice +: 64] <= s_axis_tdata[64*slice +: 64];
+      skid_keep[8*slice +: 8]   <= s_axis_tkeep[8*slice +: 8];
+    end
+  end
+
+  always_ff @(posedge skid_clk[0]) begin
     skid_last <= s_axis_tlast;
     skid_tid  <= s_axis_tid;
   end
