@@ -5,8 +5,8 @@ hessonite-deser is an L-shaped hard block, and your chip places two of them,
 one for each 400 GbE port. Its outline is the bounding box less a southeast
 quarter, which is held by the packet-crypto block. The outline follows the
 engine's size, which follows its cell count, so it moves with the RTL until
-RTL freeze. The figures below are from the floorplan of the current RTL
-(run r19's engine); the plan's first estimate was about 360 × 335 µm.
+RTL freeze. The figures below are from the floorplan of the frozen RTL
+(run r26); the plan's first estimate was about 360 × 335 µm.
 
 Outline
 -------
@@ -18,11 +18,11 @@ Outline
    * - Item
      - Value
    * - Bounding box
-     - 482.922 × 453.060 µm
+     - 483.246 × 453.060 µm
    * - Notch for the packet-crypto block
-     - x 237.234 to 482.922, y 0 to 226.530 µm from the box's southwest corner
+     - x 237.396 to 483.246, y 0 to 226.530 µm from the box's southwest corner
    * - Block area
-     - about 163,100 µm²
+     - 163,247 µm²
    * - Signal layers
      - M1 to M7
    * - Power-only layers
@@ -47,23 +47,26 @@ Pins
      - Pins
      - Average pitch
    * - West (453.1 µm)
-     - ``s_axis_*`` from 4.0 to 371.5 µm, then ``scan_en``, ``test_mode``
-       and the ``scan_in`` and ``scan_out`` pins of every chain but 60 to 79
-       up to 449.1 µm
+     - ``s_axis_*`` from 4.0 to 371.5 µm in three runs, with
+       ``s_axis_engine_ready`` at the north end beside ``s_axis_tready``;
+       between the runs the ``scan_in`` and ``scan_out`` pins of chains 0
+       to 19 (engine 0) from 139.6 to 159.6 µm and of chains 20 to 59
+       (engines 1 and 2) from 288.1 to 318.1 µm; then ``scan_en``,
+       ``test_mode`` and chains 80 to 91 from 380.6 to 449.1 µm
      - 737
-     - 0.62 µm, 0.47 µm
+     - 0.54 µm, 0.50 µm, 0.38 µm, 2.63 µm
    * - East, above the notch (226.5 µm)
      - ``m_axi_*``, from 230.5 to 449.1 µm
      - 642
      - 0.34 µm
-   * - North (482.9 µm)
-     - ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``tck``, ``tms``, ``tdi``,
-       ``tdo``, ``trst_n`` from 4.0 to 115.0 µm, ``clk`` and ``rst_n``
-       at 237.5 and 245.5 µm, and ``scan_in`` and ``scan_out`` of chains 60
-       to 79 (engine 3) from 247.2 to 327.2 µm, near the top of the channel
-       between engines 2 and 3
+   * - North (483.2 µm)
+     - ``reg_rst_n`` and ``reg_ack`` side by side, then ``reg_*``,
+       ``reg_clk``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n`` from
+       4.0 to 115.0 µm, ``clk`` and ``rst_n`` at 237.6 and 245.6 µm, and
+       ``scan_in`` and ``scan_out`` of chains 60 to 79 (engine 3) from
+       247.7 to 352.7 µm, two in each gap between the M7 straps
      - 131
-     - 1.25 µm, 2.0 µm
+     - 1.25 µm, 2.7 µm
    * - South and notch edges
      - none
      - 0

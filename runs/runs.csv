@@ -47,3 +47,5 @@ r25f_top_groute,hessonite_deser,global route stopped at DRT-0073 (engines off th
 r25g_top_cts,hessonite_deser,tree stopped at RSZ-0060 with the channel between engines 1 and 2 hard-blocked,-377.2,-9187.4,-165.7,,,218793,,
 r25h_top_cts,hessonite_deser,tree with that channel soft-blocked,-342.3,-855.9,4.7,,,218793,,engine views from the one-pass route
 r25i_top_congestion,hessonite_deser,congestion run with three extra passes,,,,18359,,218793,,database of r25h after the shift and detour stages
+r26a_top_place,hessonite_deser,placement with eight gates per wide register and scan and register pins moved,-1.1,-1.1,12.4,,,218939,40276,engine views from the rebuilt engine's global route; s_axis_engine_ready 11 ps from its bound
+r26b_top_place,hessonite_deser,placement with s_axis_engine_ready beside tready,-0.2,-0.2,12.4,,,218939,40250,as r26a; s_axis_engine_ready 102 ps from its bound, m_axi_wvalid 4.8 ps

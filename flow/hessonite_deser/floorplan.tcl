@@ -224,7 +224,10 @@ set engine_scan [concat $engine0_scan $engine12_scan $engine3_scan]
 set west_scan [lmap name [port_names {scan_en test_mode scan_in* scan_out*}] {
   expr {$name in $engine_scan ? [continue] : $name}
 }]
-set ingress [port_names {s_axis_*}]
+# s_axis_engine_ready goes last, beside tready at the north end of the
+# ingress pins, nearest the core reset that forces both low. At the south
+# end they stood 690 um from rst_n (r26).
+set ingress [concat [port_names {s_axis_t*}] [port_names {s_axis_engine_ready*}]]
 set master [port_names {m_axi_*}]
 # reg_rst_n forces reg_ack low through one gate: the two pins stand side by
 # side, so that the gate can stand at them. 300 um apart, the port-to-port
