@@ -105,9 +105,10 @@ $(ENGINE)/7_groute.odb: $(ENGINE)/6_shift.odb flow/common/global_route.tcl $(STA
 	LEVEL=deser_engine $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(ENGINE)/logs/7_groute.log
 
 # The top's global route still overflows (see signoff/pending), so it stops
-# after 15 extra passes and goes on with the overflow left
+# after 10 extra passes and goes on with the overflow left, its clock nets
+# without the double spacing that the router would take off one net a pass
 $(TOP)/7_groute.odb: $(TOP)/6_detour.odb flow/common/global_route.tcl $(STAGE_TCL)
-	LEVEL=hessonite_deser GROUTE_INPUT=6_detour GROUTE_ITERATIONS=15 GROUTE_ALLOW_CONGESTION=1 $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(TOP)/logs/7_groute.log
+	LEVEL=hessonite_deser GROUTE_INPUT=6_detour GROUTE_ITERATIONS=10 GROUTE_ALLOW_CONGESTION=1 GROUTE_CLOCK_NDR=0 $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(TOP)/logs/7_groute.log
 
 # ROUTE_PASSES=1 stops the router after its first pass
 ROUTE_PASSES ?= 64

@@ -30,6 +30,20 @@ set congestion {}
 if {[info exists ::env(GROUTE_ALLOW_CONGESTION)] && $::env(GROUTE_ALLOW_CONGESTION)} {
   set congestion -allow_congestion
 }
+# With GROUTE_CLOCK_NDR = 0 the clock nets lose the tree's double spacing
+# before routing. At the top, with overflow left, the router took it off one
+# clock net at a time and ran all its extra passes again for each (r26c).
+if {[info exists ::env(GROUTE_CLOCK_NDR)] && !$::env(GROUTE_CLOCK_NDR)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getNonDefaultRule] eq ""} { continue }
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+  puts "groute: took the non-default rule off $cleared clock nets"
+}
+
 file mkdir $build/reports
 pin_access
 global_route -congestion_report_file $build/reports/7_groute.congestion.rpt -verbose \

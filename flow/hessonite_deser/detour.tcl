@@ -156,6 +156,10 @@ if {$count != 0} {
 check_placement -verbose
 puts "detour: $total buffers in all"
 
+# Estimate clock wires on M5, as the tree stage does. With the platform's
+# default the tree read 150 ps longer at the top's registers than at the
+# engines' clock pins, and the report showed misses that were not there.
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_stage 6_detour
 write_db $build/6_detour.odb
