@@ -328,6 +328,22 @@ scan-shift-engine: $(ENGINE)/9_final.odb
 scan-shift-top: $(TOP)/9_final.odb $(ENGINE)/9_final.odb
 	THREADS=2 scripts/scan_shift.sh hessonite_deser 2>&1 | tee $(TOP)/logs/scan_shift.log
 
+# Memory BIST of all 42 macros in the final netlists (Verilator, 2 build
+# jobs); BIST_TOP and BIST_ENGINE name other netlists
+BIST_TOP ?= $(TOP)/9_final.v
+BIST_ENGINE ?= $(ENGINE)/9_final.v
+.PHONY: bist-netlist bist-netlist-bad
+bist-netlist: $(BIST_TOP) $(BIST_ENGINE)
+	mkdir -p build/bist_netlist
+	THREADS=2 scripts/bist_netlist.sh --top $(BIST_TOP) --engine $(BIST_ENGINE) 2>&1 | tee build/bist_netlist/bist_netlist.log
+
+# The BIST check on a known bad input: one stuck cell in engine 3's odd
+# stack levels must fail it on that macro's bit alone
+bist-netlist-bad: $(BIST_TOP) $(BIST_ENGINE)
+	mkdir -p build/tests
+	! THREADS=2 scripts/bist_netlist.sh --top $(BIST_TOP) --engine $(BIST_ENGINE) --stuck tests/checks/bist_stuck_cell.txt 2>&1 | tee build/tests/bist_stuck_cell.log
+	grep -q "^BIST NETLIST FAIL fail bit 31 (u_engine3.g_stack\[1\].u_bank.u_macro);" build/tests/bist_stuck_cell.log
+
 # Floorplan and scan check of the stitched levels (chain items apply)
 .PHONY: check-stitched
 check-stitched: $(ENGINE)/6_stitch.odb $(TOP)/6_stitch.odb
@@ -391,7 +407,7 @@ cases:
 # GDS. build/signoff/signoff.log gets a line with the time taken and the
 # steps that failed.
 SIGNOFF_SETTINGS := ABSTRACT_SOURCE=9_final TARGET_STAGE=9_final IR_STAGE=9_final SKEW_STAGE=9_final FLAT_DEVELOPMENT=0
-SIGNOFF_STEPS := engine-gds engine-signoff top-gds top-signoff check-targets port-skew flat-timing scan-shift four-state-netlist
+SIGNOFF_STEPS := engine-gds engine-signoff top-gds top-signoff check-targets port-skew flat-timing scan-shift four-state-netlist bist-netlist
 .PHONY: signoff engine-signoff top-signoff
 signoff:
 	mkdir -p build/signoff
