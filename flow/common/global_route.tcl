@@ -51,13 +51,26 @@ global_route -congestion_report_file $build/reports/7_groute.congestion.rpt -ver
 estimate_parasitics -global_routing
 report_stage 7_groute_routed
 
+# At the top, repair buffers on wires that cross an engine land over it,
+# where there are no rows: the legalizer may take them up to 150 um, the
+# distance to an engine's edge. Within its default limits it failed on ten
+# of them (r26c).
+proc legalize {} {
+  if {$::level eq "hessonite_deser"} {
+    pull_out_of_blockages
+    detailed_placement -max_displacement {150 150}
+  } else {
+    detailed_placement
+  }
+}
+
 # Repair slew and capacitance on the routed wires, then timing, and route
 # the nets that moved again
 puts "groute: repairing the design"
 set_placement_padding -global -left 0 -right 0
 repair_design -verbose
 global_route -start_incremental {*}$congestion
-detailed_placement
+legalize
 global_route -end_incremental {*}$congestion -congestion_report_file $build/reports/7_groute.repair_design.rpt
 
 puts "groute: repairing setup and hold"
@@ -65,7 +78,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -verbose -repair_tns 100 -max_iterations 1000
 repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10
 global_route -start_incremental {*}$congestion
-detailed_placement
+legalize
 global_route -end_incremental {*}$congestion -congestion_report_file $build/reports/7_groute.repair_timing.rpt
 check_placement -verbose
 
