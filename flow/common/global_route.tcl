@@ -7,6 +7,7 @@ set input [expr {[info exists ::env(GROUTE_INPUT)] ? $::env(GROUTE_INPUT) : "6_s
 set ::env(CORNERS) "SS FF"
 set ::clock_tree_built 1
 source flow/common/open.tcl
+source flow/common/floorplan_util.tcl
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
