@@ -49,3 +49,7 @@ r25h_top_cts,hessonite_deser,tree with that channel soft-blocked,-342.3,-855.9,4
 r25i_top_congestion,hessonite_deser,congestion run with three extra passes,,,,18359,,218793,,database of r25h after the shift and detour stages
 r26a_top_place,hessonite_deser,placement with eight gates per wide register and scan and register pins moved,-1.1,-1.1,12.4,,,218939,40276,engine views from the rebuilt engine's global route; s_axis_engine_ready 11 ps from its bound
 r26b_top_place,hessonite_deser,placement with s_axis_engine_ready beside tready,-0.2,-0.2,12.4,,,218939,40250,as r26a; s_axis_engine_ready 102 ps from its bound, m_axi_wvalid 4.8 ps
+r26c_top_groute,hessonite_deser,global route stopped: extra passes repeated for each clock net's non-default rule,,,,,,218939,,third round of 15 extra passes after 45 minutes
+r26c2_top_groute,hessonite_deser,global route with 10 extra passes; repair stopped at DPL-0036 (buffers over the engines),-676.3,-9301.4,-97.0,12126,,218939,,setup and hold before repair
+r26d_engine_route,deser_engine,full detailed route stopped in its second pass,,,,,41285,27763,,first pass 84 minutes at 8 threads; second pass 20% in 31 minutes
+r26e_engine_final,deser_engine,one pass of detailed routing; fill and extraction,-47.5,-1455.2,26.6,0,41285,27763,,frozen RTL; hold at SS from the flow's report

@@ -93,6 +93,21 @@ simulation of the top's chains; the bench's time, which is
 at 40 s; and the RTL freeze. signoff/pending lists each open item with its
 figure.
 
+## RTL freeze
+
+The RTL is frozen at commit b6f525c (run r26): the engine's RTL last changed
+in commit 9925777, and the top's in b6f525c, which split its two widest
+clock gates. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
+
+| Figure | deser_engine | hessonite_deser |
+|---|---|---|
+| Cells at synthesis | 75,332 | 34,860 of the top's own |
+| Standard-cell area for the outline | 10,364 um2 | 5,315 um2 (7,021 um2 placed, r26b) |
+| Macros | 4 fakeram_256x64, 2 fakeregfile_128x64, 2 fakeregfile_64x64 | 2 fakeram_256x128, 8 fakeregfile_64x64, 4 engines |
+| Macro area | 3,839 um2 | 4,682 um2 and 4 x 27,764 um2 |
+| Outline | die 196.236 x 141.480 um, core 191.916 x 137.160 um, 53.9% utilization | bounding box 483.246 x 453.060 um (218,939 um2), L area 163,247 um2 with 12 um channels |
+
 ## Documents
 
 | Document | Contents |
