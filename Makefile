@@ -110,8 +110,10 @@ $(ENGINE)/7_groute.odb: $(ENGINE)/6_shift.odb flow/common/global_route.tcl $(STA
 $(TOP)/7_groute.odb: $(TOP)/6_detour.odb flow/common/global_route.tcl $(STAGE_TCL)
 	LEVEL=hessonite_deser GROUTE_INPUT=6_detour GROUTE_ITERATIONS=10 GROUTE_ALLOW_CONGESTION=1 GROUTE_CLOCK_NDR=0 $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(TOP)/logs/7_groute.log
 
-# ROUTE_PASSES=1 stops the router after its first pass
-ROUTE_PASSES ?= 64
+# ROUTE_PASSES bounds the router's passes. The engine's second pass alone
+# would take over two hours (r26d), so both levels stop after the first by
+# default and keep its violations; ROUTE_PASSES=64 asks for a full route.
+ROUTE_PASSES ?= 1
 $(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/common/route.tcl $(STAGE_TCL)
 	LEVEL=$* ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(BUILD)/$*/logs/8_route.log
 
