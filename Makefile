@@ -169,8 +169,15 @@ $(foreach level,$(LEVEL_NAMES),$(foreach stage,$(STAGES),$(eval $(call stage_tar
 .PHONY: top-detour
 top-detour: $(TOP)/6_detour.odb
 
-.PHONY: engine-abstract engine-gds top-gds
+.PHONY: engine-abstract engine-gds top-gds engine-views
 engine-abstract: $(ENGINE_VIEWS)
+
+# The engine's hand-off views, committed under views/ from the final
+# database; sign-off's rebuilt check compares them with a fresh build
+engine-views:
+	$(MAKE) --no-print-directory ABSTRACT_SOURCE=9_final engine-abstract
+	mkdir -p views/deser_engine
+	cp $(ENGINE_VIEWS) views/deser_engine/
 engine-gds: $(ENGINE)/9_final.gds
 top-gds: $(TOP)/9_final.gds
 

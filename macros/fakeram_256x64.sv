@@ -15,7 +15,9 @@ module fakeram_256x64 (
   // hold stuck_cells.txt, with one line of macro number, instance, word, bit and stuck value
   // per faulty cell. Without the plusarg or the file every cell works. Instance names are
   // compared without dots, brackets and escapes, so that an RTL path and the netlist name of
-  // the same instance both match the end of this instance's name.
+  // the same instance both match. The listed path's last level must end this instance's
+  // name and its earlier levels must come before it in order, since a netlist simulation
+  // can put a wrapper level between a hardened block and its cells.
   string       instance_name = $sformatf("%m");
   bit          stuck;
   logic [7:0]  stuck_word;
@@ -30,6 +32,38 @@ module fakeram_256x64 (
           && name[index] != " ")
         result = $sformatf("%s%c", result, name[index]);
     return result;
+  endfunction
+
+  // match a listed path against this instance's name, level by level from the end
+  function automatic bit names_this(string here, string path);
+    string level;
+    int    last;
+    int    stop;
+    int    found;
+    stop = here.len();
+    last = path.len();
+    for (int index = path.len() - 1; index >= -1; index--) begin
+      if (index == -1 || path[index] == ".") begin
+        level = bare(path.substr(index + 1, last - 1));
+        last = index;
+        if (level.len() == 0 || level.len() > stop)
+          return 0;
+        if (stop == here.len()) begin
+          if (here.substr(stop - level.len(), stop - 1) != level)
+            return 0;
+          stop = stop - level.len();
+        end else begin
+          found = -1;
+          for (int start = stop - level.len(); start >= 0 && found < 0; start--)
+            if (here.substr(start, start + level.len() - 1) == level)
+              found = start;
+          if (found < 0)
+            return 0;
+          stop = found;
+        end
+      end
+    end
+    return 1;
   endfunction
 
   // arm the line that names this instance
@@ -53,8 +87,7 @@ module fakeram_256x64 (
       if (file != 0) begin
         while (!stuck && $fgets(line, file) > 0) begin
           if ($sscanf(line, "%d %s %d %d %d", macro, path, word, position, value) == 5) begin
-            path = bare(path);
-            if (here.len() >= path.len() && here.substr(here.len() - path.len(), here.len() - 1) == path) begin
+            if (names_this(here, path)) begin
               stuck = 1;
               stuck_word = 8'(word);
               stuck_mask = 64'd1 << position;

@@ -27,6 +27,16 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
 
+# Hand-off views, written from the final database by make engine-abstract
+# with ABSTRACT_SOURCE=9_final, one corner a session
+[[rebuilt]]
+committed = "views/deser_engine/deser_engine.lef"
+built = "build/flow/deser_engine/deser_engine.lef"
+
+[[rebuilt]]
+committed = "views/deser_engine/deser_engine_*.lib"
+built = "build/flow/deser_engine/deser_engine_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/deser_engine.func.sdc"]
