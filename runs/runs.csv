@@ -53,3 +53,8 @@ r26c_top_groute,hessonite_deser,global route stopped: extra passes repeated for 
 r26c2_top_groute,hessonite_deser,global route with 10 extra passes; repair stopped at DPL-0036 (buffers over the engines),-676.3,-9301.4,-97.0,12126,,218939,,setup and hold before repair
 r26d_engine_route,deser_engine,full detailed route stopped in its second pass,,,,,41285,27763,,first pass 84 minutes at 8 threads; second pass 20% in 31 minutes
 r26e_engine_final,deser_engine,one pass of detailed routing; fill and extraction,-47.5,-1455.2,26.6,0,41285,27763,,frozen RTL; hold at SS from the flow's report
+r27a_engine_place,deser_engine,placement,1.6,0.0,12.5,,,27764,76867,rebuild on a new machine from the files of c93c13e
+r27b_top_place,hessonite_deser,placement,4.8,0.0,12.4,,,218939,40251,engine views of its placement
+r27c_engine_groute,deser_engine,global route (SS and FF),0.2,0.0,9.8,0,,27764,,
+r27d_top_groute,hessonite_deser,global route and repair (SS and FF),-292.0,-2344.6,0.4,12098,,218939,,engine views of its shift stage; hold repair about two hours
+r27e_engine_final,deser_engine,one pass of detailed routing; fill extraction GDS views and whole sign-off run,-44.6,-1157.2,25.7,0,40379,27764,,sign-off FAIL on gatesim ir record; open on routing drc lvs slack clocks electrical

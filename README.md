@@ -18,7 +18,7 @@ channel between engines 2 and 3 and the one between engines 1 and 2 kept
 free of logic for the wires that pass through them, the eight
 write-combining lanes on the bump row above the notch with the band's logic
 around them, the descriptor store in the east margin, and the notch held for
-the packet-crypto block. The engine's first routed database is in
+the packet-crypto block. The engine's routed database of run r27 is in
 [runs/deser_engine_routed.png](runs/deser_engine_routed.png), and its
 placement in [runs/deser_engine_placed.png](runs/deser_engine_placed.png).
 
@@ -27,44 +27,37 @@ placement in [runs/deser_engine_placed.png](runs/deser_engine_placed.png).
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
 command counts as signed off.
 
-The figures below come from runs r19 to r25, each named in the table. The
-RTL is that of commit 9925777, which packed five arrays so that sign-off's
-rtl check can read them; the engine's layout was made from the RTL and M5 grid
-of commit 40facc3, and passes the rtl check against the new RTL (r25);
-commit 0cf4d08 lightens that grid for the engine's next build. The
-flow and constraints are those of commit a986a59, but for the bound on the
-register port's reset into the core clock, which r25's top placements took
-as a false path. The engine has a database with one pass of
-detailed routing, its GDS and timing views, and a whole sign-off run
-(r25a, `runs/r25_engine_signoff.txt`), which fails on the unfinished route
-alone: routing, drc, lvs, slack, clocks and electrical. The top has been
-placed, given its tree and taken through the shift and detour stages with
-two channels kept free (r25); its global route still overflows (18,359
-units after three extra passes), so it has no routed database, GDS or
-sign-off run.
+The figures below come from run r27 unless the table names another. r27
+rebuilt both levels from commit c93c13e's files on a new build machine (the
+RTL frozen at b6f525c, and the flow and constraints unchanged since
+88873ed). The engine went through one pass of detailed routing, fill,
+extraction and GDS, its hand-off views were written from that database, and
+sign-off ran on it whole (`runs/r27_engine_signoff.txt`). The top went
+through global route and repair and was in detailed routing when these
+figures were written; it has no final database, GDS or sign-off run yet.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +1.0 ps (r19), +1.6 ps in the rebuild (r25c); top -7.3 ps with one channel free (r25d), -345.1 ps with both, on one port-to-port path (r25h). After the tree: top -342.3 ps (r25h). Engine at global route +0.2 ps (r25c); on the one-pass route, extracted, -57.5 ps (r25a) | r19, r25; **open** |
-| Hold, 8 ps uncertainty | 0 or better | engine +10.0 ps at global route (r25c), -2.2 ps at FF on the one-pass route (r25a); top +4.7 ps after the tree, +9.9 ps after the shift stage (r25h) | r25; **open** |
-| Detailed routing | no violation | engine: one pass, 35,196 router violations in sign-off's count (r25a); a full route ran out of memory (r25b), and a full route of the rebuilt engine was running at the end of the session; top: global route overflows, 18,359 units after three extra passes (r25i) | r25; **open** |
-| Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.9076 (347.9 Gb/s payload, 0.257 AXI writes per item) over a 2,900-cycle window | bench `workload`, r25 |
-| Random stream order, short strings, small objects | reported, no target | 0.291, 0.752, 0.211 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r25 |
-| Bench time | 12 runs, 40 s together | 39.8 s and 41.1 s in sign-off's two function runs on a loaded machine, 35.9 s at a load of 7 to 10 (**open**) | r25 |
-| Coverage | 90% of lines and branches at both levels | engine 98.3% and 97.7%, top 98.6% and 96.3% | sign-off `coverage`, r25 |
-| Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 69,254 logic cells (75,032 in all) | r25a |
-| Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,977 synthesized cells | r25 |
-| SLVT share | at most 32% | engine 11.0% (r19), top 10.3% (r25) of cells, placed | r19, r25 |
-| Engine utilization | 54% | 53.9% at the floorplan, 64.3% on the routed database (sign-off); die 196.074 by 141.480 um | r21, r25a |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +1.6 ps, top +4.8 ps on the engine's placed views (-0.2 ps in r26b). Engine +0.2 ps at global route and -44.6 ps on the one-pass route, extracted, by sign-off. Top -292.0 ps after global route and repair, on 38 endpoints (engine 3's scan inputs, two kinds of clock-gate enable) | r27; **open** |
+| Hold, 8 ps uncertainty | 0 or better | engine +9.8 ps at global route, and every mode and corner met on the route by sign-off; top +0.4 ps after global route and repair (SS and FF) | r27; top **open** |
+| Detailed routing | no violation | engine: one pass, 40,379 violations (a full route's second pass would take over two hours, r26d); top: global route overflows by 12,098 units after ten extra passes, and it is routed with one pass | r27; **open** |
+| Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.9076 (347.9 Gb/s payload, 0.257 AXI writes per item) over the bench's measured window | bench `workload`, r27 |
+| Random stream order, short strings, small objects | reported, no target | 0.2905, 0.7517, 0.2108 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r27 |
+| Bench time | 12 runs, 40 s together | 45 s in sign-off's bench run on a loaded machine (**open**) | r27 |
+| Coverage | 90% of lines and branches at both levels | passes at the engine level in its whole run; engine 98.3% and 97.7%, top 98.6% and 96.3% in r25 | r27, r25 |
+| Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 75,332 cells in all at synthesis; sign-off's size check passes | r27 |
+| Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,860 synthesized cells | r27 |
+| SLVT share | at most 32% | engine 12.1%, top 7.7% of cells, placed | r27 |
+| Engine utilization | 54% | 53.9% at the floorplan; die 196.236 by 141.480 um | r26, r27 |
 | Channels between engines | at most 12 um | 11.976, 11.976 and 11.718 um | r25 |
-| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine 0.17% VDD, 0.18% VSS on placement, 0.28% by sign-off on the routed database; top 1.12% VDD, 1.24% VSS on placement (estimates; the script counted power twice before r25) | r25 |
-| Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf, shift 18,535 bits correctly in the engine's routed netlist; 11 chains of up to 954 and 1 of 87 at the top, not yet simulated | r21, r23, r25 (`make scan-shift-engine`) |
+| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: sign-off's drop at the workload's power on the routed database is 0.718% VDD and 0.676% VSS against its 0.6%; top 1.12% VDD, 1.24% VSS on placement (r25, estimates) | r27, r25; **open** |
+| Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 and 1 of 87 at the top, not yet simulated in its final netlist | r21, r23, r27 |
 | Clock skew at the engine boundaries | 5% of the period (58.8 ps) | each boundary within 31.6 ps of its mean on the engine's routed database and the top's shift stage, estimated wires | `scripts/port_skew.tcl`, r25 |
-| Four-state reset simulation | no control output unknown after any reset | passes on the RTL and with the engine's routed netlist in the top's RTL; the top's final netlist does not exist | r15, r25 |
-| Memory BIST | passes on all 42 macros in simulation of the final netlist | passes in RTL simulation (bench `bist`, and `registers` with two stuck cells); no final netlist of the top | **open** |
+| Four-state reset simulation | no control output unknown after any reset | passes on the RTL and with the engine's routed netlist in the top's RTL; the top's final netlist does not exist yet | r15, r25 |
+| Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on the top's synthesized netlist with the engine's routed netlist (r26); not yet on the top's final netlist | **open** |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
-| Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 27 of 30 and 16 of 20, top 27 of 30 and 15 of 20 (pass) | r25 |
-| Sign-off | SIGNOFF PASS at both levels | engine: whole run on the one-pass route, FAIL on routing, drc, lvs, slack, clocks and electrical, every other check passing once rerun (r25a); top: no final database, no whole run | **open** |
+| Mutants | 85% of 30 caught, 70% of 20 in control logic | engine passes in its whole run (four survivors listed); top 27 of 30 and 15 of 20 in r25 | r27, r25 |
+| Sign-off | SIGNOFF PASS at both levels | engine: whole run on the one-pass route, FAIL on gatesim (a bench hook, since fixed), ir and a stale pending row, open on routing, drc, lvs, slack, clocks and electrical, 20 checks passing; top: no final database, no run | r27; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
@@ -75,23 +68,21 @@ at the planned 16.
 
 What is closed: the documents, the protocol models, the reference model and
 the testbench (twelve runs, all passing), coverage and mutants at both
-levels, the RTL of both levels, the constraints of both modes, placed
-timing of the engine, the engine's tree, chains, shift-mode hold repair and
-global route, the top's tree with hold closed, IR drop on the placed
-databases, clock skew across the engine boundaries on estimated wires, and
+levels, the RTL of both levels and its freeze, the constraints of both
+modes, placed timing of both levels, the engine's tree, chains, shift-mode
+hold repair and global route, the engine's GDS and hand-off views, which
+sign-off's rebuilt check compares, and in the engine's whole run its lock,
+size, placement, structure, grid, crossings, equivalence, RTL match,
+parasitics, corners, constraints, exceptions, power and macro checks, and
 the own checks of utilization, channels, SLVT share, four-state reset, IR
-drop, port skew and flat timing (the last seen to fail on a bad input, and
-run only in its development mode).
+drop, port skew and flat timing (each seen to fail on a bad input).
 
-What is open: the engine's detailed route and with it its sign-off; the
-top's global route (overflow), so the top has no routed database, GDS,
-views or sign-off run; the top's setup after placement and its tree (a
-port-to-port reset path and two clock-gate enables taken straight from
-input ports, which need registered inputs in the RTL); flat timing,
-memory BIST and four-state simulation of the final netlists; the scan shift
-simulation of the top's chains; the bench's time, which is
-at 40 s; and the RTL freeze. signoff/pending lists each open item with its
-figure.
+What is open: detailed routing at both levels, and with it the engine's
+routing, drc, lvs, slack, clocks and electrical checks; the engine's IR
+drop on its lighter grid; the top's route, timing after global route, GDS
+and sign-off run; flat timing, memory BIST, scan shift and four-state
+simulation of the top's final netlist; and the bench's time, at 45 s.
+signoff/pending lists each open item with its figure.
 
 ## RTL freeze
 
