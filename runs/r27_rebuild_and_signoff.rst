@@ -61,3 +61,89 @@ The final stage's extracted timing at SS is setup -44.6 ps (TNS -1157.2 ps)
 and hold +25.7 ps. The hand-off views (LEF, and Liberty at SS, TT and FF,
 each corner in a session of its own) were written from the final database
 and are committed under ``views/deser_engine/``.
+
+Engine sign-off
+---------------
+
+``signoff run signoff/deser_engine.toml -j 8 --record`` ran whole on this
+database in 56 minutes (excerpt in ``runs/r27_engine_signoff.txt``, figures
+in ``runs/signoff.csv``). Twenty checks passed, among them rtl, which r25
+could not run, rebuilt (the committed views equal the ones just built),
+equiv, mutants and coverage. Hold now passes in every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r25a (r21 database, heavier M5 grid)
+     - r27
+   * - slack, setup at SS
+     - -57.5 ps, 290 endpoints
+     - -44.6 ps, 125 endpoints
+   * - slack, hold at FF
+     - -2.2 ps
+     - met
+   * - lvs
+     - 2,625 shorts
+     - 2,724 shorts
+   * - clocks, slew at TT
+     - 102.6 ps on 53 pins
+     - 116.1 ps on 48 pins
+   * - ir
+     - 0.28%
+     - 0.718% VDD, 0.676% VSS (limit 0.6%)
+   * - rtl
+     - could not run
+     - pass
+
+Three checks failed outright. ir fails on the lighter M5 grid of commit
+0cf4d08, worst at the parse table's upper macro in the die's southeast
+corner. record failed only because the pending list still held the row
+that waited for this first recorded run. gatesim failed the registers run
+from every start on both netlists:
+
+.. code-block:: text
+
+   ERROR at cycle 4893: MBIST_STATUS after a run on idle engines: running 0 done 1 refused 0 fail 00000000000
+
+The SRAM model's stuck-cell hook compared the end of its instance name with
+the RTL path in ``stuck_cells.txt``, and the netlist simulation puts a level
+of its own between the engine and its cells, so no cell was stuck and BIST
+found nothing. The hook now matches the path level by level, through such
+a wrapper level (commit 7976a5a); a small Verilator test matched the RTL
+path and the wrapped netlist path and left the other macro alone, the
+bench still passes on the RTL (17 of 17 items), and ``signoff run
+signoff/deser_engine.toml --only gatesim`` then passed 24 of 24 items (13
+minutes). The scan shift simulation
+passes on the final netlist (``make scan-shift-engine``, 20 chains, 1,708
+cycles).
+
+Top: global route and repair
+----------------------------
+
+The top's global route left 12,098 units of overflow after its ten extra
+passes (M3 7,801). Of the 10,147 overflowing gcells, 8,326 have no capacity
+at all. Binned at 50 um, the worst areas are the column between engine 1 and
+the notch (x 200 to 250 um, y 200 to 350 um: 4,541 units) and engine 3
+(about 3,000).
+
+Repair met hold (+0.4 ps) but took about two hours, most of it in the hold
+passes, whose worst endpoint stayed at -31.5 ps (a scan input of the ingress
+queue) for over 1,500 iterations while the total fell from -32.3 ns to
+-0.1 ns. Setup was left at -292.0 ps on 38 endpoints:
+
+.. code-block:: text
+
+   u_engine3/scan_in[13] (deser_engine)                     1666.27 1958.25 -291.99 (VIOLATED)
+   u_master.g_data[2].u_data_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1672.09 1785.67 -113.59 (VIOLATED)
+   clone_1_u_ingress.g_skid[0].u_skid_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1702.58 1789.84 -87.26 (VIOLATED)
+   u_ingress.g_queue[3].u_queue.ctx_full_q[60]$_SDFF_PN1_/D (SDFHx1_ASAP7_75t_L) 1916.86 1950.95 -34.09 (VIOLATED)
+
+Engine 3's scan pins stand on its south edge at y 309.1 um, facing the band,
+while its chain ports are on the north edge at y 452.8 um (commit b6f525c).
+Each wire crosses the engine on M7 without a repeater, and no row lies
+between the engine and the north edge, so the port buffer stands at the
+engine's south side (``scan_in[78]``: port at x 296.3 um, buffer at
+229.6, 307.5 um). Ports on the east edge within the band, with the wire
+buffered along it, are the next step; that is a floorplan change, so it was
+not made in this run.

@@ -57,7 +57,7 @@ figures were written; it has no final database, GDS or sign-off run yet.
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on the top's synthesized netlist with the engine's routed netlist (r26); not yet on the top's final netlist | **open** |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | engine passes in its whole run (four survivors listed); top 27 of 30 and 15 of 20 in r25 | r27, r25 |
-| Sign-off | SIGNOFF PASS at both levels | engine: whole run on the one-pass route, FAIL on gatesim (a bench hook, since fixed), ir and a stale pending row, open on routing, drc, lvs, slack, clocks and electrical, 20 checks passing; top: no final database, no run | r27; **open** |
+| Sign-off | SIGNOFF PASS at both levels | engine: whole run on the one-pass route, FAIL on ir, gatesim and a stale pending row, open on routing, drc, lvs, slack, clocks and electrical, 20 checks passing; gatesim then passed 24 of 24 once a bench hook was fixed; top: no final database, no run | r27; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
