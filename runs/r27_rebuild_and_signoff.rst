@@ -147,3 +147,22 @@ engine's south side (``scan_in[78]``: port at x 296.3 um, buffer at
 229.6, 307.5 um). Ports on the east edge within the band, with the wire
 buffered along it, are the next step; that is a floorplan change, so it was
 not made in this run.
+
+Top: detailed route
+-------------------
+
+The top's one pass of detailed routing took 73 minutes at 8 threads (the
+pass 64 minutes, 16.3 GB at its peak) and left 51,722 violations, spread
+over every layer up to M7, with shorts the largest group:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1433      0   1248      0    980      0   1002      0
+   Metal Spacing      215    543      0   2410      0    396      0    567      0    209      0    828
+   Short                0   2745    407   4901    195   2762    169   2410     98   2986    122    421
+   eolKeepOut           0   4374      0   1656      0   1948      0   1355      0    707      0   2544
+
+The final stage's report at SS gives setup -304.2 ps (TNS -4295.5 ps) and
+hold -12.4 ps on the extracted wires. The GDS (326 MB) holds the top's
+cells and the engine's GDS placed four times.

@@ -10,17 +10,18 @@ It is built in ASAP7 at 850 MHz with 42 SRAM macros, as a hardened engine
 partition (`deser_engine`) placed four times in an L-shaped top
 (`hessonite_deser`).
 
-![Placed top](runs/hessonite_deser_placed.png)
+![Routed top](runs/hessonite_deser_routed.png)
 
-The picture is the placed top of run r25: engines 0 to 2 stacked in the west
-arm beside the distributor strip, engine 3 in the northeast quarter, the
-channel between engines 2 and 3 and the one between engines 1 and 2 kept
-free of logic for the wires that pass through them, the eight
-write-combining lanes on the bump row above the notch with the band's logic
-around them, the descriptor store in the east margin, and the notch held for
-the packet-crypto block. The engine's routed database of run r27 is in
-[runs/deser_engine_routed.png](runs/deser_engine_routed.png), and its
-placement in [runs/deser_engine_placed.png](runs/deser_engine_placed.png).
+The picture is the routed top of run r27, north up: engines 0 to 2 stacked
+in the west arm beside the distributor strip, engine 3 in the northeast
+quarter, the write-combining lanes and the band's logic between engine 3
+and the notch, the descriptor store in the east margin, and the notch (the
+filled square) held for the packet-crypto block. The wiring crowds the
+column between engine 1 and the notch and the channels' mouths. The placed
+top is in [runs/hessonite_deser_placed.png](runs/hessonite_deser_placed.png),
+and the engine's routed database and placement of r27 are in
+[runs/deser_engine_routed.png](runs/deser_engine_routed.png) and
+[runs/deser_engine_placed.png](runs/deser_engine_placed.png).
 
 ## Status
 
@@ -33,14 +34,16 @@ RTL frozen at b6f525c, and the flow and constraints unchanged since
 88873ed). The engine went through one pass of detailed routing, fill,
 extraction and GDS, its hand-off views were written from that database, and
 sign-off ran on it whole (`runs/r27_engine_signoff.txt`). The top went
-through global route and repair and was in detailed routing when these
-figures were written; it has no final database, GDS or sign-off run yet.
+through global route and repair, one pass of detailed routing, fill,
+extraction and GDS with the engine's GDS placed four times; its sign-off
+run and the project's own checks of the final netlists were running when
+these figures were written.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +1.6 ps, top +4.8 ps on the engine's placed views (-0.2 ps in r26b). Engine +0.2 ps at global route and -44.6 ps on the one-pass route, extracted, by sign-off. Top -292.0 ps after global route and repair, on 38 endpoints (engine 3's scan inputs, two kinds of clock-gate enable) | r27; **open** |
-| Hold, 8 ps uncertainty | 0 or better | engine +9.8 ps at global route, and every mode and corner met on the route by sign-off; top +0.4 ps after global route and repair (SS and FF) | r27; top **open** |
-| Detailed routing | no violation | engine: one pass, 40,379 violations (a full route's second pass would take over two hours, r26d); top: global route overflows by 12,098 units after ten extra passes, and it is routed with one pass | r27; **open** |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +1.6 ps, top +4.8 ps on the engine's placed views (-0.2 ps in r26b). Engine +0.2 ps at global route and -44.6 ps on the one-pass route, extracted, by sign-off. Top -292.0 ps after global route and repair, on 38 endpoints (engine 3's scan inputs, two kinds of clock-gate enable), and -304.2 ps (TNS -4.296 ns) on its one-pass route, extracted, in the flow's own report | r27; **open** |
+| Hold, 8 ps uncertainty | 0 or better | engine +9.8 ps at global route, and every mode and corner met on the route by sign-off; top +0.4 ps after global route and repair (SS and FF), -12.4 ps at SS on its one-pass route in the flow's report | r27; top **open** |
+| Detailed routing | no violation | engine: one pass, 40,379 violations (a full route's second pass would take over two hours, r26d); top: global route overflows by 12,098 units after ten extra passes, and one pass of detailed routing leaves 51,722 violations | r27; **open** |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.9076 (347.9 Gb/s payload, 0.257 AXI writes per item) over the bench's measured window | bench `workload`, r27 |
 | Random stream order, short strings, small objects | reported, no target | 0.2905, 0.7517, 0.2108 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r27 |
 | Bench time | 12 runs, 40 s together | 45 s in sign-off's bench run on a loaded machine (**open**) | r27 |
@@ -70,7 +73,7 @@ What is closed: the documents, the protocol models, the reference model and
 the testbench (twelve runs, all passing), coverage and mutants at both
 levels, the RTL of both levels and its freeze, the constraints of both
 modes, placed timing of both levels, the engine's tree, chains, shift-mode
-hold repair and global route, the engine's GDS and hand-off views, which
+hold repair and global route, both levels' GDS, the engine's hand-off views, which
 sign-off's rebuilt check compares, and in the engine's whole run its lock,
 size, placement, structure, grid, crossings, equivalence, RTL match,
 parasitics, corners, constraints, exceptions, power and macro checks, and
@@ -79,8 +82,8 @@ drop, port skew and flat timing (each seen to fail on a bad input).
 
 What is open: detailed routing at both levels, and with it the engine's
 routing, drc, lvs, slack, clocks and electrical checks; the engine's IR
-drop on its lighter grid; the top's route, timing after global route, GDS
-and sign-off run; flat timing, memory BIST, scan shift and four-state
+drop on its lighter grid; the top's route and timing, and its sign-off
+run; flat timing, memory BIST, scan shift and four-state
 simulation of the top's final netlist; and the bench's time, at 45 s.
 signoff/pending lists each open item with its figure.
 
