@@ -35,9 +35,11 @@ RTL frozen at b6f525c, and the flow and constraints unchanged since
 extraction and GDS, its hand-off views were written from that database, and
 sign-off ran on it whole (`runs/r27_engine_signoff.txt`). The top went
 through global route and repair, one pass of detailed routing, fill,
-extraction and GDS with the engine's GDS placed four times; its sign-off
-run and the project's own checks of the final netlists were running when
-these figures were written.
+extraction and GDS with the engine's GDS placed four times. Sign-off ran
+on it without the DRC deck (`runs/r27_top_signoff.txt`; its mutants and
+coverage in a run of their own), and the project's own checks ran on both
+final databases. Where a check was still running when this was written, the
+table says so.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -57,10 +59,10 @@ these figures were written.
 | Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 and 1 of 87 at the top, not yet simulated in its final netlist | r21, r23, r27 |
 | Clock skew at the engine boundaries | 5% of the period (58.8 ps) | on both final databases, extracted: engines 0 and 2 within 47.1 and 56.0 ps of their means, engines 1 and 3 at 71.5 and 74.4 ps, where the top's boundary registers spread over 135 and 115 ps | `make port-skew`, r27; **open** |
 | Four-state reset simulation | no control output unknown after any reset | passes on the RTL and with the engine's routed netlist in the top's RTL; the top's final netlist does not exist yet | r15, r25 |
-| Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on the top's synthesized netlist with the engine's routed netlist (r26); not yet on the top's final netlist | **open** |
+| Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on the top's synthesized netlist with the engine's routed netlist (r26); running on the final netlists of r27 | **open** |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | sign-off's mutants check passes at both levels (engine four survivors, top eight) | r27 |
-| Sign-off | SIGNOFF PASS at both levels | engine: whole run on the one-pass route, FAIL on ir, gatesim and a stale pending row, open on routing, drc, lvs, slack, clocks and electrical, 20 checks passing; gatesim then passed 24 of 24 once a bench hook was fixed; top: no final database, no run | r27; **open** |
+| Sign-off | SIGNOFF PASS at both levels | engine: whole run on the one-pass route, FAIL on ir, gatesim and a stale pending row, open on routing, drc, lvs, slack, clocks and electrical, 20 checks passing; gatesim then passed 24 of 24 once a bench hook was fixed; top: every check but drc run on the one-pass route; lock, size, design, bench, equiv, rtl, gatesim, placement, power, parasitics, corners, grid, mutants and coverage pass, and structure, crossings, lvs, slack and electrical fail (signoff/pending gives each) | r27; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
