@@ -68,9 +68,7 @@
       "+test=small_objects",
       "+test=nesting",
       "+test=malformed",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_tap",
+      "+test=resets",
       "+test=backpressure",
       "+test=registers",
       "+test=bist"

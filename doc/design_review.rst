@@ -92,8 +92,8 @@ run yet.
      - ``rst_n`` also resets both AXI4 interfaces, and ready and valid
        outputs are forced low by the asserted reset itself. The discard rule
        is as amended by S2.
-     - ``reset_core``, ``reset_reg``, ``reset_tap``, each in mid-traffic
-       with an access in the first cycle after release
+     - ``resets``, each reset alone in mid-traffic with an access in the
+       first cycle after release
    * - R9
      - A BIST run started with the engines disabled but lines still held
        overwrote them, and the engine then evicted the patterns. Enables and
@@ -144,7 +144,7 @@ run yet.
      - After ``rst_n`` each stream's first beat starts a message. After an
        error only the rest of that message up to its own ``tlast`` is
        discarded. ``reg_rst_n`` and ``trst_n`` leave streams untouched.
-     - ``reset_core``, ``reset_reg``, ``reset_tap``, ``malformed``
+     - ``resets``, ``malformed``
    * - S3
      - A job at output offset 0xFF000 with an 8 KiB string writes past the
        end of its 1 MiB region, over its own earlier objects or into the

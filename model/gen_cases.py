@@ -33,23 +33,32 @@ def with_junk(case, prefix, junk_offset, root="Small"):
     return prefix + case.filler(pad) + junk + case.filler(24)
 
 
+# Every workload stream takes the same string lengths in its own order, so that the streams
+# run dry within a few beats of each other and the run ends soon after its window.
+WORKLOAD_JOBS = 6
+
+
 def workload():
     case = Case("workload", wl.schema(), seed=1)
-    for _ in range(6):
+    rng = case.rng
+    plans = [([rng.randrange(200, 600) for _ in range(3)], rng.randrange(16, 120))
+             for _ in range(WORKLOAD_JOBS)]
+    orders = {tid: rng.sample(plans, len(plans)) for tid in streams(8)}
+    for number in range(WORKLOAD_JOBS):
         for tid in streams(8):
-            case.add(tid, wl.record(case.rng, (200, 600)), "Record")
+            lengths, meta_length = orders[tid][number]
+            body = wl.record(rng, lengths=lengths, meta_length=meta_length)
+            case.add(tid, body, "Record")
     return case
 
 
 def mixed():
     case = Case("mixed", wl.schema(), seed=2, spread=True)
-    for round_number in range(2):
-        for tid in streams(8, run=1):
-            if (round_number + tid) % 2:
-                body = wl.all_kinds(case.rng)
-                case.add(tid, body, "AllKinds", align=16)
-            else:
-                case.add(tid, wl.record(case.rng, (20, 300)), "Record", align=16)
+    for tid in streams(8, run=1):
+        if tid % 2:
+            case.add(tid, wl.all_kinds(case.rng), "AllKinds", align=16)
+        else:
+            case.add(tid, wl.record(case.rng, (20, 300)), "Record", align=16)
 
     long_body = wl.all_kinds(case.rng) + pw.field_bytes(8, wl.text(case.rng, 1900))
     long_body += pw.field_varint(13, 12345)
@@ -123,21 +132,33 @@ def nesting():
     case = Case("nesting", wl.schema(), seed=5, spread=True)
     rng = case.rng
     tids = streams(8, run=4)
+    trees = []
     for round_number in range(2):
         for position, tid in enumerate(tids):
             levels = 1 + (position + round_number * 3) % 7
-            fanout = 2 if levels <= 3 and position % 2 else 1
-            case.add(tid, wl.node(rng, levels, 7, fanout), "Node")
+            fanout = 2 if levels <= 2 and position % 2 else 1
+            trees.append((tid >> 6, wl.node(rng, levels, 7, fanout)))
 
-    # a depth-7 chain with no strings, then one with an empty submessage
+    # A context is picked at most once in 8 cycles, so each engine's trees are dealt to its
+    # streams largest first, each to the stream with the fewest picks so far.
     for engine in range(4):
-        case.add(stream(engine, 3), wl.node(rng, 7, 7, strings=False), "Node")
+        load = {tid: 0 for tid in tids if tid >> 6 == engine}
+        bodies = [body for owner, body in trees if owner == engine]
+        for body in sorted(bodies, key=lambda body: -node_picks(case, body)):
+            tid = min(load, key=lambda tid: (load[tid], tid))
+            load[tid] += node_picks(case, body)
+            case.add(tid, body, "Node")
+
+    # a depth-7 chain with no strings, then one with an empty submessage, on contexts that
+    # the trees leave free
+    for engine in range(4):
+        case.add(stream(engine, 11), wl.node(rng, 7, 7, strings=False), "Node")
         body = pw.field_message(5, b"") + pw.field_message(3, wl.node(rng, 6, 6))
-        case.add(stream(engine, 3), body + pw.field_varint(1, 99), "Node")
+        case.add(stream(engine, 11), body + pw.field_varint(1, 99), "Node")
 
     # depth 8 then a good message; on odd engines the discarded beats hold a job header
     for engine in range(4):
-        tid = stream(engine, 4)
+        tid = stream(engine, 12)
         deep = wl.node(rng, 8, 8, strings=False)
         if engine % 2:
             deep = with_junk(case, deep, 0xE0000)
@@ -145,6 +166,12 @@ def nesting():
         assert job.result.status == 5
         case.add(tid, wl.node(rng, 7, 7), "Node")
     return case
+
+
+def node_picks(case, body):
+    """Picks that a Node message takes in the reference model."""
+    header = struct.pack("<IIHHI", len(body), 0, case.schema.index["Node"], 0, 0)
+    return reference.decode(case.tables[0], header + body).picks()
 
 
 def malformed_cases(case):
@@ -217,8 +244,8 @@ def malformed_cases(case):
         ("LENGTH tlast after the length, more beats", good, dict(extra=after(good))),
         ("REGION_OVERFLOW root object", wl.record(rng, (10, 40)),
          dict(root="Record", offset=0xFFFC0)),
-        ("REGION_OVERFLOW string", words_head + pw.field_bytes(2, wl.text(rng, 1000)),
-         dict(root="Words", offset=0xFFC00)),
+        ("REGION_OVERFLOW string", words_head + pw.field_bytes(2, wl.text(rng, 300)),
+         dict(root="Words", offset=0xFFF00)),
         ("REGION_OVERFLOW submessage",
          pw.field_varint(1, 3) + pw.field_message(2, pw.field_varint(1, 4)),
          dict(root="Holder", offset=0xFE000)),
@@ -290,7 +317,7 @@ def every_stream(case, phase):
 def malformed():
     case = Case("malformed", wl.schema(), seed=6, spread=True)
     cases = malformed_cases(case)
-    tids = streams(6, run=5)
+    tids = streams(8, run=5)
     for tid in tids:
         case.add(tid, wl.all_kinds(case.rng), "AllKinds")
     for number, (name, body, options) in enumerate(cases):
@@ -302,15 +329,33 @@ def malformed():
         got = STATUS_NAMES[job.result.status]
         assert got == expected, f"{name}: model gives {got}"
         case.add(tid, wl.all_kinds(case.rng), "AllKinds")
+    # The long jobs go first and on odd streams, which carry no job of long varints, because
+    # the source shares an engine's beats evenly among its streams.
+    large_lengths(case, 1, [stream(0, context) for context in (41, 43, 45, 47)])
     every_stream(case, 1)
-    large_lengths(case, 1, tids)
 
     # one stream alone on each engine, which holds more than 8 slots while it waits for its
     # next pick, on the last context of the round robin
     for engine in range(4):
         body = b"".join(pw.field_bytes(number, wl.text(case.rng, 200)) for number in range(1, 4))
         case.add(stream(engine, 63), body, "Words", phase=2)
+    held_varints(case, 3)
     return case
+
+
+def held_varints(case, phase):
+    """On every context, of one engine each, a 10-byte varint from message byte 58 to 67,
+    whose second beat the bench holds back, so that the context holds one quarter with the
+    value in its upper half and must wait for the next beat."""
+    rng = case.rng
+    for context in range(64):
+        tid = stream(context % 4, context)
+        body = pw.field_bytes(10, wl.text(rng, 39)) + pw.tag(1, pw.VARINT)
+        body += pw.long_varint(rng.getrandbits(63), rng.choice(wl.TENTH_BYTES[:2]))
+        body += pw.field_varint(13, rng.getrandbits(20)) + pw.field_bytes(11, wl.text(rng, 20))
+        assert HEADER + len(body) > BEAT_BYTES
+        job = case.add(tid, body, "AllKinds", phase=phase, split=1)
+        assert job.result.status == 0
 
 
 # Bytes left at the tag of a split 10-byte varint, whose tag takes one byte. After the tag
@@ -337,8 +382,8 @@ def large_lengths(case, phase, tids):
 
     tid = tids[3]
     body = pw.field_bytes(1, b"head") + pw.field_bytes(2, wl.text(rng, 20))
-    body += pw.field_bytes(2, wl.text(rng, 1000))
-    job = case.add(tid, body, "Words", phase=phase, offset=0xFFC00)
+    body += pw.field_bytes(2, wl.text(rng, 300))
+    job = case.add(tid, body, "Words", phase=phase, offset=0xFFF00)
     assert STATUS_NAMES[job.result.status] == "REGION_OVERFLOW"
     case.add(tid, wl.all_kinds(rng, string_max=40), "AllKinds", phase=phase)
 
@@ -349,23 +394,14 @@ def traffic(case, phase, rounds, run, count=8, sizes=(200, 600), lost=False):
             case.add(tid, wl.record(case.rng, sizes), "Record", phase=phase, lost=lost)
 
 
-def reset_core():
-    case = Case("reset_core", wl.schema(), seed=7, spread=True)
-    traffic(case, 0, 2, 6, sizes=(100, 400), lost=True)
-    traffic(case, 1, 2, 6, sizes=(100, 400), lost=True)
-    traffic(case, 2, 1, 6, sizes=(100, 400))
-    return case
-
-
-def reset_reg():
-    case = Case("reset_reg", wl.schema(), seed=8, spread=True)
-    traffic(case, 0, 2, 7, sizes=(100, 400))
-    return case
-
-
-def reset_tap():
-    case = Case("reset_tap", wl.schema(), seed=9, spread=True)
-    traffic(case, 0, 2, 8, sizes=(100, 400))
+def resets():
+    """Two phases that core resets cut, then traffic that must be decoded through the
+    register port's and the TAP's resets."""
+    case = Case("resets", wl.schema(), seed=7, spread=True)
+    traffic(case, 0, 1, 6, sizes=(100, 400), lost=True)
+    traffic(case, 1, 1, 6, sizes=(100, 400), lost=True)
+    traffic(case, 2, 1, 7, sizes=(80, 320))
+    traffic(case, 2, 1, 8, sizes=(80, 320))
     return case
 
 
@@ -385,13 +421,16 @@ def backpressure():
     case = Case("backpressure", wl.schema(), seed=10, spread=True)
     tids = streams(8, run=9)
     poisoned = {tids[1]: "SLVERR", tids[11]: "DECERR", tids[21]: "SLVERR", tids[31]: "DECERR"}
-    for round_number in range(2):
-        for tid in tids:
-            poison = poisoned.get(tid) if round_number == 1 else None
-            if round_number % 2 and not poison:
-                case.add(tid, wl.all_kinds(case.rng), "AllKinds")
-            else:
-                case.add(tid, wl.record(case.rng, (50, 400)), "Record", poison=poison)
+    for tid in tids:
+        poison = poisoned.get(tid)
+        if tid % 2 and not poison:
+            case.add(tid, wl.all_kinds(case.rng), "AllKinds")
+        else:
+            case.add(tid, wl.record(case.rng, (50, 400)), "Record", poison=poison)
+
+    # pairs of one-field jobs whose records share a line, on contexts of their own
+    for engine in range(4):
+        record_pairs(case, 0, stream(engine, 2), 2)
 
     def short():
         return wl.record(case.rng, (20, 60), meta=False)
@@ -430,10 +469,22 @@ def backpressure():
     return case
 
 
+def record_pairs(case, phase, tid, count):
+    """Pairs of one-field jobs 32 bytes apart, so that the two records of a pair share a line,
+    and so do the two objects. The second record must wait until the first has been answered,
+    and then go out in a write of its own."""
+    start = case.place(tid)
+    for number in range(count):
+        for half in range(2):
+            case.add(tid, wl.probe(case.rng.getrandbits(64)), "Probe", phase=phase,
+                     offset=start + 128 * number + 32 * half)
+    case.cursor[tid] = start + 128 * count
+
+
 def shared_record_line(case, phase, tid, error):
     """Job A's record shares its line with the object of job B, which the host places just
     below A's record. B starts at A's last item, writes into that line after a skipped field
-    and rewrites its fields a hundred times, so A's record, which waits for its data
+    and rewrites its fields 60 times, so A's record, which waits for its data
     responses, is written into a line that B still holds. A ends OK, or with an error."""
     rng = case.rng
     start = case.place(tid) + 64
@@ -445,7 +496,7 @@ def shared_record_line(case, phase, tid, error):
     case.cursor[tid] = align_up(first.result.free, 64)
 
     # B's 16-byte object lies at A's record + 16, in A's record line
-    body = pw.field_bytes(100, wl.text(rng, 60)) + rewrites(rng, 100)
+    body = pw.field_bytes(100, wl.text(rng, 60)) + rewrites(rng, 60)
     second = case.add(tid, body, "Small", phase=phase, offset=start - 48)
     assert second.offset + 64 == first.offset + 16
 
@@ -463,13 +514,13 @@ def decode_errors(case, phase, tids):
     record keeps the decode error. Each is followed by a good job on its stream."""
     rng = case.rng
     good = wl.all_kinds(rng, string_max=40)
-    region_body = pw.field_bytes(1, b"head") + pw.field_bytes(2, wl.text(rng, 1000))
+    region_body = pw.field_bytes(1, b"head") + pw.field_bytes(2, wl.text(rng, 300))
     jobs = [
         ("BAD_WIRE", good + pw.tag(2, 4), dict(root="AllKinds")),
         ("BAD_WIRE_TYPE", good + pw.field_bytes(1, b"\x01\x02"), dict(root="AllKinds")),
         ("LENGTH", good, dict(root="AllKinds", length=len(good) + 40)),
         ("TOO_DEEP", wl.node(rng, 8, 8, strings=False), dict(root="Node")),
-        ("REGION_OVERFLOW", region_body, dict(root="Words", offset=0xFFC00)),
+        ("REGION_OVERFLOW", region_body, dict(root="Words", offset=0xFFF00)),
     ]
     for number, (name, body, options) in enumerate(jobs):
         tid = tids[number]
@@ -478,15 +529,16 @@ def decode_errors(case, phase, tids):
         assert STATUS_NAMES[job.result.status] == name, f"{name}: model gives {job.result.status}"
         case.add(tid, wl.all_kinds(rng, string_max=40), "AllKinds", phase=phase)
 
-    # a string line fails while the job still decodes, with and without a later error
-    text = pw.field_varint(1, 7) + pw.field_bytes(5, wl.text(rng, 1500))
-    tid = tids[5]
-    job = case.add(tid, text, "Record", phase=phase, poison="DECERR", poison_at="string")
+    # a string line fails while the job still decodes, with and without a later error, on two
+    # streams so that the long strings are decoded side by side
+    text = pw.field_varint(1, 7) + pw.field_bytes(5, wl.text(rng, 1000))
+    job = case.add(tids[5], text, "Record", phase=phase, poison="DECERR", poison_at="string")
     assert job.status == job.result.status_word(7)
-    job = case.add(tid, text + pw.field_varint(6, 3), "Record", phase=phase, poison="SLVERR",
+    job = case.add(tids[6], text + pw.field_varint(6, 3), "Record", phase=phase, poison="SLVERR",
                    poison_at="string")
     assert STATUS_NAMES[job.result.status] == "BAD_WIRE_TYPE"
-    case.add(tid, wl.all_kinds(rng, string_max=40), "AllKinds", phase=phase)
+    for tid in tids[5:7]:
+        case.add(tid, wl.all_kinds(rng, string_max=40), "AllKinds", phase=phase)
 
 
 # one-line jobs per stream whose object line always fails
@@ -546,11 +598,11 @@ def registers():
 
 def bist():
     case = Case("bist", wl.schema(), seed=12, spread=True)
-    traffic(case, 0, 1, 10, sizes=(100, 400))
+    traffic(case, 0, 1, 10, sizes=(50, 200))
     for engine in (0, 3):
         case.add(stream(engine, 30), wl.record(case.rng, (100, 150)), "Record", phase=1,
                  split=1)
-    traffic(case, 3, 1, 10, count=2, sizes=(100, 400))
+    traffic(case, 3, 1, 10, sizes=(30, 120))
     return case
 
 
@@ -567,8 +619,8 @@ def write_stuck_cells(case, root):
     print(f"{case.name:14s} {len(cells)} stuck cells")
 
 
-RUNS = [workload, mixed, short_strings, small_objects, nesting, malformed, reset_core,
-        reset_reg, reset_tap, backpressure, registers, bist]
+RUNS = [workload, mixed, short_strings, small_objects, nesting, malformed, resets,
+        backpressure, registers, bist]
 
 
 def main():

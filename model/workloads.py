@@ -48,17 +48,20 @@ def text(rng, count):
     return bytes(rng.randrange(0x20, 0x7F) for _ in range(count))
 
 
-def record(rng, string_sizes=(200, 700), meta=True):
-    """String-heavy message of the workload."""
+def record(rng, string_sizes=(200, 700), meta=True, lengths=None, meta_length=None):
+    """String-heavy message of the workload. lengths gives the sizes of strings 5 to 7 and
+    meta_length that of the Meta string, in place of random ones."""
     body = pw.field_varint(1, rng.getrandbits(64))
     body += pw.field_sint32(2, rng.randrange(-2**31, 2**31))
     body += pw.field_bool(3, rng.getrandbits(1))
     body += pw.field_fixed64(4, rng.getrandbits(64))
     for number in (5, 6, 7):
-        body += pw.field_bytes(number, text(rng, rng.randrange(*string_sizes)))
+        size = rng.randrange(*string_sizes) if lengths is None else lengths[number - 5]
+        body += pw.field_bytes(number, text(rng, size))
     if meta:
         inner = pw.field_varint(1, rng.getrandbits(32)) + pw.field_fixed32(2, rng.getrandbits(32))
-        inner += pw.field_bytes(3, text(rng, rng.randrange(16, 120)))
+        size = rng.randrange(16, 120) if meta_length is None else meta_length
+        inner += pw.field_bytes(3, text(rng, size))
         body += pw.field_message(8, inner)
     return body
 

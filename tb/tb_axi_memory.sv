@@ -178,6 +178,8 @@ module tb_axi_memory (
       return;
     end
     job_done[job] = 1;
+    if (!(job_flags[job] & FLAG_MAY_BE_LOST))
+      phase_open[job_phase[job]]--;
     job_record_cycle[job] = cycle;
     records_seen++;
     check_timing(job);

@@ -8,7 +8,7 @@ package tb_cases;
   localparam int MAX_JOBS = 2048;
   localparam int MAX_WRITES = 16384;
   localparam int MAX_DESCRIPTORS = 256;
-  localparam int MAX_STREAM_PHASES = 512;
+  localparam int MAX_STREAM_PHASES = 1024;
   localparam int MAX_PRINTED_ERRORS = 25;
 
   localparam int FLAG_MAY_BE_LOST = 1;
@@ -62,6 +62,8 @@ package tb_cases;
 
   // job progress
   bit job_done [MAX_JOBS];
+  // records still expected in each phase
+  int phase_open [256];
   longint job_start_cycle [MAX_JOBS];
   longint job_record_cycle [MAX_JOBS];
   longint job_last_beat_cycle [MAX_JOBS];
@@ -175,8 +177,10 @@ package tb_cases;
     $readmemh({folder, "desc.hex"}, descriptor_file, 0, descriptor_count - 1);
     $readmemh({folder, "streams.hex"}, stream_file, 0, stream_phase_count - 1);
 
-    for (int stream = 0; stream < 256; stream++)
+    for (int stream = 0; stream < 256; stream++) begin
       last_job_of_stream[stream] = -1;
+      phase_open[stream] = 0;
+    end
     for (int job = 0; job < job_count; job++) begin
       int unsigned first = job_field(job, 0);
       job_tid[job] = int'(first[7:0]);
@@ -198,6 +202,8 @@ package tb_cases;
       job_watch_offset[job] = job_field(job, 14);
       job_watch_value[job] = job_field(job, 15);
       job_done[job] = 0;
+      if (!(job_flags[job] & FLAG_MAY_BE_LOST))
+        phase_open[job_phase[job]]++;
       job_start_cycle[job] = -1;
       job_record_cycle[job] = -1;
       job_last_beat_cycle[job] = -1;

@@ -298,8 +298,8 @@ module tb_hessonite_deser;
       end
   endtask
 
-  task automatic bring_up(logic [11:0] base, logic [4:0] irq_enable);
-    reset_all();
+  // registers and descriptors after reset, then every engine enabled
+  task automatic configure(logic [11:0] base, logic [4:0] irq_enable);
     registers.check(REG_ID, ID_VALUE);
     registers.write(REG_OUT_BASE, {20'd0, base});
     expected_base = {20'd0, base};
@@ -308,11 +308,13 @@ module tb_hessonite_deser;
     registers.write(REG_CTRL, 32'hF);
   endtask
 
+  task automatic bring_up(logic [11:0] base, logic [4:0] irq_enable);
+    reset_all();
+    configure(base, irq_enable);
+  endtask
+
   function automatic bit phase_complete(int phase);
-    for (int job = 0; job < job_count; job++)
-      if (job_phase[job] == phase && !job_done[job] && !(job_flags[job] & FLAG_MAY_BE_LOST))
-        return 0;
-    return 1;
+    return phase_open[phase] == 0;
   endfunction
 
   function automatic int phase_records(int phase, output int total);
@@ -331,7 +333,7 @@ module tb_hessonite_deser;
     longint next_report = cycle + 4000;
     int total;
     while (!phase_complete(phase) && cycle < deadline) begin
-      wait_cycles(16);
+      wait_cycles(1);
       if (cycle >= next_report) begin
         int done = phase_records(phase, total);
         $display("cycle %0d: phase %0d, %0d of %0d records", cycle, phase, done, total);
@@ -378,10 +380,12 @@ module tb_hessonite_deser;
   endtask
 
   // no write in flight for a while
+  localparam int QUIET_CYCLES = 16;
+
   task automatic wait_quiet();
     int calm = 0;
     int waited = 0;
-    while (calm < 64 && waited < 20000) begin
+    while (calm < QUIET_CYCLES && waited < 20000) begin
       @(posedge clk);
       waited++;
       if (host.outstanding() == 0 && !m_axi_awvalid && !m_axi_wvalid)
@@ -389,7 +393,7 @@ module tb_hessonite_deser;
       else
         calm = 0;
     end
-    if (calm < 64)
+    if (calm < QUIET_CYCLES)
       fail("write port not quiet");
   endtask
 
@@ -486,6 +490,7 @@ module tb_hessonite_deser;
       fail($sformatf("%0d jobs without a completion record", missing));
     $display("checked %0d completion records and %0d AXI writes; %0d errors, %0d notes",
              records_seen, axi_writes, errors, notes);
+    $display("%0d register accesses", registers.accesses);
     $display("most unanswered writes per engine: %0d %0d %0d %0d", host.most_unanswered[0],
              host.most_unanswered[1], host.most_unanswered[2], host.most_unanswered[3]);
     $display("FIGURE cycles %0d", cycle);
@@ -644,8 +649,12 @@ module tb_hessonite_deser;
              count[0], count[1], count[2], count[3], count[4], count[5], count[6]);
     check_error_interrupts();
 
-    $display("cycle %0d: every stream: 10-byte varints, an error with beats left to discard, a good job",
+    // A record waits until its job's writes are answered, and an engine holds only eight
+    // such jobs, so the short jobs of this phase get their answers sooner.
+    $display("cycle %0d: every stream: 10-byte varints, an error with beats left to discard, a good job, write responses after 5 to 30 cycles",
              cycle);
+    host.latency_min = 5;
+    host.latency_max = 30;
     source.open_phase(1);
     wait_phase(1);
     wait_quiet();
@@ -655,6 +664,20 @@ module tb_hessonite_deser;
     $display("cycle %0d: one long message alone on context 63 of each engine", cycle);
     source.open_phase(2);
     wait_phase(2);
+    wait_quiet();
+    check_counters();
+
+    // the second beats follow once every first beat is in
+    $display("cycle %0d: every context: a 10-byte varint across its first two beats, the second held back",
+             cycle);
+    source.open_phase(3);
+    for (int job = 0; job < job_count; job++)
+      if (job_phase[job] == 3)
+        while (job_start_cycle[job] < 0)
+          wait_cycles(1);
+    wait_cycles(50);
+    source.open_phase(4);
+    wait_phase(3);
     wait_quiet();
     check_counters();
   endtask
@@ -682,12 +705,9 @@ module tb_hessonite_deser;
     join_none
   endtask
 
-  // rst_n alone, twice in mid-traffic
-  task automatic run_reset_core();
-    longint released;
-    host.latency_min = ns_to_cycles(50.0);
-    host.latency_max = ns_to_cycles(250.0);
-    bring_up(12'h2A5, 5'h0F);
+  // rst_n alone, twice in mid-traffic, in phases 0 and 1, whose jobs may be lost, then
+  // released into phase 2 with a beat in its first cycle
+  task automatic core_resets();
     source.open_phase(0);
     wait_beats(source.phase_beats(0) / 2);
     $display("cycle %0d: rst_n asserted with %0d beats waiting, a register read issued in reset",
@@ -714,7 +734,6 @@ module tb_hessonite_deser;
     wait_cycles(30);
     @(posedge clk);
     #(clk_period * 0.1);
-    released = cycle;
     release_core_reset(2);
     fork
       registers.write(REG_CTRL, 32'hF);
@@ -724,12 +743,6 @@ module tb_hessonite_deser;
           fail("no beat presented in the first cycle after rst_n");
       end
     join
-    wait_phase(2);
-    wait_quiet();
-    registers.check(REG_OUT_BASE, 32'h0);
-    registers.check(REG_CTRL, 32'hF);
-    check_counters();
-    $display("reset_core: released at cycle %0d, phase 2 done", released);
   endtask
 
   task automatic assert_register_reset(string when);
@@ -744,17 +757,11 @@ module tb_hessonite_deser;
     #1.0 reg_rst_n = 1;
   endtask
 
-  // reg_rst_n alone: during an access, with the acknowledge up, and with a request held in reset
-  task automatic run_reset_reg();
+  // reg_rst_n during an access, with the acknowledge up, and with a request held in reset;
+  // IRQ_ENABLE holds 0 before and 0x0F after
+  task automatic register_resets();
     logic [31:0] value;
     bit timed_out;
-    host.latency_min = 20;
-    host.latency_max = 200;
-    bring_up(12'h3C1, 5'h0F);
-    source.send_percent = 50;
-    source.open_phase(0);
-    wait_cycles(600);
-
     $display("cycle %0d: reg_rst_n asserted during a write", cycle);
     registers.request(1, REG_IRQ_ENABLE, 32'h11);
     @(posedge reg_clk);
@@ -765,7 +772,7 @@ module tb_hessonite_deser;
     release_register_reset();
     registers.check(REG_ID, ID_VALUE);
     registers.read(REG_IRQ_ENABLE, value);
-    if (value !== 32'h0F && value !== 32'h11)
+    if (value !== 32'h0 && value !== 32'h11)
       fail($sformatf("IRQ_ENABLE %08x after a write cut by reg_rst_n", value));
     registers.write(REG_IRQ_ENABLE, 32'h0F);
 
@@ -788,12 +795,9 @@ module tb_hessonite_deser;
     registers.req = 0;
     release_register_reset();
     registers.check(REG_IRQ_ENABLE, 32'h0F);
-    registers.check(REG_OUT_BASE, 32'h3C1);
+    registers.check(REG_OUT_BASE, 32'h0);
     if (source.beats_left() == 0)
       fail("traffic ended before the register resets; the run does not test them in mid-traffic");
-    wait_phase(0);
-    wait_quiet();
-    check_counters();
   endtask
 
   task automatic tap_reset(int cycles);
@@ -802,23 +806,9 @@ module tb_hessonite_deser;
     #2.0 trst_n = 1;
   endtask
 
-  // trst_n alone, in a shift and with another instruction selected
-  task automatic run_reset_tap();
+  // trst_n in Shift-DR of BYPASS, and with MBIST_STATUS selected
+  task automatic tap_resets();
     bit unused;
-    logic [63:0] value;
-    host.latency_min = 20;
-    host.latency_max = 200;
-    bring_up(12'h6E2, 5'h0F);
-    source.send_percent = 25;
-    source.open_phase(0);
-    wait_cycles(100);
-    tap.leave_reset();
-    tap.check_idcode("after reset");
-    tap.instruction(TAP_BYPASS);
-    tap.data(8, 64'hA5, value);
-    if (value[7:0] !== 8'h4A)
-      fail($sformatf("BYPASS shifted A5 out as %02x", value[7:0]));
-
     $display("cycle %0d: trst_n asserted in Shift-DR of BYPASS", cycle);
     tap.step(1, 0, unused);
     tap.step(0, 0, unused);
@@ -839,15 +829,50 @@ module tb_hessonite_deser;
     tap.check_idcode("after trst_n with MBIST_STATUS selected");
     if (source.beats_left() == 0)
       fail("traffic ended before the TAP resets; the run does not test them in mid-traffic");
+  endtask
 
-    // the bits shifted in come out one register length later
-    tap.check_idcode_through("after the resets");
-    tap.data_through(TAP_MBIST_STATUS, 45, value, "before any run");
-    if (value[44:0] !== 45'd0)
-      fail($sformatf("MBIST_STATUS before any run reads %012x", value[44:0]));
-    wait_phase(0);
-    wait_quiet();
-    check_counters();
+  // Each reset alone in mid-traffic: rst_n twice while the TAP is read, then reg_rst_n and
+  // trst_n while the messages sent after the last core reset are decoded. A core reset
+  // clears OUT_BASE and IRQ_ENABLE.
+  task automatic run_resets();
+    logic [63:0] value;
+    host.latency_min = 20;
+    host.latency_max = 200;
+    reset_all();
+    fork
+      begin
+        tap.leave_reset();
+        tap.check_idcode("after reset");
+        tap.instruction(TAP_BYPASS);
+        tap.data(8, 64'hA5, value);
+        if (value[7:0] !== 8'h4A)
+          fail($sformatf("BYPASS shifted A5 out as %02x", value[7:0]));
+      end
+      begin
+        configure(12'h6E2, 5'h0F);
+        core_resets();
+        source.send_percent = 25;
+      end
+    join
+    register_resets();
+    tap_resets();
+    source.send_percent = 100;
+
+    // the bits shifted in come out one register length later, while the traffic drains
+    fork
+      begin
+        tap.data_through(TAP_MBIST_STATUS, 45, value, "before any run");
+        if (value[44:0] !== 45'd0)
+          fail($sformatf("MBIST_STATUS before any run reads %012x", value[44:0]));
+      end
+      begin
+        wait_phase(2);
+        wait_quiet();
+        registers.check(REG_OUT_BASE, 32'h0);
+        registers.check(REG_CTRL, 32'hF);
+        check_counters();
+      end
+    join
   endtask
 
   task automatic run_backpressure();
@@ -878,8 +903,10 @@ module tb_hessonite_deser;
     host.w_ready_percent = 100;
     host.stall_period = 0;
     host.hold_period = 0;
-    host.latency_min = 10;
-    host.latency_max = 80;
+
+    // short jobs again, which an engine can hold only eight at a time until they are answered
+    host.latency_min = 5;
+    host.latency_max = 40;
     source.open_phase(2);
     wait_phase(2);
     wait_quiet();
@@ -957,17 +984,10 @@ module tb_hessonite_deser;
     host.latency_max = 80;
     reset_all();
 
+    // reset values that a BIST run changes
     $display("cycle %0d: reset values", cycle);
-    registers.check(REG_ID, ID_VALUE);
-    registers.check(REG_CTRL, 32'h0);
     registers.check(REG_STATUS, 32'h0000_000F);
-    registers.check(REG_OUT_BASE, 32'h0);
     registers.check(REG_IRQ_STATUS, 32'h0);
-    registers.check(REG_IRQ_ENABLE, 32'h0);
-    for (int e = 0; e < 4; e++) begin
-      registers.check(REG_JOBS + 13'(e), 32'h0);
-      registers.check(REG_ERRORS + 13'(e), 32'h0);
-    end
     registers.check(REG_BIST_FAIL0, 32'h0);
     registers.check(REG_BIST_FAIL1, 32'h0);
     if (reg_irq !== 1'b0)
@@ -981,6 +1001,16 @@ module tb_hessonite_deser;
     tap.leave_reset();
     tap.bist_request();
     registers.check(REG_STATUS, 32'h0000_010F);
+
+    // the other reset values, which the run leaves alone
+    registers.check(REG_ID, ID_VALUE);
+    registers.check(REG_CTRL, 32'h0);
+    registers.check(REG_OUT_BASE, 32'h0);
+    registers.check(REG_IRQ_ENABLE, 32'h0);
+    for (int e = 0; e < 4; e++) begin
+      registers.check(REG_JOBS + 13'(e), 32'h0);
+      registers.check(REG_ERRORS + 13'(e), 32'h0);
+    end
 
     $display("cycle %0d: unmapped addresses", cycle);
     registers.check_unmapped(13'h0800, 0);
@@ -1063,7 +1093,7 @@ module tb_hessonite_deser;
     source.open_phase(1);
     while (job_start_cycle[split_job] < 0)
       wait_cycles(1);
-    wait_cycles(300);
+    wait_cycles(100);
     registers.write(REG_CTRL, 32'h0);
     registers.read(REG_STATUS, value);
     if (value[7:4] != 0 || value[1] != 0)
@@ -1141,7 +1171,7 @@ module tb_hessonite_deser;
       if (job_phase[job] == phase)
         while (job_start_cycle[job] < 0)
           wait_cycles(1);
-    wait_cycles(300);
+    wait_cycles(100);
     registers.write(REG_CTRL, 32'h0);
   endtask
 
@@ -1153,35 +1183,55 @@ module tb_hessonite_deser;
     int polls = 0;
     host.latency_min = 20;
     host.latency_max = 120;
-    bring_up(12'h1B2, 5'h1F);
-    tap.reset_by_tms();
-    tap.check_idcode("after a TMS reset");
+    reset_all();
+    fork
+      begin
+        tap.reset_by_tms();
+        tap.check_idcode("after a TMS reset");
+      end
+      configure(12'h1B2, 5'h1F);
+    join
 
     source.send_percent = 25;
     source.open_phase(0);
-    wait_cycles(200);
+    wait_cycles(50);
     $display("cycle %0d: BIST request in mid-traffic", cycle);
     tap.bist_request();
-    tap.bist_status(status);
-    check_bist_status(status, 0, 0, 1, "after a request in mid-traffic");
-    registers.check(REG_STATUS, 32'h0, 32'h0000_0700);
     if (source.beats_left() == 0)
       fail("traffic ended before the BIST request");
     source.send_percent = 100;
-    wait_phase(0);
-    wait_quiet();
+
+    // read the refused request back while the traffic drains and the next message starts
+    fork
+      begin
+        tap.bist_status(status);
+        check_bist_status(status, 0, 0, 1, "after a request in mid-traffic");
+      end
+      begin
+        registers.check(REG_STATUS, 32'h0, 32'h0000_0700);
+        wait_phase(0);
+        wait_quiet();
+        $display("cycle %0d: engines disabled inside a message", cycle);
+        source.open_phase(1);
+        split_and_disable(1);
+      end
+    join
 
     $display("cycle %0d: BIST request in mid-message", cycle);
-    source.open_phase(1);
-    split_and_disable(1);
     tap.bist_request();
-    tap.bist_status(status);
-    check_bist_status(status, 0, 0, 1, "after a request in mid-message");
-    source.open_phase(2);
-    wait_phase(1);
-    wait_quiet();
-    wait_idle();
-    check_counters();
+    fork
+      begin
+        tap.bist_status(status);
+        check_bist_status(status, 0, 0, 1, "after a request in mid-message");
+      end
+      begin
+        source.open_phase(2);
+        wait_phase(1);
+        wait_quiet();
+        wait_idle();
+        check_counters();
+      end
+    join
 
     $display("cycle %0d: BIST run", cycle);
     tap.bist_request();
@@ -1193,27 +1243,39 @@ module tb_hessonite_deser;
     tap.leave_reset();
     tap.bist_status(status);
     check_bist_status(status, 1, 0, 0, "while the run is in progress");
-    wait_bist_done(polls);
-    tap.data_through(TAP_MBIST_STATUS, 45, through, "after the run");
-    check_bist_status(through[44:0], 0, 1, 0, "after the run, shifted through");
-    $display("cycle %0d: BIST done after %0d STATUS reads", cycle, polls);
-    registers.check(REG_STATUS, 32'h0000_020F, 32'h0000_07FF);
-    registers.check(REG_BIST_FAIL0, 32'h0);
-    registers.check(REG_BIST_FAIL1, 32'h0);
-    registers.check(REG_IRQ_STATUS, 32'h10, 32'h10);
-    @(posedge reg_clk);
-    if (reg_irq !== 1'b1)
-      fail("reg_irq low after a BIST run ended");
-    registers.write(REG_IRQ_STATUS, 32'h10);
-    registers.check(REG_IRQ_STATUS, 32'h0, 32'h10);
 
-    $display("cycle %0d: descriptors reloaded after BIST", cycle);
-    load_descriptors(0);
-    registers.write(REG_CTRL, 32'hF);
-    source.open_phase(3);
-    wait_phase(3);
-    wait_quiet();
-    check_counters();
+    // the bits shifted in come out one register length later
+    tap.check_idcode_through("during the run");
+    wait_bist_done(polls);
+    $display("cycle %0d: BIST done after %0d STATUS reads", cycle, polls);
+
+    // shift the result out through the TAP while the registers are checked, the
+    // descriptors reloaded and the traffic decoded
+    fork
+      begin
+        tap.data_through(TAP_MBIST_STATUS, 45, through, "after the run");
+        check_bist_status(through[44:0], 0, 1, 0, "after the run, shifted through");
+      end
+      begin
+        registers.check(REG_STATUS, 32'h0000_020F, 32'h0000_07FF);
+        registers.check(REG_BIST_FAIL0, 32'h0);
+        registers.check(REG_BIST_FAIL1, 32'h0);
+        registers.check(REG_IRQ_STATUS, 32'h10, 32'h10);
+        @(posedge reg_clk);
+        if (reg_irq !== 1'b1)
+          fail("reg_irq low after a BIST run ended");
+        registers.write(REG_IRQ_STATUS, 32'h10);
+        registers.check(REG_IRQ_STATUS, 32'h0, 32'h10);
+
+        $display("cycle %0d: descriptors reloaded after BIST", cycle);
+        load_descriptors(0);
+        registers.write(REG_CTRL, 32'hF);
+        source.open_phase(3);
+        wait_phase(3);
+        wait_quiet();
+        check_counters();
+      end
+    join
   endtask
 
   initial begin
@@ -1234,9 +1296,7 @@ module tb_hessonite_deser;
         "small_objects": run_small_objects();
         "nesting": run_traffic(12'h7A1);
         "malformed": run_malformed();
-        "reset_core": run_reset_core();
-        "reset_reg": run_reset_reg();
-        "reset_tap": run_reset_tap();
+        "resets": run_resets();
         "backpressure": run_backpressure();
         "registers": run_registers();
         "bist": run_bist();

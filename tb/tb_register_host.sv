@@ -26,9 +26,13 @@ module tb_register_host (
     accesses = 0;
   end
 
-  // raise a request between edges
+  // Drive and sample on the falling edge of reg_clk, half a cycle after the port's outputs
+  // change. A request that follows an acknowledge seen at this edge goes out at once.
+  realtime sampled_at = -1.0;
+
   task automatic request(input bit write, input logic [12:0] address, input logic [31:0] data);
-    @(negedge reg_clk);
+    if ($realtime != sampled_at)
+      @(negedge reg_clk);
     req = 1;
     we = write;
     addr = address;
@@ -39,10 +43,11 @@ module tb_register_host (
     int waited = 0;
     timed_out = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
     end while (ack !== level && waited < TIMEOUT);
     timed_out = ack !== level;
+    sampled_at = $realtime;
   endtask
 
   task automatic access(input bit write, input logic [12:0] address, input logic [31:0] data,
@@ -56,7 +61,6 @@ module tb_register_host (
       fail($sformatf("register %04x: no reg_ack", address));
       read_data = 'x;
     end
-    @(negedge reg_clk);
     req = 0;
     wait_ack(0, timed_out);
     if (timed_out)
