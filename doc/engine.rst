@@ -943,7 +943,8 @@ The 224 added clock gates cost simulation time. Run one after the other, the
 twelve bench runs of the Verilator build take about 43 s together against
 about 27 s before, which is above the 40 s that keeps gate-level simulation
 and mutant runs quick. The beat buffer's 128 gates account for about 10 s of
-that.
+that. The bench was later cut to ten runs of 68,759 cycles, which take about
+30 s on a loaded machine (r28).
 
 Limits
 ------
