@@ -166,3 +166,62 @@ over every layer up to M7, with shorts the largest group:
 The final stage's report at SS gives setup -304.2 ps (TNS -4295.5 ps) and
 hold -12.4 ps on the extracted wires. The GDS (326 MB) holds the top's
 cells and the engine's GDS placed four times.
+
+Top sign-off
+------------
+
+``signoff run signoff/hessonite_deser.toml`` ran on the top's final
+database with every check but drc, mutants, coverage and record (``-j 6``),
+beside a second run of mutants and coverage alone (``-j 4``). The excerpt
+is in ``runs/r27_top_signoff.txt``. Lock, size, design, bench, equiv, rtl,
+gatesim (24 of 24, with the stuck-cell hook fixed), placement, power,
+parasitics, corners, grid, mutants and coverage passed. Five checks failed,
+each on something this first run on the top's final netlist brought out:
+
+- structure: 20 constant AXI outputs (AWLEN, AWSIZE, AWBURST, WLAST and the
+  line offset of AWADDR) and two unread input bits (``m_axi_bresp[0]`` and
+  ``s_axis_tkeep[0]``) were not listed. They are listed now, each with its
+  reason.
+- crossings: the register port's command registers carry the names of the
+  ``access_*`` outputs they drive in the netlist, and the BIST status
+  handshake's registers were listed under names older than the RTL's. The
+  entries now use the netlist's names.
+- lvs: the engine in the top's GDS is not drawn as in the engine's GDS. The
+  flow's GDS merge reads the engine's GDS into a layout that already holds
+  standard cells and vias of the same names, and adds their shapes to them.
+- slack: setup -276.6 ps at SS on 49 endpoints, the engine-3 scan inputs
+  above; hold -46.1 ps at FF on 760 endpoints, scan inputs of the ingress
+  queues fed from the descriptor store, which the flow's hold repair had
+  met with the shift stage's estimates.
+- electrical: 869 pins over the slew limit at SS, the worst the same
+  engine-3 scan wires.
+
+The structure and crossings checks have not been run again since their
+entries changed.
+
+Own checks on the final databases
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift-engine``
+     - pass: 20 chains, 1,708 cycles
+   * - ``make scan-shift-top``
+     - pass: 92 chains, 73,080 flops, 2,052 cycles (build 28 minutes)
+   * - ``make port-skew``
+     - engines 0 and 2 pass (47.1 and 56.0 ps), engines 1 and 3 fail
+       (71.5 and 74.4 ps against 58.8 ps)
+   * - ``make flat-timing``, func SS
+     - setup -276.5 ps (TNS -7.035 ns), hold -52.1 ps (TNS -3.051 ns),
+       no unconstrained endpoint
+   * - ``make flat-timing``, func FF
+     - setup -84.7 ps, hold -63.2 ps (TNS -18.171 ns)
+
+Among flat timing's worst paths into the engines at func SS are, besides the
+engine-3 scan inputs, ``u_control.cfg_enable[0]`` into engine 0's
+``enable_q`` at -257.5 ps and the combiner's ``data_rotation`` into engine
+0's eviction answer at -151.1 ps. Whether the timing views give these two
+paths the same slack was not compared in this run.
