@@ -60,3 +60,4 @@ r27d_top_groute,hessonite_deser,global route and repair (SS and FF),-292.0,-2344
 r27e_engine_final,deser_engine,one pass of detailed routing; fill extraction GDS views and whole sign-off run,-44.6,-1157.2,25.7,0,40379,27764,,sign-off FAIL on gatesim ir record; open on routing drc lvs slack clocks electrical
 r27f_top_final,hessonite_deser,one pass of detailed routing; fill extraction and GDS,-304.2,-4295.5,-12.4,12098,51722,218939,,flow's report at SS; pass 64 minutes at 8 threads
 r28_bench_time,hessonite_deser,bench and mutants (RTL),,,,,,,,commit 64917d9 (99d820c on main)
+r27g_top_signoff,hessonite_deser,sign-off run without drc on the one-pass route; own checks on both final databases,-276.6,-3191.0,-46.1,12098,51722,218939,,engine's final views; hold at FF; flat timing func SS -276.5 setup -52.1 hold
