@@ -59,7 +59,7 @@ table says so.
 | Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 and 1 of 87 at the top; the shift simulation passes on the engine's final netlist (20 chains) and on the top's with the engines' (92 chains, 2,052 cycles) | r27, `make scan-shift` |
 | Clock skew at the engine boundaries | 5% of the period (58.8 ps) | on both final databases, extracted: engines 0 and 2 within 47.1 and 56.0 ps of their means, engines 1 and 3 at 71.5 and 74.4 ps, where the top's boundary registers spread over 135 and 115 ps | `make port-skew`, r27; **open** |
 | Four-state reset simulation | no control output unknown after any reset | passes on both levels' final netlists (each reset alone, 0 unknown control bits); the RTL run (`make four-state`) no longer compiles in Icarus since the arrays were packed in commit 9925777 (a variable index into a packed array, engine_hazard_window.sv line 455), so it fails | r27, `make four-state-netlist`; RTL run **open** |
-| Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on the top's synthesized netlist with the engine's routed netlist (r26); running on the final netlists of r27 | **open** |
+| Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r27, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | sign-off's mutants check passes at both levels (engine four survivors, top eight) | r27 |
 | Sign-off | SIGNOFF PASS at both levels | engine: whole run on the one-pass route, FAIL on ir, gatesim and a stale pending row, open on routing, drc, lvs, slack, clocks and electrical, 20 checks passing; gatesim then passed 24 of 24 once a bench hook was fixed; top: every check but drc run on the one-pass route; lock, size, design, bench, equiv, rtl, gatesim, placement, power, parasitics, corners, grid, mutants and coverage pass, and structure, crossings, lvs, slack, electrical, clocks and macros fail (signoff/pending gives each) | r27; **open** |
@@ -85,8 +85,8 @@ drop, port skew and flat timing (each seen to fail on a bad input).
 What is open: detailed routing at both levels, and with it the engine's
 routing, drc, lvs, slack, clocks and electrical checks; the engine's IR
 drop on its lighter grid; the top's route and timing, and its sign-off
-run; flat timing (-276.5 ps setup and -52.1 ps hold at func SS) and memory
-BIST of the final netlists. runs/signoff.csv holds the engine's figures from r27's bench; the
+run; flat timing (-276.5 ps setup and -52.1 ps hold at func SS); and the
+four-state run on the RTL, which Icarus no longer compiles. runs/signoff.csv holds the engine's figures from r27's bench; the
 shorter bench of r28 moves its cycle count and rates, so the next recorded
 run renews them.
 signoff/pending lists each open item with its figure.
