@@ -55,7 +55,7 @@ table says so.
 | SLVT share | at most 32% | engine 12.1%, top 7.7% of cells, placed | r27 |
 | Engine utilization | 54% | 53.9% at the floorplan; die 196.236 by 141.480 um | r26, r27 |
 | Channels between engines | at most 12 um | 11.976, 11.976 and 11.718 um | r25 |
-| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: sign-off's drop at the workload's power on the routed database is 0.718% VDD and 0.676% VSS against its 0.6%; top 1.12% VDD, 1.24% VSS on placement (r25, estimates) | r27, r25; **open** |
+| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: `make ir-report` on the final database gives 0.471% VDD and 0.533% VSS at 1.25 times peak (estimates, typical-only SRAM views), while sign-off's drop at the workload's power is 0.718% VDD and 0.676% VSS against its 0.6%; top 1.12% VDD, 1.24% VSS on placement (r25, estimates) | r27, r25; **open** |
 | Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 and 1 of 87 at the top; the shift simulation passes on the engine's final netlist (20 chains) and on the top's with the engines' (92 chains, 2,052 cycles) | r27, `make scan-shift` |
 | Clock skew at the engine boundaries | 5% of the period (58.8 ps) | on both final databases, extracted: engines 0 and 2 within 47.1 and 56.0 ps of their means, engines 1 and 3 at 71.5 and 74.4 ps, where the top's boundary registers spread over 135 and 115 ps | `make port-skew`, r27; **open** |
 | Four-state reset simulation | no control output unknown after any reset | passes on both levels' final netlists (each reset alone, 0 unknown control bits); the RTL run (`make four-state`) no longer compiles in Icarus since the arrays were packed in commit 9925777 (a variable index into a packed array, engine_hazard_window.sv line 455), so it fails | r27, `make four-state-netlist`; RTL run **open** |
