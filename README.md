@@ -62,7 +62,7 @@ table says so.
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r27, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | sign-off's mutants check passes at both levels (engine four survivors, top eight) | r27 |
-| Sign-off | SIGNOFF PASS at both levels | engine: whole run on the one-pass route, FAIL on ir, gatesim and a stale pending row, open on routing, drc, lvs, slack, clocks and electrical, 20 checks passing; gatesim then passed 24 of 24 once a bench hook was fixed; top: every check but drc run on the one-pass route (93 minutes); 16 pass, among them equiv, rtl, gatesim, power, grid, sdc, constrained, exceptions, mutants and coverage, and structure, crossings, macros, routing, ir, lvs, slack, clocks, electrical and levels fail (signoff/pending gives each) | r27; **open** |
+| Sign-off | SIGNOFF PASS at both levels | engine: whole run on the one-pass route, FAIL on ir, gatesim and a stale pending row, open on routing, drc, lvs, slack, clocks and electrical, 20 checks passing; gatesim then passed 24 of 24 once a bench hook was fixed; top: every check but drc run on the one-pass route (93 minutes); 16 pass, among them equiv, rtl, gatesim, power, grid, sdc, constrained and exceptions, mutants and coverage pass in a run of their own, and structure, crossings, macros, routing, ir, lvs, slack, clocks, electrical and levels fail (signoff/pending gives each) | r27; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
