@@ -196,8 +196,24 @@ each on something this first run on the top's final netlist brought out:
 - electrical: 869 pins over the slew limit at SS, the worst the same
   engine-3 scan wires.
 
-The structure and crossings checks have not been run again since their
-entries changed.
+The run took 93 minutes and ended SIGNOFF FAIL with 16 checks passing.
+Besides the five above, it failed routing (42 of 46 rule items, on the
+one-pass route), ir (2.090% on VDD at engine 1 and 2.883% on VSS at
+engine 3, against 1.8%, with the bump sites as sources), clocks (the top's
+port registers spread 78.5 ps from their mean at SS, and the register-port
+clock reaches 348.5 ps of slew at TT), macros (the engine's final LEF
+differs from the placed one that the top was built with, since the top
+started from early views) and levels (the engine has not passed its own
+run). With the corrected entries, ``--only structure,crossings`` passes
+both checks (7 of 8 items each, the eighth asking for their pending rows to
+go).
+
+The project's IR script on the final databases at 1.25 times peak passes:
+0.471% VDD and 0.533% VSS in the engine, 1.184% and 1.404% at the top, and
+1.655% and 1.937% for both levels together, against 0.75%, 2.25% and 3%.
+Sign-off's ir check, at the workload's power, fails at both levels (0.718%
+and 2.883% at worst); its sources and power differ from the script's, and
+the two were not reconciled in this run.
 
 Own checks on the final databases
 ---------------------------------

@@ -55,14 +55,14 @@ table says so.
 | SLVT share | at most 32% | engine 12.1%, top 7.7% of cells, placed | r27 |
 | Engine utilization | 54% | 53.9% at the floorplan; die 196.236 by 141.480 um | r26, r27 |
 | Channels between engines | at most 12 um | 11.976, 11.976 and 11.718 um | r25 |
-| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: `make ir-report` on the final database gives 0.471% VDD and 0.533% VSS at 1.25 times peak (estimates, typical-only SRAM views), while sign-off's drop at the workload's power is 0.718% VDD and 0.676% VSS against its 0.6%; top: sign-off's drop on the final database, with the bump sites as sources, is 2.090% VDD and 2.883% VSS against its 1.8% (estimates) | r27; **open** |
+| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: `make ir-report` on the final database gives 0.471% VDD and 0.533% VSS at 1.25 times peak (estimates, typical-only SRAM views), while sign-off's drop at the workload's power is 0.718% VDD and 0.676% VSS against its 0.6%; top: `make ir-report` gives 1.184% VDD and 1.404% VSS, 1.655% and 1.937% with the engine's drop, which passes, while sign-off's drop at the workload's power, with the bump sites as sources, is 2.090% VDD and 2.883% VSS against its 1.8% (all estimates) | r27; sign-off's ir **open** |
 | Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 and 1 of 87 at the top; the shift simulation passes on the engine's final netlist (20 chains) and on the top's with the engines' (92 chains, 2,052 cycles) | r27, `make scan-shift` |
 | Clock skew at the engine boundaries | 5% of the period (58.8 ps) | on both final databases, extracted: engines 0 and 2 within 47.1 and 56.0 ps of their means, engines 1 and 3 at 71.5 and 74.4 ps, where the top's boundary registers spread over 135 and 115 ps | `make port-skew`, r27; **open** |
 | Four-state reset simulation | no control output unknown after any reset | passes on both levels' final netlists (each reset alone, 0 unknown control bits); the RTL run (`make four-state`) no longer compiles in Icarus since the arrays were packed in commit 9925777 (a variable index into a packed array, engine_hazard_window.sv line 455), so it fails | r27, `make four-state-netlist`; RTL run **open** |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r27, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | sign-off's mutants check passes at both levels (engine four survivors, top eight) | r27 |
-| Sign-off | SIGNOFF PASS at both levels | engine: whole run on the one-pass route, FAIL on ir, gatesim and a stale pending row, open on routing, drc, lvs, slack, clocks and electrical, 20 checks passing; gatesim then passed 24 of 24 once a bench hook was fixed; top: every check but drc run on the one-pass route (93 minutes); 16 pass, among them equiv, rtl, gatesim, power, grid, sdc, constrained and exceptions, mutants and coverage pass in a run of their own, and structure, crossings, macros, routing, ir, lvs, slack, clocks, electrical and levels fail (signoff/pending gives each) | r27; **open** |
+| Sign-off | SIGNOFF PASS at both levels | engine: whole run on the one-pass route, FAIL on ir, gatesim and a stale pending row, open on routing, drc, lvs, slack, clocks and electrical, 20 checks passing; gatesim then passed 24 of 24 once a bench hook was fixed; top: every check but drc run on the one-pass route (93 minutes); 16 pass, among them equiv, rtl, gatesim, power, grid, sdc, constrained and exceptions, mutants and coverage pass in a run of their own, and macros, routing, ir, lvs, slack, clocks, electrical and levels fail (signoff/pending gives each); structure and crossings failed on entries that the configuration lacked and pass with them | r27; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
