@@ -38,8 +38,8 @@ through global route and repair, one pass of detailed routing, fill,
 extraction and GDS with the engine's GDS placed four times. Sign-off ran
 on it without the DRC deck (`runs/r27_top_signoff.txt`; its mutants and
 coverage in a run of their own), and the project's own checks ran on both
-final databases. Where a check was still running when this was written, the
-table says so.
+final databases. The top's DRC run had not ended when these figures were
+written, so the top has no DRC figure.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -54,7 +54,7 @@ table says so.
 | Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,860 synthesized cells | r27 |
 | SLVT share | at most 32% | engine 12.1%, top 7.7% of cells, placed | r27 |
 | Engine utilization | 54% | 53.9% at the floorplan; die 196.236 by 141.480 um | r26, r27 |
-| Channels between engines | at most 12 um | 11.976, 11.976 and 11.718 um | r25 |
+| Channels between engines | at most 12 um | 11.976, 11.976 and 11.988 um on the final database | r27, `make channels` |
 | Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: `make ir-report` on the final database gives 0.471% VDD and 0.533% VSS at 1.25 times peak (estimates, typical-only SRAM views), while sign-off's drop at the workload's power is 0.718% VDD and 0.676% VSS against its 0.6%; top: `make ir-report` gives 1.184% VDD and 1.404% VSS, 1.655% and 1.937% with the engine's drop, which passes, while sign-off's drop at the workload's power, with the bump sites as sources, is 2.090% VDD and 2.883% VSS against its 1.8% (all estimates) | r27; sign-off's ir **open** |
 | Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 and 1 of 87 at the top; the shift simulation passes on the engine's final netlist (20 chains) and on the top's with the engines' (92 chains, 2,052 cycles) | r27, `make scan-shift` |
 | Clock skew at the engine boundaries | 5% of the period (58.8 ps) | on both final databases, extracted: engines 0 and 2 within 47.1 and 56.0 ps of their means, engines 1 and 3 at 71.5 and 74.4 ps, where the top's boundary registers spread over 135 and 115 ps | `make port-skew`, r27; **open** |
@@ -72,24 +72,28 @@ the pipeline registers (doc/engine.rst, section Size), so the window stays
 at the planned 16.
 
 What is closed: the documents, the protocol models, the reference model and
-the testbench (ten runs, all passing, at about 30 s), coverage and mutants at both
-levels, the RTL of both levels and its freeze, the constraints of both
-modes, placed timing of both levels, the engine's tree, chains, shift-mode
-hold repair and global route, both levels' GDS, the engine's hand-off views, which
-sign-off's rebuilt check compares, and in the engine's whole run its lock,
-size, placement, structure, grid, crossings, equivalence, RTL match,
-parasitics, corners, constraints, exceptions, power and macro checks, and
-the own checks of utilization, channels, SLVT share, four-state reset, IR
-drop, port skew and flat timing (each seen to fail on a bad input).
+the testbench (ten runs, all passing, at about 30 s), coverage and mutants
+at both levels, the RTL of both levels and its freeze, the constraints of
+both modes, placed timing of both levels, the engine's tree, chains,
+shift-mode hold repair and global route, both levels' GDS, and the engine's
+hand-off views, which sign-off's rebuilt check compares. On the final
+databases the scan shift simulation, memory BIST of all 42 macros and the
+four-state reset simulation of the netlists pass, as do the project's IR
+script at 1.25 times peak, the channel widths and the SLVT shares. Each of
+the project's own checks has been seen to fail on a bad input.
 
-What is open: detailed routing at both levels, and with it the engine's
-routing, drc, lvs, slack, clocks and electrical checks; the engine's IR
-drop on its lighter grid; the top's route and timing, and its sign-off
-run; flat timing (-276.5 ps setup and -52.1 ps hold at func SS); and the
-four-state run on the RTL, which Icarus no longer compiles. runs/signoff.csv holds the engine's figures from r27's bench; the
-shorter bench of r28 moves its cycle count and rates, so the next recorded
-run renews them.
-signoff/pending lists each open item with its figure.
+What is open: detailed routing at both levels (one pass each), and with it
+sign-off's routing, lvs, slack, clocks and electrical checks at both levels
+and the engine's drc; the top's DRC, not yet run to its end; sign-off's IR
+drop at both levels; the top's timing (engine 3's scan inputs, two kinds of
+clock-gate enable, hold at FF), its global route overflow and the LEF it
+was built with; clock skew at the boundaries of engines 1 and 3; flat
+timing (-276.5 ps setup and -52.1 ps hold at func SS); the four-state run
+on the RTL, which Icarus no longer compiles; and a timed `make signoff`
+from a clean checkout. runs/signoff.csv holds the engine's figures from
+r27's bench, and the shorter bench of r28 moves its cycle count and rates,
+so the next recorded run renews them. signoff/pending lists each open item
+with its figure.
 
 ## RTL freeze
 
