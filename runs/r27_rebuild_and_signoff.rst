@@ -29,13 +29,19 @@ Stage times
      - 17 min (and 1 min of detour buffering)
    * - global route and repair
      - 28 min
-     - see below
+     - 167 min (hold repair about 110 min)
    * - detailed route, one pass
      - 119 min (pin access 9 min, the pass 108 min)
-     -
+     - 73 min (the pass 64 min)
    * - fill, extraction, GDS
      - 6 min
-     -
+     - 6 min
+   * - sign-off
+     - 56 min whole, 13 min for gatesim again
+     - 93 min without drc, mutants and coverage; 30 min for those two
+   * - own checks
+     - scan shift 9 min
+     - scan shift 29 min, flat timing 51 min, memory BIST 31 min, four-state 27 min
 
 The engine's pass took 108 minutes against r26d's 84 at the same thread
 count, with the top's global route and the bench work beside it.
@@ -241,3 +247,11 @@ engine-3 scan inputs, ``u_control.cfg_enable[0]`` into engine 0's
 ``enable_q`` at -257.5 ps and the combiner's ``data_rotation`` into engine
 0's eviction answer at -151.1 ps. Whether the timing views give these two
 paths the same slack was not compared in this run.
+
+Not done in this run
+--------------------
+
+The kit's DRC deck on the top's GDS was started in a run of its own and
+had not ended after 75 minutes. ``make signoff`` was not run in one piece:
+it builds the engine to its final views before the top starts, which with
+these stage times would take about eleven hours before its checks.
