@@ -252,6 +252,9 @@ Hand-off views
        power
 
 The repository's Makefile builds these views from a clean checkout. The
+engine's LEF and Liberty files are also committed in ``views/deser_engine/``
+(``make engine-views`` writes them), and sign-off checks that a fresh build
+equals them. The
 kit's macro timing views are typical only, so every timing figure through a
 macro, in the engine's timing model too, rests on a 10% derate and is an
 estimate.
