@@ -244,7 +244,7 @@ Hand-off views
    * - Netlists
      - Final netlists of the engine and the top
    * - SPEF
-     - Engine and top, per corner
+     - Engine and top, from the kit's one set of extraction rules
    * - SDC
      - One per mode (``func`` and ``shift``)
    * - IR report
