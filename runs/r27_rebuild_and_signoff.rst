@@ -1,10 +1,10 @@
 Rebuild on a new machine, and the first whole sign-off run of the frozen engine
 ===============================================================================
 
-The build machine was replaced between sessions, so nothing of r26's build
+The build machine was replaced after r26, so nothing of r26's build
 survived. This run rebuilt both levels from the committed files of commit
 c93c13e and its successors (the RTL frozen at b6f525c), with the stages that
-``make`` names, and took them as far as the session allowed. The engine ran
+``make`` names, and took them as far as the time allowed. The engine ran
 at 8 threads and the top at 4, side by side, and the top started from the
 engine's views of its placement, then of its shift stage, instead of waiting
 for the final views as ``make signoff`` does.
