@@ -252,6 +252,6 @@ Not done in this run
 --------------------
 
 The kit's DRC deck on the top's GDS was started in a run of its own and
-had not ended after 75 minutes. ``make signoff`` was not run in one piece:
+had not ended after 110 minutes. ``make signoff`` was not run in one piece:
 it builds the engine to its final views before the top starts, which with
 these stage times would take about eight hours of building and three more of checks.
