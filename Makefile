@@ -147,8 +147,9 @@ $(TOP)/9_final.gds: $(ENGINE)/9_final.gds
 PLACE_DENSITY_deser_engine := 0.60
 PLACE_DENSITY_hessonite_deser := 0.55
 
-# Engine abstract for the top; CI takes it from global placement
-ABSTRACT_SOURCE ?= 5_place
+# Engine abstract for the top, from the routed engine; CI takes it from
+# global placement
+ABSTRACT_SOURCE ?= 9_final
 $(ENGINE_VIEWS) &: $(ENGINE)/$(ABSTRACT_SOURCE).odb flow/deser_engine/abstract.tcl
 	for corner in SS TT FF; do \
 	  CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/deser_engine/abstract.tcl 2>&1 | tee $(ENGINE)/logs/abstract_$$corner.log; \

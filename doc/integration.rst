@@ -48,7 +48,8 @@ Pins
      - Average pitch
    * - West (453.1 µm)
      - ``s_axis_*`` from 4.0 to 371.5 µm in three runs, with
-       ``s_axis_engine_ready`` at the north end beside ``s_axis_tready``;
+       ``s_axis_engine_ready`` at the north end beside ``s_axis_tready``
+       and ``s_axis_tvalid`` level with the middle of engine 1;
        between the runs the ``scan_in`` and ``scan_out`` pins of chains 0
        to 19 (engine 0) from 139.6 to 159.6 µm and of chains 20 to 59
        (engines 1 and 2) from 288.1 to 318.1 µm; then ``scan_en``,
@@ -56,17 +57,17 @@ Pins
      - 737
      - 0.54 µm, 0.50 µm, 0.38 µm, 2.63 µm
    * - East, above the notch (226.5 µm)
-     - ``m_axi_*``, from 230.5 to 449.1 µm
-     - 642
-     - 0.34 µm
+     - ``m_axi_*`` from 230.5 to 449.1 µm, with ``m_axi_wready`` at
+       351.1 µm; between them the ``scan_in`` and ``scan_out`` pins of
+       chains 60 to 79 (engine 3) from 291.0 to 307.1 µm
+     - 682
+     - 0.31 µm, 0.40 µm
    * - North (483.2 µm)
      - ``reg_rst_n`` and ``reg_ack`` side by side, then ``reg_*``,
        ``reg_clk``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n`` from
-       4.0 to 115.0 µm, ``clk`` and ``rst_n`` at 237.6 and 245.6 µm, and
-       ``scan_in`` and ``scan_out`` of chains 60 to 79 (engine 3) from
-       247.7 to 352.7 µm, two in each gap between the M7 straps
-     - 131
-     - 1.25 µm, 2.7 µm
+       4.0 to 115.0 µm, and ``clk`` and ``rst_n`` at 237.6 and 245.6 µm
+     - 91
+     - 1.25 µm
    * - South and notch edges
      - none
      - 0

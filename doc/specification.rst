@@ -676,9 +676,14 @@ north edge above the strip, with ``reg_rst_n`` beside ``reg_ack``, because
 the reset forces the acknowledge low through one gate. Each engine's chains
 enter where its scan pins face: engine 0's at the west end of the channel
 between engines 0 and 1, those of engines 1 and 2 at the west end of the
-channel between them, and engine 3's on the north edge, from where they run
-down over the engine on M7. A wire over an engine cannot leave its M7
-column, so those 40 pins stand two to a gap between the M7 straps.
+channel between them, and engine 3's on the east edge, in the strip between
+the write-combining lanes and engine 3, from where they run west along the
+band to the engine's scan pins. Over the engine, on M7, these wires could
+not be buffered, and each port drove about 60 fF (run r27).
+``m_axi_wready`` stands level with the eight data clock gates beside the
+descriptor store, whose enables it drives, and ``s_axis_tvalid`` level with
+the middle of engine 1, because it enables the skid registers' clock gates
+along the whole strip.
 
 Clocking
 --------

@@ -236,7 +236,7 @@ if {$level eq "deser_engine"} {
 } else {
   set notch_top [expr {$notch eq "" ? 0.5 : [$notch yMax] / double([$die dy])}]
   check_side [list s_axis_* scan_en test_mode {scan_in\[?\]} {scan_out\[?\]} {scan_in\[[0-589]?\]} {scan_out\[[0-589]?\]}] west
-  check_side [list {scan_in\[[67]?\]} {scan_out\[[67]?\]}] north 0.48 0.76
+  check_side [list {scan_in\[[67]?\]} {scan_out\[[67]?\]}] east $notch_top 0.7
   check_side {m_axi_*} east $notch_top 1.0
   check_side {reg_* tck tms tdi tdo trst_n} north
 }

@@ -256,6 +256,19 @@ set total 0.0
 foreach run $runs {
   set total [expr {$total + [lindex $run 1] - [lindex $run 0]}]
 }
+
+# s_axis_tvalid enables the skid registers' clock gates of all four
+# engines, which spread along the whole strip. At the north end it missed
+# their enable check by 103.3 ps (r27): it moves to the middle of engine 1.
+set engine1_middle [expr {($engine1_bottom + $engine1_top) / 2}]
+set before 0.0
+foreach run $runs {
+  lassign $run from to
+  set before [expr {$before + max(0.0, min($to, $engine1_middle) - $from)}]
+}
+set ingress [lmap name $ingress { expr {$name eq "s_axis_tvalid" ? [continue] : $name} }]
+set ingress [linsert $ingress [expr {int(round(([llength $ingress] + 1) * $before / $total))}] s_axis_tvalid]
+
 set first 0
 set count [llength $ingress]
 foreach run $runs index {0 1 2} {
@@ -271,35 +284,44 @@ foreach run $runs index {0 1 2} {
 place_side $engine0_scan west {*}$span0
 place_side $engine12_scan west {*}$span12
 place_side $west_scan west [expr {$die_height * 0.84}] [expr {$die_height - 4.0}]
-place_side $master east [expr {$notch_top + 4.0}] [expr {$die_height - 4.0}]
+
+# Engine 3's chains enter from the east edge in the strip between the
+# lanes and the engine, and run west along it to the scan pins that the
+# engine turns to the band. Over the engine, on M7, they could not be
+# buffered: the port drove 60 fF and missed its budget by 276.6 ps (r27).
+set lane_top [expr {[[[lindex $lanes 0] getBBox] yMax] / double($dbu)}]
+set scan_from [expr {$lane_top + $halo}]
+set scan_to [expr {$band_top - $halo}]
+place_side $engine3_scan east $scan_from $scan_to
+
+# m_axi_wready enables the eight data clock gates beside the descriptor
+# store, and from the north end of the master's pins it missed the gates'
+# enable check by 138.2 ps (r27): it stands level with the gates' centre
+set wready_y [expr {$band_top + 42.0}]
+set master [lmap name $master { expr {$name eq "m_axi_wready" ? [continue] : $name} }]
+set master_runs [list [list [expr {$notch_top + 4.0}] [expr {$scan_from - 1.0}]] \
+  [list [expr {$scan_to + 1.0}] [expr {$wready_y - 1.0}]] \
+  [list [expr {$wready_y + 1.0}] [expr {$die_height - 4.0}]]]
+set total 0.0
+foreach run $master_runs {
+  set total [expr {$total + [lindex $run 1] - [lindex $run 0]}]
+}
+set first 0
+set count [llength $master]
+foreach run $master_runs index {0 1 2} {
+  lassign $run from to
+  if {$index == 2} {
+    set last [expr {$count - 1}]
+  } else {
+    set last [expr {$first + int(round($count * ($to - $from) / $total)) - 1}]
+  }
+  place_side [lrange $master $first $last] east $from $to
+  set first [expr {$last + 1}]
+}
+place_side m_axi_wready east [expr {$wready_y - 0.5}] [expr {$wready_y + 0.5}]
 place_side $register north 4.0 [expr {$strip + 90.0}]
 place_side $core north [expr {$die_width * 0.5 - 4.0}] [expr {$die_width * 0.5 + 4.0}]
 
-# Engine 3's chains come down over it on M7, the only layer the engine
-# leaves free, from the north edge to its scan pins that face the band. A
-# wire over the engine cannot leave its M7 column, and the columns under
-# the M7 straps (0.544 um wide, centred every 5.4 um from 1.0 um east of the
-# core's edge, as the power grid lays them) have no room: there 40 such
-# wires gave 6,227 units of overflow (r25). Two pins stand in each gap
-# between straps, 1.2 um either side of its centre, in 20 gaps centred on
-# the engine's scan pins.
-set strap_pitch 5.4
-set strap_first 1.0
-set engine3_box [[lindex $engines 3] getBBox]
-set engine3_west [expr {[$engine3_box xMin] / double($dbu)}]
-set scan_pin_centre [expr {$engine3_west + 65.0}]
-set gap_centre [expr {$margin + $strap_first + $strap_pitch / 2}]
-set gap [expr {int(round(($scan_pin_centre - $gap_centre) / $strap_pitch)) - 10}]
-set index 0
-foreach name $engine3_scan {
-  set centre [expr {$gap_centre + ($gap + $index / 2) * $strap_pitch}]
-  set x [expr {$centre + ($index % 2 == 0 ? -1.2 : 1.2)}]
-  set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
-  place_pin -pin_name $name -layer M5 -location [list $x $die_height] -pin_size {0.024 0.240} -force_to_die_boundary
-  incr index
-}
-puts [format "floorplan: %d pins of engine 3's chains on the north edge between M7 straps, x %.1f to %.1f um" \
-  $index [expr {$gap_centre + $gap * $strap_pitch - 1.2}] [expr {$gap_centre + ($gap + 19) * $strap_pitch + 1.2}]]
 check_unplaced_pins
 
 write_db $build/2_floorplan.odb
