@@ -120,15 +120,13 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/common/route.tcl $(STAGE_TC
 $(BUILD)/%/9_final.odb: $(BUILD)/%/8_route.odb flow/common/final.tcl $(STAGE_TCL)
 	LEVEL=$* $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
 
-# GDS: the final DEF streamed with the kit's cell layouts by the flow's own
-# KLayout merge. The SRAM views are abstracts without layout.
+# GDS: the final DEF streamed with the kit's cell layouts. The SRAM views are
+# abstracts without layout, so their cells stay empty.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEFS_deser_engine := $(foreach name,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(name).lef)
 MACRO_LEFS_hessonite_deser := $(foreach name,fakeram_256x128 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(name).lef) $(CURDIR)/$(ENGINE)/deser_engine.lef
-BLOCK_GDS_deser_engine :=
-BLOCK_GDS_hessonite_deser := $(CURDIR)/$(ENGINE)/9_final.gds
 $(BUILD)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_$*) \
@@ -137,12 +135,19 @@ $(BUILD)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 $(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.odb $(BUILD)/%/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* \
 	  -rd in_def=$(BUILD)/$*/9_final.def \
-	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS_$*)" \
+	  -rd in_files="$(CELL_GDS)" \
 	  -rd seal_file="" -rd layer_map="" \
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*/logs/9_gds.log
 
-$(TOP)/9_final.gds: $(ENGINE)/9_final.gds
+# The top places the engine's own GDS with scripts/merge_gds.py instead of
+# def2stream, which reads the engine's GDS into cells of the same names and
+# so adds the engine's copies of shared vias to the top's. The script writes
+# the GDS and then checks it against the DEF, the kit and the engine's GDS.
+MERGE_GDS_TOP := $(PYTHON_EXE) scripts/merge_gds.py --design hessonite_deser --allow-empty 'fake.*' \
+  --def $(TOP)/9_final.def --tech $(TOP)/klayout.lyt --cells $(CELL_GDS)
+$(TOP)/9_final.gds: $(TOP)/9_final.odb $(TOP)/klayout.lyt $(ENGINE)/9_final.gds scripts/merge_gds.py
+	$(MERGE_GDS_TOP) --block $(ENGINE)/9_final.gds --out $@ 2>&1 | tee $(TOP)/logs/9_gds.log
 
 PLACE_DENSITY_deser_engine := 0.60
 PLACE_DENSITY_hessonite_deser := 0.55
@@ -318,6 +323,21 @@ port-skew-bad: $(ENGINE)/$(ENGINE_SKEW_STAGE).odb $(TOP)/$(TOP_SKEW_STAGE).odb
 	! LEVEL=hessonite_deser DATABASE=build/tests/engine_clock_on_root.odb LATENCY=build/tests/deser_engine.latency \
 	  $(OPENROAD) scripts/port_skew.tcl 2>&1 | tee build/tests/engine_clock_on_root.log
 	grep -q "port_skew: FAIL u_engine0 registers and SRAMs on both sides" build/tests/engine_clock_on_root.log
+
+# The top's GDS merge on known bad engine GDS files: one without its widest
+# M5 strap must fail the check of the merged top, one with its top cell
+# renamed and a missing one must stop the merge
+.PHONY: gds-merge-bad
+gds-merge-bad: $(TOP)/9_final.gds $(ENGINE)/9_final.gds
+	mkdir -p build/tests
+	$(PYTHON_EXE) tests/checks/engine_gds_without_strap.py $(ENGINE)/9_final.gds build/tests/engine_without_strap.gds
+	! $(MERGE_GDS_TOP) --block build/tests/engine_without_strap.gds --out $(TOP)/9_final.gds --check-only 2>&1 | tee build/tests/engine_without_strap.log
+	grep -q "merge_gds: FAIL deser_engine is not drawn as in build/tests/engine_without_strap.gds" build/tests/engine_without_strap.log
+	$(PYTHON_EXE) tests/checks/engine_gds_renamed.py $(ENGINE)/9_final.gds build/tests/engine_renamed.gds
+	! $(MERGE_GDS_TOP) --block build/tests/engine_renamed.gds --out build/tests/engine_renamed_top.gds 2>&1 | tee build/tests/engine_renamed.log
+	grep -q "merge_gds: FAIL the top cell of build/tests/engine_renamed.gds, deser_engine_renamed, is not a macro" build/tests/engine_renamed.log
+	! $(MERGE_GDS_TOP) --block build/tests/engine_absent.gds --out build/tests/engine_absent_top.gds 2>&1 | tee build/tests/engine_absent.log
+	grep -q "merge_gds: FAIL missing input build/tests/engine_absent.gds" build/tests/engine_absent.log
 
 # Flat timing on a known bad input: an engine SPEF whose names match no net
 # must fail it, at one mode and corner

@@ -241,7 +241,9 @@ Hand-off views
    * - Engine Liberty timing model
      - One file per corner (SS, TT, FF)
    * - Top GDS
-     - ``hessonite_deser`` with the four engines in place
+     - ``hessonite_deser`` with the four engines in place, each drawn exactly as in the
+       engine's own GDS. An engine via that differs from the top's via of the same name
+       is kept under a ``deser_engine_`` prefix.
    * - Netlists
      - Final netlists of the engine and the top
    * - SPEF
