@@ -437,6 +437,21 @@ module engine_hazard_window #(
   logic [EVICT_DEPTH-1:0] fifo_record;
   logic [EVICT_DEPTH-1:0] fifo_record_bad;
 
+  // Select the offered line's fields once for every entry. Icarus rejects a
+  // part-select after a variable index, and a variable index inside the
+  // generate loop below.
+  logic [19:0]     offer_tag;
+  logic [5:0]      offer_ctx;
+  logic [GENS-1:0] offer_gens;
+  logic            offer_record;
+  logic            offer_record_bad;
+
+  assign offer_tag        = line_tag[offer_index];
+  assign offer_ctx        = offer_tag[19:14];
+  assign offer_gens       = line_gens[offer_index];
+  assign offer_record     = line_record[offer_index];
+  assign offer_record_bad = line_record_bad[offer_index];
+
   for (genvar entry = 0; entry < EVICT_DEPTH; entry++) begin : g_fifo
     logic entry_clk;
     logic [5:0] ctx_q;
@@ -452,10 +467,10 @@ module engine_hazard_window #(
     );
 
     always_ff @(posedge entry_clk) begin
-      ctx_q        <= line_tag[offer_index][19:14];
-      gens_q       <= line_gens[offer_index];
-      record_q     <= line_record[offer_index];
-      record_bad_q <= line_record_bad[offer_index];
+      ctx_q        <= offer_ctx;
+      gens_q       <= offer_gens;
+      record_q     <= offer_record;
+      record_bad_q <= offer_record_bad;
     end
 
     assign fifo_ctx[entry]        = ctx_q;
