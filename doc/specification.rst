@@ -838,9 +838,13 @@ Engine grid
      - V1 bar along the rail
      - cell rails
    * - M5
-     - 0.216 µm, 2.7 µm (pairs 0.072 µm apart)
-     - V2 six cuts, V3 four cuts, V4 at every rail and macro pin
+     - 0.12 µm, 5.4 µm (pairs 0.072 µm apart)
+     - V2 and V3 stacks at every rail, V4 at every macro pin
      - rails and macro pins
+   * - M5 over each macro
+     - 0.216 µm, 1.08 µm (pairs 0.324 µm apart)
+     - V4 at every macro pin
+     - macro pins
    * - M6
      - 0.288 µm, 5.4 µm
      - V5 four cuts at every M5 crossing
@@ -853,10 +857,19 @@ stack from the rail to M5 adds to it: a 0.12 µm strap takes three V2 and two
 V3 cuts (14.3 Ω together), and a 0.216 µm strap six and four (7.2 Ω). Each
 stack carries half of such a load. The solver gives 1.1 mV with this grid,
 1.9 mV with 0.12 µm straps every 2.7 µm and 3.0 mV with 0.12 µm straps every
-5.4 µm, each at the parse-state macro ``u_parse_hi``. All three are within
-the engine's 4.7 mV, so the wide straps are margin that you can trade for
-M5 and M3 tracks. The M6 pitch stays at 5.4 µm, so the engine's abstract and
-the top's M7 connections are unchanged.
+5.4 µm, each at the parse-state macro ``u_parse_hi``. The grid uses the
+last, which leaves the most M3 and M5 tracks. The M6 pitch stays at 5.4 µm,
+so the engine's abstract and the top's M7 connections are unchanged.
+
+On that grid a register file, 8.36 µm wide, met only two M5 straps of each
+net, and sign-off put the engine's worst drop at ``u_parse_hi`` (0.718%
+against 0.6%, run r27). Each macro therefore has M5 straps of its own,
+0.216 µm wide every 1.08 µm, joined to its M4 pins and to the M6 straps.
+No cell stands under a macro, so they take no M2 or M3 track. The project's
+IR script, run on r27's placement with each grid, moved the worst VDD drop
+from 0.471% at ``u_parse_hi`` to 0.366% beside the stack macros (run r29,
+estimates). The macro grid has no halo: with a 2 µm halo it took the core
+straps off the rows beside each macro, and the drop there rose to 1.46%.
 
 The cost is in signal tracks. Wide M5 needs 0.072 µm of space to a signal
 wire, so a pair of 0.216 µm straps blocks about 14 of the 56 M5 tracks in

@@ -18,10 +18,20 @@ set_propagated_clock [all_clocks]
 set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set_routing_layers -signal M2-$highest -clock M4-$highest
 
-# Hold back a quarter of each layer for the detailed router. Holding back
-# 0.6 of M2 and 0.4 of M3 left the engine's M2 below its demand, and the
-# global route still overflowed after 21 extra iterations.
-set_global_routing_layer_adjustment M2-$highest 0.25
+# Hold back a quarter of each layer for the detailed router at the top. In
+# the engine, M2 also carries the access to every M1 pin: with a quarter
+# held back, the guides filled 60% of the rest and left M5 and M6 at 20%,
+# and the router's first pass ended with 40,379 violations, most of them
+# M2 end-of-line keep-outs and shorts (r27). Holding back 0.55 of M2 and
+# 0.4 of M3, and only 0.15 above, moves 38% of the M2 demand up and routes
+# without overflow after four extra iterations (r29).
+if {$level eq "deser_engine"} {
+  set_global_routing_layer_adjustment M2 0.55
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M4-$highest 0.15
+} else {
+  set_global_routing_layer_adjustment M2-$highest 0.25
+}
 
 # GROUTE_ITERATIONS bounds the router's extra passes against overflow (50
 # unless set). With GROUTE_ALLOW_CONGESTION = 1 the stage goes on with the

@@ -24,10 +24,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macros take their M4 supply pins up to the M5 straps
+# Macros take their M4 supply pins up to M5 straps of their own, 0.216 um
+# every 1.08 um, and on to the M6 straps. With only the core's M5 straps,
+# two of each net over an 8.4 um register file, the drop at the parse
+# table's macro reached 0.718% against 0.6% (r27). No cell stands under a
+# macro, so these straps take no M2 or M3 track.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} -halo {0.0 0.0 0.0 0.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.4
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
