@@ -60,6 +60,13 @@ pin_access
 global_route -congestion_report_file $build/reports/7_groute.congestion.rpt -verbose \
   -congestion_iterations $iterations {*}$congestion
 estimate_parasitics -global_routing
+
+# Read the constraints again, so that the port budgets count from the
+# registers' mean arrival on the routed clock wires. Read before the route,
+# the top's reference register arrived at 1,089.6 ps against about 810 ps
+# for the rest, and every port path looked 280 ps short (r29).
+read_sdc constraints/$level.$mode.sdc
+set_propagated_clock [all_clocks]
 report_stage 7_groute_routed
 
 # At the top, repair buffers on wires that cross an engine land over it,
@@ -87,7 +94,10 @@ global_route -end_incremental {*}$congestion -congestion_report_file $build/repo
 puts "groute: repairing setup and hold"
 estimate_parasitics -global_routing
 repair_timing -setup -verbose -repair_tns 100 -max_iterations 1000
-repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10
+# Bound the hold repair. At the top it stayed at -150.1 ps on one scan input
+# for over 1,300 iterations, about 110 minutes, behind 240 ps of clock skew
+# that no hold buffer makes up (r29).
+repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10 -max_iterations 300
 global_route -start_incremental {*}$congestion
 legalize
 global_route -end_incremental {*}$congestion -congestion_report_file $build/reports/7_groute.repair_timing.rpt
