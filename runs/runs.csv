@@ -61,3 +61,9 @@ r27e_engine_final,deser_engine,one pass of detailed routing; fill extraction GDS
 r27f_top_final,hessonite_deser,one pass of detailed routing; fill extraction and GDS,-304.2,-4295.5,-12.4,12098,51722,218939,,flow's report at SS; pass 64 minutes at 8 threads
 r28_bench_time,hessonite_deser,bench and mutants (RTL),,,,,,,,commit 64917d9 (99d820c on main)
 r27g_top_signoff,hessonite_deser,sign-off run without drc on the one-pass route; own checks on both final databases,-276.6,-3191.0,-46.1,12098,51722,218939,,engine's final views; hold at FF; flat timing func SS -276.5 setup -52.1 hold
+r29a_engine_pad,deser_engine,r27's global route legalized with one free site between cells; first pass of detailed routing stopped at 40%,,,,0,9329,27764,,9329 violations at 40% against r27's 9000; padding dropped
+r29b_engine_place,deser_engine,placement,2.8,0.0,12.4,,,27741,74930,commits fecedb0 and add7e54; macro M5 straps
+r29c_engine_groute,deser_engine,global route and repair (SS and FF),-5.1,-7.6,7.3,0,,27741,,M2 0.55 M3 0.4 above 0.15 held back
+r29d_engine_final,deser_engine,one pass of detailed routing; fill extraction GDS views and whole sign-off run,-74.6,-1212.0,-3.1,0,30507,27741,,sign-off FAIL on ir only for a stale pending row (drop 0.56% and 0.38% against 0.6%); open on routing drc lvs slack clocks electrical
+r29e_top_place,hessonite_deser,placement,4.3,0.0,12.4,,,218939,,engine's r27 final views; commit 542bff1; scan ports of engine 3 on the east edge
+r29f_top_groute,hessonite_deser,global route and repair stopped in hold repair,-254.8,-5509.5,-150.1,10550,,218939,,hold repair at -150.1 ps for 1300 iterations; budgets from a stale reference register
