@@ -19,50 +19,53 @@ and the notch, the descriptor store in the east margin, and the notch (the
 filled square) held for the packet-crypto block. The wiring crowds the
 column between engine 1 and the notch and the channels' mouths. The placed
 top is in [runs/hessonite_deser_placed.png](runs/hessonite_deser_placed.png),
-and the engine's routed database and placement of r27 are in
-[runs/deser_engine_routed.png](runs/deser_engine_routed.png) and
-[runs/deser_engine_placed.png](runs/deser_engine_placed.png).
+the engine's routed database of r29 is in
+[runs/deser_engine_routed.png](runs/deser_engine_routed.png), and its
+placement of r27 in [runs/deser_engine_placed.png](runs/deser_engine_placed.png).
 
 ## Status
 
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
 command counts as signed off.
 
-The figures below come from run r27 unless the table names another. r27
-rebuilt both levels from commit c93c13e's files on a new build machine (the
-RTL frozen at b6f525c, and the flow and constraints unchanged since
-88873ed). The engine went through one pass of detailed routing, fill,
-extraction and GDS, its hand-off views were written from that database, and
-sign-off ran on it whole (`runs/r27_engine_signoff.txt`). The top went
-through global route and repair, one pass of detailed routing, fill,
-extraction and GDS with the engine's GDS placed four times. Sign-off ran
-on it without the DRC deck (`runs/r27_top_signoff.txt`; its mutants and
-coverage in a run of their own), and the project's own checks ran on both
-final databases. The top's DRC run had not ended when these figures were
-written, so the top has no DRC figure.
+The engine's figures come from run r29 and the top's from run r27 unless
+the table names another. r29 rebuilt the engine from the files of commit
+f6cee72 (the engine's RTL, power grid and global-route settings as
+committed there), through one pass of detailed routing, fill, extraction,
+GDS and its hand-off views, which are the ones committed under views/, and
+ran sign-off on it whole (`runs/r29_engine_signoff.txt`). r29 also rebuilt
+the top on the engine's r27 final views with engine 3's scan ports moved
+to the east edge, and stopped it during the hold repair at global route,
+so the top's latest routed database is still r27's. r27 built that top on
+the engine's placed views, through one pass of detailed routing, fill,
+extraction and GDS, and ran sign-off on it without the DRC deck
+(`runs/r27_top_signoff.txt`), with the project's own checks on both final
+databases. The top has no DRC figure. The records are
+`runs/r27_rebuild_and_signoff.rst` and
+`runs/r29_engine_layers_and_top_ports.rst`.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +1.6 ps, top +4.8 ps on the engine's placed views (-0.2 ps in r26b). Engine +0.2 ps at global route and -44.6 ps on the one-pass route, extracted, by sign-off. Top -292.0 ps after global route and repair, on 38 endpoints (engine 3's scan inputs, two kinds of clock-gate enable), and -304.2 ps (TNS -4.296 ns) on its one-pass route, extracted, in the flow's own report | r27; **open** |
-| Hold, 8 ps uncertainty | 0 or better | engine +9.8 ps at global route, and every mode and corner met on the route by sign-off; top +0.4 ps after global route and repair (SS and FF), -12.4 ps at SS on its one-pass route in the flow's report | r27; top **open** |
-| Detailed routing | no violation | engine: one pass, 40,379 violations (a full route's second pass would take over two hours, r26d); top: global route overflows by 12,098 units after ten extra passes, and one pass of detailed routing leaves 51,722 violations | r27; **open** |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +2.8 ps (r29), top +4.3 ps on the engine's r27 final views (r29). Engine -5.1 ps (TNS -7.6 ps) at global route and -74.6 ps (TNS -1.212 ns, 109 endpoints) on the one-pass route, extracted, by sign-off (r29). Top: r27's one-pass route gives -304.2 ps in the flow's report and -276.6 ps by sign-off (engine 3's scan inputs). In r29 the moved scan ports cut the port-to-pin path from 454 to 200 ps (placement parasitics), but after global route the top's registers arrive about 210 ps after the engines' and its repair stood at -322.4 ps on an engine-3 scan input | r29, r27; **open** |
+| Hold, 8 ps uncertainty | 0 or better | engine +7.3 ps at global route, -3.1 ps at FF on 2 endpoints (the descriptor cache's write data into its macro) on the route by sign-off (r29); top -46.1 ps at FF on 760 scan inputs by sign-off (r27), and r29's hold repair at global route stayed at -150.1 ps behind 240 ps of clock skew | r29, r27; **open** |
+| Detailed routing | no violation | engine: one pass, 30,507 violations (r29; 40,379 in r27 before the global route held back more of M2 and M3); top: one pass, 51,722 violations, and the global route overflows by 12,098 units (r27; 10,550 in r29) | r29, r27; **open** |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.912 (351.0 Gb/s payload, 0.257 AXI writes per item) over a 3,660-cycle window; r27's sign-off runs measured 0.9076 with the earlier bench | bench `workload`, r28 |
 | Random stream order, short strings, small objects | reported, no target | 0.288, 0.751, 0.201 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r28 |
 | Bench time | all runs, 40 s together | 10 runs of 68,759 cycles: 28.8 to 33.0 s in sign-off on a loaded machine, where the 12 runs of r27 took 44 to 45 s | r28 |
 | Coverage | 90% of lines and branches at both levels | sign-off's coverage check passes at both levels; engine 98.3% and 97.7%, top 98.6% and 96.3% in r25 | r27, r25 |
-| Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 75,332 cells in all at synthesis; sign-off's size check passes | r27 |
+| Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 74,930 cells in all at synthesis; sign-off's size check passes | r29 |
 | Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,860 synthesized cells | r27 |
 | SLVT share | at most 32% | engine 12.1%, top 7.7% of cells, placed | r27 |
 | Engine utilization | 54% | 53.9% at the floorplan; die 196.236 by 141.480 um | r26, r27 |
 | Channels between engines | at most 12 um | 11.976, 11.976 and 11.988 um on the final database | r27, `make channels` |
-| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: `make ir-report` on the final database gives 0.471% VDD and 0.533% VSS at 1.25 times peak (estimates, typical-only SRAM views), while sign-off's drop at the workload's power is 0.718% VDD and 0.676% VSS against its 0.6%; top: `make ir-report` gives 1.184% VDD and 1.404% VSS, 1.655% and 1.937% with the engine's drop, which passes, while sign-off's drop at the workload's power, with the bump sites as sources, is 2.090% VDD and 2.883% VSS against its 1.8% (all estimates) | r27; sign-off's ir **open** |
-| Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 and 1 of 87 at the top; the shift simulation passes on the engine's final netlist (20 chains) and on the top's with the engines' (92 chains, 2,052 cycles) | r27, `make scan-shift` |
+| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: sign-off's drop at the workload's power is 0.56% VDD and 0.38% VSS against its 0.6%, which passes, once each macro got M5 straps of its own (0.718% and 0.676% in r27); `scripts/ir_report.tcl` on the final database gives 0.606% VDD and 0.417% VSS at 1.25 times peak (r29); top: `make ir-report` gives 1.184% VDD and 1.404% VSS, 1.655% and 1.937% with r27's engine drop, while sign-off's drop with the bump sites as sources is 2.090% VDD and 2.883% VSS against its 1.8% (r27). All estimates (typical-only SRAM views) | r29, r27; top's sign-off ir **open** |
+| Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 and 1 of 87 at the top; the shift simulation passes on the engine's final netlist (20 chains, r29) and on the top's with the engines' (92 chains, 2,052 cycles, r27) | r29, r27, `make scan-shift` |
 | Clock skew at the engine boundaries | 5% of the period (58.8 ps) | on both final databases, extracted: engines 0 and 2 within 47.1 and 56.0 ps of their means, engines 1 and 3 at 71.5 and 74.4 ps, where the top's boundary registers spread over 135 and 115 ps | `make port-skew`, r27; **open** |
-| Four-state reset simulation | no control output unknown after any reset | passes on both levels' final netlists (each reset alone, 0 unknown control bits); the RTL run (`make four-state`) no longer compiles in Icarus since the arrays were packed in commit 9925777 (a variable index into a packed array, engine_hazard_window.sv line 455), so it fails | r27, `make four-state-netlist`; RTL run **open** |
+| Four-state reset simulation | no control output unknown after any reset | passes on the RTL again (0 unknown control bits after each of the four resets, r29), once the hazard window selects its offered line outside the generate loop that Icarus could not compile, and on both levels' final netlists (r27) | r29, r27, `make four-state`, `make four-state-netlist` |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r27, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
-| Mutants | 85% of 30 caught, 70% of 20 in control logic | sign-off's mutants check passes at both levels (engine four survivors, top eight) | r27 |
-| Sign-off | SIGNOFF PASS at both levels | engine: whole run on the one-pass route, FAIL on ir, gatesim and a stale pending row, open on routing, drc, lvs, slack, clocks and electrical, 20 checks passing; gatesim then passed 24 of 24 once a bench hook was fixed; top: every check but drc run on the one-pass route (93 minutes); 16 pass, among them equiv, rtl, gatesim, power, grid, sdc, constrained and exceptions, mutants and coverage pass in a run of their own, and macros, routing, ir, lvs, slack, clocks, electrical and levels fail (signoff/pending gives each); structure and crossings failed on entries that the configuration lacked and pass with them | r27; **open** |
+| Mutants | 85% of 30 caught, 70% of 20 in control logic | sign-off's mutants check passes at both levels: the engine has four survivors in r29 against three in r27, and the new one (survivor 109, `hit` stuck at 0 in `refill_wait` of `engine_field.sv` line 448) came with the shorter bench of r28 and still needs a test that catches it; the top has eight (r27) | r29, r27 |
+| Sign-off | SIGNOFF PASS at both levels | engine (r29): whole run on the one-pass route, 21 checks pass, among them ir, gatesim, equiv, rtl, mutants and coverage; FAIL on ir only because its pending row had no miss left to cover (the row is removed); open on routing, drc, lvs (1,547 shorts), slack, clocks (75.0 ps of clock slew at TT) and electrical (90 pins over the slew limit). Top (r27): every check but drc, 16 pass, and macros, routing, ir, lvs, slack, clocks, electrical and levels fail (signoff/pending gives each) | r29, r27; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
@@ -75,36 +78,43 @@ What is closed: the documents, the protocol models, the reference model and
 the testbench (ten runs, all passing, at about 30 s), coverage and mutants
 at both levels, the RTL of both levels and its freeze, the constraints of
 both modes, placed timing of both levels, the engine's tree, chains,
-shift-mode hold repair and global route, both levels' GDS, and the engine's
-hand-off views, which sign-off's rebuilt check compares. On the final
-databases the scan shift simulation, memory BIST of all 42 macros and the
-four-state reset simulation of the netlists pass, as do the project's IR
-script at 1.25 times peak, the channel widths and the SLVT shares. Each of
-the project's own checks has been seen to fail on a bad input.
+shift-mode hold repair and global route, both levels' GDS, the engine's
+hand-off views, which sign-off's rebuilt check compares, and the engine's
+IR drop in sign-off. The four-state reset simulation passes on the RTL and
+on both final netlists, and the scan shift simulation, memory BIST of all
+42 macros, the project's IR script at 1.25 times peak, the channel widths
+and the SLVT shares pass on the final databases. The top's GDS is written
+by `scripts/merge_gds.py`, which keeps the engine drawn exactly as in its
+own GDS (checked on r27's files). Each of the project's own checks has been
+seen to fail on a bad input.
 
 What is open: detailed routing at both levels (one pass each), and with it
 sign-off's routing, lvs, slack, clocks and electrical checks at both levels
-and the engine's drc; the top's DRC, not yet run to its end; sign-off's IR
-drop at both levels; the top's timing (engine 3's scan inputs, two kinds of
-clock-gate enable, hold at FF), its global route overflow and the LEF it
-was built with; clock skew at the boundaries of engines 1 and 3; flat
-timing (-276.5 ps setup and -52.1 ps hold at func SS); the four-state run
-on the RTL, which Icarus no longer compiles; and a timed `make signoff`
-from a clean checkout. runs/signoff.csv holds the engine's figures from
-r27's bench, and the shorter bench of r28 moves its cycle count and rates,
-so the next recorded run renews them. signoff/pending lists each open item
-with its figure.
+and the engine's drc; the top's DRC, not yet run to its end; the engine's
+setup (-74.6 ps) and a 3.1 ps hold miss at FF; the top's sign-off IR drop;
+the top's timing, where r29 found its registers arriving about 210 ps after
+the engines' on the global-route estimate, and hold repair stuck behind
+clock skew inside the ingress queues; its global route overflow; a top
+built on the engine's committed r29 views; clock skew at the boundaries of
+engines 1 and 3; flat timing (-276.5 ps setup and -52.1 ps hold at func SS,
+r27); a test for the engine's new mutant survivor; and a timed `make
+signoff` from a clean checkout. signoff/pending lists each open item with
+its figure.
 
 ## RTL freeze
 
 The RTL is frozen at commit b6f525c (run r26): the engine's RTL last changed
 in commit 9925777, and the top's in b6f525c, which split its two widest
 clock gates. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+review or a failing test, named in its commit. Since the freeze the engine's
+RTL changed once, in commit fecedb0: the RTL four-state simulation failed
+because Icarus could not compile the hazard window's eviction FIFO, so the
+offered line's fields are now selected outside its generate loop. Sign-off's
+equiv item proved the new RTL equal to r27's engine netlist.
 
 | Figure | deser_engine | hessonite_deser |
 |---|---|---|
-| Cells at synthesis | 75,332 | 34,860 of the top's own |
+| Cells at synthesis | 75,332 at the freeze, 74,930 in r29 | 34,860 of the top's own |
 | Standard-cell area for the outline | 10,364 um2 | 5,315 um2 (7,021 um2 placed, r26b) |
 | Macros | 4 fakeram_256x64, 2 fakeregfile_128x64, 2 fakeregfile_64x64 | 2 fakeram_256x128, 8 fakeregfile_64x64, 4 engines |
 | Macro area | 3,839 um2 | 4,682 um2 and 4 x 27,764 um2 |
