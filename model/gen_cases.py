@@ -129,7 +129,9 @@ def contended_writers(case, engine, phase):
 
 
 def nesting():
-    case = Case("nesting", wl.schema(), seed=5, spread=True)
+    types = wl.schema()
+    wl.shared_set_parent(types)
+    case = Case("nesting", types, seed=5, spread=True)
     rng = case.rng
     tids = streams(8, run=4)
     trees = []
@@ -165,6 +167,14 @@ def nesting():
         job = case.add(tid, deep, "Node")
         assert job.result.status == 5
         case.add(tid, wl.node(rng, 7, 7), "Node")
+
+    # Branch, Node and Leaf field 2 take three rows of one two-way cache set, so a return
+    # from the Leaf or the Node finds its parent's type entry evicted and waits for a refill
+    index = case.schema.index
+    assert len({(entry >> 1) & 0xFF for entry in (index["Branch"], index["Node"],
+                                                  index["Leaf"] + 2)}) == 1
+    for engine in range(4):
+        case.add(stream(engine, 13), wl.branch(rng), "Branch")
     return case
 
 

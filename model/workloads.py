@@ -139,6 +139,19 @@ def same_set_types(types):
         types.add(name, index, 32, fields)
 
 
+def shared_set_parent(types):
+    """A parent of Node whose rows share descriptor cache sets with Node's header and with
+    Leaf field 2, so that a submessage can evict its parent's header."""
+    types.add("Branch", 8, 24, {1: (UINT64, 0), 2: (MESSAGE, 8, "Node"), 3: (FIXED64, 16)})
+
+
+def branch(rng):
+    """A Branch whose Node child holds a Leaf, with a field after the return."""
+    body = pw.field_varint(1, rng.getrandbits(64))
+    body += pw.field_message(2, node(rng, 0, 1))
+    return body + pw.field_fixed64(3, rng.getrandbits(64))
+
+
 def row_walk(rng, count=20):
     """Fields of a same-set type, never two in a row from one descriptor row."""
     rows = [(1, 2, 3), (4,)]

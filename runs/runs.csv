@@ -67,3 +67,4 @@ r29c_engine_groute,deser_engine,global route and repair (SS and FF),-5.1,-7.6,7.
 r29d_engine_final,deser_engine,one pass of detailed routing; fill extraction GDS views and whole sign-off run,-74.6,-1212.0,-3.1,0,30507,27741,,sign-off FAIL on ir only for a stale pending row (drop 0.56% and 0.38% against 0.6%); open on routing drc lvs slack clocks electrical
 r29e_top_place,hessonite_deser,placement,4.3,0.0,12.4,,,218939,,engine's r27 final views; commit 542bff1; scan ports of engine 3 on the east edge
 r29f_top_groute,hessonite_deser,global route and repair stopped in hold repair,-254.8,-5509.5,-150.1,10550,,218939,,hold repair at -150.1 ps for 1300 iterations; budgets from a stale reference register
+r30_nesting_pop_miss,deser_engine,bench and mutants (RTL),,,,,,,,engine mutant 109 caught by a return to an evicted parent type in nesting

@@ -48,7 +48,7 @@ written, so the top has no DRC figure.
 | Detailed routing | no violation | engine: one pass, 40,379 violations (a full route's second pass would take over two hours, r26d); top: global route overflows by 12,098 units after ten extra passes, and one pass of detailed routing leaves 51,722 violations | r27; **open** |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.912 (351.0 Gb/s payload, 0.257 AXI writes per item) over a 3,660-cycle window; r27's sign-off runs measured 0.9076 with the earlier bench | bench `workload`, r28 |
 | Random stream order, short strings, small objects | reported, no target | 0.288, 0.751, 0.201 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r28 |
-| Bench time | all runs, 40 s together | 10 runs of 68,759 cycles: 28.8 to 33.0 s in sign-off on a loaded machine, where the 12 runs of r27 took 44 to 45 s | r28 |
+| Bench time | all runs, 40 s together | 10 runs of 68,988 cycles: 29.2 s in sign-off on a loaded machine (r30). At 68,759 cycles they took 28.8 to 33.0 s, where the 12 runs of r27 took 44 to 45 s | r28, r30 |
 | Coverage | 90% of lines and branches at both levels | sign-off's coverage check passes at both levels; engine 98.3% and 97.7%, top 98.6% and 96.3% in r25 | r27, r25 |
 | Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 75,332 cells in all at synthesis; sign-off's size check passes | r27 |
 | Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,860 synthesized cells | r27 |
