@@ -113,6 +113,20 @@ at -150.1 ps on ``u_ingress.g_queue[3].u_queue.g_entry[1].data[141]``'s scan
 input for over 1,300 iterations (about 110 minutes), so the run was stopped
 there, and the top has no r29 database past the detour stage.
 
+A second global route from the same detour database read the constraints
+again after the route (commit 8d20da0). Before repair it gave -390.7 ps
+(TNS -38.171 ns) against -426.6 ps. The budgets now count from a register
+at 1,005.6 ps, while engine 3's clock pin arrives at 375.3 ps, or about
+793 ps at its registers with the engine's 418.2 ps of insertion: on the
+global-route estimate the top's registers arrive about 210 ps after the
+engines', against the 824.3 ps to which the tree balanced both sides. The
+worst path was ``u_control.cfg_enable[0]`` into ``u_engine0/cfg_enable``
+over 106.7 fF of unbuffered wire, which the repair buffers. Setup repair
+ended at -322.4 ps (TNS -7.048 ns) on ``u_engine3/scan_in[1]``. The hold
+repair was given ``-max_iterations 300``, ran past it (the option does not
+bound the hold repair), and was stopped at its 320th iteration, still at
+-150.1 ps on the same scan input, so the bound was taken out again.
+
 Timed at FF with placement parasitics, that hold path launches from
 ``u_store.desc_resp_data[83]`` at 560.7 ps and is captured at 801.5 ps: the
 capture clock passes a ``clk_delay`` buffer of 142.1 ps and a leaf buffer
@@ -120,9 +134,25 @@ of 139.0 ps that drives nine sinks spread far apart, below the entry's
 clock gate. No hold buffer on the scan path makes up 240 ps of skew in
 the time the repair had.
 
+Engine sign-off
+---------------
+
+``signoff run signoff/deser_engine.toml -j 6 --record`` on the final
+database (``runs/r29_engine_signoff.txt``): 21 checks pass, among them ir
+(VDD 0.56%, VSS 0.38%, against 0.6%), gatesim, equiv, rtl, bench, mutants
+and coverage. The run fails on ir only because the pending row for the old
+drop had nothing left to cover, and the row is removed. Open on the
+one-pass route: routing (33 of 37 rule items fail), drc (12 of 15), lvs
+(1,547 shorts, against 2,724), slack (-74.6 ps at SS, and -3.1 ps of hold
+at FF on the descriptor cache's write data into its macro), clocks (75.0 ps
+of slew at TT on 32 pins, against 116.1 ps on 48) and electrical (90 pins
+over the slew limit, against 162). The mutant draw passes with four
+survivors, one more than r27: survivor 109 came with r28's shorter bench.
+
 Not run
 -------
 
 The top was not routed, so r29 has no top sign-off, flat timing, port skew
-or scan shift of the top. The engine's whole sign-off run is recorded in
-runs/signoff.csv.
+or scan shift of the top. A second session of the router on the engine's
+one-pass route, to measure how fast later passes converge, had not finished
+a tenth of its pass after 20 minutes (13.7 GB) and was stopped.

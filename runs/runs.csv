@@ -68,3 +68,4 @@ r29d_engine_final,deser_engine,one pass of detailed routing; fill extraction GDS
 r29e_top_place,hessonite_deser,placement,4.3,0.0,12.4,,,218939,,engine's r27 final views; commit 542bff1; scan ports of engine 3 on the east edge
 r29f_top_groute,hessonite_deser,global route and repair stopped in hold repair,-254.8,-5509.5,-150.1,10550,,218939,,hold repair at -150.1 ps for 1300 iterations; budgets from a stale reference register
 r30_nesting_pop_miss,deser_engine,bench and mutants (RTL),,,,,,,,engine mutant 109 caught by a return to an evicted parent type in nesting
+r29g_top_groute_again,hessonite_deser,global route with constraints read again after the route; stopped in hold repair,-322.4,-7047.7,-150.1,10550,,218939,,budget reference at 1005.6 ps against engine registers at about 793 ps; -max_iterations did not bound the hold repair

@@ -94,10 +94,7 @@ global_route -end_incremental {*}$congestion -congestion_report_file $build/repo
 puts "groute: repairing setup and hold"
 estimate_parasitics -global_routing
 repair_timing -setup -verbose -repair_tns 100 -max_iterations 1000
-# Bound the hold repair. At the top it stayed at -150.1 ps on one scan input
-# for over 1,300 iterations, about 110 minutes, behind 240 ps of clock skew
-# that no hold buffer makes up (r29).
-repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10 -max_iterations 300
+repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10
 global_route -start_incremental {*}$congestion
 legalize
 global_route -end_incremental {*}$congestion -congestion_report_file $build/reports/7_groute.repair_timing.rpt
