@@ -64,7 +64,7 @@ databases. The top has no DRC figure. The records are
 | Four-state reset simulation | no control output unknown after any reset | passes on the RTL again (0 unknown control bits after each of the four resets, r29), once the hazard window selects its offered line outside the generate loop that Icarus could not compile, and on both levels' final netlists (r27) | r29, r27, `make four-state`, `make four-state-netlist` |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r27, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
-| Mutants | 85% of 30 caught, 70% of 20 in control logic | sign-off's mutants check passes at both levels. The engine had a new survivor in r29 (109, `hit` stuck at 0 in `refill_wait` of `engine_field.sv` line 448), which came with the shorter bench of r28; r30's `nesting` traffic catches it, and the engine's draw is at 29 of 30 and 18 of 20. The top has eight survivors (r27), and its draw has not run on r30's cases | r30, r29, r27 |
+| Mutants | 85% of 30 caught, 70% of 20 in control logic | sign-off's mutants check passes at both levels. The engine had a new survivor in r29 (109, `hit` stuck at 0 in `refill_wait` of `engine_field.sv` line 448), which came with the shorter bench of r28; r30's `nesting` traffic catches it, and the engine's draw is at 29 of 30 and 18 of 20. The top's draw passes on r30's cases with seven survivors (eight in r27), in CI on a fresh clone of commit bb314e5 | r30, r29, r27 |
 | Sign-off | SIGNOFF PASS at both levels | engine (r29): whole run on the one-pass route, 21 checks pass, among them ir, gatesim, equiv, rtl, mutants and coverage; FAIL on ir only because its pending row had no miss left to cover (the row is removed); open on routing, drc, lvs (1,547 shorts), slack, clocks (75.0 ps of clock slew at TT) and electrical (90 pins over the slew limit). Top (r27): every check but drc, 16 pass, and macros, routing, ir, lvs, slack, clocks, electrical and levels fail (signoff/pending gives each) | r29, r27; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
@@ -97,8 +97,7 @@ the engines' on the global-route estimate, and hold repair stuck behind
 clock skew inside the ingress queues; its global route overflow; a top
 built on the engine's committed r29 views; clock skew at the boundaries of
 engines 1 and 3; flat timing (-276.5 ps setup and -52.1 ps hold at func SS,
-r27); the top's mutant draw on r30's cases; and a timed `make signoff`
-from a clean checkout. signoff/pending lists each open item with
+r27); and a timed `make signoff` from a clean checkout. signoff/pending lists each open item with
 its figure.
 
 ## RTL freeze
