@@ -30,8 +30,9 @@ command counts as signed off.
 
 The engine's figures come from run r29 and the top's from run r27 unless
 the table names another. r29 rebuilt the engine from the files of commit
-f6cee72 (the engine's RTL, power grid and global-route settings as
-committed there), through one pass of detailed routing, fill, extraction,
+add7e54 (the engine's RTL, power grid and global-route settings as
+committed there; the later re-reading of the constraints after the global
+route was not in that run), through one pass of detailed routing, fill, extraction,
 GDS and its hand-off views, which are the ones committed under views/, and
 ran sign-off on it whole (`runs/r29_engine_signoff.txt`). r29 also rebuilt
 the top on the engine's r27 final views with engine 3's scan ports moved
@@ -41,8 +42,9 @@ the engine's placed views, through one pass of detailed routing, fill,
 extraction and GDS, and ran sign-off on it without the DRC deck
 (`runs/r27_top_signoff.txt`), with the project's own checks on both final
 databases. The top has no DRC figure. The records are
-`runs/r27_rebuild_and_signoff.rst` and
-`runs/r29_engine_layers_and_top_ports.rst`.
+`runs/r27_rebuild_and_signoff.rst`,
+`runs/r29_engine_layers_and_top_ports.rst` and, for the bench,
+`runs/r30_nesting_pop_miss.rst`.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
