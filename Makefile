@@ -16,6 +16,10 @@ ENGINE := $(BUILD)/deser_engine
 TOP := $(BUILD)/hessonite_deser
 ENGINE_VIEWS := $(ENGINE)/deser_engine.lef $(foreach role,slow typical fast,$(ENGINE)/deser_engine_$(role).lib)
 
+# Engine abstract for the top, from the routed engine; CI takes it from
+# global placement
+ABSTRACT_SOURCE ?= 9_final
+
 # Cells the resizer and synthesis leave alone. The platform sets this list
 # itself, so it goes on make's command line: DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -82,12 +86,16 @@ $(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/common/cts.tcl constraints/%.f
 	LEVEL=$* CTS_INPUT=5_place $(OPENROAD) flow/common/cts.tcl 2>&1 | tee $(BUILD)/$*/logs/6_cts.log
 
 # The top's tree drives each engine's clock pin ahead of the top's
-# registers by the engine's own insertion delay, read from its tree
-$(ENGINE)/deser_engine.insertion: $(ENGINE)/6_shift.odb scripts/engine_insertion.tcl constraints/deser_engine.func.sdc
+# registers by the engine's own insertion delay, read from the database that
+# the engine's views come from: the final one with its extracted wires, or
+# the placed one (CI) with estimated wires. r29's top was balanced to 418.2
+# ps from the engine's 6_shift estimate while its views came from 9_final.
+INSERTION_SPEF := $(if $(filter 9_final,$(ABSTRACT_SOURCE)),$(ENGINE)/9_final.spef)
+$(ENGINE)/deser_engine.insertion: $(ENGINE)/$(ABSTRACT_SOURCE).odb $(INSERTION_SPEF) scripts/engine_insertion.tcl constraints/deser_engine.func.sdc
 	mkdir -p $(ENGINE)/logs
-	LEVEL=deser_engine DATABASE=$< OUTPUT=$@ $(OPENROAD) scripts/engine_insertion.tcl 2>&1 | tee $(ENGINE)/logs/engine_insertion.log
+	LEVEL=deser_engine DATABASE=$< SPEF=$(INSERTION_SPEF) OUTPUT=$@ $(OPENROAD) scripts/engine_insertion.tcl 2>&1 | tee $(ENGINE)/logs/engine_insertion.log
 
-$(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/hessonite_deser/cts.tcl $(ENGINE)/deser_engine.insertion constraints/hessonite_deser.func.sdc $(STAGE_TCL)
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/hessonite_deser/cts.tcl flow/hessonite_deser/clock_util.tcl scripts/detour.py $(ENGINE)/deser_engine.insertion constraints/hessonite_deser.func.sdc $(STAGE_TCL)
 	THREADS=$(THREADS) ENGINE_INSERTION=$(ENGINE)/deser_engine.insertion $(OPENROAD) flow/hessonite_deser/cts.tcl 2>&1 | tee $(TOP)/logs/6_cts.log
 
 $(BUILD)/%/6_stitch.odb: $(BUILD)/%/6_cts.odb flow/common/stitch.tcl $(STAGE_TCL)
@@ -149,12 +157,16 @@ MERGE_GDS_TOP := $(PYTHON_EXE) scripts/merge_gds.py --design hessonite_deser --a
 $(TOP)/9_final.gds: $(TOP)/9_final.odb $(TOP)/klayout.lyt $(ENGINE)/9_final.gds scripts/merge_gds.py
 	$(MERGE_GDS_TOP) --block $(ENGINE)/9_final.gds --out $@ 2>&1 | tee $(TOP)/logs/9_gds.log
 
+# Global placement density. The top's logic is sparse beside the engines,
+# and the lower the density the more of it the placer spreads into the
+# channels between the engines, whose wiring then overflows on
+# the tiles over the engines: the placed top, routed globally with ten extra
+# passes, overflowed by 22,247 at 0.40, 5,350 at 0.55, 2,356 at 0.65 and
+# 1,428 at 0.75 (r31). Setup after placement was met at 0.40, 0.65 and
+# 0.75, and missed by 326.8 ps at 0.30.
 PLACE_DENSITY_deser_engine := 0.60
-PLACE_DENSITY_hessonite_deser := 0.55
+PLACE_DENSITY_hessonite_deser := 0.75
 
-# Engine abstract for the top, from the routed engine; CI takes it from
-# global placement
-ABSTRACT_SOURCE ?= 9_final
 $(ENGINE_VIEWS) &: $(ENGINE)/$(ABSTRACT_SOURCE).odb flow/deser_engine/abstract.tcl
 	for corner in SS TT FF; do \
 	  CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/deser_engine/abstract.tcl 2>&1 | tee $(ENGINE)/logs/abstract_$$corner.log; \

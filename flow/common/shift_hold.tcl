@@ -35,8 +35,48 @@ report_stage 6_shift_before
 # scan path. In r13 this repair inserted 9,145 buffers.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# At the top, keep this repair off the fan-in of the clock gates' enables.
+# It sees shift mode's 10 ns period only, and in r29 and r31 it put a
+# 167 ps hold buffer on s_axis_tvalid ahead of the ingress skid gates,
+# whose enables then missed setup in func mode by 148 ps; the hold miss it
+# repaired lay on another branch of that input, which still takes its
+# buffer there.
+set enable_nets {}
+if {$level eq "hessonite_deser"} {
+  # walk back from each enable through combinational cells to registers
+  # and ports
+  set seen [dict create]
+  set queue {}
+  set enables 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    lappend queue [[$inst findITerm ENA] getNet]
+    incr enables
+  }
+  while {$queue ne {}} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { lappend queue [$iterm getNet] }
+    }
+  }
+  foreach name [dict keys $seen] {
+    lappend enable_nets [get_nets $name]
+  }
+  set_dont_touch $enable_nets
+  puts "shift: $enables clock gate enables, [llength $enable_nets] nets in their fan-in left alone"
+}
+
 puts "shift: repairing hold on the scan paths"
 repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10
+if {$enable_nets ne {}} {
+  unset_dont_touch $enable_nets
+}
 detailed_placement -max_displacement {100 100}
 check_placement -verbose
 estimate_parasitics -placement

@@ -13,6 +13,7 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+source flow/hessonite_deser/clock_util.tcl
 
 # Estimate clock wires on M5, where the tree is routed
 set_wire_rc -clock -layer M5
@@ -59,23 +60,6 @@ foreach inst [$block getInsts] {
 }
 puts "cts: took [llength $sram_pins] SRAM and [llength $engine_pins] engine clock pins off the tree"
 
-proc new_clock_net {name} {
-  global block
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-proc place_buffer {master name x y input output} {
-  global block
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $inst
-}
-
 # Group the ungated core registers in 75 um tiles behind a buffer each.
 # The tree builder then gives each tile a subtree, as it does each clock
 # gate, rather than one tree over the whole L, whose far corner it reached
@@ -112,8 +96,12 @@ puts "cts: [dict size $tiles] tiles of ungated registers"
 # Build the tree from LVT buffers, with a strong root
 repair_clock_inverters
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Keep the tree's buffers off the engines and SRAMs, and its leaf nets
+# within 40 um: the global route lays a leaf net like a signal, on M2 and
+# M3 where these are free, and in r31's first tree an 80 um leaf net in
+# the ingress band read 20.7 ps on the estimate and 147.9 ps routed.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets -obstruction_aware
 
 # Hang each SRAM behind a buffer of its own, fed from the net that feeds
 # the nearest leaf buffer of its clock and reached through buffers alone.
@@ -231,152 +219,12 @@ foreach iterm $engine_pins {
 # engine or the notch, and the nearest row may be up to 100 um away.
 set displacement {150 150}
 detailed_placement -max_displacement $displacement
+set detours [clock_detours $build/detour {detailed_placement -max_displacement $displacement} cts]
+puts "cts: $detours clock detour buffers"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc latency {inst pin} {
-  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
-}
-
-# Clock latency of each group of sinks, late at SS
-proc group_latencies {} {
-  global block
-  set groups {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      foreach iterm [$inst getITerms] {
-        set name [[$iterm getMTerm] getName]
-        if {$name ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} { continue }
-        dict lappend groups [expr {[$master getName] eq "deser_engine" ? "engine" : "sram"}] [latency $inst $name]
-      }
-      continue
-    }
-    if {![$master isSequential] || [string match ICG* [$master getName]]} { continue }
-    set clock [get_name [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]]
-    if {$clock ne "clk"} {
-      dict lappend groups $clock [latency $inst CLK]
-      continue
-    }
-    set group ungated
-    set net [[$inst findITerm CLK] getNet]
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-      set source [$driver getInst]
-      if {[string match ICG* [[$source getMaster] getName]]} {
-        set group gated
-        break
-      }
-      set net [[$source findITerm A] getNet]
-    }
-    dict lappend groups $group [latency $inst CLK]
-  }
-  return $groups
-}
-
-proc summary {values} {
-  set total 0.0
-  foreach value $values {
-    set total [expr {$total + $value}]
-  }
-  return [list [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
-}
-
-proc report_latencies {stage} {
-  global engine_insertion
-  set groups [group_latencies]
-  foreach group {ungated gated sram engine reg_clk tck} {
-    lassign [summary [dict get $groups $group]] low mean high
-    puts [format "%s: %s latency %.1f / %.1f / %.1f ps (min / mean / max over %d pins, late SS)" \
-      $stage $group $low $mean $high [llength [dict get $groups $group]]]
-  }
-  lassign [summary [dict get $groups engine]] low mean high
-  puts [format "%s: engine registers %.1f / %.1f / %.1f ps (pin latency plus insertion)" \
-    $stage [expr {$low + $engine_insertion}] [expr {$mean + $engine_insertion}] [expr {$high + $engine_insertion}]]
-  set top {}
-  foreach group {ungated gated sram} {
-    lappend top {*}[dict get $groups $group]
-  }
-  lassign [summary $top] low mean high
-  puts [format "%s: top registers and SRAMs %.1f / %.1f / %.1f ps, spread %.1f ps" $stage $low $mean $high [expr {$high - $low}]]
-  dict set groups top $top
-  return $groups
-}
-
 set groups [report_latencies cts_tree]
-
-# Tree nodes are buffers and clock gates; every other pin is a sink
-proc node_pins {inst} {
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    return {CLK GCLK}
-  }
-  if {[string match BUF* $master]} {
-    return {A Y}
-  }
-  return {}
-}
-
-# Find, for each node below a net, the least margin of its sinks to the
-# target. The engine branch is left out.
-proc measure_margins {net target} {
-  global margin
-  set least 1e9
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    set inst [$iterm getInst]
-    if {[string match clk_engine* [$inst getName]]} { continue }
-    set pins [node_pins $inst]
-    if {$pins eq ""} {
-      set arrival [latency $inst [[$iterm getMTerm] getName]]
-      if {$arrival eq ""} { continue }
-      set value [expr {$target - $arrival}]
-    } else {
-      set output [[$inst findITerm [lindex $pins 1]] getNet]
-      if {$output eq "NULL"} { continue }
-      set value [measure_margins $output $target]
-      if {$value < 1e8} {
-        set margin([$inst getName]) $value
-      }
-    }
-    set least [expr {min($least, $value)}]
-  }
-  return $least
-}
-
-# Insert a chain of delay cells ahead of a pin
-set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
-set delay_cells 0
-proc insert_delay {iterm count} {
-  global block delay_master delay_cells
-  set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  $iterm disconnect
-  for {set i 0} {$i < $count} {incr i} {
-    set next [new_clock_net clk_delay_net_$delay_cells]
-    place_buffer $delay_master clk_delay_$delay_cells $x $y $net $next
-    set net $next
-    incr delay_cells
-  }
-  $iterm connect $net
-}
-
-# Delay each node by the margin that all its sinks share, less what its
-# parents already took
-proc pad_tree {net step applied} {
-  global margin
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    set inst [$iterm getInst]
-    if {![info exists margin([$inst getName])]} { continue }
-    set count [expr {round(($margin([$inst getName]) - $applied) / $step)}]
-    set taken $applied
-    if {$count > 0} {
-      insert_delay $iterm $count
-      set taken [expr {$applied + $count * $step}]
-    }
-    pad_tree [[$inst findITerm [lindex [node_pins $inst] 1]] getNet] $step $taken
-  }
-}
 
 # Balance the top's registers and SRAMs at the latest of them, or later
 # where the engines need it: their pins must reach the top's mean less the
@@ -387,50 +235,19 @@ proc pad_tree {net step applied} {
 lassign [summary [dict get $groups top]] low mean top_latest
 set engine_latest [lindex [summary [dict get $groups engine]] 2]
 set target [expr {max($top_latest, $engine_latest + $engine_insertion + 10)}]
-set targets [dict create clk $target]
-foreach other {reg_clk tck} {
-  dict set targets $other [lindex [summary [dict get $groups $other]] 2]
-}
 puts [format "cts: balancing clk at %.1f ps (top latest %.1f, engine pins latest %.1f)" $target $top_latest $engine_latest]
 
 # The step is a BUFx2 between two others at SS, about 22 ps
 set step 22.0
-for {set pass 1} {$pass <= 5} {incr pass} {
-  set before $delay_cells
-  dict for {name clock_target} $targets {
-    array unset margin
-    set net [$block findNet $name]
-    measure_margins $net $clock_target
-    pad_tree $net $step 0
-  }
+set legalize {
   detailed_placement -max_displacement $displacement
   estimate_parasitics -placement
-  puts "cts: balancing pass $pass added [expr {$delay_cells - $before}] delay cells"
-  if {$delay_cells == $before} { break }
 }
+balance_tree $target 5 $step $legalize cts
 set groups [report_latencies balanced]
 
 # Delay each engine's pin to the top's mean less the engine's insertion
-set top_mean [lindex [summary [dict get $groups top]] 1]
-set engine_target [expr {$top_mean - $engine_insertion}]
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set before $delay_cells
-  foreach iterm $engine_pins {
-    set inst [$iterm getInst]
-    set count [expr {round(($engine_target - [latency $inst clk]) / $step)}]
-    if {$count > 0} {
-      set last_repeater [[[$iterm getNet] getFirstOutput] getInst]
-      insert_delay [$last_repeater findITerm A] $count
-    }
-  }
-  detailed_placement -max_displacement $displacement
-  estimate_parasitics -placement
-  if {$delay_cells == $before} { break }
-}
-foreach iterm $engine_pins {
-  set inst [$iterm getInst]
-  puts [format "cts: %s clock pin at %.1f ps for %.1f ps" [$inst getName] [latency $inst clk] $engine_target]
-}
+align_engines 3 $step $legalize cts
 puts "cts: $delay_cells delay cells in all"
 
 # Port budgets follow the tree: read the constraints again with the tree
