@@ -69,3 +69,8 @@ r29e_top_place,hessonite_deser,placement,4.3,0.0,12.4,,,218939,,engine's r27 fin
 r29f_top_groute,hessonite_deser,global route and repair stopped in hold repair,-254.8,-5509.5,-150.1,10550,,218939,,hold repair at -150.1 ps for 1300 iterations; budgets from a stale reference register
 r30_nesting_pop_miss,deser_engine,bench and mutants (RTL),,,,,,,,engine mutant 109 caught by a return to an evicted parent type in nesting
 r29g_top_groute_again,hessonite_deser,global route with constraints read again after the route; stopped in hold repair,-322.4,-7047.7,-150.1,10550,,218939,,budget reference at 1005.6 ps against engine registers at about 793 ps; -max_iterations did not bound the hold repair
+r31a_top_cts,hessonite_deser,tree stage with the engine's routed insertion (369.2 ps),-34.9,,7.5,,,218939,,engine's r29 final views; commit 8f4053e with the insertion change; diagnostic global route: top registers 627 to 1313 ps (mean 1031) against 824 to 847 ps estimated
+r31b_top_groute,hessonite_deser,global route of an obstruction-aware tree with clock detours at density 0.55,-707.0,-9782.7,-234.8,13769,,218939,,top registers 792.5 / 901.7 / 1125.7 ps and engine registers 816.8 ps mean at global route; rebalancing there tried and dropped
+r31c_top_groute,hessonite_deser,global route and repair at density 0.55; stopped in hold repair,-157.5,,-151.1,13769,,218939,,setup repair ended at -157.5 ps; hold repair at -151.1 ps (TNS -102.9 ns) after 100 passes
+r31d_top_groute,hessonite_deser,global route and repair at density 0.75; stopped in hold repair,-124.7,-4493.9,-11.9,1885,,218939,,placed +1.8 ps; hold repair stalled at -11.9 ps (TNS -114.0 ps) from pass 840 to 1110
+r31_engine_route_full,deser_engine,full detailed route from r29's global route at 8 threads; stopped in the second pass,,,,0,30507,27741,,first pass 74.6 minutes and the same 30507 violations as r29; second pass at 10% after 17 minutes when stopped

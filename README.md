@@ -18,7 +18,8 @@ quarter, the write-combining lanes and the band's logic between engine 3
 and the notch, the descriptor store in the east margin, and the notch (the
 filled square) held for the packet-crypto block. The wiring crowds the
 column between engine 1 and the notch and the channels' mouths. The placed
-top is in [runs/hessonite_deser_placed.png](runs/hessonite_deser_placed.png),
+top of r31d (density 0.75, on the engine's r29 views) is in
+[runs/hessonite_deser_placed.png](runs/hessonite_deser_placed.png),
 the engine's routed database of r29 is in
 [runs/deser_engine_routed.png](runs/deser_engine_routed.png), and its
 placement of r27 in [runs/deser_engine_placed.png](runs/deser_engine_placed.png).
@@ -28,29 +29,31 @@ placement of r27 in [runs/deser_engine_placed.png](runs/deser_engine_placed.png)
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
 command counts as signed off.
 
-The engine's figures come from run r29 and the top's from run r27 unless
-the table names another. r29 rebuilt the engine from the files of commit
-add7e54 (the engine's RTL, power grid and global-route settings as
-committed there; the later re-reading of the constraints after the global
-route was not in that run), through one pass of detailed routing, fill, extraction,
-GDS and its hand-off views, which are the ones committed under views/, and
-ran sign-off on it whole (`runs/r29_engine_signoff.txt`). r29 also rebuilt
-the top on the engine's r27 final views with engine 3's scan ports moved
-to the east edge, and stopped it during the hold repair at global route,
-so the top's latest routed database is still r27's. r27 built that top on
-the engine's placed views, through one pass of detailed routing, fill,
-extraction and GDS, and ran sign-off on it without the DRC deck
-(`runs/r27_top_signoff.txt`), with the project's own checks on both final
-databases. The top has no DRC figure. The records are
+The engine's figures come from run r29 and the top's routed figures from
+run r27 unless the table names another. r29 rebuilt the engine from the
+files of commit add7e54 (the engine's RTL, power grid and global-route
+settings as committed there; the later re-reading of the constraints after
+the global route was not in that run), through one pass of detailed
+routing, fill, extraction, GDS and its hand-off views, which are the ones
+committed under views/, and ran sign-off on it whole
+(`runs/r29_engine_signoff.txt`). r31 rebuilt the top from synthesis on
+those views with the tree, shift-repair and placement-density changes of
+commit 6d3942c, as far as global route and its repair, and did not route
+it in detail, so the top's latest routed database is still r27's. r27
+built that top on the engine's placed views, through one pass of detailed
+routing, fill, extraction and GDS, and ran sign-off on it without the DRC
+deck (`runs/r27_top_signoff.txt`), with the project's own checks on both
+final databases. The top has no DRC figure. The records are
 `runs/r27_rebuild_and_signoff.rst`,
-`runs/r29_engine_layers_and_top_ports.rst` and, for the bench,
+`runs/r29_engine_layers_and_top_ports.rst`,
+`runs/r31_top_clock_estimates.rst` and, for the bench,
 `runs/r30_nesting_pop_miss.rst`.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +2.8 ps (r29), top +4.3 ps on the engine's r27 final views (r29). Engine -5.1 ps (TNS -7.6 ps) at global route and -74.6 ps (TNS -1.212 ns, 109 endpoints) on the one-pass route, extracted, by sign-off (r29). Top: r27's one-pass route gives -304.2 ps in the flow's report and -276.6 ps by sign-off (engine 3's scan inputs). In r29 the moved scan ports cut the port-to-pin path from 454 to 200 ps (placement parasitics), but after global route the top's registers arrive about 210 ps after the engines' and its repair stood at -322.4 ps on an engine-3 scan input | r29, r27; **open** |
-| Hold, 8 ps uncertainty | 0 or better | engine +7.3 ps at global route, -3.1 ps at FF on 2 endpoints (the descriptor cache's write data into its macro) on the route by sign-off (r29); top -46.1 ps at FF on 760 scan inputs by sign-off (r27), and r29's hold repair at global route stayed at -150.1 ps behind 240 ps of clock skew | r29, r27; **open** |
-| Detailed routing | no violation | engine: one pass, 30,507 violations (r29; 40,379 in r27 before the global route held back more of M2 and M3); top: one pass, 51,722 violations, and the global route overflows by 12,098 units (r27; 10,550 in r29) | r29, r27; **open** |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +2.8 ps (r29), top +1.8 ps on the engine's r29 final views at a placement density of 0.75 (r31d). Engine -5.1 ps (TNS -7.6 ps) at global route and -74.6 ps (TNS -1.212 ns, 109 endpoints) on the one-pass route, extracted, by sign-off (r29). Top: r27's one-pass route gives -304.2 ps in the flow's report and -276.6 ps by sign-off (engine 3's scan inputs). At r31d's global route the setup repair ends at -124.7 ps on 15 endpoints (engine 3's scan inputs); the top's registers arrive there from 792.5 to 1,125.7 ps against a 40 ps balance on the placement estimate (r31b) | r31, r29, r27; **open** |
+| Hold, 8 ps uncertainty | 0 or better | engine +7.3 ps at global route, -3.1 ps at FF on 2 endpoints (the descriptor cache's write data into its macro) on the route by sign-off (r29); top -46.1 ps at FF on 760 scan inputs by sign-off (r27); at r31d's global route the hold repair took 1,515 misses (-45.0 ps) down to -11.9 ps (TNS -114.0 ps) and then stalled, and is now bounded | r31, r29, r27; **open** |
+| Detailed routing | no violation | engine: one pass, 30,507 violations (r29; 40,379 in r27 before the global route held back more of M2 and M3); top: one pass, 51,722 violations (r27); its global route overflows by 1,885 units at a placement density of 0.75, against 13,769 at 0.55 (r31). A full engine route (r31) repeated the first pass's 30,507 violations in 74.6 minutes, and its second pass would take about three hours | r31, r29, r27; **open** |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.912 (351.0 Gb/s payload, 0.257 AXI writes per item) over a 3,660-cycle window; r27's sign-off runs measured 0.9076 with the earlier bench | bench `workload`, r28 |
 | Random stream order, short strings, small objects | reported, no target | 0.288, 0.751, 0.201 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r28 |
 | Bench time | all runs, 40 s together | 10 runs of 68,988 cycles: 29.2 s in sign-off on a loaded machine (r30). At 68,759 cycles they took 28.8 to 33.0 s, where the 12 runs of r27 took 44 to 45 s | r28, r30 |
@@ -94,10 +97,10 @@ What is open: detailed routing at both levels (one pass each), and with it
 sign-off's routing, lvs, slack, clocks and electrical checks at both levels
 and the engine's drc; the top's DRC, not yet run to its end; the engine's
 setup (-74.6 ps) and a 3.1 ps hold miss at FF; the top's sign-off IR drop;
-the top's timing, where r29 found its registers arriving about 210 ps after
-the engines' on the global-route estimate, and hold repair stuck behind
-clock skew inside the ingress queues; its global route overflow; a top
-built on the engine's committed r29 views; clock skew at the boundaries of
+the top's timing, where the global route lays its clock wires longer than
+the tree's estimate (its registers spread over 333 ps there, r31) and the
+hold repair stalls on a few endpoints; its global route overflow (1,885);
+a routed top built on the engine's committed r29 views; clock skew at the boundaries of
 engines 1 and 3; flat timing (-276.5 ps setup and -52.1 ps hold at func SS,
 r27); and a timed `make signoff` from a clean checkout. signoff/pending lists each open item with
 its figure.
