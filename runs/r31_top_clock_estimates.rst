@@ -242,6 +242,27 @@ r31b tree stage:
 The worst path before repair was the BIST enable into the descriptor
 store's write data, with up to 696.6 ps of slew before repair_design.
 
+On r31e's database after the setup repair (``7_groute_setup.odb``, the same
+global route as r31d's), with the global route's parasitics, the clock
+arrives as follows (late, SS; a session of its own, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - min / mean / max
+   * - top registers and SRAMs
+     - 754.5 / 795.8 / 864.4 ps (5th and 95th percentiles 771.1 and 828.2)
+   * - engine registers (pin plus 369.2 ps)
+     - 749.0 / 759.2 / 774.6 ps
+   * - reg_clk registers
+     - 362.8 / 374.2 / 391.1 ps
+
+At the lower overflow the router's clock wires stay close to the estimate:
+the top's registers spread over 110 ps, against 333 ps at a density of
+0.55 (r31b), and the engines' registers arrive 37 ps ahead of the top's
+mean, against about 85 ps in r31b and 210 ps in r29.
+
 Hold repair bound (r31e)
 ------------------------
 

@@ -51,7 +51,7 @@ final databases. The top has no DRC figure. The records are
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +2.8 ps (r29), top +1.8 ps on the engine's r29 final views at a placement density of 0.75 (r31d). Engine -5.1 ps (TNS -7.6 ps) at global route and -74.6 ps (TNS -1.212 ns, 109 endpoints) on the one-pass route, extracted, by sign-off (r29). Top: r27's one-pass route gives -304.2 ps in the flow's report and -276.6 ps by sign-off (engine 3's scan inputs). At r31d's global route the setup repair ends at -124.7 ps on 15 endpoints (engine 3's scan inputs); the top's registers arrive there from 792.5 to 1,125.7 ps against a 40 ps balance on the placement estimate (r31b) | r31, r29, r27; **open** |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +2.8 ps (r29), top +1.8 ps on the engine's r29 final views at a placement density of 0.75 (r31d). Engine -5.1 ps (TNS -7.6 ps) at global route and -74.6 ps (TNS -1.212 ns, 109 endpoints) on the one-pass route, extracted, by sign-off (r29). Top: r27's one-pass route gives -304.2 ps in the flow's report and -276.6 ps by sign-off (engine 3's scan inputs). At r31d's global route the setup repair ends at -124.7 ps on 15 endpoints (engine 3's scan inputs); there the top's registers arrive from 754.5 to 864.4 ps (mean 795.8) and the engines' at 759.2 ps on average (r31e), against 792.5 to 1,125.7 ps for the top's at a density of 0.55 (r31b) | r31, r29, r27; **open** |
 | Hold, 8 ps uncertainty | 0 or better | engine +7.3 ps at global route, -3.1 ps at FF on 2 endpoints (the descriptor cache's write data into its macro) on the route by sign-off (r29); top -46.1 ps at FF on 760 scan inputs by sign-off (r27); at r31d's global route the hold repair took 1,515 misses (-45.0 ps) down to -11.9 ps (TNS -114.0 ps) and then stalled, and is now bounded | r31, r29, r27; **open** |
 | Detailed routing | no violation | engine: one pass, 30,507 violations (r29; 40,379 in r27 before the global route held back more of M2 and M3); top: one pass, 51,722 violations (r27); its global route overflows by 1,885 units at a placement density of 0.75, against 13,769 at 0.55 (r31). A full engine route (r31) repeated the first pass's 30,507 violations in 74.6 minutes, and its second pass would take about three hours | r31, r29, r27; **open** |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.912 (351.0 Gb/s payload, 0.257 AXI writes per item) over a 3,660-cycle window; r27's sign-off runs measured 0.9076 with the earlier bench | bench `workload`, r28 |
@@ -65,7 +65,7 @@ final databases. The top has no DRC figure. The records are
 | Channels between engines | at most 12 um | 11.976, 11.976 and 11.988 um on the final database | r27, `make channels` |
 | Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: sign-off's drop at the workload's power is 0.56% VDD and 0.38% VSS against its 0.6%, which passes, once each macro got M5 straps of its own (0.718% and 0.676% in r27); `scripts/ir_report.tcl` on the final database gives 0.606% VDD and 0.417% VSS at 1.25 times peak (r29); top: `make ir-report` gives 1.184% VDD and 1.404% VSS, 1.655% and 1.937% with r27's engine drop, while sign-off's drop with the bump sites as sources is 2.090% VDD and 2.883% VSS against its 1.8% (r27). All estimates (typical-only SRAM views) | r29, r27; top's sign-off ir **open** |
 | Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 and 1 of 87 at the top; the shift simulation passes on the engine's final netlist (20 chains, r29) and on the top's with the engines' (92 chains, 2,052 cycles, r27) | r29, r27, `make scan-shift` |
-| Clock skew at the engine boundaries | 5% of the period (58.8 ps) | on both final databases, extracted: engines 0 and 2 within 47.1 and 56.0 ps of their means, engines 1 and 3 at 71.5 and 74.4 ps, where the top's boundary registers spread over 135 and 115 ps | `make port-skew`, r27; **open** |
+| Clock skew at the engine boundaries | 5% of the period (58.8 ps) | on both final databases, extracted: engines 0 and 2 within 47.1 and 56.0 ps of their means, engines 1 and 3 at 71.5 and 74.4 ps, where the top's boundary registers spread over 135 and 115 ps. On r31e's global route (not yet routed in detail or measured by the script) the engines' registers arrive 37 ps ahead of the top's mean | `make port-skew`, r27, r31; **open** |
 | Four-state reset simulation | no control output unknown after any reset | passes on the RTL again (0 unknown control bits after each of the four resets, r29), once the hazard window selects its offered line outside the generate loop that Icarus could not compile, and on both levels' final netlists (r27) | r29, r27, `make four-state`, `make four-state-netlist` |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r27, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
@@ -97,9 +97,10 @@ What is open: detailed routing at both levels (one pass each), and with it
 sign-off's routing, lvs, slack, clocks and electrical checks at both levels
 and the engine's drc; the top's DRC, not yet run to its end; the engine's
 setup (-74.6 ps) and a 3.1 ps hold miss at FF; the top's sign-off IR drop;
-the top's timing, where the global route lays its clock wires longer than
-the tree's estimate (its registers spread over 333 ps there, r31) and the
-hold repair stalls on a few endpoints; its global route overflow (1,885);
+the top's timing, where the top's registers spread over 110 ps on the global
+route against 40 ps on the tree's estimate (r31), setup misses engine 3's
+scan inputs by 124.7 ps there, and the hold repair stalls on a few
+endpoints; its global route overflow (1,885);
 a routed top built on the engine's committed r29 views; clock skew at the boundaries of
 engines 1 and 3; flat timing (-276.5 ps setup and -52.1 ps hold at func SS,
 r27); and a timed `make signoff` from a clean checkout. signoff/pending lists each open item with
