@@ -267,9 +267,16 @@ Hold repair bound (r31e)
 ------------------------
 
 ``flow/common/global_route.tcl`` now writes ``7_groute_setup.odb`` after the
-setup repair, so that a stalled hold repair can be stopped and resumed from
-there, and bounds the hold repair with ``-max_passes 1000``. r31e ran the
-global-route stage again on r31d's detour database with that change.
+setup repair, so that a stalled hold repair can be stopped and taken up
+again from there. r31e ran the global-route stage again on r31d's detour
+database with that checkpoint and with ``-max_passes 1000`` on the hold
+repair. The stage repeated r31d exactly up to the hold repair (overflow
+1,885, setup -124.7 ps after repair), wrote the checkpoint, and the hold
+repair again reached -11.9 ps (TNS -114.0 ps) and stood there; at its
+1,440th pass the bound had not stopped it, so the run was stopped and the
+bound taken out again. The top has no global-route database with its hold
+repaired; the next step is the few endpoints where it stalls
+(``u_master.wdata[53]`` the worst), from the checkpoint.
 
 Engine: a full detailed route
 -----------------------------

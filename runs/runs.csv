@@ -74,3 +74,4 @@ r31b_top_groute,hessonite_deser,global route of an obstruction-aware tree with c
 r31c_top_groute,hessonite_deser,global route and repair at density 0.55; stopped in hold repair,-157.5,,-151.1,13769,,218939,,setup repair ended at -157.5 ps; hold repair at -151.1 ps (TNS -102.9 ns) after 100 passes
 r31d_top_groute,hessonite_deser,global route and repair at density 0.75; stopped in hold repair,-124.7,-4493.9,-11.9,1885,,218939,,placed +1.8 ps; hold repair stalled at -11.9 ps (TNS -114.0 ps) from pass 840 to 1110
 r31_engine_route_full,deser_engine,full detailed route from r29's global route at 8 threads; stopped in the second pass,,,,0,30507,27741,,first pass 74.6 minutes and the same 30507 violations as r29; second pass at 10% after 17 minutes when stopped
+r31e_top_groute,hessonite_deser,global route and setup repair again with a checkpoint; hold repair not bounded by -max_passes 1000 and stopped,-124.7,-4493.9,-11.9,1885,,218939,,top registers 754.5 / 795.8 / 864.4 ps and engine registers 759.2 ps mean on the global route; checkpoint 7_groute_setup.odb

@@ -100,11 +100,12 @@ repair_timing -setup -verbose -repair_tns 100 -max_iterations 1000
 write_db $build/7_groute_setup.odb
 puts "groute: wrote $build/7_groute_setup.odb"
 
-# The hold repair has stalled on a few endpoints whose setup slack leaves
-# no room: in r31 it stood at -11.9 ps (TNS -114.0 ps) from its 840th pass
-# to its 1,110th, when it was stopped, and -max_iterations did not bound it
-# in r29. -max_passes bounds it here.
-repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10 -max_passes 1000
+# The hold repair stalls on a few endpoints whose setup slack leaves no
+# room: in r31 it stood at -11.9 ps (TNS -114.0 ps) from its 840th pass on,
+# and neither -max_iterations (r29) nor -max_passes 1000 (r31e, still
+# running at its 1,440th pass) bounded it. Such a run is stopped and taken
+# up again from the database above.
+repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10
 global_route -start_incremental {*}$congestion
 legalize
 global_route -end_incremental {*}$congestion -congestion_report_file $build/reports/7_groute.repair_timing.rpt

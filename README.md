@@ -52,7 +52,7 @@ final databases. The top has no DRC figure. The records are
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +2.8 ps (r29), top +1.8 ps on the engine's r29 final views at a placement density of 0.75 (r31d). Engine -5.1 ps (TNS -7.6 ps) at global route and -74.6 ps (TNS -1.212 ns, 109 endpoints) on the one-pass route, extracted, by sign-off (r29). Top: r27's one-pass route gives -304.2 ps in the flow's report and -276.6 ps by sign-off (engine 3's scan inputs). At r31d's global route the setup repair ends at -124.7 ps on 15 endpoints (engine 3's scan inputs); there the top's registers arrive from 754.5 to 864.4 ps (mean 795.8) and the engines' at 759.2 ps on average (r31e), against 792.5 to 1,125.7 ps for the top's at a density of 0.55 (r31b) | r31, r29, r27; **open** |
-| Hold, 8 ps uncertainty | 0 or better | engine +7.3 ps at global route, -3.1 ps at FF on 2 endpoints (the descriptor cache's write data into its macro) on the route by sign-off (r29); top -46.1 ps at FF on 760 scan inputs by sign-off (r27); at r31d's global route the hold repair took 1,515 misses (-45.0 ps) down to -11.9 ps (TNS -114.0 ps) and then stalled, and is now bounded | r31, r29, r27; **open** |
+| Hold, 8 ps uncertainty | 0 or better | engine +7.3 ps at global route, -3.1 ps at FF on 2 endpoints (the descriptor cache's write data into its macro) on the route by sign-off (r29); top -46.1 ps at FF on 760 scan inputs by sign-off (r27); at r31d's global route the hold repair took 1,515 misses (-45.0 ps) down to -11.9 ps (TNS -114.0 ps) and then stalled; no option bounded it, so the stage keeps a database from before it | r31, r29, r27; **open** |
 | Detailed routing | no violation | engine: one pass, 30,507 violations (r29; 40,379 in r27 before the global route held back more of M2 and M3); top: one pass, 51,722 violations (r27); its global route overflows by 1,885 units at a placement density of 0.75, against 13,769 at 0.55 (r31). A full engine route (r31) repeated the first pass's 30,507 violations in 74.6 minutes, and its second pass would take about three hours | r31, r29, r27; **open** |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.912 (351.0 Gb/s payload, 0.257 AXI writes per item) over a 3,660-cycle window; r27's sign-off runs measured 0.9076 with the earlier bench | bench `workload`, r28 |
 | Random stream order, short strings, small objects | reported, no target | 0.288, 0.751, 0.201 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r28 |
