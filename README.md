@@ -38,7 +38,7 @@ routing, fill, extraction, GDS and its hand-off views, which are the ones
 committed under views/, and ran sign-off on it whole
 (`runs/r29_engine_signoff.txt`). r31 rebuilt the top from synthesis on
 those views with the tree, shift-repair and placement-density changes of
-commit 6d3942c, as far as global route and its repair, and did not route
+commit 6d3942c, as far as its global route and setup repair (its hold repair stalled and was stopped), and did not route
 it in detail, so the top's latest routed database is still r27's. r27
 built that top on the engine's placed views, through one pass of detailed
 routing, fill, extraction and GDS, and ran sign-off on it without the DRC
