@@ -287,3 +287,16 @@ of its own). The first pass took 74.6 minutes (92 in r29, with other runs
 beside it) and ended with the same 30,507 violations. The second pass had
 reached 10% after 17 minutes, which puts it near three hours, and the run
 was stopped to give the top its memory and threads; it wrote no database.
+
+The worst stalled endpoint, read on the checkpoint with the global route's
+parasitics at FF (a session of its own, not committed): the hold path runs
+from ``u_master.data_spare_value[1077]`` through an OA211 and an inverter
+into ``u_master.wdata[53]`` (-45.0 ps before the hold repair), while the
+same endpoint has 381.9 ps of setup slack at SS on its long path. The
+capture clock arrives 129 ps after the launch clock at FF, and 89.5 ps of
+that is one delay cell of the tree's balancing, ``clk_delay_115`` (a
+BUFx2), driving a long wire ahead of the master's data gate. The balancing
+puts each delay chain at its node and lets the legalizer move it up to
+150 µm; wire delay does not shrink at FF as cell delay does, so a chain
+that balances at SS can leave such skew at FF. That is the next thing to
+look at, before the hold repair is run again from the checkpoint.
