@@ -90,6 +90,14 @@ set_input_delay {*}$register -min 0 [get_ports {scan_in[91]}]
 set_output_delay {*}$register -max 2500 [get_ports {scan_out[91]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[91]}]
 
+# The engines' scan inputs carry nothing while scan_en is 0, but the
+# engines' timing models keep their setup checks on them whatever scan_en
+# is, so setup is not checked on them in this mode. The engine's
+# equivalence check, run with scan_en at 0, shows that its scan inputs then
+# reach no register and no output. Hold stays checked here, and shift mode
+# times these paths in full.
+set_false_path -setup -to [get_pins u_engine*/scan_in*]
+
 # Asynchronous resets
 # The core reset is asserted at any time and released through its
 # synchronizer; it also forces the AXI4 ready and valid outputs low

@@ -1072,6 +1072,13 @@ the band for the AXI4 master. The ``m_axi_`` outputs, with the least margin,
 keep 551 − 118 = 433 ps for wire and buffering from the band to the east
 edge.
 
+In ``func`` mode the scan ports keep half the core period outside the block.
+``scan_en`` is 0 there, so every flop takes its data input, but the engines'
+timing models carry no such condition on their scan inputs. Setup into the
+engines' scan inputs is therefore not checked in ``func`` mode, and hold is.
+The engine's equivalence check with ``scan_en`` at 0 shows that those inputs
+then reach no register and no output, and ``shift`` mode times the paths.
+
 Targets
 -------
 

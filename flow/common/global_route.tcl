@@ -55,20 +55,6 @@ if {[info exists ::env(GROUTE_CLOCK_NDR)] && !$::env(GROUTE_CLOCK_NDR)} {
   puts "groute: took the non-default rule off $cleared clock nets"
 }
 
-file mkdir $build/reports
-pin_access
-global_route -congestion_report_file $build/reports/7_groute.congestion.rpt -verbose \
-  -congestion_iterations $iterations {*}$congestion
-estimate_parasitics -global_routing
-
-# Read the constraints again, so that the port budgets count from the
-# registers' mean arrival on the routed clock wires. Read before the route,
-# the top's reference register arrived at 1,089.6 ps against about 810 ps
-# for the rest, and every port path looked 280 ps short (r29).
-read_sdc constraints/$level.$mode.sdc
-set_propagated_clock [all_clocks]
-report_stage 7_groute_routed
-
 # At the top, repair buffers on wires that cross an engine land over it,
 # where there are no rows: the legalizer may take them up to 150 um, the
 # distance to an engine's edge. Within its default limits it failed on ten
@@ -82,33 +68,115 @@ proc legalize {} {
   }
 }
 
-# Repair slew and capacitance on the routed wires, then timing, and route
-# the nets that moved again
-puts "groute: repairing the design"
-set_placement_padding -global -left 0 -right 0
-repair_design -verbose
-global_route -start_incremental {*}$congestion
-legalize
-global_route -end_incremental {*}$congestion -congestion_report_file $build/reports/7_groute.repair_design.rpt
+# A run taken up from the checkpoint below starts at the hold repair
+set resume [expr {$input eq "7_groute_setup"}]
 
-puts "groute: repairing setup and hold"
-estimate_parasitics -global_routing
-repair_timing -setup -verbose -repair_tns 100 -max_iterations 1000
+file mkdir $build/reports
+if {!$resume} {
+  pin_access
+  global_route -congestion_report_file $build/reports/7_groute.congestion.rpt -verbose \
+    -congestion_iterations $iterations {*}$congestion
+  estimate_parasitics -global_routing
 
-# Keep the setup-repaired database, so that a hold repair that stalls can
-# be stopped and run again from here
-write_db $build/7_groute_setup.odb
-puts "groute: wrote $build/7_groute_setup.odb"
+  # Read the constraints again, so that the port budgets count from the
+  # registers' mean arrival on the routed clock wires. Read before the route,
+  # the top's reference register arrived at 1,089.6 ps against about 810 ps
+  # for the rest, and every port path looked 280 ps short (r29).
+  read_sdc constraints/$level.$mode.sdc
+  set_propagated_clock [all_clocks]
+  report_stage 7_groute_routed
 
-# The hold repair stalls on a few endpoints whose setup slack leaves no
-# room: in r31 it stood at -11.9 ps (TNS -114.0 ps) from its 840th pass on,
-# and neither -max_iterations (r29) nor -max_passes 1000 (r31e, still
-# running at its 1,440th pass) bounded it. Such a run is stopped and taken
-# up again from the database above.
-repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10
-global_route -start_incremental {*}$congestion
-legalize
-global_route -end_incremental {*}$congestion -congestion_report_file $build/reports/7_groute.repair_timing.rpt
+  # Repair slew and capacitance on the routed wires, then timing, and route
+  # the nets that moved again
+  puts "groute: repairing the design"
+  set_placement_padding -global -left 0 -right 0
+  repair_design -verbose
+  global_route -start_incremental {*}$congestion
+  legalize
+  global_route -end_incremental {*}$congestion -congestion_report_file $build/reports/7_groute.repair_design.rpt
+
+  puts "groute: repairing setup and hold"
+  estimate_parasitics -global_routing
+  repair_timing -setup -verbose -repair_tns 100 -max_iterations 1000
+
+  # Keep the setup-repaired database, so that a hold repair that stalls can
+  # be stopped and run again from here
+  write_db $build/7_groute_setup.odb
+  puts "groute: wrote $build/7_groute_setup.odb"
+} else {
+  estimate_parasitics -global_routing
+  read_sdc constraints/$level.$mode.sdc
+  set_propagated_clock [all_clocks]
+  report_stage 7_groute_resumed
+}
+
+# Pad each endpoint short of hold at either corner with a delay cell ahead
+# of its data pin, where its setup slack allows, sized to the shortfall at
+# FF: HB1 to HB4 give about 13, 20, 28 and 36 ps there, and twice that at
+# SS. A round pads every such endpoint at once, then legalizes and routes
+# the new nets.
+proc pad_hold_endpoints {target rounds stage} {
+  global congestion
+  set cells {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 26 HB4xp67_ASAP7_75t_R 34}
+  set padded 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $target]
+    set endpoints {}
+    foreach path $paths {
+      lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set plan {}
+    set left 0
+    foreach endpoint $endpoints {
+      lassign $endpoint pin slack
+      set need [expr {$target - $slack}]
+      foreach {master delay} $cells {
+        if {$delay >= $need} { break }
+      }
+      set setup [get_property $pin slack_max]
+      if {[$pin is_top_level_port] || $setup < 2.5 * $delay + 20.0} {
+        incr left
+        puts [format "%s: %s short of hold by %.1f ps with %.1f ps of setup slack, left" $stage [get_full_name $pin] $need $setup]
+        continue
+      }
+      lappend plan [list $pin $master]
+    }
+    puts [format "%s: hold padding round %d, %d endpoints under %.1f ps, %d padded, %d left" \
+      $stage $round [llength $endpoints] $target [llength $plan] $left]
+    if {[llength $plan] == 0} { break }
+    # Legalize first: insert_buffer places each new cell through the
+    # legalizer's grid, which crashed (SIGFPE) before any legalization
+    global_route -start_incremental {*}$congestion
+    legalize
+    foreach item $plan {
+      lassign $item pin master
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $master -load_pins [list $pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name hold_pad_$padded -net_name hold_pad_net_$padded
+      incr padded
+    }
+    legalize
+    global_route -end_incremental {*}$congestion
+    estimate_parasitics -global_routing
+  }
+  return $padded
+}
+
+# Repair hold. The engine takes the resizer's repair. At the top it ran
+# about 20 s a pass from 1,518 endpoints and stalled at -11.9 ps with its
+# 10 ps margin on u_master.wdata[53] from its 280th pass on (r31), and
+# neither -max_iterations (r29) nor -max_passes (r31e) stopped it, so the
+# top pads its endpoints instead.
+if {$level eq "hessonite_deser"} {
+  set padded [pad_hold_endpoints 5.0 8 groute]
+  puts "groute: $padded hold delay cells in all"
+} else {
+  repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10
+  global_route -start_incremental {*}$congestion
+  legalize
+  global_route -end_incremental {*}$congestion -congestion_report_file $build/reports/7_groute.repair_timing.rpt
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
