@@ -125,6 +125,14 @@ ROUTE_PASSES ?= 1
 $(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/common/route.tcl $(STAGE_TCL)
 	LEVEL=$* ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(BUILD)/$*/logs/8_route.log
 
+# At the top, the write master's data-gate enable is placed at its gates
+# before detailed routing
+$(TOP)/7_groute_enable.odb: $(TOP)/7_groute.odb flow/hessonite_deser/gate_enable.tcl $(STAGE_TCL)
+	LEVEL=hessonite_deser $(OPENROAD) flow/hessonite_deser/gate_enable.tcl 2>&1 | tee $(TOP)/logs/7_groute_enable.log
+
+$(TOP)/8_route.odb: $(TOP)/7_groute_enable.odb flow/common/route.tcl $(STAGE_TCL)
+	LEVEL=hessonite_deser ROUTE_INPUT=7_groute_enable ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(TOP)/logs/8_route.log
+
 $(BUILD)/%/9_final.odb: $(BUILD)/%/8_route.odb flow/common/final.tcl $(STAGE_TCL)
 	LEVEL=$* $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
 
