@@ -75,3 +75,9 @@ r31c_top_groute,hessonite_deser,global route and repair at density 0.55; stopped
 r31d_top_groute,hessonite_deser,global route and repair at density 0.75; stopped in hold repair,-124.7,-4493.9,-11.9,1885,,218939,,placed +1.8 ps; hold repair stalled at -11.9 ps (TNS -114.0 ps) from pass 840 to 1110
 r31_engine_route_full,deser_engine,full detailed route from r29's global route at 8 threads; stopped in the second pass,,,,0,30507,27741,,first pass 74.6 minutes and the same 30507 violations as r29; second pass at 10% after 17 minutes when stopped
 r31e_top_groute,hessonite_deser,global route and setup repair again with a checkpoint; hold repair not bounded by -max_passes 1000 and stopped,-124.7,-4493.9,-11.9,1885,,218939,,top registers 754.5 / 795.8 / 864.4 ps and engine registers 759.2 ps mean on the global route; checkpoint 7_groute_setup.odb
+r32a_top_groute_pad,hessonite_deser,hold repair at global route by padding cells sized to each shortfall; taken up from r31e's setup checkpoint,-66.5,-375.0,2.9,1885,,218939,,1132 padding cells in 4 rounds (7 min); setup repair from r31e ran under the earlier func SDC
+r32b_top_gate_enable,hessonite_deser,write master's data-gate enable placed at its gates,-10.4,-193.6,2.9,1885,,218939,,gate enables +31.1 ps; worst a core-reset wire into u_ingress with 460 ps slew
+r32c_top_route,hessonite_deser,one pass of detailed routing at 14 threads,,,,1885,39142,218939,,31.8 min and 17.2 GB; 38696 without the enable change
+r32d_top_final,hessonite_deser,fill extraction and GDS (merge check passes),-69.1,-940.9,-1.8,1885,39142,218939,,flow's report at SS
+r32e_top_signoff,hessonite_deser,sign-off without drc lvs mutants coverage record,-69.1,-529.0,-29.9,1885,39142,218939,,hold at FF (860 endpoints); gatesim fails mixed on the synthesized netlist; macros and ir pass but for their pending rows; build folder lost with the machine
+r33_engine_rebuild,deser_engine,rebuild to GDS and views on a new machine at 12 threads,-80.0,-1353.4,13.2,0,30757,27741,,files of commit ffb08a8; global route -3.4 ps hold +7.3 ps; route pass 20.6 min peak 29.8 GB; 50 min in all

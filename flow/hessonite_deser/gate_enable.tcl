@@ -116,8 +116,30 @@ if {[llength $buffers] > 0} {
 }
 $cell setLocation [expr {round($x)}] [expr {round($y)}]
 $cell setPlacementStatus PLACED
+
 pull_out_of_blockages
 detailed_placement -max_displacement {150 150}
+
+# Buffer the port again at its pin, since the walk can take off the buffer
+# that met the port first (r32: m_axi_wready then fed logic directly)
+set port [$block findBTerm m_axi_wready]
+set port_net [$port getNet]
+set unbuffered 0
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} { incr unbuffered }
+}
+if {$unbuffered > 0} {
+  set box [$port getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set loads [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"]
+  puts [format "gate_enable: m_axi_wready meets %d cells without a buffer, buffering %d loads at (%.1f, %.1f) um" \
+    $unbuffered [llength $loads] $port_x $port_y]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$port_net getName]] -load_pins $loads \
+    -location [list $port_x $port_y] -buffer_name input_m_axi_wready_gate -net_name m_axi_wready_gate
+  set_dont_touch [get_cells input_m_axi_wready_gate]
+  detailed_placement -max_displacement {150 150}
+}
 global_route -end_incremental {*}$congestion
 estimate_parasitics -global_routing
 
@@ -128,6 +150,13 @@ repair_timing -setup -verbose -repair_tns 100 -max_iterations 200
 detailed_placement -max_displacement {150 150}
 global_route -end_incremental {*}$congestion
 check_placement -verbose
+
+# Stop if the repair took the port buffer off again
+foreach iterm [[[$block findBTerm m_axi_wready] getNet] getITerms] {
+  if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
+    error "gate_enable: m_axi_wready meets [[$iterm getInst] getName] without a buffer"
+  }
+}
 
 estimate_parasitics -global_routing
 report_stage 7_groute_enable

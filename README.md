@@ -12,7 +12,7 @@ partition (`deser_engine`) placed four times in an L-shaped top
 
 ![Routed top](runs/hessonite_deser_routed.png)
 
-The picture is the routed top of run r27, north up: engines 0 to 2 stacked
+The picture is the routed top of run r32, north up: engines 0 to 2 stacked
 in the west arm beside the distributor strip, engine 3 in the northeast
 quarter, the write-combining lanes and the band's logic between engine 3
 and the notch, the descriptor store in the east margin, and the notch (the
@@ -28,6 +28,13 @@ placement of r27 in [runs/deser_engine_placed.png](runs/deser_engine_placed.png)
 
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
 command counts as signed off.
+
+Latest runs: r32 routed the top on the engine's r29 views (files of
+commits 472d1a5 and ffb08a8) in one pass with 39,142 violations, setup
+-69.1 ps and hold -29.9 ps at FF by sign-off, and r33 rebuilt the engine
+from ffb08a8 (setup -80.0 ps, 30,757 violations), whose views are now the
+committed ones (`runs/r32_top_route_and_r33_engine.rst`). The table below
+still gives the earlier runs where it names them.
 
 The engine's figures come from run r29 and the top's routed figures from
 run r27 unless the table names another. r29 rebuilt the engine from the
