@@ -52,3 +52,13 @@ now come from r33. A partial sign-off (``runs/r33_engine_signoff.txt``)
 passed lock, parasitics, placement, macros, grid, power and ir, and left
 slack (-80.0 ps setup, -2.9 ps hold at FF on one endpoint), clocks (74.9 ps
 at TT), electrical (94 pins) and routing open.
+
+The gatesim miss was traced in a copy of the tree after r33 (Verilator,
+sign-off's own build command with a bound monitor). The synthesized netlist
+and the RTL match on every traced signal until cycle 1384, where the
+bench's stream source and AXI memory draw from one random state in a
+simulator-chosen order and so pick different streams. With the source on a
+generator of its own, the two traces match for all 6,012 cycles, but the
+mixed case then fails on the RTL too (483 cycles), because the 500-cycle
+floor over 3/4 of a 266-beat phase caps the acceptance rate at 0.249 beats
+per cycle. The bench is not yet changed.
