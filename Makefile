@@ -133,8 +133,13 @@ $(TOP)/7_groute_enable.odb: $(TOP)/7_groute.odb flow/hessonite_deser/gate_enable
 $(TOP)/8_route.odb: $(TOP)/7_groute_enable.odb flow/common/route.tcl $(STAGE_TCL)
 	LEVEL=hessonite_deser ROUTE_INPUT=7_groute_enable ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(TOP)/logs/8_route.log
 
-$(BUILD)/%/9_final.odb: $(BUILD)/%/8_route.odb flow/common/final.tcl $(STAGE_TCL)
-	LEVEL=$* $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
+# Timing ECO on the routed database: repair on the extracted wires, pad the
+# hold misses, and route again from the guides
+$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(STAGE_TCL)
+	LEVEL=$* ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
+
+$(BUILD)/%/9_final.odb: $(BUILD)/%/8_eco.odb flow/common/final.tcl $(STAGE_TCL)
+	LEVEL=$* FINAL_INPUT=8_eco $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
 
 # GDS: the final DEF streamed with the kit's cell layouts. The SRAM views are
 # abstracts without layout, so their cells stay empty.
@@ -185,7 +190,7 @@ LEVEL_NAMES := engine top
 engine_LEVEL := deser_engine
 top_LEVEL := hessonite_deser
 STAGES := 1_synth:synth 2_floorplan:floorplan 3_pdn:pdn 4_scan:scan 5_1_global:global 5_place:place \
-  6_cts:cts 6_stitch:stitch 6_shift:shift 7_groute:groute 8_route:route 9_final:final
+  6_cts:cts 6_stitch:stitch 6_shift:shift 7_groute:groute 8_route:route 8_eco:eco 9_final:final
 define stage_target
 .PHONY: $(1)-$(word 2,$(subst :, ,$(2)))
 $(1)-$(word 2,$(subst :, ,$(2))): $(BUILD)/$($(1)_LEVEL)/$(word 1,$(subst :, ,$(2))).odb

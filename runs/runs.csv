@@ -81,3 +81,5 @@ r32c_top_route,hessonite_deser,one pass of detailed routing at 14 threads,,,,188
 r32d_top_final,hessonite_deser,fill extraction and GDS (merge check passes),-69.1,-940.9,-1.8,1885,39142,218939,,flow's report at SS
 r32e_top_signoff,hessonite_deser,sign-off without drc lvs mutants coverage record,-69.1,-529.0,-29.9,1885,39142,218939,,hold at FF (860 endpoints); gatesim fails mixed on the synthesized netlist; macros and ir pass but for their pending rows; build folder lost with the machine
 r33_engine_rebuild,deser_engine,rebuild to GDS and views on a new machine at 12 threads,-80.0,-1353.4,13.2,0,30757,27741,,files of commit ffb08a8; global route -3.4 ps hold +7.3 ps; route pass 20.6 min peak 29.8 GB; 50 min in all
+r34a_engine_rebuild,deser_engine,rebuild to GDS and views at 12 threads on a new machine,-80.0,-1353.4,13.2,0,,27741,,files of commit 93e8aed; global route and final report equal r33's; the route log was overwritten by a second route session that was stopped
+r34b_engine_eco,deser_engine,timing ECO on the routed database and one routing pass from the guides at 11 threads,-12.9,-77.9,12.8,0,30704,27741,,taken from r34a's final database with its fill removed; 74 repair buffers 62 resized 73 hold pads; route 23.8 min peak 32.2 GB; sign-off setup -12.9 ps on 18 endpoints and hold met

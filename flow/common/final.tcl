@@ -1,8 +1,8 @@
 # Fill, extraction and the final views
-# Expects LEVEL.
+# Expects LEVEL. FINAL_INPUT (8_route unless set) names the routed database.
 
 set level $::env(LEVEL)
-set input 8_route
+set input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "8_route"}]
 set ::clock_tree_built 1
 source flow/common/open.tcl
 
