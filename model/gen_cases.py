@@ -52,13 +52,20 @@ def workload():
     return case
 
 
+# The random-order window closes once three quarters of phase 0 is in, so phase 0 holds over
+# 1,100 beats to let that window last 500 cycles even at one beat per cycle.
+MIXED_ROUNDS = 4
+
+
 def mixed():
     case = Case("mixed", wl.schema(), seed=2, spread=True)
-    for tid in streams(8, run=1):
-        if tid % 2:
-            case.add(tid, wl.all_kinds(case.rng), "AllKinds", align=16)
-        else:
-            case.add(tid, wl.record(case.rng, (20, 300)), "Record", align=16)
+    for _ in range(MIXED_ROUNDS):
+        for tid in streams(8, run=1):
+            if tid % 2:
+                case.add(tid, wl.all_kinds(case.rng), "AllKinds", align=16)
+            else:
+                case.add(tid, wl.record(case.rng, (20, 360)), "Record", align=16)
+    assert sum(len(beats) for beats in case.beats.values()) > 1100
 
     long_body = wl.all_kinds(case.rng) + pw.field_bytes(8, wl.text(case.rng, 1900))
     long_body += pw.field_varint(13, 12345)
@@ -476,18 +483,23 @@ def backpressure():
     for engine in range(4):
         for number, tid in enumerate(streams(8, engines=[engine], run=13)):
             shared_record_line(case, 3, tid, error=number % 4 == 3)
+
+    # on each engine in turn, a pair whose first job's responses wait for the second's writes
+    for engine in range(4):
+        record_pairs(case, 4 + engine, stream(engine, 2), 1, hold=True)
     return case
 
 
-def record_pairs(case, phase, tid, count):
+def record_pairs(case, phase, tid, count, hold=False):
     """Pairs of one-field jobs 32 bytes apart, so that the two records of a pair share a line,
     and so do the two objects. The second record must wait until the first has been answered,
-    and then go out in a write of its own."""
+    and then go out in a write of its own. With hold, the host holds the first job's responses
+    until the second has written, so that both records are ready one response apart."""
     start = case.place(tid)
     for number in range(count):
         for half in range(2):
             case.add(tid, wl.probe(case.rng.getrandbits(64)), "Probe", phase=phase,
-                     offset=start + 128 * number + 32 * half)
+                     offset=start + 128 * number + 32 * half, hold=hold and half == 0)
     case.cursor[tid] = start + 128 * count
 
 

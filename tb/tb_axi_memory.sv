@@ -61,6 +61,20 @@ module tb_axi_memory (
   int hold_period = 0;
   int hold_length = 0;
 
+  // generator states, one for each edge's process
+  int unsigned response_random = 32'h2545_F491;
+  int unsigned ready_random = 32'h9E37_79B9;
+
+  function automatic int unsigned response_draw();
+    response_random = xorshift(response_random);
+    return response_random;
+  endfunction
+
+  function automatic int unsigned ready_draw();
+    ready_random = xorshift(ready_random);
+    return ready_random;
+  endfunction
+
   address_beat_t address_queue [$];
   data_beat_t data_queue [$];
   response_t responses [4][$];
@@ -249,9 +263,9 @@ module tb_axi_memory (
                                            ? release_writes[release_line[key]] : 0) + 1;
     response.held_job = held_line.exists(key) ? held_line[key] : -1;
 
-    response.due = cycle + longint'(random_range(latency_min, latency_max));
+    response.due = cycle + longint'(random_range(response_draw(), latency_min, latency_max));
     response.response = poison_response.exists(key) ? poison_response[key]
-                        : (chance(exokay_percent) ? 2'b01 : 2'b00);
+                        : (chance(response_draw(), exokay_percent) ? 2'b01 : 2'b00);
     response.key = key;
     response.data = beat.data;
     response.strobe = beat.strobe;
@@ -389,15 +403,17 @@ module tb_axi_memory (
     if (!rst_n) begin
       forget();
     end else begin
-      awready = chance(aw_ready_percent) && !stalled(stall_period, stall_length, 0);
-      wready = chance(w_ready_percent) && !stalled(stall_period, stall_length, stall_period / 2)
+      awready = chance(ready_draw(), aw_ready_percent)
+                && !stalled(stall_period, stall_length, 0);
+      wready = chance(ready_draw(), w_ready_percent)
+               && !stalled(stall_period, stall_length, stall_period / 2)
                && !stalled(w_stall_period, w_stall_length, 0);
       if (response_taken) begin
         bvalid = 0;
         response_taken = 0;
       end
       if (!bvalid && !stalled(hold_period, hold_length, 0)) begin
-        automatic int start = random_next() % 4;
+        automatic int start = ready_draw() % 4;
         for (int k = 0; k < 4; k++) begin
           automatic int id = (start + k) % 4;
           if (!bvalid && responses[id].size() > 0 && responses[id][0].due <= cycle

@@ -97,22 +97,24 @@ package tb_cases;
   int errors = 0;
   int notes = 0;
 
-  // PRNG, independent of the simulator's seed
-  int unsigned random_state = 32'h1234_5678;
-
-  function automatic int unsigned random_next();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
+  // Xorshift step, independent of the simulator's seed. Every process that draws keeps a
+  // state of its own, because the simulator orders the processes of one clock edge as it
+  // likes, and a shared state would then give each build another sequence. The state goes
+  // in and out by value, since Verilator 5.046 drops the updates of a variable that only an
+  // inout argument writes.
+  function automatic int unsigned xorshift(int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
   endfunction
 
-  function automatic bit chance(int percent);
-    return (random_next() % 100) < percent;
+  function automatic bit chance(int unsigned draw, int percent);
+    return (draw % 100) < percent;
   endfunction
 
-  function automatic int random_range(int low, int high);
-    return low + int'(random_next() % (high - low + 1));
+  function automatic int random_range(int unsigned draw, int low, int high);
+    return low + int'(draw % (high - low + 1));
   endfunction
 
   function automatic void fail(string message);

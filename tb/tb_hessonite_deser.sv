@@ -202,8 +202,10 @@ module tb_hessonite_deser;
     scan_in = '0;
   end
 
+  // Count with a nonblocking update, so that the host's own falling-edge process reads the
+  // same count whichever of the two the simulator runs first.
   always @(negedge clk)
-    cycle++;
+    cycle <= cycle + 1;
 
   bit unused_refused;
 
@@ -574,6 +576,7 @@ module tb_hessonite_deser;
     while (source.accepted < longint'(source.phase_beats(0)) * 3 / 4 && cycle < start + 100000)
       wait_cycles(1);
     to = cycle;
+    $display("cycle %0d: three quarters of phase 0 in, window %0d to %0d", cycle, start + 300, to);
     wait_phase(0);
     if (window_ok(start + 300, to, "random order")) begin
       rate = lowest_rate(start + 300, to, lowest);
@@ -923,6 +926,19 @@ module tb_hessonite_deser;
     wait_quiet();
     check_counters();
     check_error_interrupts();
+
+    // One engine at a time, so that the two responses that a held pair releases follow each
+    // other with no response of another engine in between.
+    host.latency_min = 20;
+    host.latency_max = 20;
+    for (int engine = 0; engine < 4; engine++) begin
+      $display("cycle %0d: record pair on engine %0d, the first job's responses held until the second has written",
+               cycle, engine);
+      source.open_phase(4 + engine);
+      wait_phase(4 + engine);
+      wait_quiet();
+    end
+    check_counters();
   endtask
 
   // rate with no target, then 17 writers on the 16 lines of each engine in turn, with W

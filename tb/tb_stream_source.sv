@@ -26,6 +26,7 @@ module tb_stream_source (
   longint first_dry_cycle;
   bit dry_seen;
   int send_percent = 100;
+  int unsigned random_state = 32'h1234_5678;
 
   initial begin
     tvalid = 0;
@@ -87,6 +88,11 @@ module tb_stream_source (
     presented = -1;
     tvalid = 0;
   endtask
+
+  function automatic int unsigned random_next();
+    random_state = xorshift(random_state);
+    return random_state;
+  endfunction
 
   function automatic bit pending(int stream);
     return next_beat[stream] >= 0 && next_beat[stream] < end_beat[stream];
@@ -162,7 +168,7 @@ module tb_stream_source (
       tvalid = 0;
       presented = -1;
     end else if (presented < 0) begin
-      automatic int stream = !chance(send_percent) ? -1
+      automatic int stream = !chance(random_next(), send_percent) ? -1
                              : policy == POLICY_RANDOM ? pick_random() : pick_ready();
       if (stream < 0) begin
         tvalid = 0;
