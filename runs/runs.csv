@@ -83,3 +83,7 @@ r32e_top_signoff,hessonite_deser,sign-off without drc lvs mutants coverage recor
 r33_engine_rebuild,deser_engine,rebuild to GDS and views on a new machine at 12 threads,-80.0,-1353.4,13.2,0,30757,27741,,files of commit ffb08a8; global route -3.4 ps hold +7.3 ps; route pass 20.6 min peak 29.8 GB; 50 min in all
 r34a_engine_rebuild,deser_engine,rebuild to GDS and views at 12 threads on a new machine,-80.0,-1353.4,13.2,0,,27741,,files of commit 93e8aed; global route and final report equal r33's; the route log was overwritten by a second route session that was stopped
 r34b_engine_eco,deser_engine,timing ECO on the routed database and one routing pass from the guides at 11 threads,-12.9,-77.9,12.8,0,30704,27741,,taken from r34a's final database with its fill removed; 74 repair buffers 62 resized 73 hold pads; route 23.8 min peak 32.2 GB; sign-off setup -12.9 ps on 18 endpoints and hold met
+r34c_top_groute,hessonite_deser,synthesis to global route and the data-gate enable stage on the engine's r34a views,-62.4,-764.9,3.0,1863,,218793,,setup repair then 1074 hold pads at global route (-273.8 ps on one pad's input wire until the enable stage's repair); 4 threads
+r34c_top_route,hessonite_deser,one pass of detailed routing at 10 threads,-63.1,-339.4,-33.6,1863,36090,218793,,14.5 min peak 16.1 GB; slack read by the ECO on the extracted wires (hold at FF)
+r34c_top_eco,hessonite_deser,timing ECO and one routing pass from the guides at 10 threads,-38.6,-214.2,-19.7,1863,38851,218793,,340 repair buffers 12 resized 1884 hold pads; sign-off figures on the engine's r34b views (hold at FF on 33 endpoints); ir electrical clocks open
+r34d_top_eco_margins,hessonite_deser,timing ECO with slew cap and setup margins and padding to 25 ps; dropped,-107.3,-1464.6,-7.4,1863,41705,218793,,927 repair buffers 2106 pads; final report at SS; r34c kept

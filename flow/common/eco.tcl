@@ -73,11 +73,16 @@ repair_timing -setup -verbose -repair_tns 100 -max_iterations 300
 # Pad each endpoint short of hold at FF with a delay cell ahead of its data
 # pin, where its setup slack at SS allows: HB1 to HB4 give about 13, 20, 28
 # and 36 ps at FF and twice that at SS
+# Repairing the top with 20% slew and capacitance margins and 20 ps of
+# setup margin, and padding its endpoints under 8 ps up to 25 ps, took
+# 927 buffers and 2,106 pads, and after the route from the guides setup
+# read -107.3 ps against -38.6 ps without (r34d)
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 8.0}]
+set hold_select $hold_target
 set pad_cells {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 26 HB4xp67_ASAP7_75t_R 34}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_target]
+set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_select]
 set endpoints {}
 foreach path $paths {
   lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
@@ -112,7 +117,7 @@ foreach item $plan {
     -buffer_name eco_hold_pad_$padded -net_name eco_hold_pad_net_$padded
   incr padded
 }
-puts [format "eco: %d endpoints under %.1f ps of hold, %d padded, %d left" [llength $endpoints] $hold_target $padded $left]
+puts [format "eco: %d endpoints under %.1f ps of hold, %d padded towards %.1f ps, %d left" [llength $endpoints] $hold_select $padded $hold_target $left]
 
 # Legalize with every untouched cell locked, so that only new and resized
 # cells move

@@ -28,6 +28,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_final.spef
 read_spef $build/9_final.spef
+
+# Read the constraints again, so that the port budgets count from the
+# registers' mean arrival on the extracted clock wires. Read before the
+# extraction, they took a register that arrives at 906.3 ps as the mean,
+# and the port paths read up to 90 ps short (r34c).
+read_sdc constraints/$level.$mode.sdc
+set_propagated_clock [all_clocks]
 report_stage 9_final
 report_clock_skew -digits 1 > $build/reports/9_final.skew.rpt
 report_power > $build/reports/9_final.power.rpt
