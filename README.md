@@ -12,7 +12,7 @@ partition (`deser_engine`) placed four times in an L-shaped top
 
 ![Routed top](runs/hessonite_deser_routed.png)
 
-The picture is the routed top of run r32, north up: engines 0 to 2 stacked
+The picture is the routed top of run r34c, north up: engines 0 to 2 stacked
 in the west arm beside the distributor strip, engine 3 in the northeast
 quarter, the write-combining lanes and the band's logic between engine 3
 and the notch, the descriptor store in the east margin, and the notch (the
@@ -20,7 +20,7 @@ filled square) held for the packet-crypto block. The wiring crowds the
 column between engine 1 and the notch and the channels' mouths. The placed
 top of r31d (density 0.75, on the engine's r29 views) is in
 [runs/hessonite_deser_placed.png](runs/hessonite_deser_placed.png),
-the engine's routed database of r29 is in
+the engine's routed database of r34b is in
 [runs/deser_engine_routed.png](runs/deser_engine_routed.png), and its
 placement of r27 in [runs/deser_engine_placed.png](runs/deser_engine_placed.png).
 
@@ -29,55 +29,40 @@ placement of r27 in [runs/deser_engine_placed.png](runs/deser_engine_placed.png)
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
 command counts as signed off.
 
-Latest runs: r32 routed the top on the engine's r29 views (files of
-commits 472d1a5 and ffb08a8) in one pass with 39,142 violations, setup
--69.1 ps and hold -29.9 ps at FF by sign-off, and r33 rebuilt the engine
-from ffb08a8 (setup -80.0 ps, 30,757 violations), whose views are now the
-committed ones (`runs/r32_top_route_and_r33_engine.rst`). The table below
-still gives the earlier runs where it names them.
-
-The engine's figures come from run r29 and the top's routed figures from
-run r27 unless the table names another. r29 rebuilt the engine from the
-files of commit add7e54 (the engine's RTL, power grid and global-route
-settings as committed there; the later re-reading of the constraints after
-the global route was not in that run), through one pass of detailed
-routing, fill, extraction, GDS and its hand-off views, which are the ones
-committed under views/, and ran sign-off on it whole
-(`runs/r29_engine_signoff.txt`). r31 rebuilt the top from synthesis on
-those views with the tree, shift-repair and placement-density changes of
-commit 6d3942c, as far as its global route and setup repair (its hold repair stalled and was stopped), and did not route
-it in detail, so the top's latest routed database is still r27's. r27
-built that top on the engine's placed views, through one pass of detailed
-routing, fill, extraction and GDS, and ran sign-off on it without the DRC
-deck (`runs/r27_top_signoff.txt`), with the project's own checks on both
-final databases. The top has no DRC figure. The records are
-`runs/r27_rebuild_and_signoff.rst`,
-`runs/r29_engine_layers_and_top_ports.rst`,
-`runs/r31_top_clock_estimates.rst` and, for the bench,
-`runs/r30_nesting_pop_miss.rst`.
+The figures come from run r34 unless the table names another. r34 rebuilt
+both levels on a new machine: the engine from the files of commit 93e8aed
+(r34a), then the timing ECO stage of commit ac7590a on its routed database
+(r34b), whose views are the ones committed under views/; and the top from
+synthesis through one pass of detailed routing, the same ECO stage, fill,
+extraction and GDS (r34c), on the engine's r34a views up to its global route
+and r34b's after it. The bench is that of commit 67efc39. Sign-off ran
+whole on the engine (`runs/r34_engine_signoff.txt`) and on the top without
+drc and lvs, in two parts (`runs/r34_top_signoff.txt`), and the project's
+own checks ran on both final databases. The record is
+`runs/r34_timing_eco.rst`. The top has no DRC figure.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +2.8 ps (r29), top +1.8 ps on the engine's r29 final views at a placement density of 0.75 (r31d). Engine -5.1 ps (TNS -7.6 ps) at global route and -74.6 ps (TNS -1.212 ns, 109 endpoints) on the one-pass route, extracted, by sign-off (r29). Top: r27's one-pass route gives -304.2 ps in the flow's report and -276.6 ps by sign-off (engine 3's scan inputs). At r31d's global route the setup repair ends at -124.7 ps on 15 endpoints (engine 3's scan inputs); there the top's registers arrive from 754.5 to 864.4 ps (mean 795.8) and the engines' at 759.2 ps on average (r31e), against 792.5 to 1,125.7 ps for the top's at a density of 0.55 (r31b) | r31, r29, r27; **open** |
-| Hold, 8 ps uncertainty | 0 or better | engine +7.3 ps at global route, -3.1 ps at FF on 2 endpoints (the descriptor cache's write data into its macro) on the route by sign-off (r29); top -46.1 ps at FF on 760 scan inputs by sign-off (r27); at r31d's global route the hold repair took 1,515 misses (-45.0 ps) down to -11.9 ps (TNS -114.0 ps) and then stalled; no option bounded it, so the stage keeps a database from before it | r31, r29, r27; **open** |
-| Detailed routing | no violation | engine: one pass, 30,507 violations (r29; 40,379 in r27 before the global route held back more of M2 and M3); top: one pass, 51,722 violations (r27); its global route overflows by 1,885 units at a placement density of 0.75, against 13,769 at 0.55 (r31). A full engine route (r31) repeated the first pass's 30,507 violations in 74.6 minutes, and its second pass would take about three hours | r31, r29, r27; **open** |
-| Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.912 (351.0 Gb/s payload, 0.257 AXI writes per item) over a 3,660-cycle window; r27's sign-off runs measured 0.9076 with the earlier bench | bench `workload`, r28 |
-| Random stream order, short strings, small objects | reported, no target | 0.288, 0.751, 0.201 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r28 |
-| Bench time | all runs, 40 s together | 10 runs of 68,988 cycles: 29.2 s in sign-off on a loaded machine (r30). At 68,759 cycles they took 28.8 to 33.0 s, where the 12 runs of r27 took 44 to 45 s | r28, r30 |
-| Coverage | 90% of lines and branches at both levels | sign-off's coverage check passes at both levels; engine 98.3% and 97.7%, top 98.6% and 96.3% in r25 | r27, r25 |
-| Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 74,930 cells in all at synthesis; sign-off's size check passes | r29 |
-| Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,860 synthesized cells | r27 |
-| SLVT share | at most 32% | engine 12.1%, top 7.7% of cells, placed | r27 |
-| Engine utilization | 54% | 53.9% at the floorplan; die 196.236 by 141.480 um | r26, r27 |
-| Channels between engines | at most 12 um | 11.976, 11.976 and 11.988 um on the final database | r27, `make channels` |
-| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: sign-off's drop at the workload's power is 0.56% VDD and 0.38% VSS against its 0.6%, which passes, once each macro got M5 straps of its own (0.718% and 0.676% in r27); `scripts/ir_report.tcl` on the final database gives 0.606% VDD and 0.417% VSS at 1.25 times peak (r29); top: `make ir-report` gives 1.184% VDD and 1.404% VSS, 1.655% and 1.937% with r27's engine drop, while sign-off's drop with the bump sites as sources is 2.090% VDD and 2.883% VSS against its 1.8% (r27). All estimates (typical-only SRAM views) | r29, r27; top's sign-off ir **open** |
-| Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 and 1 of 87 at the top; the shift simulation passes on the engine's final netlist (20 chains, r29) and on the top's with the engines' (92 chains, 2,052 cycles, r27) | r29, r27, `make scan-shift` |
-| Clock skew at the engine boundaries | 5% of the period (58.8 ps) | on both final databases, extracted: engines 0 and 2 within 47.1 and 56.0 ps of their means, engines 1 and 3 at 71.5 and 74.4 ps, where the top's boundary registers spread over 135 and 115 ps. On r31e's global route (not yet routed in detail or measured by the script) the engines' registers arrive 37 ps ahead of the top's mean | `make port-skew`, r27, r31; **open** |
-| Four-state reset simulation | no control output unknown after any reset | passes on the RTL again (0 unknown control bits after each of the four resets, r29), once the hazard window selects its offered line outside the generate loop that Icarus could not compile, and on both levels' final netlists (r27) | r29, r27, `make four-state`, `make four-state-netlist` |
-| Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r27, `make bist-netlist` |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | placed: engine +2.8 ps, top +1.2 ps. Engine: -3.4 ps at global route, -80.0 ps on the one-pass route (r34a, as r33) and -12.9 ps on 18 endpoints (TNS -77.9 ps) after the timing ECO, by sign-off (r34b). Top: -62.4 ps at global route, -63.1 ps on the one-pass route, extracted, and -38.6 ps on 27 endpoints (TNS -214.2 ps) after the ECO by sign-off, from the core reset synchronizer into u_ingress's queue state (r34c) | r34; **open** |
+| Hold, 8 ps uncertainty | 0 or better | engine: met at every corner after the ECO (+3.4 ps at FF, r34b; -2.9 ps before it). Top: -33.6 ps at FF on the one-pass route and, after the ECO's 1,884 delay cells, -19.7 ps at FF on 33 endpoints (TNS -254.8 ps), -10.7 ps at TT and -8.0 ps at SS (r34c; r32: -29.9 ps on 860) | r34; top **open** |
+| Detailed routing | no violation | one pass at each level, then the ECO's pass from the guides: engine 30,704 violations (r34b), top 38,851 (r34c); the top's global route overflows by 1,863 units at a placement density of 0.75. A full engine route (r31) repeated the first pass's violations in 74.6 minutes, and its second pass would take about three hours | r34, r31; **open** |
+| Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.908 (349 Gb/s payload, 0.257 AXI writes per item) over a 3,667-cycle window | bench `workload`, r34 |
+| Random stream order, short strings, small objects | reported, no target | 0.374 (over 2,723 cycles), 0.741, 0.203 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r34 |
+| Bench time | all runs, 40 s together | 10 runs of 73,611 cycles: 17.6 s (engine) and 18.3 s (top) in sign-off runs on a loaded machine | r34 |
+| Coverage | 90% of lines and branches at both levels | engine 98.3% and 97.7%, top 98.6% and 96.3%; sign-off's coverage check passes at both levels | r34 |
+| Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 74,922 cells in all at synthesis, 69,139 logic cells; sign-off's size check passes | r34a |
+| Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,846 synthesized cells | r34c |
+| SLVT share | at most 32% | engine 11.16%, top 6.74% of cells, final | r34, `make vt-share` |
+| Engine utilization | 54% | 54.26% at the floorplan; die 196.074 by 141.480 um, core 191.754 by 137.160 um | r34, `make utilization` |
+| Channels between engines | at most 12 um | 11.976, 11.976 and 11.718 um on the final database | r34, `make channels` |
+| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | `make ir-report` on the final databases: engine 0.602% VDD and 0.404% VSS, top 1.208% and 1.382%, both levels 1.810% and 1.786%, which pass. Sign-off's drop at the workload's power passes at the engine (0.567%) and fails at the top with the bump sites as sources, 2.12% VDD at engine 1 and 2.91% VSS at engine 3 against its 1.8% (r32 passed). All estimates (typical-only SRAM views) | r34; top's sign-off ir **open** |
+| Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 flops and 1 of 87 at the top; the shift simulation passes on both final netlists (the top with the engines' chains, 92 chains and 115,704 bits checked) | r34, `make scan-shift` |
+| Clock skew at the engine boundaries | 5% of the period (58.8 ps) | on both final databases, extracted: engines 0 to 2 within 37.7, 46.4 and 41.9 ps of their means; engine 3 at 84.5 ps, where the top's registers at its boundary arrive from 713.0 to 832.2 ps (r32 passed all four at 48.2 ps). Sign-off's port registers of the top spread 69.1 ps at SS | `make port-skew`, r34; **open** |
+| Four-state reset simulation | no control output unknown after any reset | passes on the RTL (r29) and on both levels' final netlists: 0 unknown control bits after each of the four resets | r34, `make four-state`, `make four-state-netlist` |
+| Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r34, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
-| Mutants | 85% of 30 caught, 70% of 20 in control logic | sign-off's mutants check passes at both levels. The engine had a new survivor in r29 (109, `hit` stuck at 0 in `refill_wait` of `engine_field.sv` line 448), which came with the shorter bench of r28; r30's `nesting` traffic catches it, and the engine's draw is at 29 of 30 and 18 of 20. The top's draw passes on r30's cases with seven survivors (eight in r27), in CI on a fresh clone of commit bb314e5 | r30, r29, r27 |
-| Sign-off | SIGNOFF PASS at both levels | engine (r29): whole run on the one-pass route, 21 checks pass, among them ir, gatesim, equiv, rtl, mutants and coverage; FAIL on ir only because its pending row had no miss left to cover (the row is removed); open on routing, drc, lvs (1,547 shorts), slack, clocks (75.0 ps of clock slew at TT) and electrical (90 pins over the slew limit). Top (r27): every check but drc, 16 pass, and macros, routing, ir, lvs, slack, clocks, electrical and levels fail (signoff/pending gives each) | r29, r27; **open** |
+| Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 29 of 30 and 18 of 20, top 27 of 30 and 16 of 20; sign-off's mutants check passes at both levels. A backpressure pair added with the bench's own random states catches a hazard-window mutant that the new draw order no longer hit by chance; the top's seven survivors survive the earlier bench too | r34 |
+| Sign-off | SIGNOFF PASS at both levels | engine (r34b): whole run, then its function checks again after the bench change; all pass but slack (-12.9 ps), clocks (74.8 ps of clock slew at TT on 32 pins), electrical (one pin), routing, drc (511 markers) and lvs (1,563 shorts). Top (r34c): every check but drc and lvs; 19 pass, among them equiv, rtl, crossings and power, gatesim passes every item (it failed only on a pending row left from r32, since removed), and slack, electrical (265 pins), clocks, routing, ir and levels are open (signoff/pending gives each) | r34; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
@@ -87,31 +72,32 @@ the pipeline registers (doc/engine.rst, section Size), so the window stays
 at the planned 16.
 
 What is closed: the documents, the protocol models, the reference model and
-the testbench (ten runs, all passing, at about 30 s), coverage and mutants
-at both levels, the RTL of both levels and its freeze, the constraints of
-both modes, placed timing of both levels, the engine's tree, chains,
-shift-mode hold repair and global route, both levels' GDS, the engine's
-hand-off views, which sign-off's rebuilt check compares, and the engine's
-IR drop in sign-off. The four-state reset simulation passes on the RTL and
-on both final netlists, and the scan shift simulation, memory BIST of all
-42 macros, the project's IR script at 1.25 times peak, the channel widths
-and the SLVT shares pass on the final databases. The top's GDS is written
-by `scripts/merge_gds.py`, which keeps the engine drawn exactly as in its
-own GDS (checked on r27's files). Each of the project's own checks has been
-seen to fail on a bad input.
+the testbench (ten runs, all passing, at about 18 s), coverage and mutants
+at both levels, gatesim on both levels' synthesized and final netlists, the
+RTL of both levels and its freeze, the constraints of both modes, placed
+timing of both levels, the engine's tree, chains, shift-mode hold repair and
+global route, both levels' GDS, the engine's hand-off views, which sign-off's
+rebuilt check compares, the engine's hold, and the engine's IR drop in
+sign-off. The four-state reset simulation passes on the RTL and on both
+final netlists, and the scan shift simulation, memory BIST of all 42 macros,
+the project's IR script at 1.25 times peak, the channel widths and the SLVT
+shares pass on the final databases. The timing ECO stage repairs each
+level's routed database on its extracted wires and routes it again. The
+top's GDS is written by `scripts/merge_gds.py`, which keeps the engine drawn
+exactly as in its own GDS (its check passes on r34c's files). Each of the
+project's own checks has been seen to fail on a bad input.
 
-What is open: detailed routing at both levels (one pass each), and with it
-sign-off's routing, lvs, slack, clocks and electrical checks at both levels
-and the engine's drc; the top's DRC, not yet run to its end; the engine's
-setup (-74.6 ps) and a 3.1 ps hold miss at FF; the top's sign-off IR drop;
-the top's timing, where the top's registers spread over 110 ps on the global
-route against 40 ps on the tree's estimate (r31), setup misses engine 3's
-scan inputs by 124.7 ps there, and the hold repair stalls on a few
-endpoints; its global route overflow (1,885);
-a routed top built on the engine's committed r29 views; clock skew at the boundaries of
-engines 1 and 3; flat timing (-276.5 ps setup and -52.1 ps hold at func SS,
-r27); and a timed `make signoff` from a clean checkout. signoff/pending lists each open item with
-its figure.
+What is open: detailed routing at both levels (one pass each, then the
+ECO's), and with it sign-off's routing and lvs at both levels and the
+engine's drc; the top's DRC, not yet run to its end; setup at both levels
+(engine -12.9 ps, top -38.6 ps) and the top's hold (-19.7 ps at FF on 33
+endpoints); slew at both levels (engine one pin, top 265); clock slew at
+both levels (engine 74.8 ps on 32 pins, the top's register-port clock
+300.5 ps) and the spread of the top's port registers (69.1 ps); the top's
+sign-off IR drop; its global route overflow (1,863); clock skew at engine
+3's boundary (84.5 ps); flat timing (-351.2 ps setup at engine 3's scan
+inputs and -56.9 ps hold at func FF); and a timed `make signoff` from a
+clean checkout. signoff/pending lists each open item with its figure.
 
 ## RTL freeze
 
@@ -126,7 +112,7 @@ equiv item proved the new RTL equal to r27's engine netlist.
 
 | Figure | deser_engine | hessonite_deser |
 |---|---|---|
-| Cells at synthesis | 75,332 at the freeze, 74,930 in r29 | 34,860 of the top's own |
+| Cells at synthesis | 75,332 at the freeze, 74,922 in r34 | 34,860 of the top's own at the freeze, 34,846 in r34 |
 | Standard-cell area for the outline | 10,364 um2 | 5,315 um2 (7,021 um2 placed, r26b) |
 | Macros | 4 fakeram_256x64, 2 fakeregfile_128x64, 2 fakeregfile_64x64 | 2 fakeram_256x128, 8 fakeregfile_64x64, 4 engines |
 | Macro area | 3,839 um2 | 4,682 um2 and 4 x 27,764 um2 |
@@ -158,7 +144,7 @@ project's sign-off and which the project does not copy or wrap.
 | `make model` | the protocol models (outside CI, about five minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make engine`, `make top` | synthesis, floorplan, power grid, scan swap and placement of each level |
-| `make engine-final`, `make top-final` | the clock tree, chain stitching, shift-mode hold repair, global and detailed routing, fill and extraction |
+| `make engine-final`, `make top-final` | the clock tree, chain stitching, shift-mode hold repair, global and detailed routing, the timing ECO on the routed database (`flow/common/eco.tcl`), fill and extraction |
 | `make engine-gds`, `make engine-abstract` | the engine's GDS, and its LEF and Liberty at each corner |
 | `make coverage` | line and branch coverage of the bench at both levels, by `signoff` |
 | `make ROUTE_PASSES=64 engine-route` | a full detailed route; by default the router stops after its first pass and keeps its violations |
