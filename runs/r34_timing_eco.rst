@@ -127,7 +127,18 @@ sign-off's count); levels, since the engine has not passed at its own
 level; and ir, which passed in r32 and now fails (VDD 2.12% at engine 1 and
 VSS 2.91% at engine 3, against 1.8%). goals failed because the layout run
 measured no bench figure, and record because ``runs/signoff.csv`` had no
-row for the top; it now holds r34c's figures. drc and lvs were not run.
+row for the top; it now holds r34c's figures. lvs ran on its own in 15
+minutes and traced the connections, since the merged GDS holds the engine
+as drawn in its own GDS: 6 of 7 items pass and 1,354 shorts remain. drc was
+started after these runs.
+
+r34e tried the ECO again on r34c's route, keeping the wires of every net
+that it did not touch, with r34c's final extraction in place of a new one
+(extraction drops the router's patches). It padded 287 endpoints and added
+110 repair buffers, and the router stopped at once with DRT-1231 on
+u_ingress.g_queue[0].u_queue.g_entry[0].data[91]/SI, both with only the
+touched nets' wires taken off and with those of the 1,965 cells beside the
+changed ones too. The stage was left as r34c ran it.
 
 Own checks on both final databases (r34b engine, r34c top): utilization,
 channels, SLVT share (engine 11.16%, top 6.74%), the four-state simulation

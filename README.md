@@ -37,7 +37,7 @@ synthesis through one pass of detailed routing, the same ECO stage, fill,
 extraction and GDS (r34c), on the engine's r34a views up to its global route
 and r34b's after it. The bench is that of commit 67efc39. Sign-off ran
 whole on the engine (`runs/r34_engine_signoff.txt`) and on the top without
-drc and lvs, in two parts (`runs/r34_top_signoff.txt`), and the project's
+drc, in three parts (`runs/r34_top_signoff.txt`), and the project's
 own checks ran on both final databases. The record is
 `runs/r34_timing_eco.rst`. The top has no DRC figure.
 
@@ -62,7 +62,7 @@ own checks ran on both final databases. The record is
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r34, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 29 of 30 and 18 of 20, top 27 of 30 and 16 of 20; sign-off's mutants check passes at both levels. A backpressure pair added with the bench's own random states catches a hazard-window mutant that the new draw order no longer hit by chance; the top's seven survivors survive the earlier bench too | r34 |
-| Sign-off | SIGNOFF PASS at both levels | engine (r34b): whole run, then its function checks again after the bench change; all pass but slack (-12.9 ps), clocks (74.8 ps of clock slew at TT on 32 pins), electrical (one pin), routing, drc (511 markers) and lvs (1,563 shorts). Top (r34c): every check but drc and lvs; 19 pass, among them equiv, rtl, crossings and power, gatesim passes every item (it failed only on a pending row left from r32, since removed), and slack, electrical (265 pins), clocks, routing, ir and levels are open (signoff/pending gives each) | r34; **open** |
+| Sign-off | SIGNOFF PASS at both levels | engine (r34b): whole run, then its function checks again after the bench change; all pass but slack (-12.9 ps), clocks (74.8 ps of clock slew at TT on 32 pins), electrical (one pin), routing, drc (511 markers) and lvs (1,563 shorts). Top (r34c): every check but drc; 19 pass, among them equiv, rtl, crossings and power, gatesim passes every item (it failed only on a pending row left from r32, since removed), and slack, electrical (265 pins), clocks, routing, ir, levels and lvs (1,354 shorts, traced in full for the first time) are open (signoff/pending gives each) | r34; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
