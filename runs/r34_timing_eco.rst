@@ -138,7 +138,10 @@ that it did not touch, with r34c's final extraction in place of a new one
 110 repair buffers, and the router stopped at once with DRT-1231 on
 u_ingress.g_queue[0].u_queue.g_entry[0].data[91]/SI, both with only the
 touched nets' wires taken off and with those of the 1,965 cells beside the
-changed ones too. The stage was left as r34c ran it.
+changed ones too, and again with the new and resized cells kept one site
+from their neighbours (r34f). The nets that the repairs touched had no
+wires left to take off by then. The cause was not found, and the stage was
+left as r34c ran it.
 
 Own checks on both final databases (r34b engine, r34c top): utilization,
 channels, SLVT share (engine 11.16%, top 6.74%), the four-state simulation
