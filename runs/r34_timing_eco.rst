@@ -167,3 +167,7 @@ backpressure case catches a hazard-window mutant that the new draw order no
 longer reached by chance. The bench runs 73,611 cycles (68,988 before); the
 random-order rate is 0.3739 over 2,723 cycles. Top mutant survivors 1, 2,
 19, 97, 103, 105 and 109 survive the earlier bench too.
+
+A fresh clone of commit c24dda4 passed ``.ci/run`` on this machine with an
+empty HOME in 26.3 minutes (5 passed, 0 failed), while the top's drc ran
+beside it.
