@@ -129,8 +129,11 @@ VSS 2.91% at engine 3, against 1.8%). goals failed because the layout run
 measured no bench figure, and record because ``runs/signoff.csv`` had no
 row for the top; it now holds r34c's figures. lvs ran on its own in 15
 minutes and traced the connections, since the merged GDS holds the engine
-as drawn in its own GDS: 6 of 7 items pass and 1,354 shorts remain. drc was
-started after these runs.
+as drawn in its own GDS: 6 of 7 items pass and 1,354 shorts remain. drc ran
+last, in 32 minutes on 451 of the die's 2,254 windows, the top's first DRC
+figure: 28 of 31 items fail with 11,640 markers, 7,859 of them M4 widths
+that are an even multiple of the minimum, then M4 spacing and bends and via
+spacing on V4 to V6.
 
 r34e tried the ECO again on r34c's route, keeping the wires of every net
 that it did not touch, with r34c's final extraction in place of a new one

@@ -36,10 +36,10 @@ both levels on a new machine: the engine from the files of commit 93e8aed
 synthesis through one pass of detailed routing, the same ECO stage, fill,
 extraction and GDS (r34c), on the engine's r34a views up to its global route
 and r34b's after it. The bench is that of commit 67efc39. Sign-off ran
-whole on the engine (`runs/r34_engine_signoff.txt`) and on the top without
-drc, in three parts (`runs/r34_top_signoff.txt`), and the project's
+whole on the engine (`runs/r34_engine_signoff.txt`) and on the top in four
+parts (`runs/r34_top_signoff.txt`), and the project's
 own checks ran on both final databases. The record is
-`runs/r34_timing_eco.rst`. The top has no DRC figure.
+`runs/r34_timing_eco.rst`.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -62,7 +62,7 @@ own checks ran on both final databases. The record is
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r34, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 29 of 30 and 18 of 20, top 27 of 30 and 16 of 20; sign-off's mutants check passes at both levels. A backpressure pair added with the bench's own random states catches a hazard-window mutant that the new draw order no longer hit by chance; the top's seven survivors survive the earlier bench too | r34 |
-| Sign-off | SIGNOFF PASS at both levels | engine (r34b): whole run, then its function checks again after the bench change; all pass but slack (-12.9 ps), clocks (74.8 ps of clock slew at TT on 32 pins), electrical (one pin), routing, drc (511 markers) and lvs (1,563 shorts). Top (r34c): every check but drc; 19 pass, among them equiv, rtl, crossings and power, gatesim passes every item (it failed only on a pending row left from r32, since removed), and slack, electrical (265 pins), clocks, routing, ir, levels and lvs (1,354 shorts, traced in full for the first time) are open (signoff/pending gives each) | r34; **open** |
+| Sign-off | SIGNOFF PASS at both levels | engine (r34b): whole run, then its function checks again after the bench change; all pass but slack (-12.9 ps), clocks (74.8 ps of clock slew at TT on 32 pins), electrical (one pin), routing, drc (511 markers) and lvs (1,563 shorts). Top (r34c): every check, in four runs; 19 pass, among them equiv, rtl, crossings and power, gatesim passes every item (it failed only on a pending row left from r32, since removed), and slack, electrical (265 pins), clocks, routing, ir, levels, lvs (1,354 shorts, traced in full for the first time) and drc (11,640 markers) are open (signoff/pending gives each) | r34; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
@@ -88,8 +88,8 @@ exactly as in its own GDS (its check passes on r34c's files). Each of the
 project's own checks has been seen to fail on a bad input.
 
 What is open: detailed routing at both levels (one pass each, then the
-ECO's), and with it sign-off's routing and lvs at both levels and the
-engine's drc; the top's DRC, not yet run to its end; setup at both levels
+ECO's), and with it sign-off's routing, lvs and drc at both levels (the top's
+first DRC run: 11,640 markers on a fifth of its windows); setup at both levels
 (engine -12.9 ps, top -38.6 ps) and the top's hold (-19.7 ps at FF on 33
 endpoints); slew at both levels (engine one pin, top 265); clock slew at
 both levels (engine 74.8 ps on 32 pins, the top's register-port clock
