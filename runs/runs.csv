@@ -87,3 +87,6 @@ r34c_top_groute,hessonite_deser,synthesis to global route and the data-gate enab
 r34c_top_route,hessonite_deser,one pass of detailed routing at 10 threads,-63.1,-339.4,-33.6,1863,36090,218793,,14.5 min peak 16.1 GB; slack read by the ECO on the extracted wires (hold at FF)
 r34c_top_eco,hessonite_deser,timing ECO and one routing pass from the guides at 10 threads,-38.6,-214.2,-19.7,1863,38851,218793,,340 repair buffers 12 resized 1884 hold pads; sign-off figures on the engine's r34b views (hold at FF on 33 endpoints); ir electrical clocks open
 r34d_top_eco_margins,hessonite_deser,timing ECO with slew cap and setup margins and padding to 25 ps; dropped,-107.3,-1464.6,-7.4,1863,41705,218793,,927 repair buffers 2106 pads; final report at SS; r34c kept
+r34e_top_eco_touched,hessonite_deser,timing ECO on r34c's route keeping the untouched nets' wires; stopped,-38.6,-209.6,-19.7,1863,,218793,,110 repair buffers 287 pads; router stopped at once with DRT-1231 on a queue register's SI pin also with the nets of 1965 neighbouring cells rerouted
+r34f_top_eco_touched_padded,hessonite_deser,as r34e with new and resized cells one site from their neighbours; stopped,-38.6,-209.6,-19.7,1863,,218793,,same DRT-1231
+r34g_top_lvs_drc,hessonite_deser,sign-off lvs and drc on r34c's GDS,,,,1863,38851,218793,,lvs 15 min 1354 shorts 6 of 7 items; drc 32 min on 451 of 2254 windows 11640 markers 28 of 31 items
