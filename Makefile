@@ -15,6 +15,9 @@ OPENROAD := THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS)
 ENGINE := $(BUILD)/deser_engine
 TOP := $(BUILD)/hessonite_deser
 ENGINE_VIEWS := $(ENGINE)/deser_engine.lef $(foreach role,slow typical fast,$(ENGINE)/deser_engine_$(role).lib)
+# Each output's early and late arrival inside the engine, written with the
+# views, for the top's hold padding
+ENGINE_EARLY := $(foreach role,slow typical fast,$(ENGINE)/deser_engine_$(role).early)
 
 # Engine abstract for the top, from the routed engine; CI takes it from
 # global placement
@@ -135,6 +138,7 @@ $(TOP)/8_route.odb: $(TOP)/7_groute_enable.odb flow/common/route.tcl $(STAGE_TCL
 
 # Timing ECO on the routed database: repair on the extracted wires, pad the
 # hold misses, and route again from the guides
+$(TOP)/8_eco.odb: $(ENGINE_EARLY)
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(STAGE_TCL)
 	LEVEL=$* ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
 
@@ -180,7 +184,7 @@ $(TOP)/9_final.gds: $(TOP)/9_final.odb $(TOP)/klayout.lyt $(ENGINE)/9_final.gds 
 PLACE_DENSITY_deser_engine := 0.60
 PLACE_DENSITY_hessonite_deser := 0.75
 
-$(ENGINE_VIEWS) &: $(ENGINE)/$(ABSTRACT_SOURCE).odb flow/deser_engine/abstract.tcl
+$(ENGINE_VIEWS) $(ENGINE_EARLY) &: $(ENGINE)/$(ABSTRACT_SOURCE).odb flow/deser_engine/abstract.tcl
 	for corner in SS TT FF; do \
 	  CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/deser_engine/abstract.tcl 2>&1 | tee $(ENGINE)/logs/abstract_$$corner.log; \
 	done
@@ -457,34 +461,50 @@ cases:
 
 # Sign-off from a clean checkout: both levels to GDS, the engine first and
 # the top on the engine's final views, signoff's run on each, then the
-# project's own scripts on the final databases. A failed check does not
-# stop the run, but a failed build does, since every later step needs its
-# GDS. build/signoff/signoff.log gets a line with the time taken and the
-# steps that failed.
+# project's own scripts on the final databases. Three phases: the engine to
+# GDS; then the engine's sign-off beside the top's build; then the top's
+# sign-off beside the own scripts. A failed check does not stop the run,
+# but a failed build does, since every later step needs its GDS. Each step
+# writes build/signoff/make_<step>.log, and build/signoff/signoff.log gets a
+# line with the time taken and the steps that failed.
 SIGNOFF_SETTINGS := ABSTRACT_SOURCE=9_final TARGET_STAGE=9_final IR_STAGE=9_final SKEW_STAGE=9_final FLAT_DEVELOPMENT=0
-SIGNOFF_STEPS := engine-gds engine-signoff top-gds top-signoff check-targets port-skew flat-timing scan-shift four-state-netlist bist-netlist
+SIGNOFF_CHECKS := check-targets port-skew flat-timing scan-shift four-state-netlist bist-netlist
 .PHONY: signoff engine-signoff top-signoff
 signoff:
 	mkdir -p build/signoff
+	rm -f build/signoff/make_failed
 	started=$$(date +%s); \
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if ! $(MAKE) --no-print-directory $(SIGNOFF_SETTINGS) $$step; then \
-	    failed="$$failed $$step"; \
-	    case $$step in *-gds) break ;; esac; \
+	step() { \
+	  echo "signoff: $$1 started $$(date -u +%H:%M)"; \
+	  if $(MAKE) --no-print-directory $(SIGNOFF_SETTINGS) $$2 $$1 > build/signoff/make_$$1.log 2>&1; then \
+	    echo "signoff: $$1 passed $$(date -u +%H:%M)"; \
+	  else \
+	    echo "signoff: $$1 failed $$(date -u +%H:%M), see build/signoff/make_$$1.log"; \
+	    echo $$1 >> build/signoff/make_failed; \
+	    return 1; \
 	  fi; \
-	done; \
+	}; \
+	checks() { for check in $(SIGNOFF_CHECKS); do step $$check || true; done; }; \
+	if step engine-gds; then \
+	  step engine-signoff SIGNOFF_JOBS=4 & \
+	  if step top-gds; then built=1; else built=0; fi; wait; \
+	  if [ $$built = 1 ]; then \
+	    step top-signoff & \
+	    checks; wait; \
+	  fi; \
+	fi; \
+	failed=$$(cat build/signoff/make_failed 2>/dev/null | tr '\n' ' ' || true); \
 	minutes=$$(( ($$(date +%s) - started + 59) / 60 )); \
-	echo "$$(date -u '+%Y-%m-%d %H:%M') $$(git rev-parse --short HEAD 2>/dev/null) make signoff: $$minutes min, failed:$${failed:- none}" >> build/signoff/signoff.log; \
+	echo "$$(date -u '+%Y-%m-%d %H:%M') $$(git rev-parse --short HEAD 2>/dev/null) make signoff: $$minutes min, failed: $${failed:-none}" >> build/signoff/signoff.log; \
 	tail -1 build/signoff/signoff.log; \
 	test -z "$$failed"
 
+SIGNOFF_JOBS ?= $(THREADS)
 engine-signoff: $(ENGINE)/9_final.gds
-	signoff run signoff/deser_engine.toml -j $(THREADS) --out build/signoff/deser_engine
+	signoff run signoff/deser_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/deser_engine
 
 top-signoff: $(TOP)/9_final.gds
-	signoff run signoff/hessonite_deser.toml -j $(THREADS) --out build/signoff/hessonite_deser
+	signoff run signoff/hessonite_deser.toml -j $(SIGNOFF_JOBS) --out build/signoff/hessonite_deser
 
 .PHONY: clean-flow
 clean-flow:

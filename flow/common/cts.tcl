@@ -83,6 +83,7 @@ foreach net [$block getNets] {
 }
 puts "cts: [llength $leaves] leaf nets drive registers"
 
+set sram_leaves [dict create]
 foreach entry $sram_pins {
   lassign $entry iterm old_net
   lassign [pin_location $iterm] x y
@@ -101,9 +102,27 @@ foreach entry $sram_pins {
     error "cts: no leaf of $old_net's tree for [[$iterm getInst] getName]"
   }
   $iterm connect $best
+  dict set sram_leaves [$best getName] $best
   puts [format "cts: %s %s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# An SRAM's clock pin loads its leaf like several registers: the engine's
+# leaves that took two SRAM pins on a BUFx8 reached 71 to 75 ps of clock
+# slew at TT, against 60 ps, on the routed wires (r34b). Their drivers take
+# the tree's strongest buffer.
+set strong [$db findMaster BUFx16f_ASAP7_75t_L]
+set upsized 0
+dict for {name net} $sram_leaves {
+  set driver [[$net getFirstOutput] getInst]
+  if {[[$driver getMaster] getName] in {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}} {
+    if {![$driver swapMaster $strong]} {
+      error "cts: cannot resize [$driver getName] to BUFx16f"
+    }
+    incr upsized
+  }
+}
+puts "cts: [dict size $sram_leaves] leaf nets took SRAM clock pins, $upsized drivers resized to BUFx16f"
 
 # Legalize the tree's buffers. At the top, a branch point can fall over an
 # engine or the notch, and the nearest row may be up to 100 um away.

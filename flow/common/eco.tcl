@@ -82,10 +82,61 @@ set hold_select $hold_target
 set pad_cells {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 26 HB4xp67_ASAP7_75t_R 34}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# At the top, the engines' timing models give each output its latest
+# arrival, while hold needs the earliest: the engine's views record both for
+# each output (deser_engine_<corner>.early). A path that leaves an engine
+# is padded by how much earlier the output arrives on the engine's early
+# path than the top reads it under its own early derate (0.95), the larger
+# of the two corners loaded here.
+set engine_margin [dict create]
+if {$level eq "hessonite_deser"} {
+  foreach role {slow fast} {
+    set name build/flow/deser_engine/deser_engine_$role.early
+    set handle [open $name]
+    set count 0
+    while {[gets $handle line] >= 0} {
+      if {[string match "#*" $line]} { continue }
+      if {[llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
+        error "eco: cannot read '$line' in $name"
+      }
+      lassign $line port early late
+      set margin [expr {max(0.0, 0.95 * $late - $early)}]
+      if {![dict exists $engine_margin $port] || [dict get $engine_margin $port] < $margin} {
+        dict set engine_margin $port $margin
+      }
+      incr count
+    }
+    close $handle
+    if {$count < 100} {
+      error "eco: $name lists only $count outputs"
+    }
+  }
+  set largest [tcl::mathfunc::max {*}[dict values $engine_margin]]
+  set hold_select [expr {$hold_target + $largest}]
+  puts [format "eco: engine outputs take up to %.1f ps of extra hold margin" $largest]
+}
 set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_select]
 set endpoints {}
+set from_engines 0
 foreach path $paths {
-  lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+  set slack [get_property $path slack]
+  set margin 0.0
+  if {[dict size $engine_margin] > 0} {
+    foreach point [lrange [get_property $path points] 0 2] {
+      set pin [get_property $point pin]
+      if {[regexp {^u_engine[0-9]+/(.*)$} [get_full_name $pin] -> port] && [dict exists $engine_margin $port]} {
+        set margin [dict get $engine_margin $port]
+        incr from_engines
+        break
+      }
+    }
+  }
+  if {$slack - $margin >= $hold_target} { continue }
+  lappend endpoints [list [get_property $path endpoint] [expr {$slack - $margin}]]
+}
+if {[dict size $engine_margin] > 0} {
+  puts "eco: $from_engines of [llength $paths] hold paths under [format %.1f $hold_select] ps leave an engine"
 }
 
 # Read every path before any other query, which frees them
@@ -117,7 +168,7 @@ foreach item $plan {
     -buffer_name eco_hold_pad_$padded -net_name eco_hold_pad_net_$padded
   incr padded
 }
-puts [format "eco: %d endpoints under %.1f ps of hold, %d padded towards %.1f ps, %d left" [llength $endpoints] $hold_select $padded $hold_target $left]
+puts [format "eco: %d endpoints under %.1f ps of hold (with the engines' margins), %d padded, %d left" [llength $endpoints] $hold_target $padded $left]
 
 # Legalize with every untouched cell locked, so that only new and resized
 # cells move

@@ -32,3 +32,47 @@ if {$corner eq "SS"} {
 }
 write_timing_model -library_name deser_engine_$role -cell_name deser_engine $build/deser_engine_$role.lib
 puts "abstract: wrote $build/deser_engine_$role.lib from $input"
+
+# write_timing_model gives each clock-to-output arc one table, the engine's
+# latest arrival at that output without derates (seen on r34b: 434.4 ps at
+# wc_wr_data[78] at SS, where the engine's own early, derated path takes
+# 381.5 ps). Hold at the top reads the same table, so the engine's outputs
+# reach the top's registers earlier than the top's analysis says. Record,
+# for this corner, each output's early derated arrival and its undereated
+# late one; the top's timing ECO pads hold at the registers that these
+# outputs feed by the difference.
+set outputs [get_ports -filter "direction == output" *]
+proc output_arrivals {outputs delay} {
+  set arrivals [dict create]
+  foreach path_end [find_timing_paths -to $outputs -path_delay $delay \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set port [get_full_name [get_property $path_end endpoint]]
+    set points [get_property $path_end points]
+    dict set arrivals $port [get_property [lindex $points end] arrival]
+  }
+  return $arrivals
+}
+set early [output_arrivals $outputs min]
+unset_timing_derate
+set late [output_arrivals $outputs max]
+if {[dict size $early] < 100} {
+  error "abstract: only [dict size $early] outputs have a timed path"
+}
+set handle [open $build/deser_engine_$role.early w]
+puts $handle "# port, early derated arrival (ps), late undereated arrival (ps), from the clock port, $corner, $input"
+set worst ""
+set gap -1e9
+foreach port [lsort -dictionary [dict keys $early]] {
+  if {![dict exists $late $port]} {
+    error "abstract: $port has an early path but no late one"
+  }
+  set value [expr {[dict get $late $port] - [dict get $early $port]}]
+  if {$value > $gap} {
+    set gap $value
+    set worst $port
+  }
+  puts $handle [format "%s %.1f %.1f" $port [dict get $early $port] [dict get $late $port]]
+}
+close $handle
+puts [format "abstract: %s outputs read up to %.1f ps later in the model than on the engine's early path, at %s (%.1f against %.1f ps), over %d outputs" \
+  $corner $gap $worst [dict get $late $worst] [dict get $early $worst] [dict size $early]]
