@@ -64,34 +64,54 @@ puts "cts: took [llength $sram_pins] SRAM and [llength $engine_pins] engine cloc
 # The tree builder then gives each tile a subtree, as it does each clock
 # gate, rather than one tree over the whole L, whose far corner it reached
 # about 130 ps after the mean.
+proc tile_registers {clock_net tile_um prefix} {
+  global block db dbu
+  set tile [expr {round($tile_um * $dbu)}]
+  set tiles {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} { continue }
+    lassign [$inst getLocation] x y
+    dict lappend tiles "[expr {$x / $tile}]_[expr {$y / $tile}]" $iterm
+  }
+  set tile_master [$db findMaster BUFx8_ASAP7_75t_L]
+  dict for {key iterms} $tiles {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set net [new_clock_net ${prefix}_tile_$key]
+    set count [llength $iterms]
+    place_buffer $tile_master ${prefix}_tile_buffer_$key [expr {$x / $count}] [expr {$y / $count}] $clock_net $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  return [dict size $tiles]
+}
 set clock_net [$block findNet clk]
-set tile [expr {round(75 * $dbu)}]
-set tiles {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  if {![$master isSequential] || [string match ICG* [$master getName]]} { continue }
-  lassign [$inst getLocation] x y
-  dict lappend tiles "[expr {$x / $tile}]_[expr {$y / $tile}]" $iterm
-}
-set tile_master [$db findMaster BUFx8_ASAP7_75t_L]
-dict for {key iterms} $tiles {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
+puts "cts: [tile_registers $clock_net 75 clk] tiles of ungated registers"
+
+# The register port's clock has about a hundred registers, spread along the
+# die's edge: the tree builder gave them eight leaves of up to 116 um, and
+# 292 of its clock pins reached 300.5 ps of slew at TT on r34c's route,
+# against 60 ps. Its registers take 30 um tiles, behind the buffers that
+# placement put on the port's wire.
+set port_clock_net [$block findNet reg_clk]
+while {1} {
+  set loads {}
+  foreach iterm [$port_clock_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
-  set net [new_clock_net clk_tile_$key]
-  set count [llength $iterms]
-  place_buffer $tile_master clk_tile_buffer_$key [expr {$x / $count}] [expr {$y / $count}] $clock_net $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} { break }
+  set port_clock_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
 }
-puts "cts: [dict size $tiles] tiles of ungated registers"
+puts "cts: [tile_registers $port_clock_net 30 reg_clk] tiles of register port registers on [$port_clock_net getName]"
 
 # Build the tree from LVT buffers, with a strong root
 repair_clock_inverters
