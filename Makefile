@@ -212,7 +212,7 @@ engine-abstract: $(ENGINE_VIEWS)
 engine-views:
 	$(MAKE) --no-print-directory ABSTRACT_SOURCE=9_final engine-abstract
 	mkdir -p views/deser_engine
-	cp $(ENGINE_VIEWS) views/deser_engine/
+	cp $(ENGINE_VIEWS) $(ENGINE_EARLY) views/deser_engine/
 engine-gds: $(ENGINE)/9_final.gds
 top-gds: $(TOP)/9_final.gds
 

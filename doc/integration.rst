@@ -240,6 +240,9 @@ Hand-off views
      - Outline, pins and obstructions of ``deser_engine``
    * - Engine Liberty timing model
      - One file per corner (SS, TT, FF)
+   * - Engine output arrivals
+     - One file per corner, each output's early and late arrival from the
+       clock port, for hold at the engine's outputs
    * - Top GDS
      - ``hessonite_deser`` with the four engines in place, each drawn exactly as in the
        engine's own GDS. An engine via that differs from the top's via of the same name
@@ -261,3 +264,14 @@ equals them. The
 kit's macro timing views are typical only, so every timing figure through a
 macro, in the engine's timing model too, rests on a 10% derate and is an
 estimate.
+
+The Liberty model gives each of the engine's outputs one clock-to-output
+table, the latest arrival without derates. Your hold analysis at the
+engine's outputs reads that table under its own early derate, so it sees
+the outputs later than they arrive. The ``.early`` files give each output's
+early, derated arrival, and the top's timing ECO pads every path that leaves
+an engine by the difference. On the engine of run r34b most outputs arrive
+40 to 70 ps earlier than the table at SS and 20 to 40 ps earlier at FF. A
+few outputs whose earliest path is far shorter than their latest
+(``desc_req_valid`` among them) arrive up to 220 ps earlier at SS. Allow the
+same margin if you time the engine from its Liberty alone.
