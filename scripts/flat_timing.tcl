@@ -225,6 +225,32 @@ foreach file [list $top_sdc $engine_sdc] {
 read_sdc $top_sdc
 set top_commands [record_sdc $top_sdc]
 
+# Apply the top's exceptions to an engine's pins through those pins. At the
+# top they end at the engine model's checks, while here the pins are
+# hierarchical and the paths end inside each copy, so a -to on them would
+# match no endpoint.
+foreach command $top_commands {
+  set name [lindex $command 0]
+  if {$name ni {set_false_path set_multicycle_path set_max_delay set_min_delay}} { continue }
+  set index [lsearch -exact $command -to]
+  if {$index < 0} { continue }
+  set target [lindex $command [expr {$index + 1}]]
+  if {[lindex $target 0] ne "object" || [lindex $target 1] ne "get_pins"} { continue }
+  set patterns [lrange $target 2 end]
+  if {[lsearch -not -glob $patterns u_engine*] >= 0} { continue }
+  set pins [get_pins {*}$patterns]
+  if {![llength $pins]} {
+    cannot_run "the top's '$command' names no engine pins here"
+  }
+  set flat [lreplace $command $index [expr {$index + 1}] -through $pins]
+  foreach position [lsearch -all -index 0 $flat object] {
+    set object [lindex $flat $position]
+    set flat [lreplace $flat $position $position [[lindex $object 1] {*}[lrange $object 2 end]]]
+  }
+  {*}$flat
+  say "top exception '[lrange $command 0 $index] $patterns' applied through [llength $pins] engine pins"
+}
+
 # Carry the engine's own constraints into every copy. Clocks, uncertainty
 # and global derates must equal the top's. Derates on cells apply to every
 # copy as written. Case analysis on a port is set on that pin of each copy.
