@@ -462,7 +462,7 @@ cases:
 # Sign-off from a clean checkout: both levels to GDS, the engine first and
 # the top on the engine's final views, signoff's run on each, then the
 # project's own scripts on the final databases. Three phases: the engine to
-# GDS; then the engine's sign-off beside the top's build; then the top's
+# GDS and its views; then the engine's sign-off beside the top's build; then the top's
 # sign-off beside the own scripts. A failed check does not stop the run,
 # but a failed build does, since every later step needs its GDS. Each step
 # writes build/signoff/make_<step>.log, and build/signoff/signoff.log gets a
@@ -485,7 +485,7 @@ signoff:
 	  fi; \
 	}; \
 	checks() { for check in $(SIGNOFF_CHECKS); do step $$check || true; done; }; \
-	if step engine-gds; then \
+	if step engine-gds && step engine-abstract; then \
 	  step engine-signoff SIGNOFF_JOBS=4 & \
 	  if step top-gds; then built=1; else built=0; fi; wait; \
 	  if [ $$built = 1 ]; then \
