@@ -90,3 +90,5 @@ r34d_top_eco_margins,hessonite_deser,timing ECO with slew cap and setup margins 
 r34e_top_eco_touched,hessonite_deser,timing ECO on r34c's route keeping the untouched nets' wires; stopped,-38.6,-209.6,-19.7,1863,,218793,,110 repair buffers 287 pads; router stopped at once with DRT-1231 on a queue register's SI pin also with the nets of 1965 neighbouring cells rerouted
 r34f_top_eco_touched_padded,hessonite_deser,as r34e with new and resized cells one site from their neighbours; stopped,-38.6,-209.6,-19.7,1863,,218793,,same DRT-1231
 r34g_top_lvs_drc,hessonite_deser,sign-off lvs and drc on r34c's GDS,,,,1863,38851,218793,,lvs 15 min 1354 shorts 6 of 7 items; drc 32 min on 451 of 2254 windows 11640 markers 28 of 31 items
+r35a_engine_make_signoff,deser_engine,make signoff from a clean clone of 691ad97 at 8 threads: route and timing ECO,-8.8,-36.5,4.4,,30604,,,SRAM-loaded clock leaves on BUFx16f; 112 ECO cells 38 hold pads; sign-off figures; clocks pass; routing drc lvs slack electrical open
+r35b_top_make_signoff,hessonite_deser,make signoff from a clean clone of 691ad97 at 8 threads: route and timing ECO on r35a's views,-78.2,-2007.0,-21.1,1904,36240,,,register-port clock tiles; 983 hold pads with engine-output margins; sign-off figures (hold at FF on 25 endpoints); routing ir drc lvs slack clocks electrical levels open
