@@ -34,6 +34,15 @@ module axi_write_master (
   output logic [3:0]   bresp_err
 );
 
+  // Register the core reset beside this unit's logic and reset from the
+  // copy, an edge later. The core reset spans the die, and its one net
+  // missed setup on a detour round an engine (r35).
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Each channel holds four lines: the one in its port register and three
   // spares. A read is admitted only if its line fits without this cycle's
   // handshake, so four lines cover the two-cycle read and the cycle in which
@@ -94,7 +103,7 @@ module axi_write_master (
 
   // count lines read but not yet arrived
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       in_flight    <= 2'd0;
       line_valid_q <= 1'b0;
     end else begin
@@ -122,7 +131,7 @@ module axi_write_master (
   assign address_tail   = address_kept ? {address_tail_q[SPARES-2:0], address_tail_q[SPARES-1]} : address_tail_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       address_ready_q      <= 1'b0;
       address_valid_q      <= 1'b0;
       address_from_spare_q <= 1'b0;
@@ -177,7 +186,7 @@ module axi_write_master (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       awvalid <= 1'b0;
     end else begin
       awvalid <= (awvalid & ~awready) | address_from_spare | line_valid;
@@ -208,7 +217,7 @@ module axi_write_master (
   assign data_tail   = data_kept ? {data_tail_q[SPARES-2:0], data_tail_q[SPARES-1]} : data_tail_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       data_ready_q      <= 1'b0;
       data_valid_q      <= 1'b0;
       data_from_spare_q <= 1'b0;
@@ -256,7 +265,7 @@ module axi_write_master (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       wvalid <= 1'b0;
     end else begin
       wvalid <= (wvalid & ~wready) | data_from_spare | line_valid;
@@ -283,7 +292,7 @@ module axi_write_master (
 
   // route each response to its engine; SLVERR and DECERR are failures
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       bready      <= 1'b0;
       bresp_valid <= 4'b0000;
       bresp_err   <= 4'b0000;

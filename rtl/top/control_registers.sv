@@ -45,6 +45,15 @@ module control_registers (
   output logic [44:0] bist_status
 );
 
+  // Register the core reset beside this unit's logic and reset from the
+  // copy, an edge later. The core reset spans the die, and its one net
+  // missed setup on a detour round an engine (r35).
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   localparam logic [31:0] BLOCK_ID = 32'h4853_0001;
 
   typedef enum logic [1:0] {
@@ -91,7 +100,7 @@ module control_registers (
 
   // register engine status at the boundary
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       idle_q        <= 4'b0000;
       job_done_q    <= 4'b0000;
       job_error_q   <= 4'b0000;
@@ -116,7 +125,7 @@ module control_registers (
   // the engine reports itself busy then, so the result is the same.
   for (genvar engine = 0; engine < 4; engine++) begin : g_quiet
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         sent_history[engine] <= 3'b000;
       end else begin
         sent_history[engine] <= {sent_history[engine][1:0], quarter_sent[engine]};
@@ -153,7 +162,7 @@ module control_registers (
 
   // execute one access
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       state            <= EXEC_IDLE;
       command_write    <= 1'b0;
       command_addr     <= 13'd0;
@@ -228,7 +237,7 @@ module control_registers (
   assign irq_clear = ((state == EXEC_DECODE) & command_write & (command_addr == 13'h1004)) ? command_wdata[4:0] : 5'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       irq_status <= 5'd0;
       irq        <= 1'b0;
     end else begin
@@ -240,7 +249,7 @@ module control_registers (
   // completion counters, wrapping
   for (genvar engine = 0; engine < 4; engine++) begin : g_count
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         jobs[engine]   <= 32'd0;
         errors[engine] <= 32'd0;
       end else begin
@@ -259,7 +268,7 @@ module control_registers (
   assign bist_fail   = {top_bist_fail, engine_fail_q[3], engine_fail_q[2], engine_fail_q[1], engine_fail_q[0]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       bist_start   <= 1'b0;
       bist_running <= 1'b0;
       bist_started <= 1'b0;
@@ -290,7 +299,7 @@ module control_registers (
 
   // clear the descriptor caches after each accepted descriptor write and each BIST run
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       cfg_cache_clear <= 1'b0;
     end else begin
       cfg_cache_clear <= store_write_done | bist_finish;

@@ -31,6 +31,15 @@ module descriptor_store (
   output logic [1:0]   bist_mismatch
 );
 
+  // Register the core reset beside this unit's logic and reset from the
+  // copy, an edge later. The core reset spans the die, and its one net
+  // missed setup on a detour round an engine (r35).
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   typedef enum logic [2:0] {
     IDLE,
     REFILL_READ,
@@ -64,7 +73,7 @@ module descriptor_store (
 
   // register the refill requests at the boundary
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       request_q <= 4'b0000;
     end else begin
       request_q <= desc_req_valid;
@@ -101,7 +110,7 @@ module descriptor_store (
 
   // sequence the macro port
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       state           <= IDLE;
       last_owner      <= 2'd3;
       owner           <= 2'd0;
@@ -166,7 +175,7 @@ module descriptor_store (
   // response crosses about 400 um to engine 0, so each engine's copy is
   // placed on the way to its engine.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       desc_resp_valid <= 4'b0000;
     end else begin
       desc_resp_valid <= resp_valid;

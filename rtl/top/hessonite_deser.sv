@@ -370,11 +370,19 @@ module hessonite_deser (
     .bist_status      (bist_status)
   );
 
+  // Reset the top's BIST controller from a copy of the core reset, an edge
+  // later, as every unit of the top and the engines are.
+  logic bist_rst_n;
+
+  always_ff @(posedge clk) begin
+    bist_rst_n <= core_rst_n;
+  end
+
   mbist_controller #(
     .MACROS (10)
   ) u_mbist (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (bist_rst_n),
     .start       (bist_start),
     .bist_en     (bist_en),
     .bist_we     (bist_we),

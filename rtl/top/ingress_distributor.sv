@@ -29,6 +29,15 @@ module ingress_distributor (
   output logic [3:0]   quarter_offer
 );
 
+  // Register the core reset beside this unit's logic and reset from the
+  // copy, an edge later. The core reset spans the die, and its one net
+  // missed setup on a detour round an engine (r35).
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   logic         skid_valid;
   logic [511:0] skid_data;
   logic [63:0]  skid_keep;
@@ -87,7 +96,7 @@ module ingress_distributor (
   assign move        = |push;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       skid_valid <= 1'b0;
     end else begin
       skid_valid <= skid_next_valid;
@@ -98,7 +107,7 @@ module ingress_distributor (
   // move off the 256 enables, and forward a pending mark to the next beat.
   // A stream after reset starts a new message.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       update_valid <= 1'b0;
     end else begin
       update_valid <= move;
@@ -111,7 +120,7 @@ module ingress_distributor (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       in_message <= '0;
     end else if (update_valid) begin
       in_message[update_tid] <= ~update_last;
@@ -201,7 +210,7 @@ module ingress_distributor (
   assign tready_next     = accept ? room_next[s_axis_tid[7:6]] : (~skid_valid | move);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       tready       <= 1'b0;
       engine_ready <= 4'b0000;
     end else begin

@@ -31,6 +31,15 @@ module ingress_queue (
   output logic         offer
 );
 
+  // Register the core reset beside this unit's logic and reset from the
+  // copy, an edge later. The core reset spans the die, and its one net
+  // missed setup on a detour round an engine (r35).
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   logic [1:0]   entry_valid;
   logic         head;
   logic         tail;
@@ -58,7 +67,7 @@ module ingress_queue (
 
   // register the engine's margins at the boundary
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       in_ready_q <= 1'b0;
       ctx_full_q <= '1;
     end else begin
@@ -103,7 +112,7 @@ module ingress_queue (
   assign quarter_next = pop ? 2'd0 : quarter + 2'(send);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       entry_valid <= 2'b00;
       head        <= 1'b0;
       tail        <= 1'b0;
@@ -152,7 +161,7 @@ module ingress_queue (
   // output register's data path starts at a register and not at the head
   // and quarter decode.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       quarter_select <= 8'b0000_0001;
     end else begin
       for (int entry = 0; entry < 2; entry++) begin
@@ -174,7 +183,7 @@ module ingress_queue (
 
   // present one quarter per cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= send;

@@ -28,6 +28,15 @@ module register_port (
   input  logic        irq
 );
 
+  // Register the core reset beside this unit's logic and reset from the
+  // copy, an edge later. The core reset spans the die, and its one net
+  // missed setup on a detour round an engine (r35).
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   typedef enum logic [1:0] {
     PORT_IDLE,
     PORT_WAIT,
@@ -125,7 +134,7 @@ module register_port (
 
   // run one access at a time; an access cut off by the port reset is not acknowledged
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       busy   <= 1'b0;
       orphan <= 1'b0;
     end else begin
@@ -157,7 +166,7 @@ module register_port (
 
   // hold the acknowledge low while the core is in reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       acknowledge_out <= 1'b0;
     end else begin
       acknowledge_out <= acknowledge_level;

@@ -14,6 +14,15 @@ module test_bridge (
   input  logic [44:0] status
 );
 
+  // Register the core reset beside this unit's logic and reset from the
+  // copy, an edge later. The core reset spans the die, and its one net
+  // missed setup on a detour round an engine (r35).
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   logic        request_level;
   logic        request_answered;
   logic        request_seen;
@@ -37,13 +46,13 @@ module test_bridge (
 
   synchronizer u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (local_rst_n),
     .d     (request_level),
     .q     (request_seen)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       request_echo <= 1'b0;
     end else begin
       request_echo <= request_seen;
@@ -74,13 +83,13 @@ module test_bridge (
 
   synchronizer u_status_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (local_rst_n),
     .d     (status_request),
     .q     (status_request_seen)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       status_hold <= '0;
       status_ack  <= 1'b0;
     end else if (status_request_seen & ~status_ack) begin

@@ -41,6 +41,15 @@ module write_combiner (
   output logic [7:0]   bist_mismatch
 );
 
+  // Register the core reset beside this unit's logic and reset from the
+  // copy, an edge later. The core reset spans the die, and its one net
+  // missed setup on a detour round an engine (r35).
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   logic [1:0]   phase;
   logic [1:0]   phase_next;
   logic [1:0]   write_phase;
@@ -82,7 +91,7 @@ module write_combiner (
   assign phase_next = phase - 2'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       phase       <= 2'd0;
       write_phase <= 2'd0;
     end else begin
@@ -93,7 +102,7 @@ module write_combiner (
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_pair
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         wc_pair[engine] <= 2'(engine);
       end else begin
         wc_pair[engine] <= 2'(engine) - phase_next;
@@ -109,7 +118,7 @@ module write_combiner (
     logic [15:0]  mask;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         write_valid[engine] <= 1'b0;
       end else begin
         write_valid[engine] <= wr_valid[engine];
@@ -135,7 +144,7 @@ module write_combiner (
 
     // check that the slot falls in the pair that the engine owns
     always @(posedge clk) begin
-      if (rst_n & wr_valid[engine]) begin
+      if (local_rst_n & wr_valid[engine]) begin
         assert (2'(wr_slot[engine] + wr_line[engine][1:0]) == wc_pair[engine]);
       end
     end
@@ -190,7 +199,7 @@ module write_combiner (
     assign take[engine] = evict_ready[engine] & evict_valid[engine];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         hold_valid[engine]  <= 1'b0;
         evict_ready[engine] <= 1'b0;
       end else begin
@@ -240,7 +249,7 @@ module write_combiner (
 
   // read the line, at the earliest two cycles after its eviction was taken
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       last_pick  <= 2'd3;
       read_valid <= 1'b0;
       data_valid <= 1'b0;
