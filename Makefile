@@ -79,6 +79,7 @@ $(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pdn.odb flow/common/scan.tcl $(STAGE_TCL)
 $(BUILD)/%/5_1_global.odb: $(BUILD)/%/4_scan.odb flow/common/global_place.tcl constraints/%.func.sdc $(STAGE_TCL)
 	LEVEL=$* PLACE_DENSITY=$(PLACE_DENSITY_$*) $(OPENROAD) flow/common/global_place.tcl 2>&1 | tee $(BUILD)/$*/logs/5_1_global.log
 
+$(TOP)/5_place.odb: flow/hessonite_deser/port_gates.tcl
 $(BUILD)/%/5_place.odb: $(BUILD)/%/5_1_global.odb flow/common/place.tcl $(STAGE_TCL)
 	LEVEL=$* $(OPENROAD) flow/common/place.tcl 2>&1 | tee $(BUILD)/$*/logs/5_place.log
 

@@ -8,6 +8,9 @@ source flow/common/open.tcl
 source flow/common/floorplan_util.tcl
 
 set block [ord::get_db_block]
+if {$level eq "hessonite_deser"} {
+  source flow/hessonite_deser/port_gates.tcl
+}
 pull_out_of_blockages
 estimate_parasitics -placement
 

@@ -97,6 +97,34 @@ proc tile_registers {clock_net tile_um prefix} {
 set clock_net [$block findNet clk]
 puts "cts: [tile_registers $clock_net 75 clk] tiles of ungated registers"
 
+# Tile the registers behind each clock gate whose registers spread over
+# more than 40 um. The tree builder splits a gate's region across and along
+# in turn, so u_combiner.g_hold[0]'s 88 registers, in a column 4 um wide
+# and 111 um tall, got leaves up to 117 um long, and 247 clock pins of such
+# gates reached 186.5 ps of slew at TT on r35's route, against 60 ps.
+set gated_tiles 0
+set gated_nets 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} { continue }
+  set xs {}
+  set ys {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} { continue }
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$span <= 40 * $dbu} { continue }
+  regsub -all {[^A-Za-z0-9_]} [$inst getName] _ prefix
+  incr gated_tiles [tile_registers $gated_net 30 $prefix]
+  incr gated_nets
+}
+puts "cts: $gated_tiles tiles of gated registers behind $gated_nets clock gates"
+
 # The register port's clock has about a hundred registers, spread along the
 # die's edge: the tree builder gave them eight leaves of up to 116 um, and
 # 292 of its clock pins reached 300.5 ps of slew at TT on r34c's route,
