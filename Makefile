@@ -273,6 +273,12 @@ vt-share: $(ENGINE)/$(TARGET_STAGE).odb $(TOP)/$(TARGET_STAGE).odb
 	LEVEL=deser_engine DATABASE=$(ENGINE)/$(TARGET_STAGE).odb $(OPENROAD) scripts/vt_share.tcl
 	LEVEL=hessonite_deser DATABASE=$(TOP)/$(TARGET_STAGE).odb $(OPENROAD) scripts/vt_share.tcl
 
+# Tracks and nets in the top's channels and mouths, on its global route
+.PHONY: channel-count
+channel-count: $(TOP)/7_groute.odb
+	LEVEL=hessonite_deser DATABASE=$(TOP)/7_groute.odb GUIDES=$(TOP)/7_groute.guide \
+	  CONGESTION=$(TOP)/reports/7_groute.congestion.rpt $(OPENROAD) scripts/channel_count.tcl
+
 # Four-state reset simulation, on the RTL and on the final netlists
 four-state:
 	scripts/four_state.sh

@@ -6,8 +6,9 @@ objects in host memory. Your chip carries two of these blocks, one for each
 400 GbE port. Four identical decode engines each hold 64 interleaved streams.
 The top level spreads the ingress beats over the engines, keeps the message
 descriptors and combines the engines' writes into 64-byte AXI4 writes. The
-block is built in ASAP7 with its core clock at 850 MHz, from about 110,000
-placed cells and 42 SRAM macros.
+block is built in ASAP7 with its core clock at 850 MHz, from 42 SRAM macros
+and about 346,000 placed cells (run r35: 76,426 in each engine and 40,114 of
+the top's own, taps aside).
 
 The ports, registers and formats named here are defined in the Interface
 document, which is the reference for everything seen at the block's ports.
@@ -334,9 +335,10 @@ outstanding, so no old row can arrive after the clear.
 
 The store answers a refill with the row's two halves in consecutive cycles.
 Each engine's half passes one more register of its own on the way, because
-the store sits beside engine 3 and engine 0 is about 400 um away. An engine
-takes a half whenever it arrives while its refill is outstanding, so the
-extra cycle changes only the refill latency.
+the store sits beside engine 3, about 440 µm of Manhattan distance from
+engine 0's refill pins (run r35). An engine takes a half whenever it arrives
+while its refill is outstanding, so the extra cycle changes only the refill
+latency.
 
 Enable, idle and BIST start
 ---------------------------
@@ -467,7 +469,7 @@ partition.
      - East, at the end toward the band
    * - Control (``cfg_``, ``stat_``, ``bist_``, scan, ``rst_n``)
      - 58
-     - West
+     - North, west half
 
 Test
 ----
@@ -476,9 +478,9 @@ Every flip-flop is on a scan chain except the reset synchronizers, the first
 stages of the synchronizers and the TAP. A chain stays inside one clock
 domain and holds at most 1,000 flip-flops. Engine ``e`` holds chains
 ``20e`` to ``20e + 19``, the top's ``clk`` flip-flops chains 80 to 90 and its
-``reg_clk`` flip-flops chain 91. An engine's 16,200 flip-flops need at least
-17 chains, so each engine has 20 of about 810. Chains shift at 100 MHz in the ``shift``
-mode.
+``reg_clk`` flip-flops chain 91. An engine's 15,625 scan flip-flops need at
+least 16 chains, so each engine has 20 of 781 or 782 (run r35). Chains shift
+at 100 MHz in the ``shift`` mode.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
 wrapper, with their test enable on ``scan_en``, so that every gated register
@@ -500,168 +502,156 @@ Floorplan
 Engine
 ^^^^^^
 
-The engine's cell area is estimated from the kit's cell sizes. A quarter of
-the cells are taken as ``SDFHx1`` scan flip-flops (0.365 µm²) and the rest at
-the size of a two-input gate (``NAND2x1``, ``AOI22xp5``, 0.087 µm²), which
-gives an average of about 0.16 µm² per cell (estimate). If a third of the
-cells are flip-flops, the average is 0.18 µm², so the outline is derived
-again from the first synthesis.
+The plan estimated the engine's cell area from the kit's cell sizes. A
+quarter of the cells were taken as ``SDFHx1`` scan flip-flops (0.365 µm²)
+and the rest at the size of a two-input gate (``NAND2x1``, ``AOI22xp5``,
+0.087 µm²), about 0.16 µm² per cell on average, and the outline was to be
+derived again from the first synthesis. The floorplan stage does that on
+every build. It sizes the core from the synthesized cells and macros at 54%
+utilization and 1.4:1, on whole sites and an even number of rows, and keeps
+2.16 µm (eight rows) between the core and the pins on every side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 34 33 33
 
    * - Term
-     - Value
-   * - Cells, 24,000 × 0.16 µm²
-     - 3,840 µm²
+     - Plan
+     - Built (run r35)
+   * - Cells
+     - 24,000 × 0.16 µm² = 3,840 µm²
+     - 74,922 cells, 10,340 µm² (0.138 µm² each)
    * - Macros, 4 × 702.2 + 2 × 280.9 + 2 × 234.1
      - 3,839 µm²
-   * - Core area at 54% utilization, 7,679 / 0.54
-     - 14,220 µm²
-   * - Width at 1.4:1, √(14,220 × 1.4)
-     - 141.1 µm
-   * - Outline
-     - about 142 × 101 µm (14,342 µm², 53.5%)
+     - 3,839 µm²
+   * - Core area at 54% utilization
+     - 7,679 / 0.54 = 14,220 µm²
+     - 14,179 / 0.54 = 26,257 µm²
+   * - Core at 1.4:1
+     - 141.1 µm wide
+     - 191.754 × 137.160 µm
+   * - Die
+     - about 142 × 101 µm
+     - 196.074 × 141.480 µm (27,741 µm²)
 
-Well-tap cells add under 0.3% and fit in the margin. The macros stand with
-their pin edge toward the logic. Placing all eight in one column per side would
-need 291 µm of height against the 202 µm of two 101 µm sides, so they are
-placed in three groups:
+The engine has three times the planned cells, while its cells are smaller
+than estimated. The first synthesis, of the engine's early RTL, gave 71,408
+cells with 13,045 flip-flops (run r01). After the size changes of run r15
+the engine has 15,560 flip-flops against the 6,000 that a quarter of the
+planned cells would be, and most of its logic lies in the beat buffer's
+64-way and 128-way selects and in the hazard window's slot data, line masks
+and eviction FIFO. The Decode engine document, section Size, gives the split
+by unit. The limits' ceiling is twice the planned 24,000 cells, and
+sign-off's size check, which allows 1.5 times that in logic cells (72,000),
+passes with 69,139 logic cells of the 74,922 (run r34a, with the same total
+in r35). Well-tap cells add 0.35 points of utilization (54.26% in all,
+r35).
+
+The macros stand with their pin edge toward the logic. Placing all eight in
+one column per side would need 291 µm of height against the 283 µm of two
+141.5 µm sides, so they are placed in three groups:
 
 - The beat buffer (two 128x64, 67.2 µm tall together) stands on the west
-  edge, by the ``in_`` pins.
-- The parse state (two 64x64, 56 µm) stands on the east edge, at the end
-  away from the ``desc_`` and ``wc_`` pins, which keeps 45 µm of that edge
-  for them.
+  edge, by the ``in_`` pins, from y = 37.2 to 104.4 µm.
+- The parse state (two 64x64, 56 µm) stands at the south end of the east
+  edge, away from the ``desc_`` and ``wc_`` pins, which take the 81 µm of
+  that edge above y = 56.6 µm.
 - The four 256x64 (descriptor cache and stack) form a central block of two
-  back-to-back pairs, 33.4 µm wide and 84 µm tall, with pins facing out
-  toward the decoder on the west and the field writer on the east.
+  back-to-back pairs from x = 81.3 to 114.8 µm, 33.4 µm wide and 84 µm tall,
+  with pins facing out toward the decoder on the west and the field writer
+  on the east.
+
+The control, status, BIST, scan and clock pins take the west half of the
+north edge.
 
 Top
 ^^^
 
-Coordinates are in µm from the southwest corner of the bounding box. The
-engines are stacked with 12 µm channels, and 4 µm is kept at the north and
-south edges, so the height is 3 × 101 + 2 × 12 + 2 × 4 = 335 µm. The width
-is the 24 µm strip, two engines, the 12 µm channel between engines 2 and 3
-and a 40 µm east margin, 24 + 142 + 12 + 142 + 40 = 360 µm. The packet-crypto
-block holds the southeast quarter (180 × 167.5 µm), so the L covers
-360 × 335 − 180 × 167.5 = 90,450 µm².
+Coordinates are in µm from the southwest corner of the bounding box, as
+built in run r35. The floorplan stage derives the outline from the engine's
+abstract. Three engines stacked with two 12 µm channels need
+3 × 141.480 + 2 × 12 = 448.44 µm, which the core rounds up to 448.74 µm on
+an even number of rows, and the 2.16 µm margins give a height of
+453.060 µm. Across, the 25 µm strip, two engines, the 12 µm channel between
+engines 2 and 3 and a 49.44 µm east margin for the descriptor store (two
+16.72 µm macros, a 12 µm gap and their halos) give a core of 478.602 µm and
+a width of 482.922 µm. The packet-crypto block holds the southeast quarter,
+east of the 13.944 µm column beside engines 0 and 1 and up to half the
+core's height (245.688 × 226.530 µm), so the L covers
+218,793 − 55,656 = 163,137 µm². The outline frozen with the RTL (run r26)
+was 483.246 × 453.060 µm, from an engine 0.162 µm wider than r35's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 24 36 40
 
    * - Region
      - x, y (µm)
      - Contents
    * - Strip
-     - 0 to 24, 0 to 335
-     - Ingress distributor. Register block, TAP and BIST controller at its
-       north end, below their ports.
+     - 0 to 27.216, 0 to 453.060
+     - Ingress distributor with its skid register and four queues, the
+       reset synchronizers, and the strip side of the register port
    * - Engine 0 (R0)
-     - 24 to 166, 4 to 105
+     - 27.216 to 223.290, 2.160 to 143.640
      -
+   * - Channel 0-1
+     - 27.216 to 223.290, 143.640 to 155.616
+     - No blockage
    * - Engine 1 (R0)
-     - 24 to 166, 117 to 218
+     - 27.216 to 223.290, 155.616 to 297.096
      -
+   * - Channel 1-2
+     - 27.216 to 223.290, 297.096 to 309.072
+     - Soft placement blockage, rows kept
    * - Engine 2 (MX)
-     - 24 to 166, 230 to 331
+     - 27.216 to 223.290, 309.072 to 450.552
      -
+   * - Channel 2-3
+     - 223.290 to 235.008, 309.072 to 450.552
+     - Placement blockage, rows cut
    * - Engine 3 (MX)
-     - 178 to 320, 230 to 331
+     - 235.008 to 431.082, 309.072 to 450.552
      -
+   * - Junction
+     - 223.290 to 235.008, 297.096 to 309.072
+     - Where channels 1-2 and 2-3 meet the band
    * - Column
-     - 166 to 180, 4 to 167.5
-     - Engine 0's ``desc_`` and ``wc_`` buses and engine 3's control, up to
-       the inner corner
+     - 223.290 to 237.234, 2.160 to 226.530
+     - Engine 0's ``desc_`` and ``wc_`` buses up to the band, facing
+       engine 1's ``desc_`` pins at its north end
    * - Band
-     - 180 to 360, 167.5 to 230
-     - Write-combining buffer, AXI4 master, refill arbiter
+     - 223.290 to 482.922, 226.530 to 309.072
+     - Write-combining buffer, AXI4 master, refill arbiter, control
+       registers, TAP, test bridge and the top's BIST controller
    * - East margin
-     - 320 to 360, 230 to 335
-     - Descriptor store, two 256x128 side by side (33.4 µm)
+     - 431.082 to 482.922, 309.072 to 453.060
+     - Descriptor store, two 256x128 facing each other across a 12 µm gap
    * - Notch
-     - 180 to 360, 0 to 167.5
+     - 237.234 to 482.922, 0 to 226.530
      - Packet-crypto block
 
-Engines 2 and 3 are mirrored about the x axis, so every engine's ``desc_``
-and ``wc_`` pins face the band. The four engines leave 90,450 − 4 × 14,342 =
-33,082 µm² for the top's own logic, of which its 14,000 cells (2,240 µm²,
-estimate) and ten macros (4,682 µm²) use 21%. The rest is channel.
+Engines 2 and 3 are mirrored about the x axis, so that the bus pins of every
+engine sit at the end of its east edge nearest the band. The four engines
+(110,962 µm²) leave 52,175 µm² of the L for the top's own logic. Its 34,846
+synthesized cells (5,315 µm², runs r34c and r35) fill 15% of the 36,405 µm²
+that the engines, the ten macros and their halos leave, and 40,114 cells
+(6,940 µm²) stand after placement (r35). The rest is channel. The top's own
+logic came to 31,585 cells at its first synthesis against the 14,000
+planned, 9,834 of them flip-flops and 2,662 buffers (run r05). The port
+registers and the refill-response register of each engine (run r15) and the
+two spare entries of each AXI channel (625 flip-flops, run r22) added to it
+since.
 
 The write-combining lanes stand on the first bump row above the notch
-(y = 275 µm on the placed die), not along the notch's edge. The notch has no
-bumps and no supply metal, so a lane at its edge draws its current from
-bumps 50 µm away on one side. Each lane pair, with its two lanes facing each
+(y = 275 µm), not along the notch's edge. The notch has no bumps and no
+supply metal, so a lane at its edge draws its current from bumps 50 µm away
+on one side. Each lane pair, with its two lanes facing each
 other across a 10 µm gap, is centred between a VDD and a VSS bump of that
 row, at x = 300, 350, 400 and 450 µm. Each lane is then within 35 µm of a
 bump of each net. The bump at x = 275 µm is left clear, because the buses
 from engines 0 to 2 enter the band at the inner corner beside it. The rest
 of the band logic is placed around the lanes, above and below the row.
-
-Ingress quarters reach engines 0 to 2 straight from the strip and engine 3
-through the channel between engines 1 and 2 and then the channel between
-engines 2 and 3. Engine 3's control wires use the channel between engines 0
-and 1, the column and the channel between engines 2 and 3. Each channel's
-wires are counted against the tracks that run along it, on M4 and M6 for a
-channel that runs east-west and on M5 and M7 for one that runs north-south
-(the same pitches, 48 and 64 nm), and must stay under 60% of them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 22 22 16
-
-   * - Channel
-     - Width
-     - Tracks
-     - Wires
-     - Share
-   * - Engines 0 and 1
-     - 12 µm
-     - 250 + 187 = 437
-     - 42
-     - 10%
-   * - Engines 1 and 2
-     - 12 µm
-     - 437
-     - 207
-     - 47%
-   * - Engines 2 and 3
-     - 12 µm
-     - 437
-     - 249
-     - 57%
-   * - Column
-     - 14 µm
-     - 291 + 218 = 509
-     - 327 + 42 = 369
-     - 72%
-
-At 14 µm the column is over the 60% rule, and it is an open point of the top
-floorplan. It needs 369 / 0.6 = 615 tracks, which a 17 µm column gives. If
-engine 3's control moves to the channel between engines 1 and 2, which then
-holds 249 wires (57%), the column needs 545 tracks and 15 µm. Either way
-only the notch's west edge moves east (by 3 µm or 1 µm), and the bounding box
-is unchanged. The per-channel congestion report
-of the top's global route shows the result.
-
-The four engines' write and refill buses converge at the inner corner, where
-the M5 to M7 signal tracks, the M7 straps and their vias are laid out
-together. The ingress does not pass through that corner.
-
-The hardened engine puts its ``desc_`` and ``wc_`` pins (327) on its east
-edge and its ``in_`` pins (207) on its west edge, so the channel between
-engines 2 and 3 holds engine 2's buses as well as engine 3's ingress. On
-the placed top (run r25) 536 nets enter that channel at its mouth, against
-770 tracks on M3, M5 and M7 together, and 646 nets enter the channel between
-engines 1 and 2 from the strip, against about 680 tracks on M2, M4 and M6.
-Both channels are therefore kept free of logic: the first by a placement
-blockage and cut rows, the second by a soft blockage that still lets the
-clock tree's and the repair's buffers stand there. Neither channel meets the
-60% rule, and the top's global route still overflows (run r25). Moving the
-engine's bus pins to the corner that faces the band is the open fix.
 
 The engines stand on multiples of 0.432 µm in x, a common multiple of the
 site (54 nm) and the M5 track pitch (48 nm), and on the 48 nm M4 grid in y,
@@ -684,6 +674,153 @@ not be buffered, and each port drove about 60 fF (run r27).
 descriptor store, whose enables it drives, and ``s_axis_tvalid`` level with
 the middle of engine 1, because it enables the skid registers' clock gates
 along the whole strip.
+
+Channels
+^^^^^^^^
+
+Ingress quarters reach engines 0 to 2 straight from the strip. Engine 3's
+ingress has to cross the west arm and enter the channel between engines 2
+and 3, because its ``in_`` pins face that channel. Engine 2's ``desc_`` and
+``wc_`` pins face the same channel, which therefore holds 534 engine pins.
+The channel ends 2.5 µm short of the north edge, and every one of their
+nets has to pass its south mouth into the junction. Engine 0's buses run up
+the column, and engine 1's face the band directly, apart from its ``desc_``
+pins at the north end of the column.
+
+Each channel's nets are counted against the tracks that run free along its
+whole length, and each mouth's nets against the tracks that cross it. The
+rule counts the tracks on M4 to M7 only, the layers above the cells' own
+wiring, and the count must stay under 60% of them. A track is taken where a
+wire on it would come within the spacing of a supply strap, a via of the
+grid, a keep-out or an engine's obstruction. ``scripts/channel_count.tcl``
+makes the count from a global-routed database, its guides and its
+congestion report, and prints the share on M2 to M7 beside it, since
+channel 2-3 holds no cells and channel 1-2 only buffers, so that their M2
+and M3 tracks are free as well. A channel's nets are the most that cross
+any tile boundary across it, and no fewer than the engine pins on its
+sides. The figures below are r35's. Every channel and every mouth but two
+misses the rule, so the top floorplan does not meet it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 10 10 10
+
+   * - Channel or mouth
+     - Tracks, M2 to M7
+     - Tracks, M4 to M7
+     - Nets
+     - Share, M2 to M7
+     - Share, M4 to M7
+   * - Channel 0-1 (11.976 µm)
+     - 634
+     - 353
+     - 417
+     - 66%
+     - 118%
+   * - Channel 1-2 (11.976 µm)
+     - 626
+     - 347
+     - 352
+     - 56%
+     - 101%
+   * - Channel 2-3 (11.718 µm)
+     - 663
+     - 338
+     - 534
+     - 81%
+     - 158%
+   * - Column (13.944 µm)
+     - 717
+     - 401
+     - 535
+     - 75%
+     - 133%
+   * - Margin above engine 2 (2.508 µm)
+     - 148
+     - 84
+     - 71
+     - 48%
+     - 85%
+   * - Channel 0-1, west mouth
+     - 634
+     - 353
+     - 415
+     - 65%
+     - 118%
+   * - Channel 0-1, east mouth
+     - 689
+     - 408
+     - 101
+     - 15%
+     - 25%
+   * - Channel 1-2, west mouth
+     - 626
+     - 347
+     - 350
+     - 56%
+     - 101%
+   * - Channel 1-2, east mouth
+     - 683
+     - 404
+     - 323
+     - 47%
+     - 80%
+   * - Channel 2-3, south mouth
+     - 663
+     - 338
+     - 534
+     - 81%
+     - 158%
+   * - Junction, south side
+     - 607
+     - 336
+     - 443
+     - 73%
+     - 132%
+   * - Junction, east side
+     - 609
+     - 336
+     - 433
+     - 71%
+     - 129%
+   * - Column, north mouth
+     - 731
+     - 401
+     - 526
+     - 72%
+     - 131%
+
+In channel 2-3 the M5 straps take 66 of the 244 M5 tracks and the M7 straps
+23 of the 183 M7 tracks, and M3 keeps all 325. On M5 and M7 alone the
+channel has 338 free tracks, which engine 2's 327 bus pins would fill to
+97%.
+
+Channel 2-3 is the main shortage. The router passed 484 of its 534 nets
+through the south mouth and sent the rest over engines 3 and 2 near the
+junction, where the engines leave no track. The global route's congestion
+report lists 1,928 units of overflow on 1,563 tiles (r35), 1,202 of them
+within x = 210 to 270 µm and y = 300 to 330 µm, and 1,472 (76%) on tiles of
+no capacity. Over engine 1 a further 422 units come from two nets alone
+(``test_mode`` to the four engines and one repeater net), each routed along
+211 tiles of no capacity.
+
+The other misses come from placement. In r35 the placer put 270 of ingress
+queue 0's cells in the west end of channel 0-1, and 213 of queue 3's 1,283
+cells in the band, the column and the junction. Queue 3's own nets then
+cross channel 0-1 (105) and channel 1-2 (73), and engine 3's ``in_`` wires
+come up the column (70 at its north mouth) and reach the junction from the
+band, 104 across its south side and 38 across its east side. The column
+also carries 63 nets of engine 2's ``desc_`` bus and 76 of the descriptor
+store's own nets (183 of its cells stand there). Across the junction's east
+side run 234 nets of the top's own logic, among them 64 of the register
+port, 32 of the control registers and 13 of the test bridge, which stand at
+the inner corner.
+
+Moving part of the engine's bus pins from its east edge to the east end of
+its north edge does not remove the shortage alone. Engines 1 and 2 both
+face channel 1-2 with that edge, so each pin moved lands there twice, and
+with the r35 count no split brings both mouths of the junction below about
+64%. The fix is an open point of the top floorplan.
 
 Clocking
 --------
@@ -723,10 +860,10 @@ straps over the engines and uses M8 and M9 for power only.
 
 VDD and VSS bumps sit on a 50 µm checkerboard, with sites at
 (25 + 50i, 25 + 50j) µm from the die's southwest corner and VDD where
-``i + j`` is even. Only the sites over the L are used. The placed top's die
-of 493.9 × 464.4 µm holds 10 × 9 = 90 sites, and the notch covers 25 of them
-(``i`` from 5 to 9 and ``j`` from 0 to 4), which leaves 65 sites, 33 VDD and
-32 VSS.
+``i + j`` is even. Only the sites over the L are used. The top's die of
+482.922 × 453.060 µm (run r35) holds 10 × 9 = 90 sites, and the notch covers
+25 of them (``i`` from 5 to 9 and ``j`` from 0 to 4), which leaves 65 sites,
+33 VDD and 32 VSS.
 
 Peak power is the string-heavy workload at full rate with every macro
 accessed each cycle, with the macros at the figures below.
@@ -922,10 +1059,10 @@ lane has its own M7 pair, since the 10.8 µm M7 pitch misses some of the
 8.36 µm wide lanes.
 
 The M7 straps take 22 of the 169 M7 tracks in every 10.8 µm (13%) in the
-band and in the channels between engines, 27 of the 188 tracks in the 12 µm
-channel between engines 2 and 3 (14%), and 22 of the 131 tracks over each
-lane (17%). A track is taken when a 32 nm wire on it would come within 72 nm
-of a strap.
+band and in the channels between engines, 23 of the 183 tracks in the
+11.718 µm channel between engines 2 and 3 (13%, run r35), and 22 of the 131
+tracks over each lane (17%). A track is taken when a 32 nm wire on it would
+come within 72 nm of a strap.
 
 Evaluation
 ^^^^^^^^^^
