@@ -138,10 +138,18 @@ $(TOP)/8_route.odb: $(TOP)/7_groute_enable.odb flow/common/route.tcl $(STAGE_TCL
 	LEVEL=hessonite_deser ROUTE_INPUT=7_groute_enable ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(TOP)/logs/8_route.log
 
 # Timing ECO on the routed database: repair on the extracted wires, pad the
-# hold misses, and route again from the guides
+# hold misses, and route again. ECO_REROUTE=touched keeps the wires of the
+# nets that the repairs leave alone and reads the routed wires' parasitics
+# from an extraction of their own; guides routes every signal again.
+ECO_REROUTE ?= guides
+ECO_SPEF := $(if $(filter touched,$(ECO_REROUTE)),8_route.spef)
+$(BUILD)/%/8_route.spef: $(BUILD)/%/8_route.odb flow/common/extract.tcl $(STAGE_TCL)
+	LEVEL=$* EXTRACT_INPUT=8_route $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_extract.log
+
 $(TOP)/8_eco.odb: $(ENGINE_EARLY)
-$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(STAGE_TCL)
-	LEVEL=$* ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
+$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb $(if $(ECO_SPEF),$(BUILD)/%/$(ECO_SPEF)) flow/common/eco.tcl $(STAGE_TCL)
+	LEVEL=$* ROUTE_PASSES=$(ROUTE_PASSES) ECO_REROUTE=$(ECO_REROUTE) $(if $(ECO_SPEF),ECO_SPEF=$(BUILD)/$*/$(ECO_SPEF)) \
+	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
 
 $(BUILD)/%/9_final.odb: $(BUILD)/%/8_eco.odb flow/common/final.tcl $(STAGE_TCL)
 	LEVEL=$* FINAL_INPUT=8_eco $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
@@ -272,6 +280,14 @@ channels: $(TOP)/$(TARGET_STAGE).odb
 vt-share: $(ENGINE)/$(TARGET_STAGE).odb $(TOP)/$(TARGET_STAGE).odb
 	LEVEL=deser_engine DATABASE=$(ENGINE)/$(TARGET_STAGE).odb $(OPENROAD) scripts/vt_share.tcl
 	LEVEL=hessonite_deser DATABASE=$(TOP)/$(TARGET_STAGE).odb $(OPENROAD) scripts/vt_share.tcl
+
+# Maps of a level's first-pass route violations beside its placed cell
+# density and its global route's guides (runs/r36_engine_route_maps.png)
+.PHONY: engine-route-maps
+engine-route-maps: $(ENGINE)/8_route.odb
+	DATABASE=$(ENGINE)/8_route.odb OUTPUT=$(ENGINE)/reports/8_route.density.txt $(OPENROAD) scripts/cell_density.tcl
+	scripts/route_maps.py --drc $(ENGINE)/reports/8_route.drc.rpt --density $(ENGINE)/reports/8_route.density.txt \
+	  --guides $(ENGINE)/7_groute.guide --out $(ENGINE)/reports/8_route.maps.png
 
 # Tracks and nets in the top's channels and mouths, on its global route
 .PHONY: channel-count
