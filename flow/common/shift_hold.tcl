@@ -77,6 +77,31 @@ repair_timing -hold -hold_margin 10 -verbose -max_buffer_percent 10
 if {$enable_nets ne {}} {
   unset_dont_touch $enable_nets
 }
+
+# Pad the scan inputs that the repair left short, at the scan input pin
+# itself. A scan input on a net of an enable's fan-in cannot be repaired
+# while that net is left alone, and the top's repair stalled on one such
+# pin at -60.0 ps for 1,000 passes once the gated registers had their own
+# tiles. Each HB4 gives about 34 ps at FF.
+set pads 0
+set short [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 10.0]
+set plan {}
+foreach path $short {
+  lappend plan [list [get_property $path endpoint] [get_property $path slack]]
+}
+foreach item $plan {
+  lassign $item pin slack
+  if {[$pin is_top_level_port] || ![string match */SI [get_full_name $pin]]} { continue }
+  set count [expr {int(ceil((10.0 - $slack) / 34.0))}]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name shift_pad_$pads -net_name shift_pad_net_$pads
+    incr pads
+  }
+}
+puts "shift: [llength $plan] scan endpoints under 10 ps of hold after the repair, $pads delay cells added"
 detailed_placement -max_displacement {100 100}
 check_placement -verbose
 estimate_parasitics -placement
