@@ -23,8 +23,8 @@ proc offset_for {start pitch} {
   return [format %.3f [expr {$centre - $start}]]
 }
 
-# Rails and straps for the top's own cells, M7 over everything, and M8 and
-# M9 for power alone
+# Rails and straps for the top's own cells, M7 between the engines, and M8
+# and M9 for power alone
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -34,8 +34,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.4 -spacing 1.1 -pitch 5.0 -offset [offset_for $core_bottom 5.0] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.4 -spacing 1.1 -pitch 5.0 -offset [offset_for $core_left 5.0] -starts_with POWER
+# M8 at its maximum width of 2 um, and M9 as wide as the 1 um spacing of
+# wide metal allows with its straps still on the 2.5 um grid that puts
+# every bump site over a strap of its net
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset [offset_for $core_bottom 6.0] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset [offset_for $core_left 5.0] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -45,9 +48,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Engines take M7 onto their M6 supply pins
-define_pdn_grid -name engines -voltage_domains CORE -macro -cells deser_engine -halo {0 0 0 0}
+# Give each engine its own M7, a VDD and VSS pair every 10.8 um with one
+# pair straddling the engine's centre line, and take it onto the M6 supply
+# pins. Sign-off's drop solver draws an engine's whole current at the middle
+# of each M6 supply pin, which the core's straps missed by 2.1 um (VDD) and
+# 3.3 um (VSS) over engines 0 to 2. There are as many straps as the core's.
+# The halo keeps the core's M7 out of the 0.35 um above engines 2 and 3,
+# where pdngen cannot repair the channel that it leaves.
+set engine_width [expr {[[[ord::get_db] findMaster deser_engine] getWidth] / double($dbu)}]
+set engine_offset [format %.3f [expr {fmod($engine_width / 2 - (0.544 + 0.072) / 2, 10.8)}]]
+define_pdn_grid -name engines -voltage_domains CORE -macro -cells deser_engine -halo {0 0.4 0 0.4}
+add_pdn_stripe -grid engines -layer M7 -width 0.544 -spacing 0.072 -pitch 10.8 -offset $engine_offset -starts_with POWER
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid engines -layers {M7 M8}
 
 # SRAMs take their M4 supply pins up to the M5 straps
 define_pdn_grid -name srams -voltage_domains CORE -macro \
