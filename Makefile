@@ -76,6 +76,7 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/%/pdn.tcl $(STAGE_TCL)
 $(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pdn.odb flow/common/scan.tcl $(STAGE_TCL)
 	LEVEL=$* $(OPENROAD) flow/common/scan.tcl 2>&1 | tee $(BUILD)/$*/logs/4_scan.log
 
+$(TOP)/5_1_global.odb: flow/hessonite_deser/queue_fence.tcl
 $(BUILD)/%/5_1_global.odb: $(BUILD)/%/4_scan.odb flow/common/global_place.tcl constraints/%.func.sdc $(STAGE_TCL)
 	LEVEL=$* PLACE_DENSITY=$(PLACE_DENSITY_$*) $(OPENROAD) flow/common/global_place.tcl 2>&1 | tee $(BUILD)/$*/logs/5_1_global.log
 

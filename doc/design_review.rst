@@ -117,8 +117,8 @@ run yet.
      - A 14 µm column carries engine 0's buses to the inner corner, engine
        3's control uses the channel between engines 0 and 1, and refill rows
        are sent as halves. Every channel must stay under 60% of its tracks.
-       The column is still open, at 72% of its tracks in the
-       specification's count.
+       The column is still open, at 114% of its tracks on M4 to M7 in the
+       specification's count (r36 trial).
      - The top's global-route congestion report per channel
    * - R12
      - A stage budget of 1,000 ps was about 50 ps too generous. Clock to

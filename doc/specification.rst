@@ -568,16 +568,19 @@ Top
 ^^^
 
 Coordinates are in µm from the southwest corner of the bounding box, as
-built in run r35. The floorplan stage derives the outline from the engine's
-abstract. Three engines stacked with two 12 µm channels need
+placed in the r36 trial. The floorplan stage derives the outline from the
+engine's abstract. Three engines stacked with two 12 µm channels need
 3 × 141.480 + 2 × 12 = 448.44 µm, which the core rounds up to 448.74 µm on
 an even number of rows, and the 2.16 µm margins give a height of
-453.060 µm. Across, the 25 µm strip, two engines, the 12 µm channel between
-engines 2 and 3 and a 49.44 µm east margin for the descriptor store (two
-16.72 µm macros, a 12 µm gap and their halos) give a core of 478.602 µm and
-a width of 482.922 µm. The packet-crypto block holds the southeast quarter,
-east of the 13.944 µm column beside engines 0 and 1 and up to half the
-core's height (245.688 × 226.530 µm), so the L covers
+453.060 µm. The channel between engines 0 and 1 is then narrowed to 6 µm
+(5.976 µm on the M4 track grid), and engines 1 to 3 stand 6 µm further
+south. This leaves 8.508 µm between engines 2 and 3 and the north edge for
+engine 3's ingress wires. Across, the 25 µm strip, two engines, the 12 µm
+channel between engines 2 and 3 and a 49.44 µm east margin for the
+descriptor store (two 16.72 µm macros, a 12 µm gap and their halos) give a
+core of 478.602 µm and a width of 482.922 µm. The packet-crypto block holds
+the southeast quarter, east of the 13.944 µm column beside engines 0 and 1
+and up to half the core's height (245.688 × 226.530 µm), so the L covers
 218,793 − 55,656 = 163,137 µm². The outline frozen with the RTL (run r26)
 was 483.246 × 453.060 µm, from an engine 0.162 µm wider than r35's.
 
@@ -592,40 +595,48 @@ was 483.246 × 453.060 µm, from an engine 0.162 µm wider than r35's.
      - 0 to 27.216, 0 to 453.060
      - Ingress distributor with its skid register and four queues, the
        reset synchronizers, and the strip side of the register port
+   * - Queue 3 fence
+     - 2.160 to 25.216, 399.870 to 450.900
+     - Ingress queue 3, in an exclusive region at the strip's north end
    * - Engine 0 (R0)
      - 27.216 to 223.290, 2.160 to 143.640
      -
    * - Channel 0-1
-     - 27.216 to 223.290, 143.640 to 155.616
-     - No blockage
+     - 27.216 to 223.290, 143.640 to 149.616
+     - Soft placement blockage, rows kept
    * - Engine 1 (R0)
-     - 27.216 to 223.290, 155.616 to 297.096
+     - 27.216 to 223.290, 149.616 to 291.096
      -
    * - Channel 1-2
-     - 27.216 to 223.290, 297.096 to 309.072
+     - 27.216 to 223.290, 291.096 to 303.072
      - Soft placement blockage, rows kept
    * - Engine 2 (MX)
-     - 27.216 to 223.290, 309.072 to 450.552
+     - 27.216 to 223.290, 303.072 to 444.552
      -
+   * - Margin above engine 2
+     - 27.216 to 223.290, 444.552 to 453.060
+     - Engine 3's ingress wires from queue 3 to channel 2-3
    * - Channel 2-3
-     - 223.290 to 235.008, 309.072 to 450.552
+     - 223.290 to 235.008, 303.072 to 444.552
      - Placement blockage, rows cut
    * - Engine 3 (MX)
-     - 235.008 to 431.082, 309.072 to 450.552
+     - 235.008 to 431.082, 303.072 to 444.552
      -
    * - Junction
-     - 223.290 to 235.008, 297.096 to 309.072
-     - Where channels 1-2 and 2-3 meet the band
+     - 223.290 to 235.008, 291.096 to 303.072
+     - Where channels 1-2 and 2-3 meet the band. Placement blockage, rows
+       cut
    * - Column
      - 223.290 to 237.234, 2.160 to 226.530
      - Engine 0's ``desc_`` and ``wc_`` buses up to the band, facing
-       engine 1's ``desc_`` pins at its north end
+       engine 1's ``desc_`` pins at its north end. Soft placement blockage,
+       rows kept
    * - Band
-     - 223.290 to 482.922, 226.530 to 309.072
+     - 223.290 to 482.922, 226.530 to 303.072
      - Write-combining buffer, AXI4 master, refill arbiter, control
        registers, TAP, test bridge and the top's BIST controller
    * - East margin
-     - 431.082 to 482.922, 309.072 to 453.060
+     - 431.082 to 482.922, 303.072 to 453.060
      - Descriptor store, two 256x128 facing each other across a 12 µm gap
    * - Notch
      - 237.234 to 482.922, 0 to 226.530
@@ -679,13 +690,27 @@ Channels
 ^^^^^^^^
 
 Ingress quarters reach engines 0 to 2 straight from the strip. Engine 3's
-ingress has to cross the west arm and enter the channel between engines 2
-and 3, because its ``in_`` pins face that channel. Engine 2's ``desc_`` and
-``wc_`` pins face the same channel, which therefore holds 534 engine pins.
-The channel ends 2.5 µm short of the north edge, and every one of their
-nets has to pass its south mouth into the junction. Engine 0's buses run up
-the column, and engine 1's face the band directly, apart from its ``desc_``
-pins at the north end of the column.
+``in_`` pins face the channel between engines 2 and 3, and so do engine 2's
+``desc_`` and ``wc_`` pins, which gives the channel 534 engine pins. Engine
+3's ingress therefore enters the channel mostly from its north end, and
+leaves the south mouth to engine 2's buses and the band. Ingress queue 3 is
+placed in a fence at the strip's north end, and its wires to engine 3 run
+east along the 8.508 µm margin above engine 2. Engine 0's buses run up the
+column, and engine 1's face the band directly, apart from its ``desc_``
+pins at the north end of the column. Channel 0-1 carries little beyond
+engine 0's control and scan wires, and is narrowed to 6 µm.
+
+The fence holds the queue's flip-flops and every gate whose outputs reach
+only those flip-flops or engine 3's ``in_`` pins (2,362 cells, 588 µm² in
+the r36 trial). It spans the strip from the core's west edge to engine 2's
+keep-out and reaches down from the core's north edge far enough for twice
+the queue's area, because the placer pads every cell by one site on each
+side. Global placement stops with GPL-0304 when the fence exists from the
+start, because it counts the fixed area of the whole core against the
+fence. The placement stage therefore places the design once, spreads the
+queue over the fence in the order that this placement gave it, places the
+rest again around the queue, and only then creates the fence for the
+legalizer and the later stages.
 
 Each channel's nets are counted against the tracks that run free along its
 whole length, and each mouth's nets against the tracks that cross it. The
@@ -698,8 +723,11 @@ congestion report, and prints the share on M2 to M7 beside it, since
 channel 2-3 holds no cells and channel 1-2 only buffers, so that their M2
 and M3 tracks are free as well. A channel's nets are the most that cross
 any tile boundary across it, and no fewer than the engine pins on its
-sides. The figures below are r35's. Every channel and every mouth but two
-misses the rule, so the top floorplan does not meet it.
+sides. The figures below are from the r36 trial, which placed the top on
+this floorplan with r35's engine views and power grid, and routed it
+globally after placement with 10 extra passes of the router, before the
+clock tree. Only channel 0-1 and its two mouths meet the rule, so the top
+floorplan does not meet it.
 
 .. list-table::
    :header-rows: 1
@@ -711,18 +739,18 @@ misses the rule, so the top floorplan does not meet it.
      - Nets
      - Share, M2 to M7
      - Share, M4 to M7
-   * - Channel 0-1 (11.976 µm)
-     - 634
-     - 353
-     - 417
-     - 66%
-     - 118%
+   * - Channel 0-1 (5.976 µm)
+     - 336
+     - 189
+     - 59
+     - 18%
+     - 31%
    * - Channel 1-2 (11.976 µm)
-     - 626
-     - 347
-     - 352
-     - 56%
-     - 101%
+     - 628
+     - 349
+     - 274
+     - 44%
+     - 79%
    * - Channel 2-3 (11.718 µm)
      - 663
      - 338
@@ -732,89 +760,106 @@ misses the rule, so the top floorplan does not meet it.
    * - Column (13.944 µm)
      - 717
      - 401
-     - 535
-     - 75%
-     - 133%
-   * - Margin above engine 2 (2.508 µm)
-     - 148
-     - 84
-     - 71
-     - 48%
-     - 85%
+     - 456
+     - 64%
+     - 114%
+   * - Margin above engine 2 (8.508 µm)
+     - 460
+     - 257
+     - 295
+     - 64%
+     - 115%
    * - Channel 0-1, west mouth
-     - 634
-     - 353
-     - 415
-     - 65%
-     - 118%
+     - 336
+     - 189
+     - 59
+     - 18%
+     - 31%
    * - Channel 0-1, east mouth
-     - 689
-     - 408
-     - 101
-     - 15%
-     - 25%
+     - 349
+     - 202
+     - 1
+     - 0%
+     - 0%
    * - Channel 1-2, west mouth
-     - 626
-     - 347
-     - 350
-     - 56%
-     - 101%
+     - 628
+     - 349
+     - 211
+     - 34%
+     - 60%
    * - Channel 1-2, east mouth
-     - 683
-     - 404
-     - 323
-     - 47%
-     - 80%
+     - 684
+     - 405
+     - 274
+     - 40%
+     - 68%
    * - Channel 2-3, south mouth
      - 663
      - 338
-     - 534
-     - 81%
-     - 158%
+     - 491
+     - 74%
+     - 145%
+   * - Channel 2-3, north end
+     - 663
+     - 338
+     - 426
+     - 64%
+     - 126%
    * - Junction, south side
      - 607
      - 336
-     - 443
-     - 73%
-     - 132%
+     - 283
+     - 47%
+     - 84%
    * - Junction, east side
-     - 609
-     - 336
-     - 433
-     - 71%
-     - 129%
+     - 642
+     - 369
+     - 230
+     - 36%
+     - 62%
    * - Column, north mouth
      - 731
      - 401
-     - 526
-     - 72%
-     - 131%
+     - 456
+     - 62%
+     - 114%
 
 In channel 2-3 the M5 straps take 66 of the 244 M5 tracks and the M7 straps
 23 of the 183 M7 tracks, and M3 keeps all 325. On M5 and M7 alone the
 channel has 338 free tracks, which engine 2's 327 bus pins would fill to
 97%.
 
-Channel 2-3 is the main shortage. The router passed 484 of its 534 nets
-through the south mouth and sent the rest over engines 3 and 2 near the
-junction, where the engines leave no track. The global route's congestion
-report lists 1,928 units of overflow on 1,563 tiles (r35), 1,202 of them
-within x = 210 to 270 µm and y = 300 to 330 µm, and 1,472 (76%) on tiles of
-no capacity. Over engine 1 a further 422 units come from two nets alone
-(``test_mode`` to the four engines and one repeater net), each routed along
-211 tiles of no capacity.
+Channel 2-3 and the column miss the rule on their engine pins alone. The
+534 pins of channel 2-3 fill its 338 tracks on M4 to M7 to 158%, and the
+413 pins that face the column fill its 401 tracks to 103%. The rule would
+need about 890 and 690 tracks there. Channel 2-3 cannot be widened past the
+specification's 12 µm, and the column's east edge is the notch's, which the
+packet-crypto block fixes at x = 237.234 µm. With the notch 2.06 µm further
+east, the r36 trial gave the column 462 tracks and a share of 97%, so that
+width alone would not have met the rule either.
 
-The other misses come from placement. In r35 the placer put 270 of ingress
-queue 0's cells in the west end of channel 0-1, and 213 of queue 3's 1,283
-cells in the band, the column and the junction. Queue 3's own nets then
-cross channel 0-1 (105) and channel 1-2 (73), and engine 3's ``in_`` wires
-come up the column (70 at its north mouth) and reach the junction from the
-band, 104 across its south side and 38 across its east side. The column
-also carries 63 nets of engine 2's ``desc_`` bus and 76 of the descriptor
-store's own nets (183 of its cells stand there). Across the junction's east
-side run 234 nets of the top's own logic, among them 64 of the register
-port, 32 of the control registers and 13 of the test bridge, which stand at
-the inner corner.
+The r36 trial's global route reports 1,294 units of overflow on 1,291
+tiles, 1,253 (97%) of them on tiles of no capacity, and 51 within
+x = 210 to 270 µm and y = 300 to 330 µm at the junction. The r35 floorplan,
+placed and routed the same way in the r36 trial, gave 1,865 units, 842 of
+them in that window (r35's own global route after the clock tree gave 1,928
+and 1,202). Of the 1,294 units, 1,240 lie on tiles that four nets cross
+straight over engines 1 and 2: ``test_mode_buffered``, which reaches all
+four engines, and three nets between long-wire repeaters of the placement's
+repair (``net3098``, ``net5914`` and ``net5921``). Setup slack after
+placement at SS is +3.2 ps, against +6.0 ps on the r35 floorplan (both
+estimates, on the typical-only SRAM views).
+
+In r35 the placer put 270 of ingress queue 0's cells in the west end of
+channel 0-1 and 213 of queue 3's cells in the band, the column and the
+junction, and engine 3's ``in_`` wires came up the column and reached the
+junction from the band. With the fence and the soft blockages, channel 0-1
+carries 59 nets, 57 of them engine control, and no ``in_`` net of engine 3
+crosses the column. The rest of the shortage is the top's own logic and
+engine 3's ingress. Channel 1-2 carries 82 nets of the register port, 61 of
+the top's other logic, 43 of engine 3's ``in_`` bus and 42 of the control
+registers. The margin above engine 2 carries 164 nets of the ``in_`` bus and
+77 of queue 3's own, and the north end of channel 2-3 takes 426 nets.
 
 Moving part of the engine's bus pins from its east edge to the east end of
 its north edge does not remove the shortage alone. Engines 1 and 2 both

@@ -54,6 +54,11 @@ if {$level eq "deser_engine"} {
 }
 puts "place: global placement with $options"
 global_placement {*}$options
+
+# Place the top again with ingress queue 3 in its fence
+if {$level eq "hessonite_deser"} {
+  source flow/hessonite_deser/queue_fence.tcl
+}
 estimate_parasitics -placement
 report_stage 5_1_global
 

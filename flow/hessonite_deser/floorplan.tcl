@@ -90,12 +90,19 @@ foreach row [$block getRows] {
 # directions, and on the sites, so that their pins, which lie on the
 # engine's own tracks, lie on the top's too. Off the grid, the router found
 # no access point on the engines' M5 pins.
+#
+# The channel between engines 0 and 1 carries little beyond engine 0's
+# control and chains, so it is narrowed to 6 um and engines 1 to 3 stand
+# 6 um further south. The margin above engines 2 and 3 grows to 8.5 um by
+# as much, and carries engine 3's ingress from the strip's north end into
+# the north end of the channel between engines 2 and 3.
 set engines [instances_of deser_engine]
 set pitch [expr {$engine_height + $channel}]
+set narrow_channel 6.0
 set track 0.048
 set engine_grid 0.432
 set left [expr {ceil(($margin + $strip) / $engine_grid) * $engine_grid}]
-set row1 [expr {floor(($margin + $pitch) / $track) * $track}]
+set row1 [expr {floor(($margin + $engine_height + $narrow_channel) / $track) * $track}]
 set row2 [expr {floor(($row1 + $pitch) / $track) * $track}]
 set column2 [expr {floor(($left + $engine_width + $channel) / $engine_grid) * $engine_grid}]
 place_at [lindex $engines 0] $left $margin R0 $engine_grid
@@ -188,11 +195,20 @@ proc keep_channel_free {x0 y0 x1 y1 {kind hard}} {
     }
   }
 }
+set engine0_box [[lindex $engines 0] getBBox]
 set engine1_box [[lindex $engines 1] getBBox]
 set engine2_box [[lindex $engines 2] getBBox]
 set engine3_box [[lindex $engines 3] getBBox]
 keep_channel_free [$engine2_box xMax] [$engine3_box yMin] [$engine3_box xMin] [$engine3_box yMax]
 keep_channel_free [$engine2_box xMin] [$engine1_box yMax] [$engine2_box xMax] [$engine2_box yMin] soft
+
+# Cut the rows in the junction as well, where the band meets the channels
+# between engines 1 and 2 and between 2 and 3. The channel between engines
+# 0 and 1 and the column beside them get soft blockages, as the channel
+# between 1 and 2 does.
+keep_channel_free [$engine1_box xMax] [$engine1_box yMax] [$engine3_box xMin] [$engine3_box yMin]
+keep_channel_free [$engine1_box xMin] [$engine0_box yMax] [$engine1_box xMax] [$engine1_box yMin] soft
+keep_channel_free [$engine0_box xMax] [$engine0_box yMin] [lindex $notch 0] [lindex $notch 3] soft
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 6.0
