@@ -92,8 +92,28 @@ run yet.
      - ``rst_n`` also resets both AXI4 interfaces, and ready and valid
        outputs are forced low by the asserted reset itself. The discard rule
        is as amended by S2.
-     - ``resets``, each reset alone in mid-traffic with an access in the
-       first cycle after release
+     - ``resets``, in ``tb/tb_hessonite_deser.sv``. Each reset falls alone
+       with beats waiting and writes in flight (``check_alone_in_traffic``).
+
+       - ``rst_n`` alone: ``core_resets``, twice, with the TAP in Shift-DR
+         of BYPASS (``assert_core_reset``, and the BYPASS bits checked in
+         ``run_resets``), ports low at once and during reset
+         (``check_core_outputs_low``) and a register read waiting through
+         it. First cycle: ``release_core_reset`` presents the first beat of
+         a stream that the reset cut mid-message, and that job and every
+         other cut stream's new message must end.
+       - ``reg_rst_n`` alone: ``register_resets``, during a write, with
+         ``reg_ack`` high, with a request held through it and between
+         accesses, with ``reg_ack`` low at once and during reset and the
+         traffic decoded through it. First cycle:
+         ``release_register_reset`` requires a request before the first
+         ``reg_clk`` edge after each release, the last one a write that is
+         read back.
+       - ``trst_n`` alone: ``tap_resets``, in Shift-DR of BYPASS with
+         register reads during it, with MBIST_STATUS selected, and the
+         traffic decoded through it. First cycle: IDCODE read by an access
+         that starts in the first ``tck`` cycle after each release, once
+         with TMS low on the two edges that the TAP must ignore.
    * - R9
      - A BIST run started with the engines disabled but lines still held
        overwrote them, and the engine then evicted the patterns. Enables and
@@ -144,7 +164,8 @@ run yet.
      - After ``rst_n`` each stream's first beat starts a message. After an
        error only the rest of that message up to its own ``tlast`` is
        discarded. ``reg_rst_n`` and ``trst_n`` leave streams untouched.
-     - ``resets``, ``malformed``
+     - ``resets`` (every stream cut mid-message by a core reset sends a
+       new message that must end), ``malformed``
    * - S3
      - A job at output offset 0xFF000 with an 8 KiB string writes past the
        end of its 1 MiB region, over its own earlier objects or into the

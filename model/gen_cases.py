@@ -413,12 +413,14 @@ def traffic(case, phase, rounds, run, count=8, sizes=(200, 600), lost=False):
 
 def resets():
     """Two phases that core resets cut, then traffic that must be decoded through the
-    register port's and the TAP's resets."""
+    register port's and the TAP's resets. The streams that the second core reset cuts
+    mid-message send again in the last phase, where every job must end."""
     case = Case("resets", wl.schema(), seed=7, spread=True)
     traffic(case, 0, 1, 6, sizes=(100, 400), lost=True)
     traffic(case, 1, 1, 6, sizes=(100, 400), lost=True)
     traffic(case, 2, 1, 7, sizes=(80, 320))
     traffic(case, 2, 1, 8, sizes=(80, 320))
+    traffic(case, 2, 1, 6, sizes=(80, 320))
     return case
 
 

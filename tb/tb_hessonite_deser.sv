@@ -685,37 +685,82 @@ module tb_hessonite_deser;
     check_counters();
   endtask
 
-  task automatic assert_core_reset();
+  // Report the traffic as a reset falls, and fail unless it falls alone, with beats still
+  // to send and writes waiting for their responses.
+  function automatic void check_alone_in_traffic(string reset, string when);
+    int beats = source.beats_left();
+    int writes = host.outstanding();
+    $display("cycle %0d: %s asserted %s, %0d beats waiting, %0d writes in flight", cycle, reset,
+             when, beats, writes);
+    if (!rst_n || !reg_rst_n || !trst_n)
+      fail($sformatf("%s asserted %s while another reset is asserted", reset, when));
+    if (beats == 0 || writes == 0)
+      fail($sformatf("%s asserted %s outside traffic: %0d beats waiting, %0d writes in flight",
+                     reset, when, beats, writes));
+  endfunction
+
+  task automatic wait_for_writes();
+    longint deadline = cycle + 4000;
+    while (host.outstanding() == 0 && cycle < deadline)
+      wait_cycles(1);
+  endtask
+
+  // rst_n falls while the TAP shifts BYPASS, which it must not disturb
+  task automatic assert_core_reset(string when);
+    wait (tap.shifting);
     @(posedge clk);
     #(clk_period * 0.3);
+    check_alone_in_traffic("rst_n", when);
     rst_n = 0;
+    if (!tap.shifting)
+      fail("TAP not in Shift-DR when rst_n fell");
     source.abandon();
     expected_base = 0;
     #(clk_period * 0.1);
     check_core_outputs_low("at once after rst_n fell");
   endtask
 
-  // present a beat at once, before the engine ready outputs rise
-  task automatic release_core_reset(int phase);
+  // Present a beat at once, before the engine ready outputs rise. It is the first beat of a
+  // new message on a stream that the reset cut mid-message, and its job is returned.
+  task automatic release_core_reset(int phase, output int lead_job);
+    int lead;
     policy = POLICY_RANDOM;
     rst_n = 1;
     source.open_phase(phase);
+    lead = source.first_cut_stream();
+    source.lead_stream = lead;
+    lead_job = lead < 0 ? -1 : int'(beat_file[source.next_beat[lead]][607:592]);
     fork
       begin
         wait_cycles(20);
         policy = POLICY_READY;
       end
     join_none
+    $display("cycle %0d: rst_n released, %0d of the %0d streams cut mid-message send again",
+             cycle, source.cut_count(1), source.cut_count(0));
+    if (lead < 0) begin
+      fail("no stream that rst_n cut mid-message sends again after it");
+      return;
+    end
+    fork
+      begin
+        @(posedge clk);
+        if (s_axis_tvalid !== 1'b1 || s_axis_tid !== 8'(lead))
+          fail($sformatf("no beat of stream %02x presented in the first cycle after rst_n: tvalid %b tid %02x",
+                         lead, s_axis_tvalid, s_axis_tid));
+        else
+          $display("cycle %0d: first beat after rst_n presented on stream %02x", cycle, lead);
+      end
+    join_none
   endtask
 
   // rst_n alone, twice in mid-traffic, in phases 0 and 1, whose jobs may be lost, then
-  // released into phase 2 with a beat in its first cycle
-  task automatic core_resets();
+  // released into phase 2, where every stream cut by the second reset sends a new message
+  // and one of them a beat in the first cycle; returns that job
+  task automatic core_resets(output int lead_job);
     source.open_phase(0);
     wait_beats(source.phase_beats(0) / 2);
-    $display("cycle %0d: rst_n asserted with %0d beats waiting, a register read issued in reset",
-             cycle, source.beats_left());
-    assert_core_reset();
+    assert_core_reset("with a register read issued in reset");
     fork
       begin
         repeat (3) @(posedge reg_clk);
@@ -726,52 +771,57 @@ module tb_hessonite_deser;
       begin
         wait_cycles(40);
         #(clk_period * 0.1);
-        release_core_reset(1);
+        release_core_reset(1, lead_job);
       end
     join
     registers.write(REG_CTRL, 32'hF);
     wait_beats(source.phase_beats(1) / 2);
 
-    $display("cycle %0d: rst_n asserted again with %0d beats waiting", cycle, source.beats_left());
-    assert_core_reset();
+    assert_core_reset("again");
     wait_cycles(30);
     @(posedge clk);
     #(clk_period * 0.1);
-    release_core_reset(2);
-    fork
-      registers.write(REG_CTRL, 32'hF);
-      begin
-        @(posedge clk);
-        if (s_axis_tvalid !== 1'b1)
-          fail("no beat presented in the first cycle after rst_n");
-      end
-    join
+    release_core_reset(2, lead_job);
+    if (source.cut_count(1) != source.cut_count(0))
+      fail($sformatf("%0d streams cut by rst_n send no new message after it",
+                     source.cut_count(0) - source.cut_count(1)));
+    registers.write(REG_CTRL, 32'hF);
   endtask
 
   task automatic assert_register_reset(string when);
+    check_alone_in_traffic("reg_rst_n", when);
     reg_rst_n = 0;
     #0.1;
     if (reg_ack !== 1'b0)
       fail($sformatf("reg_ack not low at once after reg_rst_n fell %s", when));
   endtask
 
+  // the caller raises its next request before the first rising edge of reg_clk
   task automatic release_register_reset();
     @(posedge reg_clk);
     #1.0 reg_rst_n = 1;
+    fork
+      begin
+        @(posedge reg_clk);
+        if (reg_req !== 1'b1)
+          fail("no register request in the first reg_clk cycle after reg_rst_n");
+      end
+    join_none
   endtask
 
-  // reg_rst_n during an access, with the acknowledge up, and with a request held in reset;
-  // IRQ_ENABLE holds 0 before and 0x0F after
+  // reg_rst_n during an access, with the acknowledge up, with a request held in reset, and
+  // between accesses; IRQ_ENABLE holds 0 before and 0x1B after. Each reset is held for at
+  // least the 8 reg_clk cycles that the Integration notes ask for.
   task automatic register_resets();
     logic [31:0] value;
     bit timed_out;
-    $display("cycle %0d: reg_rst_n asserted during a write", cycle);
+    wait_for_writes();
     registers.request(1, REG_IRQ_ENABLE, 32'h11);
     @(posedge reg_clk);
     #1.7;
     assert_register_reset("during a write");
     registers.req = 0;
-    repeat (6) @(posedge reg_clk);
+    repeat (8) @(posedge reg_clk);
     release_register_reset();
     registers.check(REG_ID, ID_VALUE);
     registers.read(REG_IRQ_ENABLE, value);
@@ -779,7 +829,6 @@ module tb_hessonite_deser;
       fail($sformatf("IRQ_ENABLE %08x after a write cut by reg_rst_n", value));
     registers.write(REG_IRQ_ENABLE, 32'h0F);
 
-    $display("cycle %0d: reg_rst_n asserted with reg_ack high", cycle);
     registers.request(0, REG_CTRL, 32'h0);
     registers.wait_ack(1, timed_out);
     if (timed_out)
@@ -787,20 +836,24 @@ module tb_hessonite_deser;
     #0.9;
     assert_register_reset("with reg_ack high");
     registers.req = 0;
-    repeat (5) @(posedge reg_clk);
+    repeat (8) @(posedge reg_clk);
     release_register_reset();
     registers.check(REG_CTRL, 32'hF);
 
-    $display("cycle %0d: request held through reg_rst_n", cycle);
-    assert_register_reset("before a request");
+    assert_register_reset("before a request held through it");
     registers.request(1, REG_IRQ_ENABLE, 32'h1F);
     repeat (10) @(posedge reg_clk);
     registers.req = 0;
     release_register_reset();
     registers.check(REG_IRQ_ENABLE, 32'h0F);
     registers.check(REG_OUT_BASE, 32'h0);
-    if (source.beats_left() == 0)
-      fail("traffic ended before the register resets; the run does not test them in mid-traffic");
+
+    // a write in the first cycle after release, read back
+    assert_register_reset("between accesses");
+    repeat (8) @(posedge reg_clk);
+    release_register_reset();
+    registers.write(REG_IRQ_ENABLE, 32'h1B);
+    registers.check(REG_IRQ_ENABLE, 32'h1B);
   endtask
 
   task automatic tap_reset(int cycles);
@@ -809,15 +862,17 @@ module tb_hessonite_deser;
     #2.0 trst_n = 1;
   endtask
 
-  // trst_n in Shift-DR of BYPASS, and with MBIST_STATUS selected
+  // trst_n in Shift-DR of BYPASS, with MBIST_STATUS selected, and with TMS low on the two
+  // tck edges after release, which the TAP must ignore
   task automatic tap_resets();
     bit unused;
-    $display("cycle %0d: trst_n asserted in Shift-DR of BYPASS", cycle);
     tap.step(1, 0, unused);
     tap.step(0, 0, unused);
     tap.step(0, 0, unused);
     repeat (5) tap.step(0, 1, unused);
-    #3.0 trst_n = 0;
+    #3.0;
+    check_alone_in_traffic("trst_n", "in Shift-DR of BYPASS");
+    trst_n = 0;
     registers.check(REG_ID, ID_VALUE);
     registers.check(REG_CTRL, 32'hF);
     repeat (2) @(posedge tck);
@@ -825,20 +880,30 @@ module tb_hessonite_deser;
     tap.leave_reset();
     tap.check_idcode("in the first tck cycle after trst_n");
 
-    $display("cycle %0d: trst_n asserted with MBIST_STATUS selected", cycle);
     tap.instruction(TAP_MBIST_STATUS);
+    check_alone_in_traffic("trst_n", "with MBIST_STATUS selected");
     tap_reset(3);
     tap.leave_reset();
     tap.check_idcode("after trst_n with MBIST_STATUS selected");
-    if (source.beats_left() == 0)
-      fail("traffic ended before the TAP resets; the run does not test them in mid-traffic");
+
+    // TMS low on the two edges after release leaves the TAP in Test-Logic-Reset
+    check_alone_in_traffic("trst_n", "before TMS low in its first two cycles");
+    tap_reset(2);
+    repeat (2) tap.step(0, 0, unused);
+    tap.step(1, 0, unused);
+    tap.step(0, 0, unused);
+    tap.check_idcode("after TMS low in the first two tck cycles after trst_n");
   endtask
 
-  // Each reset alone in mid-traffic: rst_n twice while the TAP is read, then reg_rst_n and
-  // trst_n while the messages sent after the last core reset are decoded. A core reset
-  // clears OUT_BASE and IRQ_ENABLE.
+  // Each reset alone in mid-traffic: rst_n twice while the TAP shifts BYPASS, then
+  // reg_rst_n and trst_n while the messages sent after the last core reset are decoded. A
+  // core reset clears OUT_BASE and IRQ_ENABLE.
   task automatic run_resets();
     logic [63:0] value;
+    logic [7:0] pattern;
+    bit core_resets_done = 0;
+    int shifts = 0;
+    int lead_job;
     host.latency_min = 20;
     host.latency_max = 200;
     reset_all();
@@ -847,13 +912,21 @@ module tb_hessonite_deser;
         tap.leave_reset();
         tap.check_idcode("after reset");
         tap.instruction(TAP_BYPASS);
-        tap.data(8, 64'hA5, value);
-        if (value[7:0] !== 8'h4A)
-          fail($sformatf("BYPASS shifted A5 out as %02x", value[7:0]));
+
+        // BYPASS gives each bit back one cycle later, behind the captured 0
+        while (!core_resets_done) begin
+          pattern = shifts % 2 == 0 ? 8'hA5 : 8'h3C;
+          tap.data(8, 64'(pattern), value);
+          if (value[7:0] !== {pattern[6:0], 1'b0})
+            fail($sformatf("BYPASS shifted %02x out as %02x", pattern, value[7:0]));
+          shifts++;
+        end
+        $display("cycle %0d: %0d BYPASS shifts through the core resets", cycle, shifts);
       end
       begin
         configure(12'h6E2, 5'h0F);
-        core_resets();
+        core_resets(lead_job);
+        core_resets_done = 1;
         source.send_percent = 25;
       end
     join
@@ -876,6 +949,12 @@ module tb_hessonite_deser;
         check_counters();
       end
     join
+    if (lead_job >= 0 && !job_done[lead_job])
+      fail($sformatf("job %0d on stream %02x, whose first beat came in the first cycle after rst_n, has no record",
+                     lead_job, job_tid[lead_job]));
+    else if (lead_job >= 0)
+      $display("job %0d on stream %02x, whose first beat came in the first cycle after rst_n, ended at cycle %0d",
+               lead_job, job_tid[lead_job], job_record_cycle[lead_job]);
   endtask
 
   task automatic run_backpressure();

@@ -26,6 +26,11 @@ module tb_stream_source (
   longint first_dry_cycle;
   bit dry_seen;
   int send_percent = 100;
+  // streams inside a message, and those that a core reset cut mid-message
+  bit inside_message [256];
+  bit cut [256];
+  // stream whose beat is presented next, whatever the policy
+  int lead_stream = -1;
   int unsigned random_state = 32'h1234_5678;
 
   initial begin
@@ -42,6 +47,8 @@ module tb_stream_source (
     for (int s = 0; s < 256; s++) begin
       next_beat[s] = 0;
       end_beat[s] = 0;
+      inside_message[s] = 0;
+      cut[s] = 0;
     end
     for (int e = 0; e < 4; e++) begin
       engine_stream_count[e] = 0;
@@ -82,9 +89,12 @@ module tb_stream_source (
 
   // drop every released beat not yet sent, as a source reset with rst_n does
   task automatic abandon();
-    for (int s = 0; s < 256; s++)
+    for (int s = 0; s < 256; s++) begin
       if (next_beat[s] >= 0)
         next_beat[s] = end_beat[s];
+      cut[s] = inside_message[s];
+      inside_message[s] = 0;
+    end
     presented = -1;
     tvalid = 0;
   endtask
@@ -104,6 +114,22 @@ module tb_stream_source (
       if (int'(stream_file[entry][71:64]) == phase)
         total += int'(stream_file[entry][31:0]);
     return total;
+  endfunction
+
+  // the lowest cut stream with beats to send, or -1
+  function automatic int first_cut_stream();
+    for (int s = 0; s < 256; s++)
+      if (cut[s] && pending(s))
+        return s;
+    return -1;
+  endfunction
+
+  function automatic int cut_count(bit with_beats);
+    int count = 0;
+    for (int s = 0; s < 256; s++)
+      if (cut[s] && (pending(s) || !with_beats))
+        count++;
+    return count;
   endfunction
 
   function automatic int beats_left();
@@ -153,6 +179,7 @@ module tb_stream_source (
         job_start_cycle[job] = cycle;
       if (beat_file[presented][584])
         job_last_beat_cycle[job] = cycle;
+      inside_message[stream] = !beat_file[presented][584];
       accepted++;
       if (!dry_seen && next_beat[stream] == end_beat[stream]) begin
         dry_seen = 1;
@@ -170,6 +197,9 @@ module tb_stream_source (
     end else if (presented < 0) begin
       automatic int stream = !chance(random_next(), send_percent) ? -1
                              : policy == POLICY_RANDOM ? pick_random() : pick_ready();
+      if (lead_stream >= 0 && pending(lead_stream))
+        stream = lead_stream;
+      lead_stream = -1;
       if (stream < 0) begin
         tvalid = 0;
       end else begin

@@ -15,6 +15,9 @@ module tb_tap_host (
   localparam logic [3:0] MBIST_STATUS = 4'h9;
   localparam logic [31:0] IDCODE_VALUE = 32'h1D35_E001;
 
+  // set while the TAP is in Shift-IR or Shift-DR
+  bit shifting = 0;
+
   initial begin
     tms = 1;
     tdi = 0;
@@ -61,10 +64,12 @@ module tb_tap_host (
       step(1, 0, unused);
     step(0, 0, unused);
     step(0, 0, unused);
+    shifting = 1;
     for (int i = 0; i < length; i++) begin
       step(i == length - 1, data_in[i], sampled);
       data_out[i] = sampled;
     end
+    shifting = 0;
     step(1, 0, unused);
     step(0, 0, unused);
   endtask

@@ -2,22 +2,30 @@
 # Bad inputs of the testbench's checks
 #
 # Usage: tests/bench/run_bad_inputs.sh [NAME...]
-# Builds the bench on a patched copy of the RTL, or on the RTL as it is, runs
-# one run with the listed plusargs and requires BENCH FAIL with the expected
-# line (README.rst). Output goes to OUT (build/tests/bench).
+# Builds the bench on a patched copy of the RTL and the bench, or on them as
+# they are, runs one run with the listed plusargs and requires BENCH FAIL with
+# the expected line (README.rst). Output goes to OUT (build/tests/bench).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$(pwd)
 out=$(realpath -m "${OUT:-build/tests/bench}")
 threads=${THREADS:-3}
 
-# name, patch of the RTL (or -), change of the run's cases (or -), plusargs, expected line
+# name, patch of the RTL or the bench (or -), change of the run's cases (or -), plusargs,
+# expected line
 inputs=(
   "stuck_cell_elsewhere|-|macro_22|+test=registers|register 1010 reads 00200040, expected 00400040"
   "stuck_cell_missing|-|no_stuck_cells|+test=registers|no stuck cell listed for the BIST run"
   "bist_compare_off|bist_compare_off.patch|-|+test=registers|register 1010 reads 00000000, expected 00200040"
   "bist_never_done|bist_never_done.patch|-|+test=bist|BIST not done after 200 STATUS reads"
   "line_flush_at_allocation|line_flush_at_allocation.patch|-|+test=registers|times without line pressure"
+  "reset_cut_stream_discards|reset_cut_stream_discards.patch|-|+test=resets|whose first beat came in the first cycle after rst_n, has no record"
+  "tap_reset_by_core_reset|tap_reset_by_core_reset.patch|-|+test=resets|BYPASS shifted"
+  "tap_reset_unsynchronized|tap_reset_unsynchronized.patch|-|+test=resets|IDCODE after TMS low in the first two tck cycles after trst_n reads"
+  "write_master_reset_by_port|write_master_reset_by_port.patch|-|+test=resets|is not written, expected"
+  "irq_enable_bit4_fixed|irq_enable_bit4_fixed.patch|-|+test=resets|register 1005 reads 0000000b, expected 0000001b"
+  "register_request_late|register_request_late.patch|-|+test=resets|no register request in the first reg_clk cycle after reg_rst_n"
+  "register_reset_before_writes|register_reset_before_writes.patch|-|+test=resets|reg_rst_n asserted during a write outside traffic"
 )
 
 fail() {
@@ -41,7 +49,7 @@ for name in design["macros"]:
 for path in design["files"]:
     print(path)
 for path in design["bench"]["files"]:
-    print("=" + path)
+    print(path)
 EOF
 period=$(python3 -c 'import json; print(json.load(open("designs/hessonite_deser.json"))["clocks"][0]["period_ns"])')
 
@@ -51,10 +59,7 @@ build() {
   local folder=$2
   local sources=()
   while read -r path; do
-    case "$path" in
-      =*) sources+=("$root/${path#=}") ;;
-      *) sources+=("$source/$path") ;;
-    esac
+    sources+=("$source/$path")
   done < "$out/files.txt"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" --Mdir "$folder/obj" \
     --top-module tb_hessonite_deser -o bench "$root/scripts/workload_cells.v" "${sources[@]}" \
@@ -78,7 +83,7 @@ for entry in "${inputs[@]}"; do
   if [ "$patch" != "-" ]; then
     source=$folder/source
     mkdir -p "$source"
-    cp -r rtl macros "$source/"
+    cp -r rtl macros tb "$source/"
     if ! patch -s -p1 -d "$source" < "tests/bench/$patch"; then
       echo "run_bad_inputs: FAIL $name: $patch does not apply"
       failed=$((failed + 1))
