@@ -155,22 +155,30 @@ $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb $(if $(ECO_SPEF),$(BUILD)/%/$(ECO_S
 $(BUILD)/%/9_final.odb: $(BUILD)/%/8_eco.odb flow/common/final.tcl $(STAGE_TCL)
 	LEVEL=$* FINAL_INPUT=8_eco $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
 
-# GDS: the final DEF streamed with the kit's cell layouts. The SRAM views are
-# abstracts without layout, so their cells stay empty.
+# GDS: the final DEF streamed with the kit's cell layouts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-MACRO_LEFS_deser_engine := $(foreach name,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(name).lef)
-MACRO_LEFS_hessonite_deser := $(foreach name,fakeram_256x128 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(name).lef) $(CURDIR)/$(ENGINE)/deser_engine.lef
+SRAM_LEFS_deser_engine := $(foreach name,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LEFS_hessonite_deser := $(foreach name,fakeram_256x128 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(name).lef)
+MACRO_LEFS_deser_engine := $(SRAM_LEFS_deser_engine)
+MACRO_LEFS_hessonite_deser := $(SRAM_LEFS_hessonite_deser) $(CURDIR)/$(ENGINE)/deser_engine.lef
 $(BUILD)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_$*) \
 	  --reference-dir $(CURDIR)/$(BUILD)/$*
 
-$(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.odb $(BUILD)/%/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* \
+# The kit's SRAMs have no layout, so their cells are drawn with their LEF
+# pins. Without them the grid's vias on the M4 supply pins stand alone in the
+# top's GDS, because the rule check draws a black box's pins only in the
+# level that it checks.
+$(BUILD)/%/sram_pins.gds: $(BUILD)/%/klayout.lyt scripts/macro_pin_shapes.py
+	$(PYTHON_EXE) scripts/macro_pin_shapes.py --tech $< --lef $(SRAM_LEFS_$*) --out $@ 2>&1 | tee $(BUILD)/$*/logs/sram_pins.log
+
+$(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.odb $(BUILD)/%/klayout.lyt $(BUILD)/%/sram_pins.gds
+	klayout -zz -rd design_name=$* \
 	  -rd in_def=$(BUILD)/$*/9_final.def \
-	  -rd in_files="$(CELL_GDS)" \
+	  -rd in_files="$(CELL_GDS) $(BUILD)/$*/sram_pins.gds" \
 	  -rd seal_file="" -rd layer_map="" \
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*/logs/9_gds.log
@@ -178,10 +186,11 @@ $(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.odb $(BUILD)/%/klayout.lyt
 # The top places the engine's own GDS with scripts/merge_gds.py instead of
 # def2stream, which reads the engine's GDS into cells of the same names and
 # so adds the engine's copies of shared vias to the top's. The script writes
-# the GDS and then checks it against the DEF, the kit and the engine's GDS.
-MERGE_GDS_TOP := $(PYTHON_EXE) scripts/merge_gds.py --design hessonite_deser --allow-empty 'fake.*' \
-  --def $(TOP)/9_final.def --tech $(TOP)/klayout.lyt --cells $(CELL_GDS)
-$(TOP)/9_final.gds: $(TOP)/9_final.odb $(TOP)/klayout.lyt $(ENGINE)/9_final.gds scripts/merge_gds.py
+# the GDS and then checks it against the DEF, the kit's cells, the SRAM pin
+# cells and the engine's GDS.
+MERGE_GDS_TOP := $(PYTHON_EXE) scripts/merge_gds.py --design hessonite_deser \
+  --def $(TOP)/9_final.def --tech $(TOP)/klayout.lyt --cells $(CELL_GDS) $(TOP)/sram_pins.gds
+$(TOP)/9_final.gds: $(TOP)/9_final.odb $(TOP)/klayout.lyt $(TOP)/sram_pins.gds $(ENGINE)/9_final.gds scripts/merge_gds.py
 	$(MERGE_GDS_TOP) --block $(ENGINE)/9_final.gds --out $@ 2>&1 | tee $(TOP)/logs/9_gds.log
 
 # Global placement density. The top's logic is sparse beside the engines,
@@ -225,6 +234,46 @@ engine-views:
 	cp $(ENGINE_VIEWS) $(ENGINE_EARLY) views/deser_engine/
 engine-gds: $(ENGINE)/9_final.gds
 top-gds: $(TOP)/9_final.gds
+
+# The top's abstract of the L, which must leave the notch clear, and its
+# timing model at each corner, each in a session of its own, on the
+# engine's models of the same corner
+TOP_LEF := $(TOP)/hessonite_deser.lef
+TOP_MODELS := $(foreach role,slow typical fast,$(TOP)/hessonite_deser_$(role).lib)
+CORNER_slow := SS
+CORNER_typical := TT
+CORNER_fast := FF
+$(TOP_LEF): $(TOP)/9_final.odb flow/hessonite_deser/abstract_lef.tcl
+	$(OPENROAD) flow/hessonite_deser/abstract_lef.tcl 2>&1 | tee $(TOP)/logs/abstract_lef.log
+
+$(TOP)/hessonite_deser_%.lib: $(TOP)/9_final.odb $(ENGINE)/deser_engine_%.lib flow/hessonite_deser/abstract.tcl
+	CORNER=$(CORNER_$*) $(OPENROAD) flow/hessonite_deser/abstract.tcl 2>&1 | tee $(TOP)/logs/abstract_$(CORNER_$*).log
+
+# Hand-off views of both levels in build/views/<level>/, from the final
+# databases, with a README each. VIEWS_RUN names the run in the READMEs.
+# The engine's LEF and Liberty are also copied to views/deser_engine/.
+VIEWS_RUN ?= an unnamed run
+.PHONY: views views-check views-check-bad
+views:
+	$(MAKE) --no-print-directory ABSTRACT_SOURCE=9_final engine-views $(ENGINE)/9_final.gds $(TOP)/9_final.gds $(TOP_LEF) $(TOP_MODELS)
+	VIEWS_RUN="$(VIEWS_RUN)" scripts/views.sh
+
+# Each view read back, and the models' late arrivals against flat timing
+views-check:
+	THREADS=$(FLAT_THREADS) scripts/views_check.sh 2>&1 | tee build/views_check.log
+
+# The read-back check on a known bad input: the engine's SS model with
+# one output's clock-to-output table 20% slower must fail it at that output
+views-check-bad:
+	rm -rf build/tests/views_scaled
+	mkdir -p build/tests/views_scaled
+	cp -rs $(CURDIR)/build/views/. build/tests/views_scaled/
+	rm build/tests/views_scaled/deser_engine/deser_engine_slow.lib
+	$(PYTHON_EXE) tests/checks/liberty_scaled_arc.py build/views/deser_engine/deser_engine_slow.lib \
+	  'wc_wr_data[78]' 1.2 build/tests/views_scaled/deser_engine/deser_engine_slow.lib
+	! VIEWS=build/tests/views_scaled OUT=build/tests/views_check_scaled CORNERS=SS THREADS=$(FLAT_THREADS) \
+	  scripts/views_check.sh 2>&1 | tee build/tests/views_check_scaled.log
+	grep -q "views_check: compare_SS: FAIL engine model: worst late difference +[0-9.]* ps, u_engine[0-3]/wc_wr_data\[78\] at " build/tests/views_check_scaled.log
 
 # Global routing of a placed level, to judge its congestion; nothing saved
 .PHONY: engine-congestion top-congestion

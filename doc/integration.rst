@@ -230,12 +230,25 @@ The host's duties are as follows:
 Hand-off views
 --------------
 
+``make views`` writes the views of both levels from their final databases
+into ``build/views/deser_engine/`` and ``build/views/hessonite_deser/``.
+Each folder has a README that names every file and the run that made it.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - View
      - Contents
+   * - Top GDS
+     - ``hessonite_deser`` with the four engines in place, each drawn exactly as in the
+       engine's own GDS. An engine via that differs from the top's via of the same name
+       is kept under a ``deser_engine_`` prefix.
+   * - Top abstract LEF
+     - Pins, VDD and VSS with every shape of the grid, and obstructions on every used
+       layer over the L alone
+   * - Top Liberty timing model
+     - One file per corner (SS, TT, FF), timed with the engines' models of that corner
    * - Engine abstract LEF
      - Outline, pins and obstructions of ``deser_engine``
    * - Engine Liberty timing model
@@ -243,27 +256,41 @@ Hand-off views
    * - Engine output arrivals
      - One file per corner, each output's early and late arrival from the
        clock port, for hold at the engine's outputs
-   * - Top GDS
-     - ``hessonite_deser`` with the four engines in place, each drawn exactly as in the
-       engine's own GDS. An engine via that differs from the top's via of the same name
-       is kept under a ``deser_engine_`` prefix.
    * - Netlists
      - Final netlists of the engine and the top
    * - SPEF
-     - Engine and top, from the kit's one set of extraction rules
+     - Engine and top, from the kit's one set of extraction rules. The top's
+       folder holds both, and the engine's file serves all four copies.
    * - SDC
-     - One per mode (``func`` and ``shift``)
+     - One per mode (``func`` and ``shift``) for each level
    * - IR report
      - Worst static drop and its location on each rail at 1.25 times peak
        power
 
-The repository's Makefile builds these views from a clean checkout. The
-engine's LEF and Liberty files are also committed in ``views/deser_engine/``
-(``make engine-views`` writes them), and sign-off checks that a fresh build
-equals them. The
-kit's macro timing views are typical only, so every timing figure through a
-macro, in the engine's timing model too, rests on a 10% derate and is an
-estimate.
+The engine's LEF and Liberty files are also committed in
+``views/deser_engine/``, and sign-off checks that a fresh build equals them.
+The kit's macro timing views are typical only, so every timing figure
+through a macro, in both levels' timing models too, rests on a 10% derate
+and is an estimate.
+
+Both timing models are written without port drivers, because your cells
+drive the block's pins. Each model's clock pin carries the insertion delay
+of the tree behind it, so time the models with propagated clocks. An ideal
+clock takes that delay off every clock-to-output arc: on run r35's top
+model at SS, ``m_axi_wdata[3]`` then reads 114 ps after the clock instead
+of 963 ps. The engine's model also lists ``VDD`` and ``VSS`` as inputs of no
+capacitance, which the top's netlist leaves unconnected.
+
+The kit's technology LEF defines no OVERLAP layer, so the top's LEF gives
+the bounding box as the macro's size, and the notch shows only as the
+absence of pins, obstructions and supply shapes there. Allow the
+packet-crypto block to overlap the macro's box in the notch. The script
+that writes the LEF reads it back and fails if any shape reaches into the
+notch. On run r35 it fails: VDD's rail along the first row above the notch
+(M1 and M2) and the 91 via stacks on it up to M5 reach up to 17 nm into the
+notch along its whole width (y 226.513 to 226.530 µm), so r35 hands over
+no top LEF. The floorplan must keep that rail clear of the notch's edge
+before the LEF can be handed over.
 
 The Liberty model gives each of the engine's outputs one clock-to-output
 table, the latest arrival without derates. Your hold analysis at the
@@ -274,4 +301,47 @@ an engine by the difference. On the engine of run r34b most outputs arrive
 40 to 70 ps earlier than the table at SS and 20 to 40 ps earlier at FF. A
 few outputs whose earliest path is far shorter than their latest
 (``desc_req_valid`` among them) arrive up to 220 ps earlier at SS. Allow the
-same margin if you time the engine from its Liberty alone.
+same margin if you time the engine from its Liberty alone. The top's model
+has no such file yet.
+
+``make views-check`` reads each LEF and Liberty back in an OpenSTA or
+OpenROAD session of its own and compares the models' late arrivals with
+flat timing of the same netlists and SPEF, in ``func`` mode at SS, TT and
+FF. The engine's model is judged at the top's loads of every engine output,
+with the top's netlist timed on the engine's model and then with one copy
+flat, its netlist and SPEF joined at the boundary and the other three
+copies as models. Each copy is flattened in a session of its own, because
+a session with all four flat passed 7.9 GB while still reading the
+parasitics. The top's model is judged at each output port, in a shell that
+applies the constraints' clocks, drivers, derates and loads, against the
+flat run of the copy on that port's latest path. The margin is the core
+clock's setup uncertainty, 35 ps, so that a model's error stays within
+what the constraints already hold back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Corner
+     - Engine model, worst late difference
+     - Top model, worst late difference
+   * - SS
+     - +32.3 ps, ``u_engine2/desc_req_row[3]``
+     - −52.9 ps, ``scan_out[77]`` (through engine 3)
+   * - TT
+     - +19.8 ps, ``u_engine2/desc_req_row[3]``
+     - −53.5 ps, ``scan_out[77]``
+   * - FF
+     - −16.4 ps, ``u_engine0/in_ready``
+     - −53.9 ps, ``scan_out[77]``
+
+These figures come from run r35 (estimates). A positive difference is a
+model that reads later than flat timing. The engine's models pass at every
+corner, and 99% of their 1,385 arrivals at each corner lie within 17 ps. The top's model
+reads 1.4 to 25 ps early at the 668 ports that no engine feeds, and 37 to
+54 ps early at five of engine 3's scan outputs (``scan_out[63]``, ``[67]``,
+``[68]``, ``[77]`` and ``[79]``), where the check fails. Allow 54 ps at
+those ports if you time the block from its model. The check is seen to
+fail on a bad input: ``make views-check-bad`` scales the SS rise table of
+``wc_wr_data[78]``'s clock arc by 1.2 and the check reports +93.5 ps at
+``u_engine2/wc_wr_data[78]``.
