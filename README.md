@@ -37,6 +37,25 @@ engine's views under views/ are r35's (committed in 1d5a488). The record is
 `runs/r35_make_signoff.rst`, with sign-off's summaries in
 `runs/r35_engine_signoff.txt` and `runs/r35_top_signoff.txt`.
 
+Since r35, and not yet carried by a full build, the following went in
+(each run record names its trial): each top unit resets from its own
+registered copy of the core reset, the port-gated outputs stand at their
+pins, the registers of widely spread clock gates have their own clock
+tiles, scan inputs left short of shift-mode hold are padded, channel 0-1
+is narrowed to 6 um with ingress queue 3 fenced at the strip's north end
+(global-route overflow on the placed top 1,865 to 1,294, r36 trial), each
+engine takes M7 straps on its centre line with wider M8 and M9 (sign-off's
+ir passes on r35's database with that grid, 1.48% and 1.673%,
+`runs/r36_top_grid_ir.rst`), the GDS steps draw the SRAM cells with their
+LEF pins (top drc markers 11,849 to 3,932 on r35's data,
+`runs/r36_drc_sources.rst`), the reset tests cover each reset alone in
+traffic and an access in the first cycle after each release, and `make
+views`, `make views-check` and `make channel-count` exist. The engine's
+route, run without a bound, went from 30,422 violations after its first
+pass to 4,483 after its second (`runs/r36_engine_route_passes.rst`). The
+top's trial build on the new RTL stopped at its data-gate enable stage
+(GRT-0228), so the table below is still r35's.
+
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | engine: -64.0 ps on the one-pass route, extracted, and -8.8 ps on 13 endpoints (TNS -36.5 ps) after the timing ECO, by sign-off. Top: -26.0 ps at global route and -78.2 ps on 50 endpoints (TNS -2.007 ns) after the ECO by sign-off, from the core reset synchronizer into u_ingress's queue state, where a BUFx2 repeater drives 31.9 fF after the route from the guides (r34c: -38.6 ps) | r35; **open** |
@@ -90,8 +109,11 @@ ECO's), and with it sign-off's routing, lvs and drc at both levels; setup at
 both levels (engine -8.8 ps, top -78.2 ps) and the top's hold (-21.1 ps at
 FF on 25 endpoints); slew at both levels (engine 4 pins, top 211); the top's
 clock slew on gated leaves of the core clock (186.5 ps) and the spread of
-its port registers (65.9 ps); the top's sign-off IR drop (a tool row); its
-global route overflow (1,904); clock skew at engine 3's boundary (61.7 ps);
+its port registers (65.9 ps); the top's sign-off IR drop (the new grid passes on
+r35's database, not yet built); its global route overflow (1,904 in r35)
+and the channel rule (11 of 14 rows over 60%); the top's LEF, which r35's
+notch rail touches; the top's mutants at exactly their bar (26 of 30 after
+the reset change); an incremental timing ECO; clock skew at engine 3's boundary (61.7 ps);
 flat timing (-78.2 ps setup and -26.3 ps hold in func mode); and a
 `make signoff` run with the engine's views built before its sign-off,
 whose order r35 got wrong (fixed in the Makefile, not yet run).
@@ -149,6 +171,8 @@ project's sign-off and which the project does not copy or wrap.
 | `make check-targets` | utilization, channels, SLVT share, four-state reset and IR drop |
 | `make scan-shift` | the scan shift simulation of each level's final netlist |
 | `make port-skew`, `make flat-timing` | clock skew at the engine boundaries, and flat timing of both levels' final netlists in every mode and corner |
+| `make views`, `make views-check` | each level's hand-off views in `build/views/`, and their read-back check against flat timing |
+| `make channel-count`, `make engine-route-maps` | the top's channel and mouth count on its global route, and the engine's route violations mapped against cell density and guides |
 | `make signoff` | the engine to GDS and its views, then the engine's `signoff run` beside the top's build, then the top's beside the project's own checks, with a log per step and the time taken in `build/signoff/signoff.log` |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
