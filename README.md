@@ -70,7 +70,7 @@ top's trial build on the new RTL stopped at its data-gate enable stage
 | SLVT share | at most 32% | engine 11.20%, top 6.85% of cells, final | r35, `make vt-share` |
 | Engine utilization | 54% | 54.26% at the floorplan; die 196.074 by 141.480 um, core 191.754 by 137.160 um | r35, `make utilization` |
 | Channels between engines | at most 12 um | 11.976, 11.976 and 11.718 um on the final database | r35, `make channels` |
-| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | `make ir-report` on the final databases: engine 0.595% VDD and 0.484% VSS, top 1.207% and 1.384%, both levels 1.803% and 1.868%, which pass. Sign-off's drop passes at the engine and fails at the top, 2.12% VDD at engine 1 and 2.91% VSS at engine 3 against its 1.8%, because its solver draws each engine's power at the middle of the engine's supply pins (a tool row in signoff/pending; the project's script stands in). All estimates (typical-only SRAM views) | r35; top's sign-off ir **open** (tool) |
+| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | `make ir-report` on the final databases: engine 0.595% VDD and 0.484% VSS, top 1.207% and 1.384%, both levels 1.803% and 1.868%, which pass. Sign-off's drop passes at the engine and fails at the top, 2.12% VDD at engine 1 and 2.91% VSS at engine 3 against its 1.8%, because its solver draws each engine's power at the middle of the engine's supply pins (open in signoff/pending; the grid committed since passes sign-off's solver on r35's database, r36). All estimates (typical-only SRAM views) | r35; top's sign-off ir **open** (tool) |
 | Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 flops and 1 of 87 at the top; the shift simulation passes on both final netlists | r35, `make scan-shift` |
 | Clock skew at the engine boundaries | 5% of the period (58.8 ps) | engines 0 to 2 within 39.9, 38.4 and 38.9 ps of their means; engine 3 at 61.7 ps (r34: 84.5 ps). Sign-off's port registers of the top spread 65.9 ps at SS | `make port-skew`, r35; **open** |
 | Clock slew | 60 ps | engine 58.2 ps, passes (r34b: 74.8 ps, before the SRAM-loaded leaves took BUFx16f). Top: the register-port clock passes now that its registers have 30 um tiles; 247 pins of the core clock reach 186.5 ps at TT, on gated leaves such as u_combiner.g_hold[0]'s, whose 12 registers stand in a 117 um column | r35; top **open** |
@@ -78,7 +78,7 @@ top's trial build on the new RTL stopped at its data-gate enable stage
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r35, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 29 of 30 and 18 of 20, top 27 of 30 and 16 of 20; sign-off's mutants check passes at both levels | r34, passes in r35 |
-| Sign-off | SIGNOFF PASS at both levels | engine: 21 checks pass, clocks among them; rebuilt errored since the views were not yet built, and passes on r35's build with the committed views (`--only rebuilt`); routing, drc (539 markers), lvs (1,585 shorts), slack (-8.8 ps) and electrical (4 pins) are open. Top: whole run in 65 minutes; 19 checks pass, goals passes its layout item and fails only on a stale pending row (removed), and record fails because runs/signoff.csv holds r34c's figures; routing, ir (a tool row), drc (11,849 markers), lvs (1,266 shorts), slack, clocks, electrical (211 pins) and levels are open | r35; **open** |
+| Sign-off | SIGNOFF PASS at both levels | engine: 21 checks pass, clocks among them; rebuilt errored since the views were not yet built, and passes on r35's build with the committed views (`--only rebuilt`); routing, drc (539 markers), lvs (1,585 shorts), slack (-8.8 ps) and electrical (4 pins) are open. Top: whole run in 65 minutes; 19 checks pass, goals passes its layout item and fails only on a stale pending row (removed), and record fails because runs/signoff.csv holds r34c's figures; routing, ir, drc (11,849 markers), lvs (1,266 shorts), slack, clocks, electrical (211 pins) and levels are open | r35; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
