@@ -92,7 +92,8 @@
       "+test=resets",
       "+test=backpressure",
       "+test=registers",
-      "+test=bist"
+      "+test=bist",
+      "+test=refills"
     ]
   },
   "spec": "doc/specification.rst",

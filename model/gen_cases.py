@@ -630,6 +630,20 @@ def bist():
     return case
 
 
+def refills():
+    """A message that misses the descriptor cache at every field, first on engine 0 alone,
+    then on engines 1 to 3 at once, each engine's cache cold."""
+    types = wl.schema()
+    wl.chain_type(types)
+    case = Case("refills", types, seed=13)
+    for phase, engines in ((0, [0]), (1, [1, 2, 3])):
+        for engine in engines:
+            job = case.add(stream(engine, 20), wl.chain(case.rng), "Chain", phase=phase)
+            assert len(job.data) <= BEAT_BYTES
+            assert job.result.items == len(wl.CHAIN_FIELDS)
+    return case
+
+
 def write_stuck_cells(case, root):
     """The macro cells that the run's models hold stuck, as the models and the bench read them."""
     cells = getattr(case, "stuck_cells", [])
@@ -644,7 +658,7 @@ def write_stuck_cells(case, root):
 
 
 RUNS = [workload, mixed, short_strings, small_objects, nesting, malformed, resets,
-        backpressure, registers, bist]
+        backpressure, registers, bist, refills]
 
 
 def main():

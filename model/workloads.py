@@ -162,6 +162,20 @@ def row_walk(rng, count=20):
     return body
 
 
+# fields of Chain, each in a descriptor row of its own
+CHAIN_FIELDS = [4 * number for number in range(1, 17)]
+
+
+def chain_type(types):
+    """A type whose fields 4, 8, ... 64 each start a descriptor row, so that a message that
+    names each once misses the cache at every field."""
+    types.add("Chain", 1204, 128, {field: (UINT64, 2 * field - 8) for field in CHAIN_FIELDS})
+
+
+def chain(rng):
+    return b"".join(pw.field_varint(field, rng.getrandbits(7)) for field in CHAIN_FIELDS)
+
+
 def two_line_type(types):
     """Fixed32 fields that alternate between the two lines of a 128-byte object."""
     types.add("Pair", 1600, 128,

@@ -1373,6 +1373,58 @@ module tb_hessonite_deser;
     join
   endtask
 
+  // A round robin serves a lone request at once, and contention can only delay it. So a chain
+  // of refills on one engine alone must not take longer than the same chain on an engine
+  // beside two others, less the slack of the lane-pair turns of its writes.
+  localparam int REFILL_SLACK = 12;
+  // a cache sweep of 256 sets and its start
+  localparam int CLEAR_CYCLES = 300;
+
+  task automatic run_refills();
+    int alone = -1;
+    int compared = 0;
+    longint alone_cycles;
+    host.latency_min = 20;
+    host.latency_max = 20;
+    bring_up(12'h2C4, 5'h0F);
+
+    // Wait for the cache sweep that the last descriptor write started. Picks wait for the
+    // sweep, which would lengthen the lone chain.
+    wait_cycles(CLEAR_CYCLES);
+    $display("cycle %0d: a descriptor miss at every field, engine 0 alone", cycle);
+    source.open_phase(0);
+    wait_phase(0);
+    wait_quiet();
+    $display("cycle %0d: the same message on engines 1 to 3 at once", cycle);
+    source.open_phase(1);
+    wait_phase(1);
+    wait_quiet();
+    check_counters();
+
+    // compare each contended chain with the lone one
+    for (int job = 0; job < job_count; job++)
+      if (job_phase[job] == 0)
+        alone = job;
+    if (alone < 0 || !job_done[alone]) begin
+      fail("no record of the lone refill chain");
+      return;
+    end
+    alone_cycles = job_record_cycle[alone] - job_start_cycle[alone];
+    $display("refill chain alone on engine %0d: %0d cycles", job_tid[alone] >> 6, alone_cycles);
+    for (int job = 0; job < job_count; job++)
+      if (job_phase[job] == 1 && job_done[job]) begin
+        longint cycles = job_record_cycle[job] - job_start_cycle[job];
+        compared++;
+        $display("refill chain on engine %0d beside two others: %0d cycles", job_tid[job] >> 6,
+                 cycles);
+        if (alone_cycles > cycles + REFILL_SLACK)
+          fail($sformatf("refill chain alone on engine %0d took %0d cycles, %0d more than on engine %0d beside two others",
+                         job_tid[alone] >> 6, alone_cycles, alone_cycles - cycles, job_tid[job] >> 6));
+      end
+    if (compared != 3)
+      fail($sformatf("%0d contended refill chains ended, expected 3", compared));
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test))
@@ -1395,6 +1447,7 @@ module tb_hessonite_deser;
         "backpressure": run_backpressure();
         "registers": run_registers();
         "bist": run_bist();
+        "refills": run_refills();
         default: fail($sformatf("no run named %s", test));
       endcase
     end

@@ -26,6 +26,7 @@ inputs=(
   "irq_enable_bit4_fixed|irq_enable_bit4_fixed.patch|-|+test=resets|register 1005 reads 0000000b, expected 0000001b"
   "register_request_late|register_request_late.patch|-|+test=resets|no register request in the first reg_clk cycle after reg_rst_n"
   "register_reset_before_writes|register_reset_before_writes.patch|-|+test=resets|reg_rst_n asserted during a write outside traffic"
+  "refill_pick_skips_last_owner|refill_pick_skips_last_owner.patch|-|+test=refills|more than on engine 1 beside two others"
 )
 
 fail() {

@@ -112,8 +112,7 @@ clock slew on gated leaves of the core clock (186.5 ps) and the spread of
 its port registers (65.9 ps); the top's sign-off IR drop (the new grid passes on
 r35's database, not yet built); its global route overflow (1,904 in r35)
 and the channel rule (11 of 14 rows over 60%); the top's LEF, which r35's
-notch rail touches; the top's mutants at exactly their bar (26 of 30 after
-the reset change); an incremental timing ECO; clock skew at engine 3's boundary (61.7 ps);
+notch rail touches; an incremental timing ECO; clock skew at engine 3's boundary (61.7 ps);
 flat timing (-78.2 ps setup and -26.3 ps hold in func mode); and a
 `make signoff` run with the engine's views built before its sign-off,
 whose order r35 got wrong (fixed in the Makefile, not yet run).
