@@ -93,6 +93,6 @@ r34g_top_lvs_drc,hessonite_deser,sign-off lvs and drc on r34c's GDS,,,,1863,3885
 r35a_engine_make_signoff,deser_engine,make signoff from a clean clone of 691ad97 at 8 threads: route and timing ECO,-8.8,-36.5,4.4,,30604,,,SRAM-loaded clock leaves on BUFx16f; 112 ECO cells 38 hold pads; sign-off figures; clocks pass; routing drc lvs slack electrical open
 r35b_top_make_signoff,hessonite_deser,make signoff from a clean clone of 691ad97 at 8 threads: route and timing ECO on r35a's views,-78.2,-2007.0,-21.1,1904,36240,,,register-port clock tiles; 983 hold pads with engine-output margins; sign-off figures (hold at FF on 25 endpoints); routing ir drc lvs slack clocks electrical levels open
 r36a_engine_route_padded,deser_engine,route of r35's shift database with one free site each side of every cell and no bound on the passes; stopped in pass 3,,,,0,4483,,,first pass 30422 in 38.4 min; second pass 4483 in 53.0 min; peak 31.0 GB; stopped by the out-of-memory handler
-r36b_engine_route_layers,deser_engine,route of r35's shift database with 0.7 0.5 0.3 0.1 held back on M2 M3 M4 and above,-6.6,-23.0,10.0,0,26344,,,first pass 26344 in 26.7 min peak 28.0 GB; global route before repair -318.7 ps
+r36b_engine_route_layers,deser_engine,route of r35's shift database with 0.7 0.5 0.3 0.1 held back on M2 M3 M4 and above; two passes,-6.6,-23.0,10.0,0,3145,,,first pass 26344 in 26.7 min peak 28.0 GB; second pass 3145 in 44.4 min peak 31.2 GB; global route before repair -318.7 ps
 r36c_top_trial,hessonite_deser,top on the reset RTL with port gates and gated-register tiles on r35's engine views; stopped at the data-gate enable stage with GRT-0228,-291.7,-3598.7,-15.9,2826,,,,placement +6.0 ps; 3709 hold pads at global route; shift hold +10.0 ps with scan-input pads
 r36d_top_floorplan_trial,hessonite_deser,placement and global route (10 extra passes) with channel 0-1 at 6 um and ingress queue 3 fenced,3.2,,,1294,,,,junction window 51 units against 842 on the committed floorplan's 1865

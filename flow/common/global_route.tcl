@@ -24,11 +24,16 @@ set_routing_layers -signal M2-$highest -clock M4-$highest
 # and the router's first pass ended with 40,379 violations, most of them
 # M2 end-of-line keep-outs and shorts (r27). Holding back 0.55 of M2 and
 # 0.4 of M3, and only 0.15 above, moves 38% of the M2 demand up and routes
-# without overflow after four extra iterations (r29).
+# without overflow after four extra iterations (r29). Holding back 0.7 of
+# M2, 0.5 of M3, 0.3 of M4 and 0.1 above took the first pass from 30,422
+# violations in 38.4 min to 26,344 in 26.7 min and the second from 4,483 in
+# 53.0 min to 3,145 in 44.4 min, with setup at -6.6 ps after the repair
+# here (r36b).
 if {$level eq "deser_engine"} {
-  set_global_routing_layer_adjustment M2 0.55
-  set_global_routing_layer_adjustment M3 0.4
-  set_global_routing_layer_adjustment M4-$highest 0.15
+  set_global_routing_layer_adjustment M2 0.7
+  set_global_routing_layer_adjustment M3 0.5
+  set_global_routing_layer_adjustment M4 0.3
+  set_global_routing_layer_adjustment M5-$highest 0.1
 } else {
   set_global_routing_layer_adjustment M2-$highest 0.25
 }
