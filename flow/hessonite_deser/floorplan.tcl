@@ -57,15 +57,15 @@ odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 $block setMinRoutingLayer [[$tech findLayer M2] getRoutingLevel]
 $block setMaxRoutingLayer [[$tech findLayer M7] getRoutingLevel]
 
-# Keep the notch free of cells, rows and wires of every layer. The wiring
-# keep-out stops 0.1 um short of the first row above the notch, so that the
-# row's lower rail is not cut away with it.
-set notch [list [expr {round($notch_left * $dbu)}] 0 [expr {round($die_width * $dbu)}] [expr {round($notch_top * $dbu)}]]
+# Keep the notch free of cells, rows and wires of every layer. It ends
+# 0.1 um below the first full row, since that row's lower rail and its via
+# stacks reach 17 nm below the row's edge (r35's top abstract was refused
+# for them).
+set notch [list [expr {round($notch_left * $dbu)}] 0 [expr {round($die_width * $dbu)}] [expr {round(($notch_top - 0.1) * $dbu)}]]
 odb::dbBlockage_create $block {*}$notch
-set wiring [lreplace $notch 3 3 [expr {[lindex $notch 3] - round(0.1 * $dbu)}]]
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer {*}$wiring
+    odb::dbObstruction_create $block $layer {*}$notch
   }
 }
 foreach row [$block getRows] {
