@@ -357,6 +357,7 @@ def malformed():
         body = b"".join(pw.field_bytes(number, wl.text(case.rng, 200)) for number in range(1, 4))
         case.add(stream(engine, 63), body, "Words", phase=2)
     held_varints(case, 3)
+    held_ends(case, 5)
     return case
 
 
@@ -373,6 +374,24 @@ def held_varints(case, phase):
         assert HEADER + len(body) > BEAT_BYTES
         job = case.add(tid, body, "AllKinds", phase=phase, split=1)
         assert job.result.status == 0
+
+
+def held_ends(case, phase):
+    """On each of the 256 streams, a message whose length ends with its first beat and whose
+    tlast comes in a second beat that the bench holds back. The last field op frees the last
+    quarter as the context reaches the message end, where it must wait for a beat before it
+    ends the job with LENGTH. The op may start without the next beat only in a string or
+    in the lower half of a quarter, so odd streams end with a string and even ones with a
+    fixed64 from byte 7 of the last quarter."""
+    rng = case.rng
+    junk = wl.junk_header(0xE0000, case.schema.index["Small"])
+    for tid in range(256):
+        last = b"" if tid % 2 else pw.field_fixed64(6, rng.getrandbits(64))
+        size = BEAT_BYTES - HEADER - len(last) - 2
+        body = pw.field_bytes(11, wl.text(rng, size)) + last
+        assert HEADER + len(body) == BEAT_BYTES
+        job = case.add(tid, body, "AllKinds", phase=phase, split=1, extra=junk)
+        assert STATUS_NAMES[job.result.status] == "LENGTH"
 
 
 # Bytes left at the tag of a split 10-byte varint, whose tag takes one byte. After the tag

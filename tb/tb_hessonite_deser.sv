@@ -640,6 +640,25 @@ module tb_hessonite_deser;
       check_counters();
   endtask
 
+  // The last of the 256 contexts reaches its message end about 360 cycles after the last
+  // first beat is in, and it must get there before its second beat does.
+  localparam int HELD_END_CYCLES = 500;
+
+  // Send a phase whose jobs have their second beats in the next phase, and release those
+  // once every first beat is in and the hold has passed.
+  task automatic held_second_beats(int phase, int hold);
+    source.open_phase(phase);
+    for (int job = 0; job < job_count; job++)
+      if (job_phase[job] == phase)
+        while (job_start_cycle[job] < 0)
+          wait_cycles(1);
+    wait_cycles(hold);
+    source.open_phase(phase + 1);
+    wait_phase(phase);
+    wait_quiet();
+    check_counters();
+  endtask
+
   task automatic run_malformed();
     int count [8];
     run_traffic(12'h5C3);
@@ -670,19 +689,13 @@ module tb_hessonite_deser;
     wait_quiet();
     check_counters();
 
-    // the second beats follow once every first beat is in
     $display("cycle %0d: every context: a 10-byte varint across its first two beats, the second held back",
              cycle);
-    source.open_phase(3);
-    for (int job = 0; job < job_count; job++)
-      if (job_phase[job] == 3)
-        while (job_start_cycle[job] < 0)
-          wait_cycles(1);
-    wait_cycles(50);
-    source.open_phase(4);
-    wait_phase(3);
-    wait_quiet();
-    check_counters();
+    held_second_beats(3, 50);
+
+    $display("cycle %0d: every stream: a message whose length ends with its first beat, the second held back",
+             cycle);
+    held_second_beats(5, HELD_END_CYCLES);
   endtask
 
   // Report the traffic as a reset falls, and fail unless it falls alone, with beats still

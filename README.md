@@ -77,7 +77,7 @@ top's trial build on the new RTL stopped at its data-gate enable stage
 | Four-state reset simulation | no control output unknown after any reset | 0 unknown control bits after each of the four resets, on the RTL and on both final netlists | r35, `make four-state`, `make four-state-netlist` |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r35, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
-| Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 29 of 30 and 18 of 20, top 27 of 30 and 16 of 20; sign-off's mutants check passes at both levels | r34, passes in r35 |
+| Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 29 of 30 and 18 of 20 (r34), top 28 of 30 and 17 of 20 (r37, the other five argued equivalent in tests/bench/README.rst); sign-off's mutants check passes at both levels | r34, r37 |
 | Sign-off | SIGNOFF PASS at both levels | engine: 21 checks pass, clocks among them; rebuilt errored since the views were not yet built, and passes on r35's build with the committed views (`--only rebuilt`); routing, drc (539 markers), lvs (1,585 shorts), slack (-8.8 ps) and electrical (4 pins) are open. Top: whole run in 65 minutes; 19 checks pass, goals passes its layout item and fails only on a stale pending row (removed), and record fails because runs/signoff.csv holds r34c's figures; routing, ir, drc (11,849 markers), lvs (1,266 shorts), slack, clocks, electrical (211 pins) and levels are open | r35; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
