@@ -98,10 +98,13 @@ set clock_net [$block findNet clk]
 puts "cts: [tile_registers $clock_net 75 clk] tiles of ungated registers"
 
 # Tile the registers behind each clock gate whose registers spread over
-# more than 40 um. The tree builder splits a gate's region across and along
+# more than 80 um. The tree builder splits a gate's region across and along
 # in turn, so u_combiner.g_hold[0]'s 88 registers, in a column 4 um wide
 # and 111 um tall, got leaves up to 117 um long, and 247 clock pins of such
 # gates reached 186.5 ps of slew at TT on r35's route, against 60 ps.
+# Tiling every gate over 40 um in 30 um tiles (194 tiles behind 34 gates)
+# spread the ingress queues' clock over 120 to 145 ps at FF on the global
+# route, against about 36 ps in r35, and took 3,709 hold pads (r36c).
 set gated_tiles 0
 set gated_nets 0
 foreach inst [$block getInsts] {
@@ -118,9 +121,9 @@ foreach inst [$block getInsts] {
   }
   if {[llength $xs] < 2} { continue }
   set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  if {$span <= 40 * $dbu} { continue }
+  if {$span <= 80 * $dbu} { continue }
   regsub -all {[^A-Za-z0-9_]} [$inst getName] _ prefix
-  incr gated_tiles [tile_registers $gated_net 30 $prefix]
+  incr gated_tiles [tile_registers $gated_net 60 $prefix]
   incr gated_nets
 }
 puts "cts: $gated_tiles tiles of gated registers behind $gated_nets clock gates"

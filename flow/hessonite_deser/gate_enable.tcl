@@ -143,10 +143,12 @@ if {$unbuffered > 0} {
 global_route -end_incremental {*}$congestion
 estimate_parasitics -global_routing
 
-# Buffer the new wires where they need it and repair what is left
+# Buffer the new wires where they need it and repair what is left. The
+# repair keeps every buffer: removing them on the overflowing route stopped
+# it with GRT-0228 (an edge usage of 65535) in r36c.
 global_route -start_incremental {*}$congestion
 repair_design -verbose
-repair_timing -setup -verbose -repair_tns 100 -max_iterations 200
+repair_timing -setup -verbose -repair_tns 100 -max_iterations 200 -skip_buffer_removal
 detailed_placement -max_displacement {150 150}
 global_route -end_incremental {*}$congestion
 check_placement -verbose
