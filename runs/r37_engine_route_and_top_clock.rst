@@ -18,7 +18,30 @@ engine and adds no cell, so r35's ``6_shift.odb`` is what the current flow
 writes. The detailed route was started from that global route with no
 bound on its passes.
 
-ENGINE_ROUTE_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+     - Peak memory
+   * - 1
+     - 26,344
+     - 32.9 min
+     - 28.0 GB
+   * - 2
+     - 3,145
+     - 45.5 min
+     - 30.8 GB
+   * - 3
+     - 2,145
+     - 33.0 min
+     - 30.8 GB
+
+The counts repeat r36's trial exactly (26,344 and 3,145), so the router is
+deterministic at a fixed thread count; the times are longer because the
+top's trial ran beside it. The third pass removes only a third of what is
+left.
 
 Top: notch
 ----------
