@@ -104,10 +104,14 @@ set bottom [expr {$core_middle_y - $height}]
 # a site, and rounding both to the nearest site can overlap them
 set cache_x [expr {floor(($core_middle_x - $width) / $site) * $site}]
 set stack_x [expr {ceil($core_middle_x / $site) * $site}]
+# Stack each pair 0.288 um apart (six M4 tracks). Abutted, the upper macro's
+# rd_out[0] pin stands 48 nm above the lower macro's M4 obstruction, and
+# its wire kept an M4 spacing violation through all 64 router passes (r37).
+set gap 0.288
 foreach cache_way $cache stack_level $stack {
   place_at $cache_way $cache_x $bottom R0
   place_at $stack_level $stack_x $bottom MY
-  set bottom [expr {$bottom + $height}]
+  set bottom [expr {$bottom + $height + $gap}]
 }
 
 # Keep cells 2 um clear of every macro, rows included
