@@ -38,10 +38,43 @@ bound on its passes.
      - 33.0 min
      - 30.8 GB
 
+   * - 4
+     - 21
+     - 19.7 min
+     - 30.8 GB
+   * - 5 to 64
+     - 3, then 2 from the seventh pass on
+     - 0.3 to 2.3 min each
+     - 30.8 GB
+   * - all
+     - 2
+     - 165 min (2 h 45 min)
+     - 31.5 GB (maximum resident set)
+
 The counts repeat r36's trial exactly (26,344 and 3,145), so the router is
 deterministic at a fixed thread count; the times are longer because the
-top's trial ran beside it. The third pass removes only a third of what is
-left.
+top's trial ran beside it. The route converges in four passes and then
+spends an hour on its last two violations, which no pass removes:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:g_cache\[0\].u_way.u_macro net:g_cache\[1\].u_way.rdata\[0\]
+     bbox = (81.2700, 70.7520) - (81.2940, 70.8000) on Layer M4
+   violation type: Metal Spacing
+     srcs: inst:g_stack\[0\].u_bank.u_macro net:g_stack\[1\].u_bank.rdata\[0\]
+     bbox = (114.7600, 70.7520) - (114.7840, 70.8000) on Layer M4
+
+Both lie where the middle block's two pairs of 256x64 SRAMs abut: the
+upper macro's ``rd_out[0]`` pin stands 48 nm above the lower macro's M4
+obstruction, so its wire cannot leave the pin without breaking spacing to
+that obstruction. The floorplan now stacks each pair 0.288 um apart (six
+M4 tracks, commit d49b626); this moves the upper macros and so takes
+effect at the next engine build, which this run did not make. The two
+violations are therefore left in the routed database below.
+
+A bound on the passes would save most of the last hour: the route had 3
+violations after its fifth pass and 2 after its seventh.
 
 Top: notch
 ----------
