@@ -76,6 +76,36 @@ violations are therefore left in the routed database below.
 A bound on the passes would save most of the last hour: the route had 3
 violations after its fifth pass and 2 after its seventh.
 
+Engine: the incremental timing ECO
+----------------------------------
+
+The ECO stage was run on the routed database in the mode that keeps the
+route (``ECO_REROUTE=touched``, ``flow/common/eco.tcl``), with the routed
+wires' parasitics from an extraction in a session of its own
+(``flow/common/extract.tcl``):
+
+.. code-block:: text
+
+   8_eco_before: setup WNS -40.8 ps, TNS -1709.9 ps, hold WNS 2.2 ps (SS FF)
+   [INFO RSZ-0038] Inserted 112 buffers in 70 nets.
+   worst slack max 0.1
+   eco: 23 endpoints under 8.0 ps of hold (with the engines' margins), 23 padded, 0 left
+   eco: 136 cells added, 455 nets touched
+   [INFO DRT-0199]   Number of violations = 6607.
+   [INFO DRT-0267] cpu time = 05:15:57, elapsed time = 00:40:27, memory = 31033.13 (MB), peak = 33494.91 (MB)
+
+The repair takes the estimate from -40.8 ps to +0.1 ps with 136 cells, and
+only 455 nets change, but the router's session walks the whole die in its
+first pass as it does for a fresh route: 40 minutes, 33.5 GB, and 6,607
+violations around the 430 nets whose wires were taken off and the cells
+beside the new ones. It was stopped there, since its remaining passes
+would have taken about as long as the full route's and the engine's
+sign-off run could not start beside it (a run at 5 jobs beside it was
+stopped by the out-of-memory handler). The ECO stage therefore keeps the
+route but does not yet save time, and its wiring after the router's passes
+was not seen. The database that went to sign-off is the full route with no
+ECO (``9_final``: setup -40.8 ps, hold +20.4 ps at SS).
+
 Top: notch
 ----------
 

@@ -23,12 +23,22 @@ if {![grt::have_routes]} {
 # Take the fill off a final database
 remove_fillers
 
-# Extract the routed wires and annotate both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$output.before.spef
-read_spef -corner slow $build/$output.before.spef
-read_spef -corner fast $build/$output.before.spef
+# Annotate both corners with the routed wires' parasitics. Extraction
+# drops the router's patches, so a round that keeps the routed wires reads
+# them from an extraction made in a session of its own (ECO_SPEF).
+if {[info exists ::env(ECO_SPEF)]} {
+  if {![file readable $::env(ECO_SPEF)]} {
+    error "eco: cannot read $::env(ECO_SPEF)"
+  }
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $::env(ECO_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$output.before.spef
+  read_spef -corner slow $build/$output.before.spef
+  read_spef -corner fast $build/$output.before.spef
+}
 
 # Read the constraints again, so that the port budgets count from the
 # registers' mean arrival on the extracted clock wires
@@ -215,25 +225,122 @@ puts [format "eco: %d cells added, %d nets touched" \
   [expr {[llength [$block getInsts]] - [dict size $before_cells]}] [dict size $touched]]
 global_route -end_incremental {*}$congestion -congestion_report_file $build/reports/$output.congestion.rpt
 
-# Route every signal again from the guides. A second router session on a
-# route that still holds tens of thousands of violations had not finished a
-# tenth of its first pass after 20 minutes (r29), where a route from the
-# guides takes one pass.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+# Record what the round changed
+set changes [open $build/reports/$output.changes.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    puts $changes "added $name [[$inst getMaster] getName]"
+  } elseif {[dict get $before_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    puts $changes "changed $name [lindex [dict get $before_cells $name] 0] [[$inst getMaster] getName]"
   }
 }
-puts "eco: took the wires off $destroyed nets"
+foreach name [lsort [dict keys $touched]] {
+  puts $changes "net $name"
+}
+close $changes
 
+# ECO_REROUTE = touched keeps every wire that the round left alone and
+# routes the touched nets again, with the nets of the cells that stand
+# within two sites of a new or moved cell, whose pin access the new
+# neighbour may change. ECO_REROUTE = guides (the default) routes every
+# signal again from the guides: a router session that keeps a route with
+# tens of thousands of violations repairs them all, and had not finished a
+# tenth of its first pass after 20 minutes (r29).
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "guides"}]
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+if {$reroute eq "touched"} {
+  set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
+  set nets [dict create]
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set nets $name $net }
+  }
+  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set moved [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} { continue }
+    set box [$inst getBBox]
+    for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
+      dict lappend moved "$x [$box yMin]" [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+    }
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    set near 0
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$near} {incr x} {
+      if {![dict exists $moved "$x [$box yMin]"]} { continue }
+      foreach span [dict get $moved "$x [$box yMin]"] {
+        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {!$near} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        incr neighbours
+      }
+    }
+  }
+  puts "eco: took the wires off [destroy_wires [dict values $nets]] nets: [dict size $touched] touched and $neighbours more beside new or moved cells"
+} elseif {$reroute eq "guides"} {
+  set all {}
+  foreach net [$block getNets] { lappend all $net }
+  puts "eco: took the wires off [destroy_wires $all] nets"
+} else {
+  error "eco: ECO_REROUTE is $reroute, not touched or guides"
+}
+
+# A router session that keeps routed wires stopped with DRT-1231 on a pin
+# without access point in r34e. Take the wires off the net of each pin it
+# names and route again, up to three times.
 set passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 64}]
 puts "eco: detailed routing with at most $passes passes"
-detailed_route -output_drc $build/reports/$output.drc.rpt \
-  -droute_end_iter [expr {$passes - 1}] -or_seed 1 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route -output_drc $build/reports/$output.drc.rpt \
+      -droute_end_iter [expr {$passes - 1}] -or_seed 1 -verbose 1
+  } message]
+  if {!$failed} { break }
+  puts "eco: detailed routing stopped: $message"
+  if {$attempt > 3 || $reroute ne "touched"} {
+    error "eco: detailed routing failed after $attempt attempts: $message"
+  }
+  set retry {}
+  foreach {whole pin} [regexp -all -inline {([^ \t{}]+/[A-Za-z0-9_]+)} $message] {
+    set parts [split $pin /]
+    set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+    if {$inst eq "NULL"} { continue }
+    set iterm [$inst findITerm [lindex $parts end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend retry [$iterm getNet] }
+  }
+  foreach {whole name} [regexp -all -inline {net ([^ \t{}.,]+)} $message] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { lappend retry $net }
+  }
+  if {[llength $retry] == 0} {
+    error "eco: detailed routing failed and named no pin or net: $message"
+  }
+  puts "eco: took the wires off [destroy_wires $retry] nets that the router named, attempt $attempt"
+}
 check_antennas -report_file $build/reports/$output.antenna.rpt
 
 write_db $build/$output.odb
