@@ -142,9 +142,10 @@ module write_combiner (
     assign write_data[engine] = data;
     assign write_mask[engine] = mask;
 
-    // check that the slot falls in the pair that the engine owns
+    // check that the slot falls in the pair that the engine owns; the port
+    // reset arms it too, since the local copy powers up unknown
     always @(posedge clk) begin
-      if (local_rst_n & wr_valid[engine]) begin
+      if (rst_n & local_rst_n & wr_valid[engine]) begin
         assert (2'(wr_slot[engine] + wr_line[engine][1:0]) == wc_pair[engine]);
       end
     end
