@@ -123,12 +123,16 @@ $(ENGINE)/7_groute.odb: $(ENGINE)/6_shift.odb flow/common/global_route.tcl $(STA
 $(TOP)/7_groute.odb: $(TOP)/6_detour.odb flow/common/global_route.tcl $(STAGE_TCL)
 	LEVEL=hessonite_deser GROUTE_INPUT=6_detour GROUTE_ITERATIONS=10 GROUTE_ALLOW_CONGESTION=1 GROUTE_CLOCK_NDR=0 $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(TOP)/logs/7_groute.log
 
-# ROUTE_PASSES bounds the router's passes. The engine's second pass alone
-# would take over two hours (r26d), so both levels stop after the first by
-# default and keep its violations; ROUTE_PASSES=64 asks for a full route.
-ROUTE_PASSES ?= 1
+# ROUTE_PASSES bounds the router's passes at both levels when it is given.
+# The engine routes to the end: its route converged in four passes and ended
+# after 64 with two violations at abutted SRAMs, in 165 minutes at 31.5 GB
+# (r37). The top's global route still overflows, so it stops after the
+# first pass and keeps its violations for sign-off to judge.
+ROUTE_PASSES_deser_engine ?= 64
+ROUTE_PASSES_hessonite_deser ?= 1
+route_passes = $(or $(ROUTE_PASSES),$(ROUTE_PASSES_$(1)))
 $(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/common/route.tcl $(STAGE_TCL)
-	LEVEL=$* ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(BUILD)/$*/logs/8_route.log
+	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(BUILD)/$*/logs/8_route.log
 
 # At the top, the write master's data-gate enable is placed at its gates
 # before detailed routing
@@ -136,20 +140,25 @@ $(TOP)/7_groute_enable.odb: $(TOP)/7_groute.odb flow/hessonite_deser/gate_enable
 	LEVEL=hessonite_deser $(OPENROAD) flow/hessonite_deser/gate_enable.tcl 2>&1 | tee $(TOP)/logs/7_groute_enable.log
 
 $(TOP)/8_route.odb: $(TOP)/7_groute_enable.odb flow/common/route.tcl $(STAGE_TCL)
-	LEVEL=hessonite_deser ROUTE_INPUT=7_groute_enable ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(TOP)/logs/8_route.log
+	LEVEL=hessonite_deser ROUTE_INPUT=7_groute_enable ROUTE_PASSES=$(call route_passes,hessonite_deser) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(TOP)/logs/8_route.log
 
 # Timing ECO on the routed database: repair on the extracted wires, pad the
 # hold misses, and route again. ECO_REROUTE=touched keeps the wires of the
 # nets that the repairs leave alone and reads the routed wires' parasitics
-# from an extraction of their own; guides routes every signal again.
-ECO_REROUTE ?= guides
-ECO_SPEF := $(if $(filter touched,$(ECO_REROUTE)),8_route.spef)
+# from an extraction of their own; guides routes every signal again. The
+# engine keeps its full route; its router session's first pass still took
+# 40 minutes (r37), and the whole stage has not been timed.
+ECO_REROUTE_deser_engine ?= touched
+ECO_REROUTE_hessonite_deser ?= guides
+eco_reroute = $(or $(ECO_REROUTE),$(ECO_REROUTE_$(1)))
 $(BUILD)/%/8_route.spef: $(BUILD)/%/8_route.odb flow/common/extract.tcl $(STAGE_TCL)
 	LEVEL=$* EXTRACT_INPUT=8_route $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_extract.log
 
 $(TOP)/8_eco.odb: $(ENGINE_EARLY)
-$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb $(if $(ECO_SPEF),$(BUILD)/%/$(ECO_SPEF)) flow/common/eco.tcl $(STAGE_TCL)
-	LEVEL=$* ROUTE_PASSES=$(ROUTE_PASSES) ECO_REROUTE=$(ECO_REROUTE) $(if $(ECO_SPEF),ECO_SPEF=$(BUILD)/$*/$(ECO_SPEF)) \
+$(foreach level,deser_engine hessonite_deser,$(eval $(BUILD)/$(level)/8_eco.odb: $(if $(filter touched,$(call eco_reroute,$(level))),$(BUILD)/$(level)/8_route.spef)))
+$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(STAGE_TCL)
+	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) ECO_REROUTE=$(call eco_reroute,$*) \
+	  $(if $(filter touched,$(call eco_reroute,$*)),ECO_SPEF=$(BUILD)/$*/8_route.spef) \
 	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
 
 $(BUILD)/%/9_final.odb: $(BUILD)/%/8_eco.odb flow/common/final.tcl $(STAGE_TCL)
