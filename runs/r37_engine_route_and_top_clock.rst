@@ -106,6 +106,49 @@ route but does not yet save time, and its wiring after the router's passes
 was not seen. The database that went to sign-off is the full route with no
 ECO (``9_final``: setup -40.8 ps, hold +20.4 ps at SS).
 
+Engine: sign-off on the full route
+----------------------------------
+
+The full route went through the final stage (fill, extraction), its
+views and GDS, and a whole ``signoff run`` at 8 jobs (22.7 minutes),
+without the timing ECO. Sign-off's summary is in
+``runs/r37_engine_signoff.txt`` and the routed picture in
+``runs/r37_deser_engine_routed.png``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r35 (one pass, ECO from the guides)
+     - r37 (full route, no ECO)
+   * - routing
+     - 33 of 37 items fail, 18,396 violations
+     - 2 M4 spacing violations (the abutted SRAMs)
+   * - lvs
+     - 1,585 shorts
+     - clean
+   * - drc (60 of 300 windows)
+     - 11 of 14 items fail, 539 markers
+     - 1 of 4 items fails, 16 M4.S.2 markers at the g_stack pins
+   * - setup at SS
+     - -8.8 ps
+     - -40.8 ps on 128 endpoints (no ECO)
+   * - slew at SS
+     - 4 pins
+     - 166 pins (no ECO)
+   * - clock slew at TT
+     - passes (58.2 ps)
+     - 9 pins over 60 ps, worst 103.8 ps
+
+The gate-level runs of the final netlist all stopped 1 ns into the run
+on the write combiner's slot assertion. Since the reset change of r36,
+that assertion is armed by the combiner's registered copy of the core
+reset, which powers up unknown (and at 1 in the runs that start every
+register at 1), while the engine's netlist drives its outputs before the
+reset reaches them. The port reset now arms it too (commit 6e4e2cc), and
+sign-off's gatesim, size and equiv then pass (20 of 20, 2 of 2, 6 of 6).
+The top's RTL benches never saw it, since they start the registers at 0.
+
 Top: notch
 ----------
 

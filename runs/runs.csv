@@ -96,3 +96,6 @@ r36a_engine_route_padded,deser_engine,route of r35's shift database with one fre
 r36b_engine_route_layers,deser_engine,route of r35's shift database with 0.7 0.5 0.3 0.1 held back on M2 M3 M4 and above; two passes,-6.6,-23.0,10.0,0,3145,,,first pass 26344 in 26.7 min peak 28.0 GB; second pass 3145 in 44.4 min peak 31.2 GB; global route before repair -318.7 ps
 r36c_top_trial,hessonite_deser,top on the reset RTL with port gates and gated-register tiles on r35's engine views; stopped at the data-gate enable stage with GRT-0228,-291.7,-3598.7,-15.9,2826,,,,placement +6.0 ps; 3709 hold pads at global route; shift hold +10.0 ps with scan-input pads
 r36d_top_floorplan_trial,hessonite_deser,placement and global route (10 extra passes) with channel 0-1 at 6 um and ingress queue 3 fenced,3.2,,,1294,,,,junction window 51 units against 842 on the committed floorplan's 1865
+r37a_engine_full_route,deser_engine,route of the current engine global route (0.7 0.5 0.3 0.1 held back) with no bound on the passes; 64 passes,-40.8,-1709.9,20.4,0,2,,,26344 3145 2145 21 after passes 1-4; 2 left at abutted SRAM pins; 165 min; peak 31.5 GB; sign-off lvs clean; drc 16 markers in 60 of 300 windows
+r37b_engine_eco_touched,deser_engine,timing ECO keeping the route on r37a; repair to +0.1 ps estimated with 136 cells and 455 nets; router stopped after its first pass,,,,,6607,,,first pass 40.4 min peak 33.5 GB; wires off 430 nets
+r37c_top_trial,hessonite_deser,r36c's placed top through tree and global route with gated tiles over 80 um in 60 um tiles and the enable repair keeping buffers,-109.4,-555.7,-24.1,2863,,,,3031 hold pads at global route (4660 in r36c); stage 79 min; enable stage passes (GRT-0228 in r36c)
