@@ -147,7 +147,7 @@ reset, which powers up unknown (and at 1 in the runs that start every
 register at 1), while the engine's netlist drives its outputs before the
 reset reaches them. The port reset now arms it too (commit 6e4e2cc), and
 sign-off's gatesim, size and equiv then pass (20 of 20, 2 of 2, 6 of 6).
-The top's RTL benches never saw it, since they start the registers at 0.
+The RTL bench runs at both levels pass with either version.
 
 Top: notch
 ----------

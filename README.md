@@ -50,17 +50,30 @@ ir passes on r35's database with that grid, 1.48% and 1.673%,
 LEF pins (top drc markers 11,849 to 3,932 on r35's data,
 `runs/r36_drc_sources.rst`), the reset tests cover each reset alone in
 traffic and an access in the first cycle after each release, and `make
-views`, `make views-check` and `make channel-count` exist. The engine's
-route, run without a bound, went from 30,422 violations after its first
-pass to 4,483 after its second (`runs/r36_engine_route_passes.rst`). The
-top's trial build on the new RTL stopped at its data-gate enable stage
-(GRT-0228), so the table below is still r35's.
+views`, `make views-check` and `make channel-count` exist.
+
+Run r37 (`runs/r37_engine_route_and_top_clock.rst`, trial folders, no full
+build) routed the engine to the end for the first time: 26,344 violations
+after the first pass and 21 after the fourth, 2 left after 64 passes at
+abutted SRAM pins, in 165 minutes at 31.5 GB. On that route, with no timing
+ECO, the engine's sign-off finds lvs clean, 2 routing violations, 16 drc
+markers, setup -40.8 ps and 166 slew pins (`runs/r37_engine_signoff.txt`,
+picture `runs/r37_deser_engine_routed.png`). The engine now routes to the
+end by default, its middle SRAM pairs stand 0.288 um apart, and its ECO
+keeps the route, whose router session still walked the whole die in its
+first pass (40 minutes). The top's trial on the new RTL now passes its
+data-gate enable stage (-109.4 ps) with 3,031 hold pads, and its global
+route overflows by 2,863 in the column beside engines 0 and 1, which the
+engine's pin plan fills. The notch ends 0.1 um below the first full row,
+and the combiner's slot assertion is armed by the port reset, which the
+final netlist's gate-level runs needed. The table below is still r35's
+except where it names r37.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | engine: -64.0 ps on the one-pass route, extracted, and -8.8 ps on 13 endpoints (TNS -36.5 ps) after the timing ECO, by sign-off. Top: -26.0 ps at global route and -78.2 ps on 50 endpoints (TNS -2.007 ns) after the ECO by sign-off, from the core reset synchronizer into u_ingress's queue state, where a BUFx2 repeater drives 31.9 fF after the route from the guides (r34c: -38.6 ps) | r35; **open** |
 | Hold, 8 ps uncertainty | 0 or better | engine: met at every corner (+4.4 ps at FF). Top: -21.1 ps at FF on 25 endpoints (TNS -160 ps), -7.2 ps at TT and -0.3 ps at SS, u_ingress.skid_data into queue entries; no path from an engine among the misses. Flat timing: -26.3 ps at FF (r34: -56.9 ps) | r35; top **open** |
-| Detailed routing | no violation | one pass at each level, then the ECO's pass from the guides: engine 30,604 violations, top 36,240; the top's global route overflows by 1,904 units, 82% of it on tiles of no capacity over the engines and at the channel mouth near (210 to 270, 300 to 330) um (read on r34c) | r35; **open** |
+| Detailed routing | no violation | engine: full route, 2 violations at abutted SRAM pins (r37; the floorplan now separates them, not yet built). Top: one pass, then the ECO's pass from the guides, 36,240 violations (r35); its global route overflows by 1,904 units (r35) and by 2,863 on the current RTL (r37 trial), in the column beside engines 0 and 1 | r35, r37; **open** |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.908 (349 Gb/s payload, 0.257 AXI writes per item) over a 3,667-cycle window | bench `workload`, r34 and r35 |
 | Random stream order, short strings, small objects | reported, no target | 0.374 (over 2,723 cycles), 0.741, 0.203 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r34 |
 | Bench time | all runs, 40 s together | 10 runs of 73,611 cycles: 17.6 s (engine) and 18.3 s (top) in sign-off runs on a loaded machine | r34 |
@@ -78,7 +91,7 @@ top's trial build on the new RTL stopped at its data-gate enable stage
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r35, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 29 of 30 and 18 of 20 (r34), top 28 of 30 and 17 of 20 (r37, the other five argued equivalent in tests/bench/README.rst); sign-off's mutants check passes at both levels | r34, r37 |
-| Sign-off | SIGNOFF PASS at both levels | engine: 21 checks pass, clocks among them; rebuilt errored since the views were not yet built, and passes on r35's build with the committed views (`--only rebuilt`); routing, drc (539 markers), lvs (1,585 shorts), slack (-8.8 ps) and electrical (4 pins) are open. Top: whole run in 65 minutes; 19 checks pass, goals passes its layout item and fails only on a stale pending row (removed), and record fails because runs/signoff.csv holds r34c's figures; routing, ir, drc (11,849 markers), lvs (1,266 shorts), slack, clocks, electrical (211 pins) and levels are open | r35; **open** |
+| Sign-off | SIGNOFF PASS at both levels | engine on r37's full route without the ECO: 18 checks pass in the whole run and gatesim, size and equiv in a rerun after the assertion fix; lvs is clean and failed only on its stale pending row (removed); routing (2), drc (16 markers), slack (-40.8 ps), electrical (166 pins), clocks (9 pins at TT), rebuilt (committed views are r35's) and record are open (`runs/r37_engine_signoff.txt`). Engine on r35: 21 checks pass, clocks among them; rebuilt errored since the views were not yet built, and passes on r35's build with the committed views (`--only rebuilt`); routing, drc (539 markers), lvs (1,585 shorts), slack (-8.8 ps) and electrical (4 pins) are open. Top: whole run in 65 minutes; 19 checks pass, goals passes its layout item and fails only on a stale pending row (removed), and record fails because runs/signoff.csv holds r34c's figures; routing, ir, drc (11,849 markers), lvs (1,266 shorts), slack, clocks, electrical (211 pins) and levels are open | r35; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
@@ -94,7 +107,7 @@ RTL of both levels and its freeze, the constraints of both modes, placed
 timing of both levels, the engine's tree and its clock slew, chains,
 shift-mode hold repair and global route, both levels' GDS, the engine's
 hand-off views with each output's early and late arrival, the engine's
-hold, and the engine's IR drop in sign-off. The four-state reset simulation
+hold, the engine's IR drop in sign-off, and the engine's lvs on its full route (r37). The four-state reset simulation
 passes on the RTL and on both final netlists, and the scan shift
 simulation, memory BIST of all 42 macros, the project's IR script at 1.25
 times peak, the channel widths and the SLVT shares pass on the final
@@ -104,9 +117,12 @@ arrival, and routes it again. `make signoff` has run from a clean checkout
 in one piece, in 288 minutes (r35). Each of the project's own checks has been seen to fail on a
 bad input.
 
-What is open: detailed routing at both levels (one pass each, then the
-ECO's), and with it sign-off's routing, lvs and drc at both levels; setup at
-both levels (engine -8.8 ps, top -78.2 ps) and the top's hold (-21.1 ps at
+What is open: the top's detailed routing (one pass, then the ECO's) and its
+global route overflow, and the engine's last two routing violations (fixed in
+the floorplan, not yet built), and with them sign-off's routing and drc at
+both levels and the top's lvs; the engine's timing ECO on its full route,
+whose router session has not been seen to finish; setup at
+both levels (engine -40.8 ps on the full route without the ECO, -8.8 ps on r35's, top -78.2 ps) and the top's hold (-21.1 ps at
 FF on 25 endpoints); slew at both levels (engine 4 pins, top 211); the top's
 clock slew on gated leaves of the core clock (186.5 ps) and the spread of
 its port registers (65.9 ps); the top's sign-off IR drop (the new grid passes on
