@@ -20,7 +20,7 @@ Outline
    * - Bounding box
      - 483.246 × 453.060 µm
    * - Notch for the packet-crypto block
-     - x 237.396 to 483.246, y 0 to 226.530 µm from the box's southwest corner
+     - x 237.396 to 483.246, y 0 to 226.530 µm from the box's southwest corner (r35; 226.430 µm in the current floorplan)
    * - Block area
      - 163,247 µm²
    * - Signal layers
@@ -289,8 +289,10 @@ that writes the LEF reads it back and fails if any shape reaches into the
 notch. On run r35 it fails: VDD's rail along the first row above the notch
 (M1 and M2) and the 91 via stacks on it up to M5 reach up to 17 nm into the
 notch along its whole width (y 226.513 to 226.530 µm), so r35 hands over
-no top LEF. The floorplan must keep that rail clear of the notch's edge
-before the LEF can be handed over.
+no top LEF. The floorplan now ends the notch 0.1 µm below that row, at
+y 226.430 µm, and the power grid built on it leaves no supply shape in the
+notch (run r37); no final database has been built with it, so the LEF has
+not yet been written.
 
 The Liberty model gives each of the engine's outputs one clock-to-output
 table, the latest arrival without derates. Your hold analysis at the

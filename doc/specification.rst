@@ -639,8 +639,9 @@ was 483.246 × 453.060 µm, from an engine 0.162 µm wider than r35's.
      - 431.082 to 482.922, 303.072 to 453.060
      - Descriptor store, two 256x128 facing each other across a 12 µm gap
    * - Notch
-     - 237.234 to 482.922, 0 to 226.530
-     - Packet-crypto block
+     - 237.234 to 482.922, 0 to 226.430
+     - Packet-crypto block, ending 0.1 µm below the first full row so that
+       the row's rail stays out of it
 
 Engines 2 and 3 are mirrored about the x axis, so that the bus pins of every
 engine sit at the end of its east edge nearest the band. The four engines
