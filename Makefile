@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 export FLOW_HOME
 BUILD := build/flow
-THREADS := 8
+THREADS := 12
 OPENROAD := THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS)
 
 ENGINE := $(BUILD)/deser_engine
@@ -124,11 +124,12 @@ $(TOP)/7_groute.odb: $(TOP)/6_detour.odb flow/common/global_route.tcl $(STAGE_TC
 	LEVEL=hessonite_deser GROUTE_INPUT=6_detour GROUTE_ITERATIONS=10 GROUTE_ALLOW_CONGESTION=1 GROUTE_CLOCK_NDR=0 $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(TOP)/logs/7_groute.log
 
 # ROUTE_PASSES bounds the router's passes at both levels when it is given.
-# The engine routes to the end: its route converged in four passes and ended
-# after 64 with two violations at abutted SRAMs, in 165 minutes at 31.5 GB
-# (r37). The top's global route still overflows, so it stops after the
-# first pass and keeps its violations for sign-off to judge.
-ROUTE_PASSES_deser_engine ?= 64
+# The engine's route converged in four passes (21 violations left) and then
+# spent an hour of passes 5 to 64 on two violations at abutted SRAMs that
+# no pass removed (r37), so it stops after 24. The top's global route still
+# overflows, so it stops after the first pass and keeps its violations for
+# sign-off to judge.
+ROUTE_PASSES_deser_engine ?= 24
 ROUTE_PASSES_hessonite_deser ?= 1
 route_passes = $(or $(ROUTE_PASSES),$(ROUTE_PASSES_$(1)))
 $(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/common/route.tcl $(STAGE_TCL)

@@ -309,12 +309,19 @@ if {$reroute eq "touched"} {
   error "eco: ECO_REROUTE is $reroute, not touched or guides"
 }
 
+# Keep the route as it is when the round changed nothing: even then the
+# router's first pass walks the whole die (40 minutes on the engine, r37)
+set unchanged [expr {$reroute eq "touched" && [dict size $touched] == 0}]
+if {$unchanged} {
+  puts "eco: the round changed no cell and no net, so the route stays as it is"
+}
+
 # A router session that keeps routed wires stopped with DRT-1231 on a pin
 # without access point in r34e. Take the wires off the net of each pin it
 # names and route again, up to three times.
 set passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 64}]
 puts "eco: detailed routing with at most $passes passes"
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {!$unchanged} {incr attempt} {
   set failed [catch {
     detailed_route -output_drc $build/reports/$output.drc.rpt \
       -droute_end_iter [expr {$passes - 1}] -or_seed 1 -verbose 1

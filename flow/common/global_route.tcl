@@ -95,14 +95,25 @@ if {!$resume} {
   # the nets that moved again
   puts "groute: repairing the design"
   set_placement_padding -global -left 0 -right 0
-  repair_design -verbose
+
+  # Repair the engine with margins for what extraction adds. On r37's full
+  # route setup read -40.8 ps where the global route had read -6.6 ps, and
+  # 166 pins broke the 0.32 ns slew limit (worst 0.426 ns) that the global
+  # route had passed, so its timing ECO had to reroute.
+  set design_margins {}
+  set setup_margin {}
+  if {$level eq "deser_engine"} {
+    set design_margins {-slew_margin 25 -cap_margin 10}
+    set setup_margin {-setup_margin 35}
+  }
+  repair_design -verbose {*}$design_margins
   global_route -start_incremental {*}$congestion
   legalize
   global_route -end_incremental {*}$congestion -congestion_report_file $build/reports/7_groute.repair_design.rpt
 
   puts "groute: repairing setup and hold"
   estimate_parasitics -global_routing
-  repair_timing -setup -verbose -repair_tns 100 -max_iterations 1000
+  repair_timing -setup -verbose -repair_tns 100 -max_iterations 1000 {*}$setup_margin
 
   # Keep the setup-repaired database, so that a hold repair that stalls can
   # be stopped and run again from here
