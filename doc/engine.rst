@@ -7,9 +7,10 @@ It is an eight-stage barrel pipeline. Every cycle the scheduler picks one
 ready context, the context's operation passes stages P0 to P7, and the
 context may be picked again in the cycle after its commit, so a context is
 reissued at most every 8 cycles and eight busy streams keep the engine at
-one item per cycle. One pick retires one item: a scalar field, a string or
-submessage header, a chunk of up to 16 string bytes, a submessage end or a
-job end.
+one pick per cycle. A pick retires at most one item: a scalar field, a
+string or submessage header, a chunk of up to 16 string bytes or a
+submessage end. The job header, the job end and the second pick of a
+submessage retire none.
 
 The ports are those of the Interface document, section Engine partition,
 plus the parameter ``HAZARD_SLOTS`` (default 16, legal 8 to 24). This
@@ -368,8 +369,10 @@ the document leaves a case open, the engine behaves as follows.
      - Its kind bits are not checked.
    * - Bytes decoded of a failed job
      - The bytes of the root message before the field that failed, counted
-       across all open levels. A message that carries bytes past its length
-       reports its full length with ``LENGTH``.
+       across all open levels. When ``tlast`` falls inside the data of a
+       string or of a skipped field, the bytes before ``tlast``. A message
+       that carries bytes past its length reports its full length with
+       ``LENGTH``.
    * - Discard after an error
      - The job-end pick frees the head slot. If it was not the message's
        last slot, the context drops whole slots up to and including the one

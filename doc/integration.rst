@@ -225,7 +225,8 @@ The host's duties are as follows:
   their output fits the stream's 1 MiB region. A job that would overflow it
   ends with ``REGION_OVERFLOW``.
 - Disable every engine and wait for it to become idle before a BIST request,
-  and load the descriptor store again after the run.
+  and load the descriptor store again after the run. Send no message from
+  the BIST request until the descriptor store has been loaded again.
 
 Hand-off views
 --------------

@@ -93,9 +93,11 @@ queue for its engine. The queue writes the beat into the engine as up to
 four 16-byte quarters, one per cycle, and quarters with no kept byte are not
 sent.
 
-Full rate needs a source that sends each beat to an engine whose
-``s_axis_engine_ready`` bit is 1 and interleaves at least eight streams on
-every engine. With any other order the data is still decoded correctly, but
+Full rate needs a source that takes the engines whose
+``s_axis_engine_ready`` bit is 1 in turn, and each engine's streams in turn,
+one beat at a time, with at least eight streams on every engine. A source
+that picks a random ready stream for every beat is decoded correctly at a
+lower rate. With any other order the data is still decoded correctly, but
 ``s_axis_tready`` falls while the skid register holds a beat for a full
 queue.
 
@@ -258,8 +260,14 @@ The port is a four-phase handshake. The host holds ``reg_req``, ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` until ``reg_ack`` rises, then drops
 ``reg_req``, and the block drops ``reg_ack``. The request is synchronized
 into ``clk``, the access is done there, and the acknowledge is synchronized
-back. An access takes about three ``reg_clk`` and four ``clk`` cycles each
-way.
+back. Outside resets, ``reg_ack`` rises at most 5 ``reg_clk`` cycles plus
+12 ``clk`` cycles after the first ``reg_clk`` edge that finds ``reg_req`` at
+1, and up to 5 of the ``clk`` cycles wait for the previous access's
+acknowledge to clear. After ``reg_rst_n`` rises, the port first samples
+``reg_req`` on the third ``reg_clk`` edge. A ``DESC`` access can take 6
+``clk`` cycles more, because it reads the descriptor store and may wait for
+a refill in progress. A ``DESC`` read during a BIST run is answered at most
+4 ``reg_clk`` cycles plus 7 ``clk`` cycles after the run's done bit is set.
 
 Register map
 ^^^^^^^^^^^^
@@ -304,13 +312,15 @@ Addresses are word addresses on ``reg_addr``. Any other address returns
      - ``OUT_BASE``
      - RW
      - 0
-     - Bits 11:0: bits 39:28 of every host address.
+     - Bits 11:0: bits 39:28 of every host address. Write it only while
+       every engine is disabled and idle.
    * - 0x1004
      - ``IRQ_STATUS``
      - RW1C
      - 0
      - Bits 3:0: engine ``e`` counted an error in ``ERRORS[e]``. Bit 4: a
-       BIST run ended.
+       BIST run ended. An event in the same ``clk`` cycle as its clear, or
+       later, stays set.
    * - 0x1005
      - ``IRQ_ENABLE``
      - RW
@@ -338,6 +348,9 @@ Addresses are word addresses on ``reg_addr``. Any other address returns
      - RO
      - 0
      - Bits 9:0: fail bits of macros 32 to 41.
+
+A write to an RO register is acknowledged without ``reg_err`` and changes
+nothing. Reserved bits read 0.
 
 An engine is idle when no context is inside a message, its beat buffer is
 empty, it holds no write-combining line, no write is waiting for its
@@ -447,7 +460,8 @@ number ``n``.
      - Field
    * - 12:0
      - Offset of the field in the object, in bytes, naturally aligned to its
-       width (8 for strings, bytes and submessages)
+       width (8 for strings, bytes and submessages). A field that lies past
+       the object's size is written at its offset, like any other.
    * - 23:13
      - Child type, for a submessage
    * - 27:24
@@ -481,7 +495,7 @@ number ``n``.
    * - 4
      - ``sint32``
      - 0
-     - 4 bytes, zigzag decoded
+     - 4 bytes, zigzag decoded from the varint's low 32 bits
    * - 5
      - ``bool``
      - 0
@@ -497,12 +511,13 @@ number ``n``.
    * - 8
      - ``string``, ``bytes``
      - 2
-     - 8 bytes: data offset (4) and length (4); data bytes allocated
+     - 8 bytes: data offset in the stream's region (4) and length (4);
+       data bytes allocated
    * - 9
      - submessage
      - 2
-     - 8 bytes: child object offset (4) and child type (4); child
-       allocated
+     - 8 bytes: child object offset in the stream's region (4) and child
+       type (4); child allocated
 
 A field number above the type's highest field number, or one whose
 descriptor is absent, is skipped. A wire type that does not match the kind
@@ -519,8 +534,9 @@ An object is 8-byte aligned. A string's data starts at the first free offset
 congruent to the position of its first byte in the message, modulo 16,
 where position 0 is the first byte of the job header. The block writes only
 the fields that appear, so the host clears the region beforehand. Every
-write and allocation must end below offset 2^20. One that would not is
-suppressed, and the job ends with ``REGION_OVERFLOW``.
+write and allocation must end at or below offset 2^20 (offset plus length at
+most 2^20). One that would not is suppressed, and the job ends with
+``REGION_OVERFLOW``.
 
 Completion record
 ^^^^^^^^^^^^^^^^^
@@ -533,11 +549,13 @@ Completion record
    * - 0 to 3
      - Job tag
    * - 4 to 7
-     - Status: bit 0 is 1, bits 7:4 the code below
+     - Status: bit 0 is 1, bits 7:4 the code below, and the other bits 0
    * - 8 to 11
      - Bytes of the root message decoded
    * - 12 to 15
-     - First free offset after the job's allocations
+     - First free offset after the job's allocations. For a failed job, the
+       end of the last allocation made (``o + 64`` if the root object did
+       not fit).
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -632,8 +650,8 @@ rise no earlier than the engine's logic leaves reset.
    * - ``stat_job_done``
      - 1
      - out
-     - One-cycle pulse when the write response of a completion record
-       returns.
+     - One-cycle pulse two cycles after the ``wc_bresp_valid`` that answers
+       a completion record.
    * - ``stat_job_error``
      - 1
      - out
@@ -672,7 +690,8 @@ rise no earlier than the engine's logic leaves reset.
      - 64
      - out
      - Registered. Bit ``c`` is 1 when context ``c`` holds more than 8
-       slots.
+       slots. The top may start a beat on the values of this output and
+       ``in_ready`` of the cycle before.
    * - ``desc_req_valid``
      - 1
      - out
@@ -692,7 +711,8 @@ rise no earlier than the engine's logic leaves reset.
    * - ``desc_resp_half``
      - 1
      - in
-     - 0: descriptors ``4r`` and ``4r+1``; 1: ``4r+2`` and ``4r+3``.
+     - 0: descriptors ``4r`` and ``4r+1``; 1: ``4r+2`` and ``4r+3``. The
+       two halves may come in either order.
    * - ``desc_resp_data``
      - 64
      - in
@@ -734,7 +754,7 @@ rise no earlier than the engine's logic leaves reset.
    * - ``wc_evict_tag``
      - 20
      - out
-     - Context and offset bits 19:6 of the line.
+     - Bits 19:14 the context, bits 13:0 offset bits 19:6 of the line.
    * - ``wc_evict_mask``
      - 64
      - out
@@ -831,6 +851,10 @@ Meeting requests
        so the next job reads the new entry.
    * - BIST request during traffic
      - Refused; the refused bit is set, nothing else changes.
+   * - BIST request during a run
+     - Refused; the refused bit is set and the run goes on.
+   * - ``DESC`` read during a BIST run
+     - Answered after the run, with what the run left in the store.
    * - Engine enable written during a BIST run
      - Refused with ``reg_err``.
    * - Two writes to the same host bytes in one job

@@ -98,8 +98,9 @@ Each engine runs a barrel pipeline. Every cycle its scheduler picks one ready
 context, whose operation passes through eight stages and writes the context's
 parse state back in the last one. A context is picked at most once every 8
 cycles, so at least eight active streams are needed to keep an engine busy.
-One pick retires one item: a scalar field (tag and value), a string or
-submessage header, a 16-byte string chunk, or a submessage end.
+A pick retires at most one item: a scalar field (tag and value), a string or
+submessage header, a 16-byte string chunk, or a submessage end. The job
+header, the job end and the second pick of a submessage retire none.
 
 Offset ``x`` of stream ``s`` is at host address
 ``OUT_BASE * 2^28 + s * 2^20 + x``. A job with output offset ``o`` writes its
@@ -253,10 +254,10 @@ The top's write-combining buffer holds 64 lines of 64 bytes in eight 1R1W
 lines ``16e`` to ``16e + 15`` and keeps their tags and byte masks itself.
 The lanes are used in pairs of 16 bytes. Bytes ``16q`` to ``16q + 15`` of
 line ``L`` are held in lane pair ``(q + L) mod 4``. In each cycle lane pair
-``p`` belongs to engine ``(p + phase) mod 4``, where ``phase`` advances by
-one every cycle, and ``wc_pair`` tells each engine which pair it owns. An
-engine thus writes one 16-byte slot per cycle, and a write waits at most
-three cycles for its pair. Because the pair depends on the line, small objects
+``p`` belongs to engine ``(p + phase) mod 4``, where ``phase`` falls by one
+every cycle, so that each engine's ``wc_pair`` (the pair it owns) advances
+by one. An engine thus writes one 16-byte slot per cycle, and a write waits
+at most three cycles for its pair. Because the pair depends on the line, small objects
 at 64-byte-aligned offsets spread over all four pairs.
 
 An engine evicts a line by sending its line number, tag and byte mask. The
@@ -317,8 +318,8 @@ new message.
 
 Every field write and every allocation is checked against the end of the
 stream's 1 MiB region. The check uses the full sum of offset and length, so
-a large length cannot wrap it. A write or allocation that would end at or
-beyond offset 2^20 is suppressed, and the job ends with ``REGION_OVERFLOW``.
+a large length cannot wrap it. A write or allocation whose offset plus
+length exceeds 2^20 is suppressed, and the job ends with ``REGION_OVERFLOW``.
 The host cannot bound a job's output by its message length, because an empty
 submessage takes two bytes on the wire and allocates a whole object of up to
 8,184 bytes.
@@ -359,7 +360,9 @@ the top's queues and none is lost, and the register port refuses engine
 enables and descriptor writes with ``reg_err``. No context is inside a
 message, so the March test's patterns in the parse state and stack are never
 read. After a run the line tables and descriptor caches are cleared, and the
-descriptor store must be loaded again before the engines are enabled.
+descriptor store must be loaded again before the engines are enabled. Send
+no message from the BIST request until the descriptor store has been loaded
+again.
 
 Memories
 --------
@@ -490,10 +493,13 @@ Each engine has its own BIST controller for its eight macros, and the top has
 one for its ten. The TAP has a 4-bit instruction register with BYPASS,
 IDCODE, MBIST_CTRL and MBIST_STATUS. A request through MBIST_CTRL starts the
 five controllers together, and each runs March C- on its macros, one
-operation per cycle over addresses 0 to 255. March C- makes 10 operations per
-address, so a run takes about 2,560 cycles (3.0 µs). The run reports done and
-one fail bit per macro through MBIST_STATUS and the registers ``STATUS``,
-``BIST_FAIL0`` and ``BIST_FAIL1``. The start condition and what a run clears
+operation per cycle over addresses 0 to 255, which a register file ignores
+beyond its depth. March C- makes 10 operations per address, so the done bit
+is set 2,564 cycles (3.0 µs) after the request is accepted: one cycle to
+start the controllers, 2,560 operations and three cycles to collect their
+done bits. The run reports done and one fail bit per macro through
+MBIST_STATUS and the registers ``STATUS``, ``BIST_FAIL0`` and
+``BIST_FAIL1``. The start condition and what a run clears
 are given under Enable, idle and BIST start.
 
 Floorplan
@@ -1292,7 +1298,8 @@ Timing is met at SS, 0.63 V, 100 °C with 5% OCV, and hold also at FF.
    * - Throughput
      - At least 0.9 items per cycle per engine on the string-heavy workload
      - Bench figure ``retired_per_cycle``, lowest engine, with a source
-       that follows the ready outputs
+       that takes the engines whose ready bit is 1 in turn, and each
+       engine's streams in turn, one beat at a time
    * - Cells
      - 24,000 per engine and 14,000 of the top's own (estimates), at most
        twice that
