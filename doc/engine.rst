@@ -149,7 +149,7 @@ descriptor refill, and has the bytes its mode needs:
      - Needs
    * - Job header
      - One slot, and ``cfg_enable`` at 1
-   * - Field, value, tenth varint byte
+   * - Field, value, tenth varint byte, rest of a length
      - The full window: two slots, or one slot with the position below 8,
        or the message's last slot
    * - String, skip, discard
@@ -249,10 +249,10 @@ Parse state
      - Depth, 0 to 7
    * - 127:95
      - Mode data: the string write pointer, the bytes left to skip, a split
-       field's tag, the tenth-byte data of a long varint, the error code or
-       the submessage pointer address
+       field's tag, the tenth-byte data of a long varint, the first byte of a
+       long length, the error code or the submessage pointer address
 
-The mode itself (11 values) is kept in flip-flops in the scheduler, because
+The mode itself (12 values) is kept in flip-flops in the scheduler, because
 readiness depends on it.
 
 Submessage stack
@@ -350,12 +350,12 @@ the document leaves a case open, the engine behaves as follows.
      - Split after its tag. The next pick decodes the value with the same
        descriptor index.
    * - 10-byte varint that does not fit after a split
-     - The first nine bytes are consumed and the field is written with bit 63
-       set. The next pick checks the tenth byte and writes the top byte (or
-       the ``bool`` byte) again with the real bit 63. Bits 6:1 of the tenth
-       byte are ignored, and its bit 7 gives ``BAD_WIRE``.
-   * - Length varint that needs that split
-     - ``BAD_WIRE``, as its value is taken as at least 2^63.
+     - For wire type 0, the first nine bytes are consumed and the field is
+       written with bit 63 set. The next pick checks the tenth byte and writes
+       the top byte (or the ``bool`` byte) again with the real bit 63. A
+       length has its first byte consumed alone and is decoded whole at the
+       next pick. Bits 6:1 of the tenth byte are ignored, and its bit 7 gives
+       ``BAD_WIRE``.
    * - Empty string
      - Its data offset is placed as for any string, and the first free offset
        moves to it.

@@ -203,7 +203,9 @@ the two reads always use different macros. A field that does not fit the
 window is split after its tag and finished at the next pick. A 10-byte
 varint needs its tenth byte only for bit 63. When that byte is outside the
 window, the value is written with bit 63 set, and the byte is checked at the
-next pick.
+next pick. A 10-byte length in that place has its first byte taken alone and
+kept in the parse state, so that the next window holds the other nine bytes
+and the length is decoded whole.
 
 Hazard window and replay
 ------------------------

@@ -38,6 +38,7 @@ module engine_field (
   input  logic [63:0]  fixed_value,
   input  logic [63:0]  varint_value,
   input  logic         long_varint,
+  input  logic         take_first,
   input  logic [4:0]   header_total,
   input  logic [31:0]  remaining_after,
   input  logic         tag_error,
@@ -102,6 +103,7 @@ module engine_field (
   localparam logic [3:0] MODE_END     = 4'd8;
   localparam logic [3:0] MODE_ERROR   = 4'd9;
   localparam logic [3:0] MODE_DISCARD = 4'd10;
+  localparam logic [3:0] MODE_LENGTH_REST = 4'd11;
 
   localparam logic [2:0] CODE_OK              = 3'd0;
   localparam logic [2:0] CODE_BAD_HEADER      = 3'd1;
@@ -308,6 +310,13 @@ module engine_field (
           remaining_next = remaining_after_tag;
           aux_next       = {16'd0, tag_length, wire_type, field_skipped ? 11'd0 : field_number};
           mode_next      = MODE_VALUE;
+        end else if (take_first) begin
+          // A ten-byte length whose last byte lies past the window takes its first byte alone
+          // and keeps it, because the mode data has no room for the length itself.
+          consume        = 5'd1;
+          remaining_next = remaining_less_1;
+          aux_next       = {9'd0, value[6:0], aux[16:14] + 3'd1, aux[13:0]};
+          mode_next      = MODE_LENGTH_REST;
         end else if (!field_skipped & !hit) begin
           refill_wait = 1'b1;
         end else if (kind_used & (kind_wire != wire_type)) begin

@@ -31,6 +31,7 @@ module engine_field_check (
   output logic [63:0]  fixed_value,
   output logic [63:0]  varint_value,
   output logic         long_varint,
+  output logic         take_first,
   output logic [4:0]   header_total,
   output logic [31:0]  remaining_after,
   output logic         tag_error,
@@ -131,6 +132,7 @@ module engine_field_check (
     value_error_code = CODE_BAD_WIRE;
     split            = 1'b0;
     long_varint      = 1'b0;
+    take_first       = 1'b0;
     if (fixed_wire) begin
       if (left_after_fixed[33]) begin
         value_error = 1'b1;
@@ -160,7 +162,7 @@ module engine_field_check (
     end else if (wire_type == 3'd0) begin
       long_varint = 1'b1;
     end else begin
-      value_error = 1'b1;
+      take_first = 1'b1;
     end
   end
 

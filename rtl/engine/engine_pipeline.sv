@@ -102,6 +102,7 @@ module engine_pipeline #(
   localparam logic [3:0] MODE_POP   = 4'd7;
   localparam logic [3:0] MODE_END   = 4'd8;
   localparam logic [3:0] MODE_ERROR = 4'd9;
+  localparam logic [3:0] MODE_LENGTH_REST = 4'd11;
 
   // P1 read and align
   logic        p1_valid;
@@ -223,11 +224,13 @@ module engine_pipeline #(
   logic        p2_field_big;
   logic [2:0]  p2_wire_type;
   logic [4:0]  p2_value_available;
+  logic        p2_length_rest;
+  logic [4:0]  p2_varint_available;
   logic [79:0] p2_value_window;
-  logic [13:0] p2_aux;
+  logic [23:0] p2_aux;
   logic [2:0]  p2_depth;
 
-  assign p2_aux   = p2_state[108:95];
+  assign p2_aux   = p2_state[118:95];
   assign p2_depth = p2_state[94:92];
 
   for (genvar index = 0; index < 5; index++) begin : g_tag_end
@@ -242,17 +245,17 @@ module engine_pipeline #(
     .index   (tag_first)
   );
 
-  assign p2_in_value = (p2_mode == MODE_VALUE) | (p2_mode == MODE_VAR10);
+  assign p2_length_rest = p2_mode == MODE_LENGTH_REST;
+  assign p2_in_value    = (p2_mode == MODE_VALUE) | (p2_mode == MODE_VAR10) | p2_length_rest;
 
   always_comb begin
     p2_tag_complete = tag_found;
     p2_tag_length   = tag_first + 3'd1;
     p2_wire_type    = p2_window[2:0];
     p2_field_number = (tag_first == 3'd0) ? {7'd0, p2_window[6:3]} : {p2_window[14:8], p2_window[6:3]};
-    p2_field_big    = (tag_first >= 3'd2) & (p2_window[22:16] != 7'd0);
-    if (tag_first >= 3'd3) begin
-      p2_field_big = 1'b1;
-    end
+    p2_field_big    = ((tag_first >= 3'd2) & (p2_window[22:16] != 7'd0))
+                    | ((tag_first >= 3'd3) & (p2_window[30:24] != 7'd0))
+                    | ((tag_first >= 3'd4) & (p2_window[38:32] != 7'd0));
     if (p2_in_value) begin
       p2_tag_complete = 1'b1;
       p2_tag_length   = 3'd0;
@@ -263,6 +266,12 @@ module engine_pipeline #(
   end
 
   // value window after the tag
+  logic [79:0] p2_window_start;
+
+  // The rest of a length whose first byte was taken alone gets that byte back from the mode
+  // data in front of the window, so that the varint is decoded whole.
+  assign p2_window_start = p2_length_rest ? {p2_window[71:0], 1'b1, p2_aux[23:17]} : p2_window[79:0];
+
   always_comb begin
     case (p2_tag_length)
       3'd1:    p2_value_window = p2_window[87:8];
@@ -270,11 +279,12 @@ module engine_pipeline #(
       3'd3:    p2_value_window = p2_window[103:24];
       3'd4:    p2_value_window = p2_window[111:32];
       3'd5:    p2_value_window = p2_window[119:40];
-      default: p2_value_window = p2_window[79:0];
+      default: p2_value_window = p2_window_start;
     endcase
   end
 
-  assign p2_value_available = (p2_tag_complete & (p2_available > {2'd0, p2_tag_length})) ? p2_available - {2'd0, p2_tag_length} : 5'd0;
+  assign p2_value_available  = (p2_tag_complete & (p2_available > {2'd0, p2_tag_length})) ? p2_available - {2'd0, p2_tag_length} : 5'd0;
+  assign p2_varint_available = p2_length_rest ? p2_available + 5'd1 : p2_value_available;
 
   // stack read for a pop, an unwind or the job end; a P7 write takes the bank
   logic p2_stack_read;
@@ -319,6 +329,8 @@ module engine_pipeline #(
   logic         p3_field_big;
   logic [2:0]   p3_wire_type;
   logic [4:0]   p3_value_available;
+  logic         p3_length_rest;
+  logic [4:0]   p3_varint_available;
   logic [79:0]  p3_value_window;
   logic         p3_stack_bank;
   logic         p3_bank_lost;
@@ -333,7 +345,8 @@ module engine_pipeline #(
 
   always_ff @(posedge clk) begin
     p3_ctx             <= p2_ctx;
-    p3_mode            <= p2_mode;
+    // from P3 on, the rest of a length is a value pick like any other
+    p3_mode            <= p2_length_rest ? MODE_VALUE : p2_mode;
     p3_pos             <= p2_pos;
     p3_head            <= p2_head;
     p3_head_last       <= p2_head_last;
@@ -349,6 +362,8 @@ module engine_pipeline #(
     p3_field_big       <= p2_field_big;
     p3_wire_type       <= p2_wire_type;
     p3_value_available <= p2_value_available;
+    p3_length_rest     <= p2_length_rest;
+    p3_varint_available <= p2_varint_available;
     p3_value_window    <= p2_value_window;
     p3_stack_bank      <= p2_bank;
     p3_bank_lost       <= p2_bank_lost;
@@ -360,11 +375,12 @@ module engine_pipeline #(
   logic [63:0] p3_value;
 
   engine_varint u_value (
-    .window    (p3_value_window),
-    .available (p3_value_available),
-    .complete  (p3_value_complete),
-    .length    (p3_value_length),
-    .value     (p3_value)
+    .window      (p3_value_window),
+    .available   (p3_varint_available),
+    .first_taken (p3_length_rest),
+    .complete    (p3_value_complete),
+    .length      (p3_value_length),
+    .value       (p3_value)
   );
 
   // descriptor index for the lookup
@@ -515,7 +531,7 @@ module engine_pipeline #(
     p4_field_number    <= p3_field_number;
     p4_field_skipped   <= p3_field_skipped;
     p4_wire_type       <= p3_wire_type;
-    p4_value_available <= p3_value_available;
+    p4_value_available <= p3_varint_available;
     p4_value_complete  <= p3_value_complete;
     p4_value_length    <= p3_value_length;
     p4_value           <= p3_value;
@@ -561,6 +577,7 @@ module engine_pipeline #(
   logic [63:0]  c_fixed_value;
   logic [63:0]  c_varint_value;
   logic         c_long_varint;
+  logic         c_take_first;
   logic [4:0]   c_header_total;
   logic [31:0]  c_remaining_after;
   logic         c_tag_error;
@@ -603,6 +620,7 @@ module engine_pipeline #(
     .fixed_value      (c_fixed_value),
     .varint_value     (c_varint_value),
     .long_varint      (c_long_varint),
+    .take_first       (c_take_first),
     .header_total     (c_header_total),
     .remaining_after  (c_remaining_after),
     .tag_error        (c_tag_error),
@@ -650,6 +668,7 @@ module engine_pipeline #(
   logic [63:0]  p5_fixed_value;
   logic [63:0]  p5_varint_value;
   logic         p5_long_varint;
+  logic         p5_take_first;
   logic [4:0]   p5_header_total;
   logic [31:0]  p5_remaining_after;
   logic         p5_tag_error;
@@ -710,6 +729,7 @@ module engine_pipeline #(
     p5_fixed_value     <= c_fixed_value;
     p5_varint_value    <= c_varint_value;
     p5_long_varint     <= c_long_varint;
+    p5_take_first      <= c_take_first;
     p5_header_total    <= c_header_total;
     p5_remaining_after <= c_remaining_after;
     p5_tag_error       <= c_tag_error;
@@ -786,6 +806,7 @@ module engine_pipeline #(
     .fixed_value     (p5_fixed_value),
     .varint_value    (p5_varint_value),
     .long_varint     (p5_long_varint),
+    .take_first      (p5_take_first),
     .header_total    (p5_header_total),
     .remaining_after (p5_remaining_after),
     .tag_error       (p5_tag_error),

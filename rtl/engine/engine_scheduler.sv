@@ -57,6 +57,7 @@ module engine_scheduler #(
   localparam logic [3:0] MODE_POP     = 4'd7;
   localparam logic [3:0] MODE_END     = 4'd8;
   localparam logic [3:0] MODE_ERROR   = 4'd9;
+  localparam logic [3:0] MODE_LENGTH_REST = 4'd11;
 
   // packed, since each entry is written through its own clock gate
   logic [63:0][3:0] mode;
@@ -88,7 +89,8 @@ module engine_scheduler #(
       MODE_IDLE:   mode_condition = has_one & enable;
       MODE_FIELD,
       MODE_VALUE,
-      MODE_VAR10:  mode_condition = data_window;
+      MODE_VAR10,
+      MODE_LENGTH_REST: mode_condition = data_window;
       MODE_CHILD,
       MODE_POP:    mode_condition = 1'b1;
       MODE_END,

@@ -3,6 +3,7 @@
 module engine_varint (
   input  logic [79:0] window,
   input  logic [4:0]  available,
+  input  logic        first_taken,
   output logic        complete,
   output logic [3:0]  length,
   output logic [63:0] value
@@ -26,7 +27,8 @@ module engine_varint (
     .index   (first_end)
   );
 
-  assign length = first_end + 4'd1;
+  // a first byte taken by an earlier pick is not counted again
+  assign length = first_end + {3'd0, ~first_taken};
 
   // keep the groups up to the end, or all available ones when there is no end
   for (genvar index = 0; index < 10; index++) begin : g_group
