@@ -590,6 +590,14 @@ Completion record
      - A data write of the job got SLVERR or DECERR. A failed write of the
        record itself is counted in ``ERRORS`` instead.
 
+A field whose tag or varint breaks the wire format (``BAD_WIRE``, or
+``LENGTH`` at ``tlast``) reports that code even if its wire type also does
+not match its kind. Two cases are decided before that is seen, and report
+``BAD_WIRE_TYPE``: a varint whose tenth byte is read in a later pick, and
+the data of a length-delimited field, which is not read once its wire type
+does not match. Any other field that runs past both its enclosing message
+and ``tlast`` reports ``BAD_WIRE`` or ``LENGTH``.
+
 After an error the engine discards the rest of the message up to and
 including its own ``tlast``. If that ``tlast`` has already arrived, nothing
 more is discarded.
