@@ -67,12 +67,13 @@ class Case:
         return len(self.tables) - 1
 
     def add(self, tid, body, root, *, phase=0, table=0, offset=None, align=64, gap=0,
-            length=None, reserved=0, carried=None, extra=b"", split=None, lost=False,
-            poison=None, poison_at="root", pack=False, hold=False, bound=0,
+            length=None, reserved=0, carried=None, extra=b"", split=None, rest_phase=None,
+            lost=False, poison=None, poison_at="root", pack=False, hold=False, bound=0,
             watch=None):
         """poison: "SLVERR" or "DECERR" on every write to one line of the job, its first
         root object line, the line of its last data byte ("tail"), its second line of
         string bytes ("string"), its record line, or the line at the offset given.
+        split: the beats from this one on go to the next phase, or to rest_phase.
         pack: place the record right behind the stream's previous job, in its last line.
         hold: the host holds this job's data responses until the stream's next job has
         written. bound: cycles allowed from the job's start to its record. watch: (offset,
@@ -147,6 +148,7 @@ class Case:
 
         job = CaseJob(index=len(self.jobs), tid=tid, phase=phase, flags=flags, offset=offset,
                       tag=tag, status=status, result=result, data=data, split=split,
+                      rest_phase=phase + 1 if rest_phase is None else rest_phase,
                       poison_line=poison_line, bound=bound, watch_offset=watch_offset,
                       watch_value=watch_value)
         self.jobs.append(job)
@@ -160,7 +162,7 @@ class Case:
             chunk = job.data[number * BEAT_BYTES:(number + 1) * BEAT_BYTES]
             phase = job.phase
             if job.split is not None and number >= job.split:
-                phase += 1
+                phase = job.rest_phase
             assert not beats or beats[-1][5] <= phase, f"{self.name}: phases out of order"
             beats.append((job.index, number == 0, number == count - 1, len(chunk), chunk, phase))
 

@@ -332,7 +332,9 @@ def every_stream(case, phase):
 
 
 def malformed():
-    case = Case("malformed", wl.schema(), seed=6, spread=True)
+    types = wl.schema()
+    wl.padded_types(types)
+    case = Case("malformed", types, seed=6, spread=True)
     cases = malformed_cases(case)
     tids = streams(8, run=5)
     for tid in tids:
@@ -358,7 +360,94 @@ def malformed():
         case.add(stream(engine, 63), body, "Words", phase=2)
     held_varints(case, 3)
     held_ends(case, 5)
+    padded_varints(case, 7, tids)
     return case
+
+
+# Fields of PaddedTag whose numbers have payload bits in the third, fourth and fifth byte
+# of a padded tag. The store has no entry for them, so each must be skipped.
+LARGE_NUMBERS = [(2049, 4), ((1 << 18) + 1, 4), ((1 << 25) + 1, 5), ((1 << 29) - 1, 5)]
+
+
+def padded_varints(case, phase, tids):
+    """Tags padded to four and five bytes, then 10-byte lengths padded with zero bytes whose
+    first byte lies at every message position modulo 16. All are legal and must decode OK,
+    except a tag of six bytes."""
+    rng = case.rng
+    jobs = []
+
+    # fixed64 field 1 behind a tag of four and of five bytes
+    value = bytes.fromhex("8877665544332211")
+    for size in (4, 5):
+        jobs.append((pw.padded_varint(pw.tag_key(1, pw.I64), size) + value, "PaddedTag"))
+    body = b""
+    for number, size in LARGE_NUMBERS:
+        body += pw.padded_varint(pw.tag_key(number, pw.I64), size) + wl.filler_bytes(rng, 8)
+    for size in (2, 3, 5):
+        body += pw.padded_varint(pw.tag_key(1, pw.I64), size) + wl.filler_bytes(rng, 8)
+    jobs.append((body, "PaddedTag"))
+
+    # The length of field 2 starts at message positions 19 to 34. At 23 this is the message
+    # whose field 1 is 0x55 in five bytes.
+    for before in range(2, 18):
+        if before <= 11:
+            body = pw.tag(1, pw.VARINT) + padded_value(rng, before - 1)
+        else:
+            first = min(10, before - 3)
+            body = pw.tag(1, pw.VARINT) + padded_value(rng, first)
+            body += pw.tag(3, pw.VARINT) + padded_value(rng, before - 2 - first)
+        if before == 6:
+            body = pw.tag(1, pw.VARINT) + pw.padded_varint(0x55, 5)
+        assert len(body) == before
+        body += pw.tag(2, pw.LEN) + pw.padded_varint(16, 10)
+        jobs.append((body + wl.text(rng, 16), "PaddedLength"))
+
+    # a string, a submessage, an absent and an unknown field, each with a 10-byte length
+    for first in range(16):
+        body = b""
+        for number, (field, content) in enumerate(padded_length_fields(rng)):
+            position = (first + 4 * number) % 16
+            body = padded_length_field(rng, body, position, field, content)
+        jobs.append((body + pw.field_varint(1, rng.getrandbits(64)), "AllKinds"))
+
+    # The jobs above reach a length at 7 or 15 first in a string or a submessage, so a
+    # skipped field gets its own jobs.
+    for (number, content), position in zip(padded_length_fields(rng)[2:], (7, 15)):
+        body = padded_length_field(rng, b"", position, number, content)
+        jobs.append((body + pw.field_varint(1, rng.getrandbits(64)), "AllKinds"))
+
+    for number, (body, root) in enumerate(jobs):
+        job = case.add(tids[number % len(tids)], body, root, phase=phase)
+        assert job.result.status == 0
+
+    # a tag of six bytes is one too many
+    tid = tids[len(jobs) % len(tids)]
+    body = pw.padded_varint(pw.tag_key(1, pw.VARINT), 6) + b"\x05" + wl.all_kinds(rng, 40)
+    job = case.add(tid, with_junk(case, pw.field_varint(13, 9) + body, 0xE0000), "AllKinds",
+                   phase=phase)
+    assert STATUS_NAMES[job.result.status] == "BAD_WIRE"
+    case.add(tid, wl.all_kinds(rng, string_max=40), "AllKinds", phase=phase)
+
+
+def padded_value(rng, size):
+    """A varint of size bytes whose value needs fewer, so at least its last byte is padding."""
+    return pw.padded_varint(rng.getrandbits(7 * (size - 1)) if size > 1 else 0, size)
+
+
+def padded_length_fields(rng):
+    """(field number, content) of AllKinds for a string, a Leaf, an absent and an unknown field."""
+    return [(8, wl.text(rng, rng.randrange(1, 40))), (9, wl.leaf(rng)),
+            (10, wl.text(rng, rng.randrange(1, 40))), (100, wl.filler_bytes(rng, 24))]
+
+
+def padded_length_field(rng, body, position, number, content):
+    """Append a filler and a length-delimited field whose 10-byte length starts at a message
+    position congruent to position modulo 16."""
+    key = pw.tag(number, pw.LEN)
+    size = 2 + (position - HEADER - len(body) - 2 - len(key)) % 16
+    body += pw.field_bytes(10, wl.text(rng, size - 2)) + key
+    assert (HEADER + len(body)) % 16 == position
+    return body + pw.padded_varint(len(content), 10) + content
 
 
 def held_varints(case, phase):
@@ -604,6 +693,7 @@ def failed_lines(case, phase):
 def registers():
     types = wl.schema()
     wl.same_set_types(types)
+    wl.waiting_type(types)
     case = Case("registers", types, seed=11)
     probe = case.schema.index["Probe"]
     reload = case.reload({probe + 1: field_descriptor(UINT64, 16)})
@@ -626,6 +716,14 @@ def registers():
         for context in range(40, 43):
             case.add(stream(engine, context), wl.nested_first(case.rng, string=300)[0], "Record",
                      phase=4, table=reload)
+
+    # Engine 0 disabled after the first 8 beats of a 3,000-byte string on stream 5. Then a
+    # new message on stream 21, and only then the rest of stream 5's message.
+    rng = case.rng
+    begun = pw.field_varint(1, rng.getrandbits(64)) + pw.field_bytes(2, wl.text(rng, 3000))
+    case.add(stream(0, 5), begun, "Pending", phase=5, table=reload, split=8, rest_phase=7)
+    waiting = pw.field_varint(1, rng.getrandbits(64)) + pw.field_bytes(2, wl.text(rng, 1000))
+    case.add(stream(0, 21), waiting, "Pending", phase=6, table=reload)
 
     # Stuck cells for the BIST run after reset, in words that no job of the run reads: the
     # stack entry of context 63 at level 6 in engine 0, and cache set 255 (descriptors 510,

@@ -33,6 +33,17 @@ def long_varint(low, tenth):
     return bytes(out)
 
 
+def padded_varint(value, size):
+    """A varint of exactly size bytes (up to 10), padded with continuation bytes of 0."""
+    assert 1 <= size <= 10 and value < 1 << min(7 * size, 64)
+    out = bytearray()
+    for _ in range(size - 1):
+        out.append((value & 0x7F) | 0x80)
+        value >>= 7
+    out.append(value)
+    return bytes(out)
+
+
 def zigzag64(value):
     return ((value << 1) ^ (value >> 63)) & MASK64
 
@@ -41,8 +52,12 @@ def zigzag32(value):
     return ((value << 1) ^ (value >> 31)) & 0xFFFFFFFF
 
 
+def tag_key(number, wire_type):
+    return (number << 3) | wire_type
+
+
 def tag(number, wire_type):
-    return varint((number << 3) | wire_type)
+    return varint(tag_key(number, wire_type))
 
 
 def field_varint(number, value):

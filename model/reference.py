@@ -89,10 +89,10 @@ class Decoder:
         self.types.add(index)
         return decode_header(self.entry(index))
 
-    def varint(self, pos, limit):
+    def varint(self, pos, limit, longest=10):
         value = 0
-        for count in range(11):
-            if count == 10:
+        for count in range(longest + 1):
+            if count == longest:
                 raise JobError(BAD_WIRE)
             if pos >= limit:
                 raise JobError(BAD_WIRE)
@@ -161,7 +161,9 @@ def decode(table, data, types=None):
 
 def field(decoder, job, stack, start):
     frame = stack[-1]
-    key, pos = decoder.varint(start, frame.end)
+    key, pos = decoder.varint(start, frame.end, longest=5)
+    if key >> 32:
+        raise Unspecified("tag above 32 bits")
     wire_type = key & 7
     number = key >> 3
     if wire_type in (3, 4, 6, 7):

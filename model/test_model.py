@@ -38,6 +38,11 @@ class WireFormat(unittest.TestCase):
         self.assertEqual(pw.field_fixed32(5, 1), bytes.fromhex("2d01000000"))
         self.assertEqual(pw.field_fixed64(1, 2), bytes.fromhex("090200000000000000"))
 
+    def test_padded_varint(self):
+        self.assertEqual(pw.padded_varint(0x55, 5), bytes.fromhex("d580808000"))
+        self.assertEqual(pw.padded_varint(16, 10), b"\x90" + b"\x80" * 8 + b"\x00")
+        self.assertEqual(pw.padded_varint(150, 2), pw.varint(150))
+
     def test_zigzag(self):
         pairs = [(0, 0), (-1, 1), (1, 2), (-2, 3), (2147483647, 4294967294),
                  (-2147483648, 4294967295)]
@@ -143,6 +148,31 @@ class Decoder(unittest.TestCase):
                 self.assertEqual(self.host(job, 0x140, 8), struct.pack("<Q", 0x1234 | top << 63))
         job = self.decode(pw.tag(1, 0) + b"\xff" * 9 + b"\x81\x01")
         self.assertEqual(job.status, ref.BAD_WIRE)
+
+    def test_padded_tags(self):
+        value = bytes.fromhex("8877665544332211")
+        for size in (1, 4, 5):
+            with self.subTest(size=size):
+                job = self.decode(pw.padded_varint(pw.tag_key(6, pw.I64), size) + value)
+                self.assertEqual(job.status, ref.OK)
+                self.assertEqual(self.host(job, 0x140, 8), value)
+        six = pw.padded_varint(pw.tag_key(6, pw.I64), 6)
+        job = self.decode(pw.field_varint(1, 1) + six + value)
+        self.assertEqual((job.status, job.decoded), (ref.BAD_WIRE, 2))
+        with self.assertRaises(ref.Unspecified):
+            self.decode(b"\x89\x80\x80\x80\x10" + value)
+
+    def test_padded_lengths(self):
+        # the length is 16 in ten bytes, at every position modulo 16
+        for before in range(2, 18):
+            with self.subTest(before=before):
+                body = pw.field_bytes(4, b"x" * (before - 2)) + pw.tag(2, pw.LEN)
+                body += pw.padded_varint(16, 10) + b"0123456789abcdef"
+                job = self.decode(body)
+                self.assertEqual(job.status, ref.OK)
+                pointer = struct.unpack("<II", self.host(job, 0x148, 8))
+                self.assertEqual(pointer[1], 16)
+                self.assertEqual(self.host(job, pointer[0], 16), b"0123456789abcdef")
 
     def test_tlast_after_the_length(self):
         data = job_bytes(pw.field_varint(1, 1), 10) + b"\x08\x02"

@@ -48,6 +48,10 @@ def text(rng, count):
     return bytes(rng.randrange(0x20, 0x7F) for _ in range(count))
 
 
+def filler_bytes(rng, count):
+    return bytes(rng.getrandbits(8) for _ in range(count))
+
+
 def record(rng, string_sizes=(200, 700), meta=True, lengths=None, meta_length=None):
     """String-heavy message of the workload. lengths gives the sizes of strings 5 to 7 and
     meta_length that of the Meta string, in place of random ones."""
@@ -224,3 +228,14 @@ def long_varint_field(rng, body_start, body, case):
     assert (body_start + len(body) + len(key)) % 16 == position
     low = 0 if kind == "bool" and rng.getrandbits(1) else rng.getrandbits(63)
     return body + key + pw.long_varint(low, tenth)
+
+
+def padded_types(types):
+    """Two small types for padded varints at the store's first entries."""
+    types.add("PaddedTag", 0, 16, {1: (FIXED64, 0)})
+    types.add("PaddedLength", 4, 32, {1: (UINT64, 0), 2: (STRING, 8), 3: (UINT64, 16)})
+
+
+def waiting_type(types):
+    """A type for a long string behind a scalar, placed apart from the others."""
+    types.add("Pending", 500, 64, {1: (UINT64, 0), 2: (STRING, 8)})

@@ -696,6 +696,13 @@ module tb_hessonite_deser;
     $display("cycle %0d: every stream: a message whose length ends with its first beat, the second held back",
              cycle);
     held_second_beats(5, HELD_END_CYCLES);
+
+    $display("cycle %0d: tags padded to four and five bytes, 10-byte lengths at every position modulo 16",
+             cycle);
+    source.open_phase(7);
+    wait_phase(7);
+    wait_quiet();
+    check_counters();
   endtask
 
   // Report the traffic as a reset falls, and fail unless it falls alone, with beats still
@@ -1227,6 +1234,74 @@ module tb_hessonite_deser;
     report_bounds(4);
     wait_quiet();
     check_lines_written_once(4);
+    check_counters();
+
+    $display("cycle %0d: engine 0 disabled inside a message, a new message for it sent ahead of the rest",
+             cycle);
+    disabled_engine_waits(5);
+  endtask
+
+  function automatic bit stream_written(int tid);
+    foreach (host.line_writes[key])
+      if ((key >> 14) == tid)
+        return 1;
+    return 0;
+  endfunction
+
+  // The first 8 beats of phase 5's message on engine 0 take at most a few hundred cycles
+  // and the rest about 1,500 at one chunk per 8-cycle loop.
+  localparam int BEGUN_CYCLES = 4000;
+
+  // The job of the given phase has begun and written when CTRL disables its engine. The new
+  // message of the next phase must be taken and wait, and the rest of the begun message,
+  // sent in the phase after, must still get through and end its job.
+  task automatic disabled_engine_waits(int phase);
+    int begun = -1;
+    int waiting = -1;
+    longint deadline;
+    for (int job = 0; job < job_count; job++) begin
+      if (job_phase[job] == phase)
+        begun = job;
+      if (job_phase[job] == phase + 1)
+        waiting = job;
+    end
+
+    // disable engine 0 once the begun message has written
+    source.open_phase(phase);
+    deadline = cycle + 2000;
+    while (!stream_written(job_tid[begun]) && cycle < deadline)
+      wait_cycles(1);
+    if (!stream_written(job_tid[begun]))
+      fail($sformatf("job %0d (stream %02x) wrote nothing in its first 8 beats", begun,
+                     job_tid[begun]));
+    // Give cfg_enable time to reach the engine, so that the new header finds it at 0.
+    registers.write(REG_CTRL, 32'hE);
+    wait_cycles(16);
+    $display("cycle %0d: CTRL 0000000e after the first write of job %0d (stream %02x)", cycle,
+             begun, job_tid[begun]);
+
+    // the new message for the disabled engine is taken
+    source.open_phase(phase + 1);
+    deadline = cycle + 1000;
+    while (job_last_beat_cycle[waiting] < 0 && cycle < deadline)
+      wait_cycles(1);
+    if (job_last_beat_cycle[waiting] < 0)
+      fail($sformatf("job %0d (stream %02x): new message for disabled engine 0 not taken after 1000 cycles, s_axis_engine_ready %b",
+                     waiting, job_tid[waiting], s_axis_engine_ready));
+
+    // the rest of the begun message ends its job, and the new one waits
+    source.open_phase(phase + 2);
+    wait_phase(phase, BEGUN_CYCLES);
+    if (job_done[waiting])
+      fail($sformatf("job %0d (stream %02x) ended while engine 0 was disabled", waiting,
+                     job_tid[waiting]));
+    else
+      $display("cycle %0d: job %0d (stream %02x) waits on disabled engine 0", cycle, waiting,
+               job_tid[waiting]);
+
+    registers.write(REG_CTRL, 32'hF);
+    wait_phase(phase + 1);
+    wait_quiet();
     check_counters();
   endtask
 
