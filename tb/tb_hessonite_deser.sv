@@ -187,10 +187,18 @@ module tb_hessonite_deser;
     forever #2.5 reg_clk = ~reg_clk;
   end
 
+  // tck stops only low, as a JTAG adapter leaves it, and keeps its grid while stopped
+  real tck_half = 10.0;
+  bit tck_running = 1;
+
   initial begin
     tck = 0;
     #3.7;
-    forever #10.0 tck = ~tck;
+    forever begin
+      #(tck_half);
+      if (tck_running || tck)
+        tck = ~tck;
+    end
   end
 
   initial begin
@@ -875,6 +883,13 @@ module tb_hessonite_deser;
     #2.0 trst_n = 1;
   endtask
 
+  task automatic stop_tck();
+    tck_running = 0;
+    if (tck)
+      @(negedge tck);
+    tap.stopped = 1;
+  endtask
+
   // trst_n in Shift-DR of BYPASS, with MBIST_STATUS selected, and with TMS low on the two
   // tck edges after release, which the TAP must ignore
   task automatic tap_resets();
@@ -908,9 +923,92 @@ module tb_hessonite_deser;
     tap.check_idcode("after TMS low in the first two tck cycles after trst_n");
   endtask
 
+  // A write requested while rst_n is asserted reaches clk, and reg_rst_n falls while the
+  // core leaves reset, at each delay after the release of rst_n. The write must complete
+  // each time, and no other register may change.
+  task automatic register_writes_across_resets();
+    real delays [6] = '{0.0, 0.7, 1.4, 2.1, 2.8, 3.0};
+    logic [31:0] descriptor = 32'h1357_9BDF;
+    registers.write(REG_CTRL, 32'h0);
+    wait_idle();
+    registers.write(13'h0, descriptor);
+    foreach (delays[i]) begin
+      $display("cycle %0d: OUT_BASE write requested in rst_n, reg_rst_n %0.1f ns after its release",
+               cycle, delays[i]);
+      @(posedge clk);
+      #(clk_period * 0.3);
+      rst_n = 0;
+      expected_base = 0;
+      registers.request(1, REG_OUT_BASE, 32'h119);
+      wait_cycles(40);
+      @(posedge clk);
+      #0.2 rst_n = 1;
+      #(delays[i]) reg_rst_n = 0;
+      registers.req = 0;
+      repeat (9) @(posedge reg_clk);
+      release_register_reset();
+      registers.check(REG_OUT_BASE, 32'h119);
+      registers.check(REG_CTRL, 32'h0);
+      registers.check(13'h0, descriptor);
+    end
+  endtask
+
+  // A BIST request refused with tck stopped one edge into Run-Test/Idle, then every reset as
+  // at power-up, with trst_n released before any tck edge: no run may start. Then trst_n
+  // alone with tck stopped in Shift-DR of BYPASS and tdo at 1: the TAP must be in
+  // Test-Logic-Reset at once.
+  task automatic resets_with_tck_stopped();
+    bit unused;
+    registers.write(REG_CTRL, 32'hF);
+    tap.bist_request();
+    stop_tck();
+    $display("cycle %0d: every reset after a refused BIST request, tck stopped", cycle);
+    rst_n = 0;
+    reg_rst_n = 0;
+    trst_n = 0;
+    expected_base = 0;
+    #3.0 trst_n = 1;
+    repeat (8) @(posedge reg_clk);
+    #2.2 reg_rst_n = 1;
+    @(posedge clk);
+    #0.2 rst_n = 1;
+    registers.check(REG_STATUS, 32'h0000_000F);
+
+    // shift a 1 into BYPASS and stop with it on tdo
+    tck_running = 1;
+    tap.leave_reset();
+    tap.instruction(TAP_BYPASS);
+    tap.step(1, 0, unused);
+    tap.step(0, 0, unused);
+    tap.step(0, 1, unused);
+    tap.step(0, 1, unused);
+    stop_tck();
+    #1.0;
+    if (tdo !== 1'b1)
+      fail($sformatf("tdo %b in Shift-DR of BYPASS after a 1 was shifted in", tdo));
+    $display("cycle %0d: trst_n with tck stopped in Shift-DR of BYPASS", cycle);
+    trst_n = 0;
+    #1.0;
+    if (tdo !== 1'b0)
+      fail($sformatf("tdo %b with trst_n asserted and tck stopped in Shift-DR, expected 0 in Test-Logic-Reset",
+                     tdo));
+    #2.0 trst_n = 1;
+
+    // the first scan starts from Test-Logic-Reset, and still no run
+    tck_running = 1;
+    fork
+      begin
+        tap.leave_reset();
+        tap.check_idcode("after trst_n with tck stopped in Shift-DR of BYPASS");
+      end
+      registers.check(REG_STATUS, 32'h0000_000F);
+    join
+  endtask
+
   // Each reset alone in mid-traffic: rst_n twice while the TAP shifts BYPASS, then
   // reg_rst_n and trst_n while the messages sent after the last core reset are decoded. A
-  // core reset clears OUT_BASE and IRQ_ENABLE.
+  // core reset clears OUT_BASE and IRQ_ENABLE. Then, outside traffic, register writes across
+  // both resets and every reset with tck stopped.
   task automatic run_resets();
     logic [63:0] value;
     logic [7:0] pattern;
@@ -968,6 +1066,9 @@ module tb_hessonite_deser;
     else if (lead_job >= 0)
       $display("job %0d on stream %02x, whose first beat came in the first cycle after rst_n, ended at cycle %0d",
                lead_job, job_tid[lead_job], job_record_cycle[lead_job]);
+
+    register_writes_across_resets();
+    resets_with_tck_stopped();
   endtask
 
   task automatic run_backpressure();
@@ -1283,6 +1384,97 @@ module tb_hessonite_deser;
     registers.write(REG_CTRL, 32'h0);
   endtask
 
+  // DESC[0] up to DESC[count - 1] hold 0xC0DE0000 + n; one line for all that differ
+  task automatic check_written_descriptors(int count);
+    logic [31:0] value;
+    logic [31:0] first_value;
+    int first = -1;
+    int differ = 0;
+    for (int n = 0; n < count; n++) begin
+      registers.read(13'(n), value);
+      if (value !== 32'hC0DE_0000 + n) begin
+        if (first < 0) begin
+          first = n;
+          first_value = value;
+        end
+        differ++;
+      end
+    end
+    if (differ > 0)
+      fail($sformatf("%0d of %0d descriptors not kept through rst_n, DESC[%0d] reads %08x",
+                     differ, count, first, first_value));
+  endtask
+
+  // A run requested with tck stopped low one edge into Run-Test/Idle, then rst_n alone twice.
+  // Neither reset may start a run, and the descriptors written after the run must stay.
+  task automatic core_resets_after_bist();
+    int polls;
+    $display("cycle %0d: BIST run with tck stopped after the request, then rst_n alone twice",
+             cycle);
+    tap.reset_by_tms();
+    tap.bist_request();
+    stop_tck();
+    wait_bist_done(polls);
+    registers.check(REG_STATUS, 32'h0000_020F);
+    for (int n = 0; n < 16; n++)
+      registers.write(13'(n), 32'hC0DE_0000 + n);
+
+    for (int pulse = 1; pulse <= 2; pulse++) begin
+      @(posedge clk);
+      #(clk_period * 0.3);
+      rst_n = 0;
+      expected_base = 0;
+      wait_cycles(20);
+      @(posedge clk);
+      #0.2 rst_n = 1;
+      $display("cycle %0d: rst_n released, tck still stopped", cycle);
+      registers.check(REG_STATUS, 32'h0000_000F);
+      registers.write(13'(15 + pulse), 32'hC0DE_000F + pulse);
+      if (pulse == 1)
+        registers.check(13'h3, 32'hC0DE_0003);
+    end
+    check_written_descriptors(18);
+    tck_running = 1;
+  endtask
+
+  // MBIST_STATUS scanned during a run, tck stopped in Run-Test/Idle until 500 cycles after
+  // the run has ended, then one scan with the instruction unchanged
+  task automatic bist_status_after_tck_stop();
+    logic [44:0] status;
+    logic [63:0] value;
+    int polls;
+    $display("cycle %0d: BIST run, tck stopped from a scan during the run until after its end",
+             cycle);
+    tap.bist_request();
+    tap.bist_status(status);
+    check_bist_status(status, 1, 0, 0, "during a run");
+    stop_tck();
+    wait_bist_done(polls);
+    registers.check(REG_STATUS, 32'h0000_020F);
+    wait_cycles(500);
+    tck_running = 1;
+    tap.data(45, 64'd0, value);
+    check_bist_status(value[44:0], 0, 1, 0, "in the first scan after tck restarted");
+  endtask
+
+  // With tck faster than clk, a scan right after a request must not read the previous run's
+  // done. The run ends with this BIST run still in progress.
+  task automatic bist_status_at_fast_tck();
+    logic [44:0] status;
+    stop_tck();
+    tck_half = 0.75;
+    clk_period = 2.0;
+    tck_running = 1;
+    $display("cycle %0d: tck at 1.5 ns and clk at 2 ns, MBIST_STATUS right after a request",
+             cycle);
+    tap.bist_request();
+    tap.bist_status(status);
+    $display("MBIST_STATUS right after the request: running %b done %b", status[0], status[1]);
+    if (status[1] !== 1'b0)
+      fail($sformatf("MBIST_STATUS right after a request at tck 1.5 ns reads done %b, running %b",
+                     status[1], status[0]));
+  endtask
+
   // BIST from the TAP: refused twice, then a full run and a reload
   task automatic run_bist();
     logic [44:0] status;
@@ -1384,6 +1576,13 @@ module tb_hessonite_deser;
         check_counters();
       end
     join
+
+    // the runs below need every engine disabled and idle
+    registers.write(REG_CTRL, 32'h0);
+    wait_idle();
+    core_resets_after_bist();
+    bist_status_after_tck_stop();
+    bist_status_at_fast_tck();
   endtask
 
   // A round robin serves a lone request at once, and contention can only delay it. So a chain

@@ -32,9 +32,16 @@ module tb_tap_host (
     step(0, 0, unused);
   endtask
 
+  // Set while tck is stopped low. The next step then drives at once, so that the first
+  // rising edge after tck restarts takes its TMS, as a JTAG adapter gives it.
+  bit stopped = 0;
+
   // one tck cycle: drive on the falling edge, sample on the rising edge
   task automatic step(input bit mode, input bit data, output bit sampled);
-    @(negedge tck);
+    if (stopped)
+      stopped = 0;
+    else
+      @(negedge tck);
     tms = mode;
     tdi = data;
     @(posedge tck);
