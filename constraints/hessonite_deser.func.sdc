@@ -117,7 +117,8 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports reg_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports reg_rst_n] -to [get_clocks clk]
 
-# The test reset is released through its synchronizer in tck: bounded to one tck period.
+# The test reset is released through its synchronizers in tck and clk:
+# bounded to one tck period.
 set_max_delay -ignore_clock_latency 20000 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
@@ -134,12 +135,12 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
-# The TAP's BIST request level and the echo of its status toggle reach clk
-# through synchronizers: bounded to one core period.
+# The TAP's BIST request level reaches clk through a synchronizer: bounded
+# to one core period.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-# The BIST status is held in clk behind a toggle that tck synchronizes
-# before it reads the status: bounded to one core period.
+# The request's echo and each bit of the BIST status reach tck through
+# synchronizers: bounded to one core period.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

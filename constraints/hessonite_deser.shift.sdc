@@ -83,6 +83,11 @@ set_output_delay {*}$test -min 0 [get_ports tdo]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
+# The test reset likewise drives the test bridge's flops in clk as well as
+# the TAP's flops: bounded to one shift period and not checked for hold.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
 # Clock domain crossings
 # The register port's request level and held command reach clk through a
 # two-stage synchronizer and are read only once it has settled. Each such
@@ -96,12 +101,12 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
-# The TAP's BIST request level and the echo of its status toggle reach clk
-# through synchronizers: bounded to one core period.
+# The TAP's BIST request level reaches clk through a synchronizer: bounded
+# to one core period.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-# The BIST status is held in clk behind a toggle that tck synchronizes
-# before it reads the status: bounded to one core period.
+# The request's echo and each bit of the BIST status reach tck through
+# synchronizers: bounded to one core period.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -40,8 +40,10 @@ Clocks and resets
      - Test reset, active low, asynchronous.
 
 Every flip-flop other than the reset synchronizers uses a synchronous reset
-taken from its domain's synchronizer. In ``test_mode`` the synchronizer is
-bypassed so that the reset is controlled from the pin.
+taken from its domain's synchronizer, except in the TAP, whose flip-flops
+reset asynchronously so that ``trst_n`` needs no edge of ``tck``. In
+``test_mode`` the synchronizer is bypassed so that the reset is controlled
+from the pin.
 
 Ingress AXI4-Stream (west edge)
 -------------------------------
@@ -406,12 +408,22 @@ The TAP has a 4-bit instruction register.
      - BYPASS
      - 1 bit.
 
-Any other code selects BYPASS. ``trst_n`` is released through a two-stage
+Any other code selects BYPASS. ``trst_n`` resets the TAP as soon as it is
+asserted, even with ``tck`` stopped. It is released through a two-stage
 synchronizer in ``tck``, so the TAP stays in Test-Logic-Reset for the first
 two rising edges of ``tck`` after ``trst_n`` rises, whatever ``tms`` is. Hold
-``tms`` at 1 for those two edges. A BIST request is taken only when every
-engine is disabled and idle and no register access is in progress. Otherwise
-it is refused, and the refused bit is set until the next accepted request.
+``tms`` at 1 for those two edges.
+
+A BIST request is taken only when every engine is disabled and idle and no
+register access is in progress. Otherwise it is refused, and the refused bit
+is set until the next accepted request. A request made while ``rst_n`` is
+asserted waits, and is taken or refused after the core leaves reset. From
+Update-DR of the request until the TAP has the core's answer, MBIST_STATUS
+reads 0x1 (running). Otherwise Capture-DR loads the status as it was at the
+rising edge of ``tck`` that entered Select-DR-Scan. A scan that passes
+through Select-DR-Scan after ``tck`` restarts therefore reads the current
+status, at any clock ratio.
+
 Macros are numbered 8e to 8e+7 in engine ``e`` (0 and 1 parse state, 2 and 3
 beat buffer, 4 and 5 descriptor cache ways, 6 and 7 stack even and odd
 levels), then 32 and 33 for the descriptor store and 34 to 41 for the
@@ -803,9 +815,10 @@ Resets alone
        there, and its acknowledge is dropped. Stream traffic is not
        disturbed.
    * - ``trst_n``
-     - Puts the TAP in Test-Logic-Reset with IDCODE selected. A BIST run in
-       progress finishes, and its result stays readable. Stream traffic is
-       not disturbed.
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected. A BIST request
+       that the core has not yet taken is either taken or dropped. A BIST
+       run in progress finishes, and its result stays readable. Stream
+       traffic is not disturbed.
 
 Meeting requests
 ----------------

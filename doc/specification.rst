@@ -51,11 +51,12 @@ Levels, clocks, modes and resets
      - One per clock domain, active low.
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. Every other flip-flop uses a synchronous
-reset, so that all of them can be scan flip-flops (the kit's scan cell has no
-reset pin). The engines receive ``rst_n`` already synchronized. In
-``test_mode`` the synchronizers are bypassed and the resets are controlled
-from the pins.
+synchronizer in every domain that it resets. Every other flip-flop uses a
+synchronous reset, so that all of them can be scan flip-flops (the kit's scan
+cell has no reset pin). The TAP's flip-flops, which are on no chain, reset
+asynchronously instead, so that ``trst_n`` needs no edge of ``tck``. The
+engines receive ``rst_n`` already synchronized. In ``test_mode`` the
+synchronizers are bypassed and the resets are controlled from the pins.
 
 Each reset can be asserted alone, with the effects listed in the Interface
 document, section Resets alone. Note these three rules:
@@ -895,7 +896,12 @@ in the same cycle still reaches its gate in time.
 
 The crossings between the domains (register request and acknowledge, BIST
 request and status, reset releases) go through the ``synchronizer`` wrapper.
-A multi-bit value crosses only while a handshake holds it stable.
+The register command and response cross only while a handshake holds them
+stable. The BIST status crosses bit by bit, so that a scan after ``tck`` has
+been stopped still reads the current status. Its copy in ``clk`` changes the
+fail bits only while done is low, so that no sample pairs done with the fail
+bits of another run, and at the end of a run drops running only after done
+has risen.
 
 Power and bump grid
 -------------------

@@ -60,6 +60,7 @@ module hessonite_deser (
   logic port_rst_n;
   logic handshake_rst_n;
   logic tap_rst_n;
+  logic test_handshake_rst_n;
 
   // engine connections
   logic [3:0]   cfg_enable;
@@ -180,6 +181,13 @@ module hessonite_deser (
     .rst_n_in  (trst_n),
     .test_mode (test_mode),
     .rst_n_out (tap_rst_n)
+  );
+
+  reset_sync u_test_handshake_reset (
+    .clk       (clk),
+    .rst_n_in  (trst_n),
+    .test_mode (test_mode),
+    .rst_n_out (test_handshake_rst_n)
   );
 
   // force ready and valid outputs low with the asserted reset itself
@@ -396,14 +404,15 @@ module hessonite_deser (
   );
 
   test_bridge u_test_bridge (
-    .tck         (tck),
-    .tap_rst_n   (tap_rst_n),
-    .request_tck (bist_request_tck),
-    .status_tck  (bist_status_tck),
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .request     (bist_request),
-    .status      (bist_status)
+    .tck             (tck),
+    .tap_rst_n       (tap_rst_n),
+    .request_tck     (bist_request_tck),
+    .status_tck      (bist_status_tck),
+    .clk             (clk),
+    .handshake_rst_n (test_handshake_rst_n),
+    .rst_n           (core_rst_n),
+    .request         (bist_request),
+    .status          (bist_status)
   );
 
   jtag_tap u_tap (

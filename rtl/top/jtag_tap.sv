@@ -62,7 +62,9 @@ module jtag_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  // Every flop of the TAP resets at once, because tck may be stopped while
+  // trst_n is asserted.
+  always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
@@ -71,7 +73,7 @@ module jtag_tap (
   end
 
   // instruction register
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       ir_shift    <= 4'b0001;
       instruction <= IR_IDCODE;
@@ -96,7 +98,7 @@ module jtag_tap (
   end
 
   // data registers share one shift register
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
@@ -120,7 +122,7 @@ module jtag_tap (
   assign bist_request = (state == UPDATE_DR) & (instruction == IR_MBIST_CTRL) & dr_shift[0];
 
   // drive tdo from the falling edge
-  always_ff @(negedge tck) begin
+  always_ff @(negedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
