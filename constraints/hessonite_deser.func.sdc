@@ -111,9 +111,10 @@ set_false_path -hold -from [get_ports rst_n]
 # but kept the launch side's mean arrival (436 ps after the tree).
 
 # The register port reset reaches clk only at the reset pins of its own
-# synchronizer there, whose release is resynchronized in clk. It is bounded
-# to one reg_clk period from the port's edge, external delay included: the
-# bound on reg_clk to clk below would add that delay to one core period.
+# synchronizer there and of the register handshake's, whose releases are
+# resynchronized in clk. It is bounded to one reg_clk period from the
+# port's edge, external delay included: the bound on reg_clk to clk below
+# would add that delay to one core period.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports reg_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports reg_rst_n] -to [get_clocks clk]
 

@@ -83,6 +83,11 @@ set_output_delay {*}$test -min 0 [get_ports tdo]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
+# The core reset drives the register handshake's flops in reg_clk too, with
+# the register port reset, so it has the same bound there.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks reg_clk]
+
 # Clock domain crossings
 # The register port's request level and held command reach clk through a
 # two-stage synchronizer and are read only once it has settled. Each such

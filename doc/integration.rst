@@ -121,7 +121,7 @@ the reset for at least 8 cycles of that clock. ``trst_n`` needs no clock.
 No order is required between the three. At power-on, assert all three, start
 the clocks, and release them in any order. ``rst_n`` is also the reset of
 both AXI4 interfaces, so reset the stream source and the interconnect port
-with it. A register request made while ``rst_n`` is asserted waits and
+with it. A register request made while ``rst_n`` alone is asserted waits and
 completes after the core leaves reset. The descriptor store is not cleared
 by any reset and must be loaded after power-on.
 

@@ -39,9 +39,10 @@ Clocks and resets
      - in
      - Test reset, active low, asynchronous.
 
-Every flip-flop other than the reset synchronizers uses a synchronous reset
-taken from its domain's synchronizer. In ``test_mode`` the synchronizer is
-bypassed so that the reset is controlled from the pin.
+Every flip-flop other than the reset synchronizers and the register port's
+held command uses a synchronous reset taken from its domain's synchronizer.
+In ``test_mode`` the synchronizer is bypassed so that the reset is
+controlled from the pin.
 
 Ingress AXI4-Stream (west edge)
 -------------------------------
@@ -799,9 +800,9 @@ Resets alone
        completes after the core leaves reset.
    * - ``reg_rst_n``
      - Resets the register port's ``reg_clk`` side. ``reg_ack`` goes low with
-       the asserted reset. An access already passed to ``clk`` completes
-       there, and its acknowledge is dropped. Stream traffic is not
-       disturbed.
+       the asserted reset. An access whose request the port had taken
+       completes in ``clk``, and its acknowledge is dropped. The next access
+       waits for it. Stream traffic is not disturbed.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE selected. A BIST run in
        progress finishes, and its result stays readable. Stream traffic is
@@ -822,8 +823,12 @@ Meeting requests
    * - Register access while ``trst_n`` is asserted
      - Completes normally.
    * - ``reg_rst_n`` asserted during an access
-     - The access completes in ``clk`` if its request had been
-       synchronized; the host cannot tell, and must read back.
+     - The access completes in ``clk`` if the port had taken its request,
+       even while the core is in reset. The host cannot tell, and must read
+       back.
+   * - ``rst_n`` and ``reg_rst_n`` asserted at the same time
+     - The register port is reset as at power-on. An access in progress
+       may complete or be lost, and the host must read back.
    * - Descriptor write while an engine is enabled or not idle
      - Refused with ``reg_err``; the store is unchanged.
    * - Descriptor store written after a job used the old entry

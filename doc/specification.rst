@@ -51,11 +51,14 @@ Levels, clocks, modes and resets
      - One per clock domain, active low.
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. Every other flip-flop uses a synchronous
-reset, so that all of them can be scan flip-flops (the kit's scan cell has no
-reset pin). The engines receive ``rst_n`` already synchronized. In
-``test_mode`` the synchronizers are bypassed and the resets are controlled
-from the pins.
+synchronizer in its own domain. The register port's handshake has a reset
+synchronizer of its own in each of ``clk`` and ``reg_clk``, asserted only
+while ``rst_n`` and ``reg_rst_n`` are both low, so that an access taken
+survives either reset alone. Every other flip-flop uses a synchronous reset
+or none (the register port's held command), so that all of them can be scan
+flip-flops (the kit's scan cell has no reset pin). The engines receive
+``rst_n`` already synchronized. In ``test_mode`` the synchronizers are
+bypassed and the resets are controlled from the pins.
 
 Each reset can be asserted alone, with the effects listed in the Interface
 document, section Resets alone. Note these three rules:

@@ -59,6 +59,8 @@ module hessonite_deser (
   logic core_rst_n;
   logic port_rst_n;
   logic handshake_rst_n;
+  logic access_rst_n;
+  logic port_access_rst_n;
   logic tap_rst_n;
 
   // engine connections
@@ -173,6 +175,23 @@ module hessonite_deser (
     .rst_n_in  (reg_rst_n),
     .test_mode (test_mode),
     .rst_n_out (handshake_rst_n)
+  );
+
+  // Clear the register handshake only while rst_n and reg_rst_n are both
+  // asserted, as at power-on, so that an access taken survives either reset
+  // alone.
+  reset_sync u_access_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n | reg_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (access_rst_n)
+  );
+
+  reset_sync u_port_access_reset (
+    .clk       (reg_clk),
+    .rst_n_in  (rst_n | reg_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (port_access_rst_n)
   );
 
   reset_sync u_tap_reset (
@@ -309,28 +328,30 @@ module hessonite_deser (
   );
 
   register_port u_register_port (
-    .reg_clk         (reg_clk),
-    .reg_rst_n       (port_rst_n),
-    .reg_req         (reg_req),
-    .reg_we          (reg_we),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
-    .reg_ack         (ack),
-    .reg_rdata       (reg_rdata),
-    .reg_err         (reg_err),
-    .reg_irq         (reg_irq),
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .handshake_rst_n (handshake_rst_n),
-    .access_start    (access_start),
-    .access_write    (access_write),
-    .access_addr     (access_addr),
-    .access_wdata    (access_wdata),
-    .access_done     (access_done),
-    .access_rdata    (access_rdata),
-    .access_err      (access_err),
-    .access_pending  (access_pending),
-    .irq             (irq)
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (port_rst_n),
+    .reg_access_rst_n (port_access_rst_n),
+    .reg_req          (reg_req),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (ack),
+    .reg_rdata        (reg_rdata),
+    .reg_err          (reg_err),
+    .reg_irq          (reg_irq),
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .access_rst_n     (access_rst_n),
+    .handshake_rst_n  (handshake_rst_n),
+    .access_start     (access_start),
+    .access_write     (access_write),
+    .access_addr      (access_addr),
+    .access_wdata     (access_wdata),
+    .access_done      (access_done),
+    .access_rdata     (access_rdata),
+    .access_err       (access_err),
+    .access_pending   (access_pending),
+    .irq              (irq)
   );
 
   control_registers u_control (

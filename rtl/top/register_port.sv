@@ -4,6 +4,7 @@ module register_port (
   // register port side
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        reg_access_rst_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [12:0] reg_addr,
@@ -16,6 +17,7 @@ module register_port (
   // core side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        access_rst_n,
   input  logic        handshake_rst_n,
   output logic        access_start,
   output logic        access_write,
@@ -40,7 +42,8 @@ module register_port (
   typedef enum logic [1:0] {
     PORT_IDLE,
     PORT_WAIT,
-    PORT_ACK
+    PORT_ACK,
+    PORT_DROP
   } port_state_t;
 
   port_state_t state;
@@ -50,6 +53,8 @@ module register_port (
   logic [12:0] command_addr;
   logic [31:0] command_wdata;
   logic        acknowledge_seen;
+  logic        take;
+  logic        answer;
 
   logic        request_seen;
   logic        acknowledge_level;
@@ -57,56 +62,86 @@ module register_port (
   logic [31:0] response_rdata;
   logic        response_err;
   logic        busy;
-  logic        orphan;
 
-  // register port side: capture the command and raise the request
+  // take and answer requests only outside the port reset
+  assign take   = (state == PORT_IDLE) & reg_rst_n & request_q & ~acknowledge_seen;
+  assign answer = (state == PORT_WAIT) & reg_rst_n & acknowledge_seen;
+
+  // Only rst_n and reg_rst_n together clear the handshake. After reg_rst_n
+  // alone, an access already taken completes in clk, and PORT_DROP waits
+  // for its acknowledge without passing it on.
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
+    if (!reg_access_rst_n) begin
       state         <= PORT_IDLE;
-      request_q     <= 1'b0;
       request_level <= 1'b0;
-      reg_ack       <= 1'b0;
-      reg_rdata     <= 32'd0;
-      reg_err       <= 1'b0;
-      command_write <= 1'b0;
-      command_addr  <= 13'd0;
-      command_wdata <= 32'd0;
     end else begin
-      request_q <= reg_req;
       case (state)
         PORT_IDLE: begin
-          if (request_q & ~acknowledge_seen) begin
-            command_write <= reg_we;
-            command_addr  <= reg_addr;
-            command_wdata <= reg_wdata;
+          if (take) begin
             request_level <= 1'b1;
             state         <= PORT_WAIT;
           end
         end
         PORT_WAIT: begin
-          if (acknowledge_seen) begin
-            reg_rdata     <= response_rdata;
-            reg_err       <= response_err;
-            reg_ack       <= 1'b1;
+          if (acknowledge_seen & reg_rst_n) begin
             request_level <= 1'b0;
             state         <= PORT_ACK;
+          end else if (acknowledge_seen) begin
+            request_level <= 1'b0;
+            state         <= PORT_IDLE;
+          end else if (!reg_rst_n) begin
+            state <= PORT_DROP;
+          end
+        end
+        PORT_DROP: begin
+          if (acknowledge_seen) begin
+            request_level <= 1'b0;
+            state         <= PORT_IDLE;
           end
         end
         default: begin
           if (~request_q) begin
-            reg_ack   <= 1'b0;
-            reg_rdata <= 32'd0;
-            reg_err   <= 1'b0;
-            state     <= PORT_IDLE;
+            state <= PORT_IDLE;
           end
         end
       endcase
     end
   end
 
+  // The command has no reset, so that it changes only when a request is
+  // taken, never while clk may sample it.
+  always_ff @(posedge reg_clk) begin
+    if (take) begin
+      command_write <= reg_we;
+      command_addr  <= reg_addr;
+      command_wdata <= reg_wdata;
+    end
+  end
+
+  // host handshake
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      request_q <= 1'b0;
+      reg_ack   <= 1'b0;
+      reg_rdata <= 32'd0;
+      reg_err   <= 1'b0;
+    end else begin
+      request_q <= reg_req;
+      if (answer) begin
+        reg_rdata <= response_rdata;
+        reg_err   <= response_err;
+        reg_ack   <= 1'b1;
+      end else if ((state == PORT_ACK) & ~request_q) begin
+        reg_ack   <= 1'b0;
+        reg_rdata <= 32'd0;
+        reg_err   <= 1'b0;
+      end
+    end
+  end
+
   synchronizer u_acknowledge_sync (
     .clk   (reg_clk),
-    .rst_n (reg_rst_n),
+    .rst_n (reg_access_rst_n),
     .d     (acknowledge_out),
     .q     (acknowledge_seen)
   );
@@ -118,10 +153,10 @@ module register_port (
     .q     (reg_irq)
   );
 
-  // core side: the handshake survives a core reset, so a finished access is not repeated
+  // core side: the handshake survives either reset alone, so a finished access is not repeated
   synchronizer u_request_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (access_rst_n),
     .d     (request_level),
     .q     (request_seen)
   );
@@ -132,35 +167,35 @@ module register_port (
   assign access_addr    = command_addr;
   assign access_wdata   = command_wdata;
 
-  // run one access at a time; an access cut off by the port reset is not acknowledged
+  // run one access at a time
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      busy   <= 1'b0;
-      orphan <= 1'b0;
-    end else begin
-      if (access_start) begin
-        busy   <= 1'b1;
-        orphan <= 1'b0;
-      end else if (access_done) begin
-        busy <= 1'b0;
-      end
-      if (busy & ~handshake_rst_n) begin
-        orphan <= 1'b1;
-      end
+      busy <= 1'b0;
+    end else if (access_start) begin
+      busy <= 1'b1;
+    end else if (access_done) begin
+      busy <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!handshake_rst_n) begin
+    if (!access_rst_n) begin
       acknowledge_level <= 1'b0;
-      response_rdata    <= 32'd0;
-      response_err      <= 1'b0;
-    end else if (access_done & busy & ~orphan & request_seen) begin
+    end else if (access_done & busy & request_seen) begin
       acknowledge_level <= 1'b1;
-      response_rdata    <= access_rdata;
-      response_err      <= access_err;
     end else if (~request_seen) begin
       acknowledge_level <= 1'b0;
+    end
+  end
+
+  // hold the response until the request falls
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      response_rdata <= 32'd0;
+      response_err   <= 1'b0;
+    end else if (access_done & busy & request_seen) begin
+      response_rdata <= access_rdata;
+      response_err   <= access_err;
     end
   end
 
