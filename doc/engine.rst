@@ -172,8 +172,9 @@ The pick is round robin after the last grant, in two classes. The mask of
 the positions after the last grant is kept in 64 flip-flops. Contexts whose
 last operation was replayed go first, so that no context is replayed forever,
 and so do contexts with ``in_ctx_full`` set. The top holds every later quarter
-for the engine behind a quarter for such a context, so serving it first
-shortens the time that the other contexts go without data.
+for the engine behind a quarter for such a context when the other beat in its
+queue is for the same context or waits as well, so serving it first shortens
+the time that the other contexts go without data.
 
 P0 is left empty in three cases:
 
@@ -777,9 +778,14 @@ case differs slightly.
      - 0.256
    * - Input registers, window issue over two cycles, eviction offer chosen
        a cycle ahead, registered round-robin mask, no job start while the
-       queue fills with the context's own jobs (current bench and RTL)
+       queue fills with the context's own jobs
      - 0.912
      - 0.255
+   * - The top's queue sends its other beat while the context of the first
+       is over its slot limit (current bench and RTL, on which the row above
+       gives 0.904 and 0.258)
+     - 0.913
+     - 0.257
 
 Counted over the measuring window of the run on the RTL of the third row, the
 lowest engine picks in about 94% of the cycles. It finds no ready context in
@@ -951,11 +957,12 @@ Limits
 
 These points are known and open:
 
-- The top holds every quarter for an engine behind one for a context over its
-  slot limit of 8, which the Interface document fixes. In the ``workload``
-  run this stops the engine's ingress for about 20% of the window, and it is
-  the main cause of the remaining empty picks. A limit of 12, tried on an
-  earlier state of the RTL, gained about 2% on the lowest engine.
+- The top's queue sends an engine nothing while its beat waits for a context
+  over the slot limit of 8, which the Interface document fixes, and its
+  other beat is missing, is for the same context or waits as well. In the
+  ``workload`` run the queue holds a beat and sends nothing in 16% to 18% of
+  the window. A limit of 12, tried on an earlier state of the RTL, gained
+  about 2% on the lowest engine.
 - ``in_ready`` falls in the cycle after ``bist_start``, and the top sees that
   a cycle later. A quarter that the top sends in those cycles is written into
   the beat buffer just before or while BIST owns it, and is lost. The top

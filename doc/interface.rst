@@ -99,6 +99,15 @@ every engine. With any other order the data is still decoded correctly, but
 ``s_axis_tready`` falls while the skid register holds a beat for a full
 queue.
 
+A disabled engine (``CTRL``) finishes the messages already begun and starts
+no new one. Beats of new messages wait in its beat buffer, and one more can
+wait in its queue while the queue sends the beats of other streams past it.
+The messages already begun therefore go on as long as the source sends the
+disabled engine no more than two beats of new messages on each stream, three
+on one of them, and 16 in all. Beyond that, beats of new messages can fill
+the queue or the beat buffer, and every stream of the engine then waits until
+the engine is enabled again.
+
 Job header
 ^^^^^^^^^^
 
@@ -840,7 +849,8 @@ Meeting requests
    * - An eviction and a write to the same line
      - The write waits until the line is free, then takes a new line.
    * - A beat for a context at its slot limit
-     - Waits in its engine queue; ``s_axis_engine_ready`` for that engine
-       falls when the queue is full.
+     - Waits in its engine queue, and the queue's other beat, if it is for
+       another context, is sent past it. ``s_axis_engine_ready`` for that
+       engine falls when the queue is full.
    * - Jobs of different streams
      - Independent; the order of their writes and records is free.

@@ -44,6 +44,7 @@ module ingress_queue (
   logic         head;
   logic         tail;
   logic [1:0]   quarter;
+  logic [1:0]   other_quarter;
   logic         in_ready_q;
   logic [63:0]  ctx_full_q;
 
@@ -55,6 +56,9 @@ module ingress_queue (
   logic [3:0]   head_tail_bytes;
   logic         send;
   logic         final_quarter;
+  logic         other_valid;
+  logic         same_ctx;
+  logic         swap;
   logic [1:0]   entry_gate_enable;
   logic [1:0]   entry_clk;
   logic         out_clk;
@@ -62,6 +66,7 @@ module ingress_queue (
   logic [5:0]   next_ctx;
   logic [1:0]   next_last_quarter;
   logic [1:0]   quarter_next;
+  logic [1:0]   other_quarter_next;
   logic [7:0]   quarter_select;
   logic [127:0] quarter_data;
 
@@ -99,7 +104,7 @@ module ingress_queue (
     head_last_quarter <= next_last_quarter;
   end
 
-  // send while the engine has room; a disabled engine buffers new messages without starting them
+  // send the head entry while the engine has room for its context
   assign send             = head_valid & in_ready_q & ~ctx_full_q[head_ctx];
   assign final_quarter    = quarter == head_last_quarter;
   assign pop              = send & final_quarter;
@@ -107,25 +112,37 @@ module ingress_queue (
   assign offer            = head_valid & in_ready_q;
   assign count            = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
 
-  // track entries and the quarter in flight
-  assign head_next    = pop ? ~head : head;
-  assign quarter_next = pop ? 2'd0 : quarter + 2'(send);
+  // Turn to the other entry while the head's context is over its slot limit,
+  // so that a context that does not drain (a new message on a disabled
+  // engine) holds back only its own beats. Entries of one context keep their
+  // order.
+  assign other_valid = entry_valid[~head];
+  assign same_ctx    = g_entry[0].ctx == g_entry[1].ctx;
+  assign swap        = head_valid & ctx_full_q[head_ctx] & other_valid & ~same_ctx;
+
+  // track the head entry and the quarters sent of both entries
+  assign head_next          = (pop | swap) ? ~head : head;
+  assign quarter_next       = (pop | swap) ? other_quarter : quarter + 2'(send);
+  assign other_quarter_next = swap ? quarter : pop ? 2'd0 : other_quarter;
+
+  // Write a beat into the entry that is free after this cycle. With one entry
+  // in use that is the other one, whether or not the head pops, so the write
+  // enable does not wait for the pop.
+  assign tail = head ^ (entry_valid[head] & ~other_valid);
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      entry_valid <= 2'b00;
-      head        <= 1'b0;
-      tail        <= 1'b0;
-      quarter     <= 2'd0;
+      entry_valid   <= 2'b00;
+      head          <= 1'b0;
+      quarter       <= 2'd0;
+      other_quarter <= 2'd0;
     end else begin
       for (int index = 0; index < 2; index++) begin
         entry_valid[index] <= (entry_valid[index] & ~(pop & (head == index[0]))) | (push & (tail == index[0]));
       end
-      if (push) begin
-        tail <= ~tail;
-      end
-      head    <= head_next;
-      quarter <= quarter_next;
+      head          <= head_next;
+      quarter       <= quarter_next;
+      other_quarter <= other_quarter_next;
     end
   end
 
