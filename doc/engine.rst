@@ -128,7 +128,15 @@ fewer when the message ends inside it.
      - Registered. 1 while at most 120 of the 128 slots are in use and no
        BIST run is in progress. It falls in the cycle after ``bist_start``.
    * - ``in_ctx_full[c]``
-     - Registered. 1 while context ``c`` holds more than 8 slots.
+     - Registered. 1 while context ``c`` holds more than 8 slots, unless the
+       engine is disabled and the context is in the job header mode.
+
+A context in the job header mode on a disabled engine cannot start its job
+and free a slot. Its quarters are therefore taken up to the ``in_ready``
+threshold, since a set ``in_ctx_full`` bit would hold them in the top's queue
+in front of the messages already begun. Such a context can hold almost every
+slot, also after the enable returns and its job begins, so the slot count
+has 8 bits.
 
 A slot that is not the last of its message is freed when the parse position
 passes its end. The last slot of a message stays until the job-end pick, so
@@ -173,8 +181,9 @@ The pick is round robin after the last grant, in two classes. The mask of
 the positions after the last grant is kept in 64 flip-flops. Contexts whose
 last operation was replayed go first, so that no context is replayed forever,
 and so do contexts with ``in_ctx_full`` set. The top holds every later quarter
-for the engine behind a quarter for such a context, so serving it first
-shortens the time that the other contexts go without data.
+for the engine behind a quarter for such a context when the other beat in its
+queue is for the same context or waits as well, so serving it first shortens
+the time that the other contexts go without data.
 
 P0 is left empty in three cases:
 
@@ -780,9 +789,14 @@ case differs slightly.
      - 0.256
    * - Input registers, window issue over two cycles, eviction offer chosen
        a cycle ahead, registered round-robin mask, no job start while the
-       queue fills with the context's own jobs (current bench and RTL)
+       queue fills with the context's own jobs
      - 0.912
      - 0.255
+   * - The top's queue sends its other beat while the context of the first
+       is over its slot limit (current bench and RTL, on which the row above
+       gives 0.904 and 0.258)
+     - 0.913
+     - 0.257
 
 Counted over the measuring window of the run on the RTL of the third row, the
 lowest engine picks in about 94% of the cycles. It finds no ready context in
@@ -954,11 +968,15 @@ Limits
 
 These points are known and open:
 
-- The top holds every quarter for an engine behind one for a context over its
-  slot limit of 8, which the Interface document fixes. In the ``workload``
-  run this stops the engine's ingress for about 20% of the window, and it is
-  the main cause of the remaining empty picks. A limit of 12, tried on an
-  earlier state of the RTL, gained about 2% on the lowest engine.
+- The top's queue sends an engine nothing while its beat waits for a context
+  over the slot limit of 8, which the Interface document fixes, and its
+  other beat is missing, is for the same context or waits as well. In the
+  ``workload`` run the queue holds a beat and sends nothing in 16% to 18% of
+  the window. A limit of 12, tried on an earlier state of the RTL, gained
+  about 2% on the lowest engine.
+- New messages that a disabled engine took can hold most of the beat buffer
+  when the enable returns. Each context drains at most one 16-byte slot per
+  loop of 8 cycles, and the other streams share the free slots until then.
 - ``in_ready`` falls in the cycle after ``bist_start``, and the top sees that
   a cycle later. A quarter that the top sends in those cycles is written into
   the beat buffer just before or while BIST owns it, and is lost. The top

@@ -103,6 +103,15 @@ lower rate. With any other order the data is still decoded correctly, but
 ``s_axis_tready`` falls while the skid register holds a beat for a full
 queue.
 
+A disabled engine (``CTRL``) finishes the messages already begun and starts
+no new one. The beats of a new message are taken into its beat buffer and
+wait there, and their context has no slot limit. A message of L bytes, job
+header included, takes ⌈L/16⌉ slots. The messages already begun go on as long
+as the new messages take at most 120 slots less one for each message begun.
+With one message begun that is 119 slots, or 1,904 bytes of new messages
+whose lengths are multiples of 16. Beyond that the beat buffer is full, and
+every stream of the engine waits until the engine is enabled again.
+
 Job header
 ^^^^^^^^^^
 
@@ -710,7 +719,8 @@ rise no earlier than the engine's logic leaves reset.
      - 64
      - out
      - Registered. Bit ``c`` is 1 when context ``c`` holds more than 8
-       slots. The top may start a beat on the values of this output and
+       slots, unless ``cfg_enable`` is 0 and the context has not begun its
+       job. The top may start a beat on the values of this output and
        ``in_ready`` of the cycle before.
    * - ``desc_req_valid``
      - 1
@@ -889,7 +899,9 @@ Meeting requests
    * - An eviction and a write to the same line
      - The write waits until the line is free, then takes a new line.
    * - A beat for a context at its slot limit
-     - Waits in its engine queue; ``s_axis_engine_ready`` for that engine
-       falls when the queue is full.
+     - Waits in its engine queue, and the queue's other beat, if it is for
+       another context, is sent past it. ``s_axis_engine_ready`` for that
+       engine falls when the queue is full. A new message on a disabled
+       engine has no slot limit.
    * - Jobs of different streams
      - Independent; the order of their writes and records is free.
