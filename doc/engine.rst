@@ -128,7 +128,15 @@ fewer when the message ends inside it.
      - Registered. 1 while at most 120 of the 128 slots are in use and no
        BIST run is in progress. It falls in the cycle after ``bist_start``.
    * - ``in_ctx_full[c]``
-     - Registered. 1 while context ``c`` holds more than 8 slots.
+     - Registered. 1 while context ``c`` holds more than 8 slots, unless the
+       engine is disabled and the context is in the job header mode.
+
+A context in the job header mode on a disabled engine cannot start its job
+and free a slot. Its quarters are therefore taken up to the ``in_ready``
+threshold, since a set ``in_ctx_full`` bit would hold them in the top's queue
+in front of the messages already begun. Such a context can hold almost every
+slot, also after the enable returns and its job begins, so the slot count
+has 8 bits.
 
 A slot that is not the last of its message is freed when the parse position
 passes its end. The last slot of a message stays until the job-end pick, so
@@ -966,6 +974,9 @@ These points are known and open:
   ``workload`` run the queue holds a beat and sends nothing in 16% to 18% of
   the window. A limit of 12, tried on an earlier state of the RTL, gained
   about 2% on the lowest engine.
+- New messages that a disabled engine took can hold most of the beat buffer
+  when the enable returns. Each context drains at most one 16-byte slot per
+  loop of 8 cycles, and the other streams share the free slots until then.
 - ``in_ready`` falls in the cycle after ``bist_start``, and the top sees that
   a cycle later. A quarter that the top sends in those cycles is written into
   the beat buffer just before or while BIST owns it, and is lost. The top

@@ -104,13 +104,13 @@ lower rate. With any other order the data is still decoded correctly, but
 queue.
 
 A disabled engine (``CTRL``) finishes the messages already begun and starts
-no new one. Beats of new messages wait in its beat buffer, and one more can
-wait in its queue while the queue sends the beats of other streams past it.
-The messages already begun therefore go on as long as the source sends the
-disabled engine no more than two beats of new messages on each stream, three
-on one of them, and 16 in all. Beyond that, beats of new messages can fill
-the queue or the beat buffer, and every stream of the engine then waits until
-the engine is enabled again.
+no new one. The beats of a new message are taken into its beat buffer and
+wait there, and their context has no slot limit. A message of L bytes, job
+header included, takes ⌈L/16⌉ slots. The messages already begun go on as long
+as the new messages take at most 120 slots less one for each message begun.
+With one message begun that is 119 slots, or 1,904 bytes of new messages
+whose lengths are multiples of 16. Beyond that the beat buffer is full, and
+every stream of the engine waits until the engine is enabled again.
 
 Job header
 ^^^^^^^^^^
@@ -719,7 +719,8 @@ rise no earlier than the engine's logic leaves reset.
      - 64
      - out
      - Registered. Bit ``c`` is 1 when context ``c`` holds more than 8
-       slots. The top may start a beat on the values of this output and
+       slots, unless ``cfg_enable`` is 0 and the context has not begun its
+       job. The top may start a beat on the values of this output and
        ``in_ready`` of the cycle before.
    * - ``desc_req_valid``
      - 1
@@ -896,6 +897,7 @@ Meeting requests
    * - A beat for a context at its slot limit
      - Waits in its engine queue, and the queue's other beat, if it is for
        another context, is sent past it. ``s_axis_engine_ready`` for that
-       engine falls when the queue is full.
+       engine falls when the queue is full. A new message on a disabled
+       engine has no slot limit.
    * - Jobs of different streams
      - Independent; the order of their writes and records is free.

@@ -87,10 +87,12 @@ engine's beat buffer has two 8-byte write ports. A beat for a context is sent
 only while the engine's ``in_ready`` is 1 (at least 8 free slots) and the
 context's ``in_ctx_full`` bit is 0 (8 slots or fewer). These thresholds leave
 room for quarters already in flight, so that no context holds more than 16
-slots. While the context of the beat being sent is over its limit, the queue
-turns to its other beat if that one is for another context, so a context at
-its limit holds back only its own beats. The registered outputs
-``s_axis_engine_ready[3:0]`` say which engine queues can take another beat.
+slots. A new message on a disabled engine is the exception, because its
+context has no slot limit. While the context of the beat being sent is over
+its limit, the queue turns to its other beat if that one is for another
+context, so a context at its limit holds back only its own beats. The
+registered outputs ``s_axis_engine_ready[3:0]`` say which engine queues can
+take another beat.
 
 Full rate needs a source that sends each beat to an engine whose ready bit is
 1 and interleaves at least eight streams on every engine. Any other order is
@@ -146,7 +148,8 @@ Engine units and pipeline
    * - Input beat buffer and byte aligner
      - 128 slots of 16 bytes shared by the 64 contexts from a free list. Each
        context's slots are kept in order, two per context on average and at
-       most 16.
+       most 16, or up to the whole buffer for a new message on a disabled
+       engine.
    * - Varint and tag decoder
      - Tag, wire type, varint up to 10 bytes, zigzag, fixed32 and fixed64,
        length.
@@ -351,15 +354,14 @@ Enable, idle and BIST start
 
 When you clear an engine's enable bit, it starts no new job and finishes the
 messages already begun. Beats of a new message for a disabled engine are
-still taken into its beat buffer up to the context's slot limit and wait
-there, and the engine is not idle while they wait. One more beat that waits
-for its context can stand in the engine's queue while the queue sends the
-beats of other contexts past it. A second such beat fills the queue and holds
-back the messages already begun until the engine is enabled again, and so do
-new messages that fill the beat buffer. The Interface document, section
-Ingress AXI4-Stream (west edge), gives the new messages that a disabled
-engine holds without holding back the others. Before you wait for an engine
-to become idle, the source must stop sending it new messages.
+still taken into its beat buffer and wait there, so that they never block
+the beats of messages already begun, and the engine is not idle while they
+wait. Their context is not held to the slot limit, because its job cannot
+start to free a slot. New messages that keep arriving can fill the beat
+buffer and hold back the messages already begun until the engine is enabled
+again. The Interface document, section Ingress AXI4-Stream (west edge), gives
+how much the buffer takes first. Before you wait for an engine to become
+idle, the source must stop sending it new messages.
 
 A BIST request from the TAP is taken only when every engine is disabled and
 idle and no register access is in progress, and is refused otherwise. While a

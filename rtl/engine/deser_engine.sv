@@ -114,6 +114,7 @@ module deser_engine #(
   logic [63:0] ctx_low_half;
   logic [63:0] ctx_tail_last;
   logic [63:0] ctx_crowded_next;
+  logic [63:0] ctx_begun;
   logic        buffer_empty;
   logic        decode_idle;
   logic [6:0]  p1_head;
@@ -319,6 +320,7 @@ module deser_engine #(
     .mark_valid         (mark_valid),
     .mark_ctx           (mark_ctx),
     .mark_gens          (mark_gens),
+    .ctx_begun          (ctx_begun),
     .decode_idle        (decode_idle)
   );
 
@@ -327,12 +329,14 @@ module deser_engine #(
     .rst_n             (local_rst_n),
     .scan_en           (scan_en),
     .bist_busy         (bist_en | bist_start),
+    .cfg_enable        (enable_q),
     .in_valid          (quarter_valid),
     .in_ctx            (quarter_ctx),
     .in_bytes          (quarter_bytes),
     .in_last           (quarter_last),
     .in_ready          (in_ready_q),
     .in_ctx_full       (in_ctx_full),
+    .ctx_begun         (ctx_begun),
     .beat_wen          (beat_wen),
     .beat_waddr        (beat_waddr),
     .pick_select       (pick_select),

@@ -5,6 +5,7 @@ module engine_beat_buffer (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         bist_busy,
+  input  logic         cfg_enable,
 
   // quarters from the top
   input  logic         in_valid,
@@ -13,6 +14,7 @@ module engine_beat_buffer (
   input  logic         in_last,
   output logic         in_ready,
   output logic [63:0]  in_ctx_full,
+  input  logic [63:0]  ctx_begun,
 
   // write port of both beat macros
   output logic         beat_wen,
@@ -56,7 +58,7 @@ module engine_beat_buffer (
   logic [6:0]   next [64];
   logic [6:0]   tail [64];
   logic [4:0]   pos [64];
-  logic [4:0]   count [64];
+  logic [7:0]   count [64];
   logic [63:0]  tail_last;
 
   logic [6:0]   link [128];
@@ -76,7 +78,7 @@ module engine_beat_buffer (
   logic [6:0]   new_slot;
   logic [6:0]   commit_next_next;
 
-  logic [4:0]   count_next [64];
+  logic [7:0]   count_next [64];
   logic [4:0]   pos_next [64];
   logic [63:0]  tail_last_next;
 
@@ -93,11 +95,11 @@ module engine_beat_buffer (
 
   // per-context list update
   for (genvar ctx = 0; ctx < 64; ctx++) begin : g_ctx
-    logic [4:0] count_after_free;
+    logic [7:0] count_after_free;
 
-    assign count_after_free = count[ctx] - {4'd0, release_slot[ctx]};
-    assign count_next[ctx]  = count_after_free + {4'd0, arrive[ctx]};
-    assign link_behind[ctx] = arrive[ctx] & (count_after_free != 5'd0);
+    assign count_after_free = count[ctx] - {7'd0, release_slot[ctx]};
+    assign count_next[ctx]  = count_after_free + {7'd0, arrive[ctx]};
+    assign link_behind[ctx] = arrive[ctx] & (count_after_free != 8'd0);
     assign pos_next[ctx]    = commit_hit[ctx] ? commit_pos : pos[ctx];
     assign tail_last_next[ctx] = arrive[ctx] ? in_last : tail_last[ctx];
 
@@ -129,7 +131,7 @@ module engine_beat_buffer (
       .gclk    (pos_clk)
     );
 
-    logic [4:0] count_q;
+    logic [7:0] count_q;
     logic [4:0] pos_q;
     logic       tail_last_q;
     logic [6:0] head_q;
@@ -138,7 +140,7 @@ module engine_beat_buffer (
 
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
-        count_q <= 5'd0;
+        count_q <= 8'd0;
       end else begin
         count_q <= count_next[ctx];
       end
@@ -166,12 +168,12 @@ module engine_beat_buffer (
     end
 
     always_ff @(posedge entry_clk) begin
-      if (arrive[ctx] & (count_after_free == 5'd0)) begin
+      if (arrive[ctx] & (count_after_free == 8'd0)) begin
         head_q <= new_slot;
       end else if (release_slot[ctx]) begin
         head_q <= next_q;
       end
-      if (arrive[ctx] & (count_after_free == 5'd1)) begin
+      if (arrive[ctx] & (count_after_free == 8'd1)) begin
         next_q <= new_slot;
       end else if (release_slot[ctx]) begin
         next_q <= commit_next_next;
@@ -185,11 +187,15 @@ module engine_beat_buffer (
     assign next[ctx]       = next_q;
     assign tail[ctx]       = tail_q;
 
-    assign ctx_has_one[ctx]   = count_next[ctx] != 5'd0;
-    assign ctx_has_two[ctx]   = count_next[ctx] > 5'd1;
+    assign ctx_has_one[ctx]   = count_next[ctx] != 8'd0;
+    assign ctx_has_two[ctx]   = count_next[ctx] > 8'd1;
     assign ctx_low_half[ctx]  = pos_next[ctx][4:3] == 2'b00;
     assign ctx_tail_last[ctx] = tail_last_next[ctx];
-    assign ctx_crowded_next[ctx] = count_next[ctx] > 5'd8;
+
+    // Hold a context to the slot limit once its job has begun or while the engine is enabled.
+    // A new message on a disabled engine cannot start, so it fills the buffer up to in_ready
+    // rather than stopping the top's queue in front of the messages already begun.
+    assign ctx_crowded_next[ctx] = (count_next[ctx] > 8'd8) & (ctx_begun[ctx] | cfg_enable);
   end
 
   // link each new slot behind its context's tail; an empty list has no tail to link from
@@ -290,7 +296,7 @@ module engine_beat_buffer (
   // Choose each context's low-word slot beside the pick rather than after the 64-way select:
   // the word holding the parse position is in the next slot once the position passes byte 8.
   for (genvar ctx = 0; ctx < 64; ctx++) begin : g_more
-    assign more_than_one[ctx] = count[ctx] > 5'd1;
+    assign more_than_one[ctx] = count[ctx] > 8'd1;
     assign word_lo[ctx]       = pos[ctx][3] ? next[ctx] : head[ctx];
   end
 

@@ -46,6 +46,7 @@ module engine_scheduler #(
   input  logic [5:0]   mark_ctx,
   input  logic [GENS-1:0] mark_gens,
 
+  output logic [63:0]  ctx_begun,
   output logic         decode_idle
 );
 
@@ -227,6 +228,7 @@ module engine_scheduler #(
   assign mark_running       = mark_valid & mark_gens[job_gen[mark_ctx]];
   assign finish_gen         = job_gen[finish_ctx];
   assign finish_write_error = write_error[finish_ctx] | mark_hit[finish_ctx];
+  assign ctx_begun          = not_idle;
   assign decode_idle        = not_idle == 64'd0;
 
 endmodule

@@ -113,9 +113,8 @@ module ingress_queue (
   assign count            = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
 
   // Turn to the other entry while the head's context is over its slot limit,
-  // so that a context that does not drain (a new message on a disabled
-  // engine) holds back only its own beats. Entries of one context keep their
-  // order.
+  // so that a beat of another context need not wait for that context to
+  // drain. Entries of one context keep their order.
   assign other_valid = entry_valid[~head];
   assign same_ctx    = g_entry[0].ctx == g_entry[1].ctx;
   assign swap        = head_valid & ctx_full_q[head_ctx] & other_valid & ~same_ctx;
