@@ -27,7 +27,7 @@ inputs=(
   "register_request_late|register_request_late.patch|-|+test=resets|no register request in the first reg_clk cycle after reg_rst_n"
   "register_reset_before_writes|register_reset_before_writes.patch|-|+test=resets|reg_rst_n asserted during a write outside traffic"
   "refill_pick_skips_last_owner|refill_pick_skips_last_owner.patch|-|+test=refills|more than on engine 1 beside two others"
-  "end_ready_without_beat|end_ready_without_beat.patch|-|+test=malformed|phase 5: "
+  "end_ready_without_beat|end_ready_without_beat.patch|-|+test=malformed|outside every job"
 )
 
 fail() {
