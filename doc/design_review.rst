@@ -73,8 +73,10 @@ run yet.
        slots and drains at 2 bytes per cycle) and starve the other contexts.
      - serious
      - At most 16 slots per context, and eight streams per engine in the
-       source rule.
-     - ``mixed``
+       source rule. A new message on a disabled engine has no slot limit,
+       since its job cannot start to drain it; the engine's ``in_ready``
+       still protects the buffer.
+     - ``mixed``, ``registers``
    * - R7
      - A submessage start needs the child type's first entry as a second
        descriptor read, and a pop lost the parent's highest field number.
