@@ -139,15 +139,25 @@ signoff/pending lists each open item with its figure.
 The RTL is frozen at commit b6f525c (run r26): the engine's RTL last changed
 in commit 9925777, and the top's in b6f525c, which split its two widest
 clock gates. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its commit. Since the freeze the engine's
-RTL changed once, in commit fecedb0: the RTL four-state simulation failed
-because Icarus could not compile the hazard window's eviction FIFO, so the
-offered line's fields are now selected outside its generate loop. Sign-off's
-equiv item proved the new RTL equal to r27's engine netlist.
+review or a failing test, named in its commit. These changes went in since
+the freeze:
+
+| Commit | Level | Change and reason |
+|---|---|---|
+| fecedb0 | engine | the hazard window's offered line is selected outside its generate loop, which Icarus could not compile (RTL four-state run); sign-off's equiv proved it equal to r27's netlist |
+| 51db2d4 | top | each top unit resets from a registered copy of the core reset (r35 setup miss from the reset synchronizer) |
+| 6e4e2cc | top | the combiner's slot assertion is armed by the port reset too (gate-level runs stopped at 1 ns, r37) |
+| d009317 | engine | a tag padded to four or five bytes no longer counts as a field above 2047, and a 10-byte length split after its tag is decoded instead of giving `BAD_WIRE` (directed jobs in `malformed`) |
+| 93b09c7 | top | the TAP resets asynchronously from `trst_n`, a BIST request survives a core reset without being offered again, and `MBIST_STATUS` is captured current after `tck` stops (directed phases in `bist` and `resets`) |
+| f95ced3 | top | an access that the register port has taken completes with the host's command through `reg_rst_n` alone (directed phase in `resets`) |
+| 59b6cd6, c2b760c | top, engine | the ingress queue turns to its other beat while the head's context is over its slot limit, and a new message on a disabled engine has no slot limit (8-bit slot count), so it no longer stops the messages already begun (directed phase in `registers`) |
+
+Each of the last four rows has a directed test that fails on the RTL before
+it and passes after it; no layout carries them yet (run r38).
 
 | Figure | deser_engine | hessonite_deser |
 |---|---|---|
-| Cells at synthesis | 75,332 at the freeze, 74,922 in r34 | 34,860 of the top's own at the freeze, 34,846 in r34 |
+| Cells at synthesis | 75,332 at the freeze, 74,922 in r34, 76,136 in r38a (d009317, before the slot-count change) | 34,860 of the top's own at the freeze, 34,846 in r34, 34,814 at fcbe073 (before the ingress queue change) |
 | Standard-cell area for the outline | 10,364 um2 | 5,315 um2 (7,021 um2 placed, r26b) |
 | Macros | 4 fakeram_256x64, 2 fakeregfile_128x64, 2 fakeregfile_64x64 | 2 fakeram_256x128, 8 fakeregfile_64x64, 4 engines |
 | Macro area | 3,839 um2 | 4,682 um2 and 4 x 27,764 um2 |
