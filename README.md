@@ -29,6 +29,16 @@ placement of r27 in [runs/deser_engine_placed.png](runs/deser_engine_placed.png)
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
 command counts as signed off.
 
+The RTL changed at both levels in run r38 for six defects found against
+the Interface, the Specification and the protocol-buffer encoding (see RTL
+freeze), each with a directed test that fails on the RTL before its change
+and passes after it. No layout carries the new RTL yet. Every layout figure
+below comes from the RTL before it, so both levels' layout, their sign-off
+and `make signoff` must run again on it. On the new RTL the bench passes
+whole at the top level (sign-off's bench check, 16 of 16 items, commit
+cd68c92), and run r38's engine build, made from the RTL before the
+slot-count change, is described below (`runs/r38_rtl_defects_and_engine_build.rst`).
+
 The figures come from run r35 unless the table names another. r35 is a
 timed `make signoff` from a clean clone of commit 691ad97 with an empty
 build folder, at make's 8 threads: both levels built to GDS, `signoff run`
@@ -66,17 +76,24 @@ data-gate enable stage (-109.4 ps) with 3,031 hold pads, and its global
 route overflows by 2,863 in the column beside engines 0 and 1, which the
 engine's pin plan fills. The notch ends 0.1 um below the first full row,
 and the combiner's slot assertion is armed by the port reset, which the
-final netlist's gate-level runs needed. The table below is still r35's
-except where it names r37.
+final netlist's gate-level runs needed.
+
+Run r38 (`runs/r38_rtl_defects_and_engine_build.rst`) built the engine from
+commit ad08e21, which holds the tag and length fixes but not the slot-count
+change, at 12 threads, with its middle SRAM pairs apart for the first time
+and a repair at global route that works to 35 ps of setup margin and 25% of
+slew margin. Its global route has no overflow and reads +6.0 ps of setup
+and -24.2 ps of hold at scan inputs after the repair. DETAILED_ROUTE_SENTENCE
+The table below is still r35's except where it names r37 or r38.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | engine: -64.0 ps on the one-pass route, extracted, and -8.8 ps on 13 endpoints (TNS -36.5 ps) after the timing ECO, by sign-off. Top: -26.0 ps at global route and -78.2 ps on 50 endpoints (TNS -2.007 ns) after the ECO by sign-off, from the core reset synchronizer into u_ingress's queue state, where a BUFx2 repeater drives 31.9 fF after the route from the guides (r34c: -38.6 ps) | r35; **open** |
 | Hold, 8 ps uncertainty | 0 or better | engine: met at every corner (+4.4 ps at FF). Top: -21.1 ps at FF on 25 endpoints (TNS -160 ps), -7.2 ps at TT and -0.3 ps at SS, u_ingress.skid_data into queue entries; no path from an engine among the misses. Flat timing: -26.3 ps at FF (r34: -56.9 ps) | r35; top **open** |
 | Detailed routing | no violation | engine: full route, 2 violations at abutted SRAM pins (r37; the floorplan now separates them, not yet built). Top: one pass, then the ECO's pass from the guides, 36,240 violations (r35); its global route overflows by 1,904 units (r35) and by 2,863 on the current RTL (r37 trial), in the column beside engines 0 and 1 | r35, r37; **open** |
-| Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.908 (349 Gb/s payload, 0.257 AXI writes per item) over a 3,667-cycle window | bench `workload`, r34 and r35 |
-| Random stream order, short strings, small objects | reported, no target | 0.374 (over 2,723 cycles), 0.741, 0.203 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r34 |
-| Bench time | all runs, 40 s together | 10 runs of 73,611 cycles: 17.6 s (engine) and 18.3 s (top) in sign-off runs on a loaded machine | r34 |
+| Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.913 (351 Gb/s payload, 0.257 AXI writes per item) over a 4,310 ns window on the new RTL (r38); 0.908 in r34 and r35 | bench `workload`, r38 |
+| Random stream order, short strings, small objects | reported, no target | 0.412, 0.724, 0.219 items per cycle on the new RTL (r38; 0.374, 0.741, 0.203 in r34) | bench `mixed`, `short_strings`, `small_objects`, r38 |
+| Bench time | all runs, 40 s together | 11 runs of 96,207 cycles: 48.6 s in sign-off's run at the top on a machine loaded by a layout run (load 20 on 15 cores), not measured on a quiet machine; r34's 10 runs of 73,611 cycles took 18.3 s | r38; **open** |
 | Coverage | 90% of lines and branches at both levels | engine 98.3% and 97.7%, top 98.6% and 96.3%; sign-off's coverage check passes at both levels | r34, passes in r35 |
 | Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 74,922 cells in all at synthesis, 69,139 logic cells; sign-off's size check passes | r34a, passes in r35 |
 | Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,846 synthesized cells | r34c, passes in r35 |
@@ -157,7 +174,7 @@ it and passes after it; no layout carries them yet (run r38).
 
 | Figure | deser_engine | hessonite_deser |
 |---|---|---|
-| Cells at synthesis | 75,332 at the freeze, 74,922 in r34, 76,136 in r38a (d009317, before the slot-count change) | 34,860 of the top's own at the freeze, 34,846 in r34, 34,814 at fcbe073 (before the ingress queue change) |
+| Cells at synthesis | 75,332 at the freeze, 74,922 in r34, 77,821 on the new RTL (f4eeda3, continuous integration's flow; sign-off's size check passes with 77,813) | 34,860 of the top's own at the freeze, 34,846 in r34, 35,071 on the new RTL (f4eeda3) |
 | Standard-cell area for the outline | 10,364 um2 | 5,315 um2 (7,021 um2 placed, r26b) |
 | Macros | 4 fakeram_256x64, 2 fakeregfile_128x64, 2 fakeregfile_64x64 | 2 fakeram_256x128, 8 fakeregfile_64x64, 4 engines |
 | Macro area | 3,839 um2 | 4,682 um2 and 4 x 27,764 um2 |
