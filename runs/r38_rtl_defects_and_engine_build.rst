@@ -86,6 +86,24 @@ the queue change:
      - 81,065
      - 96,207
 
+Continuous integration's suite (``make ci`` at 3 threads, from an empty
+build folder, beside the engine's route) passed on commit f4eeda3: model
+tests, generated cases, sign-off's ``design``, ``bench``, ``coverage`` and
+``mutants`` at both levels, and the engine flow through global placement
+with ``signoff run --early`` at both levels. Mutants caught:
+
+.. code-block:: text
+
+   deser_engine     all 29 of 30 (96.7%), control 18 of 20 (90%)
+   hessonite_deser  all 26 of 30 (86.7%), control 17 of 20 (85%)
+
+The engine's survivors are the new slot-limit term in the beat buffer
+(``ctx_begun | cfg_enable`` stuck at 0) and two in the completion queue;
+the top's are the register port's ``reg_ack`` clear inverted, the
+handshake reset's ``rst_n`` stuck at 1, the hazard window's reservation
+term, a context made ready at a message end with no beat, and three argued
+in ``tests/bench/README.rst``. SURVIVOR_RECORD
+
 The bench took 48.6 s in sign-off's run on a machine loaded to 20 on 15
 cores, which is over the 40 s that sign-off asks for all runs together; it
 was not timed on a quiet machine.
@@ -146,6 +164,11 @@ build.
    * - Detailed route
      - DETAILED_ROUTE_RESULT
      - DETAILED_ROUTE_TIME
+
+The placed engine is in ``runs/r38_deser_engine_placed.png`` (north up,
+the beat buffer's regfiles on the west edge, the descriptor cache and stack
+macros in the middle with the new gap between their pairs, the parse state
+regfiles at the south end of the east edge).
 
 The repair at global route took about 40 minutes to work towards its
 margin, and stopped at +6.0 ps on 479 endpoints that it could not lift

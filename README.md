@@ -94,7 +94,7 @@ The table below is still r35's except where it names r37 or r38.
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.913 (351 Gb/s payload, 0.257 AXI writes per item) over a 4,310 ns window on the new RTL (r38); 0.908 in r34 and r35 | bench `workload`, r38 |
 | Random stream order, short strings, small objects | reported, no target | 0.412, 0.724, 0.219 items per cycle on the new RTL (r38; 0.374, 0.741, 0.203 in r34) | bench `mixed`, `short_strings`, `small_objects`, r38 |
 | Bench time | all runs, 40 s together | 11 runs of 96,207 cycles: 48.6 s in sign-off's run at the top on a machine loaded by a layout run (load 20 on 15 cores), not measured on a quiet machine; r34's 10 runs of 73,611 cycles took 18.3 s | r38; **open** |
-| Coverage | 90% of lines and branches at both levels | engine 98.3% and 97.7%, top 98.6% and 96.3%; sign-off's coverage check passes at both levels | r34, passes in r35 |
+| Coverage | 90% of lines and branches at both levels | engine 98.5% and 98.0%, top 98.6% and 96.5% on the new RTL; sign-off's coverage check passes at both levels | r38 (continuous integration's suite on f4eeda3) |
 | Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 74,922 cells in all at synthesis, 69,139 logic cells; sign-off's size check passes | r34a, passes in r35 |
 | Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,846 synthesized cells | r34c, passes in r35 |
 | SLVT share | at most 32% | engine 11.20%, top 6.85% of cells, final | r35, `make vt-share` |
@@ -107,7 +107,7 @@ The table below is still r35's except where it names r37 or r38.
 | Four-state reset simulation | no control output unknown after any reset | 0 unknown control bits after each of the four resets, on the RTL and on both final netlists | r35, `make four-state`, `make four-state-netlist` |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r35, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
-| Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 29 of 30 and 18 of 20 (r34), top 28 of 30 and 17 of 20 (r37, the other five argued equivalent in tests/bench/README.rst); sign-off's mutants check passes at both levels | r34, r37 |
+| Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 29 of 30 and 18 of 20, top 26 of 30 and 17 of 20 on the new RTL, so sign-off's mutants check passes at both levels; SURVIVOR_SENTENCE | r38 (f4eeda3) |
 | Sign-off | SIGNOFF PASS at both levels | engine on r37's full route without the ECO: 18 checks pass in the whole run and gatesim, size and equiv in a rerun after the assertion fix; lvs is clean and failed only on its stale pending row (removed); routing (2), drc (16 markers), slack (-40.8 ps), electrical (166 pins), clocks (9 pins at TT), rebuilt (committed views are r35's) and record are open (`runs/r37_engine_signoff.txt`). Engine on r35: 21 checks pass, clocks among them; rebuilt errored since the views were not yet built, and passes on r35's build with the committed views (`--only rebuilt`); routing, drc (539 markers), lvs (1,585 shorts), slack (-8.8 ps) and electrical (4 pins) are open. Top: whole run in 65 minutes; 19 checks pass, goals passes its layout item and fails only on a stale pending row (removed), and record fails because runs/signoff.csv holds r34c's figures; routing, ir, drc (11,849 markers), lvs (1,266 shorts), slack, clocks, electrical (211 pins) and levels are open | r35; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
@@ -117,39 +117,49 @@ selects, the hazard window's slot data, line table and eviction FIFO, and
 the pipeline registers (doc/engine.rst, section Size), so the window stays
 at the planned 16.
 
-What is closed: the documents, the protocol models, the reference model and
-the testbench (ten runs, all passing, at about 18 s), coverage and mutants
-at both levels, gatesim on both levels' synthesized and final netlists, the
-RTL of both levels and its freeze, the constraints of both modes, placed
-timing of both levels, the engine's tree and its clock slew, chains,
-shift-mode hold repair and global route, both levels' GDS, the engine's
-hand-off views with each output's early and late arrival, the engine's
-hold, the engine's IR drop in sign-off, and the engine's lvs on its full route (r37). The four-state reset simulation
-passes on the RTL and on both final netlists, and the scan shift
-simulation, memory BIST of all 42 macros, the project's IR script at 1.25
-times peak, the channel widths and the SLVT shares pass on the final
-databases. The timing ECO stage repairs each level's routed database on its
-extracted wires, pads hold at the top by each engine output's early
-arrival, and routes it again. `make signoff` has run from a clean checkout
-in one piece, in 288 minutes (r35). Each of the project's own checks has been seen to fail on a
-bad input.
+What is closed on the new RTL (r38): the documents, the protocol models,
+the reference model and the testbench (eleven runs, all passing, with the
+directed tests of the six defects), coverage at both levels, and mutants at
+both levels (see the table for the survivors). The engine's size check passes on its new
+netlist (77,813 cells).
 
-What is open: the top's detailed routing (one pass, then the ECO's) and its
-global route overflow, and the engine's last two routing violations (fixed in
-the floorplan, not yet built), and with them sign-off's routing and drc at
-both levels and the top's lvs; the engine's timing ECO on its full route,
-whose router session has not been seen to finish; setup at
-both levels (engine -40.8 ps on the full route without the ECO, -8.8 ps on r35's, top -78.2 ps) and the top's hold (-21.1 ps at
-FF on 25 endpoints); slew at both levels (engine 4 pins, top 211); the top's
-clock slew on gated leaves of the core clock (186.5 ps) and the spread of
-its port registers (65.9 ps); the top's sign-off IR drop (the new grid passes on
-r35's database, not yet built); its global route overflow (1,904 in r35)
-and the channel rule (11 of 14 rows over 60%); the top's LEF, which r35's
-notch rail touches; an incremental timing ECO; clock skew at engine 3's boundary (61.7 ps);
-flat timing (-78.2 ps setup and -26.3 ps hold in func mode); and a
-`make signoff` run with the engine's views built before its sign-off,
-whose order r35 got wrong (fixed in the Makefile, not yet run).
-signoff/pending lists each open item with its figure.
+What was closed on r35's and r37's layouts, and must be shown again on the
+new RTL's: gatesim on both levels' synthesized and final netlists, the
+constraints of both modes, placed timing of both levels, the engine's tree
+and its clock slew, chains, shift-mode hold repair and global route, both
+levels' GDS, the engine's hand-off views with each output's early and late
+arrival, the engine's hold, the engine's IR drop in sign-off, and the
+engine's lvs on its full route (r37). The four-state reset simulation passes
+on the RTL and passed on both final netlists, and the scan shift simulation,
+memory BIST of all 42 macros, the project's IR script at 1.25 times peak,
+the channel widths and the SLVT shares passed on the final databases. The
+timing ECO stage repairs each level's routed database on its extracted
+wires, pads hold at the top by each engine output's early arrival, and
+routes it again. `make signoff` has run from a clean checkout in one piece,
+in 288 minutes (r35). Each of the project's own checks has been seen to fail
+on a bad input.
+
+What is open: both levels' layout on the new RTL and their sign-off (r38's
+engine build carries the tag and length fixes only, DETAILED_ROUTE_SHORT);
+the top's die, which must stay within the specification's 219,000 um2
+although the new engine is 1.9 by 1.6 um larger than r35's; the top's
+detailed routing and its global route overflow (2,863 in the r37 trial, in
+the column beside engines 0 and 1, which needs a change of the engine's pin
+plan), and with them sign-off's routing and drc at both levels and the
+top's lvs; the engine's timing ECO on its full route, whose router session
+has not been seen to finish; setup at both levels (engine -40.8 ps on r37's
+full route without the ECO, top -78.2 ps on r35) and the top's hold
+(-21.1 ps at FF on 25 endpoints); slew at both levels; the top's clock slew
+on gated leaves of the core clock (186.5 ps) and the spread of its port
+registers (65.9 ps), and its clock spread at global route; the top's
+sign-off IR drop (the new grid passes on r35's database, not yet built);
+the channel rule; the top's LEF; clock skew at engine 3's boundary
+(61.7 ps); flat timing; the bench's time on a quiet machine (48.6 s loaded);
+a `make signoff` run on the new RTL; and the known weaknesses listed in
+`runs/r38_rtl_defects_and_engine_build.rst` (a split submessage that
+overflows the region counts its tag in bytes decoded, and the reference
+model orders a kind mismatch before a broken varint). signoff/pending lists
+each open item with its figure.
 
 ## RTL freeze
 
