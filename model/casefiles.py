@@ -18,6 +18,7 @@ FLAG_RECORD_FAILS = 16
 FLAG_DECODED_EXACT = 32
 FLAG_HOLD = 64
 FLAG_WATCH = 128
+FLAG_BEAT_SPAN = 256
 
 JOB_FIELDS = 16
 BEAT_BYTES = 64
@@ -69,14 +70,15 @@ class Case:
     def add(self, tid, body, root, *, phase=0, table=0, offset=None, align=64, gap=0,
             length=None, reserved=0, carried=None, extra=b"", split=None, rest_phase=None,
             lost=False, poison=None, poison_at="root", pack=False, hold=False, bound=0,
-            watch=None):
+            span=0, watch=None):
         """poison: "SLVERR" or "DECERR" on every write to one line of the job, its first
         root object line, the line of its last data byte ("tail"), its second line of
         string bytes ("string"), its record line, or the line at the offset given.
         split: the beats from this one on go to the next phase, or to rest_phase.
         pack: place the record right behind the stream's previous job, in its last line.
         hold: the host holds this job's data responses until the stream's next job has
-        written. bound: cycles allowed from the job's start to its record. watch: (offset,
+        written. bound: cycles allowed from the job's start to its record. span: least cycles
+        from the job's first beat to its last, in place of a bound. watch: (offset,
         low 32 bits of a value that a later write to the same bytes replaces)."""
         root_index = self.schema.index[root] if isinstance(root, str) else root
         placed = offset is None
@@ -138,6 +140,10 @@ class Case:
         # the Decode engine document fixes the bytes decoded of a failed job
         if result.status != OK:
             flags |= FLAG_DECODED_EXACT
+        if span:
+            assert not bound
+            flags |= FLAG_BEAT_SPAN
+            bound = span
         watch_offset, watch_value = 0, 0
         if watch:
             watch_offset, watch_value = watch

@@ -331,6 +331,18 @@ def every_stream(case, phase):
         case.add(tid, good, "AllKinds", phase=phase)
 
 
+# quarters of one context that the block can hold ahead of its parse: the slot limit, the
+# engine's two-beat queue, the skid register and the quarter on its way to the engine
+AHEAD_QUARTERS = 16 + 8 + 4 + 1
+LOOP_CYCLES = 8
+
+
+def slot_limit_span(body):
+    """Least cycles from a message's first beat to its last under the slot limit."""
+    quarters = -(-(HEADER + len(body)) // 16)
+    return LOOP_CYCLES * (quarters - AHEAD_QUARTERS - 1)
+
+
 def malformed():
     types = wl.schema()
     wl.padded_types(types)
@@ -357,7 +369,7 @@ def malformed():
     # next pick, on the last context of the round robin
     for engine in range(4):
         body = b"".join(pw.field_bytes(number, wl.text(case.rng, 200)) for number in range(1, 4))
-        case.add(stream(engine, 63), body, "Words", phase=2)
+        case.add(stream(engine, 63), body, "Words", phase=2, span=slot_limit_span(body))
     held_varints(case, 3)
     held_ends(case, 5)
     padded_varints(case, 7, tids)

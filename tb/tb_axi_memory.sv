@@ -173,7 +173,8 @@ module tb_axi_memory (
       fail($sformatf("job %0d (stream %02x): record written before that of job %0d, ahead of it on the stream",
                      job, job_tid[job], previous));
     job_elapsed[job] = start < 0 ? -1 : cycle - start;
-    if (job_bound[job] > 0 && (start < 0 || cycle - start > longint'(job_bound[job])))
+    if (job_bound[job] > 0 && !(job_flags[job] & FLAG_BEAT_SPAN)
+        && (start < 0 || cycle - start > longint'(job_bound[job])))
       fail($sformatf("job %0d (stream %02x): record %0d cycles after its start, bound %0d",
                      job, job_tid[job], cycle - start, job_bound[job]));
     if (job_flags[job] & FLAG_WATCH) begin

@@ -19,6 +19,7 @@ package tb_cases;
   localparam int FLAG_DECODED_EXACT = 32;
   localparam int FLAG_HOLD = 64;
   localparam int FLAG_WATCH = 128;
+  localparam int FLAG_BEAT_SPAN = 256;
 
   localparam int POLICY_READY = 0;
   localparam int POLICY_RANDOM = 1;
@@ -187,7 +188,7 @@ package tb_cases;
       int unsigned first = job_field(job, 0);
       job_tid[job] = int'(first[7:0]);
       job_phase[job] = int'(first[15:8]);
-      job_flags[job] = int'(first[23:16]);
+      job_flags[job] = int'(first[31:16]);
       job_offset[job] = job_field(job, 1);
       job_tag[job] = job_field(job, 2);
       job_status[job] = job_field(job, 3);

@@ -562,6 +562,8 @@ module tb_hessonite_deser;
       $display("FIGURE axi_writes_per_cycle %0.4f", real'(writes_to - writes_from) / real'(to - from));
       $display("FIGURE window_start_ns %0.1f", real'(from) * clk_period);
       $display("FIGURE window_end_ns %0.1f", real'(to) * clk_period);
+      if (rate < 0.9)
+        fail($sformatf("engine %0d retires %0.4f items per cycle in the window, below 0.9", lowest, rate));
       $display("workload: lowest engine %0d, block %0.3f items per cycle", lowest,
                items / real'(to - from));
     end

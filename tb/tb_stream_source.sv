@@ -170,6 +170,18 @@ module tb_stream_source (
     return count == 0 ? -1 : candidates[random_next() % count];
   endfunction
 
+  // Fail a job whose last beat came sooner than its slot limit allows. A context that holds
+  // more than its 16 slots takes the whole message while the engine still parses its start.
+  function automatic void check_span(int job);
+    if ((job_flags[job] & FLAG_BEAT_SPAN) == 0)
+      return;
+    $display("cycle %0d: job %0d (stream %02x) took its last beat %0d cycles after its first, least %0d",
+             cycle, job, job_tid[job], cycle - job_start_cycle[job], job_bound[job]);
+    if (cycle - job_start_cycle[job] < longint'(job_bound[job]))
+      fail($sformatf("job %0d (stream %02x): last beat %0d cycles after its first, least %0d under the slot limit",
+                     job, job_tid[job], cycle - job_start_cycle[job], job_bound[job]));
+  endfunction
+
   // take a beat on the clock edge
   always @(posedge clk) begin
     if (rst_n && tvalid && tready && presented >= 0) begin
@@ -177,8 +189,10 @@ module tb_stream_source (
       automatic int stream = int'(beat_file[presented][583:576]);
       if (beat_file[presented][591:588] != 0)
         job_start_cycle[job] = cycle;
-      if (beat_file[presented][584])
+      if (beat_file[presented][584]) begin
         job_last_beat_cycle[job] = cycle;
+        check_span(job);
+      end
       inside_message[stream] = !beat_file[presented][584];
       accepted++;
       if (!dry_seen && next_beat[stream] == end_beat[stream]) begin
