@@ -28,6 +28,8 @@ inputs=(
   "register_reset_before_writes|register_reset_before_writes.patch|-|+test=resets|reg_rst_n asserted during a write outside traffic"
   "refill_pick_skips_last_owner|refill_pick_skips_last_owner.patch|-|+test=refills|more than on engine 1 beside two others"
   "end_ready_without_beat|end_ready_without_beat.patch|-|+test=malformed|outside every job"
+  "slot_limit_off|slot_limit_off.patch|-|+test=malformed|under the slot limit"
+  "completion_entry_falls_back|completion_entry_falls_back.patch|-|+test=workload|items per cycle in the window, below 0.9"
 )
 
 fail() {
