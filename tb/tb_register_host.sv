@@ -15,6 +15,8 @@ module tb_register_host (
   import tb_cases::*;
 
   localparam int TIMEOUT = 400;
+  localparam int HOLD_EVERY = 16;
+  localparam int HOLD_CYCLES = 3;
 
   int accesses;
 
@@ -61,6 +63,18 @@ module tb_register_host (
       fail($sformatf("register %04x: no reg_ack", address));
       read_data = 'x;
     end
+
+    // Hold the request past the acknowledge on every 16th access. The acknowledge and its
+    // response must stay until the request falls, which an immediate drop never shows.
+    if (!timed_out && accesses % HOLD_EVERY == 0)
+      repeat (HOLD_CYCLES) begin
+        @(negedge reg_clk);
+        if (ack !== 1'b1 || rdata !== read_data || err !== refused) begin
+          fail($sformatf("register %04x: reg_ack %b reg_rdata %08x reg_err %b with reg_req held after reg_ack rose",
+                         address, ack, rdata, err));
+          break;
+        end
+      end
     req = 0;
     wait_ack(0, timed_out);
     if (timed_out)

@@ -28,6 +28,7 @@ inputs=(
   "register_reset_before_writes|register_reset_before_writes.patch|-|+test=resets|reg_rst_n asserted during a write outside traffic"
   "refill_pick_skips_last_owner|refill_pick_skips_last_owner.patch|-|+test=refills|more than on engine 1 beside two others"
   "end_ready_without_beat|end_ready_without_beat.patch|-|+test=malformed|outside every job"
+  "register_ack_one_cycle|register_ack_one_cycle.patch|-|+test=nesting|with reg_req held after reg_ack rose"
 )
 
 fail() {
