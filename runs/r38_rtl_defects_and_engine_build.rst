@@ -102,7 +102,19 @@ The engine's survivors are the new slot-limit term in the beat buffer
 the top's are the register port's ``reg_ack`` clear inverted, the
 handshake reset's ``rst_n`` stuck at 1, the hazard window's reservation
 term, a context made ready at a message end with no beat, and three argued
-in ``tests/bench/README.rst``. SURVIVOR_RECORD
+in ``tests/bench/README.rst``. After that run the bench gained checks
+that kill the slot-limit survivor (a least time from first to last beat
+for context 63's long messages, ``slot_limit_off.patch``), the completion
+phase survivor (``workload`` fails below 0.9 items per cycle,
+``completion_entry_falls_back.patch``) and the ``reg_ack`` survivor (the
+host holds ``reg_req`` past ``reg_ack`` on every 16th access,
+``register_ack_one_cycle.patch``). The completion ``replies`` term and the
+handshake reset's ``rst_n`` term are argued in ``tests/bench/README.rst``,
+and the reservation term and the scheduler's end readiness on a single
+engine are listed there as open survivors. The mutants check was not run
+again after these changes. All three new bad inputs fail the bench with
+their expected lines in ``run_bad_inputs.sh`` (``register_ack_one_cycle``
+was run in r39).
 
 The bench took 48.6 s in sign-off's run on a machine loaded to 20 on 15
 cores, which is over the 40 s that sign-off asks for all runs together; it
@@ -162,8 +174,9 @@ build.
        -24.2 ps at scan inputs (RSZ-0064)
      - 87 min
    * - Detailed route
-     - DETAILED_ROUTE_RESULT
-     - DETAILED_ROUTE_TIME
+     - 27,243 violations after pass 1, 3,386 after pass 2 (peak 34.0 GB);
+       stopped in pass 3 when the session ended
+     - 54 and 86 min, beside continuous integration and the test work
 
 The placed engine is in ``runs/r38_deser_engine_placed.png`` (north up,
 the beat buffer's regfiles on the west edge, the descriptor cache and stack

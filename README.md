@@ -83,7 +83,11 @@ commit ad08e21, which holds the tag and length fixes but not the slot-count
 change, at 12 threads, with its middle SRAM pairs apart for the first time
 and a repair at global route that works to 35 ps of setup margin and 25% of
 slew margin. Its global route has no overflow and reads +6.0 ps of setup
-and -24.2 ps of hold at scan inputs after the repair. DETAILED_ROUTE_SENTENCE
+and -24.2 ps of hold at scan inputs after the repair. Its detailed route
+left 27,243 violations after the first pass (54 min) and 3,386 after the
+second (86 min, peak 34.0 GB), beside continuous integration's run and the
+test work; the session ended during the third pass, so the route, the ECO
+and sign-off of this build were not reached.
 The table below is still r35's except where it names r37 or r38.
 
 | Target | Specification | Measured | Where |
@@ -107,7 +111,7 @@ The table below is still r35's except where it names r37 or r38.
 | Four-state reset simulation | no control output unknown after any reset | 0 unknown control bits after each of the four resets, on the RTL and on both final netlists | r35, `make four-state`, `make four-state-netlist` |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r35, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
-| Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 29 of 30 and 18 of 20, top 26 of 30 and 17 of 20 on the new RTL, so sign-off's mutants check passes at both levels; SURVIVOR_SENTENCE | r38 (f4eeda3) |
+| Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 29 of 30 and 18 of 20, top 26 of 30 and 17 of 20 on the new RTL, so sign-off's mutants check passes at both levels. Since that run the bench kills the engine's slot-limit and completion-phase survivors and the top's reg_ack survivor (each with a bad input in tests/bench/), two survivors are argued in tests/bench/README.rst, and the hazard window's reservation term and one scheduler end-readiness term stay open survivors there; the mutants check was not run again | r38 (f4eeda3) |
 | Sign-off | SIGNOFF PASS at both levels | engine on r37's full route without the ECO: 18 checks pass in the whole run and gatesim, size and equiv in a rerun after the assertion fix; lvs is clean and failed only on its stale pending row (removed); routing (2), drc (16 markers), slack (-40.8 ps), electrical (166 pins), clocks (9 pins at TT), rebuilt (committed views are r35's) and record are open (`runs/r37_engine_signoff.txt`). Engine on r35: 21 checks pass, clocks among them; rebuilt errored since the views were not yet built, and passes on r35's build with the committed views (`--only rebuilt`); routing, drc (539 markers), lvs (1,585 shorts), slack (-8.8 ps) and electrical (4 pins) are open. Top: whole run in 65 minutes; 19 checks pass, goals passes its layout item and fails only on a stale pending row (removed), and record fails because runs/signoff.csv holds r34c's figures; routing, ir, drc (11,849 markers), lvs (1,266 shorts), slack, clocks, electrical (211 pins) and levels are open | r35; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
@@ -140,7 +144,8 @@ in 288 minutes (r35). Each of the project's own checks has been seen to fail
 on a bad input.
 
 What is open: both levels' layout on the new RTL and their sign-off (r38's
-engine build carries the tag and length fixes only, DETAILED_ROUTE_SHORT);
+engine build carries the tag and length fixes only and was stopped in its
+third detailed-route pass with 3,386 violations after the second);
 the top's die, which must stay within the specification's 219,000 um2
 although the new engine is 1.9 by 1.6 um larger than r35's; the top's
 detailed routing and its global route overflow (2,863 in the r37 trial, in
