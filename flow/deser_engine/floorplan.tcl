@@ -37,8 +37,10 @@ if {$core_height < $block_height} {
   error [format "floorplan: the core from 54%% utilization is %.1f um tall, less than the %.1f um that the macro block needs" $core_height $block_height]
 }
 
-# Leave 2.16 um (eight rows, 45 M4 tracks) between the core and the pins
-set margin 2.16
+# Leave 1.08 um (four rows, 22 M4 tracks) between the core and the pins.
+# Eight rows took the die over its 27,770 um2 goal once the RTL grew to
+# 14,388 um2 of cells and macros.
+set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
