@@ -114,8 +114,12 @@ $(BUILD)/%/6_shift.odb: $(BUILD)/%/6_stitch.odb flow/common/shift_hold.tcl const
 $(TOP)/6_detour.odb: $(TOP)/6_shift.odb flow/hessonite_deser/detour.tcl scripts/detour.py $(STAGE_TCL)
 	$(OPENROAD) flow/hessonite_deser/detour.tcl 2>&1 | tee $(TOP)/logs/6_detour.log
 
+# The engine's global route keeps a few tiles of one unit over the middle
+# SRAMs that no extra pass removes: 26 units after 10 passes, and at pass
+# 48 the router stopped with GRT-0183 on a clock net (r39). It stops after
+# 20 passes and leaves that overflow to the detailed router.
 $(ENGINE)/7_groute.odb: $(ENGINE)/6_shift.odb flow/common/global_route.tcl $(STAGE_TCL)
-	LEVEL=deser_engine $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(ENGINE)/logs/7_groute.log
+	LEVEL=deser_engine GROUTE_ITERATIONS=20 GROUTE_ALLOW_CONGESTION=1 $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(ENGINE)/logs/7_groute.log
 
 # The top's global route still overflows (see signoff/pending), so it stops
 # after 10 extra passes and goes on with the overflow left, its clock nets
