@@ -117,9 +117,12 @@ $(TOP)/6_detour.odb: $(TOP)/6_shift.odb flow/hessonite_deser/detour.tcl scripts/
 # The engine's global route keeps a few tiles of one unit over the middle
 # SRAMs that no extra pass removes: 26 units after 10 passes, and at pass
 # 48 the router stopped with GRT-0183 on a clock net (r39). It stops after
-# 20 passes and leaves that overflow to the detailed router.
+# 20 passes and leaves that overflow to the detailed router. With overflow
+# left the router takes the tree's double spacing off one clock net at a
+# time and runs all its passes again for each, so the clock nets route
+# without it.
 $(ENGINE)/7_groute.odb: $(ENGINE)/6_shift.odb flow/common/global_route.tcl $(STAGE_TCL)
-	LEVEL=deser_engine GROUTE_ITERATIONS=20 GROUTE_ALLOW_CONGESTION=1 $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(ENGINE)/logs/7_groute.log
+	LEVEL=deser_engine GROUTE_ITERATIONS=20 GROUTE_ALLOW_CONGESTION=1 GROUTE_CLOCK_NDR=0 $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(ENGINE)/logs/7_groute.log
 
 # The top's global route still overflows (see signoff/pending), so it stops
 # after 10 extra passes and goes on with the overflow left, its clock nets
