@@ -365,11 +365,11 @@ def malformed():
     large_lengths(case, 1, [stream(0, context) for context in (41, 43, 45, 47)])
     every_stream(case, 1)
 
-    # one stream alone on each engine, which holds more than 8 slots while it waits for its
-    # next pick, on the last context of the round robin
-    for engine in range(4):
+    # a long message on every stream, which the bench sends one stream of each engine at a
+    # time, so that each context holds more than 8 slots while it waits for its next pick
+    for tid in range(256):
         body = b"".join(pw.field_bytes(number, wl.text(case.rng, 200)) for number in range(1, 4))
-        case.add(stream(engine, 63), body, "Words", phase=2, span=slot_limit_span(body))
+        case.add(tid, body, "Words", phase=2, span=slot_limit_span(body))
     held_varints(case, 3)
     held_ends(case, 5)
     padded_varints(case, 7, tids)

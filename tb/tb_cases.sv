@@ -8,7 +8,7 @@ package tb_cases;
   localparam int MAX_JOBS = 2048;
   localparam int MAX_WRITES = 16384;
   localparam int MAX_DESCRIPTORS = 256;
-  localparam int MAX_STREAM_PHASES = 1024;
+  localparam int MAX_STREAM_PHASES = 2048;
   localparam int MAX_PRINTED_ERRORS = 25;
 
   localparam int FLAG_MAY_BE_LOST = 1;

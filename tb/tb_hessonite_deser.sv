@@ -389,6 +389,27 @@ module tb_hessonite_deser;
              closest, job_tid[closest], job_elapsed[closest], job_bound[closest]);
   endtask
 
+  // how close the jobs of a phase with a least span came to it
+  task automatic report_spans(int phase);
+    int count = 0;
+    int closest = -1;
+    longint span;
+    for (int job = 0; job < job_count; job++)
+      if (job_phase[job] == phase && (job_flags[job] & FLAG_BEAT_SPAN) && job_last_beat_cycle[job] >= 0) begin
+        count++;
+        span = job_last_beat_cycle[job] - job_start_cycle[job];
+        if (closest < 0 || span - job_bound[job] < job_last_beat_cycle[closest] - job_start_cycle[closest] - job_bound[closest])
+          closest = job;
+      end
+    if (count == 0) begin
+      fail($sformatf("phase %0d: no job with a least span took its last beat", phase));
+      return;
+    end
+    $display("phase %0d: last beats of %0d jobs against the slot limit; closest job %0d (stream %02x) %0d cycles after its first, least %0d",
+             phase, count, closest, job_tid[closest],
+             job_last_beat_cycle[closest] - job_start_cycle[closest], job_bound[closest]);
+  endtask
+
   // no write in flight for a while
   localparam int QUIET_CYCLES = 16;
 
@@ -693,9 +714,14 @@ module tb_hessonite_deser;
     check_counters();
     check_error_interrupts();
 
-    $display("cycle %0d: one long message alone on context 63 of each engine", cycle);
+    $display("cycle %0d: one long message on every stream, each engine's streams one at a time",
+             cycle);
+    source.serial = 1;
+    source.serial_gap = 0;
     source.open_phase(2);
     wait_phase(2);
+    source.serial = 0;
+    report_spans(2);
     wait_quiet();
     check_counters();
 

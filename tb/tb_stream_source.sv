@@ -31,6 +31,11 @@ module tb_stream_source (
   bit cut [256];
   // stream whose beat is presented next, whatever the policy
   int lead_stream = -1;
+  // With serial set, each engine sends one stream's beats until it has none left and then
+  // waits serial_gap cycles before the next stream starts.
+  bit serial = 0;
+  int serial_gap = 0;
+  longint engine_resume [4];
   int unsigned random_state = 32'h1234_5678;
 
   initial begin
@@ -53,6 +58,7 @@ module tb_stream_source (
     for (int e = 0; e < 4; e++) begin
       engine_stream_count[e] = 0;
       stream_pointer[e] = 0;
+      engine_resume[e] = 0;
     end
   end
 
@@ -144,12 +150,12 @@ module tb_stream_source (
     for (int k = 0; k < 4; k++) begin
       int engine = (engine_pointer + k) % 4;
       int count = engine_stream_count[engine];
-      if (engine_ready[engine] && count > 0) begin
+      if (engine_ready[engine] && count > 0 && !(serial && cycle < engine_resume[engine])) begin
         for (int m = 0; m < count; m++) begin
           int slot = (stream_pointer[engine] + m) % count;
           int stream = engine_streams[engine][slot];
           if (pending(stream)) begin
-            stream_pointer[engine] = (slot + 1) % count;
+            stream_pointer[engine] = serial ? slot : (slot + 1) % count;
             engine_pointer = (engine + 1) % 4;
             return stream;
           end
@@ -175,8 +181,6 @@ module tb_stream_source (
   function automatic void check_span(int job);
     if ((job_flags[job] & FLAG_BEAT_SPAN) == 0)
       return;
-    $display("cycle %0d: job %0d (stream %02x) took its last beat %0d cycles after its first, least %0d",
-             cycle, job, job_tid[job], cycle - job_start_cycle[job], job_bound[job]);
     if (cycle - job_start_cycle[job] < longint'(job_bound[job]))
       fail($sformatf("job %0d (stream %02x): last beat %0d cycles after its first, least %0d under the slot limit",
                      job, job_tid[job], cycle - job_start_cycle[job], job_bound[job]));
@@ -195,6 +199,8 @@ module tb_stream_source (
       end
       inside_message[stream] = !beat_file[presented][584];
       accepted++;
+      if (serial && !pending(stream))
+        engine_resume[stream >> 6] = cycle + serial_gap;
       if (!dry_seen && next_beat[stream] == end_beat[stream]) begin
         dry_seen = 1;
         first_dry_cycle = cycle;
