@@ -373,6 +373,8 @@ def malformed():
     held_varints(case, 3)
     held_ends(case, 5)
     padded_varints(case, 7, tids)
+    # the held ends again, which the bench sends one stream of each engine at a time
+    held_ends(case, 8)
     return case
 
 

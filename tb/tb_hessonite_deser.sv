@@ -675,14 +675,24 @@ module tb_hessonite_deser;
   // first beat is in, and it must get there before its second beat does.
   localparam int HELD_END_CYCLES = 500;
 
+  // Space each engine's first beats this many cycles apart, so that every context reaches its
+  // held end while no other context of its engine is ready. Back to back, most contexts share
+  // that cycle with the next stream's first operation.
+  localparam int HELD_END_GAP = 24;
+  localparam int HELD_END_ALONE_CYCLES = 100;
+
   // Send a phase whose jobs have their second beats in the next phase, and release those
-  // once every first beat is in and the hold has passed.
-  task automatic held_second_beats(int phase, int hold);
+  // once every first beat is in and the hold has passed. With a gap, each engine's first
+  // beats come one stream at a time, that many cycles apart.
+  task automatic held_second_beats(int phase, int hold, int gap = -1);
+    source.serial = gap >= 0;
+    source.serial_gap = gap;
     source.open_phase(phase);
     for (int job = 0; job < job_count; job++)
       if (job_phase[job] == phase)
         while (job_start_cycle[job] < 0)
           wait_cycles(1);
+    source.serial = 0;
     wait_cycles(hold);
     source.open_phase(phase + 1);
     wait_phase(phase);
@@ -739,6 +749,10 @@ module tb_hessonite_deser;
     wait_phase(7);
     wait_quiet();
     check_counters();
+
+    $display("cycle %0d: every stream: the held message end again, each engine's first beats one stream at a time, %0d cycles apart",
+             cycle, HELD_END_GAP);
+    held_second_beats(8, HELD_END_ALONE_CYCLES, HELD_END_GAP);
   endtask
 
   // Report the traffic as a reset falls, and fail unless it falls alone, with beats still
