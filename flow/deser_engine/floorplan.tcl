@@ -76,10 +76,13 @@ foreach inst $beat_buffer {
 set parse_state [instances_of fakeregfile_64x64]
 set width [master_width fakeregfile_64x64]
 set height [master_height fakeregfile_64x64]
+# Stack each on the one below as placed: place_at rounds y up to the M4
+# grid, so a sum of heights from the core's edge overlapped them by 16 nm
+# once the core started at 1.08 um (r39)
 set bottom $core_bottom
 foreach inst $parse_state {
   place_at $inst [expr {$core_right - $width}] $bottom R0
-  set bottom [expr {$bottom + $height}]
+  set bottom [expr {[[$inst getBBox] yMax] / double($dbu)}]
 }
 
 # Descriptor cache ways and stack levels: two back-to-back columns in the
