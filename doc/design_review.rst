@@ -229,3 +229,20 @@ run yet.
        ``stat_job_error`` when that write failed, so ``ERRORS`` and the
        interrupt show it.
      - ``backpressure``
+   * - F1
+     - Floorplan change of run r39, reviewed by arithmetic on the
+       requirements, the plan and the change alone. The engine keeps
+       1.08 µm between core and pins (die 27,604 µm² against 27,770) and the
+       column beside engines 0 and 1 widens from 14 to 22 µm. The column
+       then holds about 468 wires against 479 at 60% of its M5 and M7
+       tracks, so it has room for at most two strap pairs. Channel 2-3 still
+       carries 534 wires (engine 2's bus and engine 3's ``in_`` pins)
+       against 260 at 60% of M5 and M7, and channel 1-2's mouth 325 against
+       262 on M4 and M6. The notch shrinks to 24.6% of the bounding box, and
+       its west edge stands 3.8 µm east of the box's middle.
+     - serious
+     - Open. Feeding engine 3's ingress from the north, or routing over the
+       engines' edges on M7, is the proposed cure for channels 1-2 and 2-3.
+       A notch of a full quarter with the 22 µm column needs a 490.104 µm
+       wide box (221,253 µm²), over the 219,000 µm² goal.
+     - the top's global route on the r39 engine, not yet reached

@@ -529,7 +529,7 @@ and the rest at the size of a two-input gate (``NAND2x1``, ``AOI22xp5``,
 derived again from the first synthesis. The floorplan stage does that on
 every build. It sizes the core from the synthesized cells and macros at 54%
 utilization and 1.4:1, on whole sites and an even number of rows, and keeps
-2.16 µm (eight rows) between the core and the pins on every side.
+1.08 µm (four rows) between the core and the pins on every side.
 
 .. list-table::
    :header-rows: 1
@@ -537,22 +537,22 @@ utilization and 1.4:1, on whole sites and an even number of rows, and keeps
 
    * - Term
      - Plan
-     - Built (run r35)
+     - Built (run r39)
    * - Cells
      - 24,000 × 0.16 µm² = 3,840 µm²
-     - 74,922 cells, 10,340 µm² (0.138 µm² each)
+     - 77,821 cells, 10,627 µm² (0.137 µm² each)
    * - Macros, 4 × 702.2 + 2 × 280.9 + 2 × 234.1
      - 3,839 µm²
      - 3,839 µm²
    * - Core area at 54% utilization
      - 7,679 / 0.54 = 14,220 µm²
-     - 14,179 / 0.54 = 26,257 µm²
+     - 14,466 / 0.54 = 26,789 µm²
    * - Core at 1.4:1
      - 141.1 µm wide
-     - 191.754 × 137.160 µm
+     - 193.698 × 138.780 µm
    * - Die
      - about 142 × 101 µm
-     - 196.074 × 141.480 µm (27,741 µm²)
+     - 195.858 × 140.940 µm (27,604 µm²)
 
 The engine has three times the planned cells, while its cells are smaller
 than estimated. The first synthesis, of the engine's early RTL, gave 71,408
@@ -568,16 +568,17 @@ in r35). Well-tap cells add 0.35 points of utilization (54.26% in all,
 r35).
 
 The macros stand with their pin edge toward the logic. Placing all eight in
-one column per side would need 291 µm of height against the 283 µm of two
-141.5 µm sides, so they are placed in three groups:
+one column per side would need 291 µm of height against the 278 µm of two
+138.8 µm sides of the core, so they are placed in three groups:
 
 - The beat buffer (two 128x64, 67.2 µm tall together) stands on the west
-  edge, by the ``in_`` pins, from y = 37.2 to 104.4 µm.
+  edge, by the ``in_`` pins, from y = 36.9 to 104.1 µm.
 - The parse state (two 64x64, 56 µm) stands at the south end of the east
   edge, away from the ``desc_`` and ``wc_`` pins, which take the 81 µm of
-  that edge above y = 56.6 µm.
+  that edge above y = 56.4 µm.
 - The four 256x64 (descriptor cache and stack) form a central block of two
-  back-to-back pairs from x = 81.3 to 114.8 µm, 33.4 µm wide and 84 µm tall,
+  back-to-back pairs from x = 81.2 to 114.7 µm, 33.5 µm wide and 84.3 µm
+  tall,
   with pins facing out toward the decoder on the west and the field writer
   on the east.
 
@@ -588,21 +589,24 @@ Top
 ^^^
 
 Coordinates are in µm from the southwest corner of the bounding box, as
-placed in the r36 trial. The floorplan stage derives the outline from the
+placed in run r39. The floorplan stage derives the outline from the
 engine's abstract. Three engines stacked with two 12 µm channels need
-3 × 141.480 + 2 × 12 = 448.44 µm, which the core rounds up to 448.74 µm on
+3 × 140.940 + 2 × 12 = 446.82 µm, which the core rounds up to 447.12 µm on
 an even number of rows, and the 2.16 µm margins give a height of
-453.060 µm. The channel between engines 0 and 1 is then narrowed to 6 µm
-(5.976 µm on the M4 track grid), and engines 1 to 3 stand 6 µm further
-south. This leaves 8.508 µm between engines 2 and 3 and the north edge for
+451.440 µm. The channel between engines 0 and 1 is then narrowed to 6 µm
+(5.988 µm on the M4 track grid), and engines 1 to 3 stand 6 µm further
+south. This leaves 8.484 µm between engines 2 and 3 and the north edge for
 engine 3's ingress wires. Across, the 25 µm strip, two engines, the 12 µm
 channel between engines 2 and 3 and a 49.44 µm east margin for the
 descriptor store (two 16.72 µm macros, a 12 µm gap and their halos) give a
-core of 478.602 µm and a width of 482.922 µm. The packet-crypto block holds
-the southeast quarter, east of the 13.944 µm column beside engines 0 and 1
-and up to half the core's height (245.688 × 226.530 µm), so the L covers
-218,793 − 55,656 = 163,137 µm². The outline frozen with the RTL (run r26)
-was 483.246 × 453.060 µm, from an engine 0.162 µm wider than r35's.
+core of 478.170 µm and a width of 482.490 µm. The packet-crypto block holds
+the southeast quarter, east of the 21.944 µm column beside engines 0 and 1
+and up to half the core's height (237.472 × 225.720 µm), so the L covers
+217,815 − 53,602 = 164,213 µm². The column carries engine 0's 327 bus
+wires and the lower part of engine 1's up to the band, and is 8 µm wider
+than the plan's 14 µm, because at 14 µm its tiles overflowed by 2,543 units
+in global routing (run r37). The outline frozen with the RTL (run r26) was
+483.246 × 453.060 µm.
 
 .. list-table::
    :header-rows: 1
@@ -612,63 +616,63 @@ was 483.246 × 453.060 µm, from an engine 0.162 µm wider than r35's.
      - x, y (µm)
      - Contents
    * - Strip
-     - 0 to 27.216, 0 to 453.060
+     - 0 to 27.216, 0 to 451.440
      - Ingress distributor with its skid register and four queues, the
        reset synchronizers, and the strip side of the register port
    * - Queue 3 fence
-     - 2.160 to 25.216, 399.870 to 450.900
+     - 2.160 to 25.216, 397.440 to 449.280
      - Ingress queue 3, in an exclusive region at the strip's north end
    * - Engine 0 (R0)
-     - 27.216 to 223.290, 2.160 to 143.640
+     - 27.216 to 223.074, 2.160 to 143.100
      -
    * - Channel 0-1
-     - 27.216 to 223.290, 143.640 to 149.616
+     - 27.216 to 223.074, 143.100 to 149.088
      - Soft placement blockage, rows kept
    * - Engine 1 (R0)
-     - 27.216 to 223.290, 149.616 to 291.096
+     - 27.216 to 223.074, 149.088 to 290.028
      -
    * - Channel 1-2
-     - 27.216 to 223.290, 291.096 to 303.072
+     - 27.216 to 223.074, 290.028 to 302.016
      - Soft placement blockage, rows kept
    * - Engine 2 (MX)
-     - 27.216 to 223.290, 303.072 to 444.552
+     - 27.216 to 223.074, 302.016 to 442.956
      -
    * - Margin above engine 2
-     - 27.216 to 223.290, 444.552 to 453.060
+     - 27.216 to 223.074, 442.956 to 451.440
      - Engine 3's ingress wires from queue 3 to channel 2-3
    * - Channel 2-3
-     - 223.290 to 235.008, 303.072 to 444.552
+     - 223.074 to 235.008, 302.016 to 442.956
      - Placement blockage, rows cut
    * - Engine 3 (MX)
-     - 235.008 to 431.082, 303.072 to 444.552
+     - 235.008 to 430.866, 302.016 to 442.956
      -
    * - Junction
-     - 223.290 to 235.008, 291.096 to 303.072
+     - 223.074 to 235.008, 290.028 to 302.016
      - Where channels 1-2 and 2-3 meet the band. Placement blockage, rows
        cut
    * - Column
-     - 223.290 to 237.234, 2.160 to 226.530
+     - 223.074 to 245.018, 2.160 to 225.720
      - Engine 0's ``desc_`` and ``wc_`` buses up to the band, facing
        engine 1's ``desc_`` pins at its north end. Soft placement blockage,
        rows kept
    * - Band
-     - 223.290 to 482.922, 226.530 to 303.072
+     - 223.074 to 482.490, 225.720 to 302.016
      - Write-combining buffer, AXI4 master, refill arbiter, control
        registers, TAP, test bridge and the top's BIST controller
    * - East margin
-     - 431.082 to 482.922, 303.072 to 453.060
+     - 430.866 to 482.490, 302.016 to 451.440
      - Descriptor store, two 256x128 facing each other across a 12 µm gap
    * - Notch
-     - 237.234 to 482.922, 0 to 226.430
+     - 245.018 to 482.490, 0 to 225.620
      - Packet-crypto block, ending 0.1 µm below the first full row so that
        the row's rail stays out of it
 
 Engines 2 and 3 are mirrored about the x axis, so that the bus pins of every
 engine sit at the end of its east edge nearest the band. The four engines
-(110,962 µm²) leave 52,175 µm² of the L for the top's own logic. Its 34,846
-synthesized cells (5,315 µm², runs r34c and r35) fill 15% of the 36,405 µm²
-that the engines, the ten macros and their halos leave, and 40,114 cells
-(6,940 µm²) stand after placement (r35). The rest is channel. The top's own
+(110,417 µm²) leave 53,796 µm² of the L for the top's own logic. Its 35,071
+synthesized cells (5,354 µm², run r39) fill 14% of the 38,030 µm²
+that the engines, the ten macros and their halos leave, and 41,314 cells
+(7,330 µm²) stand after placement (r39). The rest is channel. The top's own
 logic came to 31,585 cells at its first synthesis against the 14,000
 planned, 9,834 of them flip-flops and 2,662 buffers (run r05). The port
 registers and the refill-response register of each engine (run r15) and the

@@ -99,3 +99,9 @@ r36d_top_floorplan_trial,hessonite_deser,placement and global route (10 extra pa
 r37a_engine_full_route,deser_engine,route of the current engine global route (0.7 0.5 0.3 0.1 held back) with no bound on the passes; 64 passes,-40.8,-1709.9,20.4,0,2,,,26344 3145 2145 21 after passes 1-4; 2 left at abutted SRAM pins; 165 min; peak 31.5 GB; sign-off lvs clean; drc 16 markers in 60 of 300 windows
 r37b_engine_eco_touched,deser_engine,timing ECO keeping the route on r37a; repair to +0.1 ps estimated with 136 cells and 455 nets; router stopped after its first pass,,,,,6607,,,first pass 40.4 min peak 33.5 GB; wires off 430 nets
 r37c_top_trial,hessonite_deser,r36c's placed top through tree and global route with gated tiles over 80 um in 60 um tiles and the enable repair keeping buffers,-109.4,-555.7,-24.1,2863,,,,3031 hold pads at global route (4660 in r36c); stage 79 min; enable stage passes (GRT-0228 in r36c)
+r38a_engine_build,deser_engine,detailed route stopped in pass 3 (commit ad08e21 before the slot-count change),6.0,,-24.2,0,3386,27938,76136,27243 and 3386 violations after passes 1 and 2; global route 87 min; die 196.722 x 142.020 um
+r39a_engine_groute,deser_engine,global route stopped with GRT-0183 at extra pass 48 (commit d53fbc1),,,,,,27604,77821,four rows of core margin; die 195.858 x 140.940 um; place +2.0 ps; tree +1.4 ps
+r39b_engine_groute,deser_engine,global route with 20 extra passes and overflow left; clock double spacing kept; stopped while the router took it off one clock net at a time,,,,,,27604,77821,commit 78ecb41
+r39c_engine_build,deser_engine,final and views (commit 0499c8e); sign-off run whole,-18.3,-60.2,27.0,17,0,27604,77821,global route -151.1 ps before repair and -126.9 ps after (a BUFx2 on 64.4 fF); route 23059 2555 1432 15 4 4 0 in 28.6 min peak 31.3 GB; ECO 156 cells 341 nets then 0 violations; sign-off setup -18.3 ps on 10 endpoints and 21 slew pins at SS
+r39d_top_trial,hessonite_deser,tree stage stopped (RSZ-0060) on the engine's placed views,,,,,,217815,35071,column 22 um; placement stopped first in port_gates.tcl (copy named twice); views from the unclocked engine with the insertion of the clocked one
+r39e_top_build,hessonite_deser,tree stage stopped (RSZ-0060) on the engine's final views,-449.2,,-1065.6,,,217815,35071,figures after the tree before repair; 3856 hold endpoints and 5365 buffers when the repair stopped; clk registers balanced at 1577.1 ps (ungated 1132.1 to 1577.1 ps)

@@ -88,21 +88,42 @@ left 27,243 violations after the first pass (54 min) and 3,386 after the
 second (86 min, peak 34.0 GB), beside continuous integration's run and the
 test work; the session ended during the third pass, so the route, the ECO
 and sign-off of this build were not reached.
-The table below is still r35's except where it names r37 or r38.
+Run r39 (`runs/r39_engine_rebuild.rst`) built the engine from commit
+0499c8e, which carries all six RTL changes, to GDS and its views. Its
+floorplan keeps four rows between the core and the pins instead of eight,
+so that the die (195.858 x 140.940 um, 27,604 um2) stays within the
+specification's 27,770 um2 and the top's bounding box (482.490 x 451.440
+um, 217,815 um2) within its 219,000 um2 at the same 54% utilization. Its
+global route stops after 20 extra passes with 17 units of overflow left and
+routes the clock nets without double spacing, after a route that ran 48
+passes and stopped with GRT-0183. Detailed routing ended with no violation
+after seven passes in 28.6 minutes at 12 threads (peak 31.3 GB), and the
+timing ECO that keeps the route ended with none as well. On that final
+database sign-off gives setup -18.3 ps on 10 endpoints at SS (TNS
+-60.2 ps), 21 pins over the slew limit at SS, 27 clock pins over 60 ps of
+slew at TT, and a 16 nm overlap of the two parse-state regfiles, with the
+other results in the table's Sign-off row. The floorplan script now stacks
+those regfiles without the overlap, and the flow has a second ECO round
+with margins for the slack and slew misses; neither has been through
+sign-off. The engine's views under
+views/ are r39's. The top's build on them, with the column beside engines
+0 and 1 widened from 14 to 22 um, stopped in its clock-tree stage (see
+What is open). The table below is still r35's except where it names r37,
+r38 or r39.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | engine: -64.0 ps on the one-pass route, extracted, and -8.8 ps on 13 endpoints (TNS -36.5 ps) after the timing ECO, by sign-off. Top: -26.0 ps at global route and -78.2 ps on 50 endpoints (TNS -2.007 ns) after the ECO by sign-off, from the core reset synchronizer into u_ingress's queue state, where a BUFx2 repeater drives 31.9 fF after the route from the guides (r34c: -38.6 ps) | r35; **open** |
 | Hold, 8 ps uncertainty | 0 or better | engine: met at every corner (+4.4 ps at FF). Top: -21.1 ps at FF on 25 endpoints (TNS -160 ps), -7.2 ps at TT and -0.3 ps at SS, u_ingress.skid_data into queue entries; no path from an engine among the misses. Flat timing: -26.3 ps at FF (r34: -56.9 ps) | r35; top **open** |
 | Detailed routing | no violation | engine: full route, 2 violations at abutted SRAM pins (r37; the floorplan now separates them, not yet built). Top: one pass, then the ECO's pass from the guides, 36,240 violations (r35); its global route overflows by 1,904 units (r35) and by 2,863 on the current RTL (r37 trial), in the column beside engines 0 and 1 | r35, r37; **open** |
-| Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.913 (351 Gb/s payload, 0.257 AXI writes per item) over a 4,310 ns window on the new RTL (r38); 0.908 in r34 and r35 | bench `workload`, r38 |
-| Random stream order, short strings, small objects | reported, no target | 0.412, 0.724, 0.219 items per cycle on the new RTL (r38; 0.374, 0.741, 0.203 in r34) | bench `mixed`, `short_strings`, `small_objects`, r38 |
-| Bench time | all runs, 40 s together | 11 runs of 96,207 cycles: 48.6 s in sign-off's run at the top on a machine loaded by a layout run (load 20 on 15 cores), not measured on a quiet machine; r34's 10 runs of 73,611 cycles took 18.3 s | r38; **open** |
+| Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.909 (350 Gb/s payload, 0.258 AXI writes per item) over a 4,328 ns window on the new RTL with the register host's held requests (r39, bench of 571816a); 0.913 in r38 before them, 0.908 in r34 and r35 | bench `workload`, r39 |
+| Random stream order, short strings, small objects | reported, no target | 0.358, 0.737, 0.193 items per cycle (r39, bench of 571816a; 0.412, 0.724, 0.219 in r38) | bench `mixed`, `short_strings`, `small_objects`, r39 |
+| Bench time | all runs, 40 s together | 11 runs of 113,876 cycles: 26.8 s of simulation in sign-off's bench run on the bench of 571816a, beside the engine's layout runs (23.7 s on the bench before its new phases, in the same session) | r39 |
 | Coverage | 90% of lines and branches at both levels | engine 98.5% and 98.0%, top 98.6% and 96.5% on the new RTL; sign-off's coverage check passes at both levels | r38 (continuous integration's suite on f4eeda3) |
 | Engine size, `HAZARD_SLOTS` = 16 | 24,000 cells planned; sign-off allows 72,000 logic cells | 74,922 cells in all at synthesis, 69,139 logic cells; sign-off's size check passes | r34a, passes in r35 |
 | Top's own size | 14,000 cells planned; sign-off allows 42,000 | 34,846 synthesized cells | r34c, passes in r35 |
 | SLVT share | at most 32% | engine 11.20%, top 6.85% of cells, final | r35, `make vt-share` |
-| Engine utilization | 54% | 54.26% at the floorplan; die 196.074 by 141.480 um, core 191.754 by 137.160 um | r35, `make utilization` |
+| Engine utilization | 54% | 53.8% of synthesized cells and macros over the core; die 195.858 by 140.940 um (27,604 um2, goal 27,770), core 193.698 by 138.780 um | r39 floorplan |
 | Channels between engines | at most 12 um | 11.976, 11.976 and 11.718 um on the final database | r35, `make channels` |
 | Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | `make ir-report` on the final databases: engine 0.595% VDD and 0.484% VSS, top 1.207% and 1.384%, both levels 1.803% and 1.868%, which pass. Sign-off's drop passes at the engine and fails at the top, 2.12% VDD at engine 1 and 2.91% VSS at engine 3 against its 1.8%, because its solver draws each engine's power at the middle of the engine's supply pins (open in signoff/pending; the grid committed since passes sign-off's solver on r35's database, r36). All estimates (typical-only SRAM views) | r35; top's sign-off ir **open** (tool) |
 | Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 flops and 1 of 87 at the top; the shift simulation passes on both final netlists | r35, `make scan-shift` |
@@ -111,8 +132,8 @@ The table below is still r35's except where it names r37 or r38.
 | Four-state reset simulation | no control output unknown after any reset | 0 unknown control bits after each of the four resets, on the RTL and on both final netlists | r35, `make four-state`, `make four-state-netlist` |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r35, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
-| Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 29 of 30 and 18 of 20, top 26 of 30 and 17 of 20 on the new RTL, so sign-off's mutants check passes at both levels. Since that run the bench kills the engine's slot-limit and completion-phase survivors and the top's reg_ack survivor (each with a bad input in tests/bench/), two survivors are argued in tests/bench/README.rst, and the hazard window's reservation term and one scheduler end-readiness term stay open survivors there; the mutants check was not run again | r38 (f4eeda3) |
-| Sign-off | SIGNOFF PASS at both levels | engine on r37's full route without the ECO: 18 checks pass in the whole run and gatesim, size and equiv in a rerun after the assertion fix; lvs is clean and failed only on its stale pending row (removed); routing (2), drc (16 markers), slack (-40.8 ps), electrical (166 pins), clocks (9 pins at TT), rebuilt (committed views are r35's) and record are open (`runs/r37_engine_signoff.txt`). Engine on r35: 21 checks pass, clocks among them; rebuilt errored since the views were not yet built, and passes on r35's build with the committed views (`--only rebuilt`); routing, drc (539 markers), lvs (1,585 shorts), slack (-8.8 ps) and electrical (4 pins) are open. Top: whole run in 65 minutes; 19 checks pass, goals passes its layout item and fails only on a stale pending row (removed), and record fails because runs/signoff.csv holds r34c's figures; routing, ir, drc (11,849 markers), lvs (1,266 shorts), slack, clocks, electrical (211 pins) and levels are open | r35; **open** |
+| Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20, so sign-off's mutants check passes at both levels. The engine's one survivor (a completion entry's reply count) and four of the top's five are argued in tests/bench/README.rst; the fifth, the hazard window's reservation term, stays an open survivor there | r39 (bench of 571816a, `signoff run --only design,mutants`) |
+| Sign-off | SIGNOFF PASS at both levels | engine on r39's final database (one ECO round): size, structure, placement, grid, crossings, design, lvs, equiv, power, parasitics, corners, ir, bench, coverage, rtl, exceptions, constrained, sdc and gatesim pass; routing passes but for its stale pending row (removed), and rebuilt passes with r39's views committed; macros (a 16 nm regfile overlap), slack (-18.3 ps on 10 endpoints), electrical (21 slew pins at SS) and clocks (27 pins at TT) are open; drc, mutants, levels, goals, faults and record had not reported when this row was written (`runs/r39_engine_rebuild.rst`). Engine on r37's full route without the ECO and on r35: see `runs/r37_engine_signoff.txt` and `runs/r35_engine_signoff.txt`. Top (r35, the RTL before r38): whole run in 65 minutes; 19 checks pass; routing, ir, drc (11,849 markers), lvs (1,266 shorts), slack, clocks, electrical (211 pins), levels and record are open | r39 engine, r35 top; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
@@ -143,24 +164,19 @@ routes it again. `make signoff` has run from a clean checkout in one piece,
 in 288 minutes (r35). Each of the project's own checks has been seen to fail
 on a bad input.
 
-What is open: both levels' layout on the new RTL and their sign-off (r38's
-engine build carries the tag and length fixes only and was stopped in its
-third detailed-route pass with 3,386 violations after the second);
-the top's die, which must stay within the specification's 219,000 um2
-although the new engine is 1.9 by 1.6 um larger than r35's; the top's
-detailed routing and its global route overflow (2,863 in the r37 trial, in
-the column beside engines 0 and 1, which needs a change of the engine's pin
-plan), and with them sign-off's routing and drc at both levels and the
-top's lvs; the engine's timing ECO on its full route, whose router session
-has not been seen to finish; setup at both levels (engine -40.8 ps on r37's
-full route without the ECO, top -78.2 ps on r35) and the top's hold
-(-21.1 ps at FF on 25 endpoints); slew at both levels; the top's clock slew
-on gated leaves of the core clock (186.5 ps) and the spread of its port
-registers (65.9 ps), and its clock spread at global route; the top's
-sign-off IR drop (the new grid passes on r35's database, not yet built);
-the channel rule; the top's LEF; clock skew at engine 3's boundary
-(61.7 ps); flat timing; the bench's time on a quiet machine (48.6 s loaded);
-a `make signoff` run on the new RTL; and the known weaknesses listed in
+What is open: the top's layout on the new RTL, whose build on r39's engine
+stopped in its tree stage with 3,856 hold endpoints and the core clock's
+registers balanced at 1,577.1 ps (cause not found), and so the top's
+sign-off and `make signoff`; the engine's sign-off items listed above
+(setup -18.3 ps, 21 slew pins, 27 clock slew pins at TT, the regfile
+overlap, and the checks the Sign-off row names); the top's global route
+overflow and the channel rule, which the Design review's row F1 finds
+still over its limit in channels 1-2 and 2-3 with the 22 um column, and
+the notch at 24.6% of the bounding box with its edge 3.8 um east of the
+middle; setup and hold at the top (r35: -78.2 ps, -21.1 ps at FF); the
+top's clock slew and port-register spread; the top's sign-off IR drop on
+a built grid; the top's LEF; clock skew at engine 3's boundary; flat
+timing; and the known weaknesses listed in
 `runs/r38_rtl_defects_and_engine_build.rst` (a split submessage that
 overflows the region counts its tag in bytes decoded, and the reference
 model orders a kind mismatch before a broken varint). signoff/pending lists
