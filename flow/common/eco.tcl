@@ -76,9 +76,13 @@ global_route -start_incremental {*}$congestion
 # Repair slew, capacitance and setup on the extracted wires. The engine's
 # routed wires gave 291 ps of slew where the global route estimated far
 # less, which cost 75 ps of setup (r29).
+# ECO_SLEW_MARGIN (percent) and ECO_SETUP_MARGIN (ps) leave room for what
+# the round's own route adds; both are 0 unless set.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set_placement_padding -global -left 0 -right 0
-repair_design -verbose
-repair_timing -setup -verbose -repair_tns 100 -max_iterations 300
+repair_design -verbose -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -verbose -repair_tns 100 -max_iterations 300 -setup_margin $setup_margin
 
 # Pad each endpoint short of hold at FF with a delay cell ahead of its data
 # pin, where its setup slack at SS allows: HB1 to HB4 give about 13, 20, 28
