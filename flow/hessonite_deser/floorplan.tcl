@@ -27,7 +27,10 @@ puts [format "floorplan: %.0f um2 of top cells, engine %.3f x %.3f um" $cell_are
 set margin 2.16
 set strip 25.0
 set channel 12.0
-set column 14.0
+# The column carries engine 0's 327 east-edge nets and the lower part of
+# engine 1's up to the band. At 14 um its tiles overflowed by 2,543 units
+# after ten extra global-route passes (r37 trial).
+set column 22.0
 set halo 2.0
 set store_width [master_width fakeram_256x128]
 set store_gap 12.0
