@@ -91,8 +91,9 @@ foreach bterm [$block getBTerms] {
         move_to_pin $cell $bterm
         continue
       }
-      set copy [odb::dbInst_create $block [$cell getMaster] "[$cell getName]_port_copy"]
-      set copy_net [odb::dbNet_create $block "[$output_net getName]_port_copy"]
+      # number the copies: a cell shared by two gated outputs is copied twice
+      set copy [odb::dbInst_create $block [$cell getMaster] "[$cell getName]_port_copy_$copies"]
+      set copy_net [odb::dbNet_create $block "[$output_net getName]_port_copy_$copies"]
       [$copy findITerm A] connect [[$cell findITerm A] getNet]
       [$copy findITerm Y] connect $copy_net
       $load disconnect
