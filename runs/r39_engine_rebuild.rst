@@ -117,7 +117,14 @@ signoff/deser_engine.toml -j 4``, beside the top's build). Excerpts:
 
 rebuilt was open in that run because it compared the views committed
 before r39's; with r39's views committed it passes (``--only rebuilt``),
-and its pending row is removed, as is routing's. The drc, mutants, levels, goals, faults and record checks had not reported when this record was written.
+and its pending row is removed, as is routing's. The run ended with::
+
+    SIGNOFF FAIL deser_engine (not signed off): 21 passed; failed: macros, routing; open: drc, slack, clocks, electrical, rebuilt, record; not applicable: lock, frozen, antenna, levels, faults
+
+drc fails M4.S.2 with 50 markers at the beat buffer regfiles' pin edge
+(x 9.39 to 9.42 um), and record differs from runs/signoff.csv, which
+holds r34's figures (cells 77,813 against 74,922, core 26,881 against
+26,301 um2). The summary is in ``runs/r39_engine_signoff.txt``.
 
 The regfile overlap comes from the floorplan: each position is rounded up
 to the M4 grid from a sum of heights that started at the core's new edge,

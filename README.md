@@ -133,7 +133,7 @@ r38 or r39.
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r35, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20, so sign-off's mutants check passes at both levels. The engine's one survivor (a completion entry's reply count) and four of the top's five are argued in tests/bench/README.rst; the fifth, the hazard window's reservation term, stays an open survivor there | r39 (bench of 571816a, `signoff run --only design,mutants`) |
-| Sign-off | SIGNOFF PASS at both levels | engine on r39's final database (one ECO round): size, structure, placement, grid, crossings, design, lvs, equiv, power, parasitics, corners, ir, bench, coverage, rtl, exceptions, constrained, sdc and gatesim pass; routing passes but for its stale pending row (removed), and rebuilt passes with r39's views committed; macros (a 16 nm regfile overlap), slack (-18.3 ps on 10 endpoints), electrical (21 slew pins at SS) and clocks (27 pins at TT) are open; drc, mutants, levels, goals, faults and record had not reported when this row was written (`runs/r39_engine_rebuild.rst`). Engine on r37's full route without the ECO and on r35: see `runs/r37_engine_signoff.txt` and `runs/r35_engine_signoff.txt`. Top (r35, the RTL before r38): whole run in 65 minutes; 19 checks pass; routing, ir, drc (11,849 markers), lvs (1,266 shorts), slack, clocks, electrical (211 pins), levels and record are open | r39 engine, r35 top; **open** |
+| Sign-off | SIGNOFF PASS at both levels | engine on r39's final database (one ECO round): 21 checks pass, mutants, gatesim, lvs, equiv, ir and goals among them; routing passes but for its stale pending row (removed), and rebuilt passes with r39's views committed (`--only rebuilt`); macros (a 16 nm regfile overlap), slack (-18.3 ps on 10 endpoints), electrical (21 slew pins at SS), clocks (27 pins at TT), drc (50 M4.S.2 markers at the beat buffer's pin edge) and record (runs/signoff.csv holds r34's figures) are open (`runs/r39_engine_signoff.txt`). Engine on r37's full route without the ECO and on r35: see `runs/r37_engine_signoff.txt` and `runs/r35_engine_signoff.txt`. Top (r35, the RTL before r38): whole run in 65 minutes; 19 checks pass; routing, ir, drc (11,849 markers), lvs (1,266 shorts), slack, clocks, electrical (211 pins), levels and record are open | r39 engine, r35 top; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
