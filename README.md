@@ -20,8 +20,9 @@ filled square) held for the packet-crypto block. The wiring crowds the
 column between engine 1 and the notch and the channels' mouths. The placed
 top of r31d (density 0.75, on the engine's r29 views) is in
 [runs/hessonite_deser_placed.png](runs/hessonite_deser_placed.png),
-the engine's routed database of r35 is in
-[runs/deser_engine_routed.png](runs/deser_engine_routed.png), and its
+the engine's routed database of r39, on the new RTL, is in
+[runs/r39_deser_engine_routed.png](runs/r39_deser_engine_routed.png) and
+r35's in [runs/deser_engine_routed.png](runs/deser_engine_routed.png), and its
 placement of r27 in [runs/deser_engine_placed.png](runs/deser_engine_placed.png).
 
 ## Status
@@ -32,14 +33,15 @@ command counts as signed off.
 The RTL changed at both levels in run r38 for six defects found against
 the Interface, the Specification and the protocol-buffer encoding (see RTL
 freeze), each with a directed test that fails on the RTL before its change
-and passes after it. No layout carries the new RTL yet. Every layout figure
-below comes from the RTL before it, so both levels' layout, their sign-off
-and `make signoff` must run again on it. On the new RTL the bench passes
-whole at the top level (sign-off's bench check, 16 of 16 items, commit
-cd68c92), and run r38's engine build, made from the RTL before the
-slot-count change, is described below (`runs/r38_rtl_defects_and_engine_build.rst`).
+and passes after it. The engine's layout carries the new RTL from run
+r39; the top's does not, and the top's layout figures below come from the
+RTL before it, so the top's layout, both levels' sign-off and `make
+signoff` must run again. On the new RTL the bench passes whole at both
+levels (sign-off's bench check, 16 of 16 items at the top, commit
+571816a), and runs r38 and r39 rebuilt the engine, r39 on the final RTL
+(`runs/r39_engine_rebuild.rst`).
 
-The figures come from run r35 unless the table names another. r35 is a
+The figures come from run r35 unless the table names another, and this README's r39 figures from commits 0499c8e (engine layout) and 571816a (bench and mutants). r35 is a
 timed `make signoff` from a clean clone of commit 691ad97 with an empty
 build folder, at make's 8 threads: both levels built to GDS, `signoff run`
 whole at each level, and the project's own checks, in 288 minutes. The
@@ -201,7 +203,8 @@ the freeze:
 | 59b6cd6, c2b760c | top, engine | the ingress queue turns to its other beat while the head's context is over its slot limit, and a new message on a disabled engine has no slot limit (8-bit slot count), so it no longer stops the messages already begun (directed phase in `registers`) |
 
 Each of the last four rows has a directed test that fails on the RTL before
-it and passes after it; no layout carries them yet (run r38).
+it and passes after it. The engine's layout carries them from run r39; the
+top's does not yet.
 
 | Figure | deser_engine | hessonite_deser |
 |---|---|---|
