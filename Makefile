@@ -169,23 +169,8 @@ $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(STAGE_TCL)
 	  $(if $(filter touched,$(call eco_reroute,$*)),ECO_SPEF=$(BUILD)/$*/8_route.spef) \
 	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
 
-# The engine takes a second ECO round on its first round's extracted wires,
-# with margins. After the first round, whose route moved wires, sign-off read
-# -18.3 ps of setup on 10 endpoints and 21 pins over the slew limit at SS,
-# where the round's own estimate had read +0.3 ps (r39).
-$(ENGINE)/8_eco.spef: $(ENGINE)/8_eco.odb flow/common/extract.tcl $(STAGE_TCL)
-	LEVEL=deser_engine EXTRACT_INPUT=8_eco $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(ENGINE)/logs/8_eco_extract.log
-
-$(ENGINE)/8_eco2.odb: $(ENGINE)/8_eco.odb $(ENGINE)/8_eco.spef flow/common/eco.tcl $(STAGE_TCL)
-	LEVEL=deser_engine ECO_INPUT=8_eco ECO_OUTPUT=8_eco2 ECO_SPEF=$(ENGINE)/8_eco.spef \
-	  ECO_REROUTE=touched ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20 ROUTE_PASSES=$(call route_passes,deser_engine) \
-	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(ENGINE)/logs/8_eco2.log
-
-$(ENGINE)/9_final.odb: $(ENGINE)/8_eco2.odb flow/common/final.tcl $(STAGE_TCL)
-	LEVEL=deser_engine FINAL_INPUT=8_eco2 $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(ENGINE)/logs/9_final.log
-
-$(TOP)/9_final.odb: $(TOP)/8_eco.odb flow/common/final.tcl $(STAGE_TCL)
-	LEVEL=hessonite_deser FINAL_INPUT=8_eco $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(TOP)/logs/9_final.log
+$(BUILD)/%/9_final.odb: $(BUILD)/%/8_eco.odb flow/common/final.tcl $(STAGE_TCL)
+	LEVEL=$* FINAL_INPUT=8_eco $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
 
 # GDS: the final DEF streamed with the kit's cell layouts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -130,9 +130,19 @@ The regfile overlap comes from the floorplan: each position is rounded up
 to the M4 grid from a sum of heights that started at the core's new edge,
 so the upper regfile stood at 29.088 um on the lower one's top at
 29.104 um. The floorplan now stacks each on the one below as placed
-(29.136 um), which takes effect at the next engine build. For the slack
-and slew misses, the flow now runs a second ECO round on the first round's
-extracted wires with 20 ps of setup and 20% of slew margin (8_eco2).
+(29.136 um), which takes effect at the next engine build.
+
+A second ECO round on the first round's extracted wires, with 20 ps of
+setup and 20% of slew margin, was tried in the build folder (commit
+147e73d's ``8_eco2`` stage, since taken out of the Makefile). It started
+from the same -18.3 ps that sign-off read, buffered 60 nets for 63 slew
+misses and repaired setup to +14.6 ps in its estimate, and its route of
+1,084 nets ended with 0 violations. The final report then read setup
+-31.9 ps (TNS -202.1 ps), worse than the first round's -18.3 ps, so the
+round was not kept and not signed off. Each round that takes wires off
+moves the routes of their neighbours, and the estimate before the route
+does not bound the result. ``eco.tcl`` keeps the margin settings
+(``ECO_SETUP_MARGIN``, ``ECO_SLEW_MARGIN``, 0 unless set).
 
 Top
 ---

@@ -105,9 +105,9 @@ database sign-off gives setup -18.3 ps on 10 endpoints at SS (TNS
 -60.2 ps), 21 pins over the slew limit at SS, 27 clock pins over 60 ps of
 slew at TT, and a 16 nm overlap of the two parse-state regfiles, with the
 other results in the table's Sign-off row. The floorplan script now stacks
-those regfiles without the overlap, and the flow has a second ECO round
-with margins for the slack and slew misses; neither has been through
-sign-off. The engine's views under
+those regfiles without the overlap, which the next engine build will carry.
+A second ECO round with margins routed clean but read -31.9 ps, so it was
+not kept. The engine's views under
 views/ are r39's. The top's build on them, with the column beside engines
 0 and 1 widened from 14 to 22 um, stopped in its clock-tree stage (see
 What is open). The table below is still r35's except where it names r37,
