@@ -177,6 +177,8 @@ skid registers at about -199 ps. The cause was not found in this run, so
 the top has no global route on the new RTL and the 22 um column has not
 been judged.
 
+Continuous integration (``make THREADS=3 ci`` from an empty build folder) passed on commit 541d14a: 5 passed, 0 failed.
+
 What was not run: the top's global route, routing and sign-off on the new
 RTL, ``make signoff``, the project's own scripts on r39's final engine
 (scan shift, four-state netlist, BIST netlist, port skew, IR report), and

@@ -144,7 +144,8 @@ selects, the hazard window's slot data, line table and eviction FIFO, and
 the pipeline registers (doc/engine.rst, section Size), so the window stays
 at the planned 16.
 
-What is closed on the new RTL (r38): the documents, the protocol models,
+Continuous integration (`make THREADS=3 ci`, empty build folder) passed
+on commit 541d14a in r39. What is closed on the new RTL (r38): the documents, the protocol models,
 the reference model and the testbench (eleven runs, all passing, with the
 directed tests of the six defects), coverage at both levels, and mutants at
 both levels (see the table for the survivors). The engine's size check passes on its new
