@@ -151,7 +151,12 @@ set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # within 40 um: the global route lays a leaf net like a signal, on M2 and
 # M3 where these are free, and in r31's first tree an 80 um leaf net in
 # the ingress band read 20.7 ps on the estimate and 147.9 ps routed.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers \
+# The tile buffers' inputs are the tree's sinks, and the tree builder
+# delays each to the latency of the deepest tile below it: 20 delay buffers
+# in series took the core clock's registers to 1.1 to 1.6 ns (r39). The
+# balancing below does that work, so the builder ignores the sinks' own
+# insertion delay.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers -no_insertion_delay \
   -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets -obstruction_aware
 
 # Hang each SRAM behind a buffer of its own, fed from the net that feeds
