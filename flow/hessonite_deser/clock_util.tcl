@@ -20,8 +20,21 @@ proc place_buffer {master name x y input output} {
 }
 
 
+# A register on the falling edge of tck sees its clock rise half a period
+# late, and the balancing pulled every tck register to it (10.5 ns, r39).
+# Clocks of 4 ns or more have latencies far under half their period, so
+# such an arrival is taken from the falling edge.
 proc latency {inst pin} {
-  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+  set object [get_pins [$inst getName]/$pin]
+  set arrival [get_property $object arrival_max_rise]
+  set clock [lindex [get_property $object clocks] 0]
+  if {$arrival ne "" && $clock ne ""} {
+    set period [get_property $clock period]
+    if {$period >= 4000.0 && $arrival >= $period / 2} {
+      set arrival [expr {$arrival - $period / 2}]
+    }
+  }
+  return $arrival
 }
 
 # Clock latency of each group of sinks, late at SS
