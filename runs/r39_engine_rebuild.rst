@@ -169,13 +169,50 @@ trial had::
     [INFO RSZ-0046] Found 3856 endpoints with hold violations.
     [ERROR RSZ-0060] Max buffer count reached.
 
-The core clock's registers at the top arrive 1.1 to 1.6 ns after the
+The core clock's registers at the top arrived 1.1 to 1.6 ns after the
 clock pin, where r35's arrived near 740 ps, and every register is then
-balanced to the latest. The worst hold endpoint is in the TAP
-(``u_tap.state[11]``, -1,065.6 ps), and most of the rest are the ingress
-skid registers at about -199 ps. The cause was not found in this run, so
-the top has no global route on the new RTL and the 22 um column has not
-been judged.
+balanced to the latest. The latest, ``u_store.desc_req_ack[3]``, sits
+behind 20 ``delaybuf`` cells in series that the tree builder put ahead of
+a tile buffer to match the deepest tile below it::
+
+    clkbuf_3_5_0_clk/Y    1809.8   (clock edge at 1176.0)
+    delaybuf_73_clk/Y     1893.6
+    ...
+    delaybuf_67_clk/Y     2675.5
+    clk_tile_buffer_4_3/Y 2701.9
+    u_store.desc_req_ack[3]$_SDFF_PP0_/CLK 3040.9
+
+The worst hold endpoint was in the TAP (``u_tap.state[11]``,
+-1,065.6 ps). The new TAP has a register on the falling edge of ``tck``,
+whose clock pin rises half a period (10 ns) late, and the stage's own
+balancing pulled every ``tck`` register to it (10.5 ns after balancing).
+Two changes followed, each tried on the top's placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Core clock before balancing (min / mean / max)
+     - ``tck`` after balancing
+     - Hold after the tree
+   * - r39 as built
+     - 1,132.1 / 1,277.7 / 1,577.1 ps (ungated)
+     - not reached
+     - -1,065.6 ps, 3,856 endpoints
+   * - builder without the sinks' insertion delay (``-no_insertion_delay``)
+     - 491.5 / 906.5 / 1,253.3 ps ungated, gated up to 1,382.6 ps
+     - 10,670.7 / 10,874.9 / 21,506.2 ps
+     - not reached
+   * - and ``tck`` latency from the falling edge
+     - the same
+     - 464.1 / 472.2 / 535.5 ps
+     - -198.4 ps, 3,464 endpoints
+
+The tree stage still stops at its buffer limit (RSZ-0060), because the
+core clock is balanced at 1,382.6 ps by its latest gated register, and
+the engines' pins are then delayed to 964 ps to match. Which gated tile
+arrives that late was not traced. The top therefore has no global route on
+the new RTL, and the 22 um column has not been judged.
 
 Continuous integration (``make THREADS=3 ci`` from an empty build folder) passed on commit 541d14a: 5 passed, 0 failed.
 

@@ -109,7 +109,7 @@ those regfiles without the overlap, which the next engine build will carry.
 A second ECO round with margins routed clean but read -31.9 ps, so it was
 not kept. The engine's views under
 views/ are r39's. The top's build on them, with the column beside engines
-0 and 1 widened from 14 to 22 um, stopped in its clock-tree stage (see
+0 and 1 widened from 14 to 22 um, stops in its clock-tree stage (see
 What is open). The table below is still r35's except where it names r37,
 r38 or r39.
 
@@ -167,10 +167,12 @@ routes it again. `make signoff` has run from a clean checkout in one piece,
 in 288 minutes (r35). Each of the project's own checks has been seen to fail
 on a bad input.
 
-What is open: the top's layout on the new RTL, whose build on r39's engine
-stopped in its tree stage with 3,856 hold endpoints and the core clock's
-registers balanced at 1,577.1 ps (cause not found), and so the top's
-sign-off and `make signoff`; the engine's sign-off items listed above
+What is open: the top's layout on the new RTL, whose tree stage on r39's
+engine stops at its buffer limit with 3,464 hold endpoints (-198.4 ps),
+the core clock being balanced at its latest gated register's 1,382.6 ps
+after two fixes of the stage (the tree builder's delay chains and the
+falling-edge `tck` register), and so the top's sign-off and `make
+signoff`; the engine's sign-off items listed above
 (setup -18.3 ps, 21 slew pins, 27 clock slew pins at TT, the regfile
 overlap, and the checks the Sign-off row names); the top's global route
 overflow and the channel rule, which the Design review's row F1 finds
