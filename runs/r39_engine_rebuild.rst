@@ -210,8 +210,13 @@ Two changes followed, each tried on the top's placed database:
 
 The tree stage still stops at its buffer limit (RSZ-0060), because the
 core clock is balanced at 1,382.6 ps by its latest gated register, and
-the engines' pins are then delayed to 964 ps to match. Which gated tile
-arrives that late was not traced. The top therefore has no global route on
+the engines' pins are then delayed to 964 ps to match. The latest
+registers are the write-combining data registers of ``u_combiner.g_write[1]``
+(``data[102]`` at 1,213 ps after the edge). Their clock gate's output is at
+603 ps, and from it the clock crosses three wire repeaters, the gate's own
+tree, a tile buffer, a ``max_length`` and a ``wire`` repeater of 94 ps and
+a clock detour buffer of 96 ps, so the gate stands far from its registers
+and their tile spreads along a detour. The top therefore has no global route on
 the new RTL, and the 22 um column has not been judged.
 
 Continuous integration (``make THREADS=3 ci`` from an empty build folder) passed on commit 541d14a: 5 passed, 0 failed.
