@@ -156,8 +156,15 @@ set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # in series took the core clock's registers to 1.1 to 1.6 ns (r39). The
 # balancing below does that work, so the builder ignores the sinks' own
 # insertion delay.
+# The builder's own blockage avoidance moved each buffer that fell on a
+# blockage to the blockage's edge in x but to y = 146.8 um, channel 0-1,
+# in y: 52 buffers, the core clock's root among them, stood in the column
+# at (240, 147) and the combiner's write-gate trees ran there and back, so
+# the core clock's registers arrived 464 to 1,383 ps after the edge (r40,
+# the top's placed database of r39). Without it they arrive 464 to 723 ps
+# after, and the legalization below moves the buffers off the blockages.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers -no_insertion_delay \
-  -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets -obstruction_aware
+  -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets -no_obstruction_aware
 
 # Hang each SRAM behind a buffer of its own, fed from the net that feeds
 # the nearest leaf buffer of its clock and reached through buffers alone.
