@@ -450,7 +450,8 @@ proc scan_sinks {net} {
         lappend sinks [list flop $inst $inversions]
       } elseif {[$master isBlock] && [string match scan_in* $pin]} {
         lappend sinks [list block $iterm $inversions]
-      } elseif {[string match BUF* [$master getName]]} {
+      } elseif {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
+        # The top's tree stage pads hold with HB delay cells too
         lappend queue [list [[$inst findITerm Y] getNet] $inversions]
       } elseif {[string match INV* [$master getName]]} {
         lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
