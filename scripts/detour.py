@@ -49,7 +49,20 @@ class Router:
     def cell(self, point):
         i = min(max(int(point[0] / self.grid), 0), self.nx - 1)
         j = min(max(int(point[1] / self.grid), 0), self.ny - 1)
-        return i, j
+        if self.h[i, j] and self.v[i, j]:
+            return i, j
+        # A pin just outside a blockage can fall in a cell whose centre lies
+        # inside it, such as a buffer on the first row above the notch: take
+        # the nearest cell within two whose wiring is free both ways
+        best = None
+        for k in range(max(i - 2, 0), min(i + 3, self.nx)):
+            for l in range(max(j - 2, 0), min(j + 3, self.ny)):
+                if not (self.h[k, l] and self.v[k, l]):
+                    continue
+                distance = abs((k + 0.5) * self.grid - point[0]) + abs((l + 0.5) * self.grid - point[1])
+                if best is None or distance < best[0]:
+                    best = (distance, (k, l))
+        return best[1] if best else (i, j)
 
     def hclear(self, j, i0, i1):
         a, b = min(i0, i1), max(i0, i1)
