@@ -112,6 +112,25 @@ place_at [lindex $engines 0] $left $margin R0 $engine_grid
 place_at [lindex $engines 1] $left $row1 R0 $engine_grid
 place_at [lindex $engines 2] $left $row2 MX $engine_grid
 place_at [lindex $engines 3] $column2 $row2 MX $engine_grid
+
+# Mirrored about the x axis, an engine's pin at height c stands at
+# y + H - c, so on the 48 nm grid its M4 pins lie on the top's tracks
+# (12 nm above each multiple of 48 nm, as in the engine) only when the
+# engine's height is a whole number of tracks. At 140.940 um it is not: every
+# M4 pin of engines 2 and 3 stood 12 nm below a track, and the router found
+# no access point for u_engine2/desc_req_ack beside the channel's supply
+# stubs (DRT-0073, r40). The mirrored engines move down to the next position
+# that puts their pins on the tracks, which keeps channel 1-2 under 12 um.
+set height_nm [expr {round($engine_height * 1000)}]
+set mirror_shift [expr {(24 - $height_nm) % 48}]
+if {$mirror_shift > 0} {
+  set mirror_shift [expr {$mirror_shift - 48}]
+}
+foreach inst [lrange $engines 2 3] {
+  lassign [$inst getLocation] x y
+  $inst setLocation $x [expr {$y + round($mirror_shift * $dbu / 1000.0)}]
+  puts [format "floorplan: %s moved %d nm in y to put its M4 pins on the tracks" [$inst getName] $mirror_shift]
+}
 set band_top [expr {[[[lindex $engines 3] getBBox] yMin] / double($dbu)}]
 
 # Descriptor store in the east margin beside engine 3, its two macros
