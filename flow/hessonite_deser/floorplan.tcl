@@ -128,7 +128,9 @@ if {$mirror_shift > 0} {
 }
 foreach inst [lrange $engines 2 3] {
   lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
   $inst setLocation $x [expr {$y + round($mirror_shift * $dbu / 1000.0)}]
+  $inst setPlacementStatus FIRM
   puts [format "floorplan: %s moved %d nm in y to put its M4 pins on the tracks" [$inst getName] $mirror_shift]
 }
 set band_top [expr {[[[lindex $engines 3] getBBox] yMin] / double($dbu)}]
