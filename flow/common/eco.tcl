@@ -335,15 +335,28 @@ for {set attempt 1} {!$unchanged} {incr attempt} {
   if {$attempt > 3 || $reroute ne "touched"} {
     error "eco: detailed routing failed after $attempt attempts: $message"
   }
+  # The error that the router returns names only its code (DRT-1231, r40):
+  # the pins are in the stage's log, which make writes through tee
+  set named $message
+  set log $build/logs/$output.log
+  if {[file exists $log]} {
+    set channel [open $log]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        append named " $pin"
+      }
+    }
+    close $channel
+  }
   set retry {}
-  foreach {whole pin} [regexp -all -inline {([^ \t{}]+/[A-Za-z0-9_]+)} $message] {
+  foreach {whole pin} [regexp -all -inline {([^ \t{}]+/[A-Za-z0-9_]+)} $named] {
     set parts [split $pin /]
     set inst [$block findInst [join [lrange $parts 0 end-1] /]]
     if {$inst eq "NULL"} { continue }
     set iterm [$inst findITerm [lindex $parts end]]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend retry [$iterm getNet] }
   }
-  foreach {whole name} [regexp -all -inline {net ([^ \t{}.,]+)} $message] {
+  foreach {whole name} [regexp -all -inline {net ([^ \t{}.,]+)} $named] {
     set net [$block findNet $name]
     if {$net ne "NULL"} { lappend retry $net }
   }
