@@ -133,11 +133,11 @@ $(TOP)/7_groute.odb: $(TOP)/6_detour.odb flow/common/global_route.tcl $(STAGE_TC
 # ROUTE_PASSES bounds the router's passes at both levels when it is given.
 # The engine's route converged in four passes (21 violations left) and then
 # spent an hour of passes 5 to 64 on two violations at abutted SRAMs that
-# no pass removed (r37), so it stops after 24. The top's global route still
-# overflows, so it stops after the first pass and keeps its violations for
-# sign-off to judge.
+# no pass removed (r37), so it stops after 24. The top stops there too: its
+# global route left no overflow in the column or the channels once the tree
+# and the mirrored engines' pins were fixed (r40), so it routes to the end.
 ROUTE_PASSES_deser_engine ?= 24
-ROUTE_PASSES_hessonite_deser ?= 1
+ROUTE_PASSES_hessonite_deser ?= 24
 route_passes = $(or $(ROUTE_PASSES),$(ROUTE_PASSES_$(1)))
 $(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/common/route.tcl $(STAGE_TCL)
 	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(BUILD)/$*/logs/8_route.log
@@ -153,11 +153,10 @@ $(TOP)/8_route.odb: $(TOP)/7_groute_enable.odb flow/common/route.tcl $(STAGE_TCL
 # Timing ECO on the routed database: repair on the extracted wires, pad the
 # hold misses, and route again. ECO_REROUTE=touched keeps the wires of the
 # nets that the repairs leave alone and reads the routed wires' parasitics
-# from an extraction of their own; guides routes every signal again. The
-# engine keeps its full route; its router session's first pass still took
-# 40 minutes (r37), and the whole stage has not been timed.
+# from an extraction of their own; guides routes every signal again. Both
+# levels keep their full route.
 ECO_REROUTE_deser_engine ?= touched
-ECO_REROUTE_hessonite_deser ?= guides
+ECO_REROUTE_hessonite_deser ?= touched
 eco_reroute = $(or $(ECO_REROUTE),$(ECO_REROUTE_$(1)))
 $(BUILD)/%/8_route.spef: $(BUILD)/%/8_route.odb flow/common/extract.tcl $(STAGE_TCL)
 	LEVEL=$* EXTRACT_INPUT=8_route $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_extract.log
