@@ -168,8 +168,12 @@ $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(STAGE_TCL)
 	  $(if $(filter touched,$(call eco_reroute,$*)),ECO_SPEF=$(BUILD)/$*/8_route.spef) \
 	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
 
-$(BUILD)/%/9_final.odb: $(BUILD)/%/8_eco.odb flow/common/final.tcl $(STAGE_TCL)
-	LEVEL=$* FINAL_INPUT=8_eco $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
+# Violations that the ECO's route leaves are routed again, net by net
+$(BUILD)/%/8_clean.odb: $(BUILD)/%/8_eco.odb flow/common/route_clean.tcl $(STAGE_TCL)
+	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) $(OPENROAD) flow/common/route_clean.tcl 2>&1 | tee $(BUILD)/$*/logs/8_clean.log
+
+$(BUILD)/%/9_final.odb: $(BUILD)/%/8_clean.odb flow/common/final.tcl $(STAGE_TCL)
+	LEVEL=$* FINAL_INPUT=8_clean $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
 
 # GDS: the final DEF streamed with the kit's cell layouts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -229,7 +233,7 @@ LEVEL_NAMES := engine top
 engine_LEVEL := deser_engine
 top_LEVEL := hessonite_deser
 STAGES := 1_synth:synth 2_floorplan:floorplan 3_pdn:pdn 4_scan:scan 5_1_global:global 5_place:place \
-  6_cts:cts 6_stitch:stitch 6_shift:shift 7_groute:groute 8_route:route 8_eco:eco 9_final:final
+  6_cts:cts 6_stitch:stitch 6_shift:shift 7_groute:groute 8_route:route 8_eco:eco 8_clean:clean 9_final:final
 define stage_target
 .PHONY: $(1)-$(word 2,$(subst :, ,$(2)))
 $(1)-$(word 2,$(subst :, ,$(2))): $(BUILD)/$($(1)_LEVEL)/$(word 1,$(subst :, ,$(2))).odb
