@@ -105,3 +105,5 @@ r39b_engine_groute,deser_engine,global route with 20 extra passes and overflow l
 r39c_engine_build,deser_engine,final and views (commit 0499c8e); sign-off run whole,-18.3,-60.2,27.0,17,0,27604,77821,global route -151.1 ps before repair and -126.9 ps after (a BUFx2 on 64.4 fF); route 23059 2555 1432 15 4 4 0 in 28.6 min peak 31.3 GB; ECO 156 cells 341 nets then 0 violations; sign-off setup -18.3 ps on 10 endpoints and 21 slew pins at SS
 r39d_top_trial,hessonite_deser,tree stage stopped (RSZ-0060) on the engine's placed views,,,,,,217815,35071,column 22 um; placement stopped first in port_gates.tcl (copy named twice); views from the unclocked engine with the insertion of the clocked one
 r39e_top_build,hessonite_deser,tree stage stopped (RSZ-0060) on the engine's final views,-449.2,,-1065.6,,,217815,35071,figures after the tree before repair; 3856 hold endpoints and 5365 buffers when the repair stopped; clk registers balanced at 1577.1 ps (ungated 1132.1 to 1577.1 ps)
+r40a_top_tree,hessonite_deser,tree stage completes without the tree builder's blockage avoidance (commit 937b914) on r39's engine views,-200.3,-1894.9,2.1,,,217815,35071,core clock balanced at 831.7 ps; top registers and SRAMs 812.5 to 857.0 ps; before balancing 463.8 to 723.2 ps (r39: 464 to 1383 ps); setup miss is the data-gate enable
+r40b_top_groute,hessonite_deser,global route and enable stage with the mirrored engines on the M4 tracks (commit 8c81f0e),-142.0,-264.3,-32.3,1906,,217815,35071,overflow 1627 over the west engines from six nets on tiles of no capacity; none in the column or channel 2-3; worst path ingress queue 3 to u_engine3/in_data[83] behind a detour buffer on 94.7 fF

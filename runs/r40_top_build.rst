@@ -1,0 +1,116 @@
+Run r40: the top's tree, floorplan and route on the final RTL, and the engine again
+==================================================================================
+
+Run r40 took the top's build on the final RTL past its tree stage for the
+first time, and built the engine again from the floorplan that stacks the
+parse-state regfiles without overlap. Both ran in folders outside the
+checkout: the engine at 10 threads from commit a6501fc (synthesis taken
+from r39's build, whose RTL, constraints and synthesis script are the
+same), the top at 5 threads on r39's engine views, side by side.
+
+Top: the tree stage
+-------------------
+
+The stage stopped in r39 at its buffer limit, with the core clock
+balanced at 1,382.6 ps. A walk of the tree on the stage's database (the
+tree as built, before balancing) showed where the latency came from: 52 of
+the tree's 1,024 buffers stood within 6 um of (240, 147) um, in the column
+beside engines 0 and 1, the core clock's root among them, and the gated
+trees of the write-combining lanes ran from their gates there and back.
+The tree builder's log gives the sink region of each net; for
+``u_combiner.g_write[1]``'s tile at x 310 to 317 um and y 259 to 284 um the
+builder's root buffer landed at (315.352, 146.818) um before legalization:
+at the right edge of lane 1's blockage in x, and in channel 0-1 in y. The
+builder's own blockage avoidance (``-obstruction_aware``, which this
+version also applies unasked) moves a buffer that falls on a blockage that
+way. Built with ``-no_obstruction_aware``, and legalized by the stage's own
+detailed placement as before, the same placed database gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock before balancing, late SS
+     - Ungated registers
+     - Gated registers
+     - SRAMs
+   * - with the builder's avoidance (r39)
+     - 491.5 / 906.5 / 1,253.3 ps
+     - 531.4 / 802.1 / 1,382.6 ps
+     - 624.3 / 809.5 / 893.8 ps
+   * - without it (r40)
+     - 487.7 / 548.0 / 613.7 ps
+     - 463.8 / 625.7 / 723.2 ps
+     - 543.0 / 552.7 / 578.5 ps
+
+(min / mean / max.) The stage then balances at 831.7 ps, which the
+engines' branch sets (latest engine pin 400.8 ps plus the engine's
+420.9 ps insertion and 10 ps), and ends::
+
+    6_cts: setup WNS -200.3 ps, TNS -1894.9 ps, hold WNS 2.1 ps (SS FF)
+    6_cts: top registers and SRAMs 812.5 / 828.5 / 857.0 ps, spread 44.5 ps
+    6_cts: engine registers 819.7 / 828.7 / 841.4 ps (pin latency plus insertion)
+
+The setup miss is the write master's data-gate enable from
+``m_axi_wready``, which the global route's enable stage handles. The same
+change tried on the engine's placed database (a scratch run) left its 10
+buffers that stand over 30 um from their loads' centre where they were
+(at x 116.802 um, a macro's edge), so the engine keeps its tree stage.
+
+Three more stops followed on the way to the global route, each fixed in
+the flow:
+
+* Scan stitching: ``scan_in[5]`` reached no scan pin, because the tree
+  stage's hold repair, which frees the HB delay cells, put an
+  ``HB4xp67`` ahead of engine 0's ``scan_in[5]``. The trace now passes
+  HB cells as buffers.
+* Detour buffers: 18 connections had no path, from buffers on the first
+  row above the notch, 0.1 um above its edge, whose 2 um map cell has its
+  centre inside the notch. A pin in a cell blocked for wiring now takes the
+  nearest free cell within two.
+* Pin access: the router found no access point for
+  ``u_engine2/desc_req_ack`` (DRT-0073). Engines 2 and 3 are mirrored about
+  the x axis, so a pin at height c stands at y + 140.940 - c; with the
+  engine's height 12 nm over a whole number of 48 nm tracks, every M4 pin
+  of the mirrored engines stood 12 nm off the top's tracks, and beside
+  channel 2-3's supply stubs this one could not be reached. The floorplan
+  now moves engines 2 and 3 36 nm down (channel 1-2 11.952 um), which puts
+  their pins on the tracks; pin access on the new floorplan's grid then
+  reached all 4,588 pins.
+
+Top: global route
+-----------------
+
+With the column at 22 um the global route overflows by 1,906 units after
+ten extra passes (M3 1,521, M2 173, M4 129, M6 58, M5 23, M7 2). By place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Overflow
+   * - over the west engines, on tiles of no capacity
+     - 1,627
+   * - north margin above engine 2
+     - 155
+   * - the distributor strip
+     - 115
+   * - channels 0-1 and 1-2, the band
+     - 7
+   * - the column beside engines 0 and 1, channel 2-3
+     - 0
+
+The 1,627 units over the engines come from six nets, each on about 247
+tiles, one engine's height: ``test_mode``'s net to the engines' pins at
+x 124.3 um, under the engines' centre-line M7 straps, three scan hops
+from channel 1-2 to the north margin, and two wire buffers' nets across
+engine 1. In r37's trial 2,543 units lay in the column and its junction.
+The stage's repair and hold padding left setup at -426.9 ps (the
+data-gate enable) and hold at -32.9 ps on 20 endpoints that have no setup
+slack to pad; the enable stage then read::
+
+    7_groute_enable_before: setup WNS -415.5 ps, TNS -5715.2 ps, hold WNS -32.9 ps (SS FF)
+    7_groute_enable: setup WNS -142.0 ps, TNS -264.3 ps, hold WNS -32.3 ps (SS FF)
+
+The worst path left runs from ingress queue 3 to ``u_engine3/in_data[83]``,
+where a detour buffer drives 94.7 fF and the engine's pin sees 2,249 ps of
+slew on the estimate.

@@ -34,14 +34,16 @@ The RTL changed at both levels in run r38 for six defects found against
 the Interface, the Specification and the protocol-buffer encoding (see RTL
 freeze), each with a directed test that fails on the RTL before its change
 and passes after it. The engine's layout carries the new RTL from run
-r39; the top's does not, and the top's layout figures below come from the
-RTL before it, so the top's layout, both levels' sign-off and `make
-signoff` must run again. On the new RTL the bench passes whole at both
+r39; the top's layout figures below come from the RTL before it. Run r40
+took the top's build on the new RTL through its tree stage, global route
+and enable stage for the first time (`runs/r40_top_build.rst`); its
+detailed route was running at this landing, so the top's layout, both
+levels' sign-off and `make signoff` on the new RTL are still to come. On the new RTL the bench passes whole at both
 levels (sign-off's bench check, 16 of 16 items at the top, commit
 571816a), and runs r38 and r39 rebuilt the engine, r39 on the final RTL
 (`runs/r39_engine_rebuild.rst`).
 
-The figures come from run r35 unless the table names another, and this README's r39 figures from commits 0499c8e (engine layout) and 571816a (bench and mutants). r35 is a
+The figures come from run r35 unless the table names another, this README's r39 figures from commits 0499c8e (engine layout) and 571816a (bench and mutants), and its r40 figures for the top from commit 8c81f0e (tree, scan trace, detour and floorplan fixes), built on r39's engine views. r35 is a
 timed `make signoff` from a clean clone of commit 691ad97 with an empty
 build folder, at make's 8 threads: both levels built to GDS, `signoff run`
 whole at each level, and the project's own checks, in 288 minutes. The
@@ -167,11 +169,12 @@ routes it again. `make signoff` has run from a clean checkout in one piece,
 in 288 minutes (r35). Each of the project's own checks has been seen to fail
 on a bad input.
 
-What is open: the top's layout on the new RTL, whose tree stage on r39's
-engine stops at its buffer limit with 3,464 hold endpoints (-198.4 ps),
-the core clock being balanced at its latest gated register's 1,382.6 ps
-after two fixes of the stage (the tree builder's delay chains and the
-falling-edge `tck` register), and so the top's sign-off and `make
+What is open: the top's routed layout on the new RTL (r40 reached its
+detailed route: the tree stage now balances the core clock at 831.7 ps
+with 44.5 ps of spread and hold met, once the tree builder's own blockage
+avoidance, which had moved 52 buffers into the column, was turned off; the
+global route overflows by 1,906 units, 1,627 of them from six nets over
+the engines and none in the column), and so the top's sign-off and `make
 signoff`; the engine's sign-off items listed above
 (setup -18.3 ps, 21 slew pins, 27 clock slew pins at TT, the regfile
 overlap, and the checks the Sign-off row names); the top's global route
@@ -243,10 +246,10 @@ project's sign-off and which the project does not copy or wrap.
 | `make model` | the protocol models (outside CI, about five minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make engine`, `make top` | synthesis, floorplan, power grid, scan swap and placement of each level |
-| `make engine-final`, `make top-final` | the clock tree, chain stitching, shift-mode hold repair, global and detailed routing, the timing ECO on the routed database (`flow/common/eco.tcl`), fill and extraction |
+| `make engine-final`, `make top-final` | the clock tree, chain stitching, shift-mode hold repair, global and detailed routing, the timing ECO on the routed database (`flow/common/eco.tcl`), the clean-up route of the nets that the ECO's route leaves in violation (`flow/common/route_clean.tcl`), fill and extraction |
 | `make engine-gds`, `make engine-abstract` | the engine's GDS, and its LEF and Liberty at each corner |
 | `make coverage` | line and branch coverage of the bench at both levels, by `signoff` |
-| `make ROUTE_PASSES=N engine-route` | bounds the router's passes; by default the engine routes to the end and the top stops after its first pass and keeps its violations |
+| `make ROUTE_PASSES=N engine-route` | bounds the router's passes; by default both levels route up to 24 passes |
 | `make check-targets` | utilization, channels, SLVT share, four-state reset and IR drop |
 | `make scan-shift` | the scan shift simulation of each level's final netlist |
 | `make port-skew`, `make flat-timing` | clock skew at the engine boundaries, and flat timing of both levels' final netlists in every mode and corner |
