@@ -133,11 +133,15 @@ $(TOP)/7_groute.odb: $(TOP)/6_detour.odb flow/common/global_route.tcl $(STAGE_TC
 # ROUTE_PASSES bounds the router's passes at both levels when it is given.
 # The engine's route converged in four passes (21 violations left) and then
 # spent an hour of passes 5 to 64 on two violations at abutted SRAMs that
-# no pass removed (r37), so it stops after 24. The top stops there too: its
-# global route left no overflow in the column or the channels once the tree
-# and the mirrored engines' pins were fixed (r40), so it routes to the end.
+# no pass removed (r37), so it stops after 24. The top's route does not
+# converge: with none of its global route's overflow left in the column,
+# its passes ended with 42,595, 9,990 and 8,335 violations, the fourth at
+# about 6,600 when it was stopped (r40), since the margin above engine 2
+# and channel 2-3 carry over 90% of their tracks. So the top stops after
+# its first pass, and its timing ECO after one more, and keeps its
+# violations for sign-off to judge.
 ROUTE_PASSES_deser_engine ?= 24
-ROUTE_PASSES_hessonite_deser ?= 24
+ROUTE_PASSES_hessonite_deser ?= 1
 route_passes = $(or $(ROUTE_PASSES),$(ROUTE_PASSES_$(1)))
 $(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/common/route.tcl $(STAGE_TCL)
 	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(BUILD)/$*/logs/8_route.log
@@ -168,9 +172,12 @@ $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(STAGE_TCL)
 	  $(if $(filter touched,$(call eco_reroute,$*)),ECO_SPEF=$(BUILD)/$*/8_route.spef) \
 	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
 
-# Violations that the ECO's route leaves are routed again, net by net
+# Violations that the ECO's route leaves are routed again, net by net. The
+# top, whose route keeps thousands, takes no round.
+CLEAN_ROUNDS_deser_engine ?= 3
+CLEAN_ROUNDS_hessonite_deser ?= 0
 $(BUILD)/%/8_clean.odb: $(BUILD)/%/8_eco.odb flow/common/route_clean.tcl $(STAGE_TCL)
-	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) $(OPENROAD) flow/common/route_clean.tcl 2>&1 | tee $(BUILD)/$*/logs/8_clean.log
+	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) CLEAN_ROUNDS=$(CLEAN_ROUNDS_$*) $(OPENROAD) flow/common/route_clean.tcl 2>&1 | tee $(BUILD)/$*/logs/8_clean.log
 
 $(BUILD)/%/9_final.odb: $(BUILD)/%/8_clean.odb flow/common/final.tcl $(STAGE_TCL)
 	LEVEL=$* FINAL_INPUT=8_clean $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log

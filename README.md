@@ -249,7 +249,7 @@ project's sign-off and which the project does not copy or wrap.
 | `make engine-final`, `make top-final` | the clock tree, chain stitching, shift-mode hold repair, global and detailed routing, the timing ECO on the routed database (`flow/common/eco.tcl`), the clean-up route of the nets that the ECO's route leaves in violation (`flow/common/route_clean.tcl`), fill and extraction |
 | `make engine-gds`, `make engine-abstract` | the engine's GDS, and its LEF and Liberty at each corner |
 | `make coverage` | line and branch coverage of the bench at both levels, by `signoff` |
-| `make ROUTE_PASSES=N engine-route` | bounds the router's passes; by default both levels route up to 24 passes |
+| `make ROUTE_PASSES=N engine-route` | bounds the router's passes; by default the engine routes up to 24 passes and the top stops after its first pass and keeps its violations |
 | `make check-targets` | utilization, channels, SLVT share, four-state reset and IR drop |
 | `make scan-shift` | the scan shift simulation of each level's final netlist |
 | `make port-skew`, `make flat-timing` | clock skew at the engine boundaries, and flat timing of both levels' final netlists in every mode and corner |
