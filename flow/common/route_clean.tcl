@@ -37,6 +37,53 @@ proc read_violations {file} {
   return [list $count [dict keys $nets]]
 }
 
+# A router session that keeps routed wires can stop with DRT-1231 on a pin
+# without access point (r40: u_scheduler.in_flight[7]'s SE pin, in the ECO
+# and again here). Its error returns only the code, so the pins come from
+# the stage's log, which make writes through tee; their nets lose their
+# wires and the route runs again, up to three times.
+proc route_with_retries {report} {
+  global block build output passes
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+      detailed_route -output_drc $report -droute_end_iter [expr {$passes - 1}] -or_seed 1 -verbose 1
+    } message]
+    if {!$failed} { return }
+    puts "route_clean: detailed routing stopped: $message"
+    if {$attempt > 3} {
+      error "route_clean: detailed routing failed after $attempt attempts: $message"
+    }
+    set pins {}
+    set log $build/logs/$output.log
+    if {[file exists $log]} {
+      set channel [open $log]
+      foreach line [split [read $channel] "\n"] {
+        if {[regexp {ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+          lappend pins $pin
+        }
+      }
+      close $channel
+    }
+    set cleared 0
+    foreach pin [lsort -unique $pins] {
+      set parts [split $pin /]
+      set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+      if {$inst eq "NULL"} { continue }
+      set iterm [$inst findITerm [lindex $parts end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    if {$cleared == 0} {
+      error "route_clean: detailed routing failed and no wire could be taken off: $message"
+    }
+    puts "route_clean: took the wires off $cleared nets that the router named, attempt $attempt"
+  }
+}
+
 set rounds [expr {[info exists ::env(CLEAN_ROUNDS)] ? $::env(CLEAN_ROUNDS) : 3}]
 set passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 64}]
 set report $build/reports/$input.drc.rpt
@@ -59,7 +106,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   puts "route_clean: took the wires off $cleared nets"
   set report $build/reports/${output}_$round.drc.rpt
-  detailed_route -output_drc $report -droute_end_iter [expr {$passes - 1}] -or_seed 1 -verbose 1
+  route_with_retries $report
 }
 lassign [read_violations $report] count names
 puts "route_clean: $count violations left"
