@@ -157,10 +157,12 @@ $(TOP)/8_route.odb: $(TOP)/7_groute_enable.odb flow/common/route.tcl $(STAGE_TCL
 # Timing ECO on the routed database: repair on the extracted wires, pad the
 # hold misses, and route again. ECO_REROUTE=touched keeps the wires of the
 # nets that the repairs leave alone and reads the routed wires' parasitics
-# from an extraction of their own; guides routes every signal again. Both
-# levels keep their full route.
+# from an extraction of their own; guides routes every signal again. The
+# engine keeps its full route. At the top a session that kept the route
+# stopped with DRT-1231 on a new pin in each of three attempts, about ten
+# minutes each (r40), so its one pass routes every signal from the guides.
 ECO_REROUTE_deser_engine ?= touched
-ECO_REROUTE_hessonite_deser ?= touched
+ECO_REROUTE_hessonite_deser ?= guides
 eco_reroute = $(or $(ECO_REROUTE),$(ECO_REROUTE_$(1)))
 $(BUILD)/%/8_route.spef: $(BUILD)/%/8_route.odb flow/common/extract.tcl $(STAGE_TCL)
 	LEVEL=$* EXTRACT_INPUT=8_route $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_extract.log

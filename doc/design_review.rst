@@ -245,4 +245,10 @@ run yet.
        engines' edges on M7, is the proposed cure for channels 1-2 and 2-3.
        A notch of a full quarter with the 22 µm column needs a 490.104 µm
        wide box (221,253 µm²), over the 219,000 µm² goal.
-     - the top's global route on the r39 engine, not yet reached
+     - the top's global route on the r39 engine views (run r40): no
+       overflow in the column or channel 2-3, 1,906 units elsewhere; the
+       channel count (``make channel-count``) finds channel 2-3 at 534
+       nets on 346 tracks of M4 to M7 (154% of its 60% rule), channel 1-2
+       at 386 on 348 and the column at 472 on 640 (74%), 11 of 14 rows
+       missing; the top's route did not converge (about 6,600 violations
+       in its fourth pass)

@@ -114,3 +114,63 @@ slack to pad; the enable stage then read::
 The worst path left runs from ingress queue 3 to ``u_engine3/in_data[83]``,
 where a detour buffer drives 94.7 fF and the engine's pin sees 2,249 ps of
 slew on the estimate.
+
+Top: detailed route
+-------------------
+
+The top first routed with up to 24 passes at 8 threads (peak 17.8 GB).
+The passes did not converge::
+
+    pass 0   42,595 violations   about 20 minutes
+    pass 1    9,990              about 22 minutes
+    pass 2    8,335              12.7 minutes
+    pass 3   about 6,600 at 40% of the pass, when the run was stopped
+
+The overflow that the global route left in the margin above engine 2 and
+the strip, the six nets across the engines, and the channels that the
+project's channel count finds over 90% of their tracks (channel 2-3 534
+nets on 346 tracks of M4 to M7, the margin above engine 2 410 on 263)
+hold the rest. So the top went back to one route pass and one pass in its
+timing ECO, with no clean-up round, and keeps its violations for sign-off
+to judge, as in r35.
+
+Engine
+------
+
+The engine was built again from commit a6501fc at 10 threads, beside the
+top's work, to carry the floorplan that stacks the parse-state regfiles
+without their 16 nm overlap. Its synthesis was taken from r39's build (the
+same RTL, constraints and script); every later stage ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r39 (12 threads)
+     - r40 (10 threads)
+   * - placement
+     - +2.0 ps
+     - +2.6 ps, hold +11.9 ps
+   * - tree
+     - +1.4 ps
+     - +2.0 ps, hold +9.6 ps
+   * - global route after repair
+     - -126.9 ps, 17 units of overflow
+     - +10.7 ps, hold +9.5 ps, 14 units
+   * - detailed route
+     - 23,059 to 0 violations in seven passes, 28.6 min
+     - 23,298, 2,536, 1,479, 32, 3, 3, 0 in 35.0 min, peak 30.6 GB
+   * - timing ECO
+     - 156 cells, route clean
+     - 191 cells (188 hold pads), 340 nets touched; setup -16.6 ps before
+
+The ECO's router session stopped with DRT-1231 on
+``u_scheduler.in_flight[7]``'s SE pin, and its retry found no pin in the
+error, which gives only the code; the ECO now takes the pins from the
+stage's log, and its retry then took the wires off that net and routed.
+That route ended with 434 violations (215 shorts, 169 end-of-line
+keep-outs) after its fourth pass, and passes 4 to 24 spent no CPU time on
+them. A clean-up stage (``flow/common/route_clean.tcl``, before the final
+stage) now takes the wires off every signal net that a violation names
+(367 nets) and routes them again; its first run stopped on the same SE
+pin's DRT-1231, so it retries in the same way.
