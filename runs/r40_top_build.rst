@@ -174,3 +174,20 @@ them. A clean-up stage (``flow/common/route_clean.tcl``, before the final
 stage) now takes the wires off every signal net that a violation names
 (367 nets) and routes them again; its first run stopped on the same SE
 pin's DRT-1231, so it retries in the same way.
+
+The top's one route pass on the final floorplan ended with 45,468
+violations in about 24 minutes at 8 threads. Its timing ECO first kept the
+route (ECO_REROUTE = touched): 1,110 cells added and 2,317 nets touched,
+but each of three router sessions stopped with DRT-1231 about ten minutes
+in, on a new pin each time (``u_store.access_rdata[11]``'s D,
+``u_ingress.g_queue[3].u_queue.g_entry[0].data[260]``'s SI among them),
+so the top's ECO went back to routing every signal from the guides in its
+one pass, as in r35.
+
+The clean-up's retry routed the 368 nets again and read 2,011 violations
+after its first pass; its second pass had run over eight minutes at 30 GB
+when it was stopped, since the top's ECO route needed the memory. The
+engine's final database, GDS and views are therefore the ECO's route with
+its 434 violations (final report: setup -3.3 ps, TNS -5.0 ps, hold
++23.8 ps at SS), made by the flow before the clean-up stage existed, and
+the clean-up stage has not completed on any build.

@@ -35,10 +35,12 @@ the Interface, the Specification and the protocol-buffer encoding (see RTL
 freeze), each with a directed test that fails on the RTL before its change
 and passes after it. The engine's layout carries the new RTL from run
 r39; the top's layout figures below come from the RTL before it. Run r40
-took the top's build on the new RTL through its tree stage, global route
-and enable stage for the first time (`runs/r40_top_build.rst`); its
-detailed route was running at this landing, so the top's layout, both
-levels' sign-off and `make signoff` on the new RTL are still to come. On the new RTL the bench passes whole at both
+took the top's build on the new RTL through its tree stage, global route,
+enable stage and one detailed route pass for the first time
+(`runs/r40_top_build.rst`); at this landing the top's timing ECO and final
+stage, and the engine's sign-off on its r40 database, were running, so the
+top's routed layout, its sign-off and `make signoff` on the new RTL are
+still to come. On the new RTL the bench passes whole at both
 levels (sign-off's bench check, 16 of 16 items at the top, commit
 571816a), and runs r38 and r39 rebuilt the engine, r39 on the final RTL
 (`runs/r39_engine_rebuild.rst`).
@@ -110,10 +112,36 @@ other results in the table's Sign-off row. The floorplan script now stacks
 those regfiles without the overlap, which the next engine build will carry.
 A second ECO round with margins routed clean but read -31.9 ps, so it was
 not kept. The engine's views under
-views/ are r39's. The top's build on them, with the column beside engines
-0 and 1 widened from 14 to 22 um, stops in its clock-tree stage (see
-What is open). The table below is still r35's except where it names r37,
-r38 or r39.
+views/ are r39's.
+
+Run r40 (`runs/r40_top_build.rst`) took the top's build on the new RTL,
+on r39's engine views with the column beside engines 0 and 1 at 22 um,
+past its tree stage for the first time. The tree builder's own blockage
+avoidance had moved 52 of its buffers, the core clock's root among them,
+into the column at (240, 147) um, so the core clock's registers arrived
+464 to 1,383 ps after the edge; built without it, they arrive 464 to
+723 ps after, and the stage balances them with the engines at 831.7 ps,
+44.5 ps of spread and hold met. Three later stops were fixed in the flow:
+the scan trace now passes the tree's HB hold cells, detour buffers on the
+first row above the notch find their map cell, and the mirrored engines 2
+and 3 stand 36 nm lower so that their M4 pins lie on the top's tracks (the
+router found no access point for one of them). The top's global route
+then overflows by 1,906 units, none in the column or channel 2-3, 1,627 of
+them from six nets over the engines; the enable stage leaves -142.0 ps of
+setup (a detour buffer on 94.7 fF into engine 3's `in_data[83]`) and
+-32.3 ps of hold on 20 endpoints without setup slack to pad. The detailed
+route does not converge (42,595, 9,990 and 8,335 violations after three
+passes), so the top keeps one route pass and one ECO pass from the
+guides. The engine was built again at 10 threads with the regfiles'
+overlap fixed: route with 0 violations in 35 minutes and -3.3 ps of setup
+in its final report, but its ECO's route ended with 434 violations. A new
+clean-up stage, which routes the nets that violations name again, stopped
+once on DRT-1231 and read 2,011 violations after the first pass of its
+retry; it was stopped to leave memory to the top's route, so the engine's
+final database, GDS and views (committed under views/) are the ECO's, with
+the 434 violations, and the clean-up stage has not completed on any
+build. The
+table below is still r35's except where it names r37, r38, r39 or r40.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -170,7 +198,7 @@ in 288 minutes (r35). Each of the project's own checks has been seen to fail
 on a bad input.
 
 What is open: the top's routed layout on the new RTL (r40 reached its
-detailed route: the tree stage now balances the core clock at 831.7 ps
+detailed route, which does not converge; the tree stage now balances the core clock at 831.7 ps
 with 44.5 ps of spread and hold met, once the tree builder's own blockage
 avoidance, which had moved 52 buffers into the column, was turned off; the
 global route overflows by 1,906 units, 1,627 of them from six nets over
