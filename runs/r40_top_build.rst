@@ -191,3 +191,21 @@ engine's final database, GDS and views are therefore the ECO's route with
 its 434 violations (final report: setup -3.3 ps, TNS -5.0 ps, hold
 +23.8 ps at SS), made by the flow before the clean-up stage existed, and
 the clean-up stage has not completed on any build.
+
+The top's ECO read setup -358.9 ps and hold -61.7 ps on the extracted
+one-pass route, padded 802 of 804 hold endpoints (engine outputs taking up
+to 196.0 ps of extra margin), added 1,110 cells and touched 2,317 nets,
+and its pass from the guides ended with 54,211 violations. The final
+report::
+
+    9_final: setup WNS -1033.0 ps, TNS -12542.4 ps, hold WNS -10.4 ps (SS)
+
+The worst paths run from ingress queue 3, fenced at the strip's north end,
+into engine 3's ``in_data`` pins on its west edge: the wires cannot cross
+engine 2 from west to east (only M7, north to south, is free over an
+engine), and the route from the guides takes them round through the
+margin above engine 2, where a BUFx2 repair buffer of the ECO now drives
+121.1 fF (3,143 ps of slew at the next pin). Feeding engine 3's ingress
+from the north, as Design review F1 proposes, is the cure; the flow has
+not taken it. The GDS was merged with r40's engine GDS, and the layout
+picture is ``runs/r40_hessonite_deser_routed.png``.

@@ -10,9 +10,11 @@ It is built in ASAP7 at 850 MHz with 42 SRAM macros, as a hardened engine
 partition (`deser_engine`) placed four times in an L-shaped top
 (`hessonite_deser`).
 
-![Routed top](runs/hessonite_deser_routed.png)
+![Routed top, r40](runs/r40_hessonite_deser_routed.png)
 
-The picture is the routed top of run r35, north up: engines 0 to 2 stacked
+The picture is the top of run r40 on the new RTL after its one route pass
+and its ECO's pass, violations and all, north up, in the same arrangement
+as r35's routed top ([runs/hessonite_deser_routed.png](runs/hessonite_deser_routed.png)): engines 0 to 2 stacked
 in the west arm beside the distributor strip, engine 3 in the northeast
 quarter, the write-combining lanes and the band's logic between engine 3
 and the notch, the descriptor store in the east margin, and the notch (the
@@ -37,10 +39,13 @@ and passes after it. The engine's layout carries the new RTL from run
 r39; the top's layout figures below come from the RTL before it. Run r40
 took the top's build on the new RTL through its tree stage, global route,
 enable stage and one detailed route pass for the first time
-(`runs/r40_top_build.rst`); at this landing the top's timing ECO and final
-stage, and the engine's sign-off on its r40 database, were running, so the
-top's routed layout, its sign-off and `make signoff` on the new RTL are
-still to come. On the new RTL the bench passes whole at both
+(`runs/r40_top_build.rst`). Its timing ECO routed every signal from the
+guides in one pass and left 54,211 router violations, and its final report
+reads setup -1,033.0 ps at SS (ingress queue 3 into engine 3's `in_data`,
+whose wires detour round engine 2 through the margin above it) and hold
+-10.4 ps; the GDS is merged. At this landing the sign-off runs of both
+levels on r40's databases were running, so the top's sign-off and `make
+signoff` on the new RTL are still to come. On the new RTL the bench passes whole at both
 levels (sign-off's bench check, 16 of 16 items at the top, commit
 571816a), and runs r38 and r39 rebuilt the engine, r39 on the final RTL
 (`runs/r39_engine_rebuild.rst`).
