@@ -1,27 +1,27 @@
 name,figure,value
-deser_engine,bench_axi_writes_per_cycle,0.9376
-deser_engine,bench_axi_writes_per_item,0.257
+deser_engine,bench_axi_writes_per_cycle,0.9424
+deser_engine,bench_axi_writes_per_item,0.2577
 deser_engine,bench_cycles,7007
-deser_engine,bench_long_message_others_retired_per_cycle,0.7974
-deser_engine,bench_payload_gbps,349
-deser_engine,bench_random_order_retired_per_cycle,0.3739
-deser_engine,bench_retired_per_cycle,0.908
-deser_engine,bench_short_strings_retired_per_cycle,0.7411
-deser_engine,bench_small_objects_retired_per_cycle,0.2029
-deser_engine,bench_window_end_ns,6936
-deser_engine,bench_window_start_ns,2623.7
-deser_engine,cell_area_um2,13011.2
-deser_engine,core_area_um2,26301
-deser_engine,die_area_um2,27740.5
+deser_engine,bench_long_message_others_retired_per_cycle,0.8034
+deser_engine,bench_payload_gbps,349.7
+deser_engine,bench_random_order_retired_per_cycle,0.3578
+deser_engine,bench_retired_per_cycle,0.9092
+deser_engine,bench_short_strings_retired_per_cycle,0.7373
+deser_engine,bench_small_objects_retired_per_cycle,0.1933
+deser_engine,bench_window_end_ns,6981.9
+deser_engine,bench_window_start_ns,2654.2
+deser_engine,cell_area_um2,13406.8
+deser_engine,core_area_um2,26881.4
+deser_engine,die_area_um2,27604.2
 deser_engine,excepted_endpoints,0
 deser_engine,exceptions,4
-deser_engine,hold_slack_ns,0.003417
+deser_engine,hold_slack_ns,0.003654
 deser_engine,period_ns,1.176
-deser_engine,power_mw,51.16
-deser_engine,setup_slack_ns,-0.012908
-deser_engine,synth_cells,74922
-deser_engine,timed_endpoints,65408
-deser_engine,wire_length_um,742408.8
+deser_engine,power_mw,51.5162
+deser_engine,setup_slack_ns,-0.003332
+deser_engine,synth_cells,77813
+deser_engine,timed_endpoints,66204
+deser_engine,wire_length_um,775158
 hessonite_deser,bench_axi_writes_per_cycle,0.9376
 hessonite_deser,bench_axi_writes_per_item,0.257
 hessonite_deser,bench_cycles,7007
@@ -34,8 +34,8 @@ hessonite_deser,bench_small_objects_retired_per_cycle,0.2029
 hessonite_deser,bench_window_end_ns,6936
 hessonite_deser,bench_window_start_ns,2623.7
 hessonite_deser,cell_area_um2,8120.6
-hessonite_deser,core_area_um2,214767.9
-hessonite_deser,die_area_um2,218792.6
+hessonite_deser,core_area_um2,214768
+hessonite_deser,die_area_um2,218793
 hessonite_deser,excepted_endpoints,978
 hessonite_deser,exceptions,29
 hessonite_deser,hold_slack_ns,-0.019688
@@ -44,4 +44,4 @@ hessonite_deser,power_mw,272.6
 hessonite_deser,setup_slack_ns,-0.038628
 hessonite_deser,synth_cells,34846
 hessonite_deser,timed_endpoints,48828
-hessonite_deser,wire_length_um,1057790.7
+hessonite_deser,wire_length_um,1.05779e+06

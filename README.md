@@ -43,9 +43,14 @@ enable stage and one detailed route pass for the first time
 guides in one pass and left 54,211 router violations, and its final report
 reads setup -1,033.0 ps at SS (ingress queue 3 into engine 3's `in_data`,
 whose wires detour round engine 2 through the margin above it) and hold
--10.4 ps; the GDS is merged. At this landing the sign-off runs of both
-levels on r40's databases were running, so the top's sign-off and `make
-signoff` on the new RTL are still to come. On the new RTL the bench passes whole at both
+-10.4 ps; the GDS is merged. The engine's sign-off on its r40 database
+(`runs/r40_engine_signoff.txt`, with `--record`) passes 21 checks, macros
+(the regfile overlap is gone), rebuilt, routing, lvs, equiv, gatesim and
+mutants among them, and leaves open setup -3.3 ps on 2 endpoints, 23 slew
+pins at SS, 40 clock pins over 60 ps at TT (151.7 ps), 16 M4.S.2 markers,
+and a VSS drop of 0.602% against 0.6%. At this landing the top's sign-off
+on r40's database was running, so the top's sign-off and `make signoff` on
+the new RTL are still to come. On the new RTL the bench passes whole at both
 levels (sign-off's bench check, 16 of 16 items at the top, commit
 571816a), and runs r38 and r39 rebuilt the engine, r39 on the final RTL
 (`runs/r39_engine_rebuild.rst`).
