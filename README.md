@@ -48,9 +48,16 @@ whose wires detour round engine 2 through the margin above it) and hold
 (the regfile overlap is gone), rebuilt, routing, lvs, equiv, gatesim and
 mutants among them, and leaves open setup -3.3 ps on 2 endpoints, 23 slew
 pins at SS, 40 clock pins over 60 ps at TT (151.7 ps), 16 M4.S.2 markers,
-and a VSS drop of 0.602% against 0.6%. At this landing the top's sign-off
-on r40's database was running, so the top's sign-off and `make signoff` on
-the new RTL are still to come. On the new RTL the bench passes whole at both
+and a VSS drop of 0.602% against 0.6%. The top's sign-off on its r40
+database ran without drc and without the RTL-level checks, which passed on
+the same RTL in r39 (`signoff run --only`, so PARTIAL; folder
+build/signoff/top_r40): size, structure, equiv, rtl, crossings, grid,
+placement, power, parasitics, corners and gatesim pass, gatesim running the
+bench, the six defects' directed tests among it, on the top's final
+netlist; lvs (1,338 shorts), slack (setup -1.033 ns on 71 endpoints, hold
+-16.6 ps at FF) and electrical (333 slew pins at SS) are open, and the
+remaining checks were still running at this landing. `make signoff` has
+not run on the new RTL. On the new RTL the bench passes whole at both
 levels (sign-off's bench check, 16 of 16 items at the top, commit
 571816a), and runs r38 and r39 rebuilt the engine, r39 on the final RTL
 (`runs/r39_engine_rebuild.rst`).
@@ -175,7 +182,7 @@ table below is still r35's except where it names r37, r38, r39 or r40.
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r35, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20, so sign-off's mutants check passes at both levels. The engine's one survivor (a completion entry's reply count) and four of the top's five are argued in tests/bench/README.rst; the fifth, the hazard window's reservation term, stays an open survivor there | r39 (bench of 571816a, `signoff run --only design,mutants`) |
-| Sign-off | SIGNOFF PASS at both levels | engine on r39's final database (one ECO round): 21 checks pass, mutants, gatesim, lvs, equiv, ir and goals among them; routing passes but for its stale pending row (removed), and rebuilt passes with r39's views committed (`--only rebuilt`); macros (a 16 nm regfile overlap), slack (-18.3 ps on 10 endpoints), electrical (21 slew pins at SS), clocks (27 pins at TT), drc (50 M4.S.2 markers at the beat buffer's pin edge) and record (runs/signoff.csv holds r34's figures) are open (`runs/r39_engine_signoff.txt`). Engine on r37's full route without the ECO and on r35: see `runs/r37_engine_signoff.txt` and `runs/r35_engine_signoff.txt`. Top (r35, the RTL before r38): whole run in 65 minutes; 19 checks pass; routing, ir, drc (11,849 markers), lvs (1,266 shorts), slack, clocks, electrical (211 pins), levels and record are open | r39 engine, r35 top; **open** |
+| Sign-off | SIGNOFF PASS at both levels | r40 (see Status): engine SIGNOFF FAIL with 21 checks passing, macros and rebuilt passing now; open setup -3.3 ps, slew, clock slew, drc (16 markers), ir (VSS 0.602%) (`runs/r40_engine_signoff.txt`); top partial run on the new RTL with lvs, slack and electrical open. Earlier: engine on r39's final database (one ECO round): 21 checks pass, mutants, gatesim, lvs, equiv, ir and goals among them; routing passes but for its stale pending row (removed), and rebuilt passes with r39's views committed (`--only rebuilt`); macros (a 16 nm regfile overlap), slack (-18.3 ps on 10 endpoints), electrical (21 slew pins at SS), clocks (27 pins at TT), drc (50 M4.S.2 markers at the beat buffer's pin edge) and record (runs/signoff.csv holds r34's figures) are open (`runs/r39_engine_signoff.txt`). Engine on r37's full route without the ECO and on r35: see `runs/r37_engine_signoff.txt` and `runs/r35_engine_signoff.txt`. Top (r35, the RTL before r38): whole run in 65 minutes; 19 checks pass; routing, ir, drc (11,849 markers), lvs (1,266 shorts), slack, clocks, electrical (211 pins), levels and record are open | r39 engine, r35 top; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
