@@ -55,8 +55,10 @@ build/signoff/top_r40): size, structure, equiv, rtl, crossings, grid,
 placement, power, parasitics, corners and gatesim pass, gatesim running the
 bench, the six defects' directed tests among it, on the top's final
 netlist; lvs (1,338 shorts), slack (setup -1.033 ns on 71 endpoints, hold
--16.6 ps at FF) and electrical (333 slew pins at SS) are open, and the
-remaining checks were still running at this landing. `make signoff` has
+-16.6 ps at FF) and electrical (333 slew pins at SS) are open, macros fails
+because the top was built on r39's engine abstract (obstructions 24 nm
+apart from r40's, same pins), and routing, ir, clocks, sdc, constrained,
+exceptions, levels and goals were still running at this landing. `make signoff` has
 not run on the new RTL. On the new RTL the bench passes whole at both
 levels (sign-off's bench check, 16 of 16 items at the top, commit
 571816a), and runs r38 and r39 rebuilt the engine, r39 on the final RTL
