@@ -616,7 +616,8 @@ A field whose tag or varint breaks the wire format (``BAD_WIRE``, or
 not match its kind. Two cases are decided before that is seen, and report
 ``BAD_WIRE_TYPE``: a varint whose tenth byte is read in a later pick, and
 the data of a length-delimited field, which is not read once its wire type
-does not match. Any other field that runs past both its enclosing message
+does not match, so ``tlast`` inside it is not seen. A length that runs past
+the enclosing message still reports ``BAD_WIRE``. Any other field that runs past both its enclosing message
 and ``tlast`` reports ``BAD_WIRE`` or ``LENGTH``.
 
 After an error the engine discards the rest of the message up to and
