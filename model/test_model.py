@@ -174,6 +174,27 @@ class Decoder(unittest.TestCase):
                 self.assertEqual(pointer[1], 16)
                 self.assertEqual(self.host(job, pointer[0], 16), b"0123456789abcdef")
 
+    def test_split_field_that_overflows(self):
+        # type 0 near the region end, its field 2 a child of 8,000 bytes at type 10
+        table = {0: type_header(16, 2), 1: field_descriptor(UINT64, 0),
+                 2: field_descriptor(MESSAGE, 8, 10), 10: type_header(8000, 1),
+                 11: field_descriptor(UINT64, 0)}
+        bodies = [("08d5808080800092808080008280808000" "0803", 7),
+                  ("08d58080808000" "12" "82808080808080808000" "0803", 7),
+                  ("08d580808000" "12" "82808080808080808000" "0803", 6)]
+        for text, decoded in bodies:
+            with self.subTest(body=text):
+                job = ref.decode(table, job_bytes(bytes.fromhex(text), 0, offset=0xFFF00))
+                self.assertEqual((job.status, job.decoded), (ref.REGION_OVERFLOW, decoded))
+                self.assertEqual(self.host(job, 0xFFF40, 8), struct.pack("<Q", 0x55))
+                self.assertNotIn(0xFFF48, job.image)
+
+        # a string of 64 bytes split the same way, with 48 bytes left behind its object
+        table[2] = field_descriptor(STRING, 8)
+        body = bytes.fromhex("08d58080808000" "9280808000" "c080808000") + b"s" * 64
+        job = ref.decode(table, job_bytes(body, 0, offset=0xFFF80))
+        self.assertEqual((job.status, job.decoded), (ref.REGION_OVERFLOW, 7))
+
     def test_tlast_after_the_length(self):
         data = job_bytes(pw.field_varint(1, 1), 10) + b"\x08\x02"
         job = ref.decode(self.table, data)
