@@ -346,6 +346,7 @@ def slot_limit_span(body):
 def malformed():
     types = wl.schema()
     wl.padded_types(types)
+    wl.split_types(types)
     case = Case("malformed", types, seed=6, spread=True)
     cases = malformed_cases(case)
     tids = streams(8, run=5)
@@ -375,7 +376,76 @@ def malformed():
     padded_varints(case, 7, tids)
     # the held ends again, which the bench sends one stream of each engine at a time
     held_ends(case, 8)
+    split_overflows(case, 10)
     return case
+
+
+# A submessage split after its tag whose child does not fit the region, as three messages
+# with field 1 = 0x55 padded ahead of field 2: a tag of five bytes and a length of five, a
+# tag of one and a length of ten, and the same with the length split too
+SPLIT_OVERFLOWS = [("08d58080808000" "9280808000" "8280808000" "0803", 7),
+                   ("08d58080808000" "12" "82808080808080808000" "0803", 7),
+                   ("08d580808000" "12" "82808080808080808000" "0803", 6)]
+# Behind a record at 0xFFF00 the root object at 0xFFF40 fits and its child at 0xFFF50 does
+# not. Behind one at 0xFFF80, 48 bytes are left for the string.
+NEAR_END = 0xFFF00
+NEAR_END_TEXT = 0xFFF80
+SPLIT_TEXT_BYTES = 64
+
+
+def split_prefix(before):
+    """Field 1 = 0x55 in before bytes (2 to 17), padded, and written twice above 11."""
+    if before <= 11:
+        return pw.tag(1, pw.VARINT) + pw.padded_varint(0x55, before - 1)
+    first = min(10, before - 3)
+    body = pw.tag(1, pw.VARINT) + pw.padded_varint(0x55, first)
+    return body + pw.tag(1, pw.VARINT) + pw.padded_varint(0x55, before - 2 - first)
+
+
+def split_field(before, tag_bytes, length_bytes, content):
+    body = split_prefix(before) + pw.padded_varint(pw.tag_key(2, pw.LEN), tag_bytes)
+    return body + pw.padded_varint(len(content), length_bytes) + content
+
+
+def split_overflows(case, phase):
+    """Field 2 of a root object near the region end, a submessage or a string that does not
+    fit, with its tag at every message position modulo 16, tags of one and five bytes and
+    lengths of one, five and ten. Where tag and length do not fit the window the field is
+    split after its tag, and the record must still count only the bytes before the tag.
+    Three of the submessages go first, in a phase of their own, then all of them and
+    last the strings, with a short good job on every stream."""
+    rng = case.rng
+    sweep = [(before, tag_bytes, length_bytes)
+             for before in range(2, 18) for tag_bytes in (1, 5) for length_bytes in (1, 5, 10)]
+    child = pw.field_varint(1, 3)
+    bodies = [split_field(*shape, child) for shape in sweep]
+    first = [stream(engine, 2) for engine in range(3)]
+    tids = [tid for tid in range(256) if tid % 8 in (0, 1, 5)]
+    assert len(tids) == len(sweep)
+
+    # send the three messages alone
+    for tid, (text, decoded) in zip(first, SPLIT_OVERFLOWS):
+        body = bytes.fromhex(text)
+        assert body in bodies
+        job = case.add(tid, body, "NearEnd", phase=phase, offset=NEAR_END)
+        assert (STATUS_NAMES[job.result.status], job.result.decoded) == ("REGION_OVERFLOW",
+                                                                         decoded)
+
+    # send every shape as a submessage
+    for tid, body, (before, _, _) in zip(tids, bodies, sweep):
+        job = case.add(tid, body, "NearEnd", phase=phase + 1, offset=NEAR_END)
+        assert (STATUS_NAMES[job.result.status], job.result.decoded) == ("REGION_OVERFLOW",
+                                                                         before)
+
+    # send the same shapes as strings, then a good job
+    for tid, (before, tag_bytes, length_bytes) in zip(tids, sweep):
+        body = split_field(before, tag_bytes, length_bytes, wl.text(rng, SPLIT_TEXT_BYTES))
+        job = case.add(tid, body, "NearEndText", phase=phase + 2, offset=NEAR_END_TEXT)
+        assert (STATUS_NAMES[job.result.status], job.result.decoded) == ("REGION_OVERFLOW",
+                                                                         before)
+    for tid in first + tids:
+        good = pw.field_varint(13, rng.getrandbits(20)) + pw.field_bytes(11, wl.text(rng, 9))
+        case.add(tid, good, "AllKinds", phase=phase + 2)
 
 
 # Fields of PaddedTag whose numbers have payload bits in the third, fourth and fifth byte

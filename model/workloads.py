@@ -239,3 +239,11 @@ def padded_types(types):
 def waiting_type(types):
     """A type for a long string behind a scalar, placed apart from the others."""
     types.add("Pending", 500, 64, {1: (UINT64, 0), 2: (STRING, 8)})
+
+
+def split_types(types):
+    """A 16-byte root whose field 2 is a child of 8,000 bytes or a string, for objects placed
+    near the region end. The store's entries 0 and 1 hold PaddedTag, so the root is at 12."""
+    types.add("NearEnd", 12, 16, {1: (UINT64, 0), 2: (MESSAGE, 8, "Oversized")})
+    types.add("Oversized", 10, 8000, {1: (UINT64, 0)})
+    types.add("NearEndText", 25, 16, {1: (UINT64, 0), 2: (STRING, 8)})

@@ -196,6 +196,7 @@ module tb_axi_memory (
     if (!(job_flags[job] & FLAG_MAY_BE_LOST))
       phase_open[job_phase[job]]--;
     job_record_cycle[job] = cycle;
+    job_record_decoded[job] = record[95:64];
     records_seen++;
     check_timing(job);
 

@@ -67,6 +67,7 @@ package tb_cases;
   int phase_open [256];
   longint job_start_cycle [MAX_JOBS];
   longint job_record_cycle [MAX_JOBS];
+  int unsigned job_record_decoded [MAX_JOBS];
   longint job_last_beat_cycle [MAX_JOBS];
   longint job_elapsed [MAX_JOBS];
   int job_watch_writes [MAX_JOBS];

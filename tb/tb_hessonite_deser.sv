@@ -753,6 +753,44 @@ module tb_hessonite_deser;
     $display("cycle %0d: every stream: the held message end again, each engine's first beats one stream at a time, %0d cycles apart",
              cycle, HELD_END_GAP);
     held_second_beats(8, HELD_END_ALONE_CYCLES, HELD_END_GAP);
+
+    $display("cycle %0d: three submessages split after their tags whose child does not fit the region",
+             cycle);
+    source.open_phase(10);
+    wait_phase(10);
+    report_decoded(10);
+
+    $display("cycle %0d: a submessage whose child does not fit, at every tag position modulo 16, tags of 1 and 5 bytes, lengths of 1, 5 and 10",
+             cycle);
+    source.open_phase(11);
+    wait_phase(11);
+    report_decoded(11);
+
+    $display("cycle %0d: a string that does not fit, placed as the submessages, and a good job on every stream",
+             cycle);
+    source.open_phase(12);
+    wait_phase(12);
+    report_decoded(12);
+    wait_quiet();
+    check_counters();
+    check_error_interrupts();
+  endtask
+
+  // bytes decoded of the failed jobs of a phase against the model's
+  task automatic report_decoded(int phase);
+    int failed = 0;
+    int wrong = 0;
+    for (int job = 0; job < job_count; job++)
+      if (job_phase[job] == phase && (job_flags[job] & FLAG_DECODED_EXACT) && job_done[job]) begin
+        failed++;
+        if (job_record_decoded[job] != job_decoded[job]) begin
+          wrong++;
+          $display("  job %0d (stream %02x): %0d bytes decoded, model %0d", job, job_tid[job],
+                   job_record_decoded[job], job_decoded[job]);
+        end
+      end
+    $display("phase %0d: %0d of %0d failed jobs report bytes decoded other than the model's",
+             phase, wrong, failed);
   endtask
 
   // Report the traffic as a reset falls, and fail unless it falls alone, with beats still
