@@ -974,11 +974,6 @@ These points are known and open:
   ``workload`` run the queue holds a beat and sends nothing in 16% to 18% of
   the window. A limit of 12, tried on an earlier state of the RTL, gained
   about 2% on the lowest engine.
-- A submessage field that was split after its tag and then fails with
-  ``REGION_OVERFLOW``, because its child object does not fit, reports bytes
-  decoded that count its tag as well (one byte more when its length was
-  split too), against the Field rules. The child's pick takes its pending
-  count from the pick's own header bytes and drops the split's.
 - New messages that a disabled engine took can hold most of the beat buffer
   when the enable returns. Each context drains at most one 16-byte slot per
   loop of 8 cycles, and the other streams share the free slots until then.

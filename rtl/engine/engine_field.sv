@@ -377,7 +377,8 @@ module engine_field (
             object_next    = child_start[19:3];
             type_next      = descriptor[23:13];
             depth_next     = depth + 3'd1;
-            aux_next       = {9'd0, header_total[3:0], field_offset[19:0]};
+            // header bytes, including those that a split took at earlier picks
+            aux_next       = {9'd0, (mode == MODE_VALUE) ? header_total[3:0] + {1'b0, aux[16:14]} : header_total[3:0], field_offset[19:0]};
             mode_next      = MODE_CHILD;
           end
         end else begin
