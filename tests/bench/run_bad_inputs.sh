@@ -27,10 +27,10 @@ inputs=(
   "register_request_late|register_request_late.patch|-|+test=resets|no register request in the first reg_clk cycle after reg_rst_n"
   "register_reset_before_writes|register_reset_before_writes.patch|-|+test=resets|reg_rst_n asserted during a write outside traffic"
   "refill_pick_skips_last_owner|refill_pick_skips_last_owner.patch|-|+test=refills|more than on engine 1 beside two others"
-  "end_ready_without_beat|end_ready_without_beat.patch|-|+test=malformed|outside every job"
+  "end_ready_without_beat|end_ready_without_beat.patch|-|+test=malformed|host bytes wrong in all"
   "slot_limit_off|slot_limit_off.patch|-|+test=malformed|under the slot limit"
   "slot_limit_off_one_context|slot_limit_off_one_context.patch|-|+test=malformed|(stream 02): last beat"
-  "end_ready_one_context|end_ready_one_context.patch|-|+test=malformed|host bytes wrong in all"
+  "end_ready_one_context|end_ready_one_context.patch|-|+test=malformed|outside every job"
   "completion_entry_falls_back|completion_entry_falls_back.patch|-|+test=workload|items per cycle in the window, below 0.9"
   "register_ack_one_cycle|register_ack_one_cycle.patch|-|+test=nesting|with reg_req held after reg_ack rose"
 )
