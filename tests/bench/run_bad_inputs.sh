@@ -31,6 +31,7 @@ inputs=(
   "slot_limit_off|slot_limit_off.patch|-|+test=malformed|under the slot limit"
   "slot_limit_off_one_context|slot_limit_off_one_context.patch|-|+test=malformed|(stream 02): last beat"
   "end_ready_one_context|end_ready_one_context.patch|-|+test=malformed|outside every job"
+  "child_count_without_split|child_count_without_split.patch|-|+test=malformed|phase 10: 3 of 3 failed jobs report bytes decoded other than the model's"
   "completion_entry_falls_back|completion_entry_falls_back.patch|-|+test=workload|items per cycle in the window, below 0.9"
   "register_ack_one_cycle|register_ack_one_cycle.patch|-|+test=nesting|with reg_req held after reg_ack rose"
 )
