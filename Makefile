@@ -164,13 +164,18 @@ $(TOP)/8_route.odb: $(TOP)/7_groute_enable.odb flow/common/route.tcl $(STAGE_TCL
 ECO_REROUTE_deser_engine ?= touched
 ECO_REROUTE_hessonite_deser ?= guides
 eco_reroute = $(or $(ECO_REROUTE),$(ECO_REROUTE_$(1)))
+
+# The engine's round repairs with margins for what its own route adds: with
+# none, sign-off found 23 pins over the slew limit at SS (up to 0.421 ns)
+# and setup at -3.3 ps after the round's route (r40)
+ECO_MARGINS_deser_engine ?= ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=5
 $(BUILD)/%/8_route.spef: $(BUILD)/%/8_route.odb flow/common/extract.tcl $(STAGE_TCL)
 	LEVEL=$* EXTRACT_INPUT=8_route $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_extract.log
 
 $(TOP)/8_eco.odb: $(ENGINE_EARLY)
 $(foreach level,deser_engine hessonite_deser,$(eval $(BUILD)/$(level)/8_eco.odb: $(if $(filter touched,$(call eco_reroute,$(level))),$(BUILD)/$(level)/8_route.spef)))
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(STAGE_TCL)
-	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) ECO_REROUTE=$(call eco_reroute,$*) \
+	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) ECO_REROUTE=$(call eco_reroute,$*) $(ECO_MARGINS_$*) \
 	  $(if $(filter touched,$(call eco_reroute,$*)),ECO_SPEF=$(BUILD)/$*/8_route.spef) \
 	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
 

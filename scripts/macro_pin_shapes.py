@@ -39,12 +39,12 @@ def read_lef(path):
                     macro = words[1]
                     if macro in macros:
                         stop(f"{where}: {macro} is defined twice")
-                    macros[macro] = (None, {})
+                    macros[macro] = (None, {}, set())
                 elif words == ["PROPERTYDEFINITIONS"]:
                     block = "PROPERTYDEFINITIONS"
                 continue
 
-            size, pins = macros[macro]
+            size, pins, supplies = macros[macro]
 
             # Obstructions are not drawn
             if block == "OBS":
@@ -72,6 +72,8 @@ def read_lef(path):
             if pin is not None:
                 if words == ["PORT"]:
                     block, layer = "PORT", None
+                elif words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    supplies.add(pin)
                 elif words == ["END", pin]:
                     pin = None
                 continue
@@ -85,7 +87,7 @@ def read_lef(path):
             elif words == ["OBS"]:
                 block = "OBS"
             elif words[0] == "SIZE" and len(words) == 5 and words[2] == "BY":
-                macros[macro] = ((float(words[1]), float(words[3])), pins)
+                macros[macro] = ((float(words[1]), float(words[3])), pins, supplies)
             elif words[0] in ("ORIGIN", "FOREIGN"):
                 offset = words[1:-1] if words[0] == "ORIGIN" else words[2:-1]
                 if words[-1] != ";" or not at_origin(offset):
@@ -95,6 +97,34 @@ def read_lef(path):
     if macro is not None or pin is not None or block is not None:
         stop(f"{path}: ends inside {macro or block}")
     return macros
+
+
+def trim_supplies(pins, supplies, space):
+    """Pull each supply rectangle's end back to space from a signal pin that faces it on its layer.
+
+    The stock SRAM LEFs end their M4 supply rails 24 nm from the edge pins
+    in line with them, under the 40 nm tip-to-tip rule of M4, so the drawn
+    rails stop short where a pin faces them.
+    """
+    trimmed = 0
+    signals = [(layer, rect) for pin, shapes in pins.items() if pin not in supplies for layer, rect in shapes]
+    for pin in supplies:
+        shapes = []
+        for layer, (x0, y0, x1, y1) in pins[pin]:
+            for signal_layer, (sx0, sy0, sx1, sy1) in signals:
+                if signal_layer != layer or min(y1, sy1) <= max(y0, sy0):
+                    continue
+                if 0 <= sx0 - x1 < space:
+                    x1 = round(sx0 - space, 6)
+                    trimmed += 1
+                elif 0 <= x0 - sx1 < space:
+                    x0 = round(sx1 + space, 6)
+                    trimmed += 1
+            if x1 <= x0:
+                stop(f"supply pin {pin} vanishes when held {space} um from the signal pins")
+            shapes.append((layer, (x0, y0, x1, y1)))
+        pins[pin] = shapes
+    return trimmed
 
 
 def at_origin(numbers):
@@ -139,6 +169,7 @@ def main():
         stop(f"missing input {', '.join(missing)}")
 
     dbu, mapping = layer_map(arguments.tech)
+    tip_space = 0.040
     layout = db.Layout()
     layout.dbu = dbu
 
@@ -153,9 +184,11 @@ def main():
         stop(f"no macro in {', '.join(arguments.lef)}")
 
     # Draw each pin rectangle on its metal, with the pin's name on the label layer
-    for name, (path, size, pins) in sorted(macros.items()):
+    for name, (path, size, pins, supplies) in sorted(macros.items()):
         if size is None:
             stop(f"{path}: {name} has no SIZE")
+        trimmed = trim_supplies(pins, supplies, tip_space)
+        log(f"{name}: {trimmed} supply rail ends held {tip_space} um from the signal pins")
         outline = db.Box(0, 0, to_grid(size[0], dbu, name), to_grid(size[1], dbu, name))
         cell = layout.create_cell(name)
         counts = {}

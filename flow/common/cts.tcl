@@ -37,11 +37,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: took [llength $sram_pins] SRAM clock pins off the tree"
 
-# Build the tree from LVT buffers, with a strong root
+# Build the tree from LVT buffers, with a strong root. Clusters stay within
+# 30 um: a clock gate's few registers can stand far apart, and one leaf of
+# the beat buffer's context 50 spanned 60 um and reached 151.7 ps of clock
+# slew at TT on the routed wires, against 60 ps (r40).
 repair_clock_inverters
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers \
-  -sink_clustering_enable -repair_clock_nets -obstruction_aware
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -obstruction_aware
 
 # Hang each SRAM on the leaf net of the nearest clock buffer whose net
 # drives registers, and that the SRAM's own clock net feeds through buffers

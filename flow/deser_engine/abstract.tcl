@@ -26,9 +26,29 @@ if {$input eq "9_final"} {
   estimate_parasitics -placement
 }
 
+# Widen each obstruction to the whole die. The bloated obstructions end at
+# the lowest shape (y 0.043 um in r39, 0.019 in r40), so every rebuild gave
+# the top an abstract that differed from the one its layout was made with.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/deser_engine.lef
-  puts "abstract: wrote $build/deser_engine.lef from $input"
+  set channel [open $build/deser_engine.lef]
+  set text [read $channel]
+  close $channel
+  if {![regexp {SIZE (\S+) BY (\S+) ;} $text -> width height]} {
+    error "abstract: no SIZE in $build/deser_engine.lef"
+  }
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "abstract: no OBS section in $build/deser_engine.lef"
+  }
+  set obstructions [string range $text $start $end]
+  set widened [regsub -all {RECT +\S+ +\S+ +\S+ +\S+ ;} $obstructions "RECT 0 0 $width $height ;"]
+  set text [string replace $text $start $end $widened]
+  set channel [open $build/deser_engine.lef w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "abstract: wrote $build/deser_engine.lef from $input, obstructions over the whole $width x $height um"
 }
 write_timing_model -library_name deser_engine_$role -cell_name deser_engine $build/deser_engine_$role.lib
 puts "abstract: wrote $build/deser_engine_$role.lib from $input"

@@ -3,6 +3,7 @@
 set level hessonite_deser
 set input 2_floorplan
 source flow/common/open.tcl
+source flow/common/pdn_util.tcl
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -79,6 +80,7 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid lanes -layers {M7 M8}
 
 pdngen
+drop_vias_at_pin_edges $macro_masters 0.1
 
 # Stop on any supply pin that the grid does not reach; the bumps feed the
 # grid, so the top has no supply pins of its own
