@@ -127,14 +127,22 @@ foreach inst [concat $beat_buffer $parse_state $rams] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
-# Pins: quarters on the west edge, refill and write-combining at the north
-# end of the east edge, control, status, BIST, scan and clock on the north
+# Pins: quarters at the south end of the west edge, refill and
+# write-combining at the north end of the east edge, control, status, BIST,
+# scan and clock on the north.
+# The top mirrors engines 2 and 3 about the x axis, so engine 2's east pins
+# and engine 3's west pins face each other across a 12 um channel. Spread
+# over both edges, the two groups overlapped and the channel carried 534
+# nets on 346 tracks of M4 to M7 (r40). Held to the west edge's south 43%
+# and the east edge's north 45%, they stand apart in the mirrored engines:
+# engine 3's quarters at the channel's north end, where they come in along
+# the margin above engine 2, and engine 2's bus at its south mouth.
 set input_pins [port_names {in_*}]
 set east_pins [concat [port_names {desc_*}] [port_names {wc_*}]]
 set north_pins [concat [port_names {clk rst_n}] [port_names {cfg_* stat_* bist_*}] \
   [port_names {scan_en test_mode scan_in* scan_out*}]]
-place_side $input_pins west 4.0 [expr {$die_height - 4.0}]
-place_side $east_pins east [expr {$die_height * 0.4}] [expr {$die_height - 4.0}]
+place_side $input_pins west 4.0 [expr {$die_height * 0.43}]
+place_side $east_pins east [expr {$die_height * 0.55}] [expr {$die_height - 4.0}]
 place_side $north_pins north 4.0 [expr {$die_width * 0.5}]
 check_unplaced_pins
 
