@@ -157,11 +157,14 @@ $(TOP)/8_route.odb: $(TOP)/7_groute_enable.odb flow/common/route.tcl $(STAGE_TCL
 # Timing ECO on the routed database: repair on the extracted wires, pad the
 # hold misses, and route again. ECO_REROUTE=touched keeps the wires of the
 # nets that the repairs leave alone and reads the routed wires' parasitics
-# from an extraction of their own; guides routes every signal again. The
-# engine keeps its full route. At the top a session that kept the route
-# stopped with DRT-1231 on a new pin in each of three attempts, about ten
-# minutes each (r40), so its one pass routes every signal from the guides.
-ECO_REROUTE_deser_engine ?= touched
+# from an extraction of their own; guides routes every signal again. Both
+# levels route every signal again. The engine's session that kept its route
+# ended with 434 violations (r40), and a clean-up session on that database
+# that routed the 367 nets they named again went to 2,011, 522, 486 and
+# 477, where its later passes did no work; its full route from the guides
+# ended with none in 35 minutes. At the top a session that kept the route
+# stopped with DRT-1231 on a new pin in each of three attempts (r40).
+ECO_REROUTE_deser_engine ?= guides
 ECO_REROUTE_hessonite_deser ?= guides
 eco_reroute = $(or $(ECO_REROUTE),$(ECO_REROUTE_$(1)))
 
@@ -180,8 +183,8 @@ $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(STAGE_TCL)
 	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
 
 # Violations that the ECO's route leaves are routed again, net by net. The
-# top, whose route keeps thousands, takes no round.
-CLEAN_ROUNDS_deser_engine ?= 3
+# top, whose route keeps thousands, takes no round; the engine takes one.
+CLEAN_ROUNDS_deser_engine ?= 1
 CLEAN_ROUNDS_hessonite_deser ?= 0
 $(BUILD)/%/8_clean.odb: $(BUILD)/%/8_eco.odb flow/common/route_clean.tcl $(STAGE_TCL)
 	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) CLEAN_ROUNDS=$(CLEAN_ROUNDS_$*) $(OPENROAD) flow/common/route_clean.tcl 2>&1 | tee $(BUILD)/$*/logs/8_clean.log
