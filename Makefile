@@ -189,8 +189,18 @@ CLEAN_ROUNDS_hessonite_deser ?= 0
 $(BUILD)/%/8_clean.odb: $(BUILD)/%/8_eco.odb flow/common/route_clean.tcl $(STAGE_TCL)
 	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) CLEAN_ROUNDS=$(CLEAN_ROUNDS_$*) $(OPENROAD) flow/common/route_clean.tcl 2>&1 | tee $(BUILD)/$*/logs/8_clean.log
 
-$(BUILD)/%/9_final.odb: $(BUILD)/%/8_clean.odb flow/common/final.tcl $(STAGE_TCL)
-	LEVEL=$* FINAL_INPUT=8_clean $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
+# The last setup and hold misses are mended by threshold flavour alone,
+# which keeps every cell's outline, pins and wires: the engine's route from
+# the ECO's guides read -6.6 ps of setup and -5.1 ps of hold at FF, and
+# eleven swaps left +2.0 ps and +1.1 ps (r41)
+$(BUILD)/%/8_clean.spef: $(BUILD)/%/8_clean.odb flow/common/extract.tcl $(STAGE_TCL)
+	LEVEL=$* EXTRACT_INPUT=8_clean $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_clean_extract.log
+
+$(BUILD)/%/8_vt.odb: $(BUILD)/%/8_clean.odb $(BUILD)/%/8_clean.spef flow/common/vt_swap.tcl $(STAGE_TCL)
+	LEVEL=$* $(OPENROAD) flow/common/vt_swap.tcl 2>&1 | tee $(BUILD)/$*/logs/8_vt.log
+
+$(BUILD)/%/9_final.odb: $(BUILD)/%/8_vt.odb flow/common/final.tcl $(STAGE_TCL)
+	LEVEL=$* FINAL_INPUT=8_vt $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
 
 # GDS: the final DEF streamed with the kit's cell layouts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -250,7 +260,7 @@ LEVEL_NAMES := engine top
 engine_LEVEL := deser_engine
 top_LEVEL := hessonite_deser
 STAGES := 1_synth:synth 2_floorplan:floorplan 3_pdn:pdn 4_scan:scan 5_1_global:global 5_place:place \
-  6_cts:cts 6_stitch:stitch 6_shift:shift 7_groute:groute 8_route:route 8_eco:eco 8_clean:clean 9_final:final
+  6_cts:cts 6_stitch:stitch 6_shift:shift 7_groute:groute 8_route:route 8_eco:eco 8_clean:clean 8_vt:vt 9_final:final
 define stage_target
 .PHONY: $(1)-$(word 2,$(subst :, ,$(2)))
 $(1)-$(word 2,$(subst :, ,$(2))): $(BUILD)/$($(1)_LEVEL)/$(word 1,$(subst :, ,$(2))).odb

@@ -1,0 +1,121 @@
+# Threshold swap on the routed database
+# Expects LEVEL. Reads 8_clean and its extraction (8_clean.spef), writes
+# 8_vt. Only threshold flavours change: they share each cell's outline and
+# pins, so the route stands as it is and only the GDS changes.
+
+set level $::env(LEVEL)
+set input 8_clean
+set output 8_vt
+set ::clock_tree_built 1
+set ::env(CORNERS) "SS FF"
+source flow/common/open.tcl
+
+set block [ord::get_db_block]
+set spef $build/$input.spef
+if {![file readable $spef]} {
+  error "vt_swap: cannot read $spef"
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+read_sdc constraints/$level.$mode.sdc
+set_propagated_clock [all_clocks]
+report_stage ${output}_before
+
+# Swap a cell to the next flavour towards fast or slow, if the kit has it
+proc next_flavour {master direction} {
+  set name [$master getName]
+  set order {_R _L _SL}
+  if {![regexp {^(.*_ASAP7_75t)(_R|_L|_SL)$} $name -> stem flavour]} { return "" }
+  set index [expr {[lsearch $order $flavour] + ($direction eq "fast" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} { return "" }
+  return [[ord::get_db] findMaster $stem[lindex $order $index]]
+}
+
+# The data cells of a path, with its launching register: no clock gate or
+# macro
+proc path_cells {path_end} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq ""} { continue }
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || $inst in $cells} { continue }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} { continue }
+    if {[$master isSequential] && [llength $cells] > 0} { continue }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# Swap cells on the paths short of setup at SS to a faster flavour, with
+# a margin for the extraction's spread between sessions
+set margin [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 3.0}]
+set margin_ns [expr {$margin / 1000.0}]
+set swaps [dict create]
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin_ns -group_path_count 500 -endpoint_path_count 1]
+  if {[llength $paths] == 0} { break }
+  set changed 0
+  foreach path_end $paths {
+    foreach inst [path_cells $path_end] {
+      set faster [next_flavour [$inst getMaster] fast]
+      if {$faster eq "" || $faster eq "NULL"} { continue }
+      if {![dict exists $swaps [$inst getName]]} { dict set swaps [$inst getName] [[$inst getMaster] getName] }
+      $inst swapMaster $faster
+      incr changed
+    }
+  }
+  puts "vt_swap: setup round $round, [llength $paths] endpoints under $margin ps, $changed cells one flavour faster"
+  if {$changed == 0} { break }
+}
+report_stage ${output}_setup
+
+# Pad hold at FF by slower flavours on the data cells of each path short
+# of hold, where the cell's worst setup path at SS keeps the margin
+set hold_target [expr {[info exists ::env(VT_HOLD_TARGET)] ? $::env(VT_HOLD_TARGET) : 1.0}]
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max [expr {$hold_target / 1000.0}] -group_path_count 200 -endpoint_path_count 1]
+  if {[llength $paths] == 0} { break }
+  set changed 0
+  foreach path_end $paths {
+    foreach inst [path_cells $path_end] {
+      set slower [next_flavour [$inst getMaster] slow]
+      if {$slower eq "" || $slower eq "NULL"} { continue }
+      set old [$inst getMaster]
+      $inst swapMaster $slower
+      set worst [get_property [lindex [find_timing_paths -through [get_pins -of_objects [get_cells [$inst getName]]] -path_delay max -corner slow] 0] slack]
+      if {$worst < $margin_ns} {
+        $inst swapMaster $old
+        continue
+      }
+      if {![dict exists $swaps [$inst getName]]} { dict set swaps [$inst getName] [$old getName] }
+      incr changed
+    }
+  }
+  puts "vt_swap: hold round $round, [llength $paths] endpoints under $hold_target ps at FF, $changed cells one flavour slower"
+  if {$changed == 0} { break }
+}
+
+set swapped {}
+dict for {name master} $swaps {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $master} { lappend swapped $inst }
+}
+puts "vt_swap: [llength $swapped] cells in another flavour"
+report_stage $output
+report_checks -path_delay max -corner slow -format full -digits 1 > $build/reports/$output.setup.rpt
+report_checks -path_delay min -corner fast -format full -digits 1 > $build/reports/$output.hold.rpt
+
+# The route is untouched: the swap changes masters of the same outline
+foreach inst $swapped {
+  set old [[ord::get_db] findMaster [dict get $swaps [$inst getName]]]
+  set new [$inst getMaster]
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "vt_swap: [$inst getName] changed outline from [$old getName] to [$new getName]"
+  }
+}
+
+write_db $build/$output.odb
+puts "vt_swap: wrote $build/$output.odb"
