@@ -241,14 +241,20 @@ run yet.
        262 on M4 and M6. The notch shrinks to 24.6% of the bounding box, and
        its west edge stands 3.8 µm east of the box's middle.
      - serious
-     - Open. Feeding engine 3's ingress from the north, or routing over the
-       engines' edges on M7, is the proposed cure for channels 1-2 and 2-3.
-       A notch of a full quarter with the 22 µm column needs a 490.104 µm
-       wide box (221,253 µm²), over the 219,000 µm² goal.
-     - the top's global route on the r39 engine views (run r40): no
-       overflow in the column or channel 2-3, 1,906 units elsewhere; the
-       channel count (``make channel-count``) finds channel 2-3 at 534
-       nets on 346 tracks of M4 to M7 (154% of its 60% rule), channel 1-2
-       at 386 on 348 and the column at 472 on 640 (74%), 11 of 14 rows
-       missing; the top's route did not converge (about 6,600 violations
-       in its fourth pass)
+     - Open. The engine's pins now keep ``in_`` to the south of its west
+       edge and the bus to the north of its east edge, so that engine 3's
+       quarters meet channel 2-3 at its north end, fed along the margin
+       above engine 2, and engine 2's bus at its south mouth. That margin
+       is then the tightest place. Routing over the engines' edges on M7
+       is the other proposed cure. A notch of a full quarter with the
+       22 µm column needs a 490.104 µm wide box (221,253 µm²), over the
+       219,000 µm² goal.
+     - the top's global route on the r39 engine views (run r40): 1,906
+       units of overflow, 11 of 14 channel rows over 60% (``make
+       channel-count``; channel 2-3 534 nets on 346 tracks of M4 to M7,
+       the margin above engine 2 410 on 263, the column 472 on 640), and
+       42,595 violations after the first detailed route pass. The r41
+       trial on an abstract with the new pin plan: 1,552 units, 8 rows
+       over (the column 363, 57%, passes; channel 2-3's south mouth 426
+       and north end 360; the margin 554, 211%), and 70,905 violations
+       after the first pass (``runs/r41_engine_rebuild.rst``)

@@ -993,15 +993,6 @@ These points are known and open:
   is shown. A private test on an earlier state of the RTL, with 16 contexts,
   slow evictions and 400-cycle responses, saw one context replayed 55 times
   in a row before it committed.
-- Setup is not met after routing. The engine meets setup when placed
-  (+2.8 ps at SS, run r35) and after its clock tree (+0.8 ps), and reads
-  -3.3 ps at global route. On the extracted wires of its one-pass detailed
-  route it reads -64.0 ps, and after the timing ECO and its routing pass
-  sign-off gives -8.8 ps on 13 of 32,357 endpoints (TNS -36.5 ps), the worst
-  from ``u_scheduler.ready[35]`` to ``u_pipeline.p1_pos[0]``. Hold is met at
-  every corner (+4.4 ps at FF). The route has one pass and 30,604
-  violations, so these figures will move when it is finished, and paths
-  through the macros rest on their typical-only views (estimates).
 - ``wc_evict_ready``, ``desc_req_ack`` and ``desc_resp_valid`` still act in
   their own cycle, through a few gates, because the handshakes need it.
 - The quarter register delays every quarter by one cycle. The ``in_ready``

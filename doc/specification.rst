@@ -537,22 +537,22 @@ utilization and 1.4:1, on whole sites and an even number of rows, and keeps
 
    * - Term
      - Plan
-     - Built (run r39)
+     - Built (run r41)
    * - Cells
      - 24,000 × 0.16 µm² = 3,840 µm²
-     - 77,821 cells, 10,627 µm² (0.137 µm² each)
+     - 77,725 cells, 10,633 µm² (0.137 µm² each)
    * - Macros, 4 × 702.2 + 2 × 280.9 + 2 × 234.1
      - 3,839 µm²
      - 3,839 µm²
    * - Core area at 54% utilization
      - 7,679 / 0.54 = 14,220 µm²
-     - 14,466 / 0.54 = 26,789 µm²
+     - 14,472 / 0.54 = 26,800 µm²
    * - Core at 1.4:1
      - 141.1 µm wide
-     - 193.698 × 138.780 µm
+     - 193.752 × 138.780 µm
    * - Die
      - about 142 × 101 µm
-     - 195.858 × 140.940 µm (27,604 µm²)
+     - 195.912 × 140.940 µm (27,612 µm²)
 
 The engine has three times the planned cells, while its cells are smaller
 than estimated. The first synthesis, of the engine's early RTL, gave 71,408
@@ -572,10 +572,16 @@ one column per side would need 291 µm of height against the 278 µm of two
 138.8 µm sides of the core, so they are placed in three groups:
 
 - The beat buffer (two 128x64, 67.2 µm tall together) stands on the west
-  edge, by the ``in_`` pins, from y = 36.9 to 104.1 µm.
+  edge from y = 36.9 to 104.1 µm, above most of the ``in_`` pins, which
+  take that edge from y = 4.0 to 60.6 µm.
 - The parse state (two 64x64, 56 µm) stands at the south end of the east
-  edge, away from the ``desc_`` and ``wc_`` pins, which take the 81 µm of
-  that edge above y = 56.4 µm.
+  edge, away from the ``desc_`` and ``wc_`` pins, which take that edge from
+  y = 77.5 to 136.9 µm.
+
+The ``in_`` pins keep to the south of the west edge and the bus pins to the
+north of the east edge because the top mirrors engines 2 and 3 about the x
+axis: engine 2's bus and engine 3's ``in_`` pins then face the channel
+between them at its two ends instead of along its whole length.
 - The four 256x64 (descriptor cache and stack) form a central block of two
   back-to-back pairs from x = 81.2 to 114.7 µm, 33.5 µm wide and 84.3 µm
   tall,

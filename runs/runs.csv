@@ -107,3 +107,5 @@ r39d_top_trial,hessonite_deser,tree stage stopped (RSZ-0060) on the engine's pla
 r39e_top_build,hessonite_deser,tree stage stopped (RSZ-0060) on the engine's final views,-449.2,,-1065.6,,,217815,35071,figures after the tree before repair; 3856 hold endpoints and 5365 buffers when the repair stopped; clk registers balanced at 1577.1 ps (ungated 1132.1 to 1577.1 ps)
 r40a_top_tree,hessonite_deser,tree stage completes without the tree builder's blockage avoidance (commit 937b914) on r39's engine views,-200.3,-1894.9,2.1,,,217815,35071,core clock balanced at 831.7 ps; top registers and SRAMs 812.5 to 857.0 ps; before balancing 463.8 to 723.2 ps (r39: 464 to 1383 ps); setup miss is the data-gate enable
 r40b_top_groute,hessonite_deser,global route and enable stage with the mirrored engines on the M4 tracks (commit 8c81f0e),-142.0,-264.3,-32.3,1906,,217815,35071,overflow 1627 over the west engines from six nets on tiles of no capacity; none in the column or channel 2-3; worst path ingress queue 3 to u_engine3/in_data[83] behind a detour buffer on 94.7 fF
+r41a_engine_build,deser_engine,synthesis to GDS with the new pin plan and the threshold stage (commits db7689a and 85eb7f2),2.0,0.0,1.1,10,0,27612,77725,route 0 violations in 35.7 min; ECO route from the guides 0 in 33.4 min; before the threshold stage -6.6 ps and hold -5.1 ps at FF; sign-off 23 checks pass with clocks (78 pins at TT) and electrical (17 slew pins at SS) open
+r41b_top_trial,hessonite_deser,global route and first detailed pass on an early engine abstract with the new pin plan (not kept),-37.0,-180.1,-55.1,1552,70905,218939,35071,channel count 8 of 14 rows over 60% (margin above engine 2 554 nets on 263 tracks); the abstract was one site narrower than the final engine

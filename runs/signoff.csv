@@ -10,18 +10,18 @@ deser_engine,bench_short_strings_retired_per_cycle,0.7373
 deser_engine,bench_small_objects_retired_per_cycle,0.1933
 deser_engine,bench_window_end_ns,6981.9
 deser_engine,bench_window_start_ns,2654.2
-deser_engine,cell_area_um2,13406.8
-deser_engine,core_area_um2,26881.4
-deser_engine,die_area_um2,27604.2
+deser_engine,cell_area_um2,13269.1
+deser_engine,core_area_um2,26888.9
+deser_engine,die_area_um2,27611.8
 deser_engine,excepted_endpoints,0
 deser_engine,exceptions,4
-deser_engine,hold_slack_ns,0.003654
+deser_engine,hold_slack_ns,0.001068
 deser_engine,period_ns,1.176
-deser_engine,power_mw,51.5162
-deser_engine,setup_slack_ns,-0.003332
-deser_engine,synth_cells,77813
+deser_engine,power_mw,48.7567
+deser_engine,setup_slack_ns,0.001955
+deser_engine,synth_cells,77717
 deser_engine,timed_endpoints,66204
-deser_engine,wire_length_um,775158
+deser_engine,wire_length_um,791410
 hessonite_deser,bench_axi_writes_per_cycle,0.9376
 hessonite_deser,bench_axi_writes_per_item,0.257
 hessonite_deser,bench_cycles,7007
