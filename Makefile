@@ -157,32 +157,50 @@ $(TOP)/8_route.odb: $(TOP)/7_groute_enable.odb flow/common/route.tcl $(STAGE_TCL
 # Timing ECO on the routed database: repair on the extracted wires, pad the
 # hold misses, and route again. ECO_REROUTE=touched keeps the wires of the
 # nets that the repairs leave alone and reads the routed wires' parasitics
-# from an extraction of their own; guides routes every signal again. The
-# engine keeps its full route. At the top a session that kept the route
-# stopped with DRT-1231 on a new pin in each of three attempts, about ten
-# minutes each (r40), so its one pass routes every signal from the guides.
-ECO_REROUTE_deser_engine ?= touched
+# from an extraction of their own; guides routes every signal again. Both
+# levels route every signal again. The engine's session that kept its route
+# ended with 434 violations (r40), and a clean-up session on that database
+# that routed the 367 nets they named again went to 2,011, 522, 486 and
+# 477, where its later passes did no work; its full route from the guides
+# ended with none in 35 minutes. At the top a session that kept the route
+# stopped with DRT-1231 on a new pin in each of three attempts (r40).
+ECO_REROUTE_deser_engine ?= guides
 ECO_REROUTE_hessonite_deser ?= guides
 eco_reroute = $(or $(ECO_REROUTE),$(ECO_REROUTE_$(1)))
+
+# The engine's round repairs with margins for what its own route adds: with
+# none, sign-off found 23 pins over the slew limit at SS (up to 0.421 ns)
+# and setup at -3.3 ps after the round's route (r40)
+ECO_MARGINS_deser_engine ?= ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=5
 $(BUILD)/%/8_route.spef: $(BUILD)/%/8_route.odb flow/common/extract.tcl $(STAGE_TCL)
 	LEVEL=$* EXTRACT_INPUT=8_route $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_extract.log
 
 $(TOP)/8_eco.odb: $(ENGINE_EARLY)
 $(foreach level,deser_engine hessonite_deser,$(eval $(BUILD)/$(level)/8_eco.odb: $(if $(filter touched,$(call eco_reroute,$(level))),$(BUILD)/$(level)/8_route.spef)))
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(STAGE_TCL)
-	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) ECO_REROUTE=$(call eco_reroute,$*) \
+	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) ECO_REROUTE=$(call eco_reroute,$*) $(ECO_MARGINS_$*) \
 	  $(if $(filter touched,$(call eco_reroute,$*)),ECO_SPEF=$(BUILD)/$*/8_route.spef) \
 	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
 
 # Violations that the ECO's route leaves are routed again, net by net. The
-# top, whose route keeps thousands, takes no round.
-CLEAN_ROUNDS_deser_engine ?= 3
+# top, whose route keeps thousands, takes no round; the engine takes one.
+CLEAN_ROUNDS_deser_engine ?= 1
 CLEAN_ROUNDS_hessonite_deser ?= 0
 $(BUILD)/%/8_clean.odb: $(BUILD)/%/8_eco.odb flow/common/route_clean.tcl $(STAGE_TCL)
 	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) CLEAN_ROUNDS=$(CLEAN_ROUNDS_$*) $(OPENROAD) flow/common/route_clean.tcl 2>&1 | tee $(BUILD)/$*/logs/8_clean.log
 
-$(BUILD)/%/9_final.odb: $(BUILD)/%/8_clean.odb flow/common/final.tcl $(STAGE_TCL)
-	LEVEL=$* FINAL_INPUT=8_clean $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
+# The last setup and hold misses are mended by threshold flavour alone,
+# which keeps every cell's outline, pins and wires: the engine's route from
+# the ECO's guides read -6.6 ps of setup and -5.1 ps of hold at FF, and
+# eleven swaps left +2.0 ps and +1.1 ps (r41)
+$(BUILD)/%/8_clean.spef: $(BUILD)/%/8_clean.odb flow/common/extract.tcl $(STAGE_TCL)
+	LEVEL=$* EXTRACT_INPUT=8_clean $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_clean_extract.log
+
+$(BUILD)/%/8_vt.odb: $(BUILD)/%/8_clean.odb $(BUILD)/%/8_clean.spef flow/common/vt_swap.tcl $(STAGE_TCL)
+	LEVEL=$* $(OPENROAD) flow/common/vt_swap.tcl 2>&1 | tee $(BUILD)/$*/logs/8_vt.log
+
+$(BUILD)/%/9_final.odb: $(BUILD)/%/8_vt.odb flow/common/final.tcl $(STAGE_TCL)
+	LEVEL=$* FINAL_INPUT=8_vt $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
 
 # GDS: the final DEF streamed with the kit's cell layouts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -242,7 +260,7 @@ LEVEL_NAMES := engine top
 engine_LEVEL := deser_engine
 top_LEVEL := hessonite_deser
 STAGES := 1_synth:synth 2_floorplan:floorplan 3_pdn:pdn 4_scan:scan 5_1_global:global 5_place:place \
-  6_cts:cts 6_stitch:stitch 6_shift:shift 7_groute:groute 8_route:route 8_eco:eco 8_clean:clean 9_final:final
+  6_cts:cts 6_stitch:stitch 6_shift:shift 7_groute:groute 8_route:route 8_eco:eco 8_clean:clean 8_vt:vt 9_final:final
 define stage_target
 .PHONY: $(1)-$(word 2,$(subst :, ,$(2)))
 $(1)-$(word 2,$(subst :, ,$(2))): $(BUILD)/$($(1)_LEVEL)/$(word 1,$(subst :, ,$(2))).odb
