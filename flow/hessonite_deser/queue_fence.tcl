@@ -1,11 +1,9 @@
-# Ingress queue 3 in the margin above engine 3
+# Ingress queue 3 at the strip's north end
 
-# Engine 3's quarters enter the channel between engines 2 and 3 at its
-# north end. Fenced at the strip's north end, the queue sent its 207 nets
-# to engine 3 and its own wires along the margin above engine 2, 554 nets
-# on 263 tracks of M4 to M7 at global route (r41 trial). Above engine 3 its
-# outputs stay beside the engine's pins, and only the distributor's
-# quarters to the queue cross the margin.
+# Engine 3's ingress enters the channel between engines 2 and 3 from the
+# north, along the margin above engine 2. Left free, the queue stood beside
+# the ingress pins, and its wires to engine 3 crossed the channel between
+# engines 1 and 2 and the junction, where most of r35's overflow lay.
 
 # Collect the queue: its flops, and every gate whose outputs reach only
 # those flops or engine 3's in_ pins
@@ -50,22 +48,24 @@ dict for {id inst} $queue {
   set area [expr {$area + [$master getWidth] * [$master getHeight]}]
 }
 
-# Size the fence at 1.6 times the queue's area, from the core's north edge
-# down to engine 3's keep-out, and east from above the channel between
-# engines 2 and 3. Twice the area would run past engine 3.
+# Size the fence at twice the queue's area, across the strip from the core's
+# west edge to engine 2's keep-out and down from the core's north edge. With
+# the site that the placer pads on each side of every cell, the queue fills
+# a little over half of it.
 set core [$block getCoreArea]
 set engine2 [[$block findInst u_engine2] getBBox]
-set engine3_box [$engine3 getBBox]
-set dbu [$block getDbUnitsPerMicron]
+set fence_x0 [$core xMin]
+set fence_x1 [$engine2 xMin]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= [$engine2 xMin] && [$box xMax] >= [$engine2 xMax] && [$box yMin] <= [$engine2 yMin] && [$box yMax] >= [$engine2 yMax]} {
+    set fence_x1 [expr {min($fence_x1, [$box xMin])}]
+  }
+}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set fence_y1 [$core yMax]
-set fence_y0 [expr {[$engine3_box yMax] + round(2.0 * $dbu)}]
-set fence_y0 [expr {[$core yMin] + int(ceil(($fence_y0 - [$core yMin]) / double($row_height))) * $row_height}]
-set fence_x0 [$engine2 xMax]
-set fence_x1 [expr {$fence_x0 + int(ceil(1.6 * $area / ($fence_y1 - $fence_y0)))}]
-if {$fence_y1 - $fence_y0 < 2 * $row_height || $fence_x1 > [$engine3_box xMax]} {
-  error "place: the margin above engine 3 has no room for ingress queue 3's fence"
-}
+set fence_y0 [expr {$fence_y1 - int(ceil(2.0 * $area / ($fence_x1 - $fence_x0) / $row_height)) * $row_height}]
+set dbu [$block getDbUnitsPerMicron]
 puts [format "place: ingress queue 3 fenced in %.3f to %.3f by %.3f to %.3f um, %d cells of %.0f um2" \
   [expr {$fence_x0 / double($dbu)}] [expr {$fence_x1 / double($dbu)}] [expr {$fence_y0 / double($dbu)}] \
   [expr {$fence_y1 / double($dbu)}] [dict size $queue] [expr {$area / double($dbu) / $dbu}]]
