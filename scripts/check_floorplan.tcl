@@ -230,8 +230,8 @@ proc check_side {patterns side {low 0.0} {high 1.0}} {
 }
 
 if {$level eq "deser_engine"} {
-  check_side {in_*} west
-  check_side {desc_* wc_*} east 0.4 1.0
+  check_side {in_*} west 0.0 0.45
+  check_side {desc_* wc_*} east 0.5 1.0
   check_side {clk rst_n cfg_* stat_* bist_* scan_* test_mode} north 0.0 0.5
 } else {
   set notch_top [expr {$notch eq "" ? 0.5 : [$notch yMax] / double([$die dy])}]
