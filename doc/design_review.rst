@@ -257,4 +257,6 @@ run yet.
        trial on an abstract with the new pin plan: 1,552 units, 8 rows
        over (the column 363, 57%, passes; channel 2-3's south mouth 426
        and north end 360; the margin 554, 211%), and 70,905 violations
+       after the first pass. The top on r41's final engine abstract: 1,711
+       units, 8 rows over (the margin 408 on 263), and 32,884 violations
        after the first pass (``runs/r41_engine_rebuild.rst``)

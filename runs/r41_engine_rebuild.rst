@@ -211,14 +211,45 @@ on 94 wire buffers that the repair had put on the distributor's nets to
 the queue, which the fence, exclusive to the queue, did not admit. That
 change was taken back (commits fc8e21d and 43ffcf0).
 
+Top on r41's engine abstract
+----------------------------
+
+The top was built again from synthesis on the abstract that r41's final
+engine wrote (the same file, byte for byte, after the threshold stage),
+with r41's engine models and insertion delay (mean 395.6 ps, late
+425.4 ps at SS), at 5 threads from commit b1a6af6. Its bounding box grows
+to 483.354 by 453.060 um (218,988 um2 against the 219,000 um2 goal).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (SS)
+     - Hold WNS (FF)
+     - Other
+   * - tree
+     -
+     -
+     - engine registers 821.9 / 831.8 / 842.8 ps, top registers and SRAMs 814.8 / 830.6 / 846.1 ps (spread 31.2 ps)
+   * - global route, after repair
+     - -290.2 ps
+     - -11.8 ps
+     - overflow 1,711; 8 of 14 channel rows over 60% (the margin above engine 2 408 nets on 263 tracks, channel 2-3's south mouth 423 and north end 357 on 344, channel 1-2 428 on 348; the column passes at 361 on 640)
+   * - enable stage
+     - -98.7 ps
+     - -19.2 ps
+     -
+
+Its first detailed route pass ended with 32,884 violations in 24 minutes
+at 8 threads (peak about 15.5 GB), against 42,595 for r40's first pass on
+the old pin plan and 70,905 for the trial above. The ECO's pass from the
+guides was running at this landing.
+
 What was not run
 ----------------
 
-* The top on r41's engine: its build on the final engine abstract (the
-  LEF that r41 wrote, byte for byte) passed its tree stage, global route
-  and enable stage (setup -98.7 ps, hold -19.2 ps) and was in its first
-  detailed route pass at this landing; no route, ECO, GDS or sign-off of
-  it is recorded.
+* The top on r41's engine past its first detailed route pass: no ECO,
+  GDS or sign-off of it is recorded.
 * The engine's slew and clock-slew items. A slew round in the threshold
   stage, driving the nets near the limit from a faster flavour, was tried
   with a limit given in ns where the constraints' unit is ps, so it took

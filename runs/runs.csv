@@ -109,3 +109,4 @@ r40a_top_tree,hessonite_deser,tree stage completes without the tree builder's bl
 r40b_top_groute,hessonite_deser,global route and enable stage with the mirrored engines on the M4 tracks (commit 8c81f0e),-142.0,-264.3,-32.3,1906,,217815,35071,overflow 1627 over the west engines from six nets on tiles of no capacity; none in the column or channel 2-3; worst path ingress queue 3 to u_engine3/in_data[83] behind a detour buffer on 94.7 fF
 r41a_engine_build,deser_engine,synthesis to GDS with the new pin plan and the threshold stage (commits db7689a and 85eb7f2),2.0,0.0,1.1,10,0,27612,77725,route 0 violations in 35.7 min; ECO route from the guides 0 in 33.4 min; before the threshold stage -6.6 ps and hold -5.1 ps at FF; sign-off 23 checks pass with clocks (78 pins at TT) and electrical (17 slew pins at SS) open
 r41b_top_trial,hessonite_deser,global route and first detailed pass on an early engine abstract with the new pin plan (not kept),-37.0,-180.1,-55.1,1552,70905,218939,35071,channel count 8 of 14 rows over 60% (margin above engine 2 554 nets on 263 tracks); the abstract was one site narrower than the final engine
+r41c_top_route,hessonite_deser,first detailed route pass on r41's final engine abstract (commit b1a6af6),-98.7,-689.0,-19.2,1711,32884,218988,35071,timing figures from the enable stage; channel count 8 of 14 rows over 60% (margin above engine 2 408 nets on 263 tracks); ECO not finished at the landing

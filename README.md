@@ -52,7 +52,9 @@ violations, setup -1.033 ns and hold -16.6 ps at FF in its partial
 sign-off. It was made on r39's engine abstract, so it does not fit r41's
 engine, whose pins moved and whose die is one site wider. A top build on
 r41's engine abstract had passed its tree stage, global route and enable
-stage (setup -98.7 ps, hold -19.2 ps) at this landing. A trial of the new
+stage (setup -98.7 ps, hold -19.2 ps), and its first detailed route pass
+ended with 32,884 violations (r40: 42,595); its ECO was running at this
+landing. An earlier trial of the new
 pin plan on an earlier abstract gave 1,552 units of global-route overflow
 (r40: 1,906) and 8 of 14 channel rows over 60% (r40: 11), but 70,905
 violations after the first detailed pass (r40: 42,595), because the margin
