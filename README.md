@@ -28,8 +28,8 @@ block. Earlier pictures are under [runs/](runs/).
 ## Status
 
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
-command counts as signed off. The figures here come from commit 1e2cd40
-(run r41) unless a row names another run.
+command counts as signed off. The figures here come from run r41
+(commits 1e2cd40 and 3246141) unless a row names another run.
 
 **Engine.** Run r41 (`runs/r41_engine_rebuild.rst`) built the engine from
 synthesis on the final RTL, including the fix for the bytes decoded of a
