@@ -38,6 +38,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RTL := $(wildcard rtl/*/*.sv)
 STAGE_TCL := flow/common/open.tcl flow/common/floorplan_util.tcl
+EXTRACT_TCL := flow/common/via_resistance.tcl
 
 .PHONY: all flow engine top
 all: flow
@@ -172,12 +173,12 @@ eco_reroute = $(or $(ECO_REROUTE),$(ECO_REROUTE_$(1)))
 # none, sign-off found 23 pins over the slew limit at SS (up to 0.421 ns)
 # and setup at -3.3 ps after the round's route (r40)
 ECO_MARGINS_deser_engine ?= ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=5
-$(BUILD)/%/8_route.spef: $(BUILD)/%/8_route.odb flow/common/extract.tcl $(STAGE_TCL)
+$(BUILD)/%/8_route.spef: $(BUILD)/%/8_route.odb flow/common/extract.tcl $(EXTRACT_TCL) $(STAGE_TCL)
 	LEVEL=$* EXTRACT_INPUT=8_route $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_extract.log
 
 $(TOP)/8_eco.odb: $(ENGINE_EARLY)
 $(foreach level,deser_engine hessonite_deser,$(eval $(BUILD)/$(level)/8_eco.odb: $(if $(filter touched,$(call eco_reroute,$(level))),$(BUILD)/$(level)/8_route.spef)))
-$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(STAGE_TCL)
+$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(EXTRACT_TCL) $(STAGE_TCL)
 	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) ECO_REROUTE=$(call eco_reroute,$*) $(ECO_MARGINS_$*) \
 	  $(if $(filter touched,$(call eco_reroute,$*)),ECO_SPEF=$(BUILD)/$*/8_route.spef) \
 	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
@@ -193,13 +194,13 @@ $(BUILD)/%/8_clean.odb: $(BUILD)/%/8_eco.odb flow/common/route_clean.tcl $(STAGE
 # which keeps every cell's outline, pins and wires: the engine's route from
 # the ECO's guides read -6.6 ps of setup and -5.1 ps of hold at FF, and
 # eleven swaps left +2.0 ps and +1.1 ps (r41)
-$(BUILD)/%/8_clean.spef: $(BUILD)/%/8_clean.odb flow/common/extract.tcl $(STAGE_TCL)
+$(BUILD)/%/8_clean.spef: $(BUILD)/%/8_clean.odb flow/common/extract.tcl $(EXTRACT_TCL) $(STAGE_TCL)
 	LEVEL=$* EXTRACT_INPUT=8_clean $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_clean_extract.log
 
 $(BUILD)/%/8_vt.odb: $(BUILD)/%/8_clean.odb $(BUILD)/%/8_clean.spef flow/common/vt_swap.tcl $(STAGE_TCL)
 	LEVEL=$* $(OPENROAD) flow/common/vt_swap.tcl 2>&1 | tee $(BUILD)/$*/logs/8_vt.log
 
-$(BUILD)/%/9_final.odb: $(BUILD)/%/8_vt.odb flow/common/final.tcl $(STAGE_TCL)
+$(BUILD)/%/9_final.odb: $(BUILD)/%/8_vt.odb flow/common/final.tcl $(EXTRACT_TCL) $(STAGE_TCL)
 	LEVEL=$* FINAL_INPUT=8_vt $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
 
 # GDS: the final DEF streamed with the kit's cell layouts
