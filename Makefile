@@ -176,6 +176,15 @@ ECO_MARGINS_deser_engine ?= ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=5
 $(BUILD)/%/8_route.spef: $(BUILD)/%/8_route.odb flow/common/extract.tcl $(EXTRACT_TCL) $(STAGE_TCL)
 	LEVEL=$* EXTRACT_INPUT=8_route $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_extract.log
 
+# The engine's clock leaves over the slew limit are split at TT before its
+# timing ECO, which then starts from 8_split (flow/common/clock_split.tcl):
+# r41's final engine had 78 clock pins over 60 ps at TT, up to 135.4 ps
+$(ENGINE)/8_split.odb: $(ENGINE)/8_route.odb flow/common/clock_split.tcl $(EXTRACT_TCL) $(STAGE_TCL)
+	LEVEL=deser_engine CORNER=TT $(OPENROAD) flow/common/clock_split.tcl 2>&1 | tee $(ENGINE)/logs/8_split.log
+$(ENGINE)/8_eco.odb: $(ENGINE)/8_split.odb flow/common/eco.tcl $(EXTRACT_TCL) $(STAGE_TCL)
+	LEVEL=deser_engine ECO_INPUT=8_split ROUTE_PASSES=$(call route_passes,deser_engine) ECO_REROUTE=guides $(ECO_MARGINS_deser_engine) \
+	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(ENGINE)/logs/8_eco.log
+
 $(TOP)/8_eco.odb: $(ENGINE_EARLY)
 $(foreach level,deser_engine hessonite_deser,$(eval $(BUILD)/$(level)/8_eco.odb: $(if $(filter touched,$(call eco_reroute,$(level))),$(BUILD)/$(level)/8_route.spef)))
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(EXTRACT_TCL) $(STAGE_TCL)
