@@ -49,6 +49,22 @@ proc path_cells {path_end} {
   return $cells
 }
 
+# The cells of every path, each once, read before any swap or query: a
+# swap or a new query frees the paths found before it, and reading one
+# afterwards stopped the top's session in OpenSTA (Path::prevArc, r42)
+proc cells_of {paths} {
+  set cells {}
+  set seen [dict create]
+  foreach path_end $paths {
+    foreach inst [path_cells $path_end] {
+      if {[dict exists $seen [$inst getName]]} { continue }
+      dict set seen [$inst getName] 1
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
 # Swap cells on the paths short of setup at SS to a faster flavour, with
 # a margin for the extraction's spread between sessions
 set margin [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 3.0}]
@@ -58,14 +74,12 @@ for {set round 1} {$round <= 8} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin_ns -group_path_count 500 -endpoint_path_count 1]
   if {[llength $paths] == 0} { break }
   set changed 0
-  foreach path_end $paths {
-    foreach inst [path_cells $path_end] {
-      set faster [next_flavour [$inst getMaster] fast]
-      if {$faster eq "" || $faster eq "NULL"} { continue }
-      if {![dict exists $swaps [$inst getName]]} { dict set swaps [$inst getName] [[$inst getMaster] getName] }
-      $inst swapMaster $faster
-      incr changed
-    }
+  foreach inst [cells_of $paths] {
+    set faster [next_flavour [$inst getMaster] fast]
+    if {$faster eq "" || $faster eq "NULL"} { continue }
+    if {![dict exists $swaps [$inst getName]]} { dict set swaps [$inst getName] [[$inst getMaster] getName] }
+    $inst swapMaster $faster
+    incr changed
   }
   puts "vt_swap: setup round $round, [llength $paths] endpoints under $margin ps, $changed cells one flavour faster"
   if {$changed == 0} { break }
@@ -79,20 +93,18 @@ for {set round 1} {$round <= 4} {incr round} {
   set paths [find_timing_paths -path_delay min -corner fast -slack_max [expr {$hold_target / 1000.0}] -group_path_count 200 -endpoint_path_count 1]
   if {[llength $paths] == 0} { break }
   set changed 0
-  foreach path_end $paths {
-    foreach inst [path_cells $path_end] {
-      set slower [next_flavour [$inst getMaster] slow]
-      if {$slower eq "" || $slower eq "NULL"} { continue }
-      set old [$inst getMaster]
-      $inst swapMaster $slower
-      set worst [get_property [lindex [find_timing_paths -through [get_pins -of_objects [get_cells [$inst getName]]] -path_delay max -corner slow] 0] slack]
-      if {$worst < $margin_ns} {
-        $inst swapMaster $old
-        continue
-      }
-      if {![dict exists $swaps [$inst getName]]} { dict set swaps [$inst getName] [$old getName] }
-      incr changed
+  foreach inst [cells_of $paths] {
+    set slower [next_flavour [$inst getMaster] slow]
+    if {$slower eq "" || $slower eq "NULL"} { continue }
+    set old [$inst getMaster]
+    $inst swapMaster $slower
+    set worst [get_property [lindex [find_timing_paths -through [get_pins -of_objects [get_cells [$inst getName]]] -path_delay max -corner slow] 0] slack]
+    if {$worst < $margin_ns} {
+      $inst swapMaster $old
+      continue
     }
+    if {![dict exists $swaps [$inst getName]]} { dict set swaps [$inst getName] [$old getName] }
+    incr changed
   }
   puts "vt_swap: hold round $round, [llength $paths] endpoints under $hold_target ps at FF, $changed cells one flavour slower"
   if {$changed == 0} { break }
