@@ -139,7 +139,7 @@ $(TOP)/7_groute.odb: $(TOP)/6_detour.odb flow/common/global_route.tcl $(STAGE_TC
 # its passes ended with 42,595, 9,990 and 8,335 violations, the fourth at
 # about 6,600 when it was stopped (r40), since the margin above engine 2
 # and channel 2-3 carry over 90% of their tracks. So the top stops after
-# its first pass, and its timing ECO after one more, and keeps its
+# its first pass, and its timing ECO after three (ECO_ROUTE_PASSES), and keeps its
 # violations for sign-off to judge.
 ROUTE_PASSES_deser_engine ?= 24
 ROUTE_PASSES_hessonite_deser ?= 1
@@ -169,6 +169,15 @@ ECO_REROUTE_deser_engine ?= guides
 ECO_REROUTE_hessonite_deser ?= guides
 eco_reroute = $(or $(ECO_REROUTE),$(ECO_REROUTE_$(1)))
 
+# ECO_ROUTE_PASSES bounds the passes of the ECO's route. At the top one
+# pass left 36,783 violations and broken wires on the engines' inputs (a
+# 106.7 fF net to u_engine3/in_ctx[0] at 2.7 ns of slew, setup -304.2 ps
+# at SS, r42); r40's passes two and three had taken the route from 42,595
+# to 9,990 and 8,335, at about 22 minutes a pass
+ECO_ROUTE_PASSES_deser_engine ?= $(ROUTE_PASSES_deser_engine)
+ECO_ROUTE_PASSES_hessonite_deser ?= 3
+eco_route_passes = $(or $(ECO_ROUTE_PASSES),$(ECO_ROUTE_PASSES_$(1)))
+
 # The engine's round repairs with margins for what its own route adds: with
 # none, sign-off found 23 pins over the slew limit at SS (up to 0.421 ns)
 # and setup at -3.3 ps after the round's route (r40)
@@ -182,13 +191,13 @@ $(BUILD)/%/8_route.spef: $(BUILD)/%/8_route.odb flow/common/extract.tcl $(EXTRAC
 $(ENGINE)/8_split.odb: $(ENGINE)/8_route.odb flow/common/clock_split.tcl $(EXTRACT_TCL) $(STAGE_TCL)
 	LEVEL=deser_engine CORNER=TT $(OPENROAD) flow/common/clock_split.tcl 2>&1 | tee $(ENGINE)/logs/8_split.log
 $(ENGINE)/8_eco.odb: $(ENGINE)/8_split.odb flow/common/eco.tcl $(EXTRACT_TCL) $(STAGE_TCL)
-	LEVEL=deser_engine ECO_INPUT=8_split ROUTE_PASSES=$(call route_passes,deser_engine) ECO_REROUTE=guides $(ECO_MARGINS_deser_engine) \
+	LEVEL=deser_engine ECO_INPUT=8_split ROUTE_PASSES=$(call eco_route_passes,deser_engine) ECO_REROUTE=guides $(ECO_MARGINS_deser_engine) \
 	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(ENGINE)/logs/8_eco.log
 
 $(TOP)/8_eco.odb: $(ENGINE_EARLY)
 $(foreach level,deser_engine hessonite_deser,$(eval $(BUILD)/$(level)/8_eco.odb: $(if $(filter touched,$(call eco_reroute,$(level))),$(BUILD)/$(level)/8_route.spef)))
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(EXTRACT_TCL) $(STAGE_TCL)
-	LEVEL=$* ROUTE_PASSES=$(call route_passes,$*) ECO_REROUTE=$(call eco_reroute,$*) $(ECO_MARGINS_$*) \
+	LEVEL=$* ROUTE_PASSES=$(call eco_route_passes,$*) ECO_REROUTE=$(call eco_reroute,$*) $(ECO_MARGINS_$*) \
 	  $(if $(filter touched,$(call eco_reroute,$*)),ECO_SPEF=$(BUILD)/$*/8_route.spef) \
 	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
 
