@@ -155,19 +155,21 @@ $(TOP)/7_groute_enable.odb: $(TOP)/7_groute.odb flow/hessonite_deser/gate_enable
 $(TOP)/8_route.odb: $(TOP)/7_groute_enable.odb flow/common/route.tcl $(STAGE_TCL)
 	LEVEL=hessonite_deser ROUTE_INPUT=7_groute_enable ROUTE_PASSES=$(call route_passes,hessonite_deser) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(TOP)/logs/8_route.log
 
-# Timing ECO on the routed database: repair on the extracted wires, pad the
-# hold misses, and route again. ECO_REROUTE=touched keeps the wires of the
-# nets that the repairs leave alone and reads the routed wires' parasitics
-# from an extraction of their own; guides routes every signal again. Both
-# levels route every signal again. The engine's session that kept its route
-# ended with 434 violations (r40), and a clean-up session on that database
-# that routed the 367 nets they named again went to 2,011, 522, 486 and
-# 477, where its later passes did no work; its full route from the guides
-# ended with none in 35 minutes. At the top a session that kept the route
-# stopped with DRT-1231 on a new pin in each of three attempts (r40).
-ECO_REROUTE_deser_engine ?= guides
-ECO_REROUTE_hessonite_deser ?= guides
-eco_reroute = $(or $(ECO_REROUTE),$(ECO_REROUTE_$(1)))
+# Clock leaves with a pin over the slew limit are split at TT on the routed
+# database (flow/common/clock_split.tcl): r41's final engine had 78 clock
+# pins over 60 ps at TT, up to 135.4 ps, and r35's top 247, up to 186.5 ps.
+# The split's extraction drops the router's patches, so the timing ECO
+# after it routes every signal again from the guides. A session that kept
+# the route ended with 434 violations on the engine (r40), and a clean-up
+# session on that database that routed the 367 nets they named again went
+# to 2,011, 522, 486 and 477, where its later passes did no work; the full
+# route from the guides ended with none in 35 minutes. At the top a session
+# that kept the route stopped with DRT-1231 on a new pin in each of three
+# attempts (r40). eco.tcl keeps its ECO_REROUTE=touched mode for a database
+# that the split has not touched.
+$(BUILD)/%/8_split.odb: $(BUILD)/%/8_route.odb flow/common/clock_split.tcl $(EXTRACT_TCL) $(STAGE_TCL)
+	LEVEL=$* CORNER=TT $(OPENROAD) flow/common/clock_split.tcl 2>&1 | tee $(BUILD)/$*/logs/8_split.log
+$(TOP)/8_split.odb: $(ENGINE_VIEWS)
 
 # ECO_ROUTE_PASSES bounds the passes of the ECO's route. At the top one
 # pass left 36,783 violations and broken wires on the engines' inputs (a
@@ -178,27 +180,18 @@ ECO_ROUTE_PASSES_deser_engine ?= $(ROUTE_PASSES_deser_engine)
 ECO_ROUTE_PASSES_hessonite_deser ?= 3
 eco_route_passes = $(or $(ECO_ROUTE_PASSES),$(ECO_ROUTE_PASSES_$(1)))
 
-# The engine's round repairs with margins for what its own route adds: with
-# none, sign-off found 23 pins over the slew limit at SS (up to 0.421 ns)
-# and setup at -3.3 ps after the round's route (r40)
+# Timing ECO on the split database: repair on the extracted wires, pad the
+# hold misses, and route every signal again from the guides. The engine's
+# round repairs with margins for what its own route adds: with none,
+# sign-off found 23 pins over the slew limit at SS (up to 0.421 ns) and
+# setup at -3.3 ps after the round's route (r40)
 ECO_MARGINS_deser_engine ?= ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=5
 $(BUILD)/%/8_route.spef: $(BUILD)/%/8_route.odb flow/common/extract.tcl $(EXTRACT_TCL) $(STAGE_TCL)
 	LEVEL=$* EXTRACT_INPUT=8_route $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_extract.log
 
-# The engine's clock leaves over the slew limit are split at TT before its
-# timing ECO, which then starts from 8_split (flow/common/clock_split.tcl):
-# r41's final engine had 78 clock pins over 60 ps at TT, up to 135.4 ps
-$(ENGINE)/8_split.odb: $(ENGINE)/8_route.odb flow/common/clock_split.tcl $(EXTRACT_TCL) $(STAGE_TCL)
-	LEVEL=deser_engine CORNER=TT $(OPENROAD) flow/common/clock_split.tcl 2>&1 | tee $(ENGINE)/logs/8_split.log
-$(ENGINE)/8_eco.odb: $(ENGINE)/8_split.odb flow/common/eco.tcl $(EXTRACT_TCL) $(STAGE_TCL)
-	LEVEL=deser_engine ECO_INPUT=8_split ROUTE_PASSES=$(call eco_route_passes,deser_engine) ECO_REROUTE=guides $(ECO_MARGINS_deser_engine) \
-	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(ENGINE)/logs/8_eco.log
-
 $(TOP)/8_eco.odb: $(ENGINE_EARLY)
-$(foreach level,deser_engine hessonite_deser,$(eval $(BUILD)/$(level)/8_eco.odb: $(if $(filter touched,$(call eco_reroute,$(level))),$(BUILD)/$(level)/8_route.spef)))
-$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(EXTRACT_TCL) $(STAGE_TCL)
-	LEVEL=$* ROUTE_PASSES=$(call eco_route_passes,$*) ECO_REROUTE=$(call eco_reroute,$*) $(ECO_MARGINS_$*) \
-	  $(if $(filter touched,$(call eco_reroute,$*)),ECO_SPEF=$(BUILD)/$*/8_route.spef) \
+$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_split.odb flow/common/eco.tcl $(EXTRACT_TCL) $(STAGE_TCL)
+	LEVEL=$* ECO_INPUT=8_split ROUTE_PASSES=$(call eco_route_passes,$*) ECO_REROUTE=guides $(ECO_MARGINS_$*) \
 	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
 
 # Violations that the ECO's route leaves are routed again, net by net. The

@@ -122,6 +122,17 @@ foreach name [lsort [dict keys $nets]] {
     }
     lappend sinks [list $iterm $x $y]
   }
+  # The top's tree balances each engine's clock pin on its own (its
+  # insertion delay), so a net that reaches an engine keeps its driver
+  set partition 0
+  foreach sink $sinks {
+    if {[[[[lindex $sink 0] getInst] getMaster] getName] eq "deser_engine"} { set partition 1 }
+  }
+  if {$partition} {
+    puts "clock_split: $name reaches an engine's clock pin, left"
+    incr left
+    continue
+  }
   if {$driver eq "" || [llength [$net getBTerms]] > 0} {
     puts "clock_split: $name has no cell driver or reaches a port, left"
     incr left
