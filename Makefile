@@ -155,22 +155,22 @@ $(TOP)/7_groute_enable.odb: $(TOP)/7_groute.odb flow/hessonite_deser/gate_enable
 $(TOP)/8_route.odb: $(TOP)/7_groute_enable.odb flow/common/route.tcl $(STAGE_TCL)
 	LEVEL=hessonite_deser ROUTE_INPUT=7_groute_enable ROUTE_PASSES=$(call route_passes,hessonite_deser) $(OPENROAD) flow/common/route.tcl 2>&1 | tee $(TOP)/logs/8_route.log
 
-# Clock leaves with a pin over the slew limit are split at TT on the routed
-# database (flow/common/clock_split.tcl): r41's final engine had 78 clock
-# pins over 60 ps at TT, up to 135.4 ps, and r35's top 247, up to 186.5 ps.
-# The split's extraction drops the router's patches, so the timing ECO
-# after it routes every signal again from the guides. A session that kept
-# the route ended with 434 violations on the engine (r40), and a clean-up
-# session on that database that routed the 367 nets they named again went
-# to 2,011, 522, 486 and 477, where its later passes did no work; the full
-# route from the guides ended with none in 35 minutes. At the top a session
-# that kept the route stopped with DRT-1231 on a new pin in each of three
-# attempts (r40). eco.tcl keeps its ECO_REROUTE=touched mode for a database
-# that the split has not touched.
-$(BUILD)/%/8_split.odb: $(BUILD)/%/8_route.odb flow/common/clock_split.tcl $(EXTRACT_TCL) $(STAGE_TCL)
-	LEVEL=$* CORNER=TT $(OPENROAD) flow/common/clock_split.tcl 2>&1 | tee $(BUILD)/$*/logs/8_split.log
-$(TOP)/8_split.odb: $(ENGINE_VIEWS)
-
+# Timing ECO on the routed database: repair on the extracted wires, pad the
+# hold misses, and route every signal again from the guides. A session that
+# kept the route ended with 434 violations on the engine (r40), and a
+# clean-up session on that database that routed the 367 nets they named
+# again went to 2,011, 522, 486 and 477, where its later passes did no
+# work; the full route from the guides ended with none in 35 minutes. At
+# the top a session that kept the route stopped with DRT-1231 on a new pin
+# in each of three attempts (r40). eco.tcl keeps its ECO_REROUTE=touched
+# mode, which reads the routed wires from an extraction of their own.
+#
+# flow/common/clock_split.tcl, which split the engine's clock leaves over
+# the slew limit on the routed database, is not in the flow: it took the
+# worst clock slew at TT from 124.1 to 165.4 ps (r42), since the copies of
+# the leaf drivers hang on the level above, whose nets then spanned up to
+# 131.6 um.
+#
 # ECO_ROUTE_PASSES bounds the passes of the ECO's route. At the top one
 # pass left 36,783 violations and broken wires on the engines' inputs (a
 # 106.7 fF net to u_engine3/in_ctx[0] at 2.7 ns of slew, setup -304.2 ps
@@ -180,18 +180,13 @@ ECO_ROUTE_PASSES_deser_engine ?= $(ROUTE_PASSES_deser_engine)
 ECO_ROUTE_PASSES_hessonite_deser ?= 3
 eco_route_passes = $(or $(ECO_ROUTE_PASSES),$(ECO_ROUTE_PASSES_$(1)))
 
-# Timing ECO on the split database: repair on the extracted wires, pad the
-# hold misses, and route every signal again from the guides. The engine's
-# round repairs with margins for what its own route adds: with none,
-# sign-off found 23 pins over the slew limit at SS (up to 0.421 ns) and
-# setup at -3.3 ps after the round's route (r40)
+# The engine's round repairs with margins for what its own route adds: with
+# none, sign-off found 23 pins over the slew limit at SS (up to 0.421 ns)
+# and setup at -3.3 ps after the round's route (r40)
 ECO_MARGINS_deser_engine ?= ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=5
-$(BUILD)/%/8_route.spef: $(BUILD)/%/8_route.odb flow/common/extract.tcl $(EXTRACT_TCL) $(STAGE_TCL)
-	LEVEL=$* EXTRACT_INPUT=8_route $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_extract.log
-
 $(TOP)/8_eco.odb: $(ENGINE_EARLY)
-$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_split.odb flow/common/eco.tcl $(EXTRACT_TCL) $(STAGE_TCL)
-	LEVEL=$* ECO_INPUT=8_split ROUTE_PASSES=$(call eco_route_passes,$*) ECO_REROUTE=guides $(ECO_MARGINS_$*) \
+$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(EXTRACT_TCL) $(STAGE_TCL)
+	LEVEL=$* ROUTE_PASSES=$(call eco_route_passes,$*) ECO_REROUTE=guides $(ECO_MARGINS_$*) \
 	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
 
 # Violations that the ECO's route leaves are routed again, net by net. The
@@ -272,7 +267,7 @@ LEVEL_NAMES := engine top
 engine_LEVEL := deser_engine
 top_LEVEL := hessonite_deser
 STAGES := 1_synth:synth 2_floorplan:floorplan 3_pdn:pdn 4_scan:scan 5_1_global:global 5_place:place \
-  6_cts:cts 6_stitch:stitch 6_shift:shift 7_groute:groute 8_route:route 8_split:split 8_eco:eco 8_clean:clean 8_vt:vt 9_final:final
+  6_cts:cts 6_stitch:stitch 6_shift:shift 7_groute:groute 8_route:route 8_eco:eco 8_clean:clean 8_vt:vt 9_final:final
 define stage_target
 .PHONY: $(1)-$(word 2,$(subst :, ,$(2)))
 $(1)-$(word 2,$(subst :, ,$(2))): $(BUILD)/$($(1)_LEVEL)/$(word 1,$(subst :, ,$(2))).odb

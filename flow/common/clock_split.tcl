@@ -1,4 +1,11 @@
-# Clock leaf split on the routed database
+# Clock leaf split on the routed database (not in the flow)
+# Run r42 ran it on r41's routed engine ahead of the timing ECO, from
+# commit 1317530 with the single-pin guard added after, and left it out:
+# on the ECO's routed database the worst clock slew at TT rose from
+# 124.1 to 165.4 ps and the flow read 32 leaves over 60 ps, since the
+# copies hang on the level above, whose nets then spanned up to 131.6 um
+# at one driver. It stays for the record of that run.
+#
 # Expects LEVEL and CORNER=TT. Reads 8_route, writes 8_split for the timing
 # ECO, which routes every signal again from the guides (ECO_REROUTE =
 # guides): the extraction here drops the router's patches, so 8_split is
@@ -142,6 +149,11 @@ foreach name [lsort [dict keys $nets]] {
   set master [$source getMaster]
   if {![string match BUF* [$master getName]]} {
     puts "clock_split: $name is driven by [$source getName] ([$master getName]), no buffer, left"
+    incr left
+    continue
+  }
+  if {[llength $sinks] < 2} {
+    puts "clock_split: $name drives a single pin, nothing to split, left"
     incr left
     continue
   }

@@ -1,5 +1,5 @@
 # Route clean-up after the timing ECO
-# Expects LEVEL. Reads 8_eco and the router's violation report of that
+# Expects LEVEL. Reads 8_eco (CLEAN_INPUT names another ECO database) and the router's violation report of that
 # stage, and writes 8_clean. The ECO's router session keeps every wire
 # that the round left alone; in r40 the engine's ended with 434 violations
 # that its passes 4 to 24 did not touch (no CPU time in any of them),
@@ -8,7 +8,7 @@
 # CLEAN_ROUNDS rounds (3 unless set), and stops when none is left.
 
 set level $::env(LEVEL)
-set input 8_eco
+set input [expr {[info exists ::env(CLEAN_INPUT)] ? $::env(CLEAN_INPUT) : "8_eco"}]
 set output 8_clean
 set ::clock_tree_built 1
 source flow/common/open.tcl
