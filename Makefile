@@ -38,7 +38,6 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RTL := $(wildcard rtl/*/*.sv)
 STAGE_TCL := flow/common/open.tcl flow/common/floorplan_util.tcl
-EXTRACT_TCL := flow/common/via_resistance.tcl
 
 .PHONY: all flow engine top
 all: flow
@@ -185,7 +184,7 @@ eco_route_passes = $(or $(ECO_ROUTE_PASSES),$(ECO_ROUTE_PASSES_$(1)))
 # and setup at -3.3 ps after the round's route (r40)
 ECO_MARGINS_deser_engine ?= ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=5
 $(TOP)/8_eco.odb: $(ENGINE_EARLY)
-$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(EXTRACT_TCL) $(STAGE_TCL)
+$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/common/eco.tcl $(STAGE_TCL)
 	LEVEL=$* ROUTE_PASSES=$(call eco_route_passes,$*) ECO_REROUTE=guides $(ECO_MARGINS_$*) \
 	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/8_eco.log
 
@@ -200,13 +199,13 @@ $(BUILD)/%/8_clean.odb: $(BUILD)/%/8_eco.odb flow/common/route_clean.tcl $(STAGE
 # which keeps every cell's outline, pins and wires: the engine's route from
 # the ECO's guides read -6.6 ps of setup and -5.1 ps of hold at FF, and
 # eleven swaps left +2.0 ps and +1.1 ps (r41)
-$(BUILD)/%/8_clean.spef: $(BUILD)/%/8_clean.odb flow/common/extract.tcl $(EXTRACT_TCL) $(STAGE_TCL)
+$(BUILD)/%/8_clean.spef: $(BUILD)/%/8_clean.odb flow/common/extract.tcl $(STAGE_TCL)
 	LEVEL=$* EXTRACT_INPUT=8_clean $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/8_clean_extract.log
 
 $(BUILD)/%/8_vt.odb: $(BUILD)/%/8_clean.odb $(BUILD)/%/8_clean.spef flow/common/vt_swap.tcl $(STAGE_TCL)
 	LEVEL=$* $(OPENROAD) flow/common/vt_swap.tcl 2>&1 | tee $(BUILD)/$*/logs/8_vt.log
 
-$(BUILD)/%/9_final.odb: $(BUILD)/%/8_vt.odb flow/common/final.tcl $(EXTRACT_TCL) $(STAGE_TCL)
+$(BUILD)/%/9_final.odb: $(BUILD)/%/8_vt.odb flow/common/final.tcl $(STAGE_TCL)
 	LEVEL=$* FINAL_INPUT=8_vt $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(BUILD)/$*/logs/9_final.log
 
 # GDS: the final DEF streamed with the kit's cell layouts

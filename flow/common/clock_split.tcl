@@ -29,7 +29,6 @@ set input [expr {[info exists ::env(SPLIT_INPUT)] ? $::env(SPLIT_INPUT) : "8_rou
 set output [expr {[info exists ::env(SPLIT_OUTPUT)] ? $::env(SPLIT_OUTPUT) : "8_split"}]
 set ::clock_tree_built 1
 source flow/common/open.tcl
-source flow/common/via_resistance.tcl
 if {$corner ne "TT"} {
   error "clock_split: read at $corner, where the slew limit holds at TT"
 }
@@ -45,7 +44,6 @@ set target [expr {[info exists ::env(SPLIT_SLEW)] ? $::env(SPLIT_SLEW) : 50.0}]
 set most [expr {[info exists ::env(SPLIT_SINKS)] ? $::env(SPLIT_SINKS) : 6}]
 set span [expr {[info exists ::env(SPLIT_SPAN)] ? $::env(SPLIT_SPAN) : 25.0}]
 
-set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$output.before.spef

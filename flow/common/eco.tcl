@@ -33,8 +33,6 @@ if {[info exists ::env(ECO_SPEF)]} {
   read_spef -corner slow $::env(ECO_SPEF)
   read_spef -corner fast $::env(ECO_SPEF)
 } else {
-  source flow/common/via_resistance.tcl
-  set_via_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$output.before.spef

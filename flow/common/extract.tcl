@@ -7,10 +7,6 @@ set input $::env(EXTRACT_INPUT)
 set ::clock_tree_built 1
 source flow/common/open.tcl
 
-source flow/common/via_resistance.tcl
-
-set_via_resistance
-
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$input.spef

@@ -24,8 +24,6 @@ write_verilog -include_pwr_gnd $build/9_final_pg.v
 puts "final: wrote $build/9_final.odb"
 
 # Extract at the kit's one set of rules and report the slow corner
-source flow/common/via_resistance.tcl
-set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_final.spef
