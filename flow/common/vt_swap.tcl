@@ -86,18 +86,86 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 report_stage ${output}_setup
 
+# Slew: the driver of each pin over the slew limit less VT_SLEW_MARGIN ps
+# (10 unless set) takes a faster flavour. On r41's engine the 18 loads of
+# one net behind a BUFx2 read up to 345.5 ps at SS against 320, in the
+# flow's extraction and in sign-off's alike; the same cell in SLVT drives
+# them at 307.6 ps. The limit is tightened for the search only.
+set slew_limit [expr {[info exists ::env(VT_SLEW_LIMIT)] ? $::env(VT_SLEW_LIMIT) : 320.0}]
+set slew_margin [expr {[info exists ::env(VT_SLEW_MARGIN)] ? $::env(VT_SLEW_MARGIN) : 10.0}]
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} { continue }
+    if {[llength $line] != 5 || ![string is double [lindex $line 2]]} {
+      error "vt_swap: cannot read the slew report line '$line'"
+    }
+    lappend pins [lindex $line 0]
+  }
+  return $pins
+}
+proc slew_drivers {pins} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { continue }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst ne "NULL" && $inst ni $drivers} { lappend drivers $inst }
+    }
+  }
+  return $drivers
+}
+set slew_fixed [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [slew_violators [expr {$slew_limit - $slew_margin}]]
+  if {[llength $pins] == 0} { break }
+  set changed 0
+  foreach inst [slew_drivers $pins] {
+    dict set slew_fixed [$inst getName] 1
+    set faster [next_flavour [$inst getMaster] fast]
+    if {$faster eq "" || $faster eq "NULL"} { continue }
+    if {![dict exists $swaps [$inst getName]]} { dict set swaps [$inst getName] [[$inst getMaster] getName] }
+    $inst swapMaster $faster
+    incr changed
+  }
+  puts "vt_swap: slew round $round, [llength $pins] pins over [expr {$slew_limit - $slew_margin}] ps, $changed drivers one flavour faster"
+  if {$changed == 0} { break }
+}
+set left [slew_violators [expr {$slew_limit - $slew_margin}]]
+set_max_transition $slew_limit [current_design]
+puts "vt_swap: [llength $left] pins over [expr {$slew_limit - $slew_margin}] ps of slew left"
+
 # Pad hold at FF by slower flavours on the data cells of each path short
-# of hold, where the cell's worst setup path at SS keeps the margin
+# of hold, where the cell's worst setup path at SS keeps the margin and
+# its loads stay under the slew search's limit; no driver that the slew
+# rounds swapped is slowed
 set hold_target [expr {[info exists ::env(VT_HOLD_TARGET)] ? $::env(VT_HOLD_TARGET) : 1.0}]
 for {set round 1} {$round <= 4} {incr round} {
   set paths [find_timing_paths -path_delay min -corner fast -slack_max [expr {$hold_target / 1000.0}] -group_path_count 200 -endpoint_path_count 1]
   if {[llength $paths] == 0} { break }
   set changed 0
   foreach inst [cells_of $paths] {
+    if {[dict exists $slew_fixed [$inst getName]]} { continue }
     set slower [next_flavour [$inst getMaster] slow]
     if {$slower eq "" || $slower eq "NULL"} { continue }
     set old [$inst getMaster]
     $inst swapMaster $slower
+    set slew_ok 1
+    foreach out [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"] {
+        if {[get_property $load slew_max] > $slew_limit - $slew_margin} { set slew_ok 0 }
+      }
+    }
+    if {!$slew_ok} {
+      $inst swapMaster $old
+      continue
+    }
     set worst [get_property [lindex [find_timing_paths -through [get_pins -of_objects [get_cells [$inst getName]]] -path_delay max -corner slow] 0] slack]
     if {$worst < $margin_ns} {
       $inst swapMaster $old
