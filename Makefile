@@ -138,7 +138,7 @@ $(TOP)/7_groute.odb: $(TOP)/6_detour.odb flow/common/global_route.tcl $(STAGE_TC
 # its passes ended with 42,595, 9,990 and 8,335 violations, the fourth at
 # about 6,600 when it was stopped (r40), since the margin above engine 2
 # and channel 2-3 carry over 90% of their tracks. So the top stops after
-# its first pass, and its timing ECO after three (ECO_ROUTE_PASSES), and keeps its
+# its first pass, and its timing ECO after two (ECO_ROUTE_PASSES), and keeps its
 # violations for sign-off to judge.
 ROUTE_PASSES_deser_engine ?= 24
 ROUTE_PASSES_hessonite_deser ?= 1
@@ -173,10 +173,12 @@ $(TOP)/8_route.odb: $(TOP)/7_groute_enable.odb flow/common/route.tcl $(STAGE_TCL
 # ECO_ROUTE_PASSES bounds the passes of the ECO's route. At the top one
 # pass left 36,783 violations and broken wires on the engines' inputs (a
 # 106.7 fF net to u_engine3/in_ctx[0] at 2.7 ns of slew, setup -304.2 ps
-# at SS, r42); r40's passes two and three had taken the route from 42,595
-# to 9,990 and 8,335, at about 22 minutes a pass
+# at SS, r42). r40's passes two and three had taken the route from 42,595
+# to 9,990 and 8,335, at about 22 minutes a pass; r42's ECO route went
+# from 37,359 to 12,549 in its first two. The top takes two: the third
+# gained a sixth in r40 for 22 minutes more.
 ECO_ROUTE_PASSES_deser_engine ?= $(ROUTE_PASSES_deser_engine)
-ECO_ROUTE_PASSES_hessonite_deser ?= 3
+ECO_ROUTE_PASSES_hessonite_deser ?= 2
 eco_route_passes = $(or $(ECO_ROUTE_PASSES),$(ECO_ROUTE_PASSES_$(1)))
 
 # The engine's round repairs with margins for what its own route adds: with
