@@ -283,8 +283,10 @@ engine-abstract: $(ENGINE_VIEWS)
 
 # The engine's hand-off views, committed under views/ from the final
 # database; sign-off's rebuilt check compares them with a fresh build
-engine-views:
-	$(MAKE) --no-print-directory ABSTRACT_SOURCE=9_final engine-abstract
+# (in this make, not a second one, so that -o holds the stages before; a
+# second make without it began the engine's route again in r42)
+engine-views: $(ENGINE_VIEWS) $(ENGINE_EARLY)
+	test "$(ABSTRACT_SOURCE)" = 9_final || { echo "engine-views: ABSTRACT_SOURCE is $(ABSTRACT_SOURCE), not 9_final"; exit 1; }
 	mkdir -p views/deser_engine
 	cp $(ENGINE_VIEWS) $(ENGINE_EARLY) views/deser_engine/
 engine-gds: $(ENGINE)/9_final.gds
