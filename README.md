@@ -28,8 +28,8 @@ block. Earlier pictures are under [runs/](runs/).
 ## Status
 
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
-command counts as signed off. The figures here come from run r41
-(commits 1e2cd40 and 3246141) unless a row names another run.
+command counts as signed off. The figures here come from runs r41 and r42
+(commits 1e2cd40, 3246141 and 02dc029) unless a row names another run.
 
 **Engine.** Run r41 (`runs/r41_engine_rebuild.rst`) built the engine from
 synthesis on the final RTL, including the fix for the bytes decoded of a
@@ -37,14 +37,19 @@ split submessage whose child does not fit (commit 6cce521), with a new pin
 plan (quarter pins on the west edge's south 43%, refill and write-combining
 pins on the east edge's north 45%), extra M5 straps at the row ends beside
 macros, SRAM rails drawn 40 nm from the pins that face them, tree clusters
-held to 30 um, ECO margins, an ECO route from the guides and a new
-threshold-flavour stage on the routed database. Its whole sign-off run
-with `--record` (`runs/r41_engine_signoff.txt`) passes 23 checks: slack
-(setup +2.0 ps at SS, hold +1.1 ps at FF), ir, drc, macros, routing, lvs,
-equiv, rtl, gatesim, bench, coverage, mutants and the rest. Two are open:
-clocks, with 78 clock pins over 60 ps of slew at TT (135.4 ps), and
-electrical, with 17 pins over the 0.32 ns slew limit at SS (0.346 ns). The
-engine's views under views/ are r41's.
+held to 30 um, ECO margins, an ECO route from the guides and a
+threshold-flavour stage on the routed database. Run r42
+(`runs/r42_top_and_engine_slew.rst`) gave that stage a slew round (commit
+02dc029) and ran it again on r41's routed ECO database: one driver in
+SLVT took the 17 pins that had failed the slew limit at SS (0.346 ns)
+under it. Sign-off's whole run with `--record` on r42's final engine
+(`runs/r42_engine_signoff.txt`) passes 27 checks: slack (setup +2.0 ps at
+SS, hold +1.1 ps at FF in the flow), electrical, ir, drc, macros,
+routing, lvs, equiv, rtl, gatesim, bench, coverage, mutants and the rest.
+One is open: clocks, with 78 clock pins over 60 ps of slew at TT
+(135.4 ps) on gated leaves whose registers spread along the north edge.
+The engine's views under views/ are r41's, which r42's final database
+gives again byte for byte.
 
 **Top.** The top's last routed layout is r40's (`runs/r40_top_build.rst`):
 one route pass and the ECO's pass from the guides, 54,211 router
@@ -64,13 +69,13 @@ above engine 2 now carries 554 nets on 263 tracks (Design review, F1).
 testbench (eleven runs, with the directed tests of the seven RTL defects of
 runs r38 and r41 and the bad inputs of `tests/bench/run_bad_inputs.sh`),
 coverage and mutants at both levels on the RTL, and the engine's layout but
-for the two open items above.
+for its clock slew.
 
 **Open:** the top's layout on r41's engine and everything that rests on it:
 its route (which has not converged on any build), timing, sign-off, the
 channel rule of the Design review's finding F1, port skew, flat timing,
-`make views` and `make signoff` on the final RTL; the engine's clock slew
-and slew items. `signoff/pending` lists each open item with its figure.
+`make views` and `make signoff` on the final RTL; the engine's clock
+slew. `signoff/pending` lists each open item with its figure.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -94,7 +99,7 @@ and slew items. `signoff/pending` lists each open item with its figure.
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r35, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 30 of 30 and 19 of 20 (r41 sign-off, the survivor a completion entry's reply count), top 28 of 30 and 17 of 20, so sign-off's mutants check passes at both levels. The engine's one survivor (a completion entry's reply count) and four of the top's five are argued in tests/bench/README.rst; the fifth, the hazard window's reservation term, stays an open survivor there | engine r41 (sign-off's mutants check passes); top r39 |
-| Sign-off | SIGNOFF PASS at both levels | engine: 23 checks pass, clocks and electrical open (`runs/r41_engine_signoff.txt`). Top: partial run on r40's layout with lvs (1,338 shorts), slack and electrical open and macros failing; not run on r41's engine | r41 engine, r40 top; **open** |
+| Sign-off | SIGNOFF PASS at both levels | engine: 27 checks pass, clocks open (`runs/r42_engine_signoff.txt`). Top: partial run on r40's layout with lvs (1,338 shorts), slack and electrical open and macros failing; not run on r41's engine | r42 engine, r40 top; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
