@@ -99,3 +99,16 @@ and ran the machine out of memory (fixed in commit 922a272). Its repairs
 read setup -111.1 ps at SS and hold -53.1 ps at FF before them, inserted
 242 buffers for 399 slew violations, and padded 1,119 of 1,126 hold
 endpoints under 8 ps (with the engines' margins); 1,361 cells were added.
+The ECO's route ended its two passes with 12,549 violations (37,359
+after the first). The threshold stage read setup -294.8 ps at SS and hold
+-14.8 ps at FF before it; its setup rounds took setup to -218.4 ps, its
+slew rounds gave 445 drivers a faster flavour for 723 pins over 310 ps
+and left 456, and its hold rounds left -9.9 ps at FF, with 519 cells in
+another flavour in all. The final stage reads setup -218.4 ps (TNS
+-528.5 ps) and hold +5.1 ps at SS. The worst path runs from ingress queue
+3 into ``u_engine3/in_ctx[0]``: an INVx3 drives 106.5 fF of wire, whose
+far end sees 2.57 ns of slew and 860 ps of wire delay. The ECO's repairs
+did not buffer that net; they read the wires of the first pass, whose
+route of it had not been finished (r41 read the same net at 106.7 fF
+after one ECO pass). The top's GDS merged r42's engine GDS and passed the
+merge's layer-by-layer check of the engine.

@@ -110,3 +110,6 @@ r40b_top_groute,hessonite_deser,global route and enable stage with the mirrored 
 r41a_engine_build,deser_engine,synthesis to GDS with the new pin plan and the threshold stage (commits db7689a and 85eb7f2),2.0,0.0,1.1,10,0,27612,77725,route 0 violations in 35.7 min; ECO route from the guides 0 in 33.4 min; before the threshold stage -6.6 ps and hold -5.1 ps at FF; sign-off 23 checks pass with clocks (78 pins at TT) and electrical (17 slew pins at SS) open
 r41b_top_trial,hessonite_deser,global route and first detailed pass on an early engine abstract with the new pin plan (not kept),-37.0,-180.1,-55.1,1552,70905,218939,35071,channel count 8 of 14 rows over 60% (margin above engine 2 554 nets on 263 tracks); the abstract was one site narrower than the final engine
 r41c_top_route,hessonite_deser,first detailed route pass on r41's final engine abstract (commit b1a6af6),-98.7,-689.0,-19.2,1711,32884,218988,35071,timing figures from the enable stage; channel count 8 of 14 rows over 60% (margin above engine 2 408 nets on 263 tracks); ECO not finished at the landing
+r42a_engine_slew,deser_engine,threshold stage with its slew round on r41's ECO and clean-up databases (commit 02dc029),2.0,0.0,1.1,,0,27612,77725,one driver (fanout3604) in SLVT takes the 17 pins over the slew limit at SS under it; sign-off 27 checks pass with clocks open (78 pins over 60 ps at TT); views byte for byte as r41's
+r42b_engine_split_trial,deser_engine,clock-leaf split ahead of the timing ECO (commit 98fab21; not kept),0.7,0.0,-32.8,,0,27612,77725,149 copies of leaf drivers; after the ECO's route (0 violations) and the threshold stage the flow read 32 leaves over 60 ps at TT up to 165.4 ps (130 pins up to 124.1 ps before); hold at FF on a scan input behind a split leaf
+r42c_top_eco,hessonite_deser,timing ECO with two route passes then threshold stage and final on r41's engine views (commits 2e9cd54 and 02dc029),-218.4,-528.5,-9.9,,12549,218988,35071,setup and TNS at SS and hold at FF from the threshold stage (final: hold +5.1 ps at SS); worst path ingress queue 3 into u_engine3/in_ctx[0] over a 106.5 fF wire at 2.57 ns of slew
