@@ -108,7 +108,9 @@ another flavour in all. The final stage reads setup -218.4 ps (TNS
 -528.5 ps) and hold +5.1 ps at SS. The worst path runs from ingress queue
 3 into ``u_engine3/in_ctx[0]``: an INVx3 drives 106.5 fF of wire, whose
 far end sees 2.57 ns of slew and 860 ps of wire delay. The ECO's repairs
-did not buffer that net; they read the wires of the first pass, whose
-route of it had not been finished (r41 read the same net at 106.7 fF
-after one ECO pass). The top's GDS merged r42's engine GDS and passed the
+did not buffer that net: on the extraction of the first route pass that
+they read, the path was not among the worst (those ran through the write
+master's data-gate enable, -111.1 ps), and only after the ECO's own route
+does the net read 106.5 fF (106.7 fF after the one-pass ECO route of the
+first try). Why its first-pass wire read less was not looked into. The top's GDS merged r42's engine GDS and passed the
 merge's layer-by-layer check of the engine.
