@@ -114,3 +114,31 @@ master's data-gate enable, -111.1 ps), and only after the ECO's own route
 does the net read 106.5 fF (106.7 fF after the one-pass ECO route of the
 first try). Why its first-pass wire read less was not looked into. The top's GDS merged r42's engine GDS and passed the
 merge's layer-by-layer check of the engine.
+
+Sign-off's whole run on the top (``runs/r42_top_signoff.txt``, ``-j 12``,
+without ``--record``, 66 minutes) passes 19 checks. Ir and macros pass
+every item of their own and fail only because their pending rows no
+longer name a failure; the rows are removed. Open: routing (37 of 41
+items fail; 11,957 lines in its violations file, most of them M2
+end-of-line keep-out and cut spacing on V3 to V6, with cut shorts where
+the northwest corner's wires crowd), drc (22 of 25 judged items, 471,397
+markers in rules that stock blocks break too and that are not judged),
+lvs (251 shorts, r40: 1,338), slack (setup -218.4 ps at SS on 9
+endpoints, -57.6 ps at TT on 1; hold -9.9 ps at FF on 4 and -1.5 ps at TT
+on 1), clocks (ports' registers spread up to 86.2 ps from their mean at
+SS, 440 of 1,228 over 58.8 ps; 436 of 10,769 clock pins over 60 ps of
+slew at TT, up to 91.0 ps), electrical (116 pins over the slew limit at
+SS, and the INVx3 into ``u_engine3/in_ctx[0]`` at 106.5 fF against
+92.16 fF), levels (no run at the engine's level has judged the engine
+GDS that the top merges) and record (the file holds r34c's top figures).
+
+What is left
+------------
+
+The engine's one open item is clock slew on gated branches whose
+registers spread along its north edge; a fix belongs in the tree's
+construction (buffers along the long branches, or registers held closer),
+not in a split on the routed database. The top's route does not converge
+in its floorplan, and its worst timing, slew and capacitance rest on the
+wires between ingress queue 3 and engine 3. Neither was worked on further
+in this run.

@@ -18,7 +18,7 @@ edge with the quarter pins below them, the descriptor cache and stack
 macros in the middle, the parse-state regfiles at the south end of the
 east edge with the refill and write-combining pins above them, and the
 control, scan and clock pins on the west half of the north edge. The top's
-last routed layout is r40's ([runs/r40_hessonite_deser_routed.png](runs/r40_hessonite_deser_routed.png)):
+last routed layout is r42's, on r41's engine ([runs/r42_hessonite_deser_routed.png](runs/r42_hessonite_deser_routed.png)):
 engines 0 to 2 stacked in the west arm beside the distributor strip,
 engine 3 in the northeast quarter, the write-combining lanes and the
 band's logic between engine 3 and the notch, the descriptor store in the
@@ -29,7 +29,7 @@ block. Earlier pictures are under [runs/](runs/).
 
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
 command counts as signed off. The figures here come from runs r41 and r42
-(commits 1e2cd40, 3246141 and 02dc029) unless a row names another run.
+(commits 1e2cd40, 3246141, 02dc029 and 2e9cd54) unless a row names another run.
 
 **Engine.** Run r41 (`runs/r41_engine_rebuild.rst`) built the engine from
 synthesis on the final RTL, including the fix for the bytes decoded of a
@@ -51,19 +51,23 @@ One is open: clocks, with 78 clock pins over 60 ps of slew at TT
 The engine's views under views/ are r41's, which r42's final database
 gives again byte for byte.
 
-**Top.** The top's last routed layout is r40's (`runs/r40_top_build.rst`):
-one route pass and the ECO's pass from the guides, 54,211 router
-violations, setup -1.033 ns and hold -16.6 ps at FF in its partial
-sign-off. It was made on r39's engine abstract, so it does not fit r41's
-engine, whose pins moved and whose die is one site wider. A top build on
-r41's engine abstract had passed its tree stage, global route and enable
-stage (setup -98.7 ps, hold -19.2 ps), and its first detailed route pass
-ended with 32,884 violations (r40: 42,595); its ECO was running at this
-landing. An earlier trial of the new
-pin plan on an earlier abstract gave 1,552 units of global-route overflow
-(r40: 1,906) and 8 of 14 channel rows over 60% (r40: 11), but 70,905
-violations after the first detailed pass (r40: 42,595), because the margin
-above engine 2 now carries 554 nets on 263 tracks (Design review, F1).
+**Top.** Run r42 (`runs/r42_top_and_engine_slew.rst`) took r41's top
+build on r41's engine abstract through its timing ECO with two route
+passes, the threshold stage and final to a GDS that merges r42's engine
+(r41's engine views, which r42's engine gives again byte for byte). The
+ECO's route ended with 12,549 router violations (37,359 after its first
+pass). The flow reads setup -218.4 ps at SS (TNS -528.5 ps), on the wire
+from ingress queue 3 into engine 3's `in_ctx[0]` (106.5 fF at 2.57 ns of
+slew), and hold +5.1 ps at SS after final (-9.9 ps at FF in the threshold
+stage). Sign-off's whole run on it (`runs/r42_top_signoff.txt`) passes 19 checks;
+ir and macros pass every item of their own and fail only on their pending
+rows, which this run made stale and which are now removed; routing, drc,
+lvs (251 shorts against r40's 1,338), slack, clocks, electrical, levels
+and record stay open. The top's route has not converged on any build: the global route
+of r41's floorplan overflows by 1,711 units and 8 of its 14 channel rows
+exceed 60% of their tracks, the margin above engine 2 most (Design review,
+F1). An earlier trial of the new pin plan on an earlier abstract gave
+70,905 violations after the first detailed pass (r40: 42,595).
 
 **Closed:** the documents, the protocol models, the reference model and the
 testbench (eleven runs, with the directed tests of the seven RTL defects of
@@ -71,17 +75,17 @@ runs r38 and r41 and the bad inputs of `tests/bench/run_bad_inputs.sh`),
 coverage and mutants at both levels on the RTL, and the engine's layout but
 for its clock slew.
 
-**Open:** the top's layout on r41's engine and everything that rests on it:
-its route (which has not converged on any build), timing, sign-off, the
-channel rule of the Design review's finding F1, port skew, flat timing,
+**Open:** the top's layout and everything that rests on it: its route
+(which has not converged on any build), timing, sign-off, the channel
+rule of the Design review's finding F1, port skew, flat timing,
 `make views` and `make signoff` on the final RTL; the engine's clock
 slew. `signoff/pending` lists each open item with its figure.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | engine: +3.1 ps placed, +1.8 ps at global route, -6.6 ps after the ECO and its route, +2.0 ps after the threshold stage, and sign-off's slack passes (r41). Top: -1.033 ns on 71 endpoints by sign-off on r40's layout, ingress queue 3 into engine 3's `in_data` | r41 engine; top r40, **open** |
-| Hold, 8 ps uncertainty | 0 or better | engine: +1.1 ps at FF after the threshold stage, passes in sign-off (r41). Top: -16.6 ps at FF on r40's layout | r41 engine; top r40, **open** |
-| Detailed routing | no violation | engine: 0 after the route and after the ECO's route from the guides, sign-off's routing check passes (r41). Top: 54,211 after one pass and the ECO's pass (r40); 70,905 after the first pass of the r41 trial on the new pin plan | r41 engine; top **open** |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | engine: +3.1 ps placed, +1.8 ps at global route, -6.6 ps after the ECO and its route, +2.0 ps after the threshold stage, and sign-off's slack passes (r41, r42). Top: -218.4 ps on 9 endpoints by sign-off on r42's layout, ingress queue 3 into engine 3's `in_ctx[0]` over 106.5 fF of wire (r40: -1.033 ns on 71) | r42 engine and top; top **open** |
+| Hold, 8 ps uncertainty | 0 or better | engine: +1.1 ps at FF after the threshold stage, passes in sign-off (r41, r42). Top: -9.9 ps at FF on 4 endpoints and -1.5 ps at TT on 1 by sign-off on r42's layout (r40: -16.6 ps at FF) | r42 engine and top; top **open** |
+| Detailed routing | no violation | engine: 0 after the route and after the ECO's route from the guides, sign-off's routing check passes (r41). Top: 12,549 after one pass and the ECO's two passes on r41's engine (r42; r40: 54,211 after one and one); 70,905 after the first pass of the r41 trial on the new pin plan | r41 engine, r42 top; top **open** |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.909 (349.7 Gb/s payload, 0.258 AXI writes per item) over a 4,328 ns window | bench `workload`, engine sign-off r41 |
 | Random stream order, short strings, small objects | reported, no target | 0.358, 0.737, 0.193 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r41 |
 | Bench time | all runs, 40 s together | 11 runs of 115,770 cycles since the directed phases of r41 (113,876 before them, 26.8 s of simulation in r39); the time was not measured again | r39, r41 |
@@ -91,15 +95,15 @@ slew. `signoff/pending` lists each open item with its figure.
 | SLVT share | at most 32% | engine 11.20%, top 6.85% of cells, final | r35, `make vt-share` |
 | Engine utilization | 54% | 54% of synthesized cells and macros over the core; die 195.912 by 140.940 um (27,612 um2, goal 27,770), core 193.752 by 138.780 um | r41 floorplan |
 | Channels between engines | at most 12 um | 11.976, 11.976 and 11.718 um on the final database | r35, `make channels` |
-| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: sign-off's drop passes on r41's final database (r40: VSS 0.602% against 0.6%). `make ir-report` on r35's final databases: engine 0.595% VDD and 0.484% VSS, top 1.207% and 1.384%, both levels 1.803% and 1.868%, which pass. Sign-off's drop passes at the engine and fails at the top, 2.12% VDD at engine 1 and 2.91% VSS at engine 3 against its 1.8%, because its solver draws each engine's power at the middle of the engine's supply pins (open in signoff/pending; the grid committed since passes sign-off's solver on r35's database, r36). All estimates (typical-only SRAM views) | r35; top's sign-off ir **open** (tool) |
+| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: sign-off's drop passes on r41's final database (r40: VSS 0.602% against 0.6%). `make ir-report` on r35's final databases: engine 0.595% VDD and 0.484% VSS, top 1.207% and 1.384%, both levels 1.803% and 1.868%, which pass. Sign-off's drop passes at both levels on r42's layouts (at the top it had failed on r35's build, 2.12% VDD and 2.91% VSS against its 1.8%, with the grid of that build). All estimates (typical-only SRAM views) | r35, r42 sign-off |
 | Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 flops and 1 of 87 at the top; the shift simulation passes on both final netlists | r35, `make scan-shift` |
-| Clock skew at the engine boundaries | 5% of the period (58.8 ps) | engines 0 to 2 within 39.9, 38.4 and 38.9 ps of their means; engine 3 at 61.7 ps (r34: 84.5 ps). Sign-off's port registers of the top spread 65.9 ps at SS | `make port-skew`, r35; **open** |
-| Clock slew | 60 ps | engine: 78 of 15,824 clock pins over at TT, 135.4 ps at a 12-register leaf spread over 83 um (r40: 40 pins, 151.7 ps). Top: 247 pins of the core clock reach 186.5 ps at TT on gated leaves (r35) | r41 engine, r35 top; **open** |
+| Clock skew at the engine boundaries | 5% of the period (58.8 ps) | engines 0 to 2 within 39.9, 38.4 and 38.9 ps of their means; engine 3 at 61.7 ps (r34: 84.5 ps). Sign-off's port registers of the top spread 86.2 ps at SS on r42's layout, 440 of 1,228 over (r35: 65.9 ps, 52 over) | `make port-skew`, r35; sign-off r42; **open** |
+| Clock slew | 60 ps | engine: 78 of 15,824 clock pins over at TT, 135.4 ps at a 12-register leaf spread over 83 um (r40: 40 pins, 151.7 ps). Top: 436 of 10,769 clock pins over at TT, up to 91.0 ps (r42; r35: 247 pins, 186.5 ps) | r42 engine and top; **open** |
 | Four-state reset simulation | no control output unknown after any reset | 0 unknown control bits after each of the four resets, on the RTL and on both final netlists | r35, `make four-state`, `make four-state-netlist` |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r35, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 30 of 30 and 19 of 20 (r41 sign-off, the survivor a completion entry's reply count), top 28 of 30 and 17 of 20, so sign-off's mutants check passes at both levels. The engine's one survivor (a completion entry's reply count) and four of the top's five are argued in tests/bench/README.rst; the fifth, the hazard window's reservation term, stays an open survivor there | engine r41 (sign-off's mutants check passes); top r39 |
-| Sign-off | SIGNOFF PASS at both levels | engine: 27 checks pass, clocks open (`runs/r42_engine_signoff.txt`). Top: partial run on r40's layout with lvs (1,338 shorts), slack and electrical open and macros failing; not run on r41's engine | r42 engine, r40 top; **open** |
+| Sign-off | SIGNOFF PASS at both levels | engine: 27 checks pass, clocks open (`runs/r42_engine_signoff.txt`). Top: whole run on r42's layout (`runs/r42_top_signoff.txt`), 19 checks pass; routing, drc, lvs (251 shorts), slack, clocks, electrical, levels and record open; ir and macros failed only on their stale pending rows, since removed | r42 engine and top; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
@@ -108,9 +112,11 @@ selects, the hazard window's slot data, line table and eviction FIFO, and
 the pipeline registers (doc/engine.rst, section Size), so the window stays
 at the planned 16.
 
-Continuous integration (`make THREADS=3 ci`, empty build folder) passed on
-commit 637e12e, the landing before this one, and had not run on this
-commit when this README was written.
+Continuous integration (`.ci/run`, which runs `make ci`, in a fresh clone
+with an empty build folder and an empty HOME) passed on commit 489d655 of
+run r42 (5 passed, 0 failed); it had not run on the later commits,
+which change the README, records, the pending list and the sign-off
+excerpts only, when this README was written.
 
 ## RTL freeze
 
