@@ -138,8 +138,10 @@ the freeze:
 | 6cce521 | engine | a split submessage whose child does not fit the region reports bytes decoded from the field's start (directed phases 10 to 12 in `malformed`) |
 
 Each of the last five rows has a directed test that fails on the RTL before
-it and passes after it. The engine's layout carries them from run r41; the
-top's does not yet.
+it and passes after it. The engine's layout carries them from run r41, and
+the top's from r41's build on r41's engine, routed to GDS in run r42; the
+bench passes in sign-off's whole runs of both levels on those layouts
+(r42).
 
 | Figure | deser_engine | hessonite_deser |
 |---|---|---|
@@ -147,7 +149,7 @@ top's does not yet.
 | Standard-cell area for the outline | 10,364 um2 | 5,315 um2 (7,021 um2 placed, r26b) |
 | Macros | 4 fakeram_256x64, 2 fakeregfile_128x64, 2 fakeregfile_64x64 | 2 fakeram_256x128, 8 fakeregfile_64x64, 4 engines |
 | Macro area | 3,839 um2 | 4,682 um2 and 4 x 27,764 um2 |
-| Outline | die 195.912 x 140.940 um, core 193.752 x 138.780 um, 54% utilization (r41) | bounding box 483.246 x 453.060 um (218,939 um2), L area 163,247 um2 with 12 um channels |
+| Outline | die 195.912 x 140.940 um, core 193.752 x 138.780 um, 54% utilization (r41) | bounding box 483.354 x 453.060 um (218,988 um2, r41), L area 163,247 um2 with 12 um channels |
 
 ## Documents
 
