@@ -132,6 +132,17 @@ SS, and the INVx3 into ``u_engine3/in_ctx[0]`` at 106.5 fF against
 92.16 fF), levels (no run at the engine's level has judged the engine
 GDS that the top merges) and record (the file holds r34c's top figures).
 
+A tree trial
+------------
+
+The tree stage was run once more on r41's placement with
+``-distance_between_buffers 30`` added to ``clock_tree_synthesis``, in a
+scratch folder, and judged on the estimated wires at TT (M5 for the
+clock, as the flow sets it) against r41's tree read the same way: 76 pins
+of clock nets over 60 ps (r41's tree: 84), worst 117.6 ps (115.6 ps),
+2,589 clock buffers (2,458), and hold after the stage's repairs -24.9 ps
+at FF (+8.1 ps). It was not kept and no file of the flow changed.
+
 What is left
 ------------
 
