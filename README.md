@@ -113,10 +113,9 @@ the pipeline registers (doc/engine.rst, section Size), so the window stays
 at the planned 16.
 
 Continuous integration (`.ci/run`, which runs `make ci`, in a fresh clone
-with an empty build folder and an empty HOME) passed on commit 489d655 of
-run r42 (5 passed, 0 failed); it had not run on the later commits,
-which change the README, records, the pending list and the sign-off
-excerpts only, when this README was written.
+with an empty build folder and an empty HOME) passed on commit 9f9b0d4 of
+run r42 (5 passed, 0 failed); the commits after it change the run record
+and this README only.
 
 ## RTL freeze
 
