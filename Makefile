@@ -498,6 +498,33 @@ gds-merge-bad: $(TOP)/9_final.gds $(ENGINE)/9_final.gds
 	! $(MERGE_GDS_TOP) --block build/tests/engine_absent.gds --out build/tests/engine_absent_top.gds 2>&1 | tee build/tests/engine_absent.log
 	grep -q "merge_gds: FAIL missing input build/tests/engine_absent.gds" build/tests/engine_absent.log
 
+# Spacing floor of M1 to M3 over each level's whole GDS: any two edges
+# closer than the kit's 18 nm, whatever their lengths. The flow's KLayout
+# deck, which sign-off's drc runs, drops each spacing marker that touches an
+# edge shorter than its rule's length, so it judges no gap under 18 nm at a
+# wire's end, and sign-off checks a fifth of a large die's windows. This
+# check reads every window (scripts/spacing_floor.drc).
+SPACING_FLOOR = $(PYTHON_EXE) scripts/spacing_floor.py --threads $(THREADS)
+.PHONY: spacing-floor spacing-floor-bad
+spacing-floor: $(ENGINE)/9_final.gds $(TOP)/9_final.gds
+	mkdir -p build/checks
+	status=0; \
+	$(SPACING_FLOOR) --gds $(ENGINE)/9_final.gds --top deser_engine \
+	  --report build/checks/spacing_floor_deser_engine.lyrdb --summary build/checks/spacing_floor_deser_engine.txt || status=1; \
+	$(SPACING_FLOOR) --gds $(TOP)/9_final.gds --top hessonite_deser --blocks deser_engine \
+	  --report build/checks/spacing_floor_hessonite_deser.lyrdb --summary build/checks/spacing_floor_hessonite_deser.txt || status=1; \
+	exit $$status
+
+# The spacing floor on a known bad input: a wire's end 12 nm from a side on
+# each of M1, M2 and M3 must fail it with one marker a layer
+spacing-floor-bad:
+	mkdir -p build/tests
+	$(PYTHON_EXE) tests/checks/spacing_floor_gaps.py build/tests/spacing_floor_gaps.gds
+	! $(SPACING_FLOOR) --gds build/tests/spacing_floor_gaps.gds --top gaps \
+	  --report build/tests/spacing_floor_gaps.lyrdb --summary build/tests/spacing_floor_gaps.txt 2>&1 | tee build/tests/spacing_floor_gaps.log
+	grep -q "spacing_floor: FAIL 3 gaps under 18 nm" build/tests/spacing_floor_gaps.log
+	for layer in M1 M2 M3; do grep -q "spacing_floor:   $$layer: 1$$" build/tests/spacing_floor_gaps.log; done
+
 # Flat timing on a known bad input: an engine SPEF whose names match no net
 # must fail it, at one mode and corner
 .PHONY: flat-timing-bad
@@ -598,7 +625,7 @@ cases:
 # writes build/signoff/make_<step>.log, and build/signoff/signoff.log gets a
 # line with the time taken and the steps that failed.
 SIGNOFF_SETTINGS := ABSTRACT_SOURCE=9_final TARGET_STAGE=9_final IR_STAGE=9_final SKEW_STAGE=9_final FLAT_DEVELOPMENT=0
-SIGNOFF_CHECKS := check-targets port-skew flat-timing scan-shift four-state-netlist bist-netlist
+SIGNOFF_CHECKS := check-targets port-skew flat-timing scan-shift four-state-netlist bist-netlist spacing-floor
 .PHONY: signoff engine-signoff top-signoff
 signoff:
 	mkdir -p build/signoff

@@ -46,6 +46,7 @@ fi
 start signoff_engine signoff run signoff/deser_engine.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/ci/deser_engine_function
 start signoff_top signoff run signoff/hessonite_deser.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/ci/hessonite_deser_function
 start flow make ci-flow
+start spacing_floor_bad make spacing-floor-bad
 
 for index in "${!pids[@]}"; do
   name=${names[$index]}
