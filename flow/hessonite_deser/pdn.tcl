@@ -29,10 +29,14 @@ proc offset_for {start pitch} {
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 as in the engine, every 2.7 um of each net at 0.216 um: the top's
-# cells see the same drop along their rails and via stacks, and over each
-# write-combining lane three straps of each net take its pins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.300
+# M5 every 2.7 um of each net at 0.216 um, and over each write-combining
+# lane three straps of each net take its pins. Each strap's centre lies
+# midway between two M3 tracks (0.027 um plus a multiple of 0.036 um in die
+# coordinates; the pitch is 75 tracks), so that the six V2 cuts of each
+# stack to the rails stand on M3 tracks and the stack's M3 ends lie 18 nm
+# from the wires on the next tracks. With the centres 3 nm from a track
+# the ends stood 3 nm from one neighbour's wire and 3 nm into the other's.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.315
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 # M8 at its maximum width of 2 um, and M9 as wide as the 1 um spacing of
