@@ -8,6 +8,11 @@ synth = "build/flow/deser_engine/1_synth.v"
 odb = "build/flow/deser_engine/9_final.odb"
 gds = "build/flow/deser_engine/9_final.gds"
 
+# The kit's 18 nm floor of M1 to M3 spacing at every edge, which the flow's
+# KLayout deck does not judge where a gap meets a short edge
+[decks]
+own = ["scripts/spacing_floor.drc"]
+
 # Kit macros, simulated by the project's models
 [[macro]]
 name = "fakeram_256x64"
