@@ -113,3 +113,6 @@ r41c_top_route,hessonite_deser,first detailed route pass on r41's final engine a
 r42a_engine_slew,deser_engine,threshold stage with its slew round on r41's ECO and clean-up databases (commit 02dc029),2.0,0.0,1.1,,0,27612,77725,one driver (fanout3604) in SLVT takes the 17 pins over the slew limit at SS under it; sign-off 27 checks pass with clocks open (78 pins over 60 ps at TT); views byte for byte as r41's
 r42b_engine_split_trial,deser_engine,clock-leaf split ahead of the timing ECO (commit 98fab21; not kept),0.7,0.0,-32.8,,0,27612,77725,149 copies of leaf drivers; after the ECO's route (0 violations) and the threshold stage the flow read 32 leaves over 60 ps at TT up to 165.4 ps (130 pins up to 124.1 ps before); hold at FF on a scan input behind a split leaf
 r42c_top_eco,hessonite_deser,timing ECO with two route passes then threshold stage and final on r41's engine views (commits 2e9cd54 and 02dc029),-218.4,-528.5,-9.9,,12549,218988,35071,setup and TNS at SS and hold at FF from the threshold stage (final: hold +5.1 ps at SS); worst path ingress queue 3 into u_engine3/in_ctx[0] over a 106.5 fF wire at 2.57 ns of slew
+r43a_engine_rebuild,deser_engine,synthesis to GDS again from an empty build folder at 12 threads (commit 8e29ec8),2.0,0.0,1.1,10,0,27612,77725,same figures as r41 at each stage compared and the same views byte for byte; make spacing-floor finds no gap under 18 nm on M1 to M3; sign-off's drc with the own deck passes
+r43b_top_build,hessonite_deser,synthesis to GDS on the committed engine views (commit 8e29ec8),-167.3,-5861.2,-21.9,1721,7274,217864,35071,router violations after the ECO's two passes (33456 after the first route pass); 2536 gaps under 18 nm on M1 to M3 (117 M1; 78 M2; 2341 M3) at the ends of the supply stacks' M3 and other router violations
+r43c_top_stacks,hessonite_deser,grid to GDS with the M5 straps' centres between M3 tracks (commit d098434),-60.8,-2103.2,-45.4,1715,6351,217864,35071,router violations after the ECO's two passes (31377 after the first route pass); 791 gaps under 18 nm on M1 to M3 (110 M1; 89 M2; 592 M3); setup and TNS at SS and hold at FF from the threshold stage (final: hold -0.7 ps at SS)
