@@ -122,6 +122,23 @@ These go with the top's route, which does not converge (signoff/pending,
 top_route and hessonite_deser:routing), and are listed as a miss with
 their figures.
 
+Sign-off on the second build
+----------------------------
+
+Sign-off's whole run on r43c (``runs/r43_top_signoff.txt``, ``-j 12``,
+without ``--record``, in the build folder outside the checkout) passes 21
+checks, ir among them (1.435% of drop with the moved straps, an estimate
+on the typical-only SRAM views), and leaves eight open, each on its row
+in ``signoff/pending``: routing (5,886 violations in its file), drc, lvs
+(314 shorts), slack (setup -60.8 ps at SS on 43 endpoints; hold -45.4 ps
+at FF on 37), clocks, electrical, levels and record. Its drc check lists
+the own deck's items with 110, 89 and 464 gaps on M1, M2 and M3; the own
+deck's report in that run holds 110, 89 and 592 edge pairs, the same as
+``make spacing-floor``, and why sign-off's item counts 464 of the 592 was
+not looked into. The deck's own rules fail 17 items, most of them in the
+band south of engine 3 and at engine 2's northwest corner, where the
+route keeps its violations.
+
 What was not run
 ----------------
 

@@ -18,7 +18,7 @@ edge with the quarter pins below them, the descriptor cache and stack
 macros in the middle, the parse-state regfiles at the south end of the
 east edge with the refill and write-combining pins above them, and the
 control, scan and clock pins on the west half of the north edge. The top's
-last routed layout is r42's, on r41's engine ([runs/r42_hessonite_deser_routed.png](runs/r42_hessonite_deser_routed.png)):
+last routed layout is r43's, on r41's engine views ([runs/r43_hessonite_deser_routed.png](runs/r43_hessonite_deser_routed.png)):
 engines 0 to 2 stacked in the west arm beside the distributor strip,
 engine 3 in the northeast quarter, the write-combining lanes and the
 band's logic between engine 3 and the notch, the descriptor store in the
@@ -28,8 +28,9 @@ block. Earlier pictures are under [runs/](runs/).
 ## Status
 
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
-command counts as signed off. The figures here come from runs r41 and r42
-(commits 1e2cd40, 3246141, 02dc029 and 2e9cd54) unless a row names another run.
+command counts as signed off. The figures here come from runs r41, r42 and
+r43 (commits 1e2cd40, 3246141, 02dc029, 2e9cd54, d098434 and 7e5f087)
+unless a row names another run.
 
 **Engine.** Run r41 (`runs/r41_engine_rebuild.rst`) built the engine from
 synthesis on the final RTL, including the fix for the bytes decoded of a
@@ -49,43 +50,57 @@ routing, lvs, equiv, rtl, gatesim, bench, coverage, mutants and the rest.
 One is open: clocks, with 78 clock pins over 60 ps of slew at TT
 (135.4 ps) on gated leaves whose registers spread along the north edge.
 The engine's views under views/ are r41's, which r42's final database
-gives again byte for byte.
+gives again byte for byte. Run r43 (`runs/r43_spacing_floor.rst`) built
+the engine again from synthesis and read r41's figures at every stage
+compared, with the same views byte for byte; `make spacing-floor` finds no
+gap under 18 nm on M1 to M3 in its GDS, and sign-off's drc, with that
+check as an own deck, passes on it (`runs/r43_engine_drc.txt`).
 
-**Top.** Run r42 (`runs/r42_top_and_engine_slew.rst`) took r41's top
-build on r41's engine abstract through its timing ECO with two route
-passes, the threshold stage and final to a GDS that merges r42's engine
-(r41's engine views, which r42's engine gives again byte for byte). The
-ECO's route ended with 12,549 router violations (37,359 after its first
-pass). The flow reads setup -218.4 ps at SS (TNS -528.5 ps), on the wire
-from ingress queue 3 into engine 3's `in_ctx[0]` (106.5 fF at 2.57 ns of
-slew), and hold +5.1 ps at SS after final (-9.9 ps at FF in the threshold
-stage). Sign-off's whole run on it (`runs/r42_top_signoff.txt`) passes 19 checks;
-ir and macros pass every item of their own and fail only on their pending
-rows, which this run made stale and which are now removed; routing, drc,
-lvs (251 shorts against r40's 1,338), slack, clocks, electrical, levels
-and record stay open. The top's route has not converged on any build: the global route
-of r41's floorplan overflows by 1,711 units and 8 of its 14 channel rows
-exceed 60% of their tracks, the margin above engine 2 most (Design review,
-F1). An earlier trial of the new pin plan on an earlier abstract gave
-70,905 violations after the first detailed pass (r40: 42,595).
+**Top.** Run r43 (`runs/r43_spacing_floor.rst`) built the top again
+from synthesis on the committed engine views, and then again from its
+power grid after a grid fix, to a GDS that merges r43's engine. The fix
+answers gaps under 18 nm between M1, M2 and M3 edges that sign-off's drc
+did not show: the flow's KLayout deck judges no gap that meets an edge
+under 36 nm, so `scripts/spacing_floor.drc` now measures the kit's 18 nm
+floor at any edge length over the whole GDS, in `make spacing-floor` and
+as an own deck in both sign-off configurations (a `tool:` row in
+signoff/pending). On the first build it found 2,536 gaps (117 on M1, 78
+on M2, 2,341 on M3), nearly all M3 ones where the grid's stacks from the
+M2 rails to the M5 straps ran their M3 3 nm from the wire on the next
+track. With each strap's centre midway between two M3 tracks (commit
+d098434) the second build has 791 (110, 89 and 592). All of them lie at
+violations that the router reports itself and leaves, since the top's
+route does not converge, so they are a miss, with their figures in
+signoff/pending (hessonite_deser:drc). The ECO's route ended with 6,351
+router violations (7,274 on the first build, 12,549 on r42's). The flow
+reads setup -60.8 ps at SS (TNS -2.103 ns) and hold -45.4 ps at FF in
+the threshold stage. Sign-off's whole run on the second build
+(`runs/r43_top_signoff.txt`) passes 21 checks; routing, drc, lvs (314
+shorts, r42: 251), slack, clocks, electrical, levels and record stay
+open. The top's route has not converged on any build: the global route
+overflows by 1,715 units and in r41's count 8 of its 14 channel rows
+exceeded 60% of their tracks, the margin above engine 2 most (Design
+review, F1).
 
 **Closed:** the documents, the protocol models, the reference model and the
 testbench (eleven runs, with the directed tests of the seven RTL defects of
 runs r38 and r41 and the bad inputs of `tests/bench/run_bad_inputs.sh`),
 coverage and mutants at both levels on the RTL, and the engine's layout but
-for its clock slew.
+for its clock slew, with no gap under 18 nm on M1 to M3 (r43).
 
 **Open:** the top's layout and everything that rests on it: its route
-(which has not converged on any build), timing, sign-off, the channel
+(which has not converged on any build) and the 791 gaps under 18 nm on M1
+to M3 among the violations that its router leaves, timing, sign-off, the channel
 rule of the Design review's finding F1, port skew, flat timing,
 `make views` and `make signoff` on the final RTL; the engine's clock
 slew. `signoff/pending` lists each open item with its figure.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | engine: +3.1 ps placed, +1.8 ps at global route, -6.6 ps after the ECO and its route, +2.0 ps after the threshold stage, and sign-off's slack passes (r41, r42). Top: -218.4 ps on 9 endpoints by sign-off on r42's layout, ingress queue 3 into engine 3's `in_ctx[0]` over 106.5 fF of wire (r40: -1.033 ns on 71) | r42 engine and top; top **open** |
-| Hold, 8 ps uncertainty | 0 or better | engine: +1.1 ps at FF after the threshold stage, passes in sign-off (r41, r42). Top: -9.9 ps at FF on 4 endpoints and -1.5 ps at TT on 1 by sign-off on r42's layout (r40: -16.6 ps at FF) | r42 engine and top; top **open** |
-| Detailed routing | no violation | engine: 0 after the route and after the ECO's route from the guides, sign-off's routing check passes (r41). Top: 12,549 after one pass and the ECO's two passes on r41's engine (r42; r40: 54,211 after one and one); 70,905 after the first pass of the r41 trial on the new pin plan | r41 engine, r42 top; top **open** |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 35 ps uncertainty | WNS no worse than -59 ps after placement, 0 at sign-off | engine: +3.1 ps placed, +1.8 ps at global route, -6.6 ps after the ECO and its route, +2.0 ps after the threshold stage, and sign-off's slack passes (r41, r42; r43 rebuilt the same). Top: -60.8 ps on 43 endpoints by sign-off on r43's layout, the register port's request synchronizer into `response_rdata[30]` (r42: -218.4 ps on 9) | r43 engine and top; top **open** |
+| Hold, 8 ps uncertainty | 0 or better | engine: +1.1 ps at FF after the threshold stage, passes in sign-off (r41, r42; r43 rebuilt the same). Top: -45.4 ps at FF on 37 endpoints, -27.0 ps at TT on 2 and -0.7 ps at SS on 1 by sign-off on r43's layout, `u_engine3/wc_wr_mask[12]` into the combiner (r42: -9.9 ps at FF on 4) | r43 engine and top; top **open** |
+| Detailed routing | no violation | engine: 0 after the route and after the ECO's route from the guides, sign-off's routing check passes (r41; r43 rebuilt the same). Top: 6,351 after one pass and the ECO's two passes (r43; 5,886 in sign-off's count), 7,274 on r43's first build before the grid fix (r42: 12,549) | r43 engine and top; top **open** |
+| Spacing of M1 to M3 | the kit's rules, no class of error beyond a stock block's; 18 nm between any two edges (design rule manual, Table 3.12.1) | engine: no gap under 18 nm (r43). Top: 791 gaps, 110 on M1, 89 on M2 and 592 on M3, all at the router's own violations (r43; 2,536 before the M5 straps were put between the M3 tracks). The kit's cells have none. Not measured by the project or by sign-off: the 25 to 31 nm tip rules (M1.S.2 to M1.S.5) | `make spacing-floor`, r43; top **open** |
 | Sustained rate, string-heavy workload | at least 0.9 items per cycle, lowest engine | 0.909 (349.7 Gb/s payload, 0.258 AXI writes per item) over a 4,328 ns window | bench `workload`, engine sign-off r41 |
 | Random stream order, short strings, small objects | reported, no target | 0.358, 0.737, 0.193 items per cycle | bench `mixed`, `short_strings`, `small_objects`, r41 |
 | Bench time | all runs, 40 s together | 11 runs of 115,770 cycles since the directed phases of r41 (113,876 before them, 26.8 s of simulation in r39); the time was not measured again | r39, r41 |
@@ -95,15 +110,15 @@ slew. `signoff/pending` lists each open item with its figure.
 | SLVT share | at most 32% | engine 11.20%, top 6.85% of cells, final | r35, `make vt-share` |
 | Engine utilization | 54% | 54% of synthesized cells and macros over the core; die 195.912 by 140.940 um (27,612 um2, goal 27,770), core 193.752 by 138.780 um | r41 floorplan |
 | Channels between engines | at most 12 um | 11.976, 11.976 and 11.718 um on the final database | r35, `make channels` |
-| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: sign-off's drop passes on r41's final database (r40: VSS 0.602% against 0.6%). `make ir-report` on r35's final databases: engine 0.595% VDD and 0.484% VSS, top 1.207% and 1.384%, both levels 1.803% and 1.868%, which pass. Sign-off's drop passes at both levels on r42's layouts (at the top it had failed on r35's build, 2.12% VDD and 2.91% VSS against its 1.8%, with the grid of that build). All estimates (typical-only SRAM views) | r35, r42 sign-off |
+| Static IR drop at 1.25 times peak | 3% of nominal per rail, shared 0.75% engine and 2.25% top | engine: sign-off's drop passes on r41's final database (r40: VSS 0.602% against 0.6%). `make ir-report` on r35's final databases: engine 0.595% VDD and 0.484% VSS, top 1.207% and 1.384%, both levels 1.803% and 1.868%, which pass. Sign-off's drop passes at both levels on r42's layouts and at the top on r43's, whose grid moves the M5 straps by 15 nm (1.435%; at the top it had failed on r35's build, 2.12% VDD and 2.91% VSS against its 1.8%, with the grid of that build). All estimates (typical-only SRAM views) | r35, r42 and r43 sign-off |
 | Scan | chains within one domain, at most 1,000 flops, shifted in simulation | 20 chains of 781 or 782 per engine, ordered by clock leaf; 11 chains of up to 954 flops and 1 of 87 at the top; the shift simulation passes on both final netlists | r35, `make scan-shift` |
-| Clock skew at the engine boundaries | 5% of the period (58.8 ps) | engines 0 to 2 within 39.9, 38.4 and 38.9 ps of their means; engine 3 at 61.7 ps (r34: 84.5 ps). Sign-off's port registers of the top spread 86.2 ps at SS on r42's layout, 440 of 1,228 over (r35: 65.9 ps, 52 over) | `make port-skew`, r35; sign-off r42; **open** |
-| Clock slew | 60 ps | engine: 78 of 15,824 clock pins over at TT, 135.4 ps at a 12-register leaf spread over 83 um (r40: 40 pins, 151.7 ps). Top: 436 of 10,769 clock pins over at TT, up to 91.0 ps (r42; r35: 247 pins, 186.5 ps) | r42 engine and top; **open** |
+| Clock skew at the engine boundaries | 5% of the period (58.8 ps) | engines 0 to 2 within 39.9, 38.4 and 38.9 ps of their means; engine 3 at 61.7 ps (r34: 84.5 ps). Sign-off's port registers of the top spread 84.4 ps at SS on r43's layout, 94 of 1,228 over (r42: 86.2 ps, 440 over; r35: 65.9 ps, 52 over) | `make port-skew`, r35; sign-off r43; **open** |
+| Clock slew | 60 ps | engine: 78 of 15,824 clock pins over at TT, 135.4 ps at a 12-register leaf spread over 83 um (r40: 40 pins, 151.7 ps). Top: 483 of 10,769 clock pins over at TT, up to 96.2 ps (r43; r42: 436 pins, 91.0 ps; r35: 247 pins, 186.5 ps) | r42 engine, r43 top; **open** |
 | Four-state reset simulation | no control output unknown after any reset | 0 unknown control bits after each of the four resets, on the RTL and on both final netlists | r35, `make four-state`, `make four-state-netlist` |
 | Memory BIST | passes on all 42 macros in simulation of the final netlist | passes on both levels' final netlists: 42 macros, no fail bit, done 2,592 cycles after the start | r35, `make bist-netlist` |
 | Protocol models | ownership, data, order, deadlock, no unbounded replay | pass, after two fixes that the models found | `make model` |
 | Mutants | 85% of 30 caught, 70% of 20 in control logic | engine 30 of 30 and 19 of 20 (r41 sign-off, the survivor a completion entry's reply count), top 28 of 30 and 17 of 20, so sign-off's mutants check passes at both levels. The engine's one survivor (a completion entry's reply count) and four of the top's five are argued in tests/bench/README.rst; the fifth, the hazard window's reservation term, stays an open survivor there | engine r41 (sign-off's mutants check passes); top r39 |
-| Sign-off | SIGNOFF PASS at both levels | engine: 27 checks pass, clocks open (`runs/r42_engine_signoff.txt`). Top: whole run on r42's layout (`runs/r42_top_signoff.txt`), 19 checks pass; routing, drc, lvs (251 shorts), slack, clocks, electrical, levels and record open; ir and macros failed only on their stale pending rows, since removed | r42 engine and top; **open** |
+| Sign-off | SIGNOFF PASS at both levels | engine: 27 checks pass, clocks open (`runs/r42_engine_signoff.txt`); drc with the spacing floor as its own deck passes on r43's rebuilt engine (`runs/r43_engine_drc.txt`). Top: whole run on r43's layout (`runs/r43_top_signoff.txt`), 21 checks pass; routing, drc (791 gaps under 18 nm on M1 to M3 among them), lvs (314 shorts), slack, clocks, electrical, levels and record open | r42 and r43 engine, r43 top; **open** |
 
 `HAZARD_SLOTS` is 16. With 8 slots the workload falls to 0.782 items per
 cycle and 24 slots give 0.928 (r10). The engine is far above the
@@ -113,9 +128,10 @@ the pipeline registers (doc/engine.rst, section Size), so the window stays
 at the planned 16.
 
 Continuous integration (`.ci/run`, which runs `make ci`, in a fresh clone
-with an empty build folder and an empty HOME) passed on commit 9f9b0d4 of
-run r42 (5 passed, 0 failed); the commits after it change the run record
-and this README only.
+with an empty build folder and an empty HOME) passed on commit 7e5f087 of
+run r43 (6 passed, 0 failed, the spacing floor's planted gaps among
+them); the commits after it change the run record, signoff/pending and
+this README only.
 
 ## RTL freeze
 
@@ -148,7 +164,7 @@ bench passes in sign-off's whole runs of both levels on those layouts
 | Standard-cell area for the outline | 10,364 um2 | 5,315 um2 (7,021 um2 placed, r26b) |
 | Macros | 4 fakeram_256x64, 2 fakeregfile_128x64, 2 fakeregfile_64x64 | 2 fakeram_256x128, 8 fakeregfile_64x64, 4 engines |
 | Macro area | 3,839 um2 | 4,682 um2 and 4 x 27,764 um2 |
-| Outline | die 195.912 x 140.940 um, core 193.752 x 138.780 um, 54% utilization (r41) | bounding box 483.354 x 453.060 um (218,988 um2, r41), L area 163,247 um2 with 12 um channels |
+| Outline | die 195.912 x 140.940 um, core 193.752 x 138.780 um, 54% utilization (r41) | bounding box 482.598 x 451.440 um (217,864 um2), notch from x 245.072 um and up to y 225.720 um, L area 164,250 um2 with 12 um channels (r43's floorplan log) |
 
 ## Documents
 
@@ -184,10 +200,12 @@ project's sign-off and which the project does not copy or wrap.
 | `make scan-shift` | the scan shift simulation of each level's final netlist |
 | `make port-skew`, `make flat-timing` | clock skew at the engine boundaries, and flat timing of both levels' final netlists in every mode and corner |
 | `make views`, `make views-check` | each level's hand-off views in `build/views/`, and their read-back check against flat timing |
+| `make spacing-floor` | the kit's 18 nm spacing floor of M1 to M3 at any edge length over each level's whole GDS (`scripts/spacing_floor.drc`), which the flow's KLayout deck that sign-off runs does not judge at short edges; `make spacing-floor-bad` sees it fail on a planted gap |
 | `make channel-count`, `make engine-route-maps` | the top's channel and mouth count on its global route, and the engine's route violations mapped against cell density and guides |
 | `make signoff` | the engine to GDS and its views, then the engine's `signoff run` beside the top's build, then the top's beside the project's own checks, with a log per step and the time taken in `build/signoff/signoff.log` |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the engine flow through global placement with its checks, `signoff run
---early` on both levels and the floorplan and scan check. Build output goes
+--early` on both levels, the floorplan and scan check, and the spacing
+floor on its planted gaps. Build output goes
 to `build/`, which is never committed.
