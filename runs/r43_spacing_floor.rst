@@ -103,7 +103,7 @@ overflowed by 1,715 units. The first route pass left 31,377 violations
 After the threshold stage the flow read setup -60.8 ps at SS (TNS
 -2.103 ns) and hold -45.4 ps at FF, and final read hold -0.7 ps at SS.
 
-``make spacing-floor`` on its merged GDS: 791 gaps under 18 nm (r43b:
+``make spacing-floor`` on its merged GDS (``runs/r43_spacing_floor.txt``): 791 gaps under 18 nm (r43b:
 2,536), 110 on M1, 89 on M2 and 592 on M3 (r43b: 117, 78 and 2,341).
 All 791 again lie at the router's own violations. What is left:
 

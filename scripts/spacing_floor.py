@@ -3,9 +3,10 @@
 
 Runs scripts/spacing_floor.drc on a GDS in KLayout and reads its report:
 every gap under 18 nm between two edges of M1, M2 or M3, whatever the
-edges' lengths. It prints the count of each layer's markers, split between
-the instances of the hardened blocks that --blocks names and the level's
-own shapes, with the first places of each, and writes the same to
+edges' lengths. It prints the count of each layer's markers, split by
+whether they lie inside the GDS box of an instance of a block that
+--blocks names (where the level's own wires near the block count too) or
+elsewhere, with the first places of each, and writes the same to
 --summary. It fails on any marker, and on anything that keeps it from
 judging: a missing layout or top cell, a KLayout error, or a report without
 one of the three layers' sections.
@@ -33,6 +34,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--summary", required=True)
+    # Markers inside a block instance's GDS box are counted apart, whichever
+    # level's shapes make them
     parser.add_argument("--blocks", nargs="*", default=[])
     parser.add_argument("--threads", default="4")
     args = parser.parse_args()
@@ -131,7 +134,7 @@ def main():
             for block, bbox in regions:
                 # Report boxes are in um; instance boxes in database units
                 if bbox.left * dbu <= x <= bbox.right * dbu and bbox.bottom * dbu <= y <= bbox.top * dbu:
-                    where = f"{block} at ({bbox.left * dbu:.3f}, {bbox.bottom * dbu:.3f})"
+                    where = f"inside the box of {block} at ({bbox.left * dbu:.3f}, {bbox.bottom * dbu:.3f}), the top's shapes too"
                     break
             counts[(name, where)] += 1
             places[(name, where)].append((x, y))
