@@ -63,8 +63,9 @@ engine views, with the insertion delay and the scan-chain file written
 into its build folder before the rebuilt engine had produced them (both
 were then found equal to the rebuilt engine's). Global route overflowed by
 1,721 units; the first route pass left 33,456 router violations, the
-timing ECO's two passes 34,518 and 7,274. After final, sign-off read
-setup -167.3 ps at SS in the flow (TNS -5.861 ns) and hold +8.0 ps at SS.
+timing ECO's two passes 34,518 and 7,274. After final the flow read
+setup -167.3 ps at SS (TNS -5.861 ns) and hold +8.0 ps at SS (-21.9 ps
+at FF in the threshold stage).
 
 ``make spacing-floor`` on its merged GDS: 2,536 gaps under 18 nm, 117
 on M1, 78 on M2 and 2,341 on M3. Every one lies at a violation that the
@@ -86,8 +87,8 @@ from 2.361 to 2.559 um: 3 nm from the wire on the track at 2.349 um and
 where the strip's wiring crowds, cannot move every wire off them. With
 each strap's centre midway between two tracks the cuts stand on the
 tracks and the stack's M3 ends lie 18 nm from the wires on the next
-tracks, which the rule allows, and each stack blocks five tracks where it
-blocked seven. The pitch of 2.7 um is 75 tracks, so every strap moves
+tracks, which the rule allows, and each stack blocks the six tracks
+under its cuts where it blocked seven. The pitch of 2.7 um is 75 tracks, so every strap moves
 alike.
 
 Top, second build (r43c)
@@ -107,16 +108,18 @@ After the threshold stage the flow read setup -60.8 ps at SS (TNS
 2,536), 110 on M1, 89 on M2 and 592 on M3 (r43b: 117, 78 and 2,341).
 All 791 again lie at the router's own violations. What is left:
 
-* M3, 592, of which 579 in the top's own area: the router's M3 spacing
-  violations with a supply stack fell from 1,167 to 365, and those left
-  are signal wires that end 14 nm or less below or above a stack
-  (tip to side), where the strip's wiring crowds; 13 lie where the top's
-  wires reach into the corners of engines 2 and 3 (around (27, 441) um
-  and (431, 306) um), over their obstructions.
-* M1, 110: pin access in the strip, where a V1 via's M1 cover on one
-  pin stands 17 nm or less from the next pin of a dense cell, such as an
-  OAI22x1.
-* M2, 89, among them 5 at the same engine corners.
+* M3, 592: 266 in the distributor strip (x under 27.2 um), 282 east of
+  the column, most in the band south of engine 3, 15 in the column and
+  29 over the engines' columns, 13 of them where the top's wires reach
+  into the corners of engines 2 and 3 (around (27, 441) um and
+  (431, 306) um), over their obstructions. The router's M3 spacing
+  violations with a supply stack fell from 1,167 to 365; the one
+  examined is a signal wire that ends 14 nm below a stack (tip to side).
+* M1, 110, 100 of them in the strip: the one examined (on r43b) is pin
+  access, where a V1 via's M1 cover on one pin of an OAI22x1 stands
+  17 nm from the cell's next pin.
+* M2, 89: 58 east of the column, 23 in the strip, 5 at the same engine
+  corners.
 
 These go with the top's route, which does not converge (signoff/pending,
 top_route and hessonite_deser:routing), and are listed as a miss with
