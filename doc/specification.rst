@@ -1113,10 +1113,15 @@ Top grid
      - Width and pitch of each net
      - Vias below
      - Purpose
-   * - M1, M2, M5, M6
+   * - M1, M2, M6
      - as in the engine
      - as in the engine
      - the top's own cells and SRAMs
+   * - M5
+     - 0.216 µm, 2.7 µm, each strap's centre midway between two M3 tracks
+     - stacks from the M2 rails with six V2 cuts on M3 tracks and four V3
+     - the top's own cells and SRAMs, three straps of each net over each
+       write-combining lane
    * - M7
      - 0.544 µm, 10.8 µm, and one pair over each write-combining lane
      - V6 at a cut pitch of 0.34 by 0.08 µm
@@ -1129,6 +1134,14 @@ Top grid
      - 1.4 µm, 5 µm, VDD on multiples of 5 µm
      - V8 at a cut pitch of 0.114 µm
      - power only, fed by the bumps
+
+The M5 straps' centres lie at 0.027 µm plus a multiple of 0.036 µm in die
+coordinates, midway between two M3 tracks, and 2.7 µm is 75 tracks, so
+every stack's six V2 cuts stand on M3 tracks and its M3 ends 18 nm from
+the wires on the next tracks: a stack blocks six M3 tracks, where with its
+centre 3 nm from a track it blocked seven and left a wire 3 nm from one
+end (run r43, 1,167 router spacing violations and 2,341 gaps under 18 nm
+on M3 before the change).
 
 M8 and M9 have 0.4 Ω/sq and each cover 56% of their layer, which gives
 each net 1.43 Ω/sq in each direction. A bump pad of 12 µm square lands on
