@@ -121,6 +121,12 @@ All 791 again lie at the router's own violations. What is left:
 * M2, 89: 58 east of the column, 23 in the strip, 5 at the same engine
   corners.
 
+Of the twelve places named in the report on r42's layout, four hold a
+gap on r43c's (matched within 10 nm on the same layer): M1 at (144.206,
+447.496) and (229.634, 279.017) um, M2 at (28.290, 441.298) um and M3
+at (15.993, 359.664) um; on r43b, four had, among them M3 at (2.360,
+322.920) um at a stack's end. The other eight hold none on r43c's.
+
 These go with the top's route, which does not converge (signoff/pending,
 top_route and hessonite_deser:routing), and are listed as a miss with
 their figures.
