@@ -129,9 +129,9 @@ at the planned 16.
 
 Continuous integration (`.ci/run`, which runs `make ci`, in a fresh clone
 with an empty build folder and an empty HOME) passed on commit 7e5f087 of
-run r43 and again on c8bb271 (6 passed, 0 failed each, the spacing
-floor's planted gaps among them); the commit after it changes this README
-only.
+run r43 and again on cd26481 (6 passed, 0 failed each, the spacing
+floor's planted gaps among them); the commits after it change the run
+record and this README only.
 
 ## RTL freeze
 
